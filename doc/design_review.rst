@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reading it
+against the requirements and working concrete cases by hand. No flow or
+simulation of the design was run for either round. The first round was split
+into three parts that each hunted one kind of fault (ordinary operation;
+limits, errors and mode changes; budgets), and one part also ran a small
+numerical model of the detector. The second round was one reading of the
+plan. Every finding that held is listed below with the fix that the
+specification now carries and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Valids 6 or more cycles apart (14 Msps at 7 Mbaud) against a slot
+       counter that free-runs every five cycles: 112 slots span only 87
+       samples, so delayed correlations come from the wrong block and no
+       alarm is raised.
+     - high
+     - A slot starts at each accepted valid, and the window, counters,
+       delay-line addresses and capture pairing advance once per accepted
+       sample. Valids closer than the slot length are dropped and counted.
+     - bench ``rate14`` (5 to 7 cycles apart, frames locked at the right
+       timing), ``arm_edges`` (close valids dropped and counted)
+   * - DR-2
+     - A clean frame with pilots at 51 LSB per part: each product is 4,050,
+       S14 = 60,750 wraps in 16 bits, S15 reads -736 and the frame is
+       missed.
+     - high
+     - Correlations rounded to 8 bits with saturation, products to 12 bits
+       with saturation, partials on 16 bits (15 x 2,047 fits), S15 on 17
+       bits.
+     - bench ``amplitude`` (noise-free frames at three amplitudes up to full
+       scale)
+   * - DR-3
+     - Ring reset alone after an odd number of writes: the cleared toggle
+       looks like a request and the core loads reset values. Core reset
+       alone: the core runs on defaults while ring reads return programmed
+       values. A write during a core reset is accepted.
+     - high
+     - Each domain sees the other's synchronized reset state, writes are
+       refused while the core is in reset, the core ignores the handshake
+       while the ring is in reset and copies the toggle, and after its own
+       reset the core asks for a full reload.
+     - bench ``resets`` (each reset alone in mid-traffic after odd and even
+       write counts, configuration read back and used)
+   * - DR-4
+     - ``ctl_report_ready`` low for 100 cycles at the alarm makes the latency
+       113 cycles, and low across two acquisitions overflows the queue.
+     - medium
+     - Latencies measured to the rise of ``ctl_report_valid``. The queue
+       reserves an alarm and its outcome at each arm, an arm without room is
+       refused and counted, and the correction output does not wait for the
+       queue.
+     - bench ``backpressure`` (ready low for 10,000 cycles across two
+       acquisitions, no record lost, refused arm counted)
+   * - DR-5
+     - A false alarm 226 samples before a true field freezes capture, so the
+       true field is never stored whole.
+     - medium
+     - Capture never freezes, an alarm needs 1,850 samples since reset, and
+       a higher later alarm supersedes the search (second round, cases 2
+       and 3).
+     - bench ``false_alarm`` (low threshold before a frame at several
+       spacings)
+   * - DR-6
+     - A core reset 7 ns after an edge clears ``ctl_report_valid`` inside the
+       controller's setup window, and an arm just after the release is
+       dropped.
+     - medium
+     - Resets are asserted and released on clock edges, output registers
+       take the internal reset, and the first cycle after each release
+       accepts an access.
+     - bench ``resets`` (access in the first cycle after each release)
+   * - DR-7
+     - At +10 and +20 dB the shoulder of the peak crosses first and the
+       search tries the wrong hypotheses.
+     - medium
+     - The mark is the largest score over nine samples from the crossing,
+       and the search keeps the hypothesis with the largest pilot energy.
+     - bench ``high_snr`` (+10 and +20 dB with 0.2 T offsets, locks within
+       T/4)
+   * - DR-8
+     - The SRAM address and mask pins carry a 0.04 ns transition limit that
+       no cell meets at the slow corner, so repair stops (RSZ-0090).
+     - medium
+     - ``wmask0`` tied high, strong drivers at the pins, a maximum
+       transition in the constraints, a run-time copy of the view without
+       the limit, and the pins listed as macro pins with the reason.
+     - the electrical check of sign-off and the repair log of the placed run
+   * - DR-9
+     - The farthest clock sinks lie 2.6 to 3.3 mm from the south pin, and a
+       stock trunk gives about 4.5 ns of insertion against 3.5 ns.
+     - medium
+     - Unused ``clk1`` of the capture macros tied low, used clock pins
+       facing inner channels, a scripted trunk of clkbuf_16 on met4, and a
+       target of 3.2 ns.
+     - the clock script on the first routed run
+   * - DR-10
+     - Five engines in a five-cycle slot leave one engine idle.
+     - medium
+     - The slot length follows the engine count, so a fifth engine raises
+       the accepted rate to 22.5 Msps.
+     - bench ``workload`` (``FIGURE sample_rate_msps``)
+   * - DR-11
+     - Three hypotheses each followed by a transform take 3,264 cycles,
+       over the 3,000-cycle bound.
+     - low
+     - One hypothesis is chosen by pilot energy before a single transform.
+     - every locking run (``FIGURE report_latency_cycles``)
+   * - DR-12
+     - max + min/2 reads up to 11.8% high depending on the phase, so the
+       miss rate at -10 dB moves with the offset.
+     - low
+     - The estimate 15/16 max + 15/32 min (-6.3% to +4.8%).
+     - bench ``freq_edges`` (-10 dB at both ends of the offset range)
+   * - DR-13
+     - The size ceiling of 72,000 cells lets synthesis reach 108,000, and the
+       limits bound neither insertion delay nor skew.
+     - none
+     - No change. The ceiling is twice the planned size on purpose, the
+       planned size is tracked in the README, and insertion delay and skew
+       are measured by the project's clock script.
+     - the README size row and the clock script
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A strong frame whose pulse sidelobe three samples early crosses the
+       threshold: the mark over two samples stays early and capture stops
+       before the field ends.
+     - high
+     - The mark is the largest score over m to m + 8, and capture no longer
+       stops.
+     - bench ``high_snr`` (a strong frame whose sidelobe crosses first)
+   * - R2-2
+     - An arm with the field's first sample blocks the alarm for that field,
+       because 1,850 samples were counted from the arm.
+     - high
+     - Capture and both delay lines run whether armed or not, the 1,850
+       samples count from the core reset, and the arm only enables the
+       alarm.
+     - bench ``arm_edges`` (arm at the field start)
+   * - R2-3
+     - One false alarm blinds the engine for longer than a field, since
+       capture froze and needed 1,850 new samples.
+     - medium
+     - Capture continues during the search, and a later alarm with a higher
+       score supersedes the search.
+     - bench ``false_alarm`` (superseding alarm)
+   * - R2-4
+     - Room reserved per arm is never freed when no alarm comes, so later
+       arms are refused with an empty queue, and a second alarm after a fail
+       has no room.
+     - medium
+     - An arm ends at a lock, a switch strobe or a new arm, and frees its
+       unused room. A pair is reserved for the next alarm before it is
+       allowed.
+     - bench ``arm_edges`` (switch strobe frees room), ``false_alarm``
+       (fail, then a lock in the same arm)
+   * - R2-5
+     - A ring reset alone after an odd number of writes overwrites the core
+       configuration through the toggle, and the toggle can be seen a cycle
+       before the reset.
+     - high
+     - The receiver copies the toggle while it sees the sender in reset, and
+       the toggle is delayed two cycles behind the reset state.
+     - bench ``resets`` (ring reset alone after an odd write count)
+   * - R2-6
+     - Port registers sample a reset that is asserted asynchronously, so a
+       correction can leave with a partly cleared word.
+     - medium
+     - Both edges of each internal reset are synchronized, and all
+       asynchronous clears come from flops on their own clock.
+     - recovery and removal checks of sign-off, and bench ``resets``

@@ -1,0 +1,425 @@
+Bluegill-ACQ specification
+==========================
+
+The acquisition engine locks the terminal's receiver at every beam switch
+from the one synchronization dummy frame (BHSync) that the gateway sends. It
+watches the sample stream, finds the synchronization field at the end of that
+frame down to -10 dB SNR, and returns the frame timing, the carrier frequency
+offset and the 3-bit signalling field. The method is the three-step receiver
+of Giraud, Lesthievent and Méric, "Receiver synchronisation based on a single
+dummy frame for DVB-S2/S2X beam hopping systems", Section II and Fig. 4. We
+keep its field structure and its three steps and fix every width, rounding
+and order here, so that the RTL and the reference model agree bit for bit.
+
+The block is one flat level ``acq`` on sky130hd, clocked at 90 MHz. The ports,
+records and registers are in the interface document ("Interface of the
+acquisition engine"). The floorplan is derived in "Floorplan of acq".
+
+Synchronization field
+---------------------
+
+The field has 33 blocks of 28 symbols, in the order P0, CW0, P1, CW1, ...,
+CW15, P16. Block b (0 to 32) is a pilot P(b/2) when b is even and a codeword
+block CW((b-1)/2) when b is odd. Every symbol of block b is multiplied by
+the chip ``chip_b[t]`` of its own code SS_b (t = 0 to 27, in the order sent).
+
+* Pilot symbol: e^(j pi/4) x chip_b[t].
+* Codeword symbol of CW_i: d_i x e^(j pi/4) x chip_b[t], with
+  d_i = (-1)^popcount(i AND (2f + 1)) for the field value f (0 to 7). This is
+  the first-order Reed-Muller codeword of the row 2f + 1 of the 16-point
+  Walsh-Hadamard matrix. The least significant bit of the row is forced, so
+  that two consecutive bits always differ, as the reference paper asks.
+
+The paper leaves the scrambling codes open, so we define our own. Let u be
+the sequence with u(0) to u(10) all 1 and u(i + 11) = u(i + 2) XOR u(i)
+(the maximal-length sequence of x^11 + x^2 + 1, period 2,047). Chip t of
+block b takes v = 2 u(2 (28 b + t)) + u(2 (28 b + t) + 1) and is j^v, that
+is +1, +j, -1 or -j for v = 0, 1, 2, 3. The field uses 1,848 bits of the
+sequence.
+
+Samples come two per symbol (18 Msps at 9 Mbaud). Block b of a field whose
+last sample has index E ends at sample E - 56 (32 - b), and its chip t lines
+up with sample E - 56 (32 - b) - 54 + 2t. Pilot P(k + 1) follows P(k) by 112
+samples.
+
+Detection
+---------
+
+Correlations
+~~~~~~~~~~~~
+
+Let x(n) = x_I(n) + j x_Q(n) be accepted sample n (8-bit signed parts).
+Samples before the first one after reset are undefined, and no record
+depends on them, since an alarm needs 1,850 accepted samples. For code b
+and sample n:
+
+    c_b(n) = sum over t = 0..27 of conj(chip_b[t]) x x(n - 54 + 2t)
+
+Multiplying by a chip's conjugate is a swap and a negation: x times -j is
+x_Q - j x_I. Each part of c_b fits 13 bits (at most 28 x 128). The detector
+needs the 17 pilot codes (b = 0, 2, ..., 32) at every sample. We write
+c_k(n) for the correlation with the code of pilot P(k).
+
+Rounding
+~~~~~~~~
+
+* r8(v) = clamp((v + 8) >>> 4, -127, 127), applied to each part of a
+  correlation before it is stored or multiplied.
+* r12(v) = clamp((v + 4) >>> 3, -2047, 2047), applied to each part of a
+  product.
+
+Here >>> is an arithmetic shift (floor), and clamp limits a value to the
+range given.
+
+Differential products and score chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For k = 0 to 15, with a = r8(c_k(n - 112)) and b = r8(c_(k+1)(n)):
+
+    p_k(n) = r12(a_I b_I + a_Q b_Q) + j r12(a_Q b_I - a_I b_Q)
+
+which is a x conj(b), rounded. The score chain sums the products down the
+field:
+
+    S_0(n) = p_0(n),   S_k(n) = S_(k-1)(n - 112) + p_k(n),  k = 1..15
+
+so that S_15(n) = sum over k of p_k(n - 112 (15 - k)). The partials S_0 to
+S_14 are stored with 16-bit parts, since 15 x 2,047 fits, and S_15 is formed
+with 17-bit parts. Nothing wraps.
+
+Magnitude and score
+~~~~~~~~~~~~~~~~~~~
+
+For a complex value with parts I and Q, let A = max(|I|, |Q|) and
+B = min(|I|, |Q|). The magnitude estimate is
+
+    mag = ((15 A) >> 4) + ((15 B) >> 5)
+
+which lies within -6.3% and +4.8% of the true magnitude at any phase, so the
+threshold does not move with the frequency offset. The score of sample n is
+mag(S_15(n)), at most 46,057.
+
+S_15(n) is complete once 1,792 samples have been accepted since reset. The
+delay lines hold nothing defined before that, which is one reason for the
+1,850-sample rule below.
+
+Alarm and mark
+~~~~~~~~~~~~~~
+
+An alarm is raised for sample m when the score of m is above
+``ALARM_THRESHOLD`` and the conditions of the interface document hold: armed,
+a reserved pair, at least 1,850 samples accepted since the core reset, and
+no search in progress. The correlators, delay lines and capture buffer run
+whether armed or not, so an arm just before the field is enough.
+
+At high SNR the sidelobe of the peak, one to three samples early, can cross
+the threshold first. The mark M is therefore the sample with the largest
+score among m to m + 8, the earliest on a tie. The scores of that window are
+compared whatever the threshold. The alarm record does not wait for the mark.
+
+Search and decoding
+-------------------
+
+The capture buffer holds the last 2,048 accepted samples and is written
+continuously, also during a search. The search starts once sample m + 11 has
+been accepted, so that every sample up to M + 2 is stored. It reads the
+oldest samples first, and the writer, at one sample every L cycles, stays
+more than 180 samples behind the field's first sample.
+
+Timing hypotheses
+~~~~~~~~~~~~~~~~~
+
+For each hypothesis h in {-1, 0, +1}, the field's last sample is E = M + h,
+and all 33 block correlations are recomputed at full precision from the
+capture buffer:
+
+    C_b(h) = sum over t of conj(chip_b[t]) x x(E - 56 (32 - b) - 54 + 2t)
+
+The pilot energy is G(h) = sum over k = 0..16 of mag(C_2k(h)). The chosen
+hypothesis h* starts at 0, and is replaced by -1 if G(-1) > G(0), then by +1
+if G(+1) is above the best so far.
+
+Frequency transform
+~~~~~~~~~~~~~~~~~~~
+
+Let P_k = C_2k(h*). The table e(i) = Tc(i) + j Ts(i), i = 0..255, holds
+Tc(i) = round(511 cos(2 pi i / 256)) and Ts(i) = round(511 sin(2 pi i / 256)),
+rounded to nearest. For k_bin = 0 to 127:
+
+    X(k_bin) = sum over k = 0..16 of P_k x conj(e((2 k_bin k) mod 256))
+
+computed exactly (each part fits 28 bits). The bin k* is the one with the
+largest mag(X), the lowest on a tie. The transform confirms the frame when
+mag(X(k*)) > ``DFT_THRESHOLD``. A frequency offset of F cycles per symbol
+puts the peak near bin 7,168 F mod 128. The paper's offsets up to 0.003 per
+symbol give bins within 22 of zero.
+
+Signalling decoder
+~~~~~~~~~~~~~~~~~~
+
+Let X' = X(k*) >>> 15 (each part, 12 bits). For i = 0 to 15, with
+D_i = C_(2i+1)(h*):
+
+* u_i = (D_i x conj(X')) >>> 11, each part: the phase of P0 is removed.
+* q_i = (k* (2i + 1)) mod 256, and
+  r_i = (u_i,I Tc(q_i) + u_i,Q Ts(q_i)) >>> 9, the real part after the
+  frequency offset is removed at the centre of CW_i.
+* H(j) = sum over i of r_i (-1)^popcount(i AND j), for j = 0..15.
+
+The field is f* = the value 0 to 7 with the largest H(2f + 1), the lowest on
+a tie. The decoder confirms the frame when H(2f* + 1) > ``WHT_THRESHOLD``
+(a negative H never does).
+
+Outcome
+~~~~~~~
+
+A search locks when both confirmations hold, and otherwise fails (reason 1 or
+2). A lock gives the lock record, the correction output and the end of the
+arm. Record and output formats are in the interface document.
+
+Cycle budget of the search
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - mark window and wait for sample m + 11
+     - 12 samples, 60 at 18 Msps
+   * - 33 correlations at three hypotheses, one word of each capture macro
+       per symbol
+     - 924, plus about 47 lost to capture writes
+   * - pilot energies and choice
+     - about 40
+   * - 128 bins at two complex products per cycle
+     - 1,088
+   * - derotation and Walsh transform
+     - about 100
+   * - outcome and report
+     - a few
+   * - total
+     - about 2,260, against the limit of 3,000
+
+Three transforms, one per hypothesis, would need 3,264 cycles for the
+transforms alone, so the hypothesis is chosen by energy first.
+
+Architecture
+------------
+
+Everything but the ring slave runs on ``clk_core``. A slot starts at each
+accepted sample and lasts L = ceil(17 / ENGINES) cycles. The window, the slot
+counter, the delay-line addresses and the capture pairing advance once per
+accepted sample, never on a free-running count, because slower carriers give
+valids further apart and unevenly spaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - sample window
+     - ``acq_window``
+     - port register, slot rule, 56-sample shift register
+   * - correlator bank
+     - ``acq_corr_bank``, ``acq_corr_engine``
+     - ``ENGINES`` despreaders of 28 taps, 17 pilot codes per slot
+   * - pilot delay line
+     - ``acq_pilot_delay``
+     - c_0 to c_15 of each sample, read back 112 samples later
+   * - differential detector
+     - ``acq_diff_detect``
+     - 16 products per sample on four time-shared multipliers
+   * - score chain
+     - ``acq_score_chain``
+     - S_0 to S_14 in SRAM, S_15 and its magnitude
+   * - capture buffer
+     - ``acq_capture``
+     - last 2,048 samples, read by the search
+   * - frequency search
+     - ``acq_freq_search``
+     - three hypotheses, energy choice, 128-bin transform
+   * - signalling decoder
+     - ``acq_sig_decode``
+     - derotation, Walsh transform, field and confirmation
+   * - controller
+     - ``acq_ctrl``
+     - arm, alarm, mark, search sequencing, report queue, correction output
+   * - ring slave
+     - ``acq_ring_slave``
+     - frames, register file, crossings to the core
+
+The special cells stand behind wrappers: ``acq_sram``
+(sky130_sram_2kbyte_1rw1r_32x512_8), ``acq_clock_gate``
+(sky130_fd_sc_hd__sdlclkp_4), ``acq_clock_mux`` (sky130_fd_sc_hd__mux2_4),
+``acq_sync`` (two-flop synchronizer) and ``acq_reset_sync``.
+
+Engine count
+~~~~~~~~~~~~
+
+``ENGINES`` is 4 or 5. Four engines give 20 code slots in five cycles for 17
+codes, so the block accepts one sample every fifth cycle (18 Msps). Five
+engines give a four-cycle slot and 22.5 Msps. The count is set by the first
+synthesis, to the value nearer 36,000 instances (run records, "Engine
+count").
+
+Memories
+~~~~~~~~
+
+All eight memories are sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 writes and
+port 1 reads. Read data leaves a macro after the falling edge and is
+registered at the next rising edge by a flop at the pins, with no logic
+between. Writes are full words, so ``wmask0`` is tied high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Word
+     - Address
+     - Per slot and macro
+   * - pilot delay
+     - PDL0, PDL1
+     - two 16-bit correlations (8-bit I, 8-bit Q)
+     - 4 (n mod 112) + w, w = 0..3
+     - 4 writes, 4 reads
+   * - score chain
+     - SC0 to SC3
+     - one partial (16-bit I, 16-bit Q)
+     - 4 (n mod 112) + s, s = stage within the macro
+     - up to 4 writes, 4 reads
+   * - capture
+     - CAP0, CAP1
+     - two consecutive samples
+     - word w = n[10:1] lies in CAP w[0] at address w[9:1]
+     - one write per two samples, reads only by the search
+
+PDL0 holds c_0 to c_7 and PDL1 holds c_8 to c_15. SC0 to SC3 hold the
+stages 0 to 3, 4 to 7, 8 to 11 and 12 to 14. A delay-line word is read in
+the slot in which its new value is written, and every read of an address is
+issued at least one cycle before the write of that address, so that the read
+returns the value from 112 samples earlier. The two ports of a macro never
+address one word in the same cycle; an assertion in ``acq_sram`` checks it
+in simulation. Three consecutive samples lie in one word of each capture
+macro, so the search reads one word of each per symbol and forms the three
+hypotheses at once. A capture write has priority over a search read on port
+0 and the read waits one cycle. Port 1 of the capture macros is unused, with
+``clk1`` tied low and ``csb1`` high.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The alarm must be offered within 20 cycles of the cycle in which sample m is
+valid at the port. Code 16 is computed in the first cycle of its slot, and
+c_15(n - 112) and S_14(n - 112) are read ahead, so the path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - port register
+     - 1
+   * - window shift
+     - 1
+   * - engine: tap select and three adder stages
+     - 3
+   * - rounding to 8 bits
+     - 1
+   * - product with c_15(n - 112), rounded to 12 bits
+     - 2
+   * - add S_14(n - 112)
+     - 1
+   * - magnitude estimate
+     - 2
+   * - compare, queue
+     - 1
+   * - report register
+     - 1
+   * - total
+     - 13, leaving 7
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``clk_core``
+     - south pin, chip PLL
+     - 11.111 ns
+     - all core flops, the 14 used SRAM clock pins, two gated branches
+   * - ``ring_clk``
+     - north pin, ring master
+     - 40 ns
+     - ring slave
+   * - ``scan_clk``
+     - south test pin
+     - 40 ns
+     - both trees, in shift mode only
+
+``acq_clock_mux`` at each functional root selects ``scan_clk`` when
+``test_mode`` is 1. The clock gates of the search and of the decoder take
+their enables from the controller and the search, and their test enable from
+``scan_en``. Both trees are balanced to the same insertion delay, with a
+target of 3.2 ns at the slow corner (limit 3.5 ns) and a skew target of 0.3 ns
+(limit 0.6 ns). No scheduled offset is planned, and any that closure adds is
+listed in the offset table.
+
+Crossings
+~~~~~~~~~
+
+* Configuration goes to the core as a held bus with a toggle handshake.
+  Each transfer carries the whole configuration.
+* Status goes to the ring as a held snapshot with a toggle handshake. It
+  carries the counters, the status bits, the last outcome, the core's
+  configuration and the core's reload request.
+* Single bits, and each domain's view of the other's reset, pass through
+  ``acq_sync``.
+* A receiver copies the sender's synchronized toggle into its own
+  last-seen flop while it sees the sender in reset, so a toggle that clears
+  with the sender's reset is never taken for a request. The toggle is delayed
+  two cycles behind the reset state on the receiving side, so the reset is
+  always seen first.
+* Each crossing path is bounded by set_max_delay 11.1 ns in the constraints.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low. Each goes
+through its own ``acq_reset_sync``, which asserts and releases the internal
+reset on the second rising edge of its clock, so both edges are timed. The
+internal reset clears the flops of its domain. While ``test_mode`` is 1 the
+internal resets are held released. The outcome of a reset of one domain
+alone, and the first cycle that accepts an access after each release, are
+in the interface document.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Case analysis
+   * - functional
+     - ``constraints/acq_func.sdc``
+     - ``clk_core``, ``ring_clk``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - scan shift
+     - ``constraints/acq_shift.sdc``
+     - ``scan_clk``
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Every flop is a scan flop, in eight chains. Chain 7 holds the ring domain and
+chains 0 to 6 the core domain, stitched by placement, so no chain crosses
+trees and no lockup latch is needed. No chain ends on the first stage of a
+synchronizer. The SRAMs are outside the chains.
