@@ -194,7 +194,9 @@ holds four records. Room is the number of free entries less those reserved.
   outcome) and the engine is armed. Otherwise the engine stays unarmed and
   ``REFUSED_ARMS`` counts the request.
 * A switch strobe ends the current arm and frees its unused reservation.
-* A lock ends the current arm.
+* A lock ends the arm under which its alarm was raised, if that arm is
+  still in force, and frees its unused reservation. A lock from a search
+  whose arm has already ended leaves the current arm alone.
 * A fail record leaves the engine armed with the pair reserved for the next
   alarm. If no pair could be reserved by then, the arm ends and
   ``REFUSED_ARMS`` counts it.

@@ -161,7 +161,10 @@ Let X' = X(k*) >>> 15 (each part, 12 bits). For i = 0 to 15, with
 D_i = C_(2i+1)(h*):
 
 * u_i = (D_i x conj(X')) >>> 11, each part: the phase of P0 is removed.
-* q_i = (k* (2i + 1)) mod 256, and
+* q_i = (k_s (2i + 1)) mod 256, where k_s is k* read as a signed 7-bit
+  number (k* - 128 when k* >= 64). The unsigned bin would turn the angle by
+  half a cycle for every negative offset and flip the sign of every r_i.
+  Then
   r_i = (u_i,I Tc(q_i) + u_i,Q Ts(q_i)) >>> 9, the real part after the
   frequency offset is removed at the centre of CW_i.
 * H(j) = sum over i of r_i (-1)^popcount(i AND j), for j = 0..15.

@@ -1,0 +1,97 @@
+// Capture buffer of the last 2,048 accepted samples, two samples per word.
+module acq_capture (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        sample_accept,
+  input  logic [15:0] sample_data,
+  input  logic [11:0] sample_index,
+  input  logic        capture_read_request,
+  input  logic [9:0]  capture_read_word,
+  output logic        capture_read_grant,
+  output logic [31:0] capture_read_data_0,
+  output logic [31:0] capture_read_data_1
+);
+
+  logic [15:0] even_sample_q;
+  logic [1:0]  write_request;
+  logic [1:0]  read_grant;
+  logic [1:0]  port_enable_q;
+  logic [1:0]  port_write_q;
+  logic [8:0]  port_address_q [2];
+  logic [31:0] port_write_data_q;
+  logic [31:0] port_read_data [2];
+  logic [31:0] read_data_q [2];
+
+  // SAMPLE PAIRING
+  always_ff @(posedge clk) begin
+    if (sample_accept && !sample_index[0]) begin
+      even_sample_q <= sample_data;
+    end
+  end
+
+  // PORT 0 ARBITRATION
+  // A write takes the port, and the search holds its request until the next cycle.
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      write_request[macro] = sample_accept && sample_index[0] && (sample_index[1] == macro[0]);
+      read_grant[macro] = capture_read_request && (capture_read_word[0] == macro[0]) && !write_request[macro];
+    end
+  end
+
+  assign capture_read_grant = |read_grant;
+
+  // PIN REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_enable_q <= 2'b00;
+      port_write_q <= 2'b00;
+    end else begin
+      port_enable_q <= write_request | read_grant;
+      port_write_q <= write_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 2; macro++) begin
+      port_address_q[macro] <= write_request[macro] ? sample_index[10:2] : capture_read_word[9:1];
+    end
+    if (sample_accept && sample_index[0]) begin
+      port_write_data_q <= {sample_data, even_sample_q};
+    end
+  end
+
+  // MACROS
+  acq_sram #(.PORT1_USED(1'b0)) u_ram_0 (
+    .clk              (clk),
+    .port0_enable     (port_enable_q[0]),
+    .port0_write      (port_write_q[0]),
+    .port0_address    (port_address_q[0]),
+    .port0_write_data (port_write_data_q),
+    .port0_read_data  (port_read_data[0]),
+    .port1_enable     (1'b0),
+    .port1_address    (9'd0),
+    .port1_read_data  ()
+  );
+
+  acq_sram #(.PORT1_USED(1'b0)) u_ram_1 (
+    .clk              (clk),
+    .port0_enable     (port_enable_q[1]),
+    .port0_write      (port_write_q[1]),
+    .port0_address    (port_address_q[1]),
+    .port0_write_data (port_write_data_q),
+    .port0_read_data  (port_read_data[1]),
+    .port1_enable     (1'b0),
+    .port1_address    (9'd0),
+    .port1_read_data  ()
+  );
+
+  // READ DATA AT THE PINS
+  always_ff @(posedge clk) begin
+    read_data_q[0] <= port_read_data[0];
+    read_data_q[1] <= port_read_data[1];
+  end
+
+  assign capture_read_data_0 = read_data_q[0];
+  assign capture_read_data_1 = read_data_q[1];
+
+endmodule

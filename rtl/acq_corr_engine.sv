@@ -1,0 +1,88 @@
+// Despreader of 28 taps with one pilot code per cycle and 8-bit rounding.
+module acq_corr_engine (
+  input  logic              clk,
+  input  logic [27:0][15:0] taps,             // tap t holds x(n - 54 + 2t) as {I, Q}
+  input  logic [27:0]       tap_swap,
+  input  logic [27:0]       tap_negate_i,
+  input  logic [27:0]       tap_negate_q,
+  input  logic [4:0]        negate_count_i,
+  input  logic [4:0]        negate_count_q,
+  output logic [15:0]       correlation       // r8 of c(n) as {I, Q}
+);
+
+  // TAP SELECT AND PAIRS
+  // A negated tap is only inverted here. The missing +1 of every inverted tap
+  // is added once, as the negation count, in the next stage.
+  logic signed [8:0] pair_i_q [14];
+  logic signed [8:0] pair_q_q [14];
+  logic [4:0] count_i_q;
+  logic [4:0] count_q_q;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 14; j++) begin
+      logic signed [7:0] term_i [2];
+      logic signed [7:0] term_q [2];
+      for (int half = 0; half < 2; half++) begin
+        logic [7:0] sample_i;
+        logic [7:0] sample_q;
+        sample_i = taps[2 * j + half][15:8];
+        sample_q = taps[2 * j + half][7:0];
+        term_i[half] = tap_swap[2 * j + half] ? sample_q : sample_i;
+        term_q[half] = tap_swap[2 * j + half] ? sample_i : sample_q;
+        if (tap_negate_i[2 * j + half])
+          term_i[half] = ~term_i[half];
+        if (tap_negate_q[2 * j + half])
+          term_q[half] = ~term_q[half];
+      end
+      pair_i_q[j] <= 9'(term_i[0]) + 9'(term_i[1]);
+      pair_q_q[j] <= 9'(term_q[0]) + 9'(term_q[1]);
+    end
+    count_i_q <= negate_count_i;
+    count_q_q <= negate_count_q;
+  end
+
+  // QUADS AND OCTETS
+  logic signed [10:0] octet_i_q [4];
+  logic signed [10:0] octet_q_q [4];
+
+  always_ff @(posedge clk) begin
+    logic signed [9:0] quad_i [8];
+    logic signed [9:0] quad_q [8];
+    for (int j = 0; j < 7; j++) begin
+      quad_i[j] = 10'(pair_i_q[2 * j]) + 10'(pair_i_q[2 * j + 1]);
+      quad_q[j] = 10'(pair_q_q[2 * j]) + 10'(pair_q_q[2 * j + 1]);
+    end
+    quad_i[7] = 10'(signed'({1'b0, count_i_q}));
+    quad_q[7] = 10'(signed'({1'b0, count_q_q}));
+    for (int j = 0; j < 4; j++) begin
+      octet_i_q[j] <= 11'(quad_i[2 * j]) + 11'(quad_i[2 * j + 1]);
+      octet_q_q[j] <= 11'(quad_q[2 * j]) + 11'(quad_q[2 * j + 1]);
+    end
+  end
+
+  // FULL SUM
+  logic signed [12:0] sum_i_q;
+  logic signed [12:0] sum_q_q;
+
+  always_ff @(posedge clk) begin
+    sum_i_q <= (13'(octet_i_q[0]) + 13'(octet_i_q[1])) + (13'(octet_i_q[2]) + 13'(octet_i_q[3]));
+    sum_q_q <= (13'(octet_q_q[0]) + 13'(octet_q_q[1])) + (13'(octet_q_q[2]) + 13'(octet_q_q[3]));
+  end
+
+  // ROUNDING TO 8 BITS
+  function automatic logic [7:0] round8(input logic signed [12:0] value);
+    logic signed [12:0] biased;
+    logic signed [8:0] shifted;
+    biased = value + 13'sd8;
+    shifted = 9'(biased >>> 4);
+    if (shifted > 9'sd127)
+      return 8'sd127;
+    if (shifted < -9'sd127)
+      return -8'sd127;
+    return shifted[7:0];
+  endfunction
+
+  always_ff @(posedge clk)
+    correlation <= {round8(sum_i_q), round8(sum_q_q)};
+
+endmodule

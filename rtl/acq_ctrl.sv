@@ -1,0 +1,491 @@
+// Controller for arming, alarms, the mark, search sequencing and the report queue.
+module acq_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        ctl_arm,
+  input  logic        ctl_switch_window,
+  input  logic        ctl_report_ready,
+  output logic [31:0] ctl_report_data,
+  output logic        ctl_report_valid,
+
+  output logic [15:0] fe_corr_freq,
+  output logic [11:0] fe_corr_timing,
+  output logic        fe_corr_valid,
+
+  input  logic        slot_error,
+  input  logic        score_valid,
+  input  logic [16:0] score,
+  input  logic [11:0] score_index,
+
+  input  logic [16:0] alarm_threshold,
+  input  logic [31:0] config_dft_threshold,
+  input  logic [23:0] config_wht_threshold,
+
+  output logic        search_clock_enable,
+  output logic        search_start,
+  output logic [11:0] search_mark,
+  output logic        search_abort,
+  output logic [31:0] dft_threshold,
+  output logic [23:0] wht_threshold,
+  input  logic        search_done,
+  input  logic        search_locked,
+  input  logic [1:0]  search_reason,
+  input  logic [2:0]  search_field,
+  input  logic [6:0]  search_bin,
+  input  logic [1:0]  search_hypothesis,
+  input  logic [11:0] search_timing,
+  input  logic [15:0] search_freq,
+
+  output logic        status_armed,
+  output logic        status_busy,
+  output logic        status_primed,
+  output logic [2:0]  status_queue_count,
+  output logic [15:0] refused_arms,
+  output logic [15:0] ignored_alarms,
+  output logic [15:0] locks,
+  output logic [15:0] fails,
+  output logic [15:0] slot_errors,
+  output logic [31:0] last_outcome
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam logic [10:0] PRIMING_SAMPLES = 11'd1850;
+  localparam logic [3:0] MARK_WINDOW = 4'd8;
+  localparam logic [3:0] START_OFFSET = 4'd11;
+  localparam logic [1:0] GATE_TAIL = 2'd3;
+
+  localparam logic [3:0] TYPE_ALARM = 4'd1;
+  localparam logic [3:0] TYPE_LOCK = 4'd2;
+  localparam logic [3:0] TYPE_FAIL = 4'd3;
+  localparam logic [31:0] SUPERSEDED_RECORD = {TYPE_FAIL, 24'd0, 2'd3, 2'd0};
+
+  // PORT REGISTERS
+
+  logic arm_q;
+  logic switch_q;
+  logic slot_error_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_q <= 1'b0;
+      switch_q <= 1'b0;
+      slot_error_q <= 1'b0;
+    end else begin
+      arm_q <= ctl_arm;
+      switch_q <= ctl_switch_window;
+      slot_error_q <= slot_error;
+    end
+  end
+
+  // SCORE STAGE
+
+  logic        score_valid_q;
+  logic [16:0] score_q;
+  logic [11:0] score_index_q;
+  logic        above_threshold_q;
+  logic        above_mark_q;
+  logic        eligible_q;
+  logic [10:0] scored_count_q;           // scores since the core reset, up to 1,850
+  logic [16:0] mark_score_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_valid_q <= 1'b0;
+      score_q <= '0;
+      score_index_q <= '0;
+      above_threshold_q <= 1'b0;
+      above_mark_q <= 1'b0;
+      eligible_q <= 1'b0;
+      scored_count_q <= '0;
+    end else begin
+      score_valid_q <= score_valid;
+      if (score_valid) begin
+        score_q <= score;
+        score_index_q <= score_index;
+        above_threshold_q <= score > alarm_threshold;
+        above_mark_q <= score > mark_score_q;
+        eligible_q <= scored_count_q >= PRIMING_SAMPLES - 11'd1;
+        if (scored_count_q != PRIMING_SAMPLES) begin
+          scored_count_q <= scored_count_q + 11'd1;
+        end
+      end
+    end
+  end
+
+  // DECISION
+
+  logic        armed_q;
+  logic        pair_q;                   // two entries held for the next alarm
+  logic        busy_q;                   // from the alarm until its outcome is queued
+  logic        owned_q;                  // the arm of the current alarm is still in force
+  logic        running_q;                // search started and not yet done or aborted
+  logic [3:0]  offset_q;                 // samples since the alarm, saturating
+  logic [11:0] mark_index_q;
+  logic [2:0]  count_q;
+  logic [1:0]  push_count_q;             // records on their way into the queue
+
+  logic        armed_d;
+  logic        pair_d;
+  logic        busy_d;
+  logic        owned_d;
+  logic        running_d;
+  logic [3:0]  offset_d;
+  logic [11:0] mark_index_d;
+  logic [16:0] mark_score_d;
+  logic        start_d;
+  logic        abort_d;
+  logic        lock_d;
+
+  logic [1:0]  push_count;
+  logic [31:0] push_first;
+  logic [31:0] push_second;
+  logic        outcome_load;
+  logic [31:0] outcome_record;
+  logic [31:0] search_record;
+  logic [31:0] alarm_record;
+
+  logic [1:0]  refused_events;
+  logic        ignored_event;
+  logic        lock_event;
+  logic        fail_event;
+
+  logic [3:0]  sample_offset;
+  logic        in_window;
+  logic        superseded;
+
+  assign search_record = {search_locked ? TYPE_LOCK : TYPE_FAIL, search_field, search_bin, search_hypothesis,
+                          search_timing, search_locked ? 2'd0 : search_reason, 2'd0};
+  assign alarm_record = {TYPE_ALARM, score_index_q, score_q[15:0]};
+  assign sample_offset = (offset_q == 4'hF) ? offset_q : offset_q + 4'd1;
+  assign in_window = sample_offset <= MARK_WINDOW;
+
+  // A pair fits when the filled and reserved entries, with no pair held, leave two free. Pushes only turn
+  // reserved entries into filled ones, so counting those in flight keeps the sum exact.
+  function automatic logic pair_fits(input logic [2:0] count, input logic [1:0] pending, input logic [1:0] pushes,
+                                     input logic busy);
+    logic [3:0] used;
+    used = {1'b0, count} + {2'b00, pending} + {2'b00, pushes} + {3'b000, busy};
+    return used <= 4'(QUEUE_DEPTH - 2);
+  endfunction
+
+  always_comb begin
+    armed_d = armed_q;
+    pair_d = pair_q;
+    busy_d = busy_q;
+    owned_d = owned_q;
+    running_d = running_q;
+    offset_d = offset_q;
+    mark_index_d = mark_index_q;
+    mark_score_d = mark_score_q;
+    start_d = 1'b0;
+    abort_d = 1'b0;
+    lock_d = 1'b0;
+    push_count = 2'd0;
+    push_first = '0;
+    push_second = '0;
+    outcome_load = 1'b0;
+    outcome_record = search_record;
+    refused_events = 2'd0;
+    ignored_event = 1'b0;
+    lock_event = 1'b0;
+    fail_event = 1'b0;
+    superseded = 1'b0;
+
+    // search outcome
+    if (search_done && running_q) begin
+      running_d = 1'b0;
+      busy_d = 1'b0;
+      push_count = 2'd1;
+      push_first = search_record;
+      outcome_load = 1'b1;
+      if (search_locked) begin
+        lock_event = 1'b1;
+        lock_d = 1'b1;
+        // A lock ends only the arm that raised its alarm, not one given during the search.
+        if (owned_q) begin
+          armed_d = 1'b0;
+          pair_d = 1'b0;
+        end
+      end else begin
+        fail_event = 1'b1;
+        if (armed_d && !pair_d) begin
+          if (pair_fits(count_q, push_count_q, push_count, busy_d)) begin
+            pair_d = 1'b1;
+          end else begin
+            armed_d = 1'b0;
+            refused_events = refused_events + 2'd1;
+          end
+        end
+      end
+    end
+
+    // switch strobe before arm
+    if (switch_q) begin
+      armed_d = 1'b0;
+      pair_d = 1'b0;
+      owned_d = 1'b0;
+    end
+
+    if (arm_q) begin
+      pair_d = 1'b0;
+      owned_d = 1'b0;
+      if (pair_fits(count_q, push_count_q, push_count, busy_d)) begin
+        armed_d = 1'b1;
+        pair_d = 1'b1;
+      end else begin
+        armed_d = 1'b0;
+        refused_events = refused_events + 2'd1;
+      end
+    end
+
+    // score of one sample
+    if (score_valid_q) begin
+      if (busy_d) begin
+        // Scores above the threshold inside the mark window only move the mark and count as ignored alarms.
+        if (in_window) begin
+          if (above_mark_q) begin
+            mark_index_d = score_index_q;
+            mark_score_d = score_q;
+          end
+          ignored_event = above_threshold_q;
+        end else if (above_threshold_q && above_mark_q && pair_d) begin
+          superseded = 1'b1;
+          abort_d = running_q;
+          running_d = 1'b0;
+          fail_event = 1'b1;
+          outcome_load = 1'b1;
+          outcome_record = SUPERSEDED_RECORD;
+          push_count = 2'd2;
+          push_first = SUPERSEDED_RECORD;
+          push_second = alarm_record;
+          pair_d = 1'b0;
+          owned_d = 1'b1;
+          offset_d = 4'd0;
+          mark_index_d = score_index_q;
+          mark_score_d = score_q;
+        end else begin
+          ignored_event = above_threshold_q;
+          if (sample_offset == START_OFFSET) begin
+            start_d = 1'b1;
+            running_d = 1'b1;
+          end
+        end
+        if (!superseded) begin
+          offset_d = sample_offset;
+        end
+      end else if (above_threshold_q && armed_d && pair_d && eligible_q) begin
+        push_count = push_count + 2'd1;
+        if (push_count == 2'd1) begin
+          push_first = alarm_record;
+        end else begin
+          push_second = alarm_record;
+        end
+        pair_d = 1'b0;
+        busy_d = 1'b1;
+        owned_d = 1'b1;
+        offset_d = 4'd0;
+        mark_index_d = score_index_q;
+        mark_score_d = score_q;
+      end
+    end
+
+    // next pair while busy
+    if (armed_d && !pair_d && pair_fits(count_q, push_count_q, push_count, busy_d)) begin
+      pair_d = 1'b1;
+    end
+  end
+
+  // SEARCH HANDSHAKE
+
+  logic [1:0] gate_tail_q;
+  logic [1:0] gate_tail_d;
+
+  // The search clock runs a few cycles past done, so the search's own done pulse clears before its
+  // clock stops. Otherwise done would still be high when the clock next starts.
+  always_comb begin
+    gate_tail_d = (gate_tail_q != 2'd0) ? gate_tail_q - 2'd1 : 2'd0;
+    if (busy_q && !busy_d) begin
+      gate_tail_d = GATE_TAIL;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_q <= 1'b0;
+      pair_q <= 1'b0;
+      busy_q <= 1'b0;
+      owned_q <= 1'b0;
+      running_q <= 1'b0;
+      offset_q <= '0;
+      mark_index_q <= '0;
+      mark_score_q <= '0;
+      gate_tail_q <= '0;
+      search_clock_enable <= 1'b0;
+      search_start <= 1'b0;
+      search_abort <= 1'b0;
+      dft_threshold <= '0;
+      wht_threshold <= '0;
+    end else begin
+      armed_q <= armed_d;
+      pair_q <= pair_d;
+      busy_q <= busy_d;
+      owned_q <= owned_d;
+      running_q <= running_d;
+      offset_q <= offset_d;
+      mark_index_q <= mark_index_d;
+      mark_score_q <= mark_score_d;
+      gate_tail_q <= gate_tail_d;
+      search_clock_enable <= busy_d || (gate_tail_d != 2'd0);
+      search_start <= start_d;
+      search_abort <= abort_d;
+      if (start_d) begin
+        dft_threshold <= config_dft_threshold;
+        wht_threshold <= config_wht_threshold;
+      end
+    end
+  end
+
+  assign search_mark = mark_index_q;
+
+  // PUSH STAGE
+
+  logic [31:0] push_first_q;
+  logic [31:0] push_second_q;
+  logic        lock_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_count_q <= '0;
+      push_first_q <= '0;
+      push_second_q <= '0;
+      lock_q <= 1'b0;
+    end else begin
+      push_count_q <= push_count;
+      push_first_q <= push_first;
+      push_second_q <= push_second;
+      lock_q <= lock_d;
+    end
+  end
+
+  // REPORT QUEUE
+
+  // Entry 0 is the port register. The ready pin only selects between two precomputed next states,
+  // because a registered ready would offer a taken record twice.
+  logic [31:0] entry_q [QUEUE_DEPTH];
+  logic [31:0] entry_hold [QUEUE_DEPTH];
+  logic [31:0] entry_pop [QUEUE_DEPTH];
+  logic [2:0]  count_hold;
+  logic [2:0]  count_pop;
+  logic        pop;
+
+  always_comb begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      entry_hold[index] = entry_q[index];
+      entry_pop[index] = (index < QUEUE_DEPTH - 1) ? entry_q[index + 1] : entry_q[index];
+      if (push_count_q != 2'd0 && index == int'(count_q)) begin
+        entry_hold[index] = push_first_q;
+      end
+      if (push_count_q == 2'd2 && index == int'(count_q) + 1) begin
+        entry_hold[index] = push_second_q;
+      end
+      if (push_count_q != 2'd0 && index == int'(count_q) - 1) begin
+        entry_pop[index] = push_first_q;
+      end
+      if (push_count_q == 2'd2 && index == int'(count_q)) begin
+        entry_pop[index] = push_second_q;
+      end
+    end
+    count_hold = count_q + {1'b0, push_count_q};
+    count_pop = count_hold - 3'd1;
+  end
+
+  assign pop = ctl_report_valid && ctl_report_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        entry_q[index] <= '0;
+      end
+      count_q <= '0;
+      ctl_report_valid <= 1'b0;
+    end else begin
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        entry_q[index] <= pop ? entry_pop[index] : entry_hold[index];
+      end
+      count_q <= pop ? count_pop : count_hold;
+      ctl_report_valid <= pop ? (count_pop != 3'd0) : (count_hold != 3'd0);
+    end
+  end
+
+  assign ctl_report_data = entry_q[0];
+
+  // Reservations keep filled plus reserved entries within the depth, so a push always finds a free entry.
+  queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, count_q} + {2'b00, push_count_q} <= 4'(QUEUE_DEPTH));
+
+  // CORRECTION OUTPUT
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_corr_freq <= '0;
+      fe_corr_timing <= '0;
+      fe_corr_valid <= 1'b0;
+    end else begin
+      fe_corr_valid <= lock_q;
+      if (lock_q) begin
+        fe_corr_freq <= search_freq;
+        fe_corr_timing <= search_timing;
+      end
+    end
+  end
+
+  // COUNTERS
+
+  logic [1:0] refused_events_q;
+  logic       ignored_event_q;
+  logic       lock_event_q;
+  logic       fail_event_q;
+
+  function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [1:0] step);
+    logic [16:0] sum;
+    sum = {1'b0, value} + {15'd0, step};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_events_q <= '0;
+      ignored_event_q <= 1'b0;
+      lock_event_q <= 1'b0;
+      fail_event_q <= 1'b0;
+      refused_arms <= '0;
+      ignored_alarms <= '0;
+      locks <= '0;
+      fails <= '0;
+      slot_errors <= '0;
+      last_outcome <= '0;
+    end else begin
+      refused_events_q <= refused_events;
+      ignored_event_q <= ignored_event;
+      lock_event_q <= lock_event;
+      fail_event_q <= fail_event;
+      refused_arms <= saturating_add(refused_arms, refused_events_q);
+      ignored_alarms <= saturating_add(ignored_alarms, {1'b0, ignored_event_q});
+      locks <= saturating_add(locks, {1'b0, lock_event_q});
+      fails <= saturating_add(fails, {1'b0, fail_event_q});
+      slot_errors <= saturating_add(slot_errors, {1'b0, slot_error_q});
+      if (outcome_load) begin
+        last_outcome <= outcome_record;
+      end
+    end
+  end
+
+  // STATUS
+
+  assign status_armed = armed_q;
+  assign status_busy = busy_q;
+  assign status_primed = scored_count_q == PRIMING_SAMPLES;
+  assign status_queue_count = count_q;
+
+endmodule

@@ -1,0 +1,177 @@
+// Score chain over the 16 pilot products, its partial sums in SRAM, and the score.
+module acq_score_chain (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             sample_accept,
+  input  logic [6:0]       sample_row,
+  input  logic [3:0][23:0] product,        // lane outputs, cycle 8 + step
+  output logic             score_valid,
+  output logic [16:0]      score,
+  output logic [11:0]      score_index
+);
+
+  // Lane m adds p_(4m + step) in cycle 8 + step and writes the partial to
+  // word step of SCm. Lane 3 adds p_15, p_12, p_13 and p_14, and its first
+  // sum is S_15, which is not stored. Word s of SCm holds S_(4m + s).
+
+  // SLOT TIMING
+  // stage_q[j] is high in cycle j of a sample, counted from the cycle in
+  // which its valid was at the port.
+  logic [11:3] stage_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      stage_q <= '0;
+    else
+      stage_q <= {stage_q[10:3], sample_accept};
+
+  // MACROS
+  // Reads in cycles 6 to 9 return S_(k-1)(n - 112) in cycle 8 + step of the
+  // lane that needs it. SC2 is busy in the step in which lane 3 needs S_11,
+  // so S_11 is read in cycle 6 and held one cycle. Every word is read before
+  // its write in cycles 9 to 12.
+  localparam logic [3:0][3:0][1:0] READ_WORD = '{
+    '{2'd1, 2'd0, 2'd0, 2'd2},            // SC3: idle in cycle 7
+    '{2'd2, 2'd1, 2'd0, 2'd3},
+    '{2'd2, 2'd1, 2'd0, 2'd3},
+    '{2'd2, 2'd1, 2'd0, 2'd3}
+  };
+  localparam logic [3:0][3:0] READ_USED = '{4'b1101, 4'b1111, 4'b1111, 4'b1111};
+
+  logic [3:0][31:0] read_q;
+  logic [3:0][16:0] lane_sum_i_q;
+  logic [3:0][16:0] lane_sum_q_q;
+
+  for (genvar macro = 0; macro < 4; macro++) begin : g_macro
+    logic        read_enable_q;
+    logic [8:0]  read_address_q;
+    logic        write_enable_q;
+    logic [8:0]  write_address_q;
+    logic [31:0] read_data;
+    logic        write_start;
+    logic        write_next;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        read_enable_q <= 1'b0;
+      else
+        read_enable_q <= |(stage_q[8:5] & READ_USED[macro]);
+
+    always_ff @(posedge clk)
+      for (int step = 0; step < 4; step++)
+        if (stage_q[5 + step]) begin
+          read_address_q[1:0] <= READ_WORD[macro][step];
+          if (step == 0)
+            read_address_q[8:2] <= sample_row;
+        end
+
+    // SC3 has no word for S_15, so its writes start one cycle later.
+    if (macro == 3) begin : g_short
+      assign write_start = stage_q[9];
+      assign write_next = |stage_q[11:10];
+    end else begin : g_full
+      assign write_start = stage_q[8];
+      assign write_next = |stage_q[11:9];
+    end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        write_enable_q <= 1'b0;
+      else
+        write_enable_q <= write_start || write_next;
+
+    always_ff @(posedge clk)
+      if (write_start)
+        write_address_q <= {read_address_q[8:2], 2'd0};
+      else if (write_next)
+        write_address_q[1:0] <= write_address_q[1:0] + 2'd1;
+
+    acq_sram u_ram (
+      .clk              (clk),
+      .port0_enable     (write_enable_q),
+      .port0_write      (1'b1),
+      .port0_address    (write_address_q),
+      .port0_write_data ({lane_sum_i_q[macro][15:0], lane_sum_q_q[macro][15:0]}),
+      .port0_read_data  (),
+      .port1_enable     (read_enable_q),
+      .port1_address    (read_address_q),
+      .port1_read_data  (read_data)
+    );
+
+    always_ff @(posedge clk)
+      read_q[macro] <= read_data;
+  end
+
+  // S_11 HOLD
+  logic [31:0] stage_11_q;
+
+  always_ff @(posedge clk)
+    if (stage_q[8])
+      stage_11_q <= read_q[2];
+
+  // LANE SUMS
+  // S_0 is p_0 alone. The sums are the write data of the macros, and lane 3
+  // keeps the 17-bit S_15 for the magnitude.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [31:0] previous;
+
+    always_comb begin
+      if (stage_q[8]) begin
+        if (lane == 0)
+          previous = '0;
+        else if (lane == 3)
+          previous = read_q[3];
+        else
+          previous = read_q[lane - 1];
+      end else if (lane == 3 && stage_q[9]) begin
+        previous = stage_11_q;
+      end else begin
+        previous = read_q[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_sum_i_q[lane] <= 17'(signed'(previous[31:16])) + 17'(signed'(product[lane][23:12]));
+      lane_sum_q_q[lane] <= 17'(signed'(previous[15:0])) + 17'(signed'(product[lane][11:0]));
+    end
+  end
+
+  // MAGNITUDE
+  // mag = ((15 A) >> 4) + ((15 B) >> 5) with A and B the larger and smaller
+  // of |I| and |Q| of S_15.
+  logic [15:0] larger_q;
+  logic [15:0] smaller_q;
+  logic [16:0] magnitude;
+
+  always_ff @(posedge clk) begin
+    logic [16:0] absolute_i;
+    logic [16:0] absolute_q;
+    absolute_i = lane_sum_i_q[3][16] ? 17'(-lane_sum_i_q[3][16:0]) : lane_sum_i_q[3][16:0];
+    absolute_q = lane_sum_q_q[3][16] ? 17'(-lane_sum_q_q[3][16:0]) : lane_sum_q_q[3][16:0];
+    if (absolute_i >= absolute_q) begin
+      larger_q <= absolute_i[15:0];
+      smaller_q <= absolute_q[15:0];
+    end else begin
+      larger_q <= absolute_q[15:0];
+      smaller_q <= absolute_i[15:0];
+    end
+  end
+
+  assign magnitude = 17'((20'(larger_q) * 20'd15) >> 4) + 17'((20'(smaller_q) * 20'd15) >> 5);
+
+  // SCORE OUTPUT
+  // The index counts scores, which come one per accepted sample and in order.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      score_valid <= 1'b0;
+      score <= '0;
+      score_index <= 12'hfff;
+    end else begin
+      score_valid <= stage_q[10];
+      if (stage_q[10]) begin
+        score <= magnitude;
+        score_index <= score_index + 12'd1;
+      end
+    end
+
+endmodule

@@ -1,0 +1,74 @@
+// Front-end port register, slot rule and the 56-sample window.
+module acq_window #(
+  parameter int ENGINES = 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [7:0]        fe_sample_i,
+  input  logic [7:0]        fe_sample_q,
+  input  logic              fe_sample_valid,
+  output logic              sample_accept,
+  output logic [15:0]       sample_data,     // {I, Q}
+  output logic [11:0]       sample_index,
+  output logic [6:0]        sample_row,      // n mod 112
+  output logic              slot_error,
+  output logic [55:0][15:0] window          // position p holds x(n - p)
+);
+
+  localparam int SLOT_LENGTH = (17 + ENGINES - 1) / ENGINES;
+
+  // PORT REGISTER
+  logic        port_valid_q;
+  logic [15:0] port_data_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      port_valid_q <= 1'b0;
+    else
+      port_valid_q <= fe_sample_valid;
+
+  always_ff @(posedge clk)
+    port_data_q <= {fe_sample_i, fe_sample_q};
+
+  // SLOT RULE
+  // A dropped valid does not restart the guard, because only accepted
+  // samples open a slot.
+  logic [2:0] guard_q;
+  logic       accept;
+
+  assign accept = port_valid_q && guard_q == 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      guard_q <= 3'd0;
+    else if (accept)
+      guard_q <= 3'(SLOT_LENGTH - 1);
+    else if (guard_q != 3'd0)
+      guard_q <= guard_q - 3'd1;
+
+  // SAMPLE COUNTERS
+  // The row counts modulo 112 on its own, since 4096 is not a multiple of 112
+  // and the wrapped index would break the delay lines.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sample_accept <= 1'b0;
+      slot_error <= 1'b0;
+      sample_index <= 12'hfff;
+      sample_row <= 7'd111;
+    end else begin
+      sample_accept <= accept;
+      slot_error <= port_valid_q && !accept;
+      if (accept) begin
+        sample_index <= sample_index + 12'd1;
+        sample_row <= (sample_row == 7'd111) ? 7'd0 : sample_row + 7'd1;
+      end
+    end
+
+  // WINDOW
+  always_ff @(posedge clk)
+    if (accept)
+      window <= {window[54:0], port_data_q};
+
+  assign sample_data = window[0];
+
+endmodule

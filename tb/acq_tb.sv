@@ -1,0 +1,1326 @@
+`timescale 1ns / 1ps
+
+module acq_tb;
+  import acq_model_pkg::*;
+  import acq_stimulus_pkg::*;
+
+  // THRESHOLDS
+  // Chosen with the model at a noise of 24 LSB rms per component. Noise alone
+  // gave a highest score of 284 in 200,000 samples, and -10 dB frames gave
+  // peaks of 317 and up in 200 frames, so the alarm sits at 300. Transform
+  // peaks were at most 1.44e6 on noise and at least 1.78e6 on -10 dB frames,
+  // and Walsh peaks at most 23 on noise and at least 62 on frames.
+  localparam longint ALARM_LEVEL = 300;
+  localparam longint DFT_LEVEL = 1_600_000;
+  localparam longint WHT_LEVEL = 40;
+  localparam real NOISE_VARIANCE = 1152.0;  // complex, 24 LSB rms per part
+
+  // LIMITS
+  localparam int ALARM_LATENCY_LIMIT = 20;
+  localparam int REPORT_LATENCY_LIMIT = 3000;
+  localparam int MODEL_DELAY = 80;           // cycles the model runs behind the ports
+  localparam int DECISION_FIRST = 2;         // a score is compared 2 to 20 cycles after its valid
+  localparam int DECISION_LAST = 20;
+  localparam int RING_RELOAD_CYCLES = 16;
+  localparam longint WATCHDOG_CYCLES = 400_000;
+
+  // PORTS
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  logic [7:0] scan_out;
+  logic [7:0] fe_sample_i = 8'd0;
+  logic [7:0] fe_sample_q = 8'd0;
+  logic fe_sample_valid = 1'b0;
+  logic [15:0] fe_corr_freq;
+  logic [11:0] fe_corr_timing;
+  logic fe_corr_valid;
+  logic [31:0] ctl_report_data;
+  logic ctl_report_valid;
+  logic ctl_report_ready = 1'b1;
+  logic ctl_arm = 1'b0;
+  logic ctl_switch_window = 1'b0;
+  logic [7:0] ring_in_data = 8'd0;
+  logic ring_in_frame = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_frame;
+
+  acq dut (.*);
+
+  // RUN STATE
+  string test_name;
+  longint unsigned seed;
+  real period_ns;
+  int errors = 0;
+  bit verbose = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  acq_predictor model;
+  acq_signal signal;
+  acq_random random;
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR [cycle %0d] %s", cycle, message);
+  endtask
+
+  function automatic string describe(logic [31:0] record);
+    case (record[31:28])
+      RECORD_ALARM: return $sformatf("%08h (alarm m=%0d score=%0d)", record, record[27:16], record[15:0]);
+      RECORD_LOCK, RECORD_FAIL:
+        return $sformatf("%08h (%s f=%0d k=%0d h+1=%0d timing=%0d reason=%0d)", record,
+                         (record[31:28] == RECORD_LOCK) ? "lock" : "fail", record[27:25], record[24:18],
+                         record[17:16], record[15:4], record[3:2]);
+      default: return $sformatf("%08h (unknown type)", record);
+    endcase
+  endfunction
+
+  // CLOCKS
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 11.111;
+    period_ps = int'($floor(period_ns * 1000.0 + 0.5));
+    high_ps = period_ps / 2;
+    forever begin
+      #(high_ps / 1000.0) clk_core = 1'b1;
+      #((period_ps - high_ps) / 1000.0) clk_core = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    #13.7;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  // TIMELINE OF PORT EVENTS FOR THE MODEL
+  typedef enum int {
+    ITEM_SAMPLE, ITEM_DROP, ITEM_ARM, ITEM_SWITCH, ITEM_ARM_SWITCH, ITEM_TRANSFER, ITEM_APPEAR, ITEM_PULSE,
+    ITEM_CORE_RESET, ITEM_CORE_RELEASE, ITEM_CONFIG
+  } item_kind_t;
+
+  typedef struct {
+    item_kind_t kind;
+    longint cycle;
+    int position;
+    int sample_i;
+    int sample_q;
+    logic [31:0] data;
+    bit rise;
+    longint alarm_threshold;
+    longint dft_threshold;
+    longint wht_threshold;
+  } item_t;
+
+  localparam int DOUBT_STROBE = 1;
+  localparam int DOUBT_THRESHOLD = 2;
+  localparam int DOUBT_SEARCH_END = 4;
+
+  typedef struct {
+    longint first;
+    longint last;
+    longint threshold;                       // -1 for the current alarm threshold
+    int doubt;
+  } window_t;
+
+  typedef struct {
+    logic [31:0] data;
+    longint appear_cycle;
+    bit rise;
+  } got_record_t;
+
+  typedef struct {
+    longint cycle;
+    bit rise;
+  } appearance_t;
+
+  item_t timeline [$];
+  window_t windows [$];
+  got_record_t got_records [$];
+  appearance_t appearances [$];
+  search_result_t pending_pulses [$];
+  int count_of_position [int];
+  int position_of_count [longint];
+  bit core_ignoring = 1'b0;
+  longint search_deadline = 0;
+  longint last_ready_low = -1;
+  longint alarm_appear = -1;
+  bit alarm_clean = 1'b0;
+  int worst_alarm_latency = -1;
+  int worst_report_latency = -1;
+  int records_seen = 0;
+  int ignored_doubtful = 0;                  // ignored scores that met an undetermined search end or threshold change
+  int early_alarms = 0;                      // locks whose alarm came before the field end
+  logic [11:0] alarm_index = '0;
+
+  function automatic item_t new_item(item_kind_t kind, longint at);
+    item_t item;
+    item.kind = kind;
+    item.cycle = at;
+    item.position = -1;
+    item.sample_i = 0;
+    item.sample_q = 0;
+    item.data = '0;
+    item.rise = 1'b0;
+    return item;
+  endfunction
+
+  function automatic void add_window(longint first, longint last, longint threshold, int doubt);
+    window_t window;
+    window.first = first;
+    window.last = last;
+    window.threshold = threshold;
+    window.doubt = doubt;
+    windows.push_back(window);
+  endfunction
+
+  // GROUND TRUTH OF THE FRAMES
+  bit must_lock [$];
+  bit frame_found [$];
+
+  function automatic int bin_tolerance(real snr_db);
+    // At -10 dB the transform peak of the model strays by up to two bins
+    // (42 of 200 frames beyond one bin), so one bin is required from 0 dB up.
+    return (snr_db >= 0.0) ? 1 : 2;
+  endfunction
+
+  task automatic check_truth(search_result_t result, longint mark);
+    int position = position_of_count.exists(mark) ? position_of_count[mark] : -100000;
+    int frame = -1;
+    foreach (signal.frames[f]) begin
+      if (signal.frames[f].last >= position - 3 && signal.frames[f].last <= position + 3) frame = f;
+    end
+    if (frame < 0) begin
+      fail($sformatf("lock at timing %0d lies on no frame (stream position %0d)", result.timing, position));
+      return;
+    end
+    begin
+      frame_truth_t truth = signal.frames[frame];
+      int truth_count = count_of_position.exists(int'(truth.last)) ? count_of_position[int'(truth.last)] : -1;
+      int nearest = int'($floor(true_bin(truth.frequency) + 0.5)) % 128;
+      int distance = (result.bin - nearest + 128) % 128;
+      if (distance > 64) distance = 128 - distance;
+      frame_found[frame] = 1'b1;
+      if (result.timing != (truth_count & (HISTORY - 1)))
+        fail($sformatf("frame %0d locked at timing %0d, the field ends at sample %0d", frame, result.timing,
+                       truth_count & (HISTORY - 1)));
+      if (!truth.corrupt && result.field != truth.field)
+        fail($sformatf("frame %0d locked with field %0d, sent %0d", frame, result.field, truth.field));
+      if (distance > bin_tolerance(truth.snr_db))
+        fail($sformatf("frame %0d locked at bin %0d, offset %.4f is bin %.2f", frame, result.bin, truth.frequency,
+                       true_bin(truth.frequency)));
+    end
+  endtask
+
+  // RECORD MATCHING
+  task automatic match_records();
+    while (got_records.size() > 0 && model.records.size() > 0) begin
+      got_record_t got = got_records.pop_front();
+      expected_record_t expected = model.records.pop_front();
+      records_seen++;
+      if (verbose) $display("record %0d offered in cycle %0d: %s", records_seen, got.appear_cycle, describe(got.data));
+      if (got.data !== expected.data) begin
+        fail($sformatf("record %0d: expected %s, got %s", records_seen, describe(expected.data), describe(got.data)));
+        continue;
+      end
+      if (expected.data[31:28] == RECORD_ALARM) begin
+        int latency = int'(got.appear_cycle - expected.source_cycle);
+        alarm_appear = got.appear_cycle;
+        alarm_index = got.data[27:16];
+        alarm_clean = got.rise && !expected.after_supersede && last_ready_low < expected.source_cycle;
+        if (alarm_clean) begin
+          if (latency > ALARM_LATENCY_LIMIT)
+            fail($sformatf("alarm record %0d offered %0d cycles after its sample", records_seen, latency));
+          if (latency > worst_alarm_latency) worst_alarm_latency = latency;
+        end
+      end else if (expected.data[3:2] != 2'd3) begin
+        int latency = int'(got.appear_cycle - alarm_appear);
+        if (expected.data[31:28] == RECORD_LOCK && expected.data[15:4] != alarm_index) early_alarms++;
+        if (alarm_clean && last_ready_low < alarm_appear) begin
+          if (latency > REPORT_LATENCY_LIMIT)
+            fail($sformatf("outcome record %0d offered %0d cycles after its alarm", records_seen, latency));
+          if (expected.data[31:28] == RECORD_LOCK && latency > worst_report_latency) worst_report_latency = latency;
+        end
+        alarm_clean = 1'b0;
+      end
+    end
+  endtask
+
+  // MODEL PROCESSING
+  // A score is compared somewhere between 2 and 20 cycles after its valid.
+  // Strobes, threshold changes and search ends inside that span leave the
+  // outcome open, which the stimulus must avoid unless only the count of
+  // ignored scores can differ.
+  function automatic int doubts(longint valid_cycle, longint score);
+    int found = 0;
+    foreach (windows[w]) begin
+      longint threshold = (windows[w].threshold >= 0) ? windows[w].threshold : model.alarm_threshold;
+      if (windows[w].last >= valid_cycle + DECISION_FIRST - 1 && windows[w].first <= valid_cycle + DECISION_LAST &&
+          score > threshold)
+        found |= windows[w].doubt;
+    end
+    if (model.phase == PHASE_SEARCH && score > model.alarm_threshold) begin
+      foreach (timeline[t]) begin
+        if (timeline[t].cycle > valid_cycle + DECISION_LAST + 6) break;
+        if (timeline[t].kind == ITEM_PULSE ||
+            (timeline[t].kind == ITEM_APPEAR && timeline[t].data[31:28] != RECORD_ALARM && timeline[t].data[3:2] != 2'd3))
+          found |= DOUBT_SEARCH_END;
+      end
+    end
+    return found;
+  endfunction
+
+  task automatic weigh_doubts(longint valid_cycle, longint score);
+    int found = doubts(valid_cycle, score);
+    bit busy = (model.phase == PHASE_WAIT || model.phase == PHASE_SEARCH);
+    bit open_outcome;
+    if (found == 0) return;
+    if (busy) begin
+      open_outcome = (score > model.mark_score && (model.pair_reserved || (found & DOUBT_STROBE) != 0)) ||
+                     ((found & DOUBT_SEARCH_END) != 0 && model.armed && !model.result.locked);
+      if (!open_outcome && (found & (DOUBT_THRESHOLD | DOUBT_SEARCH_END)) != 0) ignored_doubtful++;
+    end else begin
+      open_outcome = model.armed || (found & DOUBT_STROBE) != 0;
+    end
+    if (open_outcome)
+      fail($sformatf("stimulus is ambiguous: score %0d of the sample valid in cycle %0d meets a %s", score, valid_cycle,
+                     (found & DOUBT_STROBE) ? "strobe" : (found & DOUBT_THRESHOLD) ? "threshold change" : "search end"));
+  endtask
+
+  task automatic finish_search(longint at);
+    search_result_t result = model.result;
+    model.finish_search();
+    if (result.locked) begin
+      pending_pulses.push_back(result);
+      check_truth(result, model.mark);
+    end
+  endtask
+
+  task automatic handle_item(item_t item);
+    case (item.kind)
+      ITEM_SAMPLE: begin
+        longint n;
+        longint score;
+        if (core_ignoring) return;
+        n = model.detector.count;
+        score = model.detector.push(item.sample_i, item.sample_q);
+        count_of_position[item.position] = int'(n);
+        position_of_count[n] = item.position;
+        if (model.phase != PHASE_WINDOW) weigh_doubts(item.cycle, score);
+        model.decide(n, score, item.cycle);
+        if (model.phase == PHASE_WINDOW && model.alarm_sample == n) search_deadline = item.cycle + REPORT_LATENCY_LIMIT + 60;
+      end
+      ITEM_DROP: if (!core_ignoring) model.slot_error();
+      ITEM_ARM: model.arm();
+      ITEM_SWITCH: model.switch_window();
+      ITEM_ARM_SWITCH: begin
+        model.switch_window();
+        model.arm();
+      end
+      ITEM_TRANSFER: begin
+        got_record_t got;
+        appearance_t appearance;
+        if (appearances.size() == 0) fail("record transferred without being offered");
+        else appearance = appearances.pop_front();
+        got.data = item.data;
+        got.appear_cycle = appearance.cycle;
+        got.rise = appearance.rise;
+        got_records.push_back(got);
+        if (model.queued == 0) fail($sformatf("record %s transferred while the model holds none", describe(item.data)));
+        else model.transfer();
+        match_records();
+      end
+      ITEM_APPEAR: begin
+        appearance_t appearance;
+        appearance.cycle = item.cycle;
+        appearance.rise = item.rise;
+        appearances.push_back(appearance);
+        if (model.phase == PHASE_SEARCH && item.data[31:28] == RECORD_FAIL && item.data[3:2] != 2'd3 &&
+            !model.result.locked) finish_search(item.cycle);
+        else if (model.phase == PHASE_SEARCH && item.data[31:28] == RECORD_LOCK && model.result.locked)
+          finish_search(item.cycle);
+      end
+      ITEM_PULSE: begin
+        if (pending_pulses.size() == 0 && model.phase == PHASE_SEARCH && model.result.locked) finish_search(item.cycle);
+        if (pending_pulses.size() == 0) begin
+          fail($sformatf("fe_corr_valid pulse (freq %0d, timing %0d) without a lock of the model (%s)",
+                         $signed(item.data[27:12]), item.data[11:0],
+                         (model.phase == PHASE_SEARCH) ? $sformatf("search predicts fail reason %0d", model.result.reason)
+                                                       : "no search"));
+        end else begin
+          search_result_t result = pending_pulses.pop_front();
+          if (item.data[27:12] !== 16'(result.frequency) || item.data[11:0] !== 12'(result.timing))
+            fail($sformatf("fe_corr freq %0d timing %0d, expected %0d and %0d", $signed(item.data[27:12]),
+                           item.data[11:0], result.frequency, result.timing));
+        end
+      end
+      ITEM_CORE_RESET: begin
+        match_records();
+        foreach (got_records[r]) fail($sformatf("record %s has no counterpart in the model", describe(got_records[r].data)));
+        got_records.delete();
+        appearances.delete();
+        if (pending_pulses.size() > 0) fail("lock without fe_corr_valid pulse before the core reset");
+        pending_pulses.delete();
+        model.reset_core();
+        ignored_doubtful = 0;
+        model.alarm_threshold = ring_alarm;
+        model.dft_threshold = ring_dft;
+        model.wht_threshold = ring_wht;
+        core_ignoring = 1'b1;
+        alarm_clean = 1'b0;
+      end
+      ITEM_CORE_RELEASE: core_ignoring = 1'b0;
+      ITEM_CONFIG: begin
+        model.alarm_threshold = item.alarm_threshold;
+        model.dft_threshold = item.dft_threshold;
+        model.wht_threshold = item.wht_threshold;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic process_model(longint now);
+    while (timeline.size() > 0 && timeline[0].cycle <= now) begin
+      item_t item = timeline.pop_front();
+      handle_item(item);
+    end
+    if (model.phase == PHASE_SEARCH && now > search_deadline) begin
+      if (model.result.locked)
+        fail($sformatf("no lock within %0d cycles of the alarm, the model locks (%s)", REPORT_LATENCY_LIMIT,
+                       describe(outcome_record(model.result))));
+      finish_search(now);
+    end
+    while (windows.size() > 0 && windows[0].last < now - 200) void'(windows.pop_front());
+  endtask
+
+  // CORE PORT MONITOR
+  bit core_meta = 1'b0;
+  bit core_sync = 1'b0;
+  bit core_sync_previous = 1'b0;
+  logic previous_valid = 1'b0;
+  logic previous_ready = 1'b0;
+  logic [31:0] previous_data = '0;
+  logic previous_pulse = 1'b0;
+  logic [15:0] previous_freq = '0;
+  logic [11:0] previous_timing = '0;
+  longint core_release_cycle = -1;
+  bit monitor_on = 1'b0;
+
+  always @(posedge clk_core) begin : core_monitor
+    bit reset_before;
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("ERROR watchdog: run %s still busy after %0d cycles", test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    reset_before = !core_sync;
+    core_sync_previous = core_sync;
+    core_sync = core_meta;
+    core_meta = rst_core_n;
+
+    if (monitor_on) begin
+      if (scan_out !== 8'd0) fail($sformatf("scan_out is %h in functional mode", scan_out));
+      if (reset_before) begin
+        if (ctl_report_valid !== 1'b0 || fe_corr_valid !== 1'b0) fail("report or correction valid during core reset");
+      end else if (core_release_cycle >= 0 && cycle > core_release_cycle + 1) begin
+        if ($isunknown({ctl_report_valid, fe_corr_valid, fe_corr_freq, fe_corr_timing}) ||
+            (ctl_report_valid && $isunknown(ctl_report_data)))
+          fail("unknown value on a core output");
+        if (previous_valid && !previous_ready && core_sync_previous &&
+            (ctl_report_valid !== 1'b1 || ctl_report_data !== previous_data))
+          fail($sformatf("record %08h withdrawn or changed while ready was low", previous_data));
+        if (fe_corr_valid && previous_pulse) fail("fe_corr_valid high for more than one cycle");
+        if (!fe_corr_valid && cycle > core_release_cycle + 2 &&
+            (fe_corr_freq !== previous_freq || fe_corr_timing !== previous_timing))
+          fail("fe_corr_freq or fe_corr_timing changed without fe_corr_valid");
+        if (fe_corr_valid) begin
+          automatic item_t item = new_item(ITEM_PULSE, cycle);
+          item.data = {4'd0, fe_corr_freq, fe_corr_timing};
+          timeline.push_back(item);
+        end
+        if (ctl_report_valid && (!previous_valid || previous_ready)) begin
+          automatic item_t item = new_item(ITEM_APPEAR, cycle);
+          item.data = ctl_report_data;
+          item.rise = !previous_valid;
+          timeline.push_back(item);
+        end
+        if (ctl_report_valid && ctl_report_ready) begin
+          automatic item_t item = new_item(ITEM_TRANSFER, cycle);
+          item.data = ctl_report_data;
+          timeline.push_back(item);
+        end
+      end
+    end
+    if (core_sync_previous && !core_sync) timeline.push_back(new_item(ITEM_CORE_RESET, cycle));
+    if (!core_sync_previous && core_sync) begin
+      timeline.push_back(new_item(ITEM_CORE_RELEASE, cycle));
+      core_release_cycle = cycle;
+    end
+    if (!ctl_report_ready) last_ready_low = cycle;
+    previous_valid = ctl_report_valid;
+    previous_ready = ctl_report_ready;
+    previous_data = ctl_report_data;
+    previous_pulse = fe_corr_valid;
+    previous_freq = fe_corr_freq;
+    previous_timing = fe_corr_timing;
+
+    if (model != null) process_model(cycle - MODEL_DELAY);
+  end
+
+  // SAMPLE AND STROBE STREAMER
+  typedef enum int {
+    COMMAND_SAMPLE, COMMAND_DROP, COMMAND_ARM, COMMAND_SWITCH, COMMAND_ARM_SWITCH, COMMAND_IDLE, COMMAND_HOLD,
+    COMMAND_READY
+  } command_kind_t;
+
+  typedef struct {
+    command_kind_t kind;
+    int position;
+    int gap;
+  } command_t;
+
+  command_t commands [$];
+  int countdown = 0;
+  bit holding = 1'b0;
+  bit force_arm_sample = 1'b0;
+  int streamed = 0;                          // next stream position to drive
+  longint first_valid_cycle = -1;
+  longint last_valid_cycle = -1;
+  int valids_driven = 0;
+  longint ready_low_since = -1;
+
+  task automatic drive_sample(int position, bit with_arm);
+    item_t item = new_item(ITEM_SAMPLE, cycle + 1);
+    fe_sample_valid = 1'b1;
+    fe_sample_i = 8'(signal.stream_i[position]);
+    fe_sample_q = 8'(signal.stream_q[position]);
+    item.position = position;
+    item.sample_i = signal.stream_i[position];
+    item.sample_q = signal.stream_q[position];
+    if (with_arm) begin
+      ctl_arm = 1'b1;
+      timeline.push_back(new_item(ITEM_ARM, cycle + 1));
+      add_window(cycle, cycle + 3, -1, DOUBT_STROBE);
+    end
+    timeline.push_back(item);
+    if (first_valid_cycle < 0) first_valid_cycle = cycle + 1;
+    last_valid_cycle = cycle + 1;
+    valids_driven++;
+    streamed = position + 1;
+  endtask
+
+  task automatic drive_strobe(command_kind_t kind);
+    item_kind_t item_kind = (kind == COMMAND_ARM) ? ITEM_ARM : (kind == COMMAND_SWITCH) ? ITEM_SWITCH : ITEM_ARM_SWITCH;
+    ctl_arm = (kind != COMMAND_SWITCH);
+    ctl_switch_window = (kind != COMMAND_ARM);
+    timeline.push_back(new_item(item_kind, cycle + 1));
+    add_window(cycle, cycle + 3, -1, DOUBT_STROBE);
+  endtask
+
+  initial begin : streamer
+    forever begin
+      @(negedge clk_core);
+      fe_sample_valid = 1'b0;
+      ctl_arm = 1'b0;
+      ctl_switch_window = 1'b0;
+      if (force_arm_sample && commands.size() > 0 && commands[0].kind == COMMAND_SAMPLE) begin
+        automatic command_t command = commands.pop_front();
+        force_arm_sample = 1'b0;
+        drive_sample(command.position, 1'b1);
+        countdown = command.gap - 1;
+      end else if (countdown > 0) begin
+        countdown--;
+      end else if (!holding && commands.size() > 0) begin
+        automatic command_t command = commands.pop_front();
+        countdown = command.gap - 1;
+        case (command.kind)
+          COMMAND_SAMPLE: drive_sample(command.position, 1'b0);
+          COMMAND_DROP: begin
+            automatic item_t item = new_item(ITEM_DROP, cycle + 1);
+            fe_sample_valid = 1'b1;
+            fe_sample_i = 8'h7F;
+            fe_sample_q = 8'h80;
+            timeline.push_back(item);
+          end
+          COMMAND_ARM, COMMAND_SWITCH, COMMAND_ARM_SWITCH: drive_strobe(command.kind);
+          COMMAND_HOLD: holding = 1'b1;
+          COMMAND_READY: begin
+            ctl_report_ready = logic'(command.position);
+            if (!ctl_report_ready) ready_low_since = cycle + 1;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // STREAM PLANNING
+  typedef struct {
+    command_kind_t kind;
+    bit paused;
+    int value;
+  } plan_t;
+
+  plan_t plans [int][$];
+  int spacing_low = 5;
+  int spacing_high = 5;
+
+  function automatic void plan(int position, command_kind_t kind, bit paused = 1'b0, int value = 0);
+    plan_t entry;
+    entry.kind = kind;
+    entry.paused = paused;
+    entry.value = value;
+    plans[position].push_back(entry);
+  endfunction
+
+  function automatic void push_command(command_kind_t kind, int position, int gap);
+    command_t command;
+    command.kind = kind;
+    command.position = position;
+    command.gap = gap;
+    commands.push_back(command);
+  endfunction
+
+  function automatic int next_spacing();
+    return (spacing_low == spacing_high) ? spacing_low : random.between(spacing_low, spacing_high);
+  endfunction
+
+  // Strobes without a pause take two cycles out of the previous gap, so the
+  // rate holds. A paused strobe lies 30 cycles after the last valid, where no
+  // score is pending.
+  function automatic void queue_stream(int first, int last);
+    for (int position = first; position < last; position++) begin
+      if (plans.exists(position)) begin
+        foreach (plans[position][p]) begin
+          plan_t entry = plans[position][p];
+          case (entry.kind)
+            COMMAND_ARM, COMMAND_SWITCH, COMMAND_ARM_SWITCH: begin
+              if (entry.paused) begin
+                push_command(COMMAND_IDLE, 0, 30);
+                push_command(entry.kind, 0, 8);
+              end else if (commands.size() > 0 && commands[$].kind == COMMAND_SAMPLE && commands[$].gap >= 4) begin
+                int gap = commands[$].gap;
+                commands[$].gap = 2;
+                push_command(entry.kind, 0, gap - 2);
+              end else begin
+                push_command(entry.kind, 0, 5);
+              end
+            end
+            COMMAND_DROP: begin
+              // valid 1 to 3 cycles after an accepted one, dropped for any slot length
+              int gap = commands[$].gap;
+              commands[$].gap = entry.value;
+              push_command(COMMAND_DROP, 0, gap - entry.value);
+            end
+            COMMAND_IDLE: push_command(COMMAND_IDLE, 0, entry.value);
+            COMMAND_HOLD: begin
+              push_command(COMMAND_IDLE, 0, 30);
+              push_command(COMMAND_HOLD, 0, 1);
+            end
+            COMMAND_READY: push_command(COMMAND_READY, entry.value, 1);
+            default: ;
+          endcase
+        end
+      end
+      push_command(COMMAND_SAMPLE, position, next_spacing());
+    end
+  endfunction
+
+  task automatic wait_streamed(int position);
+    while (streamed < position) @(negedge clk_core);
+  endtask
+
+  task automatic wait_hold();
+    while (!holding) @(negedge clk_core);
+  endtask
+
+  task automatic release_hold();
+    holding = 1'b0;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_stream_done();
+    while (commands.size() > 0 || countdown > 0) @(negedge clk_core);
+  endtask
+
+  // RING MASTER
+  typedef struct {
+    logic [7:0] bytes [7];
+  } ring_frame_t;
+
+  typedef struct {
+    bit served;
+    bit not_ready;
+    logic [31:0] data;
+  } ring_result_t;
+
+  ring_frame_t ring_requests [$];
+  ring_result_t ring_results [$];
+  longint ring_alarm = ALARM_THRESHOLD_RESET;
+  longint ring_dft = 0;
+  longint ring_wht = 0;
+  bit ring_meta = 1'b0;
+  bit ring_sync = 1'b0;
+  int ring_writes = 0;
+
+  initial begin : ring_master
+    logic [8:0] sampled;
+    bit lost;
+    int position = 7;
+    logic [7:0] frame_in [7];
+    logic [7:0] frame_out [7];
+    ring_frame_t sending;
+    int send_index = 7;
+    int idle_left = 0;
+    forever begin
+      bit sync_before;
+      @(posedge ring_clk);
+      ring_cycle++;
+      sync_before = ring_sync;
+      ring_sync = ring_meta;
+      ring_meta = rst_ring_n;
+      sampled = {ring_in_frame, ring_in_data};
+      lost = !sync_before || !ring_sync;
+
+      @(negedge ring_clk);
+      if (monitor_on) begin
+        automatic logic [8:0] output_byte = {ring_out_frame, ring_out_data};
+        if ($isunknown(output_byte)) fail("unknown value on the ring output");
+        if (lost) begin
+          if (output_byte !== 9'd0) fail($sformatf("ring output %h while the ring is in reset", output_byte));
+          position = 7;
+        end else begin
+          if (sampled[8]) position = 0;
+          else if (position < 7) position++;
+          if (position < 7) begin
+            frame_in[position] = sampled[7:0];
+            frame_out[position] = output_byte[7:0];
+          end
+          if (output_byte[8] !== sampled[8]) fail("ring_out_frame is not ring_in_frame delayed one cycle");
+          if (position >= 7 || position < 2 || frame_in[0][5:0] != 6'd1 || frame_in[0][7:6] == 2'd0 ||
+              frame_in[0][7:6] == 2'd3) begin
+            if (output_byte[7:0] !== sampled[7:0])
+              fail($sformatf("ring byte %h passed as %h", sampled[7:0], output_byte[7:0]));
+          end else if (position == 6) begin
+            automatic logic [7:0] added = output_byte[7:0] & ~sampled[7:0];
+            ring_result_t result;
+            if ((output_byte[7:0] & sampled[7:0]) !== sampled[7:0] || added[7:2] != 6'd0 ||
+                (added[1:0] != 2'b01 && added[1:0] != 2'b10))
+              fail($sformatf("ring status byte %h returned as %h", sampled[7:0], output_byte[7:0]));
+            result.served = added[0];
+            result.not_ready = added[1];
+            result.data = {frame_out[5], frame_out[4], frame_out[3], frame_out[2]};
+            if ((frame_in[0][7:6] == 2'd2 || result.not_ready) &&
+                result.data !== {frame_in[5], frame_in[4], frame_in[3], frame_in[2]})
+              fail($sformatf("ring frame data %h changed to %h by a %s", {frame_in[5], frame_in[4], frame_in[3],
+                             frame_in[2]}, result.data, result.not_ready ? "not-ready answer" : "write"));
+            ring_results.push_back(result);
+          end
+        end
+      end
+
+      ring_in_frame = 1'b0;
+      ring_in_data = 8'(ring_cycle * 37);
+      if (send_index < 7) begin
+        ring_in_data = sending.bytes[send_index];
+        ring_in_frame = (send_index == 0);
+        send_index++;
+        if (send_index == 7) idle_left = 1 + int'(ring_cycle % 3);
+      end else if (idle_left > 0) begin
+        idle_left--;
+      end else if (ring_requests.size() > 0 && ring_sync && rst_ring_n) begin
+        sending = ring_requests.pop_front();
+        send_index = 1;
+        ring_in_data = sending.bytes[0];
+        ring_in_frame = 1'b1;
+      end
+    end
+  end
+
+  task automatic ring_frame(logic [1:0] operation, logic [5:0] node, logic [7:0] address, logic [31:0] data,
+                            logic [7:0] status, output ring_result_t result);
+    ring_frame_t frame;
+    frame.bytes[0] = {operation, node};
+    frame.bytes[1] = address;
+    frame.bytes[2] = data[7:0];
+    frame.bytes[3] = data[15:8];
+    frame.bytes[4] = data[23:16];
+    frame.bytes[5] = data[31:24];
+    frame.bytes[6] = status;
+    ring_results.delete();
+    ring_requests.push_back(frame);
+    if (node == 6'd1 && (operation == 2'd1 || operation == 2'd2)) begin
+      while (ring_results.size() == 0) @(negedge ring_clk);
+      result = ring_results.pop_front();
+    end else begin
+      repeat (12) @(negedge ring_clk);
+      result.served = 1'b0;
+      result.not_ready = 1'b0;
+      result.data = '0;
+    end
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] value);
+    ring_result_t result;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_frame(2'd1, 6'd1, address, 32'hA5C3_5A3C, 8'd0, result);
+      if (result.served) begin
+        value = result.data;
+        return;
+      end
+      repeat (4) @(negedge ring_clk);
+    end
+    fail($sformatf("read of register %h never served", address));
+    value = 'x;
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] value);
+    ring_result_t result;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_frame(2'd2, 6'd1, address, value, 8'd0, result);
+      if (result.served) begin
+        item_t item = new_item(ITEM_CONFIG, 0);
+        longint old_alarm = ring_alarm;
+        ring_writes++;
+        case (address)
+          REG_ALARM_THRESHOLD: ring_alarm = value & ALARM_THRESHOLD_MASK;
+          REG_DFT_THRESHOLD: ring_dft = value & DFT_THRESHOLD_MASK;
+          REG_WHT_THRESHOLD: ring_wht = value & WHT_THRESHOLD_MASK;
+          default: ;
+        endcase
+        // The core takes the copy within 16 ring cycles of the frame.
+        item.cycle = cycle + longint'($ceil((RING_RELOAD_CYCLES + 1) * 40.0 / period_ns)) + 2;
+        item.alarm_threshold = ring_alarm;
+        item.dft_threshold = ring_dft;
+        item.wht_threshold = ring_wht;
+        timeline.push_back(item);
+        add_window(cycle - 20, item.cycle, (old_alarm < ring_alarm) ? old_alarm : ring_alarm, DOUBT_THRESHOLD);
+        return;
+      end
+      repeat (4) @(negedge ring_clk);
+    end
+    fail($sformatf("write of register %h never served", address));
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value !== expected) fail($sformatf("register %h (%s) reads %h, expected %h", address, what, value, expected));
+  endtask
+
+  task automatic program_thresholds(longint alarm, longint dft, longint wht);
+    ring_write(REG_ALARM_THRESHOLD, 32'(alarm));
+    ring_write(REG_DFT_THRESHOLD, 32'(dft));
+    ring_write(REG_WHT_THRESHOLD, 32'(wht));
+  endtask
+
+  // Waits until the model and the status snapshot have caught up.
+  task automatic settle();
+    int guard = 0;
+    wait_cycles(MODEL_DELAY + 10);
+    while (guard < REPORT_LATENCY_LIMIT + 400 &&
+           (timeline.size() > 0 || model.phase != PHASE_IDLE || (ctl_report_ready && model.queued > 0))) begin
+      wait_cycles(1);
+      guard++;
+    end
+    wait_cycles(MODEL_DELAY + 10);
+    repeat (RING_RELOAD_CYCLES + 4) @(negedge ring_clk);
+  endtask
+
+  task automatic check_registers(string where);
+    logic [31:0] status;
+    settle();
+    ring_read(REG_STATUS, status);
+    if (status !== model.status())
+      fail($sformatf("%s: STATUS reads %h, the model has %h", where, status, model.status()));
+    expect_register(REG_REFUSED_ARMS, model.refused_arms, {where, " REFUSED_ARMS"});
+    begin
+      logic [31:0] ignored;
+      ring_read(REG_IGNORED_ALARMS, ignored);
+      if (ignored > model.ignored_alarms || ignored + ignored_doubtful < model.ignored_alarms)
+        fail($sformatf("%s: IGNORED_ALARMS reads %0d, the model has %0d (%0d of them undetermined)", where, ignored,
+                       model.ignored_alarms, ignored_doubtful));
+    end
+    expect_register(REG_LOCKS, model.locks, {where, " LOCKS"});
+    expect_register(REG_FAILS, model.fails, {where, " FAILS"});
+    expect_register(REG_SLOT_ERRORS, model.slot_errors, {where, " SLOT_ERRORS"});
+    expect_register(REG_LAST_OUTCOME, model.last_outcome, {where, " LAST_OUTCOME"});
+    expect_register(REG_ALARM_THRESHOLD, 32'(model.alarm_threshold), {where, " ALARM_THRESHOLD"});
+    expect_register(REG_DFT_THRESHOLD, 32'(model.dft_threshold), {where, " DFT_THRESHOLD"});
+    expect_register(REG_WHT_THRESHOLD, 32'(model.wht_threshold), {where, " WHT_THRESHOLD"});
+  endtask
+
+  // RESETS
+  task automatic reset_both();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    ring_alarm = ALARM_THRESHOLD_RESET;
+    ring_dft = 0;
+    ring_wht = 0;
+    wait_cycles(4);
+    monitor_on = 1'b1;
+    repeat (RING_RELOAD_CYCLES + 4) @(negedge ring_clk);
+  endtask
+
+  // Holds the core pin low, checks that the ring refuses access meanwhile,
+  // and arms with a sample in the first cycle after the internal release.
+  task automatic core_reset_alone(bit attempt_write);
+    ring_result_t result;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    ring_frame(2'd1, 6'd1, REG_ALARM_THRESHOLD, 32'h0, 8'd0, result);
+    if (!result.not_ready) fail("ring read served while the core is in reset");
+    if (attempt_write) begin
+      ring_frame(2'd2, 6'd1, REG_DFT_THRESHOLD, 32'h00FF_FFFF, 8'd0, result);
+      if (!result.not_ready) fail("ring write served while the core is in reset");
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    @(posedge clk_core);
+    force_arm_sample = 1'b1;
+    @(negedge clk_core);
+    if (force_arm_sample) fail("no sample was queued for the first cycle after the core reset");
+  endtask
+
+  task automatic ring_reset_alone(logic [7:0] first_address);
+    ring_result_t result;
+    while (ring_requests.size() > 0) @(negedge ring_clk);
+    repeat (9) @(negedge ring_clk);
+    rst_ring_n = 1'b0;
+    repeat (5) @(negedge ring_clk);
+    rst_ring_n = 1'b1;
+    // queued now, so it goes out in the first cycle after the release
+    ring_frame(2'd1, 6'd1, first_address, 32'h1234_5678, 8'd0, result);
+    if (result.served && result.data !== model_register(first_address))
+      fail($sformatf("first read after the ring reset returned %h", result.data));
+  endtask
+
+  function automatic logic [31:0] model_register(logic [7:0] address);
+    case (address)
+      REG_ALARM_THRESHOLD: return 32'(ring_alarm);
+      REG_DFT_THRESHOLD: return 32'(ring_dft);
+      REG_WHT_THRESHOLD: return 32'(ring_wht);
+      default: return model.register_value(address);
+    endcase
+  endfunction
+
+  task automatic check_thresholds(string where);
+    expect_register(REG_ALARM_THRESHOLD, 32'(ring_alarm), {where, " ALARM_THRESHOLD"});
+    expect_register(REG_DFT_THRESHOLD, 32'(ring_dft), {where, " DFT_THRESHOLD"});
+    expect_register(REG_WHT_THRESHOLD, 32'(ring_wht), {where, " WHT_THRESHOLD"});
+  endtask
+
+  // FRAME HELPERS
+  function automatic real amplitude_at(real snr_db);
+    return $sqrt(NOISE_VARIANCE * (10.0 ** (snr_db / 10.0)));
+  endfunction
+
+  function automatic longint add_frame(real amplitude, real snr_db, real frequency, real timing, int field,
+                                       int preamble, int postamble, bit expect_lock = 1'b1, bit corrupt = 1'b0);
+    longint last = signal.frame(amplitude, snr_db, frequency, timing, field, preamble, postamble, corrupt);
+    must_lock.push_back(expect_lock);
+    frame_found.push_back(1'b0);
+    return last;
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    int arms [4];
+    signal.noise(600, NOISE_VARIANCE);
+    for (int f = 0; f < 4; f++) begin
+      arms[f] = signal.size() + 50;
+      signal.noise(200, NOISE_VARIANCE);
+      void'(add_frame(amplitude_at(-10.0), -10.0, 0.0004 + 0.0006 * f, 0.1 * (f - 1.5), (3 * f + 2) % 8, 60, 20));
+      signal.noise(700, NOISE_VARIANCE);
+    end
+    foreach (arms[f]) plan(arms[f], COMMAND_ARM);
+    queue_stream(0, signal.size());
+    wait_stream_done();
+    check_registers("workload");
+    if (last_valid_cycle > first_valid_cycle)
+      $display("FIGURE sample_rate_msps %.3f",
+               1000.0 * (valids_driven - 1) / ((last_valid_cycle - first_valid_cycle) * period_ns));
+  endtask
+
+  task automatic test_rate14();
+    int arm_one, arm_two;
+    spacing_low = 5;
+    spacing_high = 7;
+    signal.noise(400, NOISE_VARIANCE);
+    arm_one = signal.size() + 20;
+    void'(add_frame(amplitude_at(-10.0), -10.0, 0.0012, 0.05, 6, 40, 20));
+    signal.noise(600, NOISE_VARIANCE);
+    arm_two = signal.size() + 20;
+    void'(add_frame(amplitude_at(-5.0), -5.0, 0.0021, -0.1, 1, 10, 10));
+    signal.noise(700, NOISE_VARIANCE);
+    plan(arm_one, COMMAND_ARM);
+    plan(arm_two + 1800, COMMAND_ARM);
+    queue_stream(0, signal.size());
+    wait_stream_done();
+    check_registers("rate14");
+  endtask
+
+  task automatic test_amplitude();
+    real levels [3] = '{16.0, 51.0, 127.0};
+    longint ends [3];
+    signal.noise(1900, NOISE_VARIANCE);
+    foreach (levels[a]) begin
+      ends[a] = add_frame(levels[a] * $sqrt(2.0), 99.0, 0.0005 * (a + 1), 0.0, a + 3, 20, 10);
+      signal.noise(600, 0.0);
+    end
+    foreach (ends[a]) plan(int'(ends[a]) - 8, COMMAND_ARM, 1'b1);
+    queue_stream(0, signal.size());
+    wait_stream_done();
+    check_registers("amplitude");
+  endtask
+
+  task automatic test_resets();
+    longint ends [5];
+
+    // ring reset alone after an odd count of writes
+    signal.noise(300, NOISE_VARIANCE);
+    ends[0] = add_frame(amplitude_at(-10.0), -10.0, 0.0010, 0.0, 5, 100, 10);
+    signal.noise(600, NOISE_VARIANCE);
+    plan(100, COMMAND_ARM);
+    queue_stream(0, signal.size());
+    wait_streamed(600);
+    if (ring_writes % 2 != 1) fail("ring write count is not odd before the first ring reset");
+    ring_reset_alone(REG_ALARM_THRESHOLD);
+    check_thresholds("after a ring reset with an odd write count");
+    wait_stream_done();
+    check_registers("after the first ring reset");
+
+    // ring reset alone after an even count
+    begin
+      int first = signal.size();
+      signal.noise(200, NOISE_VARIANCE);
+      ends[1] = add_frame(amplitude_at(-10.0), -10.0, 0.0016, 0.0, 2, 50, 10);
+      signal.noise(600, NOISE_VARIANCE);
+      plan(first + 100, COMMAND_ARM);
+      ring_write(REG_WHT_THRESHOLD, 32'(WHT_LEVEL));
+      if (ring_writes % 2 != 0) fail("ring write count is not even before the second ring reset");
+      queue_stream(first, signal.size());
+      wait_streamed(first + 500);
+      ring_reset_alone(REG_WHT_THRESHOLD);
+      check_thresholds("after a ring reset with an even write count");
+      wait_stream_done();
+      check_registers("after the second ring reset");
+    end
+
+    // core reset alone after an even count, in idle traffic
+    begin
+      int first = signal.size();
+      signal.noise(2200, NOISE_VARIANCE);
+      ends[2] = add_frame(amplitude_at(-10.0), -10.0, 0.0008, 0.0, 7, 50, 10);
+      signal.noise(600, NOISE_VARIANCE);
+      queue_stream(first, signal.size());
+      wait_streamed(first + 300);
+      core_reset_alone(1'b1);
+      check_thresholds("after a core reset with an even write count");
+      wait_stream_done();
+      check_registers("after the first core reset");
+    end
+
+    // core reset alone after an odd count, during a search, with a write
+    // during the reload that the core must end with
+    begin
+      int first = signal.size();
+      signal.noise(100, NOISE_VARIANCE);
+      ends[3] = add_frame(amplitude_at(10.0), 10.0, 0.0010, 0.0, 4, 20, 10, 1'b0);
+      signal.noise(400, NOISE_VARIANCE);
+      signal.noise(2000, NOISE_VARIANCE);
+      ends[4] = add_frame(amplitude_at(-10.0), -10.0, 0.0014, 0.0, 3, 50, 10);
+      signal.noise(600, NOISE_VARIANCE);
+      plan(int'(ends[3]) - 3, COMMAND_ARM, 1'b1);
+      queue_stream(first, signal.size());
+      wait_streamed(int'(ends[3]) + 60);
+      ring_write(REG_ALARM_THRESHOLD, 32'h0001_FFFF);
+      if (ring_writes % 2 != 1) fail("ring write count is not odd before the second core reset");
+      wait_streamed(int'(ends[3]) + 150);
+      core_reset_alone(1'b0);
+      ring_write(REG_ALARM_THRESHOLD, 32'(ALARM_LEVEL));
+      check_thresholds("after a core reset with an odd write count");
+      wait_stream_done();
+      check_registers("after the second core reset");
+    end
+  endtask
+
+  task automatic test_backpressure();
+    longint ends [2];
+    int quiet;
+    signal.noise(1900, NOISE_VARIANCE);
+    ends[0] = add_frame(amplitude_at(10.0), 10.0, 0.0011, 0.0, 1, 20, 5);
+    signal.noise(700, NOISE_VARIANCE);
+    ends[1] = add_frame(amplitude_at(10.0), 10.0, 0.0017, 0.0, 6, 20, 5);
+    signal.noise(700, NOISE_VARIANCE);
+    quiet = signal.size();
+    signal.noise(100, NOISE_VARIANCE);
+    plan(int'(ends[0]) - 12, COMMAND_READY, 1'b0, 0);
+    plan(int'(ends[0]) - 3, COMMAND_ARM, 1'b1);
+    plan(int'(ends[1]) - 3, COMMAND_ARM, 1'b1);
+    plan(quiet - 10, COMMAND_ARM, 1'b1);
+    plan(quiet, COMMAND_HOLD);
+    queue_stream(0, signal.size());
+    wait_hold();
+    settle();
+    expect_register(REG_STATUS, model.status(), "STATUS with a full queue");
+    if (model.queued != 4) fail($sformatf("backpressure case holds %0d records in the model, not 4", model.queued));
+    expect_register(REG_REFUSED_ARMS, 1, "REFUSED_ARMS after an arm with a full queue");
+    if (ctl_report_ready || cycle - ready_low_since < 10_000)
+      fail($sformatf("ready held low for %0d cycles only", cycle - ready_low_since));
+    ctl_report_ready = 1'b1;
+    release_hold();
+    wait_stream_done();
+    check_registers("backpressure");
+  endtask
+
+  task automatic test_false_alarm();
+    int spacings [4] = '{4, 100, 226, 1000};
+    int holds [$];
+    int starts [$];
+    longint ends [$];
+    signal.noise(300, NOISE_VARIANCE);
+    foreach (spacings[s]) begin
+      longint last;
+      signal.noise(200, NOISE_VARIANCE);
+      last = add_frame(amplitude_at(-5.0), -5.0, 0.0009 + 0.0003 * s, 0.0, (5 * s + 1) % 8, 20, 5);
+      signal.noise(800, NOISE_VARIANCE);
+      ends.push_back(last);
+      starts.push_back(int'(last) - spacings[s]);
+    end
+    // Walsh confirmation fails on a frame without codewords
+    signal.noise(200, 0.0);
+    ends.push_back(add_frame(30.0, 99.0, 0.0010, 0.0, 0, 20, 5, 1'b0, 1'b1));
+    signal.noise(800, 0.0);
+
+    foreach (starts[s]) begin
+      plan(starts[s], COMMAND_HOLD);
+      plan(starts[s] + 9, COMMAND_HOLD);
+    end
+    plan(int'(ends[4]) - 3, COMMAND_ARM, 1'b1);
+    plan(int'(ends[4]) + 520, COMMAND_SWITCH, 1'b1);
+    queue_stream(0, signal.size());
+
+    // a zero threshold forces the alarm on the first sample after the arm
+    foreach (starts[s]) begin
+      wait_hold();
+      ring_write(REG_ALARM_THRESHOLD, 0);
+      repeat (RING_RELOAD_CYCLES + 8) @(negedge ring_clk);
+      commands.push_front('{COMMAND_ARM, 0, 8});
+      release_hold();
+      wait_cycles(20);
+      wait_hold();
+      ring_write(REG_ALARM_THRESHOLD, 32'(ALARM_LEVEL));
+      repeat (RING_RELOAD_CYCLES + 8) @(negedge ring_clk);
+      release_hold();
+    end
+    wait_stream_done();
+    check_registers("false_alarm");
+  endtask
+
+  task automatic test_high_snr();
+    real snrs [4] = '{10.0, 10.0, 20.0, 20.0};
+    real offsets [4] = '{0.4, -0.4, 0.4, -0.4};
+    longint ends [4];
+    signal.noise(1900, NOISE_VARIANCE);
+    foreach (snrs[f]) begin
+      real variance = (snrs[f] > 15.0) ? NOISE_VARIANCE / 10.0 : NOISE_VARIANCE;
+      ends[f] = add_frame(amplitude_at(10.0), snrs[f], 0.0006 + 0.0005 * f, offsets[f], (2 * f + 3) % 8, 30, 5);
+      signal.noise(700, variance);
+    end
+    foreach (ends[f]) plan(int'(ends[f]) - 3, COMMAND_ARM, 1'b1);
+    queue_stream(0, signal.size());
+    wait_stream_done();
+    check_registers("high_snr");
+    if (early_alarms == 0) fail("no strong frame raised its alarm on a sidelobe before the peak");
+  endtask
+
+  task automatic test_freq_edges();
+    real offsets [2] = '{0.003, -0.003};
+    longint ends [2];
+    signal.noise(300, NOISE_VARIANCE);
+    foreach (offsets[f]) begin
+      plan(signal.size() + 30, COMMAND_ARM);
+      signal.noise(100, NOISE_VARIANCE);
+      ends[f] = add_frame(amplitude_at(-10.0), -10.0, offsets[f], 0.0, 5 - 3 * f, 40, 10);
+      signal.noise(700, NOISE_VARIANCE);
+    end
+    queue_stream(0, signal.size());
+    wait_stream_done();
+    check_registers("freq_edges");
+  endtask
+
+  task automatic test_arm_edges();
+    longint ends [4];
+    int quiet;
+
+    // arm exactly at the field start
+    signal.noise(300, NOISE_VARIANCE);
+    ends[0] = add_frame(amplitude_at(-10.0), -10.0, 0.0013, 0.0, 2, 20, 10);
+    signal.noise(700, NOISE_VARIANCE);
+    plan(int'(ends[0]) - 1847, COMMAND_ARM, 1'b1);
+
+    // arm and switch in one cycle, with valids closer than a slot
+    signal.noise(300, NOISE_VARIANCE);
+    ends[1] = add_frame(amplitude_at(-5.0), -5.0, 0.0007, 0.0, 6, 20, 5);
+    signal.noise(700, NOISE_VARIANCE);
+    plan(int'(ends[1]) - 1000, COMMAND_DROP, 1'b0, 1);
+    plan(int'(ends[1]) - 900, COMMAND_DROP, 1'b0, 2);
+    plan(int'(ends[1]) - 800, COMMAND_DROP, 1'b0, 3);
+    plan(int'(ends[1]) - 3, COMMAND_ARM_SWITCH, 1'b1);
+
+    // arm during a search, then a switch ends that arm
+    plan(int'(ends[1]) + 100, COMMAND_ARM, 1'b1);
+    plan(int'(ends[1]) + 690, COMMAND_SWITCH, 1'b1);
+
+    // a switch frees the room of an arm, with ready held low
+    quiet = signal.size();
+    signal.noise(200, NOISE_VARIANCE);
+    signal.noise(1200, NOISE_VARIANCE);
+    ends[2] = add_frame(amplitude_at(-5.0), -5.0, 0.0019, 0.0, 3, 20, 5);
+    signal.noise(700, NOISE_VARIANCE);
+    ends[3] = add_frame(amplitude_at(-5.0), -5.0, 0.0004, 0.0, 0, 20, 5);
+    signal.noise(700, NOISE_VARIANCE);
+    plan(quiet, COMMAND_READY, 1'b0, 0);
+    plan(int'(ends[2]) - 3, COMMAND_ARM, 1'b1);
+    plan(int'(ends[2]) + 650, COMMAND_ARM, 1'b1);
+    plan(int'(ends[2]) + 660, COMMAND_SWITCH, 1'b1);
+    plan(int'(ends[2]) + 670, COMMAND_ARM, 1'b1);
+    plan(int'(ends[2]) + 675, COMMAND_ARM, 1'b1);
+    plan(int'(ends[2]) + 680, COMMAND_SWITCH, 1'b1);
+    plan(int'(ends[3]) - 3, COMMAND_ARM, 1'b1);
+    plan(int'(ends[3]) + 650, COMMAND_READY, 1'b0, 1);
+    queue_stream(0, signal.size());
+    wait_stream_done();
+    check_registers("arm_edges");
+    if (model.refused_arms != 0) fail("an arm was refused although a switch or an arm freed its room");
+    if (model.slot_errors != 3) fail("the model did not count three dropped valids");
+  endtask
+
+  task automatic test_noise();
+    signal.noise(6000, NOISE_VARIANCE);
+    plan(20, COMMAND_ARM);
+    queue_stream(0, signal.size());
+    wait_stream_done();
+    check_registers("noise");
+    if (records_seen != 0 || model.locks != 0) fail("noise alone raised a record");
+    expect_register(REG_STATUS, 32'h5, "STATUS after noise alone (armed, 1,850 samples)");
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] unmapped [6] = '{8'h04, 8'h07, 8'h0F, 8'h10, 8'h3F, 8'hFF};
+    ring_result_t result;
+
+    // reset values
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_ALARM_THRESHOLD, ALARM_THRESHOLD_RESET, "ALARM_THRESHOLD reset");
+    expect_register(REG_DFT_THRESHOLD, 0, "DFT_THRESHOLD reset");
+    expect_register(REG_WHT_THRESHOLD, 0, "WHT_THRESHOLD reset");
+    for (int address = REG_STATUS; address <= REG_LAST_OUTCOME; address++)
+      expect_register(8'(address), 0, "reset value");
+
+    // widths and read-back
+    ring_write(REG_ALARM_THRESHOLD, 32'hFFFF_FFFF);
+    ring_write(REG_DFT_THRESHOLD, 32'hDEAD_BEEF);
+    ring_write(REG_WHT_THRESHOLD, 32'hFFFF_FFFF);
+    check_thresholds("all ones");
+    ring_write(REG_ALARM_THRESHOLD, 32'h0001_2345);
+    ring_write(REG_DFT_THRESHOLD, 32'h0000_0001);
+    ring_write(REG_WHT_THRESHOLD, 32'h00AB_CDEF);
+    check_thresholds("pattern");
+
+    // unmapped addresses
+    foreach (unmapped[a]) begin
+      ring_frame(2'd2, 6'd1, unmapped[a], 32'hFFFF_FFFF, 8'd0, result);
+      if (!result.served) fail($sformatf("write to unmapped address %h not served", unmapped[a]));
+      expect_register(unmapped[a], 0, "unmapped address");
+    end
+    check_thresholds("after unmapped writes");
+
+    // frames that must pass unchanged
+    ring_frame(2'd1, 6'd2, REG_ID, 32'h0102_0304, 8'h00, result);
+    ring_frame(2'd2, 6'd0, REG_ALARM_THRESHOLD, 32'h0000_0005, 8'h00, result);
+    ring_frame(2'd2, 6'd63, REG_DFT_THRESHOLD, 32'h0000_0005, 8'h01, result);
+    ring_frame(2'd0, 6'd1, REG_ALARM_THRESHOLD, 32'h0000_0007, 8'h00, result);
+    ring_frame(2'd3, 6'd1, REG_DFT_THRESHOLD, 32'h0000_0007, 8'h00, result);
+    check_thresholds("after frames to other nodes");
+
+    // the status byte is ORed
+    ring_frame(2'd1, 6'd1, REG_ID, 32'h0, 8'hA4, result);
+    if (!result.served || result.data !== ID_VALUE) fail("read with status bits preset not served");
+
+    // thresholds in use: noise and one frame with the set thresholds
+    program_thresholds(ALARM_LEVEL, DFT_LEVEL, WHT_LEVEL);
+    signal.noise(1900, NOISE_VARIANCE);
+    void'(add_frame(amplitude_at(-5.0), -5.0, 0.0015, 0.0, 7, 20, 5));
+    signal.noise(600, NOISE_VARIANCE);
+    plan(1890, COMMAND_ARM);
+    queue_stream(0, signal.size());
+    for (int read = 0; read < 20; read++) expect_register(REG_ID, ID_VALUE, "ID during traffic");
+    wait_stream_done();
+    check_registers("ring");
+  endtask
+
+  // MAIN
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    model = new();
+    signal = new(seed);
+    random = new(seed + 1000);
+    reset_both();
+    if (test_name != "ring") program_thresholds(ALARM_LEVEL, DFT_LEVEL, WHT_LEVEL);
+
+    case (test_name)
+      "workload": test_workload();
+      "rate14": test_rate14();
+      "amplitude": test_amplitude();
+      "resets": test_resets();
+      "backpressure": test_backpressure();
+      "false_alarm": test_false_alarm();
+      "high_snr": test_high_snr();
+      "freq_edges": test_freq_edges();
+      "arm_edges": test_arm_edges();
+      "noise": test_noise();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // CLOSING CHECKS
+    settle();
+    foreach (model.records[r]) fail($sformatf("expected record %s never offered", describe(model.records[r].data)));
+    foreach (got_records[r]) fail($sformatf("record %s has no counterpart in the model", describe(got_records[r].data)));
+    if (pending_pulses.size() > 0) fail($sformatf("%0d locks without an fe_corr_valid pulse", pending_pulses.size()));
+    foreach (must_lock[f]) begin
+      if (must_lock[f] && !frame_found[f])
+        fail($sformatf("frame %0d (field end at stream position %0d, %.1f dB, offset %.4f) never locked", f,
+                       signal.frames[f].last, signal.frames[f].snr_db, signal.frames[f].frequency));
+      if (!must_lock[f] && frame_found[f]) fail($sformatf("frame %0d locked although it must not", f));
+    end
+    if (worst_alarm_latency >= 0) $display("FIGURE alarm_latency_cycles %0d", worst_alarm_latency);
+    if (worst_report_latency >= 0) $display("FIGURE report_latency_cycles %0d", worst_report_latency);
+    $display("run %s: %0d records checked, %0d ignored scores undetermined, %0d errors", test_name, records_seen,
+             ignored_doubtful, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
