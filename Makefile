@@ -1,0 +1,114 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+KIT := build/kit
+ACQ := build/acq
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+ifndef RTL_FILES
+RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
+endif
+OPENROAD := openroad -no_init -exit -threads 8
+
+.PHONY: all kit synth floorplan pdn scan place check-floorplan check-floorplan-bad FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+
+# A stage reruns when the hash of its inputs changes, not when a file is only
+# touched. The stamp file is rewritten only when the hash differs.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Run an OpenROAD stage script and keep its log beside the database.
+define openroad_stage
+	set -o pipefail; $(OPENROAD) $(1) 2>&1 | tee $(basename $@).log
+endef
+
+# RUN-TIME VIEWS
+
+kit: $(KIT)/$(SRAM).lib $(KIT)/$(SRAM).lef
+
+$(KIT)/kit.stamp: flow/kit.tcl FORCE
+	$(stamp)
+
+$(KIT)/$(SRAM).lib $(KIT)/$(SRAM).lef &: $(KIT)/kit.stamp
+	tclsh flow/kit.tcl $(KIT)
+
+# SYNTHESIS
+
+ORFS_WORK := $(abspath $(ACQ)/orfs)
+ORFS_RESULT := $(ORFS_WORK)/results/sky130hd/acq/base
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+        KIT=$(abspath $(KIT)) VERILOG_FILES="$(abspath $(RTL_FILES))" NUM_CORES=8
+
+synth: $(ACQ)/1_synth.v
+
+$(ACQ)/1_synth.stamp: $(RTL_FILES) flow/config.mk constraints/acq_func.sdc $(KIT)/$(SRAM).lib FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none"; exit 1; }
+	$(stamp)
+
+$(ACQ)/1_synth.v: $(ACQ)/1_synth.stamp
+	$(ORFS) clean_synth
+	$(ORFS) $(ORFS_RESULT)/1_2_yosys.v
+	cp $(ORFS_RESULT)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/sky130hd/acq/base/synth_stat.txt $(ACQ)/synth_stat.txt
+
+# PHYSICAL STAGES
+
+STAGE_COMMON := flow/settings.tcl flow/common.tcl constraints/acq_func.sdc $(KIT)/$(SRAM).lib
+
+floorplan: $(ACQ)/1_floorplan.odb
+pdn: $(ACQ)/2_pdn.odb
+scan: $(ACQ)/3_scan.odb
+place: $(ACQ)/5_placed.odb
+
+$(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE
+	$(stamp)
+
+$(ACQ)/1_floorplan.odb: $(ACQ)/1_floorplan.stamp
+	$(call openroad_stage,flow/floorplan.tcl)
+
+$(ACQ)/2_pdn.stamp: $(ACQ)/1_floorplan.odb flow/pdn.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(ACQ)/2_pdn.odb: $(ACQ)/2_pdn.stamp
+	$(call openroad_stage,flow/pdn.tcl)
+
+$(ACQ)/3_scan.stamp: $(ACQ)/2_pdn.odb flow/scan.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/3_scan.odb: $(ACQ)/3_scan.stamp
+	$(call openroad_stage,flow/scan.tcl)
+
+$(ACQ)/4_global.stamp: $(ACQ)/3_scan.odb flow/place.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/4_global.odb: $(ACQ)/4_global.stamp
+	$(call openroad_stage,flow/place.tcl)
+
+$(ACQ)/5_placed.stamp: $(ACQ)/4_global.odb flow/detail.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/5_placed.odb: $(ACQ)/5_placed.stamp
+	$(call openroad_stage,flow/detail.tcl)
+
+# CHECKS
+
+check-floorplan: $(ACQ)/1_floorplan.odb $(ACQ)/5_placed.odb
+	FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/5_placed.odb FLOW_SETTINGS=flow/settings.tcl \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check must reject settings that route signals on met5.
+check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/5_placed.odb
+	@FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/5_placed.odb \
+	    FLOW_SETTINGS=tests/cases/floorplan_settings_met5.tcl \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(ACQ)/check_floorplan_bad.log 2>&1; \
+	status=$$?; cat $(ACQ)/check_floorplan_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a bad input"; exit 1; fi; \
+	grep -q "FAIL: signal_layers reaches met5" $(ACQ)/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-floorplan-bad: rejected as expected"

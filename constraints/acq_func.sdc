@@ -1,0 +1,110 @@
+# CLOCKS
+
+create_clock -name clk_core -period 11.111 [get_ports clk_core]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.33 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its own delays carry a wider margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# MODE
+
+# Functional mode: the clock muxes pass clk_core and ring_clk, and the clock
+# gates follow their functional enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The tester holds scan_clk and scan_in low in functional mode. Both reach
+# only what test_mode and scan_en deselect, so no path is lost.
+set_case_analysis 0 [get_ports {scan_clk scan_in[*]}]
+
+# DRIVERS AND LOADS
+
+set fe_inputs [get_ports {fe_sample_i[*] fe_sample_q[*] fe_sample_valid}]
+set fe_outputs [get_ports {fe_corr_freq[*] fe_corr_timing[*] fe_corr_valid}]
+set ctl_inputs [get_ports {ctl_report_ready ctl_arm ctl_switch_window}]
+set ctl_outputs [get_ports {ctl_report_data[*] ctl_report_valid}]
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [concat $fe_inputs $ctl_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.010 [concat $fe_outputs $ctl_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CLK_CORE: FRONT END, WEST
+
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 7.2 $fe_inputs
+set_input_delay {*}$core_outside -min 0.0 $fe_inputs
+set_output_delay {*}$core_outside -max 7.2 $fe_outputs
+set_output_delay {*}$core_outside -min 0.0 $fe_outputs
+
+# CLK_CORE: DEMODULATOR CONTROLLER, EAST
+
+set_input_delay {*}$core_outside -max 5.0 $ctl_inputs
+set_input_delay {*}$core_outside -min 0.0 $ctl_inputs
+set_output_delay {*}$core_outside -max 5.0 $ctl_outputs
+set_output_delay {*}$core_outside -min 0.0 $ctl_outputs
+
+# RING_CLK: REGISTER RING, NORTH
+
+set_input_delay -clock ring_clk -max 16.0 $ring_inputs
+set_input_delay -clock ring_clk -min 0.0 $ring_inputs
+set_output_delay -clock ring_clk -max 16.0 $ring_outputs
+set_output_delay -clock ring_clk -min 0.0 $ring_outputs
+
+# TEST PORTS
+
+# The chains' last flops drive scan_out, and only the shift mode uses them.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# CROSSINGS AND ASYNCHRONOUS RESETS
+
+# A synchroniser's first stage may go metastable by design. Bound the wire
+# into it to one core period so that the settling time stays with the second
+# stage, and drop the hold check, which has no meaning across domains.
+set meta_inputs [get_pins {*meta_q*/D}]
+set_max_delay 11.1 -ignore_clock_latency -from [get_clocks ring_clk] -to $meta_inputs
+set_false_path -hold -from [get_clocks ring_clk] -to $meta_inputs
+set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_core] -to $meta_inputs
+set_false_path -hold -from [get_clocks clk_core] -to $meta_inputs
+
+# The raw resets enter only the first stage of their synchronisers. Each gets
+# a zero input delay on its own domain's clock, without which the bound below
+# would leave the path unconstrained.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock ring_clk 0.0 [get_ports rst_ring_n]
+set_max_delay 11.1 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] -to $meta_inputs
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}] -to $meta_inputs
+
+# Held buses change only before their toggle, and the receiver loads them two
+# synchroniser stages after it, so only the wire delay needs a bound. The
+# pattern leaves out the _q because synthesis names these flops after the
+# output port that each one drives (config_held, status_held).
+set held [get_cells {*_held*}]
+set captured [get_pins {*_cdc_q*/D}]
+set_max_delay 11.1 -ignore_clock_latency -from $held -to $captured
+set_false_path -hold -from $held -to $captured
+
+# SLEW
+
+# The SRAM view bounds addr0, addr1 and wmask0 at 0.04 ns, which no cell
+# meets at ss, and OpenSTA takes no slew limit on a single pin. Bound every net
+# at 0.5 ns instead, the limit that the same view sets on the macro's other
+# inputs, so that the address pins are held to it like din0, csb0 and web0.
+set_max_transition 0.5 [current_design]

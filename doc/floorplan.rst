@@ -1,0 +1,206 @@
+Floorplan of acq
+================
+
+The block is a rectangle of 1.3:1 with the eight SRAMs in two columns of four
+along the west and east core edges. The logic fills the centre strip between
+the columns and the channels between stacked macros. Signals route on met1 to
+met4, and met5 carries the block's supply pins for the chip grid.
+
+Size
+----
+
+The core is sized for 46% utilization over the macros and the synthesized
+standard cells, at a width to height ratio of 1.3. The floorplan script
+recomputes it from every new netlist, and rounds the width to the site
+(0.46 um) and the height to the row (2.72 um). The figures below come from
+the ``make place`` run on the RTL with ``ENGINES = 4``, whose synthesis (ORFS,
+slow corner library) gave 75,054 cells including the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - macro area
+     - 2,276,308 um2
+     - 8 x 683.10 x 416.54 um
+   * - standard-cell area
+     - 553,540 um2
+     - synthesized netlist, LEF sizes
+   * - core area
+     - 6,153,902 um2
+     - (macro + cell area) / 0.46, rounded
+   * - core
+     - 2,828.08 x 2,176.00 um
+     - width = sqrt(1.3 x area), 800 rows
+   * - utilization at the floorplan
+     - 46.0%
+     - 47.0% with the 48,958 tap cells
+   * - die
+     - 2,848.32 x 2,197.76 um
+     - core plus 10.12 um (22 sites) and 10.88 um (4 rows) on each side
+
+The plan's estimate was 2,720 x 2,090 um. The netlist carries 553,540 um2 of
+cells against the 339,000 um2 that estimate assumed, so the core grew by 4%
+in each direction.
+
+The starting figure counts the cells as synthesized. Scan replacement adds
+75,870 um2 in the same run (14% of the synthesized cell area), so the
+core holds 47.2% once every flop is a scan flop, before any repair.
+
+Macro columns
+-------------
+
+Both columns stand 40 um from their core edge (40.02 um after rounding to the
+site). Orientations stay in the R0 family, so that the macros' vertical met4
+supply rails are crossed by the met5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Column
+     - Orientation
+     - Lower left (um)
+     - Edges
+   * - CAP0
+     - west, bottom
+     - R180
+     - 50.14, 10.88
+     - port 0 up, control pins east, unused port 1 on the core edge
+   * - PDL0
+     - west
+     - MY
+     - 50.14, 595.68
+     - control pins east
+   * - PDL1
+     - west
+     - MY
+     - 50.14, 1,183.20
+     - control pins east
+   * - CAP1
+     - west, top
+     - MY
+     - 50.14, 1,770.34
+     - port 0 down, control pins east, unused port 1 on the core edge
+   * - SC0
+     - east, bottom
+     - R0
+     - 2,115.08, 111.52
+     - port 1 up, write side down
+   * - SC1
+     - east
+     - R0
+     - 2,115.08, 631.04
+     - port 1 up
+   * - SC2
+     - east
+     - R0
+     - 2,115.08, 1,147.84
+     - port 1 up
+   * - SC3
+     - east, top
+     - MX
+     - 2,115.08, 1,667.36
+     - port 1 down, write side up
+
+The west column is flush with the bottom and top core edges, since only the
+tied pins of the capture macros' unused port 1 face them. Its free height of
+509.84 um is split into three equal channels. The east column also needs room
+below SC0 and above SC3 for their write sides, so its free height is split
+into five. Positions are rounded down to the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Channel
+     - Width (um)
+   * - west
+     - CAP0 to PDL0
+     - 168.26
+   * - west
+     - PDL0 to PDL1
+     - 170.98
+   * - west
+     - PDL1 to CAP1
+     - 170.60
+   * - east
+     - core edge to SC0
+     - 100.64
+   * - east
+     - SC0 to SC1
+     - 102.98
+   * - east
+     - SC1 to SC2
+     - 100.26
+   * - east
+     - SC2 to SC3
+     - 102.98
+   * - east
+     - SC3 to core edge
+     - 102.98
+
+Every channel must be at least 70 um wide, and the floorplan stops with an
+error if the netlist leaves less. The centre strip between the columns is
+1,381.84 um wide.
+
+Keep-outs
+---------
+
+* Each macro has a halo of 14 um on every side. Rows are cut back to the
+  halo, so no cell, tap included, lies within it.
+* Soft blockages cover both ends of each channel, outside the span of the
+  data pins on its two edges widened by 24 um. The placer then keeps general
+  logic out of the channel mouths, and the span along the pins stays free for
+  the interface registers.
+* Tap cells (sky130_fd_sc_hd__tapvpwrvgnd_1) are inserted with a distance
+  of 14 um, which keeps every cell within the kit's 15 um of a tap.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Span
+   * - ``fe_*``
+     - west
+     - 120 um centred on the PDL0 to PDL1 channel
+   * - ``ctl_*``
+     - east
+     - 80 um centred on the SC1 to SC2 channel
+   * - ``ring_*``, ``rst_ring_n``
+     - north
+     - 240 um at the centre
+   * - ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``
+     - south
+     - 240 um at the centre
+
+Signal pins are on met3 on the west and east edges and on met2 on the north
+and south edges.
+
+Power grid
+----------
+
+* met1 rails along the rows, 0.48 um wide.
+* met4 straps, 1.6 um wide at a pitch of 27.14 um, cut back at the macros.
+* met5 straps, 1.6 um wide at a pitch of 27.2 um, across the whole core
+  including the macros. They are the block's VDD and VSS pins.
+* Each SRAM's vccd1 and vssd1 rails (met4, at both sides of the macro) get
+  vias from every met5 strap that crosses them.
+
+The chip grid's pitch is not fixed yet. The met5 pitch above is the
+platform's and must be matched to the chip grid when that is drawn.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed design to the rules above
+(utilization 46% +- 2 at the floorplan, column margins, orientations, channels
+of 70 um or more, halos, pin sides, scan flops, routing layers and the macro
+supply vias). ``make check-floorplan-bad`` runs it on a settings file that
+routes signals on met5, which it must reject.
