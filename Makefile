@@ -1,14 +1,16 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 KIT := build/kit
-ACQ := build/acq
+ACQ ?= build/acq
+export ACQ_DIR := $(ACQ)
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 ifndef RTL_FILES
 RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan place check-floorplan check-floorplan-bad FORCE
+.PHONY: all kit synth floorplan pdn scan global repair place check-floorplan check-floorplan-bad \
+        bench mutants early ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -43,7 +45,7 @@ $(KIT)/$(SRAM).lib $(KIT)/$(SRAM).lef &: $(KIT)/kit.stamp
 ORFS_WORK := $(abspath $(ACQ)/orfs)
 ORFS_RESULT := $(ORFS_WORK)/results/sky130hd/acq/base
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
-        KIT=$(abspath $(KIT)) VERILOG_FILES="$(abspath $(RTL_FILES))" NUM_CORES=8
+        KIT=$(abspath $(KIT)) VERILOG_FILES="$(abspath $(RTL_FILES))" NUM_CORES=8 $(ORFS_ARGS)
 
 synth: $(ACQ)/1_synth.v
 
@@ -64,7 +66,9 @@ STAGE_COMMON := flow/settings.tcl flow/common.tcl constraints/acq_func.sdc $(KIT
 floorplan: $(ACQ)/1_floorplan.odb
 pdn: $(ACQ)/2_pdn.odb
 scan: $(ACQ)/3_scan.odb
-place: $(ACQ)/5_placed.odb
+global: $(ACQ)/4_global.odb
+repair: $(ACQ)/5_repair.odb
+place: $(ACQ)/6_placed.odb
 
 $(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE
 	$(stamp)
@@ -90,21 +94,29 @@ $(ACQ)/4_global.stamp: $(ACQ)/3_scan.odb flow/place.tcl $(STAGE_COMMON) FORCE
 $(ACQ)/4_global.odb: $(ACQ)/4_global.stamp
 	$(call openroad_stage,flow/place.tcl)
 
-$(ACQ)/5_placed.stamp: $(ACQ)/4_global.odb flow/detail.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/5_repair.stamp: $(ACQ)/4_global.odb flow/repair.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
-$(ACQ)/5_placed.odb: $(ACQ)/5_placed.stamp
+$(ACQ)/5_repair.odb: $(ACQ)/5_repair.stamp
+	$(call openroad_stage,flow/repair.tcl)
+
+$(ACQ)/6_placed.stamp: $(ACQ)/5_repair.odb flow/detail.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/6_placed.odb: $(ACQ)/6_placed.stamp
 	$(call openroad_stage,flow/detail.tcl)
 
 # CHECKS
 
-check-floorplan: $(ACQ)/1_floorplan.odb $(ACQ)/5_placed.odb
-	FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/5_placed.odb FLOW_SETTINGS=flow/settings.tcl \
+PLACED_STAGE ?= 6_placed
+
+check-floorplan: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
+	FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/$(PLACED_STAGE).odb FLOW_SETTINGS=flow/settings.tcl \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The check must reject settings that route signals on met5.
-check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/5_placed.odb
-	@FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/5_placed.odb \
+check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
+	@FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/$(PLACED_STAGE).odb \
 	    FLOW_SETTINGS=tests/cases/floorplan_settings_met5.tcl \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(ACQ)/check_floorplan_bad.log 2>&1; \
 	status=$$?; cat $(ACQ)/check_floorplan_bad.log; \
@@ -112,3 +124,28 @@ check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/5_placed.odb
 	grep -q "FAIL: signal_layers reaches met5" $(ACQ)/check_floorplan_bad.log || \
 	    { echo "check-floorplan-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-floorplan-bad: rejected as expected"
+
+# SIGN-OFF
+
+SIGNOFF := signoff run signoff/acq.toml
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# Constraints and taps on the globally placed database.
+early: $(ACQ)/4_global.odb
+	$(SIGNOFF) --early $(ACQ)/4_global.odb
+
+# CONTINUOUS INTEGRATION
+
+# The function checks, then the flow through global placement, the early
+# sign-off on that database and the floorplan check with its bad input.
+ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) global
+	$(MAKE) early
+	$(MAKE) check-floorplan PLACED_STAGE=4_global
+	$(MAKE) check-floorplan-bad PLACED_STAGE=4_global

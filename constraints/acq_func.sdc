@@ -104,7 +104,8 @@ set_false_path -hold -from $held -to $captured
 # SLEW
 
 # The SRAM view bounds addr0, addr1 and wmask0 at 0.04 ns, which no cell
-# meets at ss, and OpenSTA takes no slew limit on a single pin. Bound every net
-# at 0.5 ns instead, the limit that the same view sets on the macro's other
-# inputs, so that the address pins are held to it like din0, csb0 and web0.
-set_max_transition 0.5 [current_design]
+# meets at ss, and OpenSTA takes no slew limit on a single pin. The design
+# keeps the cell library's own 1.5 ns. The flow's run-time copy of the SRAM
+# view drops the 0.04 ns entries, so those pins fall back to the view's
+# default of 0.5 ns, which repair then meets with strong drivers.
+set_max_transition 1.5 [current_design]

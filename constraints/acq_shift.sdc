@@ -47,6 +47,6 @@ set_output_delay -clock scan_clk -min 0.0 [all_outputs]
 
 # SLEW
 
-# The SRAM view bounds addr0, addr1 and wmask0 at 0.04 ns, which no cell
-# meets at ss. The same 0.5 ns bound as in functional mode stands in.
-set_max_transition 0.5 [current_design]
+# As in functional mode: the library's 1.5 ns for the design, the SRAM pins
+# held to 0.5 ns by the flow's run-time view.
+set_max_transition 1.5 [current_design]

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage $db_dir/4_global.odb
+open_stage $db_dir/5_repair.odb
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -14,4 +14,4 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-write_db $db_dir/5_placed.odb
+write_db $db_dir/6_placed.odb

@@ -26,20 +26,13 @@ repair_tie_fanout $tie_lib/sky130_fd_sc_hd__conb_1/LO
 
 # Routability mode is left off. Its congestion estimate counts the wiring
 # that passes over the SRAMs, which cover 40% of the core, as overflow and
-# keeps inflating cells to no effect.
-global_placement -timing_driven -density $place_density
+# keeps inflating cells to no effect. Timing-driven mode is off too, because
+# each of its reweighting rounds runs a full repair_design over 80,000 nets.
+global_placement -density $place_density
 
 # PORT BUFFERS
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-
-# REPAIR
-
-repair_design
-repair_timing -setup -repair_tns 100
-report_worst_slack -max
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $db_dir/4_global.odb

@@ -1,5 +1,5 @@
 set floorplan_path [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/acq/1_floorplan.odb"}]
-set placed_path [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/acq/5_placed.odb"}]
+set placed_path [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/acq/6_placed.odb"}]
 set settings_path [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8

@@ -1,0 +1,77 @@
+# Bluegill-ACQ
+
+Bluegill-ACQ is the burst acquisition engine of a beam-hopping DVB-S2X
+terminal demodulator. At every beam switch it finds the synchronization field
+of the one BHSync dummy frame that the gateway sends, down to -10 dB SNR, and
+returns the frame timing, the carrier frequency offset and the 3-bit
+signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
+eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
+
+![acq after global placement](runs/images/acq_global.png)
+
+The picture shows the SRAM columns (blue) and the standard cells (red) after
+global placement in run P2 (see runs/README.rst).
+
+**Status: not signed off.** The design has been taken through placement only.
+Clock tree, routing, GDS and the full sign-off run are open, and every
+target below that needs them is unmeasured.
+
+## Targets
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, RTL, FILL_BENCH_COMMIT |
+| alarm latency | at most 20 cycles | 14 cycles | bench, RTL, FILL_BENCH_COMMIT |
+| report latency | at most 3,000 cycles | 2,249 cycles (worst run) | bench, RTL, FILL_BENCH_COMMIT |
+| size | about 36,000 instances (ceiling 72,000) | 51,611 cells at synthesis | runs/engine_count.rst |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | FILL_WNS (placement, ideal clocks) | P2 |
+| hold at ss and ff | slack >= 0 | not measured | |
+| clk_core insertion delay | at most 3.5 ns | not measured | |
+| skew | at most 0.6 ns | not measured | |
+| scheduled offsets | listed, within 0.15 ns | none planned | |
+| hold buffers | at most 8% of cell area | not measured | |
+| static IR drop | at most 3% per rail | not measured | |
+| DRC, LVS, antennas | clean | not run | |
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which is the
+project's sign-off, and OpenROAD with OpenROAD-flow-scripts ($FLOW_HOME),
+Yosys, Verilator, Icarus Verilog, KLayout and jq. Magic and Netgen serve the
+layout checks of `signoff`.
+
+## Test
+
+    make ci
+
+This runs `signoff run signoff/acq.toml --only lock,design,bench,mutants`,
+then synthesis, floorplan, power grid, scan replacement and global
+placement, then `signoff run signoff/acq.toml --early` on the placed
+database, and the floorplan check with its bad input. `.ci/run` calls it.
+
+## Layout of the repository
+
+| Path | Content |
+|---|---|
+| rtl/ | SystemVerilog of `acq`, one module per file |
+| tb/ | testbench, bit-exact reference model, SRAM model |
+| constraints/ | `acq_func.sdc` (functional), `acq_shift.sdc` (scan shift) |
+| flow/ | ORFS synthesis settings and the stage scripts |
+| scripts/ | floorplan check, layout picture, table generator |
+| signoff/ | sign-off configuration and the locked limits |
+| doc/ | specification, interface, floorplan, design review |
+| runs/ | run table and records |
+
+## Make targets
+
+| Target | Result |
+|---|---|
+| `make synth` | build/acq/1_synth.v |
+| `make floorplan`, `pdn`, `scan` | build/acq/1_floorplan.odb, 2_pdn.odb, 3_scan.odb |
+| `make global`, `repair`, `place` | build/acq/4_global.odb, 5_repair.odb, 6_placed.odb |
+| `make bench`, `make mutants` | the function checks of `signoff` |
+| `make early` | constraints and taps on the placed database |
+| `make check-floorplan` | the floorplan and scan targets |
+
+Each stage saves its database and reruns only when the content of its inputs
+changes.
