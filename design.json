@@ -77,7 +77,8 @@
       "+test=freq_edges +seed=1",
       "+test=arm_edges +seed=1",
       "+test=noise +seed=1",
-      "+test=ring +seed=1"
+      "+test=ring +seed=1",
+      "+test=thresholds +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

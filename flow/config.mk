@@ -18,10 +18,7 @@ export ADDITIONAL_LIBS = $(KIT)/$(SRAM).lib
 # Map at the slow corner, where the block must close. The platform sets
 # LIB_FILES to its typical library after this file is read, hence override.
 override export LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
-# ABC sees no wires, no uncertainty or derate, and not the 0.95 ns setup of
-# the scan flops with enable, so it maps for 8 ns. At 11.1 ns it left ripple
-# chains of maj3 cells that missed by 1.7 ns after placement (runs, P2).
-export ABC_CLOCK_PERIOD_IN_PS = 8000
+export ABC_CLOCK_PERIOD_IN_PS = 11111
 
 # Delay cells are for hold repair, never for logic.
 export DONT_USE_CELLS += sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 \
@@ -30,9 +27,11 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate
 
 # The stock adder map gives ripple chains of full-adder cells, which miss
 # 11.1 ns at ss on the search's 28-bit accumulators, so adders are left to
-# ABC. Its speed script met the same netlist with 51,611 cells where the
-# area script (which maps for delay) gave 75,054 (runs, "Engine count").
+# ABC. Its speed script also rebuilt them as ripple chains of maj3 cells and
+# missed by 1.70 ns after placement with 51,611 cells (runs, P2). The area
+# script, which maps for delay and sizes by timing, met the same placement
+# with 74,880 cells (runs, P3).
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+export ABC_AREA = 1
 export ADDER_MAP_FILE :=

@@ -155,6 +155,25 @@ package acq_stimulus_pkg;
       return truth.last;
     endfunction
 
+    // Sends positions first to last - 1 again, with the frames that end in
+    // them. Returns the shift of the copy.
+    function int replay(int first, int last);
+      int shift = size() - first;
+      int known = frames.size();
+      for (int n = first; n < last; n++) begin
+        stream_i.push_back(stream_i[n]);
+        stream_q.push_back(stream_q[n]);
+      end
+      for (int f = 0; f < known; f++) begin
+        if (frames[f].last >= first && frames[f].last < last) begin
+          frame_truth_t copy = frames[f];
+          copy.last += shift;
+          frames.push_back(copy);
+        end
+      end
+      return shift;
+    endfunction
+
     // amplitude x e^(j pi eighths / 4)
     function void add_symbol(ref real symbol_i [$], ref real symbol_q [$], input real amplitude, input int eighths);
       symbol_i.push_back(amplitude * $cos(PI * eighths / 4.0));

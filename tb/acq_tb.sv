@@ -153,6 +153,7 @@ module acq_tb;
   bit alarm_clean = 1'b0;
   int worst_alarm_latency = -1;
   int worst_report_latency = -1;
+  longint last_hold_cycle = -1;
   int records_seen = 0;
   int ignored_doubtful = 0;                  // ignored scores that met an undetermined search end or threshold change
   int early_alarms = 0;                      // locks whose alarm came before the field end
@@ -182,6 +183,8 @@ module acq_tb;
   // GROUND TRUTH OF THE FRAMES
   bit must_lock [$];
   bit frame_found [$];
+  search_result_t finished_results [$];      // in the order of the outcome records
+  longint finished_marks [$];
 
   function automatic int bin_tolerance(real snr_db);
     // At -10 dB the transform peak of the model strays by up to two bins
@@ -244,7 +247,9 @@ module acq_tb;
         if (alarm_clean && last_ready_low < alarm_appear) begin
           if (latency > REPORT_LATENCY_LIMIT)
             fail($sformatf("outcome record %0d offered %0d cycles after its alarm", records_seen, latency));
-          if (expected.data[31:28] == RECORD_LOCK && latency > worst_report_latency) worst_report_latency = latency;
+          // A held stream delays the search start, so such a lock is left out of the figure.
+          if (expected.data[31:28] == RECORD_LOCK && latency > worst_report_latency && last_hold_cycle < alarm_appear)
+            worst_report_latency = latency;
         end
         alarm_clean = 1'b0;
       end
@@ -295,6 +300,8 @@ module acq_tb;
   task automatic finish_search(longint at);
     search_result_t result = model.result;
     model.finish_search();
+    finished_results.push_back(result);
+    finished_marks.push_back(model.mark);
     if (result.locked) begin
       pending_pulses.push_back(result);
       check_truth(result, model.mark);
@@ -530,6 +537,7 @@ module acq_tb;
       fe_sample_valid = 1'b0;
       ctl_arm = 1'b0;
       ctl_switch_window = 1'b0;
+      if (holding) last_hold_cycle = cycle;
       if (force_arm_sample && commands.size() > 0 && commands[0].kind == COMMAND_SAMPLE) begin
         automatic command_t command = commands.pop_front();
         force_arm_sample = 1'b0;
@@ -939,6 +947,210 @@ module acq_tb;
     return last;
   endfunction
 
+  function automatic int replay_frames(int first, int last, bit expect_lock);
+    int known = signal.frames.size();
+    int shift = signal.replay(first, last);
+    for (int f = known; f < signal.frames.size(); f++) begin
+      must_lock.push_back(expect_lock);
+      frame_found.push_back(1'b0);
+    end
+    return shift;
+  endfunction
+
+  // SEARCHES AT THE CONFIRMATION EDGES
+  // A look-ahead detector predicts the transform peak and the Walsh peak of
+  // each search, and the thresholds are set one LSB away from them.
+  typedef enum int {EDGE_LOCK, EDGE_PEAK, EDGE_WALSH, EDGE_PROBE} edge_kind_t;
+
+  typedef struct {
+    edge_kind_t kind;
+    bit forced;                              // alarm forced on the sample at start
+    int start;                               // arm position, forced alarm, or first place for a probe
+    int group;                               // copies of one field share a group, -1 for a probe
+    int frame;
+    int alarm;
+    longint mark;
+    search_result_t result;
+    longint dft_threshold;
+    longint wht_threshold;
+    int reason;
+  } edge_search_t;
+
+  localparam int SWITCH_DELAY = 620;         // samples from the alarm to the switch strobe, after any outcome
+  localparam int REPROGRAM_DELAY = 100;      // samples from that strobe to the next arm or probe
+
+  edge_search_t edge_searches [$];
+
+  function automatic void add_edge_search(edge_kind_t kind, bit forced, int start, int group, int frame);
+    edge_search_t entry;
+    entry.kind = kind;
+    entry.forced = forced;
+    entry.start = start;
+    entry.group = group;
+    entry.frame = frame;
+    entry.alarm = -1;
+    entry.mark = -1;
+    edge_searches.push_back(entry);
+  endfunction
+
+  // The stream has no drops and no resets, so a stream position is also the
+  // sample count of the model.
+  task automatic look_ahead();
+    acq_detector ahead = new();
+    int current = 0;
+    int alarm = -1;
+    longint mark = 0;
+    longint mark_score = 0;
+
+    for (int position = 0; position < signal.size() && current < edge_searches.size(); position++) begin
+      longint score = ahead.push(signal.stream_i[position], signal.stream_q[position]);
+      edge_search_t entry = edge_searches[current];
+      search_result_t result;
+      bit found = 1'b0;
+
+      if (entry.forced) begin
+        // A probe takes the first place where G(-1) >= G(+1) > G(0), so that
+        // h = +1 beats h = 0 and must still lose to h = -1.
+        int candidate = position - SEARCH_START;
+        if (candidate == entry.start || (entry.kind == EDGE_PROBE && candidate > entry.start)) begin
+          alarm = candidate;
+          mark = candidate;
+          mark_score = ahead.score_at(candidate);
+          for (int n = candidate + 1; n <= candidate + MARK_WINDOW; n++) begin
+            if (ahead.score_at(n) > mark_score) begin
+              mark = n;
+              mark_score = ahead.score_at(n);
+            end
+          end
+          result = search(ahead, mark, 0, 0);
+          found = entry.kind != EDGE_PROBE ||
+                  (result.energy[0] >= result.energy[2] && result.energy[2] > result.energy[1]);
+        end
+      end else begin
+        if (alarm < 0 && position >= entry.start && position + 1 >= ALARM_MIN_SAMPLES && score > ALARM_LEVEL) begin
+          alarm = position;
+          mark = position;
+          mark_score = score;
+        end else if (alarm >= 0 && position <= alarm + MARK_WINDOW && score > mark_score) begin
+          mark = position;
+          mark_score = score;
+        end
+        if (alarm >= 0 && position == alarm + SEARCH_START) begin
+          result = search(ahead, mark, 0, 0);
+          found = 1'b1;
+        end
+      end
+
+      if (found) begin
+        int next_start = alarm + SWITCH_DELAY + REPROGRAM_DELAY;
+        edge_searches[current].alarm = alarm;
+        edge_searches[current].mark = mark;
+        edge_searches[current].result = result;
+        if (current + 1 < edge_searches.size() && edge_searches[current + 1].start < next_start)
+          edge_searches[current + 1].start = next_start;
+        current++;
+        alarm = -1;
+      end
+    end
+    if (current < edge_searches.size())
+      fail($sformatf("look-ahead found %0d of %0d edge searches in the stream", current, edge_searches.size()));
+  endtask
+
+  task automatic plan_edge_searches();
+    int first_copy [int];
+    foreach (edge_searches[s]) begin
+      edge_search_t entry = edge_searches[s];
+      longint peak = entry.result.peak;
+      longint walsh = entry.result.walsh;
+      if (entry.alarm < 0) return;
+
+      case (entry.kind)
+        EDGE_LOCK: begin
+          entry.dft_threshold = peak - 1;
+          entry.wht_threshold = walsh - 1;
+          entry.reason = 0;
+        end
+        EDGE_PEAK: begin
+          entry.dft_threshold = peak;
+          entry.wht_threshold = walsh - 1;
+          entry.reason = 1;
+        end
+        EDGE_WALSH: begin
+          entry.dft_threshold = peak - 1;
+          entry.wht_threshold = walsh;
+          entry.reason = 2;
+        end
+        default: begin
+          entry.dft_threshold = peak;
+          entry.wht_threshold = WHT_LEVEL;
+          entry.reason = 1;
+        end
+      endcase
+      edge_searches[s] = entry;
+      if (entry.dft_threshold < 0 || entry.wht_threshold < 0 || entry.wht_threshold > WHT_THRESHOLD_MASK)
+        fail($sformatf("edge search %0d: thresholds %0d and %0d do not fit the registers", s, entry.dft_threshold,
+                       entry.wht_threshold));
+      if (entry.alarm + SWITCH_DELAY >= signal.size()) fail($sformatf("edge search %0d: stream too short", s));
+
+      // copies of a field must give one search, at the end of the field
+      if (entry.kind != EDGE_PROBE) begin
+        longint offset = entry.mark - signal.frames[entry.frame].last;
+        if (offset < -3 || offset > 3)
+          fail($sformatf("edge search %0d: mark %0d is not at the field end %0d", s, entry.mark,
+                         signal.frames[entry.frame].last));
+        if (!first_copy.exists(entry.group)) begin
+          first_copy[entry.group] = s;
+        end else begin
+          edge_search_t reference = edge_searches[first_copy[entry.group]];
+          if (entry.result.peak != reference.result.peak || entry.result.walsh != reference.result.walsh ||
+              entry.result.bin != reference.result.bin || entry.result.field != reference.result.field ||
+              entry.result.hypothesis != reference.result.hypothesis ||
+              offset != reference.mark - signal.frames[reference.frame].last)
+            fail($sformatf("edge search %0d: the copy of field %0d gives another search", s, entry.group));
+        end
+      end
+
+      if (verbose)
+        $display("edge search %0d: kind %0d, alarm %0d, mark %0d, h %0d, bin %0d, peak %0d, Walsh %0d, G %0d %0d %0d",
+                 s, entry.kind, entry.alarm, entry.mark, entry.result.hypothesis, entry.result.bin, peak, walsh,
+                 entry.result.energy[0], entry.result.energy[1], entry.result.energy[2]);
+      if (entry.forced) begin
+        plan(entry.alarm, COMMAND_HOLD);
+        plan(entry.alarm + MARK_WINDOW + 1, COMMAND_HOLD);
+      end else begin
+        plan(entry.start, COMMAND_ARM, 1'b1);
+      end
+      plan(entry.alarm + SWITCH_DELAY, COMMAND_SWITCH, 1'b1);
+    end
+  endtask
+
+  task automatic check_edge_outcomes();
+    int chosen [3] = '{0, 0, 0};
+    if (finished_results.size() != edge_searches.size())
+      fail($sformatf("%0d searches ended, %0d were planned", finished_results.size(), edge_searches.size()));
+    foreach (finished_results[s]) begin
+      search_result_t result = finished_results[s];
+      int outcome = result.locked ? 0 : result.reason;
+      if (s >= edge_searches.size()) break;
+      if (finished_marks[s] != edge_searches[s].mark || result.peak != edge_searches[s].result.peak ||
+          result.walsh != edge_searches[s].result.walsh || outcome != edge_searches[s].reason)
+        fail($sformatf({"edge search %0d: planned mark %0d, peak %0d, Walsh %0d and reason %0d, ",
+                        "the model had %0d, %0d, %0d and %0d"}, s, edge_searches[s].mark,
+                       edge_searches[s].result.peak, edge_searches[s].result.walsh, edge_searches[s].reason,
+                       finished_marks[s], result.peak, result.walsh, outcome));
+      if (edge_searches[s].kind == EDGE_PROBE) begin
+        if (!(result.energy[0] >= result.energy[2] && result.energy[2] > result.energy[1]))
+          fail($sformatf("probe %0d: energies %0d, %0d, %0d are not in the planned order", s, result.energy[0],
+                         result.energy[1], result.energy[2]));
+      end else begin
+        chosen[result.hypothesis + 1]++;
+      end
+    end
+    if (chosen[0] == 0 || chosen[2] == 0)
+      fail($sformatf("the fields chose h = -1 in %0d and h = +1 in %0d searches, both are needed", chosen[0],
+                     chosen[2]));
+  endtask
+
   // TESTS
   task automatic test_workload();
     int arms [4];
@@ -1277,6 +1489,77 @@ module acq_tb;
     check_registers("ring");
   endtask
 
+  // Every field is sent three times with the same samples. Thresholds one
+  // below both peaks lock, the transform peak itself fails with reason 1, and
+  // the Walsh peak itself fails with reason 2, so an error of either sign in
+  // either peak changes one of the three records. A field whose alarm is
+  // forced nine samples before its end has its mark one sample early and
+  // chooses h = +1, and one forced a sample after the end chooses h = -1.
+  task automatic test_thresholds();
+    real snrs [6] = '{0.0, 3.0, 5.0, 2.0, 4.0, 1.0};
+    real offsets [6] = '{0.0011, -0.0013, 0.0024, -0.0021, 0.0006, -0.0007};
+    real timings [6] = '{0.2, -0.3, 0.25, -0.2, 0.1, 0.0};
+    int forced_alarms [6] = '{-9, 0, 0, 1, 0, 0};    // from the field end, 0 for an armed alarm
+    edge_kind_t copies [3] = '{EDGE_LOCK, EDGE_PEAK, EDGE_WALSH};
+
+    // two probes on noise, then every field three times
+    signal.noise(ALARM_MIN_SAMPLES, NOISE_VARIANCE);
+    add_edge_search(EDGE_PROBE, 1'b1, signal.size(), -1, -1);
+    add_edge_search(EDGE_PROBE, 1'b1, 0, -1, -1);
+    signal.noise(2000, NOISE_VARIANCE);
+    foreach (snrs[f]) begin
+      int first = signal.size();
+      int last;
+      int start;
+      longint field_end;
+      signal.noise(600, NOISE_VARIANCE);
+      field_end = add_frame(amplitude_at(snrs[f]), snrs[f], offsets[f], timings[f], (3 * f + 5) % 8, 20, 10);
+      last = signal.size();
+      start = int'(field_end) + ((forced_alarms[f] != 0) ? forced_alarms[f] : -4);
+      add_edge_search(copies[0], forced_alarms[f] != 0, start, f, signal.frames.size() - 1);
+      for (int copy = 1; copy < 3; copy++) begin
+        int shift = replay_frames(first, last, 1'b0);
+        add_edge_search(copies[copy], forced_alarms[f] != 0, start + shift, f, signal.frames.size() - 1);
+      end
+    end
+    signal.noise(SWITCH_DELAY + 20, NOISE_VARIANCE);
+
+    look_ahead();
+    plan_edge_searches();
+    if (errors > 0) return;
+
+    // Thresholds change only between searches. The tail of a field can raise
+    // scores above the alarm level long after its end, so the alarm is shut
+    // off during each search, and a fail record cannot lead to a second
+    // alarm before the switch strobe ends the arm.
+    queue_stream(0, signal.size());
+    foreach (edge_searches[s]) begin
+      if (s > 0) wait_streamed(edge_searches[s - 1].alarm + SWITCH_DELAY + 1);
+      ring_write(REG_DFT_THRESHOLD, 32'(edge_searches[s].dft_threshold));
+      ring_write(REG_WHT_THRESHOLD, 32'(edge_searches[s].wht_threshold));
+      if (edge_searches[s].forced) begin
+        // a zero threshold forces the alarm on the first sample after the arm
+        wait_hold();
+        ring_write(REG_ALARM_THRESHOLD, 0);
+        repeat (RING_RELOAD_CYCLES + 8) @(negedge ring_clk);
+        commands.push_front('{COMMAND_ARM, 0, 8});
+        release_hold();
+        wait_cycles(20);
+        wait_hold();
+        ring_write(REG_ALARM_THRESHOLD, ALARM_THRESHOLD_MASK);
+        repeat (RING_RELOAD_CYCLES + 8) @(negedge ring_clk);
+        release_hold();
+      end else begin
+        ring_write(REG_ALARM_THRESHOLD, 32'(ALARM_LEVEL));
+        wait_streamed(edge_searches[s].alarm + SEARCH_START + 1);
+        ring_write(REG_ALARM_THRESHOLD, ALARM_THRESHOLD_MASK);
+      end
+    end
+    wait_stream_done();
+    check_registers("thresholds");
+    check_edge_outcomes();
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1300,6 +1583,7 @@ module acq_tb;
       "arm_edges": test_arm_edges();
       "noise": test_noise();
       "ring": test_ring();
+      "thresholds": test_thresholds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
