@@ -109,6 +109,7 @@ $(ACQ)/6_placed.odb: $(ACQ)/6_placed.stamp
 # CHECKS
 
 PLACED_STAGE ?= 6_placed
+export PLACEMENT_LEGALIZED ?= 1
 
 check-floorplan: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
 	FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/$(PLACED_STAGE).odb FLOW_SETTINGS=flow/settings.tcl \
@@ -147,5 +148,5 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) global
 	$(MAKE) early
-	$(MAKE) check-floorplan PLACED_STAGE=4_global
-	$(MAKE) check-floorplan-bad PLACED_STAGE=4_global
+	$(MAKE) check-floorplan PLACED_STAGE=4_global PLACEMENT_LEGALIZED=0
+	$(MAKE) check-floorplan-bad PLACED_STAGE=4_global PLACEMENT_LEGALIZED=0

@@ -13,8 +13,8 @@ The core is sized for 46% utilization over the macros and the synthesized
 standard cells, at a width to height ratio of 1.3. The floorplan script
 recomputes it from every new netlist, and rounds the width to the site
 (0.46 um) and the height to the row (2.72 um). The figures below come from
-the ``make place`` run on the RTL with ``ENGINES = 4``, whose synthesis (ORFS,
-slow corner library) gave 75,054 cells including the macros.
+run P3 on the RTL with ``ENGINES = 4``, whose synthesis (ORFS,
+slow corner library) gave 74,880 cells including the macros.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ slow corner library) gave 75,054 cells including the macros.
      - 2,276,308 um2
      - 8 x 683.10 x 416.54 um
    * - standard-cell area
-     - 553,540 um2
+     - 553,792 um2
      - synthesized netlist, LEF sizes
    * - core area
      - 6,153,902 um2
@@ -41,7 +41,7 @@ slow corner library) gave 75,054 cells including the macros.
      - 2,848.32 x 2,197.76 um
      - core plus 10.12 um (22 sites) and 10.88 um (4 rows) on each side
 
-The plan's estimate was 2,720 x 2,090 um. The netlist carries 553,540 um2 of
+The plan's estimate was 2,720 x 2,090 um. The netlist carries 553,792 um2 of
 cells against the 339,000 um2 that estimate assumed, so the core grew by 4%
 in each direction.
 

@@ -228,8 +228,11 @@ foreach inst $macros {
         fail "[$inst getName] has a halo under $min_halo um"
     }
 }
+# Global placement ignores halos and only the legalizer honours them, so
+# cells inside a halo count only on a legalized database.
+set legalized [expr {![info exists ::env(PLACEMENT_LEGALIZED)] || $::env(PLACEMENT_LEGALIZED)}]
 set intruders 0
-foreach inst [$placed getInsts] {
+foreach inst [expr {$legalized ? [$placed getInsts] : {}}] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     foreach macro $macros {
@@ -241,7 +244,11 @@ foreach inst [$placed getInsts] {
         }
     }
 }
-if {$intruders == 0} { pass "no cell inside a macro halo" }
+if {!$legalized} {
+    puts "not judged: cells inside macro halos, since $placed_path is not legalized"
+} elseif {$intruders == 0} {
+    pass "no cell inside a macro halo"
+}
 set soft 0
 foreach blockage [$placed getBlockages] {
     if {[$blockage isSoft]} { incr soft }

@@ -1,0 +1,54 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures are at the slow
+corner with ideal clocks until a clock tree exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - E
+     - synthesis, four and five engines
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_count.rst
+   * - P1
+     - timing-driven global placement, stopped
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - p2_placement.rst
+   * - P2
+     - repair after global placement
+     - -1.70
+     - -632
+     - not measured
+     - not routed
+     - not routed
+     - 
+     - p2_placement.rst
+   * - P3
+     - detailed placement
+     - -0.09
+     - -0.47
+     - +0.15
+     - not routed
+     - not routed
+     - 2,989,357 (cells and macros)
+     - p3_placement.rst

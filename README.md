@@ -7,10 +7,10 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after global placement](runs/images/acq_global.png)
+![acq after detailed placement](runs/images/p3_placed.png)
 
 The picture shows the SRAM columns (blue) and the standard cells (red) after
-global placement in run P2 (see runs/README.rst).
+detailed placement in run P3 (runs/p3_placement.rst).
 
 **Status: not signed off.** The design has been taken through placement only.
 Clock tree, routing, GDS and the full sign-off run are open, and every
@@ -20,12 +20,12 @@ target below that needs them is unmeasured.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, RTL, FILL_BENCH_COMMIT |
-| alarm latency | at most 20 cycles | 14 cycles | bench, RTL, FILL_BENCH_COMMIT |
-| report latency | at most 3,000 cycles | 2,249 cycles (worst run) | bench, RTL, FILL_BENCH_COMMIT |
-| size | about 36,000 instances (ceiling 72,000) | 51,611 cells at synthesis | runs/engine_count.rst |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | FILL_WNS (placement, ideal clocks) | P2 |
-| hold at ss and ff | slack >= 0 | not measured | |
+| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, RTL, 7d1b106 |
+| alarm latency | at most 20 cycles | 14 cycles | bench, RTL, 7d1b106 |
+| report latency | at most 3,000 cycles | 2,249 cycles (worst run) | bench, RTL, 7d1b106 |
+| size | about 36,000 instances (ceiling 72,000) | 74,880 cells at synthesis, 76,025 placed | P3, runs/engine_count.rst |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -0.09 ns, TNS -0.47 ns (placement, ideal clocks, estimated wires) | P3, 7d1b106 |
+| hold at ss and ff | slack >= 0 | +0.15 ns (placement, ideal clocks) | P3, 7d1b106 |
 | clk_core insertion delay | at most 3.5 ns | not measured | |
 | skew | at most 0.6 ns | not measured | |
 | scheduled offsets | listed, within 0.15 ns | none planned | |
@@ -57,7 +57,7 @@ database, and the floorplan check with its bad input. `.ci/run` calls it.
 | tb/ | testbench, bit-exact reference model, SRAM model |
 | constraints/ | `acq_func.sdc` (functional), `acq_shift.sdc` (scan shift) |
 | flow/ | ORFS synthesis settings and the stage scripts |
-| scripts/ | floorplan check, layout picture, table generator |
+| scripts/ | floorplan check, layout picture, twiddle table generator |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, floorplan, design review |
 | runs/ | run table and records |
