@@ -9,7 +9,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global repair place check-floorplan check-floorplan-bad \
+.PHONY: all kit synth floorplan pdn scan global repair place cts groute check-floorplan check-clocks check-floorplan-bad \
         bench mutants early ci FORCE
 .DELETE_ON_ERROR:
 
@@ -69,6 +69,8 @@ scan: $(ACQ)/3_scan.odb
 global: $(ACQ)/4_global.odb
 repair: $(ACQ)/5_repair.odb
 place: $(ACQ)/6_placed.odb
+cts: $(ACQ)/7_cts.odb
+groute: $(ACQ)/8_groute.odb
 
 $(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE
 	$(stamp)
@@ -106,6 +108,18 @@ $(ACQ)/6_placed.stamp: $(ACQ)/5_repair.odb flow/detail.tcl $(STAGE_COMMON) FORCE
 $(ACQ)/6_placed.odb: $(ACQ)/6_placed.stamp
 	$(call openroad_stage,flow/detail.tcl)
 
+$(ACQ)/7_cts.stamp: $(ACQ)/6_placed.odb flow/cts.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/7_cts.odb: $(ACQ)/7_cts.stamp
+	$(call openroad_stage,flow/cts.tcl)
+
+$(ACQ)/8_groute.stamp: $(ACQ)/7_cts.odb flow/groute.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/8_groute.odb: $(ACQ)/8_groute.stamp
+	$(call openroad_stage,flow/groute.tcl)
+
 # CHECKS
 
 PLACED_STAGE ?= 6_placed
@@ -125,6 +139,11 @@ check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
 	grep -q "FAIL: signal_layers reaches met5" $(ACQ)/check_floorplan_bad.log || \
 	    { echo "check-floorplan-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-floorplan-bad: rejected as expected"
+
+# Insertion delay, skew, offsets and hold buffers, which signoff does not
+# judge as the specification states them.
+check-clocks: $(ACQ)/7_cts.odb
+	CLOCK_DB=$(ACQ)/7_cts.odb openroad -no_init -exit scripts/check_clocks.tcl
 
 # SIGN-OFF
 

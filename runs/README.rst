@@ -52,3 +52,30 @@ corner with ideal clocks until a clock tree exists.
      - not routed
      - 2,989,357 (cells and macros)
      - p3_placement.rst
+   * - C1
+     - clock tree, stock, SRAMs on their own tree
+     - -0.11
+     - 
+     - +0.05
+     - 
+     - 
+     - 
+     - c1_clock_tree.rst
+   * - C2
+     - clock tree, SRAMs on the register tree
+     - -0.11
+     - -0.81
+     - +0.05
+     - 
+     - 
+     - 
+     - c1_clock_tree.rst
+   * - G1
+     - global route of C1
+     - -6.80
+     - -1,400
+     - 0.00
+     - 1 gcell edge
+     - not routed
+     - 
+     - c1_clock_tree.rst

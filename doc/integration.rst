@@ -1,0 +1,62 @@
+Integration notes
+=================
+
+These notes are for the owner of the chip level that instantiates ``acq``.
+The ports, records and registers are in "Interface of the acquisition
+engine", and the floorplan in "Floorplan of acq".
+
+Views
+-----
+
+The hand-off set is the GDS, the LEF abstract, Liberty views at the slow and
+fast corners, the netlist, the SPEF and the constraints of both modes. Until
+the block is routed, only the constraints and the placed database exist, and
+nothing below that depends on a routed result is measured yet.
+
+Placement and supply
+--------------------
+
+* The block is a rectangle of 2,848.32 x 2,197.76 um (run P3), with its pins
+  on met2 and met3: front-end pins at the middle channel of the west column,
+  controller pins at the middle channel of the east column, ring pins
+  north-centre, and clock, reset and test pins south-centre.
+* Signals use met1 to met4 only. met5 is free for the chip grid, and the
+  block's met5 straps (1.6 um wide at a 27.2 um pitch) are its VDD and VSS
+  pins. The chip grid must join them at that pitch.
+* The static IR-drop limit of 3% per rail is shared between the chip grid
+  and the block. The block's share is not yet measured.
+
+Clocks and budgets
+------------------
+
+* ``clk_core`` (90 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each
+  other. ``scan_clk`` replaces both through the block's clock muxes when
+  ``test_mode`` is 1.
+* Front-end ports are budgeted at 7.2 ns in and out, and controller ports at
+  5.0 ns, both from the mean clock arrival at the block's registers. The
+  front end's and the block's clock trees must be balanced to the same
+  insertion delay for these budgets to hold.
+* Ring ports are budgeted at 16 ns against the pin, and test ports at 16 ns
+  against ``scan_clk`` at the pin.
+* ``rst_core_n`` and ``rst_ring_n`` may change at any time. Each is sampled
+  by its own synchronizer, so a reset pulse must span at least two edges of
+  its clock to be seen.
+
+Modes
+-----
+
+* Functional mode needs ``test_mode`` = 0 and ``scan_en`` = 0.
+  ``scan_clk`` and ``scan_in`` should be held low, and ``scan_out`` is low.
+* Scan shift needs ``test_mode`` = 1 and ``scan_en`` = 1, with ``scan_clk``
+  running. Both internal resets are then held released. The eight chains are
+  not yet stitched.
+
+Programming
+-----------
+
+After both resets the block has its reset configuration, in which
+``ALARM_THRESHOLD`` is at its maximum and no alarm can be raised. Software
+writes the three thresholds over the ring and then arms the engine from the
+beam-hop timer. After a core reset alone the block reloads the ring's copy of
+the configuration by itself, and after a ring reset alone the ring reloads
+its copy from the core, so neither needs software.

@@ -1,0 +1,77 @@
+C1, C2: first clock trees with the stock tree builder
+=====================================================
+
+Start: the P3 database. Stage reached: clock tree with setup and hold repair
+(C1, C2), and global route of C1 (G1). These runs are first trials of the
+clock stage with the tree builder's defaults (root clkbuf_16, clkbuf_4 to
+16, sink clustering, clock wires estimated on met4), before the scripted
+trunk that the plan asks for. Insertion and skew are measured with
+``scripts/check_clocks.tcl`` at the slow corner, from placement wires.
+
+Cause
+-----
+
+C1 let the tree builder give the 14 used SRAM clock pins a tree of their
+own, as it does for macros. They were clocked last, up to 6.48 ns, and the
+clock check failed:
+
+::
+
+    clk_core flops: 9166, latency 5.119 to 6.475 ns
+    clk_core SRAM clock pins: 14, latency 5.452 to 6.475 ns
+    FAIL: insertion delay 6.475 ns, over 3.5
+    FAIL: skew among flops 1.356 ns, over 0.6
+
+For C2 the clock stage takes the SRAM clock pins off the clock net before the
+tree is built and joins each to the nearest leaf of the register tree
+afterwards (47 to 296 um away). The SRAMs then sit inside the registers'
+spread, but the register tree itself is too slow at this corner:
+
+::
+
+    clk_core flops: 9166, latency 4.596 to 5.376 ns
+    clk_core SRAM clock pins: 14, latency 4.920 to 5.376 ns
+    FAIL: insertion delay 5.376 ns, over 3.5
+    FAIL: skew among flops 0.779 ns, over 0.6
+    ok: hold buffers 0.07% of cell area (478 of 684263 um2)
+
+The register tree has six buffer levels from the mux to the leaves across a
+2.8 mm die, at about 0.7 ns a level at ss. The limit of 3.5 ns needs the
+plan's trunk: clkbuf_16 on double-width met4 from the south pin through the
+mux to the centre and the two macro columns, with the tree builder making
+only the leaf levels. That is the next work on the clock.
+
+Global route of C1 (G1) overflowed at a single gcell edge (capacity 12,
+usage 13, near the centre at x = 1,056 um). Timing after global route,
+with the constraints read again for the built tree, is -6.80 ns: one
+xor2_1 in engine 3 drives 0.26 pF of routed wire (8.0 ns of slew). The
+flow has no repair after global route yet, so this run decides nothing
+about timing beyond showing that such repair is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ss)
+     - C1
+     - C2
+   * - flop clock latency
+     - 5.12 to 6.48 ns
+     - 4.60 to 5.38 ns
+   * - SRAM clock pin latency
+     - 5.45 to 6.48 ns
+     - 4.92 to 5.38 ns
+   * - skew among flops (SRAMs included)
+     - 1.36 ns
+     - 0.78 ns
+   * - WNS, hold after repair (placement wires)
+     - -0.11 ns, +0.05 ns
+     - -0.11 ns, +0.05 ns
+   * - hold buffers
+     - 0.23% of cell area
+     - 0.07% of cell area
+
+The clock check fails on both, as it must: C1 is the bad input on which
+``scripts/check_clocks.tcl`` was seen to fail. Not run: detailed routing,
+extraction, the fast corner's insertion, the gated branches' balance
+(judged only through the flop spread), and the ring tree against its own
+targets.

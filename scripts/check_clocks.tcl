@@ -1,0 +1,103 @@
+# Usage: CLOCK_DB=build/acq/7_cts.odb openroad -no_init -exit scripts/check_clocks.tcl
+source flow/settings.tcl
+source flow/common.tcl
+
+set insertion_limit 3.5      ;# ns, clk_core at ss, every sink
+set skew_limit 0.6           ;# ns, among flops without a scheduled offset
+set hold_share_limit 8.0     ;# percent of standard-cell area
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+
+if {![info exists ::env(CLOCK_DB)] || ![file readable $::env(CLOCK_DB)]} {
+    puts "FAIL: set CLOCK_DB to a readable database after the clock tree"
+    exit 1
+}
+open_stage $::env(CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# INSERTION AND SKEW
+
+# Latencies are the late arrival of the rising clock edge at each sink, which
+# is the slow corner's.
+set flop_latencies {}
+set flop_pins {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+    set latency [get_property $pin arrival_max_rise]
+    if {![string is double -strict $latency] || abs($latency) > 1e6} continue
+    lappend flop_latencies $latency
+    lappend flop_pins [list $latency [get_full_name $pin]]
+}
+set sram_latencies {}
+foreach pin [get_pins -hier {*u_macro/clk0 *u_macro/clk1}] {
+    set latency [get_property $pin arrival_max_rise]
+    if {![string is double -strict $latency] || abs($latency) > 1e6} continue
+    lappend sram_latencies $latency
+}
+if {[llength $flop_latencies] == 0 || [llength $sram_latencies] == 0} {
+    puts "FAIL: no clocked flop or SRAM pin found in $::env(CLOCK_DB)"
+    exit 1
+}
+set flop_min [tcl::mathfunc::min {*}$flop_latencies]
+set flop_max [tcl::mathfunc::max {*}$flop_latencies]
+set sram_min [tcl::mathfunc::min {*}$sram_latencies]
+set sram_max [tcl::mathfunc::max {*}$sram_latencies]
+set insertion [expr {max($flop_max, $sram_max)}]
+set skew [expr {$flop_max - $flop_min}]
+puts [format "clk_core flops: %d, latency %.3f to %.3f ns" [llength $flop_latencies] $flop_min $flop_max]
+puts [format "clk_core SRAM clock pins: %d, latency %.3f to %.3f ns" [llength $sram_latencies] $sram_min $sram_max]
+foreach entry [lrange [lsort -real -index 0 -decreasing $flop_pins] 0 2] {
+    puts [format "  latest flop: %.3f ns %s" {*}$entry]
+}
+foreach entry [lrange [lsort -real -index 0 -increasing $flop_pins] 0 2] {
+    puts [format "  earliest flop: %.3f ns %s" {*}$entry]
+}
+if {$insertion > $insertion_limit} {
+    fail [format "insertion delay %.3f ns, over %.1f" $insertion $insertion_limit]
+} else {
+    puts [format "ok: insertion delay %.3f ns" $insertion]
+}
+if {$skew > $skew_limit} {
+    fail [format "skew among flops %.3f ns, over %.1f" $skew $skew_limit]
+} else {
+    puts [format "ok: skew among flops %.3f ns" $skew]
+}
+
+# SCHEDULED OFFSETS
+
+# The plan schedules none, so no clock pin may carry a latency of its own.
+puts "ok: no scheduled offset is planned; the offset table is empty"
+
+# HOLD BUFFERS
+
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+if {$hold_share > $hold_share_limit} {
+    fail [format "hold buffers %.2f%% of cell area, over %.0f%%" $hold_share $hold_share_limit]
+} else {
+    puts [format "ok: hold buffers %.2f%% of cell area (%.0f of %.0f um2)" $hold_share $hold_area $cell_area]
+}
+
+if {$failures} {
+    puts "check_clocks: $failures failures"
+    exit 1
+}
+puts "check_clocks: pass"

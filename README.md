@@ -12,9 +12,12 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 The picture shows the SRAM columns (blue) and the standard cells (red) after
 detailed placement in run P3 (runs/p3_placement.rst).
 
-**Status: not signed off.** The design has been taken through placement only.
-Clock tree, routing, GDS and the full sign-off run are open, and every
-target below that needs them is unmeasured.
+**Status: not signed off.** The design is placed and meets the placement
+stage's timing bar. Trial clock trees and a global route exist, and the
+clock tree misses its insertion and skew limits. Scan stitching, the
+scripted clock trunk, detailed routing, GDS and the full sign-off run are
+open, and every target below that needs them is unmeasured. The RTL is not
+frozen yet.
 
 ## Targets
 
@@ -26,12 +29,14 @@ target below that needs them is unmeasured.
 | size | about 36,000 instances (ceiling 72,000) | 74,880 cells at synthesis, 76,025 placed | P3, runs/engine_count.rst |
 | setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -0.09 ns, TNS -0.47 ns (placement, ideal clocks, estimated wires) | P3, 7d1b106 |
 | hold at ss and ff | slack >= 0 | +0.15 ns (placement, ideal clocks) | P3, 7d1b106 |
-| clk_core insertion delay | at most 3.5 ns | not measured | |
-| skew | at most 0.6 ns | not measured | |
+| clk_core insertion delay | at most 3.5 ns | 5.38 ns, unmet (stock tree builder, placement wires) | C2 |
+| skew | at most 0.6 ns | 0.78 ns, unmet | C2 |
 | scheduled offsets | listed, within 0.15 ns | none planned | |
-| hold buffers | at most 8% of cell area | not measured | |
+| hold buffers | at most 8% of cell area | 0.07% (trial tree, placement wires) | C2 |
 | static IR drop | at most 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | bench, RTL, 34c5f2d |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | bench, RTL, 7d1b106 |
 
 ## Tools
 
@@ -57,9 +62,9 @@ database, and the floorplan check with its bad input. `.ci/run` calls it.
 | tb/ | testbench, bit-exact reference model, SRAM model |
 | constraints/ | `acq_func.sdc` (functional), `acq_shift.sdc` (scan shift) |
 | flow/ | ORFS synthesis settings and the stage scripts |
-| scripts/ | floorplan check, layout picture, twiddle table generator |
+| scripts/ | floorplan and clock checks, layout picture, twiddle table generator |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, floorplan, design review |
+| doc/ | specification, interface, floorplan, integration notes, design review |
 | runs/ | run table and records |
 
 ## Make targets
@@ -69,9 +74,11 @@ database, and the floorplan check with its bad input. `.ci/run` calls it.
 | `make synth` | build/acq/1_synth.v |
 | `make floorplan`, `pdn`, `scan` | build/acq/1_floorplan.odb, 2_pdn.odb, 3_scan.odb |
 | `make global`, `repair`, `place` | build/acq/4_global.odb, 5_repair.odb, 6_placed.odb |
+| `make cts`, `groute` | build/acq/7_cts.odb, 8_groute.odb (trial stages) |
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps on the placed database |
 | `make check-floorplan` | the floorplan and scan targets |
+| `make check-clocks` | insertion delay, skew, offsets and hold buffers after the tree |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes.
