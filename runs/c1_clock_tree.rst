@@ -41,6 +41,24 @@ plan's trunk: clkbuf_16 on double-width met4 from the south pin through the
 mux to the centre and the two macro columns, with the tree builder making
 only the leaf levels. That is the next work on the clock.
 
+Three quick trials on the C2 stage, without repair, checked how far the
+tree builder's own settings go. Moving the clock mux next to the south pin
+changed nothing (4.59 to 5.35 ns), because the delay lies in the levels:
+
+::
+
+    u_core_clock_mux.u_cell/X (mux2_4)        0.922
+    clkbuf_regs_0_clk_core/X (clkbuf_16)      0.399
+    clkbuf_0 .. clkbuf_4 (clkbuf_16)          0.29 to 0.39 each
+    clkbuf_5_8__f_core_clock_regs/X           0.514
+    clkbuf_leaf_400_core_clock_regs/X         0.701
+
+Larger sink clusters (40 sinks, 150 um) saved one level, 4.15 to 5.09 ns,
+with 0.94 ns of skew. Longer distances between buffers made it worse (5.06
+to 6.11 ns). None comes near 3.5 ns: the register tree needs about six
+levels from the mux at 0.3 to 0.5 ns each, which only a trunk of long,
+wide met4 wires with few clkbuf_16 stages can give.
+
 Global route of C1 (G1) overflowed at a single gcell edge (capacity 12,
 usage 13, near the centre at x = 1,056 um). Timing after global route,
 with the constraints read again for the built tree, is -6.80 ns: one
