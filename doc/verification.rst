@@ -1,0 +1,96 @@
+Verification
+============
+
+The top-level testbench (``tb/acq_tb.sv``) drives the ports of ``acq`` as the
+front end, the demodulator controller and the ring master would, and checks
+every output against a bit-exact model of the specification
+(``tb/acq_model_pkg.sv``). The signal generator (``tb/acq_stimulus_pkg.sv``)
+builds synchronization fields with the specification's codes, surrounded by
+random QPSK symbols, with a carrier frequency offset, a fractional timing
+offset, complex Gaussian noise and 8-bit clamping. Es/N0 is the symbol power
+at the sampling instant over the complex noise variance of one sample.
+
+Every record is compared word for word and in order with the model, and
+every lock also against the frame that was sent: the timing index must be
+the sample nearest the true end of the field (within T/4), the field must be
+the one sent, and the bin must lie within one bin of the true offset (two at
+-10 dB). Each correction pulse, the register values read over the ring, every
+ring byte's pass-through, and the latency bounds are checked too. A watchdog
+ends a run that hangs.
+
+Thresholds
+----------
+
+The runs program ``ALARM_THRESHOLD`` = 300, ``DFT_THRESHOLD`` = 1,600,000 and
+``WHT_THRESHOLD`` = 40, with noise at 24 LSB rms per part. They were chosen
+with the model: noise alone peaked at a score of 284 in 200,000 samples, and
+200 fields at -10 dB peaked at 317 or more.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+     - What it shows
+   * - ``workload``
+     - four fields at -10 dB, one sample every fifth cycle
+     - sustained rate, alarm and report latency (the three figures), and the
+       activity for power
+   * - ``rate14``
+     - valids 5 to 7 cycles apart
+     - slots follow the accepted samples (DR-1)
+   * - ``amplitude``
+     - noise-free fields at 16, 51 and 127 LSB
+     - rounding and saturation, no wrap (DR-2)
+   * - ``resets``
+     - each reset alone in mid-traffic after odd and even ring write counts
+     - configuration kept or reloaded, accesses in the first cycle after
+       each release (DR-3, DR-6, second review case 5)
+   * - ``backpressure``
+     - ``ctl_report_ready`` low for 10,000 cycles across two acquisitions
+     - no record lost, refused arm counted (DR-4)
+   * - ``false_alarm``
+     - forced alarms 4, 100, 226 and 1,000 samples before a field
+     - the field supersedes the false alarm and locks (DR-5, case 3)
+   * - ``high_snr``
+     - +10 and +20 dB with 0.2 T timing offsets
+     - sidelobe crossings still lock on the peak (DR-7, case 1)
+   * - ``freq_edges``
+     - -10 dB at offsets of +0.003 and -0.003 cycles per symbol
+     - both ends of the offset range (DR-12)
+   * - ``arm_edges``
+     - arm at the field start, arm and switch in one cycle, arm during a
+       search, valids closer than a slot
+     - arming and room rules (cases 2 and 4)
+   * - ``noise``
+     - noise alone
+     - no record
+   * - ``ring``
+     - every register, unmapped addresses, frames for other nodes
+     - register map and frame protocol
+   * - ``thresholds``
+     - fields at 0 to +5 dB with the confirmation thresholds one step either
+       side of the model's values
+     - one step of error in the transform peak, the hypothesis choice or the
+       decoder changes a record
+
+All twelve runs take 32 to 36 s through the sign-off command (commit
+7d1b106). The mutant check caught 28 of 30 drawn mutants and 17 of 20 in
+control logic, and coverage reached 98.3% of lines and 98.2% of branches.
+
+Known gaps
+----------
+
+* The bench measures latencies only for records offered while
+  ``ctl_report_ready`` is high, and the report latency only for searches
+  that were not superseded.
+* The counter of ignored alarms can only be checked within a range near the
+  end of a search, because the block's search length is not fixed by the
+  specification.
+* The exact cycle of ``fe_corr_valid`` against the lock record is not
+  checked, only one pulse per lock and its values.
+* No scan shift, four-state or gate-level run of the project's own is in
+  place yet.

@@ -64,7 +64,7 @@ database, and the floorplan check with its bad input. `.ci/run` calls it.
 | flow/ | ORFS synthesis settings and the stage scripts |
 | scripts/ | floorplan and clock checks, layout picture, twiddle table generator |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, floorplan, integration notes, design review |
+| doc/ | specification, interface, floorplan, integration notes, verification, design review |
 | runs/ | run table and records |
 
 ## Make targets
