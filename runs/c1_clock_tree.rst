@@ -41,9 +41,12 @@ plan's trunk: clkbuf_16 on double-width met4 from the south pin through the
 mux to the centre and the two macro columns, with the tree builder making
 only the leaf levels. That is the next work on the clock.
 
-Three quick trials on the C2 stage, without repair, checked how far the
-tree builder's own settings go. Moving the clock mux next to the south pin
-changed nothing (4.59 to 5.35 ns), because the delay lies in the levels:
+Quick trials on the C2 stage, without repair, checked how far the tree
+builder's own settings go. In every one the placer had put the clock mux at
+the centre of the die, 1 mm from the south pin, so the port's driver
+(buf_4, 0.67 ns) and the mux (0.92 ns) alone took 1.6 ns. Fixing the mux at
+the pin moved that wire behind the mux and gained nothing (4.19 to 5.12 ns
+with the larger clusters below). The rest lies in the levels:
 
 ::
 
