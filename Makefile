@@ -9,8 +9,8 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global repair place cts groute check-floorplan check-clocks check-floorplan-bad \
-        bench mutants early ci FORCE
+.PHONY: all kit synth floorplan pdn scan global stitch repair place cts groute check-floorplan check-clocks check-floorplan-bad \
+        check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad bench mutants early ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,6 +67,7 @@ floorplan: $(ACQ)/1_floorplan.odb
 pdn: $(ACQ)/2_pdn.odb
 scan: $(ACQ)/3_scan.odb
 global: $(ACQ)/4_global.odb
+stitch: $(ACQ)/4_stitched.odb
 repair: $(ACQ)/5_repair.odb
 place: $(ACQ)/6_placed.odb
 cts: $(ACQ)/7_cts.odb
@@ -96,7 +97,13 @@ $(ACQ)/4_global.stamp: $(ACQ)/3_scan.odb flow/place.tcl $(STAGE_COMMON) FORCE
 $(ACQ)/4_global.odb: $(ACQ)/4_global.stamp
 	$(call openroad_stage,flow/place.tcl)
 
-$(ACQ)/5_repair.stamp: $(ACQ)/4_global.odb flow/repair.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/4_stitched.stamp: $(ACQ)/4_global.odb flow/stitch.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/4_stitched.odb: $(ACQ)/4_stitched.stamp
+	$(call openroad_stage,flow/stitch.tcl)
+
+$(ACQ)/5_repair.stamp: $(ACQ)/4_stitched.odb flow/repair.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/5_repair.odb: $(ACQ)/5_repair.stamp
@@ -144,6 +151,45 @@ check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
 # judge as the specification states them.
 check-clocks: $(ACQ)/7_cts.odb
 	CLOCK_DB=$(ACQ)/7_cts.odb openroad -no_init -exit scripts/check_clocks.tcl
+
+# SCAN
+
+SCAN_STAGE ?= 6_placed
+SCAN_SIM := $(ACQ)/scan_sim
+
+# The constraints hold scan_en, test_mode and scan_in constant, so repair
+# leaves their nets alone and their slew is judged here.
+check-scan-enable: $(ACQ)/$(SCAN_STAGE).odb
+	SCAN_DB=$< openroad -no_init -exit scripts/check_scan_enable.tcl
+
+# The globally placed database has neither the scan_en tree nor the chains.
+check-scan-enable-bad: $(ACQ)/4_global.odb
+	@SCAN_DB=$< openroad -no_init -exit scripts/check_scan_enable.tcl > $(ACQ)/check_scan_enable_bad.log 2>&1; \
+	status=$$?; cat $(ACQ)/check_scan_enable_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-scan-enable-bad: the check passed a bad input"; exit 1; fi; \
+	grep -q "^FAIL: scan_en .* worst slew" $(ACQ)/check_scan_enable_bad.log || \
+	    { echo "check-scan-enable-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-scan-enable-bad: rejected as expected"
+
+$(SCAN_SIM)/$(SCAN_STAGE).v: $(ACQ)/$(SCAN_STAGE).odb
+	@mkdir -p $(@D)
+	set -o pipefail; NETLIST_DB=$< NETLIST_FILE=$@ openroad -no_init -exit scripts/write_netlist.tcl 2>&1 | \
+	    tee $(SCAN_SIM)/$(SCAN_STAGE)_netlist.log
+
+# Shift through all eight chains of the netlist, chain lengths as stitched.
+scan-sim: $(SCAN_SIM)/$(SCAN_STAGE).v $(ACQ)/4_stitched.odb
+	python3 scripts/scan_shift_test.py --netlist $< --chains $(ACQ)/4_stitched.chains --work $(SCAN_SIM)/pass
+
+# The same test must fail on a copy with one link of chain 3 tied low, and
+# in chain 3.
+scan-sim-bad: $(SCAN_SIM)/$(SCAN_STAGE).v $(ACQ)/4_stitched.odb
+	@python3 scripts/scan_shift_test.py --netlist $< --chains $(ACQ)/4_stitched.chains --work $(SCAN_SIM)/broken \
+	    --break-chain 3 > $(SCAN_SIM)/broken.log 2>&1; \
+	status=$$?; cat $(SCAN_SIM)/broken.log; \
+	if [ $$status -eq 0 ]; then echo "scan-sim-bad: the test passed a broken chain"; exit 1; fi; \
+	grep -q "^scan-sim: chain 3, .*: FAIL$$" $(SCAN_SIM)/broken.log || \
+	    { echo "scan-sim-bad: the test failed for another reason"; exit 1; }; \
+	echo "scan-sim-bad: rejected as expected"
 
 # SIGN-OFF
 

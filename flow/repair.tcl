@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage $db_dir/4_global.odb
+open_stage $db_dir/4_stitched.odb
 estimate_parasitics -placement
 
 # REPAIR

@@ -79,3 +79,12 @@ corner with ideal clocks until a clock tree exists.
      - not routed
      - 
      - c1_clock_tree.rst
+   * - S1
+     - scan stitching, repair, detailed placement
+     - -0.12
+     - -0.37
+     - +0.17
+     - not routed
+     - not routed
+     - 
+     - s1_scan.rst

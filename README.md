@@ -13,10 +13,10 @@ The picture shows the SRAM columns (blue) and the standard cells (red) after
 detailed placement in run P3 (runs/p3_placement.rst).
 
 **Status: not signed off.** The design is placed and meets the placement
-stage's timing bar. Trial clock trees and a global route exist, and the
-clock tree misses its insertion and skew limits. Scan stitching, the
-scripted clock trunk, detailed routing, GDS and the full sign-off run are
-open, and every target below that needs them is unmeasured. The RTL is not
+stage's timing bar, and its eight scan chains are stitched and pass a shift
+simulation. Trial clock trees and a global route exist, and the clock tree
+misses its insertion and skew limits. The scripted clock trunk, detailed
+routing, GDS and the full sign-off run are open, and every target below that needs them is unmeasured. The RTL is not
 frozen yet.
 
 ## Targets
@@ -73,12 +73,13 @@ database, and the floorplan check with its bad input. `.ci/run` calls it.
 |---|---|
 | `make synth` | build/acq/1_synth.v |
 | `make floorplan`, `pdn`, `scan` | build/acq/1_floorplan.odb, 2_pdn.odb, 3_scan.odb |
-| `make global`, `repair`, `place` | build/acq/4_global.odb, 5_repair.odb, 6_placed.odb |
+| `make global`, `stitch`, `repair`, `place` | build/acq/4_global.odb, 4_stitched.odb, 5_repair.odb, 6_placed.odb |
 | `make cts`, `groute` | build/acq/7_cts.odb, 8_groute.odb (trial stages) |
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps on the placed database |
 | `make check-floorplan` | the floorplan and scan targets |
 | `make check-clocks` | insertion delay, skew, offsets and hold buffers after the tree |
+| `make scan-sim`, `make check-scan-enable` | shift through every chain, slew of the test inputs |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes.
