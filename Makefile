@@ -201,17 +201,18 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
-# Constraints and taps on the globally placed database.
-early: $(ACQ)/4_global.odb
-	$(SIGNOFF) --early $(ACQ)/4_global.odb
+# Constraints and taps on the globally placed and stitched database.
+early: $(ACQ)/4_stitched.odb
+	$(SIGNOFF) --early $(ACQ)/4_stitched.odb
 
 # CONTINUOUS INTEGRATION
 
-# The function checks, then the flow through global placement, the early
-# sign-off on that database and the floorplan check with its bad input.
+# The function checks, then the flow through global placement and scan
+# stitching, the early sign-off on that database and the floorplan check
+# with its bad input.
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) global
+	$(MAKE) stitch
 	$(MAKE) early
-	$(MAKE) check-floorplan PLACED_STAGE=4_global PLACEMENT_LEGALIZED=0
-	$(MAKE) check-floorplan-bad PLACED_STAGE=4_global PLACEMENT_LEGALIZED=0
+	$(MAKE) check-floorplan PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0
+	$(MAKE) check-floorplan-bad PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0

@@ -327,6 +327,65 @@ if {$flops == 0} {
     fail "$plain of $flops flops are not scan flops"
 }
 
+# SCAN CHAINS
+
+# Each chain is traced from scan_in[k] through buffers and SCD-to-Q hops to
+# scan_out[k]. Chain 7 must hold the ring domain (the ring slave's ring half
+# and the ring's reset synchroniser), the others the core.
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+        }
+    }
+    return $found
+}
+
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$placed findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "scan_in\[$chain\] is missing or drives nothing"
+        continue
+    }
+    set next [scan_loads [$port getNet]]
+    set length 0
+    set foreign 0
+    set last ""
+    while {[llength $next] == 1 && ![string match scan_out* [lindex $next 0]]} {
+        set last [lindex $next 0]
+        incr length
+        set ring [regexp {^(u_ring_slave\.u_node|u_ring_reset_sync)\.} [$last getName]]
+        if {($chain == 7) != $ring} { incr foreign }
+        set next [scan_loads [[$last findITerm Q] getNet]]
+    }
+    if {[llength $next] != 1 || [lindex $next 0] ne "scan_out\[$chain\]"} {
+        fail "chain $chain breaks or forks after $length flops (next: [lrange $next 0 2])"
+    } elseif {$foreign} {
+        fail "chain $chain holds $foreign flops of the other clock domain"
+    } elseif {[string match *meta_q* [$last getName]]} {
+        fail "chain $chain ends on the synchroniser stage [$last getName]"
+    } else {
+        pass "chain $chain: $length flops to scan_out\[$chain\]"
+    }
+    incr chained $length
+}
+if {$chained != $flops} {
+    fail "the chains hold $chained of $flops flops"
+}
+
 # MACRO SUPPLIES
 
 foreach inst $macros {

@@ -50,9 +50,11 @@ layout checks of `signoff`.
     make ci
 
 This runs `signoff run signoff/acq.toml --only lock,design,bench,mutants`,
-then synthesis, floorplan, power grid, scan replacement and global
-placement, then `signoff run signoff/acq.toml --early` on the placed
-database, and the floorplan check with its bad input. `.ci/run` calls it.
+then synthesis, floorplan, power grid, scan replacement, global placement
+and scan stitching, then `signoff run signoff/acq.toml --early` on that
+database, and the floorplan and scan check with its bad input. Cells inside
+macro halos are judged only on a legalized database, so CI leaves them to
+`make check-floorplan` after `make place`. `.ci/run` calls it.
 
 ## Layout of the repository
 
@@ -76,7 +78,7 @@ database, and the floorplan check with its bad input. `.ci/run` calls it.
 | `make global`, `stitch`, `repair`, `place` | build/acq/4_global.odb, 4_stitched.odb, 5_repair.odb, 6_placed.odb |
 | `make cts`, `groute` | build/acq/7_cts.odb, 8_groute.odb (trial stages) |
 | `make bench`, `make mutants` | the function checks of `signoff` |
-| `make early` | constraints and taps on the placed database |
+| `make early` | constraints and taps on the stitched database |
 | `make check-floorplan` | the floorplan and scan targets |
 | `make check-clocks` | insertion delay, skew, offsets and hold buffers after the tree |
 | `make scan-sim`, `make check-scan-enable` | shift through every chain, slew of the test inputs |
