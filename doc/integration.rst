@@ -48,8 +48,9 @@ Modes
 * Functional mode needs ``test_mode`` = 0 and ``scan_en`` = 0.
   ``scan_clk`` and ``scan_in`` should be held low, and ``scan_out`` is low.
 * Scan shift needs ``test_mode`` = 1 and ``scan_en`` = 1, with ``scan_clk``
-  running. Both internal resets are then held released. The eight chains are
-  not yet stitched.
+  running. Both internal resets are then held released. Chain k runs from
+  ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the 429 flops of the ring
+  domain and chains 0 to 6 hold 1,307 or 1,308 core flops each (run S1).
 
 Programming
 -----------
