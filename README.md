@@ -16,8 +16,8 @@ detailed placement in run P3 (runs/p3_placement.rst).
 stage's timing bar, and its eight scan chains are stitched and pass a shift
 simulation. Trial clock trees and a global route exist, and the clock tree
 misses its insertion and skew limits. The scripted clock trunk, detailed
-routing, GDS and the full sign-off run are open, and every target below that needs them is unmeasured. The RTL is not
-frozen yet.
+routing, GDS and the full sign-off run are open, and every target below
+that needs them is unmeasured. The RTL is not frozen yet.
 
 ## Targets
 
@@ -29,10 +29,10 @@ frozen yet.
 | size | about 36,000 instances (ceiling 72,000) | 74,880 cells at synthesis, 76,025 placed | P3, runs/engine_count.rst |
 | setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -0.09 ns, TNS -0.47 ns (placement, ideal clocks, estimated wires) | P3, 7d1b106 |
 | hold at ss and ff | slack >= 0 | +0.15 ns (placement, ideal clocks) | P3, 7d1b106 |
-| clk_core insertion delay | at most 3.5 ns | 5.38 ns, unmet (stock tree builder, placement wires) | C2 |
-| skew | at most 0.6 ns | 0.78 ns, unmet | C2 |
-| scheduled offsets | listed, within 0.15 ns | none planned | |
-| hold buffers | at most 8% of cell area | 0.07% (trial tree, placement wires) | C2 |
+| clk_core insertion delay | at most 3.5 ns | 5.38 ns, unmet (stock tree builder, placement wires) | C2, 459b519 |
+| skew | at most 0.6 ns | 0.78 ns, unmet | C2, 459b519 |
+| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | |
+| hold buffers | at most 8% of cell area | 0.07% (trial tree, placement wires) | C2, 459b519 |
 | static IR drop | at most 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 | coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | bench, RTL, 34c5f2d |
