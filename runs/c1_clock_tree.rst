@@ -62,6 +62,25 @@ to 6.11 ns). None comes near 3.5 ns: the register tree needs about six
 levels from the mux at 0.3 to 0.5 ns each, which only a trunk of long,
 wide met4 wires with few clkbuf_16 stages can give.
 
+A last trial (T1, on the stitched placement of S1) replaced the tree
+builder on clk_core with a tree of our own: clkbuf_16 leaves over groups
+of 32 sinks found by recursive bisection, then levels of fanout 12, 6 and
+4, and the two clock gates driven from the mux output with trees of their
+own. It is not in the flow. Per tree, at ss:
+
+::
+
+    mux output                      1.63 ns
+    core tree, 4 levels, 4258 flops 4.49 .. 5.36 ns
+    search gate CLK 2.04, GCLK 4.10; its 4267 flops 5.92 .. 6.15 ns
+    decode gate CLK 2.04, GCLK 3.11; its 641 flops 4.69 .. 4.87 ns
+
+Each level took about 0.8 ns, because every buffer drove long wires to
+widely spread loads, and the search gate alone took 2.1 ns driving eight
+buffers across the die. A trunk that meets 3.5 ns has to keep each stage's
+wire short or wide, and size the clock gates' loads, which the next clock
+work has to design stage by stage.
+
 Global route of C1 (G1) overflowed at a single gcell edge (capacity 12,
 usage 13, near the centre at x = 1,056 um). Timing after global route,
 with the constraints read again for the built tree, is -6.80 ns: one
