@@ -9,7 +9,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place cts groute check-floorplan check-clocks check-floorplan-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place cts groute droute check-floorplan check-clocks check-floorplan-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad bench mutants early ci FORCE
 .DELETE_ON_ERROR:
 
@@ -72,6 +72,7 @@ repair: $(ACQ)/5_repair.odb
 place: $(ACQ)/6_placed.odb
 cts: $(ACQ)/7_cts.odb
 groute: $(ACQ)/8_groute.odb
+droute: $(ACQ)/9_droute.odb
 
 $(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE
 	$(stamp)
@@ -126,6 +127,12 @@ $(ACQ)/8_groute.stamp: $(ACQ)/7_cts.odb flow/groute.tcl $(STAGE_COMMON) FORCE
 
 $(ACQ)/8_groute.odb: $(ACQ)/8_groute.stamp
 	$(call openroad_stage,flow/groute.tcl)
+
+$(ACQ)/9_droute.stamp: $(ACQ)/8_groute.odb flow/droute.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/9_droute.odb: $(ACQ)/9_droute.stamp
+	$(call openroad_stage,flow/droute.tcl)
 
 # CHECKS
 

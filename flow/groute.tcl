@@ -14,7 +14,11 @@ set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
-global_route -congestion_iterations 50 -congestion_report_file $db_dir/8_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $db_dir/8_congestion.rpt -verbose
+
+# The SRAM LEF's gate areas are the run-time copy's, so nets into the macros
+# are repaired too.
+repair_antennas -iterations 5 -ratio_margin 30
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -88,3 +88,12 @@ corner with ideal clocks until a clock tree exists.
      - not routed
      - 
      - s1_scan.rst
+   * - G2
+     - global route of S1 with the C2 clock stage
+     - -7.94
+     - -1,157
+     - -0.06
+     - 0
+     - not routed
+     - 
+     - g2_global_route.rst
