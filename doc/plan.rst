@@ -90,8 +90,8 @@ with 17-bit parts. Nothing wraps.
 Magnitude and score
 ~~~~~~~~~~~~~~~~~~~
 
-For a complex value with parts I and Q, let A = max(|I|, |Q|) and
-B = min(|I|, |Q|). The magnitude estimate is
+For a complex value with parts I and Q, let A = max(abs(I), abs(Q)) and
+B = min(abs(I), abs(Q)). The magnitude estimate is
 
     mag = ((15 A) >> 4) + ((15 B) >> 5)
 
