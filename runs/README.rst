@@ -97,3 +97,12 @@ corner with ideal clocks until a clock tree exists.
      - not routed
      - 
      - g2_global_route.rst
+   * - DR1
+     - detailed route of G2
+     - +1.24 (extracted by OpenROAD)
+     - 0.00
+     - -0.02
+     - 0
+     - 0 router violations
+     - 
+     - dr1_detailed_route.rst

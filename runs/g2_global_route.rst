@@ -40,7 +40,8 @@ the clock stage. The worst path shows why:
   uses them, but repair in the flow's own stages still may.
 * The flow has no repair after global route yet.
 
-Next: keep the engines' control registers apart (the registers must keep
+Run DR1 later showed that the routed wires, once extracted, give +1.24 ns,
+so the global-route estimate was the main error. Still worth doing: keep the engines' control registers apart (the registers must keep
 their own names and not be merged), keep delay cells out of setup repair,
 and repair on global-route parasitics before detailed routing. Not run
 here: detailed routing results (a first detailed route was started on this

@@ -14,10 +14,11 @@ detailed placement in run P3 (runs/p3_placement.rst).
 
 **Status: not signed off.** The design is placed and meets the placement
 stage's timing bar, and its eight scan chains are stitched and pass a shift
-simulation. Trial clock trees and a global route exist, and the clock tree
-misses its insertion and skew limits. The scripted clock trunk, detailed
-routing, GDS and the full sign-off run are open, and every target below
-that needs them is unmeasured. The RTL is not frozen yet.
+simulation. A first routed database (run DR1, trial clock tree) has no
+router violation and +1.24 ns of setup slack on OpenROAD's own extraction,
+but its clock tree misses the insertion and skew limits. The scripted clock
+trunk, hold repair after routing, GDS and the full sign-off run are open,
+and every target below that needs them is unmeasured. The RTL is not frozen yet.
 
 ## Targets
 
@@ -27,13 +28,14 @@ that needs them is unmeasured. The RTL is not frozen yet.
 | alarm latency | at most 20 cycles | 14 cycles | bench, RTL, 7d1b106 |
 | report latency | at most 3,000 cycles | 2,249 cycles (worst run) | bench, RTL, 7d1b106 |
 | size | about 36,000 instances (ceiling 72,000) | 74,880 cells at synthesis, 76,025 placed | P3, runs/engine_count.rst |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -0.09 ns, TNS -0.47 ns (placement, ideal clocks, estimated wires) | P3, 7d1b106 |
-| hold at ss and ff | slack >= 0 | +0.15 ns (placement, ideal clocks) | P3, 7d1b106 |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +1.24 ns after routing (OpenROAD extraction, trial tree, not sign-off); -0.09 ns at placement | DR1, 1b384dd; P3, 7d1b106 |
+| hold at ss and ff | slack >= 0 | -0.02 ns after routing, unmet (no hold repair after routing) | DR1, 1b384dd |
 | clk_core insertion delay | at most 3.5 ns | 5.38 ns, unmet (stock tree builder, placement wires) | C2, 459b519 |
 | skew | at most 0.6 ns | 0.78 ns, unmet | C2, 459b519 |
 | scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | |
 | hold buffers | at most 8% of cell area | 0.07% (trial tree, placement wires) | C2, 459b519 |
 | static IR drop | at most 3% per rail | not measured | |
+| router violations | none | 0 | DR1, 1b384dd |
 | DRC, LVS, antennas | clean | not run | |
 | coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | bench, RTL, 34c5f2d |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | bench, RTL, 7d1b106 |
@@ -76,7 +78,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make synth` | build/acq/1_synth.v |
 | `make floorplan`, `pdn`, `scan` | build/acq/1_floorplan.odb, 2_pdn.odb, 3_scan.odb |
 | `make global`, `stitch`, `repair`, `place` | build/acq/4_global.odb, 4_stitched.odb, 5_repair.odb, 6_placed.odb |
-| `make cts`, `groute` | build/acq/7_cts.odb, 8_groute.odb (trial stages) |
+| `make cts`, `groute`, `droute` | build/acq/7_cts.odb, 8_groute.odb, 9_droute.odb (trial stages) |
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps on the stitched database |
 | `make check-floorplan` | the floorplan and scan targets |
