@@ -33,9 +33,9 @@ tree:
     worst slack min -0.02
     tns max 0.00
 
-So the -7.94 ns of G2 came from the global-route estimate, which took the
-routed lengths with far more resistance and capacitance than the wires
-have, and not from the routes themselves. The points that G2 raised (the
+So the -7.94 ns of G2 came from the estimate on global-route wires, not
+from the routes themselves. Why that estimate was so much more pessimistic
+than the extraction was not examined. The points that G2 raised (the
 merged control registers, a delay cell as buffer) remain worth fixing, but
 none of them breaks timing here.
 
