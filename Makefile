@@ -9,8 +9,9 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place cts groute droute check-floorplan check-clocks check-floorplan-bad \
-        check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad bench mutants early ci FORCE
+.PHONY: all kit synth floorplan pdn scan global stitch repair place cts groute droute final gds check-floorplan check-clocks check-floorplan-bad \
+        check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
+        early ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,6 +74,7 @@ place: $(ACQ)/6_placed.odb
 cts: $(ACQ)/7_cts.odb
 groute: $(ACQ)/8_groute.odb
 droute: $(ACQ)/9_droute.odb
+final: $(ACQ)/10_final.odb
 
 $(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE
 	$(stamp)
@@ -133,6 +135,44 @@ $(ACQ)/9_droute.stamp: $(ACQ)/8_groute.odb flow/droute.tcl $(STAGE_COMMON) FORCE
 
 $(ACQ)/9_droute.odb: $(ACQ)/9_droute.stamp
 	$(call openroad_stage,flow/droute.tcl)
+
+$(ACQ)/10_final.stamp: $(ACQ)/9_droute.odb flow/final.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/10_final.odb $(ACQ)/10_final.def &: $(ACQ)/10_final.stamp
+	$(call openroad_stage,flow/final.tcl)
+
+# GDS
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+        $(KIT)/$(SRAM).lef
+STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+gds: $(ACQ)/10_final.gds
+
+# The LEF paths in the .lyt are relative, and KLayout resolves them from the
+# DEF's folder, so that folder is the reference. A LEF it can't find costs
+# the GDS its vias with only a warning.
+$(ACQ)/10_final.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) $(FLOW_HOME)/util/generate_klayout_tech.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(STREAM_LEFS) --reference-dir $(ACQ)
+
+$(ACQ)/10_final_gds.stamp: $(ACQ)/10_final.def $(ACQ)/10_final.lyt $(STREAM_LEFS) $(STREAM_GDS) \
+        $(FLOW_HOME)/util/def2stream.py scripts/check_gds.py FORCE
+	$(stamp)
+
+# def2stream.py exits with its error count, which wraps to 0 at 256, so its
+# report is searched as well as its status. GDS_ALLOW_EMPTY is cleared so
+# that it excuses no empty cell. Any KLayout warning stops the rule, since a
+# missing LEF or via shows up as nothing else.
+$(ACQ)/10_final.gds: $(ACQ)/10_final_gds.stamp
+	set -o pipefail; GDS_ALLOW_EMPTY= klayout -zz -rd design_name=acq -rd in_def=$(ACQ)/10_final.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ACQ)/10_final.lyt \
+	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ACQ)/10_final_gds.log
+	@if grep -i -E '^(warning|error)|\[(warning|error)\]' $(ACQ)/10_final_gds.log; then \
+	    echo "gds: KLayout reported the lines above"; exit 1; fi
+	klayout -zz -r scripts/check_gds.py -rd in_gds=$@ -rd in_def=$(ACQ)/10_final.def -rd top=acq
 
 # CHECKS
 
@@ -197,6 +237,28 @@ scan-sim-bad: $(SCAN_SIM)/$(SCAN_STAGE).v $(ACQ)/4_stitched.odb
 	grep -q "^scan-sim: chain 3, .*: FAIL$$" $(SCAN_SIM)/broken.log || \
 	    { echo "scan-sim-bad: the test failed for another reason"; exit 1; }; \
 	echo "scan-sim-bad: rejected as expected"
+
+# RESET SIMULATION
+
+RESET_SIM := $(ACQ)/reset_sim
+NETLIST ?= $(ACQ)/1_synth.v
+
+# Four-state run of a netlist from time 0, every output known from the
+# second edge after its domain's reset release.
+reset-sim: $(NETLIST)
+	python3 scripts/reset_sim.py --netlist $< --work $(RESET_SIM)/pass
+
+# The same run must fail on a copy with the reset pin of the ctl_report_valid
+# flop left open, and on that output first.
+reset-sim-bad: $(NETLIST)
+	@mkdir -p $(RESET_SIM)
+	@python3 scripts/reset_sim.py --netlist $< --work $(RESET_SIM)/broken \
+	    --open-reset ctl_report_valid > $(RESET_SIM)/broken.log 2>&1; \
+	status=$$?; cat $(RESET_SIM)/broken.log; \
+	if [ $$status -eq 0 ]; then echo "reset-sim-bad: the run passed an open reset"; exit 1; fi; \
+	grep -q "^reset-sim: FAIL, .*, first ctl_report_valid at " $(RESET_SIM)/broken.log || \
+	    { echo "reset-sim-bad: the run failed for another reason"; exit 1; }; \
+	echo "reset-sim-bad: rejected as expected"
 
 # SIGN-OFF
 
