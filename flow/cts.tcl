@@ -2,16 +2,84 @@ source flow/settings.tcl
 source flow/common.tcl
 
 open_stage $db_dir/6_placed.odb
+set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc find_cell {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "cts: expected one cell matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc centre {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc move_cell {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_cell {name master_name x y} {
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    move_cell $inst $x $y
+    return $inst
+}
+
+# Move every load of a net but the kept pins to a new net.
+proc split_net {net name keep} {
+    set new [odb::dbNet_create [ord::get_db_block] $name]
+    $new setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm in $keep} continue
+        $iterm disconnect
+        $iterm connect $new
+    }
+    return $new
+}
+
+proc sinks_of {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks [list {*}[centre [$iterm getInst]] $iterm]
+    }
+    return $sinks
+}
+
+# Split sinks into groups of nearly equal size by cutting the longer side at
+# the median, as often as the group count asks.
+proc bisect {points count} {
+    if {$count <= 1} { return [list $points] }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set lower_count [expr {$count / 2}]
+    set cut [expr {[llength $points] * $lower_count / $count}]
+    return [concat [bisect [lrange $points 0 [expr {$cut - 1}]] $lower_count] \
+                   [bisect [lrange $points $cut end] [expr {$count - $lower_count}]]]
+}
 
 # SRAM CLOCK PINS
 
 # The tree builder gives macros a tree of their own, which clocked the SRAMs
 # 4.5 ns after the nearest flops (runs, C1). The SRAM clock pins leave the
 # clock net here and join the register tree at its nearest leaf afterwards.
+set core_mux [find_cell u_core_clock_mux*u_cell]
+set ring_mux [find_cell u_ring_clock_mux*u_cell]
+set core_clock_net [[$core_mux findITerm X] getNet]
 set sram_clock_pins {}
-set core_clock_net [[[find_macro [lindex $west_column 4]] findITerm clk0] getNet]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     foreach pin {clk0 clk1} {
         set iterm [$inst findITerm $pin]
@@ -22,52 +90,319 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins set aside"
 
-# CLOCK TREES
+# CLOCK PINS AND MUXES
 
-# Both trees start at their clock mux, so clk_core and ring_clk each get one
-# tree that scan_clk shares in shift mode. Clock wires are estimated on met4,
-# where the trunk runs.
-set_wire_rc -clock -layer met4
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+# Each mux sits at its clock pin behind a port buffer, so that the port
+# drives one short wire and the long wires start behind the mux.
+set core_rows [$block getCoreArea]
+foreach {port mux} [list clk_core $core_mux ring_clk $ring_mux] {
+    set bterm [$block findBTerm $port]
+    lassign [centre $bterm] pin_x pin_y
+    set inward [expr {$pin_y < [$core_rows yMin] ? 1 : -1}]
+    set edge_y [expr {$inward > 0 ? [$core_rows yMin] : [$core_rows yMax]}]
+    set step [expr {10 * [$block getDefUnits]}]
+    set buffer [new_cell ${port}_port_buffer sky130_fd_sc_hd__clkbuf_4 $pin_x [expr {$edge_y + $inward * $step}]]
+    [$buffer findITerm A] connect [$bterm getNet]
+    set net [split_net [$bterm getNet] ${port}_buffered [list [$buffer findITerm A]]]
+    [$buffer findITerm X] connect $net
+    move_cell $mux $pin_x [expr {$edge_y + 2 * $inward * $step}]
+}
+
+# scan_clk reaches both muxes, 2.2 mm apart, so it gets a strong buffer at
+# its pin.
+set scan_port [$block findBTerm scan_clk]
+lassign [centre $scan_port] pin_x pin_y
+set scan_buffer [new_cell scan_clk_port_buffer sky130_fd_sc_hd__clkbuf_8 $pin_x \
+    [expr {[$core_rows yMin] + 10 * [$block getDefUnits]}]]
+[$scan_buffer findITerm A] connect [$scan_port getNet]
+set net [split_net [$scan_port getNet] scan_clk_buffered [list [$scan_buffer findITerm A]]]
+[$scan_buffer findITerm X] connect $net
+
+# CORE TRUNK
+
+# The mux output drives one clkbuf_16 at the pin, whose met4 wire climbs to
+# the centre of the core flops. There a second clkbuf_16 and both clock gates
+# share that wire. Each of them drives a tight cluster of region buffers, and
+# each region buffer a wire of its own to its share of the flops, where the
+# tree builder makes the leaf levels. A gate thus stands in for the centre
+# buffer, and gated and free branches have the same number of stages.
+set core_sinks [sinks_of $core_clock_net]
+set search_gate [find_cell u_search_gate*u_cell]
+set decode_gate [find_cell u_decode_gate*u_cell]
+set gates [list $search_gate $decode_gate]
+set gate_pins [lmap gate $gates { $gate findITerm CLK }]
+set flop_sinks {}
+foreach sink $core_sinks {
+    set iterm [lindex $sink 2]
+    if {$iterm in $gate_pins} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+        error "cts: clk_core reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend flop_sinks $sink
+}
+
+set all_points $flop_sinks
+foreach gate $gates { lappend all_points {*}[sinks_of [[$gate findITerm GCLK] getNet]] }
+set centre_x [expr {[tcl::mathop::+ {*}[lmap point $all_points { lindex $point 0 }]] / [llength $all_points]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap point $all_points { lindex $point 1 }]] / [llength $all_points]}]
+set um [$block getDefUnits]
+
+lassign [centre $core_mux] mux_x mux_y
+set pin_buffer [new_cell core_clock_pin_buffer sky130_fd_sc_hd__clkbuf_16 $mux_x [expr {$mux_y + 6 * $um}]]
+[$pin_buffer findITerm A] connect $core_clock_net
+set trunk [odb::dbNet_create $block core_clock_trunk]
+$trunk setSigType CLOCK
+[$pin_buffer findITerm X] connect $trunk
+foreach iterm $gate_pins {
+    $iterm disconnect
+    $iterm connect $trunk
+}
+set centre_buffer [new_cell core_clock_centre_buffer sky130_fd_sc_hd__clkbuf_16 $centre_x $centre_y]
+[$centre_buffer findITerm A] connect $trunk
+move_cell $search_gate [expr {$centre_x - 40 * $um}] $centre_y
+move_cell $decode_gate [expr {$centre_x + 40 * $um}] $centre_y
+set fanout [odb::dbNet_create $block core_clock_fanout]
+$fanout setSigType CLOCK
+[$centre_buffer findITerm X] connect $fanout
+
+# Region buffers stand in a column below their driver, 10 um apart.
+set region_nets {}
+set region_buffers {}
+proc drive_regions {driver_net stem sinks count x y} {
+    global region_nets region_buffers um
+    set block [ord::get_db_block]
+    set index 0
+    foreach group [bisect $sinks $count] {
+        set buffer [new_cell ${stem}_region_buffer_$index sky130_fd_sc_hd__clkbuf_16 \
+            $x [expr {$y - (10 + 10 * $index) * $um}]]
+        [$buffer findITerm A] connect $driver_net
+        set net [odb::dbNet_create $block ${stem}_region_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend region_nets [$net getName]
+        lappend region_buffers $buffer
+        incr index
+    }
+}
+
+set region_size 265
+drive_regions $fanout core_clock $flop_sinks \
+    [expr {max(1, round([llength $flop_sinks] / double($region_size)))}] $centre_x $centre_y
+# The search gate would be slow with sixteen loads, so its branch has half
+# as many regions, each twice the size, on buf_16 drivers.
+foreach gate $gates stem {search_clock decode_clock} size [list [expr {2 * $region_size}] $region_size] {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gated_sinks [sinks_of $gated_net]
+    lassign [centre $gate] gate_x gate_y
+    drive_regions $gated_net $stem $gated_sinks \
+        [expr {max(1, round([llength $gated_sinks] / double($size)))}] $gate_x $gate_y
+}
+puts "cts: [llength $flop_sinks] free flops, [llength $region_nets] region nets"
+
+global_connect
+
+# The trunk is legalised and then locked, because the tree builder moves the
+# driver of each net that it is given to the middle of that net's sinks.
+set trunk_cells [list $core_mux $ring_mux $pin_buffer $centre_buffer {*}$gates]
+foreach inst [$block getInsts] {
+    if {[string match *_region_buffer_* [$inst getName]] || [string match *_port_buffer [$inst getName]]} {
+        lappend trunk_cells $inst
+    }
+}
+detailed_placement
+foreach inst $trunk_cells { $inst setPlacementStatus LOCKED }
+
+# LEAF LEVELS
+
+# Each region net drives leaf buffers over groups of about 24 flops, so a
+# flop sees exactly five stages from the pin. The tree builder's own H-tree
+# put three levels below each region net (runs, C3).
+proc drive_leaves {net stem size} {
+    set block [ord::get_db_block]
+    set sinks [sinks_of $net]
+    set index 0
+    foreach group [bisect $sinks [expr {max(1, round([llength $sinks] / double($size)))}]] {
+        set xs [lmap point $group { lindex $point 0 }]
+        set ys [lmap point $group { lindex $point 1 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+
+        # A centroid can fall on an SRAM, the nearest flop of the group can't.
+        set best inf
+        foreach point $group {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                lassign $point spot_x spot_y
+            }
+        }
+        set buffer [new_cell ${stem}_leaf_buffer_$index sky130_fd_sc_hd__clkbuf_16 $spot_x $spot_y]
+        set leaf [odb::dbNet_create $block ${stem}_leaf_$index]
+        $leaf setSigType CLOCK
+        [$buffer findITerm X] connect $leaf
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        [$buffer findITerm A] connect $net
+        incr index
+    }
+    return $index
+}
+
+set leaf_size 24
+set leaf_count 0
+foreach name $region_nets {
+    incr leaf_count [drive_leaves [$block findNet $name] $name $leaf_size]
+}
+puts "cts: $leaf_count leaf buffers below [llength $region_nets] region nets"
+global_connect
+
+# Clock nets route on met3 and met4, one for each direction, so their wires
+# are estimated with the mean of the two layers' values from the platform.
+set_wire_rc -clock -resistance 1.567e-04 -capacitance 1.815e-04
+
+# The ring tree comes from the tree builder.
+set ring_net [[$ring_mux findITerm X] getNet]
+clock_tree_synthesis -clk_nets [list [$ring_net getName]] \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable
+    -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Each SRAM clock pin joins the output net of the nearest leaf buffer of the
-# register tree, so that it sees the registers' insertion delay.
-set leaves {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match *core_clock_regs* [$inst getName]]} continue
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set drives_sink 0
-    foreach load [[$output getNet] getITerms] {
-        if {$load eq $output} continue
-        if {![string match sky130_fd_sc_hd__clkbuf* [[[$load getInst] getMaster] getName]]} {
-            set drives_sink 1
-            break
+# SRAM CLOCK LEAVES
+
+# The SRAM clock pins of each half of a macro column get a region net of
+# their own from the centre, and each pin a leaf buffer beside it, so that they pass
+# as many stages as the flops.
+set die [$block getDieArea]
+set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach side {west_lower west_upper east_lower east_upper} {
+    lassign [split $side _] column half
+    set pins {}
+    foreach iterm $sram_clock_pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {($pin_x < $die_middle_x) == ($column eq "west") && ($pin_y < $die_middle_y) == ($half eq "lower")} {
+            lappend pins $iterm
         }
     }
-    if {$drives_sink} { lappend leaves $inst }
-}
-if {[llength $leaves] == 0} {
-    error "cts: no leaf buffer of the register tree found"
-}
-foreach iterm $sram_clock_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance inf
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
+    set buffer [new_cell sram_clock_region_buffer_$side sky130_fd_sc_hd__clkbuf_16 \
+        [expr {$centre_x + ($column eq "west" ? -20 : 20) * $um}] \
+        [expr {$centre_y + ($half eq "lower" ? 20 : 30) * $um}]]
+    [$buffer findITerm A] connect $fanout
+    set region [odb::dbNet_create $block sram_clock_region_$side]
+    $region setSigType CLOCK
+    [$buffer findITerm X] connect $region
+    lappend region_nets [$region getName]
+    lappend region_buffers $buffer
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" _ stem
+        set leaf_buffer [new_cell ${stem}_leaf_buffer sky130_fd_sc_hd__clkbuf_8 $pin_x $pin_y]
+        [$leaf_buffer findITerm A] connect $region
+        set leaf [odb::dbNet_create $block ${stem}_leaf]
+        $leaf setSigType CLOCK
+        [$leaf_buffer findITerm X] connect $leaf
+        $iterm connect $leaf
     }
-    $iterm connect [[$best findITerm X] getNet]
-    puts [format "cts: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [[[$best findITerm X] getNet] getName] [microns $best_distance]]
+    puts "cts: [llength $pins] SRAM clock pins on sram_clock_region_$side"
+}
+global_connect
+detailed_placement
+
+# BALANCE
+
+# Region wires differ in length, so regions near the centre arrive early.
+# The search branch is the latest, and its region buffers stay at buf_16.
+# Each other region buffer steps down in size, a round at a time, while its
+# latest leaf is more than 0.25 ns ahead of the latest region of the first
+# round. A step that overshoots that region is taken back and the buffer
+# keeps its size. The sizes alternate buf and clkbuf to make the steps
+# small, about 0.06 to 0.2 ns at 0.3 pF.
+proc region_latest {buffer} {
+    set latest 0.0
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/X] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+set sizes {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_4
+}
+set balanced {}
+foreach buffer $region_buffers {
+    if {[string match search_* [$buffer getName]]} {
+        replace_cell [$buffer getName] sky130_fd_sc_hd__buf_16
+    } else {
+        lappend balanced $buffer
+        dict set size_index [$buffer getName] 0
+    }
+}
+set window 0.25
+set overshoot 0.03
+set kept {}
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set latest {}
+    foreach buffer $region_buffers { dict set latest [$buffer getName] [region_latest $buffer] }
+    if {$round == 1} { set target [tcl::mathfunc::max {*}[dict values $latest]] }
+    puts [format "cts: balance round %d, regions %.3f to %.3f ns, target %.3f ns" $round \
+        [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $target]
+    set changed 0
+    foreach buffer $balanced {
+        set name [$buffer getName]
+        if {$name in $kept} continue
+        set index [dict get $size_index $name]
+        if {[dict get $latest $name] > $target + $overshoot && $index > 0} {
+            incr index -1
+            lappend kept $name
+        } elseif {[dict get $latest $name] < $target - $window && $index < [llength $sizes] - 1} {
+            incr index
+        } else {
+            continue
+        }
+        dict set size_index $name $index
+        replace_cell $name [lindex $sizes $index]
+        incr changed
+    }
+    if {$changed == 0} break
+}
+if {$changed > 0} {
+    estimate_parasitics -placement
+    foreach buffer $region_buffers { dict set latest [$buffer getName] [region_latest $buffer] }
+}
+foreach buffer $region_buffers {
+    puts [format "cts: %s %s %.3f ns" [$buffer getName] [[$buffer getMaster] getName] [dict get $latest [$buffer getName]]]
+}
+
+# TRUNK WIRES
+
+# The long trunk and region wires get double width and spacing on met3 and
+# met4 to halve their resistance and coupling.
+create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+foreach name [concat {core_clock_trunk} $region_nets] {
+    assign_ndr -ndr clock_trunk -net $name
+}
+
+detailed_placement
+check_placement
+foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
+
+if {[info exists ::env(CTS_TRIAL)]} {
+    estimate_parasitics -placement
+    report_clock_latency -clock clk_core
+    write_db $db_dir/7_cts_trial.odb
+    exit
 }
 
 # PORT BUDGETS AFTER THE TREE
@@ -80,7 +415,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_skew
-report_clock_latency -clock clk_core
 report_worst_slack -max
 report_worst_slack -min
 

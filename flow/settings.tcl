@@ -64,9 +64,12 @@ set met5_pitch 27.2
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set place_density 0.50
+# Repair took delay cells for plain buffers (runs, G2), so they are left out
+# of every stage and hold repair uses buffers.
 set dont_use {
     sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 }
 
 # ROUTING

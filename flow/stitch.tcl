@@ -235,10 +235,21 @@ for {set index 0} {$index < $chain_count} {incr index} {
         incr position
     }
 
-    set load [tie_load [$block findBTerm "scan_out\[$index\]"]]
+    # The chain's last flop reaches scan_out through an AND gate with
+    # scan_en, so that the port stays low in functional mode.
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set load [tie_load $port]
     set tie_net [$load getNet]
     $load disconnect
-    $load connect $previous
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2] scan_out_gate_$index]
+    lassign [centre [expr {$load eq $port ? $port : [$load getInst]}]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm X] connect $gated
+    $load connect $gated
     remove_idle_tie $tie_net
 
     puts [format "stitch: chain %d, %d flops, %.1f mm between flops, first %s, last %s" \

@@ -21,7 +21,20 @@ open_stage $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed database is judged on the parasitics that sign-off extracted,
+# given as CLOCK_SPEF; before routing, clock wires are estimated as the
+# clock stage estimates them.
+if {[info exists ::env(CLOCK_SPEF)]} {
+    if {![file readable $::env(CLOCK_SPEF)]} {
+        puts "FAIL: CLOCK_SPEF $::env(CLOCK_SPEF) is not readable"
+        exit 1
+    }
+    read_spef -corner slow $::env(CLOCK_SPEF)
+} else {
+    set_wire_rc -clock -resistance 1.567e-04 -capacitance 1.815e-04
+    estimate_parasitics -placement
+}
 
 # INSERTION AND SKEW
 
