@@ -9,9 +9,9 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place cts groute droute final gds check-floorplan check-clocks check-floorplan-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-floorplan-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
-        early ci FORCE
+        early ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -22,8 +22,8 @@ all: place
 # touched. The stamp file is rewritten only when the hash differs.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "inputs changed: $@"; fi
 endef
 
 # Run an OpenROAD stage script and keep its log beside the database.
@@ -72,9 +72,11 @@ stitch: $(ACQ)/4_stitched.odb
 repair: $(ACQ)/5_repair.odb
 place: $(ACQ)/6_placed.odb
 cts: $(ACQ)/7_cts.odb
+hold: $(ACQ)/7_hold.odb
 groute: $(ACQ)/8_groute.odb
 droute: $(ACQ)/9_droute.odb
-final: $(ACQ)/10_final.odb
+eco: $(ACQ)/10_eco.odb
+final: $(ACQ)/11_final.odb
 
 $(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE
 	$(stamp)
@@ -124,7 +126,13 @@ $(ACQ)/7_cts.stamp: $(ACQ)/6_placed.odb flow/cts.tcl $(STAGE_COMMON) FORCE
 $(ACQ)/7_cts.odb: $(ACQ)/7_cts.stamp
 	$(call openroad_stage,flow/cts.tcl)
 
-$(ACQ)/8_groute.stamp: $(ACQ)/7_cts.odb flow/groute.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/7_hold.stamp: $(ACQ)/7_cts.odb flow/hold_shift.tcl constraints/acq_shift.sdc $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/7_hold.odb: $(ACQ)/7_hold.stamp
+	$(call openroad_stage,flow/hold_shift.tcl)
+
+$(ACQ)/8_groute.stamp: $(ACQ)/7_hold.odb flow/groute.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/8_groute.odb: $(ACQ)/8_groute.stamp
@@ -136,10 +144,16 @@ $(ACQ)/9_droute.stamp: $(ACQ)/8_groute.odb flow/droute.tcl $(STAGE_COMMON) FORCE
 $(ACQ)/9_droute.odb: $(ACQ)/9_droute.stamp
 	$(call openroad_stage,flow/droute.tcl)
 
-$(ACQ)/10_final.stamp: $(ACQ)/9_droute.odb flow/final.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/10_eco.stamp: $(ACQ)/9_droute.odb flow/eco.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
-$(ACQ)/10_final.odb $(ACQ)/10_final.def &: $(ACQ)/10_final.stamp
+$(ACQ)/10_eco.odb: $(ACQ)/10_eco.stamp
+	$(call openroad_stage,flow/eco.tcl)
+
+$(ACQ)/11_final.stamp: $(ACQ)/10_eco.odb flow/final.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/11_final.odb $(ACQ)/11_final.def &: $(ACQ)/11_final.stamp
 	$(call openroad_stage,flow/final.tcl)
 
 # GDS
@@ -149,16 +163,16 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky1
         $(KIT)/$(SRAM).lef
 STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
-gds: $(ACQ)/10_final.gds
+gds: $(ACQ)/11_final.gds
 
 # The LEF paths in the .lyt are relative, and KLayout resolves them from the
 # DEF's folder, so that folder is the reference. A LEF it can't find costs
 # the GDS its vias with only a warning.
-$(ACQ)/10_final.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) $(FLOW_HOME)/util/generate_klayout_tech.py
+$(ACQ)/11_final.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) $(FLOW_HOME)/util/generate_klayout_tech.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(STREAM_LEFS) --reference-dir $(ACQ)
 
-$(ACQ)/10_final_gds.stamp: $(ACQ)/10_final.def $(ACQ)/10_final.lyt $(STREAM_LEFS) $(STREAM_GDS) \
+$(ACQ)/11_final_gds.stamp: $(ACQ)/11_final.def $(ACQ)/11_final.lyt $(STREAM_LEFS) $(STREAM_GDS) \
         $(FLOW_HOME)/util/def2stream.py scripts/check_gds.py FORCE
 	$(stamp)
 
@@ -166,13 +180,66 @@ $(ACQ)/10_final_gds.stamp: $(ACQ)/10_final.def $(ACQ)/10_final.lyt $(STREAM_LEFS
 # report is searched as well as its status. GDS_ALLOW_EMPTY is cleared so
 # that it excuses no empty cell. Any KLayout warning stops the rule, since a
 # missing LEF or via shows up as nothing else.
-$(ACQ)/10_final.gds: $(ACQ)/10_final_gds.stamp
-	set -o pipefail; GDS_ALLOW_EMPTY= klayout -zz -rd design_name=acq -rd in_def=$(ACQ)/10_final.def \
-	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ACQ)/10_final.lyt \
-	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ACQ)/10_final_gds.log
-	@if grep -i -E '^(warning|error)|\[(warning|error)\]' $(ACQ)/10_final_gds.log; then \
+$(ACQ)/11_final.gds: $(ACQ)/11_final_gds.stamp
+	set -o pipefail; GDS_ALLOW_EMPTY= klayout -zz -rd design_name=acq -rd in_def=$(ACQ)/11_final.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ACQ)/11_final.lyt \
+	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ACQ)/11_final_gds.log
+	@if grep -i -E '^(warning|error)|\[(warning|error)\]' $(ACQ)/11_final_gds.log; then \
 	    echo "gds: KLayout reported the lines above"; exit 1; fi
-	klayout -zz -r scripts/check_gds.py -rd in_gds=$@ -rd in_def=$(ACQ)/10_final.def -rd top=acq
+	klayout -zz -r scripts/check_gds.py -rd in_gds=$@ -rd in_def=$(ACQ)/11_final.def -rd top=acq
+
+# HAND-OFF VIEWS
+
+VIEWS := $(ACQ)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES := $(addprefix $(VIEWS)/,acq.lef acq.v $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_$(corner).spef) \
+        acq_func.sdc acq_shift.sdc acq.gds)
+
+views: $(VIEW_FILES)
+	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(ACQ)/11_final.odb openroad -no_init -exit scripts/check_views.tcl
+
+$(ACQ)/views.stamp: $(ACQ)/11_final.odb flow/views.tcl flow/settings.tcl flow/common.tcl $(KIT)/$(SRAM).lib FORCE
+	$(stamp)
+
+$(VIEWS)/acq.lef $(VIEWS)/acq.v &: $(ACQ)/views.stamp
+	set -o pipefail; $(OPENROAD) flow/views.tcl 2>&1 | tee $(ACQ)/views.log
+
+# OpenSTA can't unset a driving cell (set_drive leaves it in force), so the
+# models are written from a copy of the functional constraints without them.
+$(ACQ)/views_func.sdc: constraints/acq_func.sdc
+	grep -v '^set_driving_cell ' $< > $@
+	@if grep -n set_driving_cell $@; then echo "views: $@ keeps the driving cell above"; exit 1; fi
+
+# One session for each corner, with only that corner's libraries loaded.
+VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(ACQ)/views_$(corner).stamp)
+$(VIEW_STAMPS): $(ACQ)/views_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_func.sdc flow/timing_views.tcl flow/settings.tcl \
+        $(KIT)/$(SRAM).lib FORCE
+	$(stamp)
+
+$(VIEWS)/acq_%.lib $(VIEWS)/acq_%.spef: $(ACQ)/views_%.stamp
+	set -o pipefail; VIEW_CORNER=$* $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(ACQ)/views_$*.log
+
+$(VIEWS)/acq_%.sdc: constraints/acq_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/acq.gds: $(ACQ)/11_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The check must reject a set whose fast and slow models are swapped.
+views-bad: $(VIEW_FILES)
+	@rm -rf $(ACQ)/views_bad; mkdir -p $(ACQ)/views_bad
+	@ln -s $(abspath $(VIEW_FILES)) $(ACQ)/views_bad/
+	@ln -sf $(abspath $(VIEWS)/acq_ff_n40C_1v95.lib) $(ACQ)/views_bad/acq_ss_100C_1v60.lib
+	@ln -sf $(abspath $(VIEWS)/acq_ss_100C_1v60.lib) $(ACQ)/views_bad/acq_ff_n40C_1v95.lib
+	@VIEWS_DIR=$(ACQ)/views_bad VIEWS_DB=$(ACQ)/11_final.odb openroad -no_init -exit scripts/check_views.tcl \
+	    > $(ACQ)/check_views_bad.log 2>&1; \
+	status=$$?; cat $(ACQ)/check_views_bad.log; \
+	if [ $$status -eq 0 ]; then echo "views-bad: the check passed a bad input"; exit 1; fi; \
+	grep -q "^FAIL: ctl_report_valid .* fast .* not under the slow" $(ACQ)/check_views_bad.log || \
+	    { echo "views-bad: the check failed for another reason"; exit 1; }; \
+	echo "views-bad: rejected as expected"
 
 # CHECKS
 
@@ -195,9 +262,11 @@ check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
 	echo "check-floorplan-bad: rejected as expected"
 
 # Insertion delay, skew, offsets and hold buffers, which signoff does not
-# judge as the specification states them.
-check-clocks: $(ACQ)/7_cts.odb
-	CLOCK_DB=$(ACQ)/7_cts.odb openroad -no_init -exit scripts/check_clocks.tcl
+# judge as the specification states them. A routed stage is judged on the
+# slow corner's SPEF from the sign-off run.
+CLOCK_STAGE ?= 7_cts
+check-clocks: $(ACQ)/$(CLOCK_STAGE).odb
+	CLOCK_DB=$< $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) openroad -no_init -exit scripts/check_clocks.tcl
 
 # SCAN
 
@@ -269,6 +338,23 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# Every stage to the GDS, the whole sign-off run on it, and the project's
+# own checks of what the command does not measure, on the final database
+# and its netlist. Each step runs even after another failed, and the target
+# fails if any did.
+FINAL := 11_final
+SIGNOFF_OUT := build/signoff/acq
+
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-clocks CLOCK_STAGE=$(FINAL) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
+	$(MAKE) check-floorplan PLACED_STAGE=$(FINAL) || status=1; \
+	$(MAKE) scan-sim SCAN_STAGE=$(FINAL) || status=1; \
+	$(MAKE) reset-sim NETLIST=$(SCAN_SIM)/$(FINAL).v || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
+	exit $$status
 
 # Constraints and taps on the globally placed and stitched database.
 early: $(ACQ)/4_stitched.odb

@@ -70,12 +70,11 @@ set_output_delay -clock ring_clk -min 0.0 $ring_outputs
 
 # TEST PORTS
 
-# The chains' last flops drive scan_out, and only the shift mode uses them.
-# The ports get their own domain's clock so that the paths exist, and the
-# false path then removes them from functional timing.
+# Each chain's last flop reaches scan_out through an AND gate with scan_en,
+# which this mode holds at 0, so the ports are constant and carry no path.
+# Their output delays name each domain's clock for completeness.
 set_output_delay -clock clk_core 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay -clock ring_clk 0.0 [get_ports {scan_out[7]}]
-set_false_path -to [get_ports {scan_out[*]}]
 
 # CROSSINGS AND ASYNCHRONOUS RESETS
 

@@ -196,6 +196,48 @@ Power grid
 The chip grid's pitch is not fixed yet. The met5 pitch above is the
 platform's and must be matched to the chip grid when that is drawn.
 
+Clock tree
+----------
+
+The clk_core tree is built by ``flow/cts.tcl`` rather than by the tree
+builder, because the builder's default tree needed six levels at 0.3 to
+0.8 ns each and missed the 3.5 ns limit by almost 2 ns (runs C1 to C3).
+Every flop and every used SRAM clock pin sees the same five stages behind
+the clock mux:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Place and load
+   * - port buffer, mux
+     - clkbuf_4, mux2_4
+     - at the south pin
+   * - trunk
+     - clkbuf_16
+     - at the pin, driving 1.1 mm to the centre of the core flops
+   * - centre
+     - clkbuf_16, or a clock gate
+     - at the end of the trunk; the search and decoder gates stand beside
+       the free branch's buffer, so a gated flop has as many stages as a
+       free one
+   * - region
+     - buf_16 to clkbuf_4
+     - a tight cluster beside each centre cell, each driving its own wire
+       to about 265 free flops, 530 search flops or one half of a macro
+       column's SRAM clock pins
+   * - leaf
+     - clkbuf_16, clkbuf_8 at SRAMs
+     - over about 24 flops found by bisection, or beside one SRAM clock pin
+
+The region buffers are sized last, a round at a time, so that each region
+arrives within 0.25 ns of the latest one. The search branch is the latest,
+because its gate drives eight buf_16 region buffers. Trunk and region
+wires carry a double-width, double-spacing rule on met3 and met4. The ring
+tree is the tree builder's, below the ring mux at the north pin, and
+``scan_clk`` has a clkbuf_8 at its pin for the 2.2 mm to the north mux.
+
 Checks
 ------
 

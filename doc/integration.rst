@@ -8,10 +8,38 @@ engine", and the floorplan in "Floorplan of acq".
 Views
 -----
 
-The hand-off set is the GDS, the LEF abstract, Liberty views at the slow and
-fast corners, the netlist, the SPEF and the constraints of both modes. Until
-the block is routed, only the constraints and the placed database exist, and
-nothing below that depends on a routed result is measured yet.
+``make views`` writes the hand-off set into build/acq/views from the final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``acq.gds``
+     - the layout, streamed by KLayout
+   * - ``acq.lef``
+     - abstract, every layer from met1 to met5 obstructed, the met5 straps
+       as the VDD and VSS pins
+   * - ``acq.v``
+     - netlist with supply connections, without tap and fill cells
+   * - ``acq_ss_100C_1v60.lib``, ``acq_tt_025C_1v80.lib``,
+       ``acq_ff_n40C_1v95.lib``
+     - timing models in functional mode, one session for each corner
+   * - ``acq_ss_100C_1v60.spef``, ``acq_tt_025C_1v80.spef``,
+       ``acq_ff_n40C_1v95.spef``
+     - parasitics with the kit's maximum, nominal and minimum RC rules
+   * - ``acq_func.sdc``, ``acq_shift.sdc``
+     - the constraints of both modes, as the block is signed off with them
+
+Each timing model is written in a session that holds only its own corner,
+because with several corners loaded the fast model took the slow corner's
+clock-to-output. The models come from a copy of the functional constraints
+without ``set_driving_cell``, since the driving cell of the clock port would
+otherwise be counted into every arc. The models carry no scan timing. The
+SRAM has a typical view only, so every model's paths through it are
+estimates. ``make views-bad`` checks that the view check rejects a set with
+the slow and fast models swapped.
 
 Placement and supply
 --------------------

@@ -92,5 +92,28 @@ Known gaps
   specification.
 * The exact cycle of ``fe_corr_valid`` against the lock record is not
   checked, only one pulse per lock and its values.
-* No scan shift, four-state or gate-level run of the project's own is in
-  place yet.
+* The four-state run (below) sees 400 cycles after reset. No alarm or lock
+  happens in that time, so the search, the decoder and the correction
+  outputs are checked only at their reset values.
+
+Netlist runs
+------------
+
+Icarus cannot read the RTL, so the project's own simulations run on
+netlists, with the kit's cell models and the SRAM model in tb/models.
+
+* ``make scan-sim`` shifts a pattern through all eight chains of a placed
+  or routed netlist, at the chain lengths that stitching wrote, and
+  ``make scan-sim-bad`` must fail on a copy with one link of chain 3 cut.
+* ``make reset-sim`` starts every flop and SRAM unknown, drives all inputs
+  from time 0, releases both resets off the clock edges and runs 400
+  clk_core cycles with samples, arms and ring frames. Every output must be
+  known from the second edge after its domain's release, the synchroniser
+  depth. ``make reset-sim-bad`` must fail on a copy with the reset pin of
+  the ``ctl_report_valid`` flop left open. ``scan_out`` is checked too,
+  since it is gated with ``scan_en`` and low in functional mode. Two bits of
+  ``ctl_report_data`` come from tie cells, so they are known by
+  construction.
+* The sign-off command's gate simulation repeats all twelve bench runs on
+  the synthesized and the final netlist, from random starts and from all
+  ones.

@@ -7,13 +7,13 @@ proc read_libraries {} {
     }
 }
 
-# Reopen a stage's database with both corners, the functional constraints and
-# the wire models.
-proc open_stage {db} {
+# Reopen a stage's database with both corners, the constraints of one mode
+# (functional unless given) and the wire models.
+proc open_stage {db {sdc ""}} {
     global func_sdc platform_dir signal_layers clock_layers dont_use
     read_libraries
     read_db $db
-    read_sdc $func_sdc
+    read_sdc [expr {$sdc eq "" ? $func_sdc : $sdc}]
 
     source $platform_dir/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -222,11 +222,33 @@ foreach inst $trunk_cells { $inst setPlacementStatus LOCKED }
 # Each region net drives leaf buffers over groups of about 24 flops, so a
 # flop sees exactly five stages from the pin. The tree builder's own H-tree
 # put three levels below each region net (runs, C3).
+# Flops in a channel between SRAMs lie in a long row, and a group there can
+# stretch over 300 um, which slowed its clock edge past the 150 ps limit at
+# tt. Such a group is cut again until its width plus height is at most
+# 240 um.
+proc compact {groups reach} {
+    set result {}
+    foreach group $groups {
+        set xs [lmap point $group { lindex $point 0 }]
+        set ys [lmap point $group { lindex $point 1 }]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > $reach && [llength $group] > 1} {
+            lappend result {*}[compact [bisect $group 2] $reach]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
+}
+
 proc drive_leaves {net stem size} {
+    global um
     set block [ord::get_db_block]
     set sinks [sinks_of $net]
     set index 0
-    foreach group [bisect $sinks [expr {max(1, round([llength $sinks] / double($size)))}]] {
+    set groups [bisect $sinks [expr {max(1, round([llength $sinks] / double($size)))}]]
+    foreach group [compact $groups [expr {240 * $um}]] {
         set xs [lmap point $group { lindex $point 0 }]
         set ys [lmap point $group { lindex $point 1 }]
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
@@ -387,12 +409,12 @@ foreach buffer $region_buffers {
 
 # TRUNK WIRES
 
-# The long trunk and region wires get double width and spacing on met3 and
-# met4 to halve their resistance and coupling.
+# The trunk gets double width and spacing on met3 and met4 to halve its
+# resistance and coupling. The region nets keep the default rule, because
+# the global router's incremental pass stopped with a heap underflow
+# (GRT-0183) on a region net that carried it (runs, G3).
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-foreach name [concat {core_clock_trunk} $region_nets] {
-    assign_ndr -ndr clock_trunk -net $name
-}
+assign_ndr -ndr clock_trunk -net core_clock_trunk
 
 detailed_placement
 check_placement

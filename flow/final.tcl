@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage $db_dir/9_droute.odb
+open_stage $db_dir/10_eco.odb
 
 # FILL
 
@@ -10,5 +10,5 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 global_connect
 check_placement -verbose
 
-write_db $db_dir/10_final.odb
-write_def $db_dir/10_final.def
+write_db $db_dir/11_final.odb
+write_def $db_dir/11_final.def

@@ -13,6 +13,7 @@ set corner_libs [list \
     slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
     fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set func_sdc constraints/acq_func.sdc
+set shift_sdc constraints/acq_shift.sdc
 set db_dir [expr {[info exists ::env(ACQ_DIR)] ? $::env(ACQ_DIR) : "build/acq"}]
 
 # FLOORPLAN

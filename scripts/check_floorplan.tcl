@@ -342,6 +342,8 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend nets [[$inst findITerm X] getNet]
             } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found $inst
             }

@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 build = "build/acq"
-final = "10_final"
+final = "11_final"
 
 [files]
 synth = "$build/1_synth.v"

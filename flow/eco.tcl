@@ -1,0 +1,94 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+open_stage $db_dir/9_droute.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# EXTRACTION
+
+# The kit's calibre-derived rules, maximum RC at the slow corner and minimum
+# at the fast one, as sign-off extracts them.
+proc extract_corners {stem} {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    foreach corner {slow fast} rc {max min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules.$rc.calibre
+        write_spef ${stem}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+}
+extract_corners $db_dir/9_droute
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# REPAIR
+
+# Cells of the routed design stay where they are, and only new and resized
+# cells are legalised. A net loses its wires when its pins changed in any
+# way (a buffer, a clone, a swap of like pins or a moved cell), because the
+# router stopped on a wire whose pin had moved under it (DRT-1010).
+proc net_terms {net} {
+    set terms {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return [lsort $terms]
+}
+set before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before [$net getName] [net_terms $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement
+
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_terms $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "eco: $touched new or changed nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $db_dir/10_eco_drc.rpt -verbose 1
+
+# CHECK
+
+extract_corners $db_dir/10_eco
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $db_dir/10_eco.odb

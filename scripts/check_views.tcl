@@ -1,0 +1,219 @@
+# Usage: VIEWS_DIR=build/acq/views VIEWS_DB=build/acq/11_final.odb openroad -no_init -exit scripts/check_views.tcl
+set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+set timed_output ctl_report_valid
+set timed_clock clk_core
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc same_set {what expected found} {
+    set missing {}
+    set extra {}
+    foreach name $expected { if {$name ni $found} { lappend missing $name } }
+    foreach name $found { if {$name ni $expected} { lappend extra $name } }
+    if {[llength $missing] || [llength $extra]} {
+        fail "$what: missing [lrange $missing 0 9], extra [lrange $extra 0 9]"
+    } else {
+        puts "ok: $what, [llength $found] pins"
+    }
+}
+
+foreach name {VIEWS_DIR VIEWS_DB} {
+    if {![info exists ::env($name)]} {
+        puts "FAIL: set $name"
+        exit 1
+    }
+}
+set views_dir $::env(VIEWS_DIR)
+
+# FILES
+
+set view_files {acq.lef acq.v acq_func.sdc acq_shift.sdc acq.gds}
+foreach {role corner} $corners {
+    lappend view_files acq_$corner.lib acq_$corner.spef
+}
+foreach name $view_files {
+    set path $views_dir/$name
+    if {![file isfile $path] || [file size $path] == 0} {
+        fail "$path is missing or empty"
+    }
+}
+if {$failures} {
+    puts "views: $failures failures"
+    exit 1
+}
+foreach mode {func shift} {
+    if {[read_text constraints/acq_$mode.sdc] ne [read_text $views_dir/acq_$mode.sdc]} {
+        fail "acq_$mode.sdc differs from constraints/acq_$mode.sdc"
+    }
+}
+
+# DATABASE
+
+read_db $::env(VIEWS_DB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [expr {double([$block getDefUnits])}]
+set die_width [expr {[$die dx] / $units}]
+set die_height [expr {[$die dy] / $units}]
+set supplies {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} { lappend supplies [$bterm getName] }
+}
+
+# ABSTRACT
+
+set macros {}
+set lef_signals {}
+set lef_supplies {}
+set pin ""
+foreach line [split [read_text $views_dir/acq.lef] \n] {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} { lappend macros $name }
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} { set size [list $width $height] }
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} {
+        if {$use in {POWER GROUND}} { lappend lef_supplies $pin } else { lappend lef_signals $pin }
+        set pin ""
+    }
+}
+if {$macros ne "acq"} {
+    fail "acq.lef holds the macros {$macros}, not acq alone"
+}
+if {![info exists size]} {
+    fail "acq.lef has no SIZE"
+} elseif {abs([lindex $size 0] - $die_width) > 0.001 || abs([lindex $size 1] - $die_height) > 0.001} {
+    fail "acq.lef is [join $size { by }] um, the database's die $die_width by $die_height um"
+} else {
+    puts "ok: acq.lef is [join $size { by }] um, as the die"
+}
+same_set "acq.lef supply pins against the database" $supplies $lef_supplies
+
+# NETLIST
+
+set netlist [read_text $views_dir/acq.v]
+set modules [lmap {line name} [regexp -all -inline -line {^\s*module\s+(\S+)} $netlist] { set name }]
+if {$modules ne "acq"} {
+    fail "acq.v holds the modules {$modules}, not acq alone"
+}
+set physical [regexp -all -line {^\s*sky130_fd_sc_hd__(tapvpwrvgnd|fill)_\d+\s} $netlist]
+if {$physical} {
+    fail "acq.v keeps $physical tap or fill cells"
+}
+set netlist_signals {}
+set netlist_supplies {}
+foreach {line direction range name} [regexp -all -inline -line \
+        {^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*([^\s;]+)\s*;} $netlist] {
+    if {$name in $supplies} {
+        lappend netlist_supplies $name
+    } elseif {$range eq ""} {
+        lappend netlist_signals $name
+    } else {
+        regexp {\[(\d+):(\d+)\]} $range -> high low
+        for {set bit $low} {$bit <= $high} {incr bit} { lappend netlist_signals "$name\[$bit\]" }
+    }
+}
+same_set "acq.v supply ports against the database" $supplies $netlist_supplies
+same_set "acq.lef signal pins against the netlist" $netlist_signals $lef_signals
+
+# TIMING MODELS
+
+set clock_to_output {}
+set table {cell_%s\(\S+\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\);}
+foreach {role corner} $corners {
+    set path $views_dir/acq_$corner.lib
+    set text [read_text $path]
+    if {![regexp {^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> library]} {
+        fail "$path has no library group"
+        continue
+    }
+    if {[catch {read_liberty $path} message]} {
+        fail "OpenSTA can't read $path: $message"
+        continue
+    }
+    if {[get_lib_cells -quiet $library/acq] eq ""} {
+        fail "$path has no cell acq"
+        continue
+    }
+    set model_signals {}
+    foreach port [get_lib_pins -quiet $library/acq/*] {
+        if {![$port is_bus]} { lappend model_signals [get_name $port] }
+    }
+    same_set "acq_$corner.lib signal pins against acq.lef" $lef_signals $model_signals
+
+    # OpenSTA lists no pg_pin among the cell's pins, so each is looked up.
+    set cell [get_lib_cells $library/acq]
+    set found {}
+    foreach name $lef_supplies {
+        set port [$cell find_liberty_port $name]
+        if {$port ne "NULL" && [$port is_pwr_gnd]} { lappend found $name }
+    }
+    same_set "acq_$corner.lib pg_pins against acq.lef" $lef_supplies $found
+
+    # The clock-to-output arc as write_timing_model lays it out, one table
+    # each for rise and fall against the output load.
+    set start [string first "pin(\"$timed_output\")" $text]
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    if {$end < 0} { set end end }
+    set arc ""
+    if {$start >= 0} {
+        foreach timing [lrange [split [string map [list "timing()" \x01] [string range $text $start $end]] \x01] 1 end] {
+            if {[string match "*related_pin : \"$timed_clock\";*timing_type : rising_edge;*" $timing]} { set arc $timing }
+        }
+    }
+    foreach edge {rise fall} {
+        if {![regexp [format $table $edge] $arc -> loads delays]} {
+            fail "$path has no cell_$edge table from $timed_clock to $timed_output"
+            continue
+        }
+        dict set clock_to_output $role $edge [list [string map {" " ""} $loads] [split $delays ,]]
+    }
+}
+
+# Every model comes from a session of its own corner, so the fast
+# clock-to-output must be below the slow one. The tables are indexed by
+# different loads, so both are read at the load that the constraints give
+# the controller outputs.
+set load 0.010                 ;# pF
+foreach edge {rise fall} {
+    set delays {}
+    foreach role {slow fast} {
+        if {![dict exists $clock_to_output $role $edge]} {
+            fail "no $edge clock-to-output at the $role corner to compare"
+            continue
+        }
+        lassign [dict get $clock_to_output $role $edge] loads values
+        set loads [split $loads ,]
+        if {$load < [lindex $loads 0] || $load > [lindex $loads end]} {
+            fail "$load pF is outside the $role corner's load index"
+            continue
+        }
+        for {set index 1} {[lindex $loads $index] < $load} {incr index} {}
+        set low [expr {$index - 1}]
+        set share [expr {($load - [lindex $loads $low]) / ([lindex $loads $index] - [lindex $loads $low])}]
+        dict set delays $role [expr {[lindex $values $low] + $share * ([lindex $values $index] - [lindex $values $low])}]
+    }
+    if {[dict size $delays] < 2} continue
+    set summary [format "%s %s from %s at %.3f pF: fast %.3f ns" $timed_output $edge $timed_clock $load [dict get $delays fast]]
+    if {[dict get $delays fast] >= [dict get $delays slow]} {
+        fail [format "%s, not under the slow %.3f ns" $summary [dict get $delays slow]]
+    } else {
+        puts [format "ok: %s, slow %.3f ns" $summary [dict get $delays slow]]
+    }
+}
+
+if {$failures} {
+    puts "views: $failures failures"
+    exit 1
+}
+puts "views: all checks passed"
