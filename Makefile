@@ -75,7 +75,7 @@ cts: $(ACQ)/7_cts.odb
 hold: $(ACQ)/7_hold.odb
 groute: $(ACQ)/8_groute.odb
 droute: $(ACQ)/9_droute.odb
-eco: $(ACQ)/10_eco.odb
+eco: $(ACQ)/10_eco_shift.odb
 final: $(ACQ)/11_final.odb
 
 $(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE
@@ -148,9 +148,15 @@ $(ACQ)/10_eco.stamp: $(ACQ)/9_droute.odb flow/eco.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/10_eco.odb: $(ACQ)/10_eco.stamp
-	$(call openroad_stage,flow/eco.tcl)
+	export ECO_MODE=func; $(call openroad_stage,flow/eco.tcl)
 
-$(ACQ)/11_final.stamp: $(ACQ)/10_eco.odb flow/final.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/10_eco_shift.stamp: $(ACQ)/10_eco.odb flow/eco.tcl constraints/acq_shift.sdc $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/10_eco_shift.odb: $(ACQ)/10_eco_shift.stamp
+	export ECO_MODE=shift; $(call openroad_stage,flow/eco.tcl)
+
+$(ACQ)/11_final.stamp: $(ACQ)/10_eco_shift.odb flow/final.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/11_final.odb $(ACQ)/11_final.def &: $(ACQ)/11_final.stamp
@@ -362,11 +368,11 @@ early: $(ACQ)/4_stitched.odb
 
 # CONTINUOUS INTEGRATION
 
-# The function checks, then the flow through global placement and scan
-# stitching, the early sign-off on that database and the floorplan check
-# with its bad input.
+# The function checks (coverage since the RTL freeze), then the flow through
+# global placement and scan stitching, the early sign-off on that database
+# and the floorplan check with its bad input.
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) stitch
 	$(MAKE) early
 	$(MAKE) check-floorplan PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0

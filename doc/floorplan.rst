@@ -215,8 +215,8 @@ the clock mux:
      - clkbuf_4, mux2_4
      - at the south pin
    * - trunk
-     - clkbuf_16
-     - at the pin, driving 1.1 mm to the centre of the core flops
+     - buf_16
+     - at the pin, driving 1.1 mm (0.2 pF) to the centre of the core flops
    * - centre
      - clkbuf_16, or a clock gate
      - at the end of the trunk; the search and decoder gates stand beside
@@ -225,18 +225,22 @@ the clock mux:
    * - region
      - buf_16 to clkbuf_4
      - a tight cluster beside each centre cell, each driving its own wire
-       to about 265 free flops, 530 search flops or one half of a macro
-       column's SRAM clock pins
+       to about 11 leaf buffers (22 below the search gate), or to the SRAM
+       clock leaves of one half of a macro column
    * - leaf
      - clkbuf_16, clkbuf_8 at SRAMs
-     - over about 24 flops found by bisection, or beside one SRAM clock pin
+     - over about 24 flops found by bisection, cut again until the group's
+       width plus height is at most 300 um, or beside one SRAM clock pin
 
-The region buffers are sized last, a round at a time, so that each region
-arrives within 0.25 ns of the latest one. The search branch is the latest,
-because its gate drives eight buf_16 region buffers. Trunk and region
-wires carry a double-width, double-spacing rule on met3 and met4. The ring
-tree is the tree builder's, below the ring mux at the north pin, and
-``scan_clk`` has a clkbuf_8 at its pin for the 2.2 mm to the north mux.
+The leaf groups are cut first and the regions are formed from the leaves,
+so a region in a channel between SRAMs, where flops lie in long rows and
+need more leaves, gets no more load than another. The region buffers are
+sized last, a round at a time, so that each region arrives within 0.25 ns
+of the latest one. The search branch is the latest, because its gate drives
+eight buf_16 region buffers. The trunk wire carries a double-width,
+double-spacing rule on met3 and met4. The ring tree is the tree builder's,
+below the ring mux at the north pin, and ``scan_clk`` has a clkbuf_8 at its
+pin for the 2.2 mm to the north mux.
 
 Checks
 ------

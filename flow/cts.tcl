@@ -120,12 +120,14 @@ set net [split_net [$scan_port getNet] scan_clk_buffered [list [$scan_buffer fin
 
 # CORE TRUNK
 
-# The mux output drives one clkbuf_16 at the pin, whose met4 wire climbs to
-# the centre of the core flops. There a second clkbuf_16 and both clock gates
-# share that wire. Each of them drives a tight cluster of region buffers, and
-# each region buffer a wire of its own to its share of the flops, where the
-# tree builder makes the leaf levels. A gate thus stands in for the centre
-# buffer, and gated and free branches have the same number of stages.
+# The mux output drives one buf_16 at the pin, whose met4 wire climbs to the
+# centre of the core flops. buf_16 drives that 0.2 pF about 0.06 ns faster
+# than clkbuf_16. There a second clkbuf_16 and both clock gates
+# share that wire. Each of them drives a tight cluster of region buffers,
+# and each region buffer a wire of its own to its share of the leaf buffers.
+# A gate thus stands in for the centre buffer, and gated and free branches
+# have the same number of stages. The tree builder's own H-tree put three
+# levels below each region (runs, C3).
 set core_sinks [sinks_of $core_clock_net]
 set search_gate [find_cell u_search_gate*u_cell]
 set decode_gate [find_cell u_decode_gate*u_cell]
@@ -148,7 +150,7 @@ set centre_y [expr {[tcl::mathop::+ {*}[lmap point $all_points { lindex $point 1
 set um [$block getDefUnits]
 
 lassign [centre $core_mux] mux_x mux_y
-set pin_buffer [new_cell core_clock_pin_buffer sky130_fd_sc_hd__clkbuf_16 $mux_x [expr {$mux_y + 6 * $um}]]
+set pin_buffer [new_cell core_clock_pin_buffer sky130_fd_sc_hd__buf_16 $mux_x [expr {$mux_y + 6 * $um}]]
 [$pin_buffer findITerm A] connect $core_clock_net
 set trunk [odb::dbNet_create $block core_clock_trunk]
 $trunk setSigType CLOCK
@@ -165,67 +167,13 @@ set fanout [odb::dbNet_create $block core_clock_fanout]
 $fanout setSigType CLOCK
 [$centre_buffer findITerm X] connect $fanout
 
-# Region buffers stand in a column below their driver, 10 um apart.
-set region_nets {}
-set region_buffers {}
-proc drive_regions {driver_net stem sinks count x y} {
-    global region_nets region_buffers um
-    set block [ord::get_db_block]
-    set index 0
-    foreach group [bisect $sinks $count] {
-        set buffer [new_cell ${stem}_region_buffer_$index sky130_fd_sc_hd__clkbuf_16 \
-            $x [expr {$y - (10 + 10 * $index) * $um}]]
-        [$buffer findITerm A] connect $driver_net
-        set net [odb::dbNet_create $block ${stem}_region_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm X] connect $net
-        foreach point $group {
-            set iterm [lindex $point 2]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        lappend region_nets [$net getName]
-        lappend region_buffers $buffer
-        incr index
-    }
-}
+# LEAVES AND REGIONS
 
-set region_size 265
-drive_regions $fanout core_clock $flop_sinks \
-    [expr {max(1, round([llength $flop_sinks] / double($region_size)))}] $centre_x $centre_y
-# The search gate would be slow with sixteen loads, so its branch has half
-# as many regions, each twice the size, on buf_16 drivers.
-foreach gate $gates stem {search_clock decode_clock} size [list [expr {2 * $region_size}] $region_size] {
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set gated_sinks [sinks_of $gated_net]
-    lassign [centre $gate] gate_x gate_y
-    drive_regions $gated_net $stem $gated_sinks \
-        [expr {max(1, round([llength $gated_sinks] / double($size)))}] $gate_x $gate_y
-}
-puts "cts: [llength $flop_sinks] free flops, [llength $region_nets] region nets"
-
-global_connect
-
-# The trunk is legalised and then locked, because the tree builder moves the
-# driver of each net that it is given to the middle of that net's sinks.
-set trunk_cells [list $core_mux $ring_mux $pin_buffer $centre_buffer {*}$gates]
-foreach inst [$block getInsts] {
-    if {[string match *_region_buffer_* [$inst getName]] || [string match *_port_buffer [$inst getName]]} {
-        lappend trunk_cells $inst
-    }
-}
-detailed_placement
-foreach inst $trunk_cells { $inst setPlacementStatus LOCKED }
-
-# LEAF LEVELS
-
-# Each region net drives leaf buffers over groups of about 24 flops, so a
-# flop sees exactly five stages from the pin. The tree builder's own H-tree
-# put three levels below each region net (runs, C3).
-# Flops in a channel between SRAMs lie in a long row, and a group there can
-# stretch over 300 um, which slowed its clock edge past the 150 ps limit at
-# tt. Such a group is cut again until its width plus height is at most
-# 240 um.
+# Each branch's flops are cut into leaf groups of about 24 by bisection.
+# Flops in a channel between SRAMs lie in long rows, where such a group
+# stretched up to 960 um and its clock edge took 346 ps at tt against a
+# limit of 150 (runs, G3). A group is therefore cut again until its width
+# plus height is at most 300 um.
 proc compact {groups reach} {
     set result {}
     foreach group $groups {
@@ -242,19 +190,17 @@ proc compact {groups reach} {
     return $result
 }
 
-proc drive_leaves {net stem size} {
-    global um
+# A leaf buffer stands on the flop nearest its group's centroid, since a
+# centroid can fall on an SRAM. Its input is left open for its region.
+proc make_leaves {sinks stem size reach} {
     set block [ord::get_db_block]
-    set sinks [sinks_of $net]
-    set index 0
+    set leaves {}
     set groups [bisect $sinks [expr {max(1, round([llength $sinks] / double($size)))}]]
-    foreach group [compact $groups [expr {240 * $um}]] {
+    foreach group [compact $groups $reach] {
         set xs [lmap point $group { lindex $point 0 }]
         set ys [lmap point $group { lindex $point 1 }]
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
-
-        # A centroid can fall on an SRAM, the nearest flop of the group can't.
         set best inf
         foreach point $group {
             set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
@@ -263,6 +209,7 @@ proc drive_leaves {net stem size} {
                 lassign $point spot_x spot_y
             }
         }
+        set index [llength $leaves]
         set buffer [new_cell ${stem}_leaf_buffer_$index sky130_fd_sc_hd__clkbuf_16 $spot_x $spot_y]
         set leaf [odb::dbNet_create $block ${stem}_leaf_$index]
         $leaf setSigType CLOCK
@@ -272,19 +219,64 @@ proc drive_leaves {net stem size} {
             $iterm disconnect
             $iterm connect $leaf
         }
-        [$buffer findITerm A] connect $net
-        incr index
+        lappend leaves [list $spot_x $spot_y [$buffer findITerm A]]
     }
-    return $index
+    return $leaves
 }
 
-set leaf_size 24
-set leaf_count 0
-foreach name $region_nets {
-    incr leaf_count [drive_leaves [$block findNet $name] $name $leaf_size]
+# The leaves are cut into regions by bisection too. Region buffers stand in
+# a column below their driver, 10 um apart, each with a wire of its own to
+# its leaves.
+set region_nets {}
+set region_buffers {}
+proc drive_regions {driver_net stem leaves per_region x y} {
+    global region_nets region_buffers um
+    set block [ord::get_db_block]
+    set index 0
+    foreach group [bisect $leaves [expr {max(1, round([llength $leaves] / double($per_region)))}]] {
+        set buffer [new_cell ${stem}_region_buffer_$index sky130_fd_sc_hd__clkbuf_16 \
+            $x [expr {$y - (10 + 10 * $index) * $um}]]
+        [$buffer findITerm A] connect $driver_net
+        set net [odb::dbNet_create $block ${stem}_region_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach point $group { [lindex $point 2] connect $net }
+        lappend region_nets [$net getName]
+        lappend region_buffers $buffer
+        incr index
+    }
 }
-puts "cts: $leaf_count leaf buffers below [llength $region_nets] region nets"
+
+# The search gate would be slow with sixteen loads, so its branch has half
+# as many regions, each twice the size, on buf_16 drivers.
+set leaf_size 24
+set leaf_reach [expr {300 * $um}]
+set leaf_count 0
+set branches [list [list $centre_buffer $fanout $flop_sinks core_clock 11]]
+foreach gate $gates stem {search_clock decode_clock} per_region {22 11} {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    lappend branches [list $gate $gated_net [sinks_of $gated_net] $stem $per_region]
+}
+foreach branch $branches {
+    lassign $branch driver driver_net sinks stem per_region
+    set leaves [make_leaves $sinks $stem $leaf_size $leaf_reach]
+    incr leaf_count [llength $leaves]
+    lassign [centre $driver] x y
+    drive_regions $driver_net $stem $leaves $per_region $x $y
+}
+puts "cts: [llength $flop_sinks] free flops, $leaf_count leaf buffers, [llength $region_nets] region nets"
 global_connect
+
+# The trunk is legalised and then locked, because the tree builder moves the
+# driver of each net that it is given to the middle of that net's sinks.
+set trunk_cells [list $core_mux $ring_mux $pin_buffer $centre_buffer {*}$gates]
+foreach inst [$block getInsts] {
+    if {[string match *_region_buffer_* [$inst getName]] || [string match *_port_buffer [$inst getName]]} {
+        lappend trunk_cells $inst
+    }
+}
+detailed_placement
+foreach inst $trunk_cells { $inst setPlacementStatus LOCKED }
 
 # Clock nets route on met3 and met4, one for each direction, so their wires
 # are estimated with the mean of the two layers' values from the platform.
@@ -301,8 +293,8 @@ set_propagated_clock [all_clocks]
 # SRAM CLOCK LEAVES
 
 # The SRAM clock pins of each half of a macro column get a region net of
-# their own from the centre, and each pin a leaf buffer beside it, so that they pass
-# as many stages as the flops.
+# their own from the centre, and each pin a leaf buffer beside it, so that
+# they pass as many stages as the flops.
 set die [$block getDieArea]
 set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]

@@ -1,10 +1,14 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage $db_dir/9_droute.odb
-set block [ord::get_db_block]
+# The ECO runs once for each mode, functional first, because the two modes'
+# constraints can't be loaded in one session. Shift mode repairs hold only.
+set mode $::env(ECO_MODE)
+set start [dict get {func 9_droute shift 10_eco} $mode]
+set result [dict get {func 10_eco shift 10_eco_shift} $mode]
 set ::clock_tree_built 1
-read_sdc $func_sdc
+open_stage $db_dir/$start.odb [dict get [list func $func_sdc shift $shift_sdc] $mode]
+set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -23,7 +27,7 @@ proc extract_corners {stem} {
         read_spef -corner $corner ${stem}_$corner.spef
     }
 }
-extract_corners $db_dir/9_droute
+extract_corners $db_dir/$start
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -55,8 +59,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+if {$mode eq "func"} {
+    repair_design
+    repair_timing -setup -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05
 
 foreach inst [$block getInsts] {
@@ -82,13 +88,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched new or changed nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $db_dir/10_eco_drc.rpt -verbose 1
+detailed_route -output_drc $db_dir/${result}_drc.rpt -verbose 1
 
 # CHECK
 
-extract_corners $db_dir/10_eco
+extract_corners $db_dir/$result
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db $db_dir/10_eco.odb
+write_db $db_dir/$result.odb

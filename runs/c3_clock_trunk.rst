@@ -106,3 +106,40 @@ buffers and takes about 0.75 ns where the free branch's centre buffer takes
 0.53. The port buffer (0.23 ns) and the mux (0.53 ns) are a fifth of the
 insertion. Not judged here: the routed wires, which the sign-off run
 extracts, and the fast corner.
+
+C4: leaves first, then regions
+------------------------------
+
+The first routed database of this tree (run G3), read by the sign-off
+command, put 292 clock pins over the 150 ps limit at tt. Each of the slow
+leaves drove 24 flops spread along an SRAM channel, up to 960 um of width
+plus height:
+
+::
+
+    core_clock_region_11_leaf_0   clkbuf_16  pins 27  span 959.0 um  worst 0.346 ns
+    core_clock_region_12_leaf_0   clkbuf_16  pins 25  span 853.1 um  worst 0.282 ns
+    core_clock_region_7_leaf_9    clkbuf_16  pins 25  span 803.2 um  worst 0.236 ns
+
+Cutting such groups again inside their region (at 240 um) added 95 leaves
+to the channel regions, whose region wires grew, and the latest region
+moved from 3.43 to 3.82 ns. The stage now cuts each branch's flops into
+leaf groups first (24 flops, at most 300 um of width plus height), and then
+forms the regions from the leaves, 11 to a region (22 below the search
+gate). The trunk buffer became a buf_16, 0.06 ns faster on the trunk's
+0.2 pF than clkbuf_16. The same sign-off extraction on G3 gave 3.504 ns of
+insertion where the stage's estimate had said 3.437, so the estimate reads
+about 0.07 ns low.
+
+::
+
+    cts: 4244 free flops, 439 leaf buffers, 32 region nets
+    cts: balance round 6, regions 3.074 to 3.433 ns, target 3.433 ns
+    ok: insertion delay 3.435 ns
+    ok: skew among flops 0.504 ns
+
+A trial (C5, not in the flow) split the search branch over two clock gates
+with the same enable, four regions each. The search regions then arrived
+0.2 ns earlier, and the free branch, whose centre buffer drives 25 region
+buffers, set the pace at 3.365 ns, 0.07 ns below C4. Splitting the centre
+buffer as well is the next step if the routed insertion misses 3.5 ns.

@@ -95,7 +95,7 @@ set hold_area 0.0
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {tapvpwrvgnd|__fill_|__decap_} [$master getName]]} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {[string match hold* [$inst getName]]} {
