@@ -9,7 +9,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-floorplan-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-floorplan-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff FORCE
 .DELETE_ON_ERROR:
@@ -274,6 +274,15 @@ CLOCK_STAGE ?= 7_cts
 check-clocks: $(ACQ)/$(CLOCK_STAGE).odb
 	CLOCK_DB=$< $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) openroad -no_init -exit scripts/check_clocks.tcl
 
+# The placed database has no tree, so its clock mux drives every flop.
+check-clocks-bad: $(ACQ)/6_placed.odb
+	@CLOCK_DB=$< openroad -no_init -exit scripts/check_clocks.tcl > $(ACQ)/check_clocks_bad.log 2>&1; \
+	status=$$?; grep -v '^\[' $(ACQ)/check_clocks_bad.log | tail -8; \
+	if [ $$status -eq 0 ]; then echo "check-clocks-bad: the check passed a database without a tree"; exit 1; fi; \
+	grep -q "^FAIL: insertion delay" $(ACQ)/check_clocks_bad.log || \
+	    { echo "check-clocks-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-clocks-bad: rejected as expected"
+
 # SCAN
 
 SCAN_STAGE ?= 6_placed
@@ -359,6 +368,7 @@ signoff: gds
 	$(MAKE) check-floorplan PLACED_STAGE=$(FINAL) || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=$(FINAL) || status=1; \
 	$(MAKE) reset-sim NETLIST=$(SCAN_SIM)/$(FINAL).v || status=1; \
+	$(MAKE) views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 

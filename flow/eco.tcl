@@ -90,6 +90,18 @@ puts "eco: $touched new or changed nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $db_dir/${result}_drc.rpt -verbose 1
 
+# ANTENNAS
+
+# Diodes placed at global route do not cover every routed wire, and rerouted
+# nets can break the rules again. The router's own check decides, diodes go
+# where it finds a violation, and the touched nets are routed again.
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route -output_drc $db_dir/${result}_drc.rpt -verbose 1
+    incr round
+}
+
 # CHECK
 
 extract_corners $db_dir/$result

@@ -99,10 +99,46 @@ corner with ideal clocks until a clock tree exists.
      - g2_global_route.rst
    * - DR1
      - detailed route of G2
-     - +1.24 (extracted by OpenROAD)
+     - +1.24 (OpenROAD with the platform rules, not confirmed, see G4)
      - 0.00
      - -0.02
      - 0
      - 0 router violations
      - 
      - dr1_detailed_route.rst
+   * - C3
+     - scripted clock trunk, repair
+     - +0.01
+     - 0.00
+     - +0.05
+     - 
+     - 
+     - 
+     - c3_clock_trunk.rst
+   * - G3
+     - global and detailed route of C3
+     - -6.59 (sign-off)
+     - -1,579
+     - -4.07 (shift)
+     - 0
+     - 0 router violations
+     - 
+     - g3_global_route.rst
+   * - G4
+     - global route of C3, reservations and density
+     - -2.87 (estimate)
+     - -376
+     - +0.03
+     - 0
+     - not routed
+     - 
+     - g4_routing_reservation.rst
+   * - C4
+     - clock leaves before regions, repair
+     - 0.00
+     - 0.00
+     - +0.05
+     - 
+     - 
+     - 
+     - c3_clock_trunk.rst

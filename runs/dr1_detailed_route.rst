@@ -63,3 +63,9 @@ Not checked: the sign-off tool's own extraction and timing at each corner
 clock limits (this tree still misses them, run C2), antennas after
 routing, fill, GDS, DRC and LVS. The SRAM has a typical view only, so every
 path through it is an estimate.
+
+Later runs contradict the timing figure above. On the routes of run G3,
+which took the same detours, the kit's calibre-derived rules (as the
+sign-off command uses them) gave -6.59 ns, close to the global-route
+estimate. The +1.24 ns came from the platform's own extraction rules and
+is not taken as a result (run G4).

@@ -78,12 +78,19 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make synth` | build/acq/1_synth.v |
 | `make floorplan`, `pdn`, `scan` | build/acq/1_floorplan.odb, 2_pdn.odb, 3_scan.odb |
 | `make global`, `stitch`, `repair`, `place` | build/acq/4_global.odb, 4_stitched.odb, 5_repair.odb, 6_placed.odb |
-| `make cts`, `groute`, `droute` | build/acq/7_cts.odb, 8_groute.odb, 9_droute.odb (trial stages) |
+| `make cts`, `hold` | 7_cts.odb (clock trees, repair), 7_hold.odb (hold repair in shift mode) |
+| `make groute`, `droute` | 8_groute.odb (with repair and antennas), 9_droute.odb |
+| `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode |
+| `make final`, `gds` | 11_final.odb and .def (fill), 11_final.gds (KLayout) |
+| `make views` | the hand-off set in build/acq/views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | every stage, the whole sign-off run and the project's own checks below |
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps on the stitched database |
 | `make check-floorplan` | the floorplan and scan targets |
-| `make check-clocks` | insertion delay, skew, offsets and hold buffers after the tree |
+| `make check-clocks` | insertion delay, skew, offsets and hold buffers (`CLOCK_STAGE`, `CLOCK_SPEF`) |
 | `make scan-sim`, `make check-scan-enable` | shift through every chain, slew of the test inputs |
+| `make reset-sim` | four-state netlist run, no output unknown after reset (`NETLIST`) |
 
 Each stage saves its database and reruns only when the content of its inputs
-changes.
+changes. Every check of the project's own has a `-bad` target that must see
+it fail on a bad input.
