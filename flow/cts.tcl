@@ -265,11 +265,45 @@ foreach branch $branches {
     drive_regions $driver_net $stem $leaves $per_region $x $y
 }
 puts "cts: [llength $flop_sinks] free flops, $leaf_count leaf buffers, [llength $region_nets] region nets"
+
+# TWIN DRIVERS
+
+# With 21 and 8 region buffers on them, the centre buffer and the search
+# gate set the pace (runs, C4). Each gets a twin beside it on the trunk that
+# takes every second of its regions. The search gate's twin takes the same
+# enable and test enable, so both halves of the search branch are gated
+# alike.
+proc twin {driver output name x y} {
+    global trunk region_buffers
+    set block [ord::get_db_block]
+    set copy [new_cell $name [[$driver getMaster] getName] $x $y]
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal]} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_output]
+    $net setSigType CLOCK
+    [$copy findITerm $output] connect $net
+    set driven [[$driver findITerm $output] getNet]
+    set index 0
+    foreach buffer $region_buffers {
+        if {[[$buffer findITerm A] getNet] ne $driven} continue
+        if {$index % 2 == 1} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+        }
+        incr index
+    }
+    return $copy
+}
+set centre_twin [twin $centre_buffer X core_clock_centre_twin [expr {$centre_x + 60 * $um}] $centre_y]
+set search_twin [twin $search_gate GCLK u_search_gate.u_cell_twin [expr {$centre_x - 60 * $um}] $centre_y]
+lappend gates $search_twin
 global_connect
 
 # The trunk is legalised and then locked, because the tree builder moves the
 # driver of each net that it is given to the middle of that net's sinks.
-set trunk_cells [list $core_mux $ring_mux $pin_buffer $centre_buffer {*}$gates]
+set trunk_cells [list $core_mux $ring_mux $pin_buffer $centre_buffer $centre_twin {*}$gates]
 foreach inst [$block getInsts] {
     if {[string match *_region_buffer_* [$inst getName]] || [string match *_port_buffer [$inst getName]]} {
         lappend trunk_cells $inst
@@ -337,9 +371,9 @@ detailed_placement
 # The search branch is the latest, and its region buffers stay at buf_16.
 # Each other region buffer steps down in size, a round at a time, while its
 # latest leaf is more than 0.25 ns ahead of the latest region of the first
-# round. A step that overshoots that region is taken back and the buffer
-# keeps its size. The sizes alternate buf and clkbuf to make the steps
-# small, about 0.06 to 0.2 ns at 0.3 pF.
+# round. A step that overshoots that region is taken back, and the buffer
+# never takes that size again. The sizes alternate buf and clkbuf to make
+# the steps small, about 0.06 to 0.2 ns at 0.3 pF.
 proc region_latest {buffer} {
     set latest 0.0
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
@@ -364,7 +398,7 @@ foreach buffer $region_buffers {
 }
 set window 0.25
 set overshoot 0.03
-set kept {}
+set ceiling {}
 for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
     set latest {}
@@ -375,12 +409,12 @@ for {set round 1} {$round <= 8} {incr round} {
     set changed 0
     foreach buffer $balanced {
         set name [$buffer getName]
-        if {$name in $kept} continue
         set index [dict get $size_index $name]
+        if {![dict exists $ceiling $name]} { dict set ceiling $name [llength $sizes] }
         if {[dict get $latest $name] > $target + $overshoot && $index > 0} {
+            dict set ceiling $name $index
             incr index -1
-            lappend kept $name
-        } elseif {[dict get $latest $name] < $target - $window && $index < [llength $sizes] - 1} {
+        } elseif {[dict get $latest $name] < $target - $window && $index + 1 < [dict get $ceiling $name]} {
             incr index
         } else {
             continue

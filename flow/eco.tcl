@@ -14,20 +14,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # EXTRACTION
 
-# The kit's calibre-derived rules, maximum RC at the slow corner and minimum
-# at the fast one, as sign-off extracts them.
-proc extract_corners {stem} {
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-    foreach corner {slow fast} rc {max min} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rules.$rc.calibre
-        write_spef ${stem}_$corner.spef
-    }
+proc extract_corners {db stem} {
+    set ::env(EXTRACT_DB) $db
+    set ::env(EXTRACT_STEM) $stem
+    exec openroad -no_init -exit -threads 8 flow/extract.tcl >@ stdout 2>@ stderr
     foreach corner {slow fast} {
         read_spef -corner $corner ${stem}_$corner.spef
     }
 }
-extract_corners $db_dir/$start
+extract_corners $db_dir/$start.odb $db_dir/$start
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -37,8 +32,8 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Cells of the routed design stay where they are, and only new and resized
 # cells are legalised. A net loses its wires when its pins changed in any
-# way (a buffer, a clone, a swap of like pins or a moved cell), because the
-# router stopped on a wire whose pin had moved under it (DRT-1010).
+# way (a buffer, a clone, a swap of like pins or a moved cell), and the
+# router routes it again.
 proc net_terms {net} {
     set terms {}
     foreach iterm [$net getITerms] {
@@ -102,11 +97,11 @@ while {[check_antennas] && $round < 3} {
     incr round
 }
 
+write_db $db_dir/$result.odb
+
 # CHECK
 
-extract_corners $db_dir/$result
+extract_corners $db_dir/$result.odb $db_dir/$result
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_db $db_dir/$result.odb

@@ -142,3 +142,12 @@ corner with ideal clocks until a clock tree exists.
      - 
      - 
      - c3_clock_trunk.rst
+   * - F1
+     - route of C4, fill, GDS, full sign-off (no ECO)
+     - -1.63 (sign-off)
+     - -169
+     - -2.40 (shift, ss)
+     - 0
+     - 0 router violations
+     - 696,464 (cells, no fill)
+     - f1_first_signoff.rst

@@ -7,18 +7,27 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after detailed placement](runs/images/p3_placed.png)
+![acq after routing, run F1](runs/images/f1_routed.png)
 
-The picture shows the SRAM columns (blue) and the standard cells (red) after
-detailed placement in run P3 (runs/p3_placement.rst).
+The picture shows the SRAM columns (blue) and the standard cells (red) of
+the routed database of run F1 (runs/f1_first_signoff.rst).
 
-**Status: not signed off.** The design is placed and meets the placement
-stage's timing bar, and its eight scan chains are stitched and pass a shift
-simulation. A first routed database (run DR1, trial clock tree) has no
-router violation and +1.24 ns of setup slack on OpenROAD's own extraction,
-but its clock tree misses the insertion and skew limits. The scripted clock
-trunk, hold repair after routing, GDS and the full sign-off run are open,
-and every target below that needs them is unmeasured. The RTL is not frozen yet.
+**Status: not signed off.** The whole flow runs from RTL to GDS, and the
+first full sign-off run (F1, flow of commit b2f4933, with the routed database
+standing in for the ECO stages) gave SIGNOFF FAIL with the misses listed in
+signoff/pending: setup at ss (-1.63 ns), hold in shift mode from the input
+ports (-2.40 ns at ss), slew and capacitance at ss, antennas, and the
+register comparison with the RTL, which flat synthesis's merged engine
+registers break. Function, equivalence with the synthesized netlist,
+crossings, the clock checks, placement, routing, IR drop and LVS pass. The
+repair after routing (ECO stage) was restarted after F1 and has not been
+signed off.
+
+**RTL freeze.** The RTL is frozen at commit 5d1f74b, whose files are
+unchanged since. From here on an RTL change needs a reason from a report,
+a review or a failing test, named in its commit. The frozen floorplan is a
+die of 2,848.32 x 2,197.76 um (6.26 mm2) and a core of 2,828.08 x
+2,176.00 um (6.15 mm2), a rectangle of 1.30:1.
 
 ## Targets
 
@@ -27,23 +36,28 @@ and every target below that needs them is unmeasured. The RTL is not frozen yet.
 | sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, RTL, 7d1b106 |
 | alarm latency | at most 20 cycles | 14 cycles | bench, RTL, 7d1b106 |
 | report latency | at most 3,000 cycles | 2,249 cycles (worst run) | bench, RTL, 7d1b106 |
-| size | about 36,000 instances (ceiling 72,000) | 74,880 cells at synthesis, 76,025 placed | P3, runs/engine_count.rst |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +1.24 ns after routing (OpenROAD extraction, trial tree, not sign-off); -0.09 ns at placement | DR1, 1b384dd; P3, 7d1b106 |
-| hold at ss and ff | slack >= 0 | -0.02 ns after routing, unmet (no hold repair after routing) | DR1, 1b384dd |
-| clk_core insertion delay | at most 3.5 ns | 5.38 ns, unmet (stock tree builder, placement wires) | C2, 459b519 |
-| skew | at most 0.6 ns | 0.78 ns, unmet | C2, 459b519 |
-| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | |
-| hold buffers | at most 8% of cell area | 0.07% (trial tree, placement wires) | C2, 459b519 |
-| static IR drop | at most 3% per rail | not measured | |
-| router violations | none | 0 | DR1, 1b384dd |
-| DRC, LVS, antennas | clean | not run | |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | bench, RTL, 34c5f2d |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | bench, RTL, 7d1b106 |
+| size | about 36,000 instances (ceiling 72,000) | 74,880 cells at synthesis | F1, b2f4933 |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -1.63 ns, 313 endpoints, unmet (no repair after routing) | F1, b2f4933 |
+| hold at ss, tt and ff | slack >= 0 | functional mode met; shift mode -2.40 ns at ss, unmet | F1, b2f4933 |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.447 ns, sign-off parasitics | F1, b2f4933 |
+| skew | at most 0.6 ns (target 0.3) | 0.533 ns among flops, SRAM clock pins 3.067 to 3.385 ns | F1, b2f4933 |
+| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | F1, b2f4933 |
+| hold buffers | at most 8% of cell area | 0.34% | F1, b2f4933 |
+| static IR drop | at most 3% per rail | passed (sign-off `ir`, SRAMs at 5 mW each, an estimate) | F1, b2f4933 |
+| router violations | none | 0 | F1, b2f4933 |
+| LVS | clean | passed | F1, b2f4933 |
+| DRC | clean | see runs/f1_first_signoff.rst | F1, b2f4933 |
+| antennas | clean | 111 nets over, unmet | F1, b2f4933 |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | F1, b2f4933 |
+| mutants | 26 of 30, 14 of 20 in control | passed; survivors 6, 18, 95, 105, 106, 111 | F1, b2f4933 |
+
+Figures that involve the SRAMs rest on their typical-only timing view and
+are estimates.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the
-project's sign-off, and OpenROAD with OpenROAD-flow-scripts ($FLOW_HOME),
+project's sign-off (only its SIGNOFF PASS signs the design off), and OpenROAD with OpenROAD-flow-scripts ($FLOW_HOME),
 Yosys, Verilator, Icarus Verilog, KLayout and jq. Magic and Netgen serve the
 layout checks of `signoff`.
 
@@ -51,7 +65,7 @@ layout checks of `signoff`.
 
     make ci
 
-This runs `signoff run signoff/acq.toml --only lock,design,bench,mutants`,
+This runs `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants`,
 then synthesis, floorplan, power grid, scan replacement, global placement
 and scan stitching, then `signoff run signoff/acq.toml --early` on that
 database, and the floorplan and scan check with its bad input. Cells inside
@@ -92,5 +106,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make reset-sim` | four-state netlist run, no output unknown after reset (`NETLIST`) |
 
 Each stage saves its database and reruns only when the content of its inputs
-changes. Every check of the project's own has a `-bad` target that must see
-it fail on a bad input.
+changes. `check-floorplan-bad`, `check-clocks-bad`, `check-scan-enable-bad`,
+`scan-sim-bad`, `reset-sim-bad` and `views-bad` run the project's own checks
+on a bad input, which each must reject. `make signoff` takes hours and runs
+outside CI.
