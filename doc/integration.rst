@@ -66,6 +66,12 @@ Clocks and budgets
   insertion delay for these budgets to hold.
 * Ring ports are budgeted at 16 ns against the pin, and test ports at 16 ns
   against ``scan_clk`` at the pin.
+* The block's clk_core tree has an insertion delay of 3.45 ns at ss and a
+  spread of 0.53 ns over the flops, with the SRAM clock pins at 3.07 to
+  3.39 ns (run F1, sign-off parasitics). In shift mode every input is timed
+  against ``scan_clk`` at the pin, so a tester edge that moves an input at
+  the clock edge must allow for that insertion delay. Run F1 misses hold
+  there by 2.40 ns at ss on the front-end inputs, which is open.
 * ``rst_core_n`` and ``rst_ring_n`` may change at any time. Each is sampled
   by its own synchronizer, so a reset pulse must span at least two edges of
   its clock to be seen.

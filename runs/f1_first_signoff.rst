@@ -26,7 +26,8 @@ Results
 
 Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
 structure, crossings, placement, grid, macros, parasitics, corners,
-exceptions, clocks, constrained, sdc, power, IR drop and routing. The clock
+exceptions, clocks, constrained, sdc, power, IR drop, routing, goals, DRC
+(43 minutes) and LVS (24 minutes). The run took about 50 minutes. The clock
 slew at tt, which failed on G3 with 292 pins over 150 ps, now passes.
 
 Failed, each listed in signoff/pending:
@@ -78,8 +79,16 @@ Diagnosis
   that this report calls for; it changes the RTL or the synthesis script
   after the freeze.
 
+The command's own figures, recorded in runs/signoff.csv: power 145.4 mW on
+the workload (75.0 mW of it in the SRAMs), static IR drop 0.05% fed over the
+met5 pins, utilisation 49.3%, clock slew 147 ps at tt (limit 150), clock
+skew 0.886 ns as the command measures it (not the spread of arrivals), and the
+latest clock arrival 4.07 ns (scan_clk in shift mode, which reaches the
+north ring mux over 2.2 mm).
+
 The project's own checks on F1, with the sign-off command's slow-corner
-parasitics:
+parasitics, judge clk_core in functional mode as the specification states
+the targets:
 
 ::
 
@@ -90,6 +99,9 @@ parasitics:
     ok: skew among flops 0.533 ns
     ok: no scheduled offset is planned; the offset table is empty
     ok: hold buffers 0.34% of cell area (2345 of 696464 um2)
+
+The scan shift simulation passed through all eight chains of F1's final
+netlist, and the four-state run found no unknown output after reset.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ signoff/pending: setup at ss (-1.63 ns), hold in shift mode from the input
 ports (-2.40 ns at ss), slew and capacitance at ss, antennas, and the
 register comparison with the RTL, which flat synthesis's merged engine
 registers break. Function, equivalence with the synthesized netlist,
-crossings, the clock checks, placement, routing, IR drop and LVS pass. The
+crossings, the clock checks, placement, routing, IR drop, DRC and LVS pass. The
 repair after routing (ECO stage) was restarted after F1 and has not been
 signed off.
 
@@ -40,13 +40,13 @@ die of 2,848.32 x 2,197.76 um (6.26 mm2) and a core of 2,828.08 x
 | setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -1.63 ns, 313 endpoints, unmet (no repair after routing) | F1, b2f4933 |
 | hold at ss, tt and ff | slack >= 0 | functional mode met; shift mode -2.40 ns at ss, unmet | F1, b2f4933 |
 | clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.447 ns, sign-off parasitics | F1, b2f4933 |
-| skew | at most 0.6 ns (target 0.3) | 0.533 ns among flops, SRAM clock pins 3.067 to 3.385 ns | F1, b2f4933 |
+| skew | at most 0.6 ns (target 0.3) | 0.533 ns among clk_core flops in functional mode, SRAM clock pins 3.067 to 3.385 ns (own check); the sign-off command's figure clock_skew_ns is 0.886 ns | F1, b2f4933 |
 | scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | F1, b2f4933 |
 | hold buffers | at most 8% of cell area | 0.34% | F1, b2f4933 |
-| static IR drop | at most 3% per rail | passed (sign-off `ir`, SRAMs at 5 mW each, an estimate) | F1, b2f4933 |
+| static IR drop | at most 3% per rail | 0.05% (0.9 mV), fed over the met5 pins, 145 mW on the workload with 75 mW in the SRAMs, an estimate | F1, b2f4933 |
 | router violations | none | 0 | F1, b2f4933 |
 | LVS | clean | passed | F1, b2f4933 |
-| DRC | clean | see runs/f1_first_signoff.rst | F1, b2f4933 |
+| DRC | clean | passed (SRAM insides not checked) | F1, b2f4933 |
 | antennas | clean | 111 nets over, unmet | F1, b2f4933 |
 | coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | F1, b2f4933 |
 | mutants | 26 of 30, 14 of 20 in control | passed; survivors 6, 18, 95, 105, 106, 111 | F1, b2f4933 |
