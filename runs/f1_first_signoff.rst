@@ -127,3 +127,16 @@ netlist, and the four-state run found no unknown output after reset.
    * - insertion, skew (own check)
      - 3.504 ns, 0.402 ns
      - 3.447 ns, 0.533 ns
+
+After F1
+--------
+
+The ECO stage was started again on F1's routed database with extraction in
+its own session (folder build/e1). Its repair took the extracted WNS from
+-1.53 to -0.32 ns (359 cells resized, 4 cloned) and the hold misses of the
+functional mode to none, and the route of the 1,168 changed nets converged
+to 0 violations in its ninth pass. The router's antenna check then found
+126 nets over the ratio, and the stage's antenna rounds were still running
+when this record was written, so no sign-off run has seen the repaired
+database and ``make gds`` has not yet been seen to pass through the ECO
+stages.
