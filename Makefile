@@ -50,7 +50,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOM
 
 synth: $(ACQ)/1_synth.v
 
-$(ACQ)/1_synth.stamp: $(RTL_FILES) flow/config.mk constraints/acq_func.sdc $(KIT)/$(SRAM).lib FORCE
+$(ACQ)/1_synth.stamp: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/acq_func.sdc $(KIT)/$(SRAM).lib FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none"; exit 1; }
 	$(stamp)
 

@@ -35,11 +35,26 @@ set_case_analysis 0 [get_ports {clk_core ring_clk}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# SCAN_CLK: ALL PORTS
+# FUNCTIONAL INPUTS
 
-# The tester drives and samples every port on scan_clk, within 40% of the
-# period, against the pin.
-set timed_inputs [get_ports -filter "direction == input" {fe_* ctl_* ring_in_* rst_core_n rst_ring_n scan_in[*]}]
+# While the tester shifts, it holds the functional inputs at their idle
+# values and both resets released. scan_en selects the scan input of every
+# flop in this mode, so the D pins that these ports reach capture nothing.
+# The Liberty views give a scan flop's D setup and hold with no condition on
+# SCE, so a timed port would be held to a hold check of about the clock
+# tree's insertion delay on a path that is not used (run F1: -2.40 ns at ss
+# from fe_sample_i and fe_sample_q to the window's port register).
+set_case_analysis 0 [get_ports {fe_sample_i[*] fe_sample_q[*] fe_sample_valid}]
+# The controller's and the ring's inputs rest at 0 likewise.
+set_case_analysis 0 [get_ports {ctl_arm ctl_switch_window ring_in_data[*] ring_in_frame}]
+# Idle is ready for the report port and released for the resets.
+set_case_analysis 1 [get_ports {ctl_report_ready rst_core_n rst_ring_n}]
+
+# SCAN_CLK: TEST PORTS
+
+# The tester drives scan_in and samples every output on scan_clk, within 40%
+# of the period, against the pin.
+set timed_inputs [get_ports {scan_in[*]}]
 set_input_delay -clock scan_clk -max 16.0 $timed_inputs
 set_input_delay -clock scan_clk -min 0.0 $timed_inputs
 set_output_delay -clock scan_clk -max 16.0 [all_outputs]

@@ -68,10 +68,9 @@ Clocks and budgets
   against ``scan_clk`` at the pin.
 * The block's clk_core tree has an insertion delay of 3.45 ns at ss and a
   spread of 0.53 ns over the flops, with the SRAM clock pins at 3.07 to
-  3.39 ns (run F1, sign-off parasitics). In shift mode every input is timed
-  against ``scan_clk`` at the pin, so a tester edge that moves an input at
-  the clock edge must allow for that insertion delay. Run F1 misses hold
-  there by 2.40 ns at ss on the front-end inputs, which is open.
+  3.39 ns (run F1, sign-off parasitics). In shift mode ``scan_in`` is timed
+  against ``scan_clk`` at the pin, so the tester edge that moves it must
+  allow for that insertion delay.
 * ``rst_core_n`` and ``rst_ring_n`` may change at any time. Each is sampled
   by its own synchronizer, so a reset pulse must span at least two edges of
   its clock to be seen.
@@ -82,7 +81,11 @@ Modes
 * Functional mode needs ``test_mode`` = 0 and ``scan_en`` = 0.
   ``scan_clk`` and ``scan_in`` should be held low, and ``scan_out`` is low.
 * Scan shift needs ``test_mode`` = 1 and ``scan_en`` = 1, with ``scan_clk``
-  running. Both internal resets are then held released. Chain k runs from
+  running. The tester must hold the functional inputs still (front-end
+  and controller inputs, ring data and frame at 0, ``ctl_report_ready`` at
+  1) and both reset pins released while it shifts. The shift-mode
+  constraints set them so, because scan_en deselects every D pin that they
+  reach. Both internal resets are then held released. Chain k runs from
   ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the 429 flops of the ring
   domain and chains 0 to 6 hold 1,307 or 1,308 core flops each (run S1).
 

@@ -32,6 +32,8 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate
 # script, which maps for delay and sizes by timing, met the same placement
 # with 74,880 cells (runs, P3).
 export SYNTH_HIERARCHICAL = 0
+# Each engine keeps its own tap-control registers (see the hook).
+export SYNTH_CANONICALIZE_TCL = $(PROJECT)/flow/synth_keep.tcl
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=

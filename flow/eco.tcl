@@ -83,7 +83,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched new or changed nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $db_dir/${result}_drc.rpt -verbose 1
+# A route of a routed design with nothing to route costs the router's first
+# passes (about ten minutes here) and changes nothing.
+if {$touched > 0} {
+    detailed_route -output_drc $db_dir/${result}_drc.rpt -verbose 1
+}
 
 # ANTENNAS
 

@@ -27,13 +27,17 @@ report_tns
 # REPAIR ON ROUTED WIRES
 
 # Each repair is followed by legalisation and a route of the nets that it
-# touched.
-repair_design
+# touched. The margins allow for the routed wires: on run F1's database,
+# nets whose estimated wire load was above 10 fF came out of the sign-off
+# extraction at 0.78 to 1.29 times the estimate (10th to 90th percentile,
+# median 1.02, 107 nets sampled), and its worst path, twelve such nets in a
+# row, arrived 1.37 ns later than the estimate said (runs, DR2).
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

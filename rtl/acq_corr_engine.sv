@@ -12,14 +12,20 @@ module acq_corr_engine (
 
   // TAP SELECT AND PAIRS
   // A negated tap is only inverted here. The missing +1 of every inverted tap
-  // is added once, as the negation count, in the next stage.
-  logic signed [8:0] pair_i_q [14];
-  logic signed [8:0] pair_q_q [14];
+  // is added once, as the negation count, in the next stage. Each pair and
+  // octet register stands in a generate block of its own, so that synthesis
+  // keeps every register under its own name (an unpacked array of registers
+  // came out of synthesis as two wide registers under shifted names).
+  logic signed [8:0] pair_i [14];
+  logic signed [8:0] pair_q [14];
   logic [4:0] count_i_q;
   logic [4:0] count_q_q;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 14; j++) begin
+  for (genvar j = 0; j < 14; j++) begin : g_pair
+    logic signed [8:0] pair_i_q;
+    logic signed [8:0] pair_q_q;
+
+    always_ff @(posedge clk) begin
       logic signed [7:0] term_i [2];
       logic signed [7:0] term_q [2];
       for (int half = 0; half < 2; half++) begin
@@ -34,30 +40,45 @@ module acq_corr_engine (
         if (tap_negate_q[2 * j + half])
           term_q[half] = ~term_q[half];
       end
-      pair_i_q[j] <= 9'(term_i[0]) + 9'(term_i[1]);
-      pair_q_q[j] <= 9'(term_q[0]) + 9'(term_q[1]);
+      pair_i_q <= 9'(term_i[0]) + 9'(term_i[1]);
+      pair_q_q <= 9'(term_q[0]) + 9'(term_q[1]);
     end
+
+    assign pair_i[j] = pair_i_q;
+    assign pair_q[j] = pair_q_q;
+  end
+
+  always_ff @(posedge clk) begin
     count_i_q <= negate_count_i;
     count_q_q <= negate_count_q;
   end
 
   // QUADS AND OCTETS
-  logic signed [10:0] octet_i_q [4];
-  logic signed [10:0] octet_q_q [4];
+  logic signed [9:0] quad_i [8];
+  logic signed [9:0] quad_q [8];
+  logic signed [10:0] octet_i [4];
+  logic signed [10:0] octet_q [4];
 
-  always_ff @(posedge clk) begin
-    logic signed [9:0] quad_i [8];
-    logic signed [9:0] quad_q [8];
+  always_comb begin
     for (int j = 0; j < 7; j++) begin
-      quad_i[j] = 10'(pair_i_q[2 * j]) + 10'(pair_i_q[2 * j + 1]);
-      quad_q[j] = 10'(pair_q_q[2 * j]) + 10'(pair_q_q[2 * j + 1]);
+      quad_i[j] = 10'(pair_i[2 * j]) + 10'(pair_i[2 * j + 1]);
+      quad_q[j] = 10'(pair_q[2 * j]) + 10'(pair_q[2 * j + 1]);
     end
     quad_i[7] = 10'(signed'({1'b0, count_i_q}));
     quad_q[7] = 10'(signed'({1'b0, count_q_q}));
-    for (int j = 0; j < 4; j++) begin
-      octet_i_q[j] <= 11'(quad_i[2 * j]) + 11'(quad_i[2 * j + 1]);
-      octet_q_q[j] <= 11'(quad_q[2 * j]) + 11'(quad_q[2 * j + 1]);
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_octet
+    logic signed [10:0] octet_i_q;
+    logic signed [10:0] octet_q_q;
+
+    always_ff @(posedge clk) begin
+      octet_i_q <= 11'(quad_i[2 * j]) + 11'(quad_i[2 * j + 1]);
+      octet_q_q <= 11'(quad_q[2 * j]) + 11'(quad_q[2 * j + 1]);
     end
+
+    assign octet_i[j] = octet_i_q;
+    assign octet_q[j] = octet_q_q;
   end
 
   // FULL SUM
@@ -65,8 +86,8 @@ module acq_corr_engine (
   logic signed [12:0] sum_q_q;
 
   always_ff @(posedge clk) begin
-    sum_i_q <= (13'(octet_i_q[0]) + 13'(octet_i_q[1])) + (13'(octet_i_q[2]) + 13'(octet_i_q[3]));
-    sum_q_q <= (13'(octet_q_q[0]) + 13'(octet_q_q[1])) + (13'(octet_q_q[2]) + 13'(octet_q_q[3]));
+    sum_i_q <= (13'(octet_i[0]) + 13'(octet_i[1])) + (13'(octet_i[2]) + 13'(octet_i[3]));
+    sum_q_q <= (13'(octet_q[0]) + 13'(octet_q[1])) + (13'(octet_q[2]) + 13'(octet_q[3]));
   end
 
   // ROUNDING TO 8 BITS

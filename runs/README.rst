@@ -151,3 +151,12 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations
      - 696,464 (cells, no fill)
      - f1_first_signoff.rst
+   * - DR2
+     - F1's estimate against its extraction
+     - -0.62 (estimate), -1.63 (sign-off)
+     - -2.71, -169
+     - 
+     - 
+     - 
+     - 
+     - dr2_estimate_gap.rst

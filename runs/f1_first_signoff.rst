@@ -140,3 +140,20 @@ to 0 violations in its ninth pass. The router's antenna check then found
 when this record was written, so no sign-off run has seen the repaired
 database and ``make gds`` has not yet been seen to pass through the ECO
 stages.
+
+The rtl diagnosis above was wrong in its cause. The check's list
+(points.txt) names only the pair and octet registers of each engine, and
+the synthesized netlist holds ``pair_i_q[0]`` with 72 bits and
+``pair_i_q[1]`` with 54: synthesis had gathered each unpacked array of 14
+nine-bit registers into two wide registers, so RTL names and netlist names
+no longer meet (``pair_i_q[1][0]`` of the RTL is ``pair_i_q[0][9]`` of the
+netlist). The engine now keeps each pair and octet register in a generate
+block of its own, and the synthesized netlist then has every one under its
+RTL name, 9 and 11 bits wide. The merged tap-control registers are a
+timing matter (run DR2).
+
+The ECO stage's route took 68 minutes, about as long as the first route,
+because the 359 resized cells overlap their neighbours' wires and the
+router's first pass then found 15,647 violations. Repair before detailed
+routing has to come closer to the extraction so that the ECO stays small
+(run DR2).

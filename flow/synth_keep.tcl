@@ -1,0 +1,12 @@
+# Synthesis hook (SYNTH_CANONICALIZE_TCL), run on the elaborated design.
+#
+# Each engine's tap controls come from its code ROM as functions of the slot
+# phase, and many of them are equal across engines and taps. Synthesis merges
+# equal registers, so one flop drove the tap controls of all four engines
+# across the die, through chains of ten buffers (run F1: 9 ns from such a
+# flop to a pair register, -1.27 ns at ss). The keep attribute on each
+# engine's control registers keeps one set beside each engine.
+yosys proc
+set controls {w:*g_engine*.tap_*_q w:*g_engine*.negate_count_*_q %u %ci1 t:$dff %i}
+setattr -set keep 1 {*}$controls
+select -assert-min 20 {*}$controls

@@ -23,9 +23,14 @@ crossings, the clock checks, placement, routing, IR drop, DRC and LVS pass. The
 repair after routing (ECO stage) was restarted after F1 and has not been
 signed off.
 
-**RTL freeze.** The RTL is frozen at commit 5d1f74b, whose files are
-unchanged since. From here on an RTL change needs a reason from a report,
-a review or a failing test, named in its commit. The frozen floorplan is a
+**RTL freeze.** The RTL is frozen at commit 5d1f74b. From there on an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. One change has been made since: `acq_corr_engine` keeps each
+pair and octet register in a generate block of its own, because synthesis
+had gathered each unpacked array of registers into two wide registers under
+shifted names, and the register comparison with the RTL in run F1 (the
+sign-off command's rtl check) found 160 registers differing and 72 without a
+partner. The frozen floorplan is a
 die of 2,848.32 x 2,197.76 um (6.26 mm2) and a core of 2,828.08 x
 2,176.00 um (6.15 mm2), a rectangle of 1.30:1.
 
