@@ -346,7 +346,7 @@ reset-sim-bad: $(NETLIST)
 
 # SIGN-OFF
 
-SIGNOFF := signoff run signoff/acq.toml
+SIGNOFF := signoff run signoff/acq.toml -D build=$(ACQ)
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench

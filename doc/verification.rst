@@ -81,6 +81,62 @@ All twelve runs take 32 to 36 s through the sign-off command (commit
 7d1b106). The mutant check caught 28 of 30 drawn mutants and 17 of 20 in
 control logic, and coverage reached 98.3% of lines and 98.2% of branches.
 
+Surviving mutants
+-----------------
+
+Six mutants survive every bench run (mutant check of the sign-off command,
+commit 2d27aae). We read each against the RTL and the specification and
+found no behaviour at the ports that tells it apart within a bench run's
+budget, so no run was added. Four are equivalent by the arguments below.
+Tries to prove 6 and 95 equivalent with ABC's pdr on the check's own
+comparison model did not finish in 280 s each, so those arguments rest on
+reading the RTL and on every run passing with the mutant applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 6
+     - ``decode_score[15]`` cleared on an abort
+     - Equivalent. The score is read only by the Walsh confirmation in the
+       search's finish state, which always follows ``decode_done``, and every
+       field choice that ends in ``decode_done`` first loads the score from
+       field 0.
+   * - 18
+     - first stage of the ``ring_running`` synchronizer never reset
+     - ``ring_running`` rises one clk_core cycle earlier after a core reset.
+       Only a configuration toggle seen in the second cycle after the
+       release is treated differently, and the core still holds the ring's
+       full copy within the 16 ring_clk cycles that the interface allows.
+       Only the moment of the ``STATUS`` [3] snapshot moves, which the
+       interface leaves open.
+   * - 95
+     - ``even_sample_q`` loaded in idle cycles as well
+     - Equivalent. The window and the sample index change on the same edge,
+       and the slot rule leaves at least four idle cycles before the odd
+       sample that writes the pair, so the same value is written.
+   * - 105
+     - the seven search outcome registers reloaded in every cycle
+     - Equivalent. The controller reads them only while ``search_done`` is
+       high (the frequency and timing one cycle later), and none of their
+       sources changes between the finish state and those reads.
+   * - 106
+     - ``high_bin_i_q`` updated between transforms
+     - Equivalent. ``term_valid_q[4]`` stays high through each transform of
+       64 x 17 terms, and the held copy and the peak bits are taken at the
+       ``pair_done`` edge, before any extra update.
+   * - 111
+     - ``FAILS`` saturates at 0xDFFF
+     - Seen only by a fail record that arrives with ``FAILS`` at 0xFFFF.
+       The register is read-only, and 65,535 fails take at least 2.95
+       million cycles (superseded searches, 45 cycles each), over seven
+       times the bench's time-out of 400,000 cycles.
+
+The design check allows twelve bench runs, and all twelve are in use, so a
+later check must join an existing run.
+
 Known gaps
 ----------
 
