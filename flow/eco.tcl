@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/route_eco.tcl
 
 # The ECO runs once for each mode, functional first, because the two modes'
 # constraints can't be loaded in one session. Shift mode repairs hold only.
@@ -82,23 +83,12 @@ foreach net [$block getNets] {
     incr touched
 }
 puts "eco: $touched new or changed nets to route again"
+
 global_route -end_incremental
 # A route of a routed design with nothing to route costs the router's first
 # passes (about ten minutes here) and changes nothing.
 if {$touched > 0} {
-    detailed_route -output_drc $db_dir/${result}_drc.rpt -verbose 1
-}
-
-# ANTENNAS
-
-# Diodes placed at global route do not cover every routed wire, and rerouted
-# nets can break the rules again. The router's own check decides, diodes go
-# where it finds a violation, and the touched nets are routed again.
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas
-    detailed_route -output_drc $db_dir/${result}_drc.rpt -verbose 1
-    incr round
+    route_changed $db_dir/${result}_drc.rpt
 }
 
 write_db $db_dir/$result.odb
