@@ -329,8 +329,8 @@ if {$flops == 0} {
 
 # SCAN CHAINS
 
-# Each chain is traced from scan_in[k] through buffers and SCD-to-Q hops to
-# scan_out[k]. Chain 7 must hold the ring domain (the ring slave's ring half
+# Each chain is traced from scan_in[k] through buffers, hold delay cells and
+# SCD-to-Q hops to scan_out[k]. Chain 7 must hold the ring domain (the ring slave's ring half
 # and the ring's reset synchroniser), the others the core.
 proc scan_loads {net} {
     set found {}
@@ -340,7 +340,7 @@ proc scan_loads {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+            if {[regexp {__(clk)?(buf|dlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             } elseif {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
                 lappend nets [[$inst findITerm X] getNet]
