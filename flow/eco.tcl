@@ -61,15 +61,19 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin 0.05
 
+# Each locked cell gets its own status back afterwards, so the macros stay
+# FIRM (run B1 had left them PLACED).
+set status {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        dict set status $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
 }
 check_placement
 
