@@ -9,7 +9,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco clean final gds views views-bad check-floorplan check-clocks check-clocks-bad check-floorplan-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco route-clean final gds views views-bad check-floorplan check-clocks check-clocks-bad check-floorplan-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff FORCE
 .DELETE_ON_ERROR:
@@ -76,7 +76,7 @@ hold: $(ACQ)/7_hold.odb
 groute: $(ACQ)/8_groute.odb
 droute: $(ACQ)/9_droute.odb
 eco: $(ACQ)/10_eco_shift.odb
-clean: $(ACQ)/10_clean.odb
+route-clean: $(ACQ)/10_clean.odb
 final: $(ACQ)/11_final.odb
 
 $(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE

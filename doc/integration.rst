@@ -66,9 +66,9 @@ Clocks and budgets
   insertion delay for these budgets to hold.
 * Ring ports are budgeted at 16 ns against the pin, and test ports at 16 ns
   against ``scan_clk`` at the pin.
-* The block's clk_core tree has an insertion delay of 3.45 ns at ss and a
-  spread of 0.53 ns over the flops, with the SRAM clock pins at 3.07 to
-  3.39 ns (run F1, sign-off parasitics). In shift mode ``scan_in`` is timed
+* The block's clk_core tree reaches its flops at 2.76 to 3.29 ns at ss (a
+  spread of 0.53 ns), and its SRAM clock pins at 2.96 to 3.43 ns (run B1,
+  sign-off parasitics). In shift mode ``scan_in`` is timed
   against ``scan_clk`` at the pin, so the tester edge that moves it must
   allow for that insertion delay.
 * ``rst_core_n`` and ``rst_ring_n`` may change at any time. Each is sampled

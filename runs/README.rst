@@ -160,3 +160,12 @@ corner with ideal clocks until a clock tree exists.
      - 
      - 
      - dr2_estimate_gap.rst
+   * - B1
+     - whole flow with the engines' registers apart, ECO, clean-up, GDS, full sign-off
+     - -0.0086 (sign-off)
+     - -0.0086
+     - -0.33 (shift, ss)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 708,581 (cells, no fill)
+     - b1_full_flow.rst

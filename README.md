@@ -7,21 +7,21 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after routing, run F1](runs/images/f1_routed.png)
+![acq after routing, run B1](runs/images/b1_final.png)
 
 The picture shows the SRAM columns (blue) and the standard cells (red) of
-the routed database of run F1 (runs/f1_first_signoff.rst).
+the final database of run B1 (runs/b1_full_flow.rst).
 
-**Status: not signed off.** The whole flow runs from RTL to GDS, and the
-first full sign-off run (F1, flow of commit b2f4933, with the routed database
-standing in for the ECO stages) gave SIGNOFF FAIL with the misses listed in
-signoff/pending: setup at ss (-1.63 ns), hold in shift mode from the input
-ports (-2.40 ns at ss), slew and capacitance at ss, antennas, and the
-register comparison with the RTL, which flat synthesis's merged engine
-registers break. Function, equivalence with the synthesized netlist,
-crossings, the clock checks, placement, routing, IR drop, DRC and LVS pass. The
-repair after routing (ECO stage) was restarted after F1 and has not been
-signed off.
+**Status: not signed off.** `make gds` runs every stage from RTL to GDS,
+and the whole sign-off run on its result (run B1, flow of commit 1c3555f)
+gave SIGNOFF FAIL with these misses, each in signoff/pending: setup at ss by
+0.0086 ns at one endpoint, hold in shift mode by 0.33 ns at ss on three scan
+inputs, and 8 antenna nets. The electrical check failed only on pending rows
+of run F1 that nothing fails any more, which are now removed. Function,
+coverage, mutants, equivalence, the register comparison with the RTL,
+crossings, slew and capacitance, the clock checks, placement, routing, IR
+drop, DRC and LVS pass. The ECO stage left the SRAMs PLACED rather than
+FIRM in B1's database (fixed in the flow after B1).
 
 **RTL freeze.** The RTL is frozen at commit 5d1f74b. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
@@ -30,31 +30,32 @@ pair and octet register in a generate block of its own, because synthesis
 had gathered each unpacked array of registers into two wide registers under
 shifted names, and the register comparison with the RTL in run F1 (the
 sign-off command's rtl check) found 160 registers differing and 72 without a
-partner. The frozen floorplan is a
-die of 2,848.32 x 2,197.76 um (6.26 mm2) and a core of 2,828.08 x
-2,176.00 um (6.15 mm2), a rectangle of 1.30:1.
+partner. The floorplan is a die of 2,851.54 x 2,200.48 um (6.27 mm2) and a core of
+2,831.30 x 2,178.72 um (6.17 mm2), a rectangle of 1.30:1 (run B1). The die
+still follows the synthesized area, so the synthesis change above moved it
+by 3.2 x 2.7 um from F1's.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, RTL, 7d1b106 |
-| alarm latency | at most 20 cycles | 14 cycles | bench, RTL, 7d1b106 |
-| report latency | at most 3,000 cycles | 2,249 cycles (worst run) | bench, RTL, 7d1b106 |
-| size | about 36,000 instances (ceiling 72,000) | 74,880 cells at synthesis | F1, b2f4933 |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -1.63 ns, 313 endpoints, unmet (no repair after routing) | F1, b2f4933 |
-| hold at ss, tt and ff | slack >= 0 | functional mode met; shift mode -2.40 ns at ss, unmet | F1, b2f4933 |
-| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.447 ns, sign-off parasitics | F1, b2f4933 |
-| skew | at most 0.6 ns (target 0.3) | 0.533 ns among clk_core flops in functional mode, SRAM clock pins 3.067 to 3.385 ns (own check); the sign-off command's figure clock_skew_ns is 0.886 ns | F1, b2f4933 |
-| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | F1, b2f4933 |
-| hold buffers | at most 8% of cell area | 0.34% | F1, b2f4933 |
-| static IR drop | at most 3% per rail | 0.05% (0.9 mV), fed over the met5 pins, 145 mW on the workload with 75 mW in the SRAMs, an estimate | F1, b2f4933 |
-| router violations | none | 0 | F1, b2f4933 |
-| LVS | clean | passed | F1, b2f4933 |
-| DRC | clean | passed (SRAM insides not checked) | F1, b2f4933 |
-| antennas | clean | 111 nets over, unmet | F1, b2f4933 |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | F1, b2f4933 |
-| mutants | 26 of 30, 14 of 20 in control | passed; survivors 6, 18, 95, 105, 106, 111 | F1, b2f4933 |
+| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, B1, 1c3555f |
+| alarm latency | at most 20 cycles | 14 cycles | bench, B1, 1c3555f |
+| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, B1, 1c3555f |
+| size | about 36,000 instances (ceiling 72,000) | 75,504 cells at synthesis, 73,698 without buffers and ties | B1, 1c3555f |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -0.0086 ns at one endpoint, unmet | B1, 1c3555f |
+| hold at ss, tt and ff | slack >= 0 | functional mode +0.18, +0.11, +0.05 ns; shift mode -0.33, -0.07, -0.03 ns on scan inputs, unmet | B1, 1c3555f |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.425 ns (an SRAM clock pin; flops at most 3.287 ns), sign-off parasitics | B1, 1c3555f |
+| skew | at most 0.6 ns (target 0.3) | 0.532 ns among clk_core flops in functional mode, SRAM clock pins 2.961 to 3.425 ns (own check); the sign-off command's figure clock_skew_ns is 0.765 ns | B1, 1c3555f |
+| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | B1, 1c3555f |
+| hold buffers | at most 8% of cell area | 0.20% | B1, 1c3555f |
+| static IR drop | at most 3% per rail | 0.05% (0.9 mV), fed over the met5 pins, 144.5 mW on the workload, an estimate | B1, 1c3555f |
+| router violations | none | 0 | B1, 1c3555f |
+| LVS | clean | passed (SRAMs as black boxes) | B1, 1c3555f |
+| DRC | clean | passed (SRAM insides and density not checked) | B1, 1c3555f |
+| antennas | clean | 8 nets over, unmet | B1, 1c3555f |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | B1, 1c3555f |
+| mutants | 26 of 30, 14 of 20 in control | passed (93% and 80%); survivors 6, 18, 95, 105, 106, 111, see doc/verification.rst | B1, 1c3555f |
 
 Figures that involve the SRAMs rest on their typical-only timing view and
 are estimates.
@@ -100,6 +101,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make cts`, `hold` | 7_cts.odb (clock trees, repair), 7_hold.odb (hold repair in shift mode) |
 | `make groute`, `droute` | 8_groute.odb (with repair and antennas), 9_droute.odb |
 | `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode |
+| `make route-clean` | 10_clean.odb: route of what the ECO routes left, nets in violation routed again, antenna rounds |
 | `make final`, `gds` | 11_final.odb and .def (fill), 11_final.gds (KLayout) |
 | `make views` | the hand-off set in build/acq/views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every stage, the whole sign-off run and the project's own checks below |
