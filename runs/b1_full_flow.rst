@@ -161,6 +161,14 @@ locked every old cell around legalisation and set them all to PLACED
 afterwards. The ECO stage now gives each cell its own status back; B1's
 database predates that fix and keeps the fault.
 
+The own-check steps of ``make signoff`` did not run from that target: the
+ECO fix above changed ``flow/eco.tcl`` while the sign-off command was
+running, so the first of them began to rebuild the ECO stage and was
+stopped. check-clocks, check-floorplan, scan-sim, reset-sim and views then
+ran by hand on B1's final database, held with ``make -o``. The views passed
+their checks (``views: all checks passed``); their bad input was not run
+again.
+
 Open after B1
 -------------
 
@@ -173,5 +181,3 @@ Open after B1
   the synthesis change moved the outline from 2,848.32 x 2,197.76 um to
   2,851.54 x 2,200.48 um. The outline is to be fixed in the floorplan
   settings.
-* Views (``make views``) ran on B1's database after the sign-off run;
-  see the run table.
