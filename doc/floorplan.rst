@@ -9,12 +9,14 @@ met4, and met5 carries the block's supply pins for the chip grid.
 Size
 ----
 
-The core is sized for 46% utilization over the macros and the synthesized
-standard cells, at a width to height ratio of 1.3. The floorplan script
-recomputes it from every new netlist, and rounds the width to the site
-(0.46 um) and the height to the row (2.72 um). The figures below come from
-run P3 on the RTL with ``ENGINES = 4``, whose synthesis (ORFS,
-slow corner library) gave 74,880 cells including the macros.
+The core was sized for 46% utilization over the macros and the synthesized
+standard cells, at a width to height ratio of 1.3, with the width rounded
+to the site (0.46 um) and the height to the row (2.72 um). The outline is
+now frozen at the core of 2,831.30 x 2,178.72 um that this gave for run
+B1's netlist (75,512 cells), inside a die of 2,851.54 x 2,200.48 um. The
+figures below come from run P3 on the RTL with ``ENGINES = 4``, whose
+synthesis (ORFS, slow corner library) gave 74,880 cells including the
+macros, and a core 3.2 x 2.7 um smaller.
 
 .. list-table::
    :header-rows: 1

@@ -30,9 +30,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
-set core_area [expr {($macro_area + $cell_area) / $start_utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
+lassign $core_size core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "floorplan: the core of $core_width x $core_height um is off the site grid"
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \

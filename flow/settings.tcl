@@ -19,8 +19,9 @@ set db_dir [expr {[info exists ::env(ACQ_DIR)] ? $::env(ACQ_DIR) : "build/acq"}]
 # FLOORPLAN
 
 set site unithd
-set start_utilization 0.46
-set aspect_ratio 1.3           ;# width to height
+# The outline is frozen at the one that a start utilization of 0.46 and a
+# width to height of 1.3 gave for the synthesized netlist of run B1.
+set core_size {2831.30 2178.72}    ;# width, height, um
 set core_margin 10.0           ;# die edge to core edge, um
 set column_margin 40.0         ;# core edge to macro column, um
 set min_channel 70.0

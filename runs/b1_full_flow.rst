@@ -179,5 +179,6 @@ Open after B1
 * Eight antenna nets remain, seven of them on met4 into SRAM data pins.
 * The die follows the synthesized area (a start utilisation of 0.46), so
   the synthesis change moved the outline from 2,848.32 x 2,197.76 um to
-  2,851.54 x 2,200.48 um. The outline is to be fixed in the floorplan
-  settings.
+  2,851.54 x 2,200.48 um. The outline was frozen at B1's after this run
+  (``core_size`` in the flow settings); the floorplan and the scan chains
+  that it gives are the same as B1's, line for line and chain for chain.

@@ -31,9 +31,10 @@ had gathered each unpacked array of registers into two wide registers under
 shifted names, and the register comparison with the RTL in run F1 (the
 sign-off command's rtl check) found 160 registers differing and 72 without a
 partner. The floorplan is a die of 2,851.54 x 2,200.48 um (6.27 mm2) and a core of
-2,831.30 x 2,178.72 um (6.17 mm2), a rectangle of 1.30:1 (run B1). The die
-still follows the synthesized area, so the synthesis change above moved it
-by 3.2 x 2.7 um from F1's.
+2,831.30 x 2,178.72 um (6.17 mm2), a rectangle of 1.30:1 (run B1). The
+synthesis change above moved it by 3.2 x 2.7 um from F1's, since the die
+then followed the synthesized area. The outline is now frozen in the flow
+settings, and gives B1's floorplan and scan chains unchanged.
 
 ## Targets
 
