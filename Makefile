@@ -9,7 +9,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco route-clean final gds views views-bad check-floorplan check-clocks check-clocks-bad check-floorplan-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-floorplan-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff FORCE
 .DELETE_ON_ERROR:
@@ -76,7 +76,6 @@ hold: $(ACQ)/7_hold.odb
 groute: $(ACQ)/8_groute.odb
 droute: $(ACQ)/9_droute.odb
 eco: $(ACQ)/10_eco_shift.odb
-route-clean: $(ACQ)/10_clean.odb
 final: $(ACQ)/11_final.odb
 
 $(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE
@@ -157,13 +156,7 @@ $(ACQ)/10_eco_shift.stamp: $(ACQ)/10_eco.odb flow/eco.tcl flow/route_eco.tcl flo
 $(ACQ)/10_eco_shift.odb: $(ACQ)/10_eco_shift.stamp
 	export ECO_MODE=shift; $(call openroad_stage,flow/eco.tcl)
 
-$(ACQ)/10_clean.stamp: $(ACQ)/10_eco_shift.odb flow/route_clean.tcl flow/route_eco.tcl $(STAGE_COMMON) FORCE
-	$(stamp)
-
-$(ACQ)/10_clean.odb: $(ACQ)/10_clean.stamp
-	$(call openroad_stage,flow/route_clean.tcl)
-
-$(ACQ)/11_final.stamp: $(ACQ)/10_clean.odb flow/final.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/11_final.stamp: $(ACQ)/10_eco_shift.odb flow/final.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/11_final.odb $(ACQ)/11_final.def &: $(ACQ)/11_final.stamp

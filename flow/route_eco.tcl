@@ -1,8 +1,35 @@
+# Routing of a routed design after an ECO: the router's stops, its leftover
+# violations and the antenna rounds, so that a stage that edits a routed
+# database always saves a clean one, and the timing that it reads afterwards
+# is that of complete wires.
+
+# Nets with a non-default rule (the clock trunk).
+proc ruled_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { lappend nets [$net getName] }
+    }
+    return $nets
+}
+
+proc destroy_wires {names why} {
+    set block [ord::get_db_block]
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "route: no net $name" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "route: $name $why, and is routed again"
+    }
+}
+
 # The router can stop on a net that it did not touch: on a pin that lost its
 # access points beside a new or resized cell (DRT-1231), or on a net whose
-# wires it had left broken in an earlier pass (DRT-0206, the clock trunk in
-# run B1). That net then loses its wires, and the route starts again from
-# the guides.
+# wires it had left broken (DRT-0206). That net then loses its wires, and the
+# route starts again from the guides. Where DRT-0206 names no net in the
+# captured log (the net's name goes only to the terminal), the nets with a
+# non-default rule are the ones routed again: in run B1 the broken net was
+# the clock trunk.
 proc route_changed {report} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -19,14 +46,11 @@ proc route_changed {report} {
         foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $log] {
             lappend nets $name
         }
-        if {$nets eq ""} { error "route: detailed_route failed: $message" }
-        foreach name [lsort -unique $nets] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { error "route: no net $name" }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            puts "route: detailed_route stopped on $name, which is routed again"
+        if {$nets eq "" && [string match *DRT-0206* "$message $log"]} {
+            set nets [ruled_nets]
         }
+        if {$nets eq ""} { error "route: detailed_route failed: $message" }
+        destroy_wires $nets "stopped the router"
     }
     error "route: detailed_route still stops after [expr {$attempt - 1}] attempts"
 }
@@ -41,4 +65,169 @@ proc violating_nets {report} {
         if {$name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
     }
     return $nets
+}
+
+# A route of a routed design, then up to three rounds in which every net in
+# a violation loses its wires and is routed again from its guides. An ECO
+# route in run B1 stopped with 140 shorts between new nets and old ones,
+# unchanged over its last passes, and left the clock trunk with a fraction
+# of its wires; the router checks connectivity only once no violation is
+# left, so the break showed only in a later route. Returns the number of
+# nets still in violation.
+proc route_clean {report} {
+    route_changed $report
+    for {set round 1} {$round <= 3} {incr round} {
+        set nets [violating_nets $report]
+        puts "route: [llength $nets] nets in violation after round [expr {$round - 1}]"
+        if {[llength $nets] == 0} { return 0 }
+        destroy_wires $nets "is in a router violation"
+        route_changed $report
+    }
+    set left [llength [violating_nets $report]]
+    puts "route: $left nets in violation after the last round"
+    return $left
+}
+
+# EDITS ON A ROUTED DESIGN
+
+# Cells of the routed design stay where they are, and only new and resized
+# cells are legalised. A net loses its wires when its pins changed in any
+# way (a buffer, a clone, a swap of like pins or a moved cell), and the
+# router routes it again. Returns the number of such nets.
+proc net_terms {net} {
+    set terms {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return [lsort $terms]
+}
+
+proc eco_edit {edits report} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set before [$net getName] [net_terms $net]
+    }
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    uplevel 1 $edits
+
+    # Each locked cell gets its own status back afterwards, so the macros
+    # stay FIRM (run B1 had left them PLACED).
+    set status {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            dict set status $name [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name placement} $status {
+        [$block findInst $name] setPlacementStatus $placement
+    }
+    check_placement
+
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_terms $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr touched
+    }
+    puts "eco: $touched new or changed nets to route again"
+    global_route -end_incremental
+
+    # A route of a routed design with nothing to route costs the router's
+    # first passes (about ten minutes here) and changes nothing.
+    if {$touched > 0} {
+        route_clean $report
+    }
+    return $touched
+}
+
+# ANTENNAS
+
+# Pins in violation, from the router's antenna report: a list of
+# {net instance pin master} for each pin with a VIOLATED line.
+proc antenna_pins {file} {
+    check_antennas -report_file $file
+    set channel [open $file]
+    set pins {}
+    set net ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line -> inst term master]} {
+            set pin [list $net $inst $term $master]
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$pin eq ""} { close $channel; error "antennas: a VIOLATED line outside a pin in $file" }
+            if {$pin ni $pins} { lappend pins $pin }
+        }
+    }
+    close $channel
+    return $pins
+}
+
+# A data input of an SRAM at the end of a long met4 wire needs more diodes
+# than fit beside the pin: in run B1, seven write-data nets of one capture
+# memory came 650 um from a repeater in the middle channel, and after five
+# diode iterations with a margin of 20% each still broke the met4 rule with
+# 11 to 44 diodes (its LEF gives the pin a gate area of 0.06 um2, against
+# 0.2475 for a buf_4 input). Such a pin gets a buffer of its own in the row
+# just outside the macro's edge, and the long wire then ends at that
+# buffer's larger gate, beside the diodes already there.
+proc buffer_macro_pins {pins} {
+    global sram_master
+    set block [ord::get_db_block]
+    set count 0
+    foreach pin $pins {
+        lassign $pin net inst term master
+        if {$master ne $sram_master} continue
+        set macro [$block findInst $inst]
+        set box [[$block findITerm $inst/$term] getBBox]
+        set edge [$macro getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {[$box yMin] - [$edge yMin] < [$edge yMax] - [$box yMax]} {
+            set y [expr {[microns [$edge yMin]] - 6.0}]
+        } else {
+            set y [expr {[microns [$edge yMax]] + 3.0}]
+        }
+        set name [string map {. _ / _ [ _ ] _} $inst/$term]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $inst/$term] \
+            -location [list $x $y] -buffer_name antenna_buffer_$name -net_name antenna_net_$name
+        puts "antennas: $inst/$term on $net gets a buffer at ($x, $y)"
+        incr count
+    }
+    return $count
+}
+
+# Diodes go where the router's own antenna check finds a violation, with a
+# margin on the ratio, and the touched nets are routed again. Run B1's three
+# rounds without a margin or iterations left 8 of 116 nets, seven of them
+# into SRAM data pins, which are buffered first.
+proc antenna_rounds {report} {
+    global db_dir
+    for {set round 1} {$round <= 4} {incr round} {
+        set pins [antenna_pins $db_dir/antenna_round_$round.rpt]
+        puts "antennas: [llength $pins] pins in violation before round $round"
+        if {[llength $pins] == 0} return
+        if {[eco_edit {buffer_macro_pins $pins} $report] > 0} {
+            set pins [antenna_pins $db_dir/antenna_round_$round.rpt]
+            puts "antennas: [llength $pins] pins in violation after the macro pin buffers"
+            if {[llength $pins] == 0} return
+        }
+        repair_antennas -iterations 5 -ratio_margin 20
+        route_clean $report
+    }
+    puts "antennas: [llength [antenna_pins $db_dir/antenna_last.rpt]] pins in violation after the last round"
 }

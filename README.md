@@ -101,8 +101,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make global`, `stitch`, `repair`, `place` | build/acq/4_global.odb, 4_stitched.odb, 5_repair.odb, 6_placed.odb |
 | `make cts`, `hold` | 7_cts.odb (clock trees, repair), 7_hold.odb (hold repair in shift mode) |
 | `make groute`, `droute` | 8_groute.odb (with repair and antennas), 9_droute.odb |
-| `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode |
-| `make route-clean` | 10_clean.odb: route of what the ECO routes left, nets in violation routed again, antenna rounds |
+| `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode; each routes until the router leaves no violation, repairs antennas and extracts again |
 | `make final`, `gds` | 11_final.odb and .def (fill), 11_final.gds (KLayout) |
 | `make views` | the hand-off set in build/acq/views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every stage, the whole sign-off run and the project's own checks below |
