@@ -144,13 +144,13 @@ $(ACQ)/9_droute.stamp: $(ACQ)/8_groute.odb flow/droute.tcl $(STAGE_COMMON) FORCE
 $(ACQ)/9_droute.odb: $(ACQ)/9_droute.stamp
 	$(call openroad_stage,flow/droute.tcl)
 
-$(ACQ)/10_eco.stamp: $(ACQ)/9_droute.odb flow/eco.tcl flow/route_eco.tcl flow/extract.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/10_eco.stamp: $(ACQ)/9_droute.odb flow/eco.tcl flow/eco_step.tcl flow/route_eco.tcl flow/extract.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/10_eco.odb: $(ACQ)/10_eco.stamp
 	export ECO_MODE=func; $(call openroad_stage,flow/eco.tcl)
 
-$(ACQ)/10_eco_shift.stamp: $(ACQ)/10_eco.odb flow/eco.tcl flow/route_eco.tcl flow/extract.tcl constraints/acq_shift.sdc $(STAGE_COMMON) FORCE
+$(ACQ)/10_eco_shift.stamp: $(ACQ)/10_eco.odb flow/eco.tcl flow/eco_step.tcl flow/route_eco.tcl flow/extract.tcl constraints/acq_shift.sdc $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/10_eco_shift.odb: $(ACQ)/10_eco_shift.stamp

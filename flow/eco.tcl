@@ -1,77 +1,73 @@
 source flow/settings.tcl
-source flow/common.tcl
-source flow/route_eco.tcl
 
 # The ECO runs once for each mode, functional first, because the two modes'
 # constraints can't be loaded in one session. Shift mode repairs hold only.
-# Each round repairs on the extracted wires, routes what it changed until the
-# router leaves no violation, repairs antennas, and extracts again; a second
-# round runs only if the extracted result still misses.
+# A round repairs on the extracted wires, routes what it changed, routes the
+# result again until the router leaves no violation, repairs antennas, and
+# extracts and times the result; a second round runs only if that still
+# misses. Each step runs in an OpenROAD session of its own
+# (flow/eco_step.tcl). The functional ECO's route ends at 140 violations,
+# and stays there however often the router runs in that session, in a
+# session that read the repaired database too, and with the 51 nets torn up
+# (run B2); a session that reads the routed database finds none of them when
+# it starts, and finishes clean (run B1's clean-up stage).
 set mode $::env(ECO_MODE)
 set start [dict get {func 9_droute shift 10_eco} $mode]
 set result [dict get {func 10_eco shift 10_eco_shift} $mode]
+set repaired $db_dir/${result}_repaired.odb
+set routed $db_dir/${result}_routed.odb
+set cleaned $db_dir/${result}_clean.odb
 set report $db_dir/${result}_drc.rpt
-set ::clock_tree_built 1
-open_stage $db_dir/$start.odb [dict get [list func $func_sdc shift $shift_sdc] $mode]
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# EXTRACTION
+proc run_session {script settings} {
+    dict for {name value} $settings { set ::env($name) $value }
+    exec openroad -no_init -exit -threads 8 $script >@ stdout 2>@ stderr
+}
 
-proc extract_corners {db stem} {
-    set ::env(EXTRACT_DB) $db
-    set ::env(EXTRACT_STEM) $stem
-    exec openroad -no_init -exit -threads 8 flow/extract.tcl >@ stdout 2>@ stderr
-    foreach corner {slow fast} {
-        read_spef -corner $corner ${stem}_$corner.spef
+proc step {name settings} {
+    global mode
+    run_session flow/eco_step.tcl [dict merge [list ECO_STEP $name ECO_MODE $mode] $settings]
+}
+
+# Extraction for both corners, then the slack of this mode, which the check
+# step writes as "setup hold" in ns.
+proc timed {db stem} {
+    global db_dir result mode
+    run_session flow/extract.tcl [list EXTRACT_DB $db EXTRACT_STEM $stem]
+    set status $db_dir/${result}_slack.txt
+    file delete $status
+    step check [list ECO_DB $db ECO_STEM $stem ECO_STATUS $status]
+    set channel [open $status]
+    lassign [read $channel] setup hold
+    close $channel
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+        error "eco: no slack in $status"
     }
-}
-
-proc report_slack {} {
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -violators
-}
-
-# Shift mode has no setup to close: its paths have a scan clock period.
-proc timing_met {mode} {
-    set hold [sta::worst_slack -min]
-    set setup [sta::worst_slack -max]
-    puts "eco: worst setup slack [format %.3f $setup] ns, worst hold slack [format %.3f $hold] ns"
+    puts "eco: $db: worst setup slack $setup ns, worst hold slack $hold ns"
     return [expr {$hold >= 0 && ($mode eq "shift" || $setup >= 0)}]
 }
 
-# REPAIR
-
-proc repair_round {mode report} {
-    eco_edit {
-        if {$mode eq "func"} {
-            repair_design
-            repair_timing -setup -setup_margin 0.02 -repair_tns 100
-        }
-        repair_timing -hold -hold_margin 0.05
-    } $report
-}
-
-extract_corners $db_dir/$start.odb $db_dir/$start
-report_slack
-set met [timing_met $mode]
-for {set round 1} {$round <= 2 && !$met} {incr round} {
+set db $db_dir/$start.odb
+set stem $db_dir/$start
+set met [timed $db $stem]
+set round 0
+while {!$met && $round < 2} {
+    incr round
     puts "eco: round $round"
-    repair_round $mode $report
-    antenna_rounds $report
-    write_db $db_dir/$result.odb
-    extract_corners $db_dir/$result.odb $db_dir/$result
-    report_slack
-    set met [timing_met $mode]
+    step repair [list ECO_DB $db ECO_STEM $stem ECO_OUT $repaired]
+    step route [list ECO_DB $repaired ECO_OUT $routed ECO_REPORT $report]
+    step clean [list ECO_DB $routed ECO_OUT $cleaned ECO_REPORT $report]
+    set db $cleaned
+    set stem $db_dir/$result
+    set met [timed $db $stem]
 }
-if {$round == 1} {
+if {$round == 0} {
     # Timing met on arrival: the antennas still get their rounds.
-    antenna_rounds $report
-    write_db $db_dir/$result.odb
-    extract_corners $db_dir/$result.odb $db_dir/$result
-    report_slack
-    timing_met $mode
+    step clean [list ECO_DB $db ECO_OUT $cleaned ECO_REPORT $report]
+    set met [timed $cleaned $db_dir/$result]
 }
+# The result takes its name only now, so that a failed step leaves the
+# databases before it in place rather than to make's clean-up.
+file rename -force $cleaned $db_dir/$result.odb
+file delete $repaired $routed
+puts "eco: $mode mode [expr {$met ? {met} : {still missed}}] after $round rounds"

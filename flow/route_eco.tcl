@@ -68,12 +68,10 @@ proc violating_nets {report} {
 }
 
 # A route of a routed design, then up to three rounds in which every net in
-# a violation loses its wires and is routed again from its guides. An ECO
-# route in run B1 stopped with 140 shorts between new nets and old ones,
-# unchanged over its last passes, and left the clock trunk with a fraction
-# of its wires; the router checks connectivity only once no violation is
-# left, so the break showed only in a later route. Returns the number of
-# nets still in violation.
+# a violation loses its wires and is routed again from its guides. The
+# router checks connectivity only once no violation is left, so a net that
+# it leaves broken shows only then (the clock trunk in run B1). Returns the
+# number of nets still in violation.
 proc route_clean {report} {
     route_changed $report
     for {set round 1} {$round <= 3} {incr round} {
@@ -103,7 +101,7 @@ proc net_terms {net} {
     return [lsort $terms]
 }
 
-proc eco_edit {edits report} {
+proc eco_edit {edits report {route 1}} {
     set block [ord::get_db_block]
     set before {}
     foreach net [$block getNets] {
@@ -148,7 +146,7 @@ proc eco_edit {edits report} {
 
     # A route of a routed design with nothing to route costs the router's
     # first passes (about ten minutes here) and changes nothing.
-    if {$touched > 0} {
+    if {$route && $touched > 0} {
         route_clean $report
     }
     return $touched
@@ -202,7 +200,10 @@ proc buffer_macro_pins {pins} {
         } else {
             set y [expr {[microns [$edge yMax]] + 3.0}]
         }
-        set name [string map {. _ / _ [ _ ] _} $inst/$term]
+        # Only letters, digits and underscores, so the names need no escape
+        # in a netlist or a SPEF (a backslash from an escaped bracket broke
+        # the SPEF reader in run B2).
+        regsub -all {[^A-Za-z0-9_]+} $inst/$term _ name
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $inst/$term] \
             -location [list $x $y] -buffer_name antenna_buffer_$name -net_name antenna_net_$name
         puts "antennas: $inst/$term on $net gets a buffer at ($x, $y)"

@@ -1,0 +1,80 @@
+source flow/settings.tcl
+source flow/common.tcl
+source flow/route_eco.tcl
+
+# One step of the ECO stage (flow/eco.tcl), named by ECO_STEP:
+#   check   times ECO_DB on the SPEF pair ECO_STEM in mode ECO_MODE and
+#           writes "setup hold" (ns) to ECO_STATUS
+#   repair  repairs ECO_DB on those parasitics and saves ECO_OUT, with the
+#           changed nets unrouted
+#   route   routes the nets of ECO_DB that have no wires and saves ECO_OUT,
+#           violations and all
+#   clean   routes ECO_DB again until the router leaves no violation, runs
+#           the antenna rounds and saves ECO_OUT
+set step $::env(ECO_STEP)
+set mode $::env(ECO_MODE)
+
+proc open_timed {} {
+    global mode func_sdc shift_sdc
+    set ::clock_tree_built 1
+    open_stage $::env(ECO_DB) [dict get [list func $func_sdc shift $shift_sdc] $mode]
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_STEM)_$corner.spef
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+# Nets of two or more pins without wires: those the repair changed.
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
+}
+
+switch $step {
+    check {
+        open_timed
+        set channel [open $::env(ECO_STATUS) w]
+        puts $channel "[sta::worst_slack -max] [sta::worst_slack -min]"
+        close $channel
+    }
+    repair {
+        open_timed
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        eco_edit {
+            if {$mode eq "func"} {
+                repair_design
+                repair_timing -setup -setup_margin 0.02 -repair_tns 100
+            }
+            repair_timing -hold -hold_margin 0.05
+        } "" 0
+        write_db $::env(ECO_OUT)
+    }
+    route {
+        open_stage $::env(ECO_DB)
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        set unrouted [unrouted_nets]
+        puts "eco: $unrouted nets to route"
+        if {$unrouted > 0} {
+            route_changed $::env(ECO_REPORT)
+            puts "eco: [llength [violating_nets $::env(ECO_REPORT)]] nets in violation after the route"
+        }
+        write_db $::env(ECO_OUT)
+    }
+    clean {
+        open_stage $::env(ECO_DB)
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        route_clean $::env(ECO_REPORT)
+        antenna_rounds $::env(ECO_REPORT)
+        write_db $::env(ECO_OUT)
+    }
+    default { error "eco: unknown step $step" }
+}
