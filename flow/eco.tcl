@@ -29,8 +29,8 @@ proc step {name settings} {
     run_session flow/eco_step.tcl [dict merge [list ECO_STEP $name ECO_MODE $mode] $settings]
 }
 
-# Extraction for both corners, then the slack of this mode, which the check
-# step writes as "setup hold" in ns.
+# Extraction for both corners, then the slack of this mode and the pins
+# over the slew and capacitance limits, which the check step writes.
 proc timed {db stem} {
     global db_dir result mode
     run_session flow/extract.tcl [list EXTRACT_DB $db EXTRACT_STEM $stem]
@@ -38,13 +38,16 @@ proc timed {db stem} {
     file delete $status
     step check [list ECO_DB $db ECO_STEM $stem ECO_STATUS $status]
     set channel [open $status]
-    lassign [read $channel] setup hold
+    set figures [read $channel]
     close $channel
-    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
-        error "eco: no slack in $status"
+    if {[llength $figures] != 4} { error "eco: no slack in $status" }
+    lassign $figures setup hold slews capacitances
+    foreach value $figures {
+        if {![string is double -strict $value]} { error "eco: no slack in $status" }
     }
-    puts "eco: $db: worst setup slack $setup ns, worst hold slack $hold ns"
-    return [expr {$hold >= 0 && ($mode eq "shift" || $setup >= 0)}]
+    puts "eco: $db: worst setup slack $setup ns, worst hold slack $hold ns,\
+        $slews pins over the slew limit, $capacitances over the capacitance limit"
+    return [expr {$hold >= 0 && ($mode eq "shift" || $setup >= 0) && $slews == 0 && $capacitances == 0}]
 }
 
 set db $db_dir/$start.odb

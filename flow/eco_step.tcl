@@ -4,7 +4,8 @@ source flow/route_eco.tcl
 
 # One step of the ECO stage (flow/eco.tcl), named by ECO_STEP:
 #   check   times ECO_DB on the SPEF pair ECO_STEM in mode ECO_MODE and
-#           writes "setup hold" (ns) to ECO_STATUS
+#           writes "setup hold slews capacitances" (slacks in ns, then the
+#           pins over the slew and capacitance limits) to ECO_STATUS
 #   repair  repairs ECO_DB on those parasitics and saves ECO_OUT, with the
 #           changed nets unrouted
 #   route   routes the nets of ECO_DB that have no wires and saves ECO_OUT,
@@ -43,15 +44,19 @@ switch $step {
     check {
         open_timed
         set channel [open $::env(ECO_STATUS) w]
-        puts $channel "[sta::worst_slack -max] [sta::worst_slack -min]"
+        puts $channel "[sta::worst_slack -max] [sta::worst_slack -min]\
+            [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
         close $channel
     }
     repair {
         open_timed
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        # Both modes repair slew and capacitance, since the antenna rounds
+        # of either can load a net with diodes (run B2: 265 pins over the
+        # slew limit after the functional ECO's rounds).
         eco_edit {
+            repair_design
             if {$mode eq "func"} {
-                repair_design
                 repair_timing -setup -setup_margin 0.02 -repair_tns 100
             }
             repair_timing -hold -hold_margin 0.05

@@ -181,11 +181,12 @@ proc antenna_pins {file} {
 # memory came 650 um from a repeater in the middle channel, and after five
 # diode iterations with a margin of 20% each still broke the met4 rule with
 # 11 to 44 diodes (its LEF gives the pin a gate area of 0.06 um2, against
-# 0.2475 for a buf_4 input). Such a pin gets a buffer of its own in the row
-# just outside the macro's edge, and the long wire then ends at that
-# buffer's larger gate, beside the diodes already there.
+# 0.2475 for a buf_4 input). Such a pin gets a buffer of its own just
+# outside the macro's halo, and the long wire then ends at that buffer's
+# larger gate, beside the diodes already there. A pin on a side edge gets
+# its buffer beside the lower or upper edge, whichever is nearer.
 proc buffer_macro_pins {pins} {
-    global sram_master
+    global sram_master macro_halo
     set block [ord::get_db_block]
     set count 0
     foreach pin $pins {
@@ -196,9 +197,9 @@ proc buffer_macro_pins {pins} {
         set edge [$macro getBBox]
         set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         if {[$box yMin] - [$edge yMin] < [$edge yMax] - [$box yMax]} {
-            set y [expr {[microns [$edge yMin]] - 6.0}]
+            set y [expr {[microns [$edge yMin]] - $macro_halo - 4.0}]
         } else {
-            set y [expr {[microns [$edge yMax]] + 3.0}]
+            set y [expr {[microns [$edge yMax]] + $macro_halo + 1.5}]
         }
         # Only letters, digits and underscores, so the names need no escape
         # in a netlist or a SPEF (a backslash from an escaped bracket broke
