@@ -169,3 +169,12 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 708,581 (cells, no fill)
      - b1_full_flow.rst
+   * - B2
+     - ECO stages that route until clean, antenna buffers, GDS, full sign-off
+     - -0.049 (sign-off)
+     - -0.049
+     - +0.051 (shift, ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 708,516 (cells, no fill)
+     - b2_eco_closure.rst

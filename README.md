@@ -7,21 +7,25 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after routing, run B1](runs/images/b1_final.png)
+![acq after routing, run B2](runs/images/b2_final.png)
 
 The picture shows the SRAM columns (blue) and the standard cells (red) of
-the final database of run B1 (runs/b1_full_flow.rst).
+the final database of run B2 (runs/b2_eco_closure.rst).
 
-**Status: not signed off.** `make gds` runs every stage from RTL to GDS,
-and the whole sign-off run on its result (run B1, flow of commit 1c3555f)
-gave SIGNOFF FAIL with these misses, each in signoff/pending: setup at ss by
-0.0086 ns at one endpoint, hold in shift mode by 0.33 ns at ss on three scan
-inputs, and 8 antenna nets. The electrical check failed only on pending rows
-of run F1 that nothing fails any more, which are now removed. Function,
-coverage, mutants, equivalence, the register comparison with the RTL,
-crossings, slew and capacitance, the clock checks, placement, routing, IR
-drop, DRC and LVS pass. The ECO stage left the SRAMs PLACED rather than
-FIRM in B1's database (fixed in the flow after B1).
+**Status: not signed off.** `make signoff` ran every stage after the
+detailed route, the whole sign-off run and the project's own checks (run
+B2, flow of commit 1db91dc, with the functional ECO's last steps run by
+hand from its saved route, as runs/b2_eco_closure.rst tells). SIGNOFF FAIL,
+27 checks passing, with these misses, each now in signoff/pending: setup at
+ss by 0.049 ns at one endpoint, and 265 pins over the slew limit and 4 over
+the capacitance limit at ss, on nets that the ECO's antenna rounds loaded
+with diodes after its last repair. Hold in both modes at all three corners
+(worst +0.051 ns), antennas (0 nets), routing, DRC, LVS, IR drop, clocks,
+crossings, function, coverage, mutants, equivalence and the register
+comparison with the RTL pass, as do the own checks: insertion and skew,
+floorplan and scan chains, scan shift, four-state reset run and views. The
+ECO stage now counts slew and capacitance misses and repairs them in both
+modes (commit 7a003fe), which has not yet been through a run.
 
 **RTL freeze.** The RTL is frozen at commit 5d1f74b. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
@@ -43,18 +47,19 @@ settings, and gives B1's floorplan and scan chains unchanged.
 | sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, B1, 1c3555f |
 | alarm latency | at most 20 cycles | 14 cycles | bench, B1, 1c3555f |
 | report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, B1, 1c3555f |
-| size | about 36,000 instances (ceiling 72,000) | 75,504 cells at synthesis, 73,698 without buffers and ties | B1, 1c3555f |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -0.0086 ns at one endpoint, unmet | B1, 1c3555f |
-| hold at ss, tt and ff | slack >= 0 | functional mode +0.18, +0.11, +0.05 ns; shift mode -0.33, -0.07, -0.03 ns on scan inputs, unmet | B1, 1c3555f |
-| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.425 ns (an SRAM clock pin; flops at most 3.287 ns), sign-off parasitics | B1, 1c3555f |
-| skew | at most 0.6 ns (target 0.3) | 0.532 ns among clk_core flops in functional mode, SRAM clock pins 2.961 to 3.425 ns (own check); the sign-off command's figure clock_skew_ns is 0.765 ns | B1, 1c3555f |
-| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | B1, 1c3555f |
-| hold buffers | at most 8% of cell area | 0.20% | B1, 1c3555f |
-| static IR drop | at most 3% per rail | 0.05% (0.9 mV), fed over the met5 pins, 144.5 mW on the workload, an estimate | B1, 1c3555f |
-| router violations | none | 0 | B1, 1c3555f |
-| LVS | clean | passed (SRAMs as black boxes) | B1, 1c3555f |
-| DRC | clean | passed (SRAM insides and density not checked) | B1, 1c3555f |
-| antennas | clean | 8 nets over, unmet | B1, 1c3555f |
+| size | about 36,000 instances (ceiling 72,000) | 75,504 cells at synthesis, 73,698 without buffers and ties | B2, 1db91dc |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -0.049 ns at one endpoint, unmet | B2, 1db91dc |
+| hold at ss, tt and ff | slack >= 0 | +0.19, +0.11, +0.051 ns, worst of both modes | B2, 1db91dc |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.417 ns (an SRAM clock pin; flops at most 3.288 ns), sign-off parasitics; target unmet | B2, 1db91dc |
+| skew | at most 0.6 ns (target 0.3) | 0.532 ns among clk_core flops in functional mode, SRAM clock pins 2.959 to 3.417 ns (own check); the sign-off command's figure clock_skew_ns is 0.765 ns; target unmet | B2, 1db91dc |
+| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | B2, 1db91dc |
+| hold buffers | at most 8% of cell area | 0.23% | B2, 1db91dc |
+| static IR drop | at most 3% per rail | 0.05% (0.9 mV), fed over the met5 pins, 144.6 mW on the workload, an estimate | B2, 1db91dc |
+| router violations | none | 0 | B2, 1db91dc |
+| LVS | clean | passed (SRAMs as black boxes) | B2, 1db91dc |
+| DRC | clean | passed (SRAM insides and density not checked) | B2, 1db91dc |
+| antennas | clean | 0 nets | B2, 1db91dc |
+| slew and capacitance | within the limits | 265 pins over the slew limit (worst 1.573 ns against 1.5) and 4 over the capacitance limit at ss, unmet | B2, 1db91dc |
 | coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | B1, 1c3555f |
 | mutants | 26 of 30, 14 of 20 in control | passed (93% and 80%); survivors 6, 18, 95, 105, 106, 111, see doc/verification.rst | B1, 1c3555f |
 
