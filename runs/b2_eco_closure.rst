@@ -259,7 +259,11 @@ Open after B2
   it for the setup miss. Its check also counted no slew or capacitance
   misses, so the diodes of the antenna rounds went unrepaired. After B2 the
   check counts them and the repair step runs repair_design in both modes
-  (commit 7a003fe, not yet through a run).
+  (commit 7a003fe, not yet through a run). That check step alone, run in
+  functional mode on B2's shift-mode ECO result and the stage's own
+  extraction of it, wrote ``-0.0470 0.0532 265 4`` (setup, hold, pins over
+  the slew and the capacitance limit): the counts that sign-off gave, so the
+  stage would have gone on to a second round.
 * The worst setup path is a control register of the score chain that fans
   out through eight buf_16 across the die; repair keeps it near zero but
   each route moves it by 0.1 ns or so.
