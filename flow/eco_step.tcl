@@ -53,11 +53,15 @@ switch $step {
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
         # Both modes repair slew and capacitance, since the antenna rounds
         # of either can load a net with diodes (run B2: 265 pins over the
-        # slew limit after the functional ECO's rounds).
+        # slew limit after the functional ECO's rounds, worst 1.573 ns
+        # against 1.5 on a net that took nine diodes). The margins leave room
+        # for those diodes, as at the global route. The setup margin covers
+        # what the routes and antenna rounds after the repair take: B2's
+        # first round left +0.09 ns and ended at -0.049 ns.
         eco_edit {
-            repair_design
+            repair_design -slew_margin 25 -cap_margin 25
             if {$mode eq "func"} {
-                repair_timing -setup -setup_margin 0.02 -repair_tns 100
+                repair_timing -setup -setup_margin 0.15 -repair_tns 100
             }
             repair_timing -hold -hold_margin 0.05
         } "" 0
