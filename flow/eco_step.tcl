@@ -15,11 +15,26 @@ source flow/route_eco.tcl
 set step $::env(ECO_STEP)
 set mode $::env(ECO_MODE)
 
-proc open_timed {} {
+# Nets that a repair makes or changes have no extracted parasitics. Without
+# an estimate the resizer timed them with no wire at all (EST-0027): run
+# B3's first functional round, which the repair put at +0.09 ns, came out
+# of extraction at -0.44 ns. With estimate set, every net first gets a
+# placement estimate and the SPEF then replaces it on the nets that it
+# names, so that only the nets that the repair touches are estimated. The
+# wire is met1's resistance and capacitance in the platform's setRC.tcl,
+# scaled by 1.4: on B3's first-round database the long nets of the worst
+# path were routed 1.2 to 1.75 times their bounding box, mostly on met1 and
+# met2, and at 1.4 the estimate still put that path 0.8 ns better than
+# extraction did (+0.36 against -0.44 ns).
+proc open_timed {{estimate 0}} {
     global mode func_sdc shift_sdc
     set ::clock_tree_built 1
     open_stage $::env(ECO_DB) [dict get [list func $func_sdc shift $shift_sdc] $mode]
     set_propagated_clock [all_clocks]
+    if {$estimate} {
+        set_wire_rc -signal -resistance [expr {8.929e-04 * 1.4}] -capacitance [expr {1.72375e-04 * 1.4}]
+        estimate_parasitics -placement
+    }
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(ECO_STEM)_$corner.spef
     }
@@ -49,7 +64,7 @@ switch $step {
         close $channel
     }
     repair {
-        open_timed
+        open_timed 1
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
         # Both modes repair slew and capacitance, since the antenna rounds
         # of either can load a net with diodes (run B2: 265 pins over the
