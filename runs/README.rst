@@ -178,3 +178,12 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 708,516 (cells, no fill)
      - b2_eco_closure.rst
+   * - B3
+     - ECO with slew, capacitance and setup margins; stopped after the functional ECO
+     - -0.296 (ECO's extraction)
+     - 
+     - +0.052 (func, ss)
+     - 0
+     - 0 router violations
+     - 
+     - b3_eco_estimate.rst
