@@ -147,9 +147,22 @@ B3's starting database (the detailed route) the new repair step expected
 of 77.7 um (a trial of the step alone, not routed).
 
 What stays open: the nets on this path run on met1 and met2 for much of
-their length, and the global route put them there. A global route that
-weighs resistance (``global_route -resistance_aware``) or a duplicated
-stage register would attack the cause; neither has been tried.
+their length, and the global route put them there, with met3 and met4 11%
+and 6% used. A trial of the global-route stage with
+``global_route -resistance_aware`` on the same database (a script outside
+the flow, stopped after the route's report) moved almost nothing up:
+
+::
+
+    Layer   stage as committed   resistance-aware
+    met1    177949  21.87%       177310  21.79%
+    met2    152930  18.42%       152286  18.35%
+    met3     79224  11.16%        79857  11.25%
+    met4     25593   5.71%        25991   5.79%
+    worst slack max -3.20 (before repair)  -3.50
+
+Larger reservations on met1 and met2 alone, or a duplicated stage
+register, are left to try.
 
 Layout
 ------
