@@ -187,3 +187,12 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations
      - 
      - b3_eco_estimate.rst
+   * - B4
+     - every stage from an empty folder to the functional ECO, new wires estimated in the ECO repair
+     - -0.513 (ECO's extraction, round 1)
+     - 
+     - +0.053 (func, ss)
+     - 0
+     - 0 router violations
+     - 
+     - b4_fresh_folder.rst

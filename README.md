@@ -23,9 +23,18 @@ with diodes after its last repair. Hold in both modes at all three corners
 (worst +0.051 ns), antennas (0 nets), routing, DRC, LVS, IR drop, clocks,
 crossings, function, coverage, mutants, equivalence and the register
 comparison with the RTL pass, as do the own checks: insertion and skew,
-floorplan and scan chains, scan shift, four-state reset run and views. The
-ECO stage now counts slew and capacitance misses and repairs them in both
-modes (commit 7a003fe), which has not yet been through a run.
+floorplan and scan chains, scan shift, four-state reset run and views.
+
+Since B2 the ECO stage counts slew and capacitance misses and repairs them
+with margins in both modes, and times the nets that its repair touches on
+an estimate. Runs B3 and B4 (runs/b3_eco_estimate.rst,
+runs/b4_fresh_folder.rst; B4 from an empty folder, whose netlist and
+detailed route came out byte for byte the cached ones) cleared the slew and
+capacitance misses, but their functional ECO ended each round 0.30 to
+0.51 ns short of setup, where B2 had been 0.049 ns short: every route of
+several hundred changed nets slows the register tree of one score-chain
+stage register, a serial chain of buf_16 across the die on met1 and met2.
+Neither run reached the GDS or a sign-off, so B2's figures below stand.
 
 **RTL freeze.** The RTL is frozen at commit 5d1f74b. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
