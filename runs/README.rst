@@ -188,8 +188,8 @@ corner with ideal clocks until a clock tree exists.
      - 
      - b3_eco_estimate.rst
    * - B4
-     - every stage from an empty folder to the functional ECO, new wires estimated in the ECO repair
-     - -0.513 (ECO's extraction, round 1)
+     - every stage from an empty folder to the functional ECO, new wires estimated in the ECO repair; stopped in the shift-mode ECO
+     - -0.105 (ECO's extraction, round 2)
      - 
      - +0.053 (func, ss)
      - 0

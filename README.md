@@ -30,11 +30,12 @@ with margins in both modes, and times the nets that its repair touches on
 an estimate. Runs B3 and B4 (runs/b3_eco_estimate.rst,
 runs/b4_fresh_folder.rst; B4 from an empty folder, whose netlist and
 detailed route came out byte for byte the cached ones) cleared the slew and
-capacitance misses, but their functional ECO ended each round 0.30 to
-0.51 ns short of setup, where B2 had been 0.049 ns short: every route of
-several hundred changed nets slows the register tree of one score-chain
-stage register, a serial chain of buf_16 across the die on met1 and met2.
-Neither run reached the GDS or a sign-off, so B2's figures below stand.
+capacitance misses, but their functional ECO ended 0.296 and 0.105 ns
+short of setup after two rounds, where B2 had been 0.049 ns short: each
+route of the changed nets slows the register tree of one score-chain stage
+register, a serial chain of buf_16 across the die, whose rerouted nets the
+ECO's incremental global route sends down to met1 and met2. Neither run
+reached the GDS or a sign-off, so B2's figures below stand.
 
 **RTL freeze.** The RTL is frozen at commit 5d1f74b. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
