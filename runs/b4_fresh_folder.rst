@@ -51,8 +51,9 @@ b3_eco_estimate.rst).
        buffers; setup: 20 endpoints, 3 buffers, 4 resized, 1 pin swap
      - +0.164 ns
      - 13.6 um
-     - 64 nets, 0 violations; antenna rounds 1 -> 1 -> 0 pins (a scan
-       input's net on met1, 10 diodes)
+     - 64 nets, 0 violations; antenna rounds 1 -> 1 -> 0 pins (an SRAM
+       address net that also feeds a scan input, met1 side area; 10
+       diodes)
      - -0.105 ns
 
 The estimate cut the largest move from 223.6 um (B3) to 77.7 um, and the
@@ -69,8 +70,8 @@ round, and hold stayed at +0.053 ns:
     eco: func mode still missed after 2 rounds
 
 The shift-mode ECO then started from that result and found hold at
--0.323 ns at ss (B2: -0.326 ns), as before its repair; the session ended
-during its first round.
+-0.323 ns at ss (B2: -0.326 ns), as before its repair; the run was
+stopped during that stage's first round, at the end of the session's time.
 
 The worst path after round 1 is the same register tree as in B1 to B3,
 from ``u_score_chain.stage_q[8]`` through a chain of buf_16 across the die;
