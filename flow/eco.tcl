@@ -2,7 +2,8 @@ source flow/settings.tcl
 
 # The ECO runs once for each mode, functional first, because the two modes'
 # constraints can't be loaded in one session. Shift mode repairs hold only.
-# A round repairs on the extracted wires, routes what it changed, routes the
+# A round repairs on the extracted wires, lifts the long changed nets to
+# met3 and met4 (flow/route_eco.tcl), routes what it changed, routes the
 # result again until the router leaves no violation, repairs antennas, and
 # extracts and times the result; a second round runs only if that still
 # misses. Each step runs in an OpenROAD session of its own
@@ -15,6 +16,7 @@ set mode $::env(ECO_MODE)
 set start [dict get {func 9_droute shift 10_eco} $mode]
 set result [dict get {func 10_eco shift 10_eco_shift} $mode]
 set repaired $db_dir/${result}_repaired.odb
+set lifted $db_dir/${result}_lifted.odb
 set routed $db_dir/${result}_routed.odb
 set cleaned $db_dir/${result}_clean.odb
 set report $db_dir/${result}_drc.rpt
@@ -58,7 +60,8 @@ while {!$met && $round < 2} {
     incr round
     puts "eco: round $round"
     step repair [list ECO_DB $db ECO_STEM $stem ECO_OUT $repaired]
-    step route [list ECO_DB $repaired ECO_OUT $routed ECO_REPORT $report]
+    step lift [list ECO_DB $repaired ECO_OUT $lifted]
+    step route [list ECO_DB $lifted ECO_OUT $routed ECO_REPORT $report]
     step clean [list ECO_DB $routed ECO_OUT $cleaned ECO_REPORT $report]
     set db $cleaned
     set stem $db_dir/$result
@@ -72,5 +75,5 @@ if {$round == 0} {
 # The result takes its name only now, so that a failed step leaves the
 # databases before it in place rather than to make's clean-up.
 file rename -force $cleaned $db_dir/$result.odb
-file delete $repaired $routed
+file delete $repaired $lifted $routed
 puts "eco: $mode mode [expr {$met ? {met} : {still missed}}] after $round rounds"

@@ -8,6 +8,8 @@ source flow/route_eco.tcl
 #           pins over the slew and capacitance limits) to ECO_STATUS
 #   repair  repairs ECO_DB on those parasitics and saves ECO_OUT, with the
 #           changed nets unrouted
+#   lift    gives the changed long nets of ECO_DB a global route on met3
+#           and met4 and saves ECO_OUT
 #   route   routes the nets of ECO_DB that have no wires and saves ECO_OUT,
 #           violations and all
 #   clean   routes ECO_DB again until the router leaves no violation, runs
@@ -25,7 +27,9 @@ set mode $::env(ECO_MODE)
 # scaled by 1.4: on B3's first-round database the long nets of the worst
 # path were routed 1.2 to 1.75 times their bounding box, mostly on met1 and
 # met2, and at 1.4 the estimate still put that path 0.8 ns better than
-# extraction did (+0.36 against -0.44 ns).
+# extraction did (+0.36 against -0.44 ns). Since the lift step puts the
+# long changed nets on met3 and met4, the met1 figure errs on the slow side
+# for them.
 proc open_timed {{estimate 0}} {
     global mode func_sdc shift_sdc
     set ::clock_tree_built 1
@@ -80,6 +84,11 @@ switch $step {
             }
             repair_timing -hold -hold_margin 0.05
         } "" 0
+        write_db $::env(ECO_OUT)
+    }
+    lift {
+        open_stage $::env(ECO_DB)
+        lift_long_nets 100
         write_db $::env(ECO_OUT)
     }
     route {
