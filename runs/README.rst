@@ -196,3 +196,12 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations
      - 
      - b4_fresh_folder.rst
+   * - B5
+     - ECO's changed long nets on met3 and met4; GDS and full sign-off: SIGNOFF PASS
+     - +0.051 (sign-off)
+     - 0
+     - +0.051 (shift, ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 709,812 (cells, no fill)
+     - b5_eco_lift.rst

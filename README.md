@@ -7,35 +7,33 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after routing, run B2](runs/images/b2_final.png)
+![acq after routing, run B5](runs/images/b5_final.png)
 
 The picture shows the SRAM columns (blue) and the standard cells (red) of
-the final database of run B2 (runs/b2_eco_closure.rst).
+the final database of run B5 (runs/b5_eco_lift.rst).
 
-**Status: not signed off.** `make signoff` ran every stage after the
-detailed route, the whole sign-off run and the project's own checks (run
-B2, flow of commit 1db91dc, with the functional ECO's last steps run by
-hand from its saved route, as runs/b2_eco_closure.rst tells). SIGNOFF FAIL,
-27 checks passing, with these misses, each now in signoff/pending: setup at
-ss by 0.049 ns at one endpoint, and 265 pins over the slew limit and 4 over
-the capacitance limit at ss, on nets that the ECO's antenna rounds loaded
-with diodes after its last repair. Hold in both modes at all three corners
-(worst +0.051 ns), antennas (0 nets), routing, DRC, LVS, IR drop, clocks,
+**Status: SIGNOFF PASS** (run B5, flow of commit f41c99d): `signoff run
+signoff/acq.toml` in full, both modes (`func`, `shift`), all three corners,
+29 checks passing, none failing, signoff/pending empty. Setup at ss is met
+by 0.051 ns, hold by 0.051 ns (shift mode, ff); no pin is over the slew or
+capacitance limit; antennas, routing, DRC, LVS, IR drop, clocks,
 crossings, function, coverage, mutants, equivalence and the register
-comparison with the RTL pass, as do the own checks: insertion and skew,
-floorplan and scan chains, scan shift, four-state reset run and views.
+comparison with the RTL pass. The project's own checks in the same
+`make signoff` pass: insertion and skew, offsets and hold buffers,
+floorplan and scan chains, scan shift through all eight chains of the
+final netlist, the four-state reset run, and the views. Stages 1 to 9 of
+that database were built by `make` from an empty folder (run B4,
+runs/b4_fresh_folder.rst), and `make gds` and `make signoff` made the rest
+(run B5). Two targets are met only up to their limits: clk_core insertion
+delay 3.417 ns (target 3.2, limit 3.5) and skew among flops 0.520 ns
+(target 0.3, limit 0.6); the sign-off command does not judge these
+targets.
 
-Since B2 the ECO stage counts slew and capacitance misses and repairs them
-with margins in both modes, and times the nets that its repair touches on
-an estimate. Runs B3 and B4 (runs/b3_eco_estimate.rst,
-runs/b4_fresh_folder.rst; B4 from an empty folder, whose netlist and
-detailed route came out byte for byte the cached ones) cleared the slew and
-capacitance misses, but their functional ECO ended 0.296 and 0.105 ns
-short of setup after two rounds, where B2 had been 0.049 ns short: each
-route of the changed nets slows the register tree of one score-chain stage
-register, a serial chain of buf_16 across the die, whose rerouted nets the
-ECO's incremental global route sends down to met1 and met2. Neither run
-reached the GDS or a sign-off, so B2's figures below stand.
+What closed setup: on a routed database the global router counts no
+routed net, so the ECO's incremental route had laid the changed long nets
+on met1 and met2 and lost 0.5 to 0.7 ns a round (runs B3, B4). The ECO now
+routes every changed net of 100 um or more on met3 and met4 (runs,
+b5_eco_lift.rst).
 
 **RTL freeze.** The RTL is frozen at commit 5d1f74b. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
@@ -57,21 +55,21 @@ settings, and gives B1's floorplan and scan chains unchanged.
 | sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, B1, 1c3555f |
 | alarm latency | at most 20 cycles | 14 cycles | bench, B1, 1c3555f |
 | report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, B1, 1c3555f |
-| size | about 36,000 instances (ceiling 72,000) | 75,504 cells at synthesis, 73,698 without buffers and ties | B2, 1db91dc |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | -0.049 ns at one endpoint, unmet | B2, 1db91dc |
-| hold at ss, tt and ff | slack >= 0 | +0.19, +0.11, +0.051 ns, worst of both modes | B2, 1db91dc |
-| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.417 ns (an SRAM clock pin; flops at most 3.288 ns), sign-off parasitics; target unmet | B2, 1db91dc |
-| skew | at most 0.6 ns (target 0.3) | 0.532 ns among clk_core flops in functional mode, SRAM clock pins 2.959 to 3.417 ns (own check); the sign-off command's figure clock_skew_ns is 0.765 ns; target unmet | B2, 1db91dc |
-| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | B2, 1db91dc |
-| hold buffers | at most 8% of cell area | 0.23% | B2, 1db91dc |
-| static IR drop | at most 3% per rail | 0.05% (0.9 mV), fed over the met5 pins, 144.6 mW on the workload, an estimate | B2, 1db91dc |
-| router violations | none | 0 | B2, 1db91dc |
-| LVS | clean | passed (SRAMs as black boxes) | B2, 1db91dc |
-| DRC | clean | passed (SRAM insides and density not checked) | B2, 1db91dc |
-| antennas | clean | 0 nets | B2, 1db91dc |
-| slew and capacitance | within the limits | 265 pins over the slew limit (worst 1.573 ns against 1.5) and 4 over the capacitance limit at ss, unmet | B2, 1db91dc |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | B1, 1c3555f |
-| mutants | 26 of 30, 14 of 20 in control | passed (93% and 80%); survivors 6, 18, 95, 105, 106, 111, see doc/verification.rst | B1, 1c3555f |
+| size | about 36,000 instances (ceiling 72,000) | 75,504 cells at synthesis, 73,698 without buffers and ties | B5, f41c99d |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.051 ns | B5, f41c99d |
+| hold at ss, tt and ff | slack >= 0 | +0.190, +0.107, +0.051 ns, worst of both modes | B5, f41c99d |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.417 ns (an SRAM clock pin; flops at most 3.298 ns), sign-off parasitics; target unmet | B5, f41c99d |
+| skew | at most 0.6 ns (target 0.3) | 0.520 ns among clk_core flops in functional mode, SRAM clock pins 2.969 to 3.417 ns (own check); the sign-off command's figure clock_skew_ns is 0.775 ns; target unmet | B5, f41c99d |
+| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | B5, f41c99d |
+| hold buffers | at most 8% of cell area | 0.23% | B5, f41c99d |
+| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% on VSS, fed over the met5 pins, 144.7 mW on the workload, an estimate | B5, f41c99d |
+| router violations | none | 0 | B5, f41c99d |
+| LVS | clean | passed (SRAMs as black boxes) | B5, f41c99d |
+| DRC | clean | passed (SRAM insides and density not checked) | B5, f41c99d |
+| antennas | clean | 0 nets | B5, f41c99d |
+| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 1.067 ns against 1.5, an SRAM address pin at ss) | B5, f41c99d |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | B5, f41c99d |
+| mutants | 26 of 30, 14 of 20 in control | passed (93% and 80%); survivors 6, 18, 95, 105, 106, 111, see doc/verification.rst | B5, f41c99d |
 
 Figures that involve the SRAMs rest on their typical-only timing view and
 are estimates.
@@ -116,7 +114,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make global`, `stitch`, `repair`, `place` | build/acq/4_global.odb, 4_stitched.odb, 5_repair.odb, 6_placed.odb |
 | `make cts`, `hold` | 7_cts.odb (clock trees, repair), 7_hold.odb (hold repair in shift mode) |
 | `make groute`, `droute` | 8_groute.odb (with repair and antennas), 9_droute.odb |
-| `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode; each routes until the router leaves no violation, repairs antennas and extracts again |
+| `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode; each puts the changed nets of 100 um or more on met3 and met4, routes until the router leaves no violation, repairs antennas and extracts again |
 | `make final`, `gds` | 11_final.odb and .def (fill), 11_final.gds (KLayout) |
 | `make views` | the hand-off set in build/acq/views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every stage, the whole sign-off run and the project's own checks below |
