@@ -157,19 +157,19 @@ proc eco_edit {edits report {route 1}} {
 # On a routed database the global router routes only the nets without wires
 # and counts none of the others: run on the detailed route of run B4 with no
 # net changed, it reported "Routed nets: 0" and 0% use on every layer. On
-# that empty grid the edit's incremental route put the changed nets where
-# they need the fewest vias, on met1 and met2, whose wires have 5.7 times
-# the resistance of met3's and met4's a micron (platform setRC.tcl): in run
-# B4's first round the net of _067093_ went from 366/536/384/522 um on
-# met1/met2/met3/met4 to 715/1,066/0/0 um, and the worst path lost 0.68 ns
-# to the route. The full global route of stage 8 leaves met3 and met4 at
-# 11% and 6% use. So a changed net whose pins span min_length um or more
-# (half the perimeter of their box) gets a global route of its own on met3
-# and met4, its pins reached by vias. Below 100 um a met1 wire has under
-# 90 ohm, small beside a driving cell's output resistance, and the shorter
-# nets keep the guides of the incremental route: for this route they are
-# marked special, which the global router passes over. Changed nets are
-# those of two or more pins without wires.
+# that empty grid the edit's incremental route put the changed long nets
+# largely on met1 and met2, whose wires have 5.7 times the resistance of
+# met3's and met4's a micron (platform setRC.tcl): in run B4's first round
+# the net of _067093_ went from 366/536/384/522 um on met1/met2/met3/met4 to
+# 715/1,066/0/0 um, and the worst path lost 0.68 ns to the route. The full
+# global route of stage 8 leaves met3 and met4 at 11% and 6% use. So a
+# changed net whose pins span min_length um or more (half the perimeter of
+# their box) gets a global route of its own on met3 and met4, its pins
+# reached by vias. The bound of 100 um keeps a met1 wire under 90 ohm;
+# shorter nets were not tried on met3 and met4. They keep the
+# guides of the incremental route: for this route they are marked special,
+# which the global router passes over. Changed nets are those of two or
+# more pins without wires.
 proc lift_long_nets {min_length} {
     global clock_layers
     set block [ord::get_db_block]

@@ -25,15 +25,38 @@ printed:
     [INFO GRT-0014] Routed nets: 0
 
 The ECO's incremental route of the changed nets therefore ran on an empty
-grid, where its layer assignment takes the layers with the fewest vias:
-met1 and met2, whose wires have 5.7 times the resistance of met3's and
-met4's a micron in the platform's figures. Loading the stage-8 guides of
-every net (``read_guides`` on a file written from the database's guides)
-changed none of the incremental route's guides, and neither had the layer
-reservations (runs, b4_fresh_folder.rst). A full global route of the
-repaired netlist with every wire removed (a trial) put some of the worst
-tree's nets back on met3 and met4 and others lower than before, so the
-router's own choice was not kept either.
+grid, and there it put the long ones largely on met1 and met2, whose wires
+have 5.7 times the resistance of met3's and met4's a micron in the
+platform's figures. That an uncongested layer assignment prefers the
+layers nearest the pins is this record's reading of the result; the
+router's source was not read. In a trial, loading the stage-8 guides of
+every net first (``read_guides`` on a file written from the database's
+guides) changed none of the incremental route's guides, and neither had
+the layer reservations (runs, b4_fresh_folder.rst). In another, a full
+global route of the repaired netlist with every wire removed put some of
+the worst tree's nets back on met3 and met4 and others lower than the
+incremental route had (met1 / met2 / met3 / met4, um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Incremental route in the ECO
+     - Full global route, wires removed
+   * - _005755_
+     - 462 / 925 / 35 / 186
+     - 0 / 41 / 421 / 1,021
+   * - _006604_
+     - 518 / 1,076 / 393 / 62
+     - 242 / 497 / 607 / 580
+   * - _006603_
+     - 48 / 566 / 545 / 0
+     - 255 / 573 / 248 / 0
+   * - _030979_
+     - 242 / 407 / 262 / 145
+     - 248 / 531 / 248 / 0
+
+so the router's own layer choice was not kept either.
 
 Fix
 ---
@@ -247,3 +270,8 @@ What the run shows
   chain of buffers.
 * Targets within their limits but not met: insertion 3.417 ns (target
   3.2, limit 3.5) and skew 0.520 ns among flops (target 0.3, limit 0.6).
+
+After the run, the comment above ``lift_long_nets`` was reworded so that
+it states only what the runs showed; the code is commit f41c99d's. Since
+a stage reruns when its inputs' content changes, the next ``make`` in this
+folder runs the ECO stages again.
