@@ -221,8 +221,7 @@ The report stream uses valid and ready. A record is transferred on a rising
 edge at which both ``ctl_report_valid`` and ``ctl_report_ready`` are high.
 While ``ctl_report_valid`` is high and ``ctl_report_ready`` is low, the
 record holds. Records leave in the order in which they were queued, and none
-is ever dropped. ``fe_corr_valid`` pulses in the cycle after the lock record
-is queued, whatever the queue holds.
+is ever dropped.
 
 Latencies, measured with an empty queue:
 
@@ -279,6 +278,14 @@ Correction output
 With each lock, ``fe_corr_freq`` and ``fe_corr_timing`` are loaded and
 ``fe_corr_valid`` is high for exactly one cycle. The values hold until the
 next lock.
+
+``fe_corr_valid`` is high in the cycle in which the lock record joins the
+report queue. When no other record is queued, this is also the first cycle in
+which the lock record is offered, so the pulse and the rise of
+``ctl_report_valid`` with the lock record fall in the same cycle. When earlier
+records are still queued, the pulse comes first and the lock record is
+offered once they have been taken. ``ctl_report_valid`` stays high in
+between.
 
 * ``fe_corr_timing`` is the timing index of the lock record, which is the
   sample index of the last sample of the synchronization field.

@@ -18,6 +18,29 @@ the one sent, and the bin must lie within one bin of the true offset (two at
 ring byte's pass-through, and the latency bounds are checked too. A watchdog
 ends a run that hangs.
 
+The correction pulse is checked at the ports in every run, against the lock
+record it belongs to:
+
+* A lock record offered by an empty queue (``ctl_report_valid`` low in the
+  cycle before) must be offered in the cycle of its ``fe_corr_valid`` pulse.
+* A lock record offered behind other records must come after its pulse, with
+  ``ctl_report_valid`` high in every cycle from the pulse to the record.
+* ``fe_corr_timing`` must equal the record's timing index, and
+  ``fe_corr_freq`` the step that the interface gives for the record's bin.
+* No lock record may be offered without a pulse before it, and no pulse may
+  be left without a lock record at the end of a run. A core reset drops the
+  pulses whose records it clears.
+
+With the expected lead set to one cycle instead of zero, the ``workload``
+run failed on each of its locks, for example::
+
+   ERROR [cycle 16281] lock record 2405acf0 (lock f=2 k=1 h+1=1 timing=2767
+   reason=0) offered by an empty queue in cycle 16281, fe_corr_valid in cycle
+   16281 (expected 16280)
+
+The ``backpressure`` run still passed then, because its lock records wait
+behind their alarm records and take the second rule.
+
 Thresholds
 ----------
 
@@ -146,8 +169,9 @@ Known gaps
 * The counter of ignored alarms can only be checked within a range near the
   end of a search, because the block's search length is not fixed by the
   specification.
-* The exact cycle of ``fe_corr_valid`` against the lock record is not
-  checked, only one pulse per lock and its values.
+* Behind other records, the pulse is checked only to come before its lock
+  record, not at the exact cycle in which the record joins the queue, which
+  the ports do not show.
 * The four-state run (below) sees 400 cycles after reset. No alarm or lock
   happens in that time, so the search, the decoder and the correction
   outputs are checked only at their reset values.

@@ -418,6 +418,45 @@ module acq_tb;
   longint core_release_cycle = -1;
   bit monitor_on = 1'b0;
 
+  // CORRECTION PULSE AGAINST THE LOCK RECORD
+  // The pulse comes in the cycle in which the lock record joins the report
+  // queue. An empty queue offers the record in that same cycle, and a queue
+  // that holds earlier records stays valid until the lock record follows them.
+  localparam int CORRECTION_LEAD = 0;        // cycles from the pulse to the record offered by an empty queue
+
+  typedef struct {
+    longint cycle;
+    logic [15:0] freq;
+    logic [11:0] timing;
+  } correction_t;
+
+  correction_t corrections [$];
+
+  task automatic check_correction(bit offered, bit rise);
+    correction_t pulse;
+    if (fe_corr_valid) begin
+      pulse.cycle = cycle;
+      pulse.freq = fe_corr_freq;
+      pulse.timing = fe_corr_timing;
+      corrections.push_back(pulse);
+    end
+    if (corrections.size() > 0 && !ctl_report_valid)
+      fail($sformatf("report queue empty after the fe_corr_valid pulse of cycle %0d and before its lock record",
+                     corrections[0].cycle));
+    if (!offered || ctl_report_data[31:28] != RECORD_LOCK) return;
+    if (corrections.size() == 0) begin
+      fail($sformatf("lock record %s offered before its fe_corr_valid pulse", describe(ctl_report_data)));
+      return;
+    end
+    pulse = corrections.pop_front();
+    if (rise && cycle != pulse.cycle + CORRECTION_LEAD)
+      fail($sformatf("lock record %s offered by an empty queue in cycle %0d, fe_corr_valid in cycle %0d (expected %0d)",
+                     describe(ctl_report_data), cycle, pulse.cycle, cycle - CORRECTION_LEAD));
+    if (pulse.timing !== ctl_report_data[15:4] || pulse.freq !== 16'(correction_frequency(int'(ctl_report_data[24:18]))))
+      fail($sformatf("fe_corr freq %0d timing %0d in cycle %0d do not match lock record %s", $signed(pulse.freq),
+                     pulse.timing, pulse.cycle, describe(ctl_report_data)));
+  endtask
+
   always @(posedge clk_core) begin : core_monitor
     bit reset_before;
     cycle++;
@@ -447,6 +486,7 @@ module acq_tb;
         if (!fe_corr_valid && cycle > core_release_cycle + 2 &&
             (fe_corr_freq !== previous_freq || fe_corr_timing !== previous_timing))
           fail("fe_corr_freq or fe_corr_timing changed without fe_corr_valid");
+        check_correction(ctl_report_valid && (!previous_valid || previous_ready), !previous_valid);
         if (fe_corr_valid) begin
           automatic item_t item = new_item(ITEM_PULSE, cycle);
           item.data = {4'd0, fe_corr_freq, fe_corr_timing};
@@ -465,7 +505,10 @@ module acq_tb;
         end
       end
     end
-    if (core_sync_previous && !core_sync) timeline.push_back(new_item(ITEM_CORE_RESET, cycle));
+    if (core_sync_previous && !core_sync) begin
+      timeline.push_back(new_item(ITEM_CORE_RESET, cycle));
+      corrections.delete();
+    end
     if (!core_sync_previous && core_sync) begin
       timeline.push_back(new_item(ITEM_CORE_RELEASE, cycle));
       core_release_cycle = cycle;
@@ -1592,6 +1635,8 @@ module acq_tb;
     foreach (model.records[r]) fail($sformatf("expected record %s never offered", describe(model.records[r].data)));
     foreach (got_records[r]) fail($sformatf("record %s has no counterpart in the model", describe(got_records[r].data)));
     if (pending_pulses.size() > 0) fail($sformatf("%0d locks without an fe_corr_valid pulse", pending_pulses.size()));
+    foreach (corrections[c])
+      fail($sformatf("fe_corr_valid pulse of cycle %0d without a lock record offered", corrections[c].cycle));
     foreach (must_lock[f]) begin
       if (must_lock[f] && !frame_found[f])
         fail($sformatf("frame %0d (field end at stream position %0d, %.1f dB, offset %.4f) never locked", f,
