@@ -100,3 +100,7 @@ max = 20
 [[goal]]
 figure = "bench_max_report_latency_cycles"
 max = 3000
+
+[[goal]]
+figure = "die_area_um2"            # outline frozen at RTL freeze: 46% start utilization, 1.3:1
+max = 6275000                      # die 2,851.54 x 2,200.48 um
