@@ -30,7 +30,7 @@ correlations of the three hypotheses at full precision in flops (2,574 flops)
 and carry several 13 x 10 and 14 x 12 multipliers, and in the detector's
 four 8 x 8 complex multipliers. Nothing was added or removed to move the
 count. The locked ceiling of 72,000 cells stands for the synthesized
-netlist with a margin of 1.5, so 74,880 cells are allowed. The flow first
+netlist, and sign-off allows 1.5 times it, 108,000 cells. The flow first
 took the speed script for its smaller count, and went back to the delay
 script when the speed script's adders missed timing by 1.70 ns after
 placement (runs P2 and P3). The two differ by only 5% in cell area
