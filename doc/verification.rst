@@ -134,7 +134,17 @@ reading the RTL and on every run passing with the mutant applied.
        release is treated differently, and the core still holds the ring's
        full copy within the 16 ring_clk cycles that the interface allows.
        Only the moment of the ``STATUS`` [3] snapshot moves, which the
-       interface leaves open.
+       interface leaves open. A port test fits a run's time (one short core
+       reset after a ring write, a few microseconds), but the ports do not
+       show when to place it. The write's toggle must reach the core in the
+       second cycle after the internal release, and no port shows the
+       toggle. Even then only the second snapshot after the release (26
+       cycles later) differs, and only when the unmutated reload, which
+       crosses both clock domains twice, ends after that snapshot. By the
+       synchronizer depths it ends within about two cycles of it, on either
+       side depending on the clock phase, so a check would need a cycle
+       model of both crossings. This case was worked out from the RTL and
+       not simulated.
    * - 95
      - ``even_sample_q`` loaded in idle cycles as well
      - Equivalent. The window and the sample index change on the same edge,
@@ -169,9 +179,9 @@ Known gaps
 * The counter of ignored alarms can only be checked within a range near the
   end of a search, because the block's search length is not fixed by the
   specification.
-* Behind other records, the pulse is checked only to come before its lock
-  record, not at the exact cycle in which the record joins the queue, which
-  the ports do not show.
+* Behind other records, the ``fe_corr_valid`` pulse is checked only to come
+  before its lock record, not at the cycle in which the record joins the
+  queue, which the ports do not show.
 * The four-state run (below) sees 400 cycles after reset. No alarm or lock
   happens in that time, so the search, the decoder and the correction
   outputs are checked only at their reset values.
