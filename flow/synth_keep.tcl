@@ -10,3 +10,10 @@ yosys proc
 set controls {w:*g_engine*.tap_*_q w:*g_engine*.negate_count_*_q %u %ci1 t:$dff %i}
 setattr -set keep 1 {*}$controls
 select -assert-min 20 {*}$controls
+
+# The score chain's slot timing has one copy for each macro and its lane, for
+# the same reason (run B5: its one stage_q[8] reached the lane sums of four
+# macros through a chain of buf_16 and buf_12, arrival 13.3 ns at ss).
+set stages {acq_score_chain*/w:stage_q %ci1 t:$adff t:$aldff %u %i}
+setattr -set keep 1 {*}$stages
+select -assert-count 4 {*}$stages

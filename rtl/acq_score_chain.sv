@@ -15,15 +15,11 @@ module acq_score_chain (
   // sum is S_15, which is not stored. Word s of SCm holds S_(4m + s).
 
   // SLOT TIMING
-  // stage_q[j] is high in cycle j of a sample, counted from the cycle in
-  // which its valid was at the port.
-  logic [11:3] stage_q;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      stage_q <= '0;
-    else
-      stage_q <= {stage_q[10:3], sample_accept};
+  // stage_q[m][j] is high in cycle j of a sample, counted from the cycle in
+  // which its valid was at the port. Each macro and its lane have their own
+  // copy, which synthesis keeps, because one shared register drove the lane
+  // sums of all four macros along the east column through a chain of buffers.
+  logic [3:0][11:3] stage_q;
 
   // MACROS
   // Reads in cycles 6 to 9 return S_(k-1)(n - 112) in cycle 8 + step of the
@@ -53,13 +49,19 @@ module acq_score_chain (
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
+        stage_q[macro] <= '0;
+      else
+        stage_q[macro] <= {stage_q[macro][10:3], sample_accept};
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
         read_enable_q <= 1'b0;
       else
-        read_enable_q <= |(stage_q[8:5] & READ_USED[macro]);
+        read_enable_q <= |(stage_q[macro][8:5] & READ_USED[macro]);
 
     always_ff @(posedge clk)
       for (int step = 0; step < 4; step++)
-        if (stage_q[5 + step]) begin
+        if (stage_q[macro][5 + step]) begin
           read_address_q[1:0] <= READ_WORD[macro][step];
           if (step == 0)
             read_address_q[8:2] <= sample_row;
@@ -67,11 +69,11 @@ module acq_score_chain (
 
     // SC3 has no word for S_15, so its writes start one cycle later.
     if (macro == 3) begin : g_short
-      assign write_start = stage_q[9];
-      assign write_next = |stage_q[11:10];
+      assign write_start = stage_q[macro][9];
+      assign write_next = |stage_q[macro][11:10];
     end else begin : g_full
-      assign write_start = stage_q[8];
-      assign write_next = |stage_q[11:9];
+      assign write_start = stage_q[macro][8];
+      assign write_next = |stage_q[macro][11:9];
     end
 
     always_ff @(posedge clk or negedge rst_n)
@@ -106,7 +108,7 @@ module acq_score_chain (
   logic [31:0] stage_11_q;
 
   always_ff @(posedge clk)
-    if (stage_q[8])
+    if (stage_q[3][8])
       stage_11_q <= read_q[2];
 
   // LANE SUMS
@@ -116,14 +118,14 @@ module acq_score_chain (
     logic [31:0] previous;
 
     always_comb begin
-      if (stage_q[8]) begin
+      if (stage_q[lane][8]) begin
         if (lane == 0)
           previous = '0;
         else if (lane == 3)
           previous = read_q[3];
         else
           previous = read_q[lane - 1];
-      end else if (lane == 3 && stage_q[9]) begin
+      end else if (lane == 3 && stage_q[lane][9]) begin
         previous = stage_11_q;
       end else begin
         previous = read_q[lane];
@@ -167,8 +169,8 @@ module acq_score_chain (
       score <= '0;
       score_index <= 12'hfff;
     end else begin
-      score_valid <= stage_q[10];
-      if (stage_q[10]) begin
+      score_valid <= stage_q[3][10];
+      if (stage_q[3][10]) begin
         score <= magnitude;
         score_index <= score_index + 12'd1;
       end

@@ -37,12 +37,18 @@ b5_eco_lift.rst).
 
 **RTL freeze.** The RTL is frozen at commit 5d1f74b. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. One change has been made since: `acq_corr_engine` keeps each
-pair and octet register in a generate block of its own, because synthesis
-had gathered each unpacked array of registers into two wide registers under
-shifted names, and the register comparison with the RTL in run F1 (the
-sign-off command's rtl check) found 160 registers differing and 72 without a
-partner. The floorplan is a die of 2,851.54 x 2,200.48 um (6.27 mm2) and a core of
+its commit. Two changes have been made since. First, `acq_corr_engine`
+keeps each pair and octet register in a generate block of its own, because
+synthesis had gathered each unpacked array of registers into two wide
+registers under shifted names, and the register comparison with the RTL in
+run F1 (the sign-off command's rtl check) found 160 registers differing and
+72 without a partner. Second, `acq_score_chain` gives each of its four
+macros and lanes its own copy of the slot-timing register `stage_q`, which
+synthesis keeps (flow/synth_keep.tcl), because in run B5 the one shared
+`stage_q[8]` started every one of the ten worst setup paths: it reached the
+lane sums of all four macros along the east column through a serial chain
+of buf_16 and buf_12, arriving at 13.3 ns at ss. Neither change alters the
+behaviour at the ports. The floorplan is a die of 2,851.54 x 2,200.48 um (6.27 mm2) and a core of
 2,831.30 x 2,178.72 um (6.17 mm2), a rectangle of 1.30:1 (run B1). The
 synthesis change above moved it by 3.2 x 2.7 um from F1's, since the die
 then followed the synthesized area. The outline is now frozen in the flow
