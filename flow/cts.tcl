@@ -326,41 +326,56 @@ set_propagated_clock [all_clocks]
 
 # SRAM CLOCK LEAVES
 
-# The SRAM clock pins of each half of a macro column get a region net of
-# their own from the centre, and each pin a leaf buffer beside it, so that
-# they pass as many stages as the flops.
+# The SRAM clock pins of each quarter of the die get a region net of their
+# own from the centre, and each pin a leaf buffer beside it, so that they pass
+# as many stages as the flops. A macro's clk0 and clk1 lie on opposite edges,
+# and a net that served both edges of a column ran round the macros (run B5:
+# 2,057 um, 0.29 ns of wire to the outer pins, 3.374 ns at the pin against a
+# latest flop at 3.298 ns), so the pins on the die's side of a column get a
+# region of their own.
 set die [$block getDieArea]
 set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
-foreach side {west_lower west_upper east_lower east_upper} {
-    lassign [split $side _] column half
-    set pins {}
-    foreach iterm $sram_clock_pins {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        if {($pin_x < $die_middle_x) == ($column eq "west") && ($pin_y < $die_middle_y) == ($half eq "lower")} {
-            lappend pins $iterm
+set sram_regions {}
+foreach column {west east} {
+    foreach half {lower upper} {
+        foreach edge {inner outer} {
+            set pins {}
+            foreach iterm $sram_clock_pins {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set macro_box [[$iterm getInst] getBBox]
+                set macro_x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+                set outer [expr {$column eq "west" ? $pin_x < $macro_x : $pin_x > $macro_x}]
+                if {($pin_x < $die_middle_x) == ($column eq "west") && ($pin_y < $die_middle_y) == ($half eq "lower")
+                    && $outer == ($edge eq "outer")} {
+                    lappend pins $iterm
+                }
+            }
+            if {[llength $pins] == 0} continue
+            set side ${column}_${half}_$edge
+            set buffer [new_cell sram_clock_region_buffer_$side sky130_fd_sc_hd__clkbuf_16 \
+                [expr {$centre_x + ($column eq "west" ? -20 : 20) * $um}] \
+                [expr {$centre_y + ($half eq "lower" ? 20 : 30) * $um + ($edge eq "outer" ? 5 : 0) * $um}]]
+            [$buffer findITerm A] connect $fanout
+            set region [odb::dbNet_create $block sram_clock_region_$side]
+            $region setSigType CLOCK
+            [$buffer findITerm X] connect $region
+            lappend region_nets [$region getName]
+            lappend region_buffers $buffer
+            lappend sram_regions $buffer
+            foreach iterm $pins {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" _ stem
+                set leaf_buffer [new_cell ${stem}_leaf_buffer sky130_fd_sc_hd__clkbuf_8 $pin_x $pin_y]
+                [$leaf_buffer findITerm A] connect $region
+                set leaf [odb::dbNet_create $block ${stem}_leaf]
+                $leaf setSigType CLOCK
+                [$leaf_buffer findITerm X] connect $leaf
+                $iterm connect $leaf
+            }
+            puts "cts: [llength $pins] SRAM clock pins on sram_clock_region_$side"
         }
     }
-    set buffer [new_cell sram_clock_region_buffer_$side sky130_fd_sc_hd__clkbuf_16 \
-        [expr {$centre_x + ($column eq "west" ? -20 : 20) * $um}] \
-        [expr {$centre_y + ($half eq "lower" ? 20 : 30) * $um}]]
-    [$buffer findITerm A] connect $fanout
-    set region [odb::dbNet_create $block sram_clock_region_$side]
-    $region setSigType CLOCK
-    [$buffer findITerm X] connect $region
-    lappend region_nets [$region getName]
-    lappend region_buffers $buffer
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" _ stem
-        set leaf_buffer [new_cell ${stem}_leaf_buffer sky130_fd_sc_hd__clkbuf_8 $pin_x $pin_y]
-        [$leaf_buffer findITerm A] connect $region
-        set leaf [odb::dbNet_create $block ${stem}_leaf]
-        $leaf setSigType CLOCK
-        [$leaf_buffer findITerm X] connect $leaf
-        $iterm connect $leaf
-    }
-    puts "cts: [llength $pins] SRAM clock pins on sram_clock_region_$side"
 }
 global_connect
 detailed_placement
@@ -369,11 +384,16 @@ detailed_placement
 
 # Region wires differ in length, so regions near the centre arrive early.
 # The search branch is the latest, and its region buffers stay at buf_16.
-# Each other region buffer steps down in size, a round at a time, while its
-# latest leaf is more than 0.25 ns ahead of the latest region of the first
-# round. A step that overshoots that region is taken back, and the buffer
-# never takes that size again. The sizes alternate buf and clkbuf to make
-# the steps small, about 0.06 to 0.2 ns at 0.3 pF.
+# Each other flop region buffer steps down in size, a round at a time, while
+# its latest leaf is more than 0.25 ns ahead of the latest flop region of the
+# first round. A step that overshoots that region is taken back, and the
+# buffer never takes that size again. The sizes alternate buf and clkbuf to
+# make the steps small, about 0.06 to 0.2 ns at 0.3 pF.
+#
+# The SRAM regions stay at clkbuf_16 and set no target. Their long wires
+# read about 0.2 ns later in the sign-off extraction than in this estimate
+# (run B5: 3.161 ns here, 3.373 ns at the pin), where the flops' regions
+# read about 0.1 ns later.
 proc region_latest {buffer} {
     set latest 0.0
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
@@ -387,11 +407,14 @@ set sizes {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_4
 }
+# A resized buffer may grow onto a tap, so the region buffers are unlocked
+# for the legalisation that follows (run K1: a buf_16 over a tap cell).
 set balanced {}
+foreach buffer $region_buffers { $buffer setPlacementStatus PLACED }
 foreach buffer $region_buffers {
     if {[string match search_* [$buffer getName]]} {
         replace_cell [$buffer getName] sky130_fd_sc_hd__buf_16
-    } else {
+    } elseif {$buffer ni $sram_regions} {
         lappend balanced $buffer
         dict set size_index [$buffer getName] 0
     }
@@ -403,7 +426,12 @@ for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
     set latest {}
     foreach buffer $region_buffers { dict set latest [$buffer getName] [region_latest $buffer] }
-    if {$round == 1} { set target [tcl::mathfunc::max {*}[dict values $latest]] }
+    if {$round == 1} {
+        set target 0.0
+        foreach buffer $region_buffers {
+            if {$buffer ni $sram_regions} { set target [expr {max($target, [dict get $latest [$buffer getName]])}] }
+        }
+    }
     puts [format "cts: balance round %d, regions %.3f to %.3f ns, target %.3f ns" $round \
         [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $target]
     set changed 0
