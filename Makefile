@@ -132,7 +132,7 @@ $(ACQ)/7_hold.stamp: $(ACQ)/7_cts.odb flow/hold_shift.tcl constraints/acq_shift.
 $(ACQ)/7_hold.odb: $(ACQ)/7_hold.stamp
 	$(call openroad_stage,flow/hold_shift.tcl)
 
-$(ACQ)/8_groute.stamp: $(ACQ)/7_hold.odb flow/groute.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/8_groute.stamp: $(ACQ)/7_hold.odb flow/groute.tcl flow/route_eco.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/8_groute.odb: $(ACQ)/8_groute.stamp
@@ -198,7 +198,8 @@ $(ACQ)/11_final.gds: $(ACQ)/11_final_gds.stamp
 
 VIEWS := $(ACQ)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_FILES := $(addprefix $(VIEWS)/,acq.lef acq.v $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_$(corner).spef) \
+VIEW_FILES := $(addprefix $(VIEWS)/,acq.lef acq.v \
+        $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_shift_$(corner).lib acq_$(corner).spef) \
         acq_func.sdc acq_shift.sdc acq.gds)
 
 views: $(VIEW_FILES)
@@ -211,19 +212,29 @@ $(VIEWS)/acq.lef $(VIEWS)/acq.v &: $(ACQ)/views.stamp
 	set -o pipefail; $(OPENROAD) flow/views.tcl 2>&1 | tee $(ACQ)/views.log
 
 # OpenSTA can't unset a driving cell (set_drive leaves it in force), so the
-# models are written from a copy of the functional constraints without them.
-$(ACQ)/views_func.sdc: constraints/acq_func.sdc
+# models are written from a copy of each mode's constraints without them.
+$(ACQ)/views_%.sdc: constraints/acq_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -n set_driving_cell $@; then echo "views: $@ keeps the driving cell above"; exit 1; fi
 
-# One session for each corner, with only that corner's libraries loaded.
-VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(ACQ)/views_$(corner).stamp)
-$(VIEW_STAMPS): $(ACQ)/views_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_func.sdc flow/timing_views.tcl flow/settings.tcl \
-        $(KIT)/$(SRAM).lib FORCE
+# One session for each mode and corner, with only that corner's libraries
+# loaded. The functional session extracts the corner's SPEF, which the shift
+# session reads.
+FUNC_VIEW_STAMPS := $(VIEW_CORNERS:%=$(ACQ)/views_func_%.stamp)
+SHIFT_VIEW_STAMPS := $(VIEW_CORNERS:%=$(ACQ)/views_shift_%.stamp)
+$(FUNC_VIEW_STAMPS): $(ACQ)/views_func_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_func.sdc flow/timing_views.tcl \
+        flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
-$(VIEWS)/acq_%.lib $(VIEWS)/acq_%.spef: $(ACQ)/views_%.stamp
-	set -o pipefail; VIEW_CORNER=$* $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(ACQ)/views_$*.log
+$(SHIFT_VIEW_STAMPS): $(ACQ)/views_shift_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_shift.sdc flow/timing_views.tcl \
+        flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
+	$(stamp)
+
+$(VIEWS)/acq_%.lib $(VIEWS)/acq_%.spef: $(ACQ)/views_func_%.stamp
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(ACQ)/views_func_$*.log
+
+$(VIEWS)/acq_shift_%.lib: $(ACQ)/views_shift_%.stamp $(VIEWS)/acq_%.spef
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(ACQ)/views_shift_$*.log
 
 $(VIEWS)/acq_%.sdc: constraints/acq_%.sdc
 	@mkdir -p $(VIEWS)
@@ -246,6 +257,52 @@ views-bad: $(VIEW_FILES)
 	grep -q "^FAIL: ctl_report_valid .* fast .* not under the slow" $(ACQ)/check_views_bad.log || \
 	    { echo "views-bad: the check failed for another reason"; exit 1; }; \
 	echo "views-bad: rejected as expected"
+
+# HAND-OFF REPORTS
+
+.PHONY: reports reports-bad
+
+REPORTS := $(ACQ)/reports
+REPORT_SIGNOFF ?= $(SIGNOFF_OUT)
+REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Worst paths and port paths of both modes at each corner, from the final
+# database and the sign-off run's SPEF, and the clk_core insertion at each
+# corner. Every mode and corner has a session of its own, with only that
+# corner's Liberty loaded. Each step runs even after another failed.
+reports: $(ACQ)/11_final.odb
+	@mkdir -p $(REPORTS); status=0; \
+	echo "$< with $(REPORT_SIGNOFF)/parasitics" > $(REPORTS)/summary.txt; \
+	for mode in func shift; do for corner in $(REPORT_CORNERS); do \
+	    REPORTS_DB=$< REPORTS_SIGNOFF=$(REPORT_SIGNOFF) REPORTS_DIR=$(REPORTS) REPORTS_MODE=$$mode \
+	        REPORTS_CORNER=$$corner openroad -no_init -exit scripts/handoff_reports.tcl \
+	        > $(REPORTS)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FAIL|handoff_reports):' $(REPORTS)/$${mode}_$$corner.log; \
+	    cat $(REPORTS)/$$mode/$$corner/summary.txt >> $(REPORTS)/summary.txt || status=1; \
+	done; done; \
+	for corner in $(REPORT_CORNERS); do \
+	    CLOCK_DB=$< CLOCK_CORNER=$$corner CLOCK_SPEF=$(REPORT_SIGNOFF)/parasitics/$$corner.spef \
+	        openroad -no_init -exit scripts/check_clocks.tcl > $(REPORTS)/clocks_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FAIL|ok|corner|clk_core|insertion|check_clocks)' $(REPORTS)/clocks_$$corner.log; \
+	done; \
+	cat $(REPORTS)/summary.txt; \
+	if [ $$status -ne 0 ]; then echo "reports: a step failed, see above"; fi; \
+	exit $$status
+
+# The reports must stop on a sign-off folder that lacks the slow corner's
+# SPEF and holds everything else.
+reports-bad: $(ACQ)/11_final.odb
+	@rm -rf $(REPORTS)_bad; mkdir -p $(REPORTS)_bad/signoff/parasitics; \
+	ln -s $(abspath $(REPORT_SIGNOFF)/report.json $(REPORT_SIGNOFF)/ir $(REPORT_SIGNOFF)/timing) $(REPORTS)_bad/signoff/; \
+	ln -s $(abspath $(REPORT_SIGNOFF)/parasitics/tt_025C_1v80.spef $(REPORT_SIGNOFF)/parasitics/ff_n40C_1v95.spef) \
+	    $(REPORTS)_bad/signoff/parasitics/; \
+	REPORTS_DB=$< REPORTS_SIGNOFF=$(REPORTS)_bad/signoff REPORTS_DIR=$(REPORTS)_bad REPORTS_MODE=func \
+	    REPORTS_CORNER=ss_100C_1v60 openroad -no_init -exit scripts/handoff_reports.tcl > $(REPORTS)_bad/run.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|handoff_reports)' $(REPORTS)_bad/run.log; \
+	if [ $$status -eq 0 ]; then echo "reports-bad: the reports passed a missing SPEF"; exit 1; fi; \
+	grep -q "^FAIL: SPEF .*/ss_100C_1v60.spef is missing" $(REPORTS)_bad/run.log || \
+	    { echo "reports-bad: the reports failed for another reason"; exit 1; }; \
+	echo "reports-bad: rejected as expected"
 
 # CHECKS
 

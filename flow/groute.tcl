@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/route_eco.tcl
 
 open_stage $db_dir/7_hold.odb
 set ::clock_tree_built 1
@@ -42,6 +43,18 @@ repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# LONG NETS OF THE WORST PATHS
+
+# The router spreads long nets over all four layers by congestion alone, and
+# in run B5 a 1,058 um net of the worst path lay on met1 and met2, which have
+# 5.7 times the resistance of met3 and met4 for each micron. The nets of
+# 100 um or more on paths within 1 ns of failing are routed again on met3
+# and met4, as the ECO does for the nets it changes. The detailed route can
+# lose that much on a path (run B5: +0.02 ns here, -0.705 ns with the
+# sign-off extraction of the detailed route).
+estimate_parasitics -global_routing
+lift_nets [critical_long_nets 100 1.0]
 
 # ANTENNAS
 
