@@ -1,4 +1,5 @@
-# Usage: CLOCK_DB=build/acq/7_cts.odb openroad -no_init -exit scripts/check_clocks.tcl
+# Usage: CLOCK_DB=build/acq/7_cts.odb [CLOCK_SPEF=ss.spef] [CLOCK_CORNER=tt_025C_1v80]
+#        openroad -no_init -exit scripts/check_clocks.tcl
 source flow/settings.tcl
 source flow/common.tcl
 
@@ -17,7 +18,26 @@ if {![info exists ::env(CLOCK_DB)] || ![file readable $::env(CLOCK_DB)]} {
     puts "FAIL: set CLOCK_DB to a readable database after the clock tree"
     exit 1
 }
-open_stage $::env(CLOCK_DB)
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "ss_100C_1v60"}]
+if {$corner ni {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}} {
+    puts "FAIL: CLOCK_CORNER $corner is not a sign-off corner"
+    exit 1
+}
+
+# The limits hold at ss. Another corner is measured in a session with only
+# its own library, because with several corners loaded the late arrival is
+# the slow corner's.
+if {$corner eq "ss_100C_1v60"} {
+    open_stage $::env(CLOCK_DB)
+    set spef_corner [list -corner slow]
+} else {
+    read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+    read_liberty $sram_lib
+    read_db $::env(CLOCK_DB)
+    source $platform_dir/setRC.tcl
+    set spef_corner {}
+}
+puts "corner: $corner"
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -30,7 +50,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
         puts "FAIL: CLOCK_SPEF $::env(CLOCK_SPEF) is not readable"
         exit 1
     }
-    read_spef -corner slow $::env(CLOCK_SPEF)
+    read_spef {*}$spef_corner $::env(CLOCK_SPEF)
 } else {
     set_wire_rc -clock -resistance 1.567e-04 -capacitance 1.815e-04
     estimate_parasitics -placement
@@ -39,7 +59,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 # INSERTION AND SKEW
 
 # Latencies are the late arrival of the rising clock edge at each sink, which
-# is the slow corner's.
+# at ss, with both corners loaded, is the slow corner's.
 set flop_latencies {}
 set flop_pins {}
 foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
@@ -73,7 +93,9 @@ foreach entry [lrange [lsort -real -index 0 -decreasing $flop_pins] 0 2] {
 foreach entry [lrange [lsort -real -index 0 -increasing $flop_pins] 0 2] {
     puts [format "  earliest flop: %.3f ns %s" {*}$entry]
 }
-if {$insertion > $insertion_limit} {
+if {$corner ne "ss_100C_1v60"} {
+    puts [format "insertion delay %.3f ns at %s, judged at ss only" $insertion $corner]
+} elseif {$insertion > $insertion_limit} {
     fail [format "insertion delay %.3f ns, over %.1f" $insertion $insertion_limit]
 } else {
     puts [format "ok: insertion delay %.3f ns" $insertion]
