@@ -267,9 +267,10 @@ REPORT_SIGNOFF ?= $(SIGNOFF_OUT)
 REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Worst paths and port paths of both modes at each corner, from the final
-# database and the sign-off run's SPEF, and the clk_core insertion at each
-# corner. Every mode and corner has a session of its own, with only that
-# corner's Liberty loaded. Each step runs even after another failed.
+# database and the sign-off run's SPEF, the clk_core insertion at each
+# corner, and the outline and pin table. Every mode and corner has a session
+# of its own, with only that corner's Liberty loaded. Each step runs even
+# after another failed.
 reports: $(ACQ)/11_final.odb
 	@mkdir -p $(REPORTS); status=0; \
 	echo "$< with $(REPORT_SIGNOFF)/parasitics" > $(REPORTS)/summary.txt; \
@@ -285,6 +286,9 @@ reports: $(ACQ)/11_final.odb
 	        openroad -no_init -exit scripts/check_clocks.tcl > $(REPORTS)/clocks_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(FAIL|ok|corner|clk_core|insertion|check_clocks)' $(REPORTS)/clocks_$$corner.log; \
 	done; \
+	PINS_DB=$< PINS_FILE=$(REPORTS)/pins.rst openroad -no_init -exit scripts/pin_table.tcl \
+	    > $(REPORTS)/pins.log 2>&1 || status=1; \
+	grep '^FAIL' $(REPORTS)/pins.log; \
 	cat $(REPORTS)/summary.txt; \
 	if [ $$status -ne 0 ]; then echo "reports: a step failed, see above"; fi; \
 	exit $$status
