@@ -1,9 +1,14 @@
 source flow/settings.tcl
+# The views are written beside long flow runs, so they keep to four threads.
+set_thread_count 4
 
 set corner $::env(VIEW_CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set rc_corner [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+set model [dict get [list func acq_$corner shift acq_shift_$corner] $mode]
 set views_dir $db_dir/views
-set stem $views_dir/acq_$corner
+set spef $views_dir/acq_$corner.spef
+set model_file $views_dir/$model.lib
 file mkdir $views_dir
 
 # LIBRARIES
@@ -17,32 +22,35 @@ read_db $db_dir/11_final.odb
 
 # CONSTRAINTS
 
-# The functional constraints without their driving cells, which
+# The mode's constraints without their driving cells, which
 # write_timing_model would add to every arc through the clock ports.
 set ::clock_tree_built 1
-read_sdc $db_dir/views_func.sdc
+read_sdc $db_dir/views_$mode.sdc
 
 # PARASITICS
 
 # Read after the constraints, because a load set later is timed wrongly
-# until the SPEF is read again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_corner.calibre
-write_spef $stem.spef
-read_spef $stem.spef
+# until the SPEF is read again. The functional session extracts the corner's
+# SPEF and the shift session reads it back.
+if {$mode eq "func"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_corner.calibre
+    write_spef $spef
+}
+read_spef $spef
 
 # TIMING MODEL
 
-write_timing_model -library_name acq_$corner -cell_name acq $stem.lib
+write_timing_model -library_name $model -cell_name acq $model_file
 
 # write_timing_model gives the supply ports as data inputs. They are
 # rewritten as pg_pins at the corner's voltage so that a chip-level timer
 # does not take VDD and VSS for unconstrained inputs.
-set channel [open $stem.lib]
-set model [read $channel]
+set channel [open $model_file]
+set text [read $channel]
 close $channel
-if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $model -> voltage]} {
-    error "no nom_voltage in $stem.lib"
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "no nom_voltage in $model_file"
 }
 set voltage_maps {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -53,11 +61,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
     append voltage_maps "  voltage_map ($name, $level);\n"
     set pg_pin "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $pg_type;\n    \}"
-    if {[regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $model $pg_pin model] != 1} {
-        error "no plain pin $name in $stem.lib"
+    if {[regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text $pg_pin text] != 1} {
+        error "no plain pin $name in $model_file"
     }
 }
-regsub {(nom_voltage\s*:[^\n]*\n)} $model "\\1$voltage_maps" model
-set channel [open $stem.lib w]
-puts -nonewline $channel $model
+regsub {(nom_voltage\s*:[^\n]*\n)} $text "\\1$voltage_maps" text
+set channel [open $model_file w]
+puts -nonewline $channel $text
 close $channel

@@ -1,7 +1,5 @@
 # Usage: VIEWS_DIR=build/acq/views VIEWS_DB=build/acq/11_final.odb openroad -no_init -exit scripts/check_views.tcl
 set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
-set timed_output ctl_report_valid
-set timed_clock clk_core
 set failures 0
 
 proc fail {message} {
@@ -41,7 +39,7 @@ set views_dir $::env(VIEWS_DIR)
 
 set view_files {acq.lef acq.v acq_func.sdc acq_shift.sdc acq.gds}
 foreach {role corner} $corners {
-    lappend view_files acq_$corner.lib acq_$corner.spef
+    lappend view_files acq_$corner.lib acq_shift_$corner.lib acq_$corner.spef
 }
 foreach name $view_files {
     set path $views_dir/$name
@@ -128,87 +126,133 @@ same_set "acq.lef signal pins against the netlist" $netlist_signals $lef_signals
 
 # TIMING MODELS
 
-set clock_to_output {}
-set table {cell_%s\(\S+\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\);}
-foreach {role corner} $corners {
-    set path $views_dir/acq_$corner.lib
-    set text [read_text $path]
-    if {![regexp {^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> library]} {
-        fail "$path has no library group"
-        continue
-    }
-    if {[catch {read_liberty $path} message]} {
-        fail "OpenSTA can't read $path: $message"
-        continue
-    }
-    if {[get_lib_cells -quiet $library/acq] eq ""} {
-        fail "$path has no cell acq"
-        continue
-    }
-    set model_signals {}
-    foreach port [get_lib_pins -quiet $library/acq/*] {
-        if {![$port is_bus]} { lappend model_signals [get_name $port] }
-    }
-    same_set "acq_$corner.lib signal pins against acq.lef" $lef_signals $model_signals
-
-    # OpenSTA lists no pg_pin among the cell's pins, so each is looked up.
-    set cell [get_lib_cells $library/acq]
-    set found {}
-    foreach name $lef_supplies {
-        set port [$cell find_liberty_port $name]
-        if {$port ne "NULL" && [$port is_pwr_gnd]} { lappend found $name }
-    }
-    same_set "acq_$corner.lib pg_pins against acq.lef" $lef_supplies $found
-
-    # The clock-to-output arc as write_timing_model lays it out, one table
-    # each for rise and fall against the output load.
-    set start [string first "pin(\"$timed_output\")" $text]
+# The timing groups of a model's pin, as write_timing_model lays them out.
+proc pin_timings {text pin} {
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} { return {} }
     set end [string first "pin(" $text [expr {$start + 1}]]
     if {$end < 0} { set end end }
-    set arc ""
-    if {$start >= 0} {
-        foreach timing [lrange [split [string map [list "timing()" \x01] [string range $text $start $end]] \x01] 1 end] {
-            if {[string match "*related_pin : \"$timed_clock\";*timing_type : rising_edge;*" $timing]} { set arc $timing }
-        }
-    }
-    foreach edge {rise fall} {
-        if {![regexp [format $table $edge] $arc -> loads delays]} {
-            fail "$path has no cell_$edge table from $timed_clock to $timed_output"
-            continue
-        }
-        dict set clock_to_output $role $edge [list [string map {" " ""} $loads] [split $delays ,]]
-    }
+    return [lrange [split [string map [list "timing()" \x01] [string range $text $start $end]] \x01] 1 end]
 }
 
-# Every model comes from a session of its own corner, so the fast
-# clock-to-output must be below the slow one. The tables are indexed by
-# different loads, so both are read at the load that the constraints give
-# the controller outputs.
-set load 0.010                 ;# pF
-foreach edge {rise fall} {
-    set delays {}
-    foreach role {slow fast} {
-        if {![dict exists $clock_to_output $role $edge]} {
-            fail "no $edge clock-to-output at the $role corner to compare"
-            continue
-        }
-        lassign [dict get $clock_to_output $role $edge] loads values
-        set loads [split $loads ,]
-        if {$load < [lindex $loads 0] || $load > [lindex $loads end]} {
-            fail "$load pF is outside the $role corner's load index"
-            continue
-        }
-        for {set index 1} {[lindex $loads $index] < $load} {incr index} {}
-        set low [expr {$index - 1}]
-        set share [expr {($load - [lindex $loads $low]) / ([lindex $loads $index] - [lindex $loads $low])}]
-        dict set delays $role [expr {[lindex $values $low] + $share * ([lindex $values $index] - [lindex $values $low])}]
+proc find_arc {text pin clock type} {
+    foreach timing [pin_timings $text $pin] {
+        if {[string match "*related_pin : \"$clock\";*timing_type : $type;*" $timing]} { return $timing }
     }
-    if {[dict size $delays] < 2} continue
-    set summary [format "%s %s from %s at %.3f pF: fast %.3f ns" $timed_output $edge $timed_clock $load [dict get $delays fast]]
-    if {[dict get $delays fast] >= [dict get $delays slow]} {
-        fail [format "%s, not under the slow %.3f ns" $summary [dict get $delays slow]]
-    } else {
-        puts [format "ok: %s, slow %.3f ns" $summary [dict get $delays slow]]
+    return ""
+}
+
+# Mode, file prefix, and the clock-to-output arc that is compared between
+# the corners at the load that the mode's constraints give the output.
+set models {
+    func acq_ ctl_report_valid clk_core 0.010
+    shift acq_shift_ scan_out[7] scan_clk 0.020
+}
+# OpenSTA takes each later model of cell acq for a corner variant of the
+# first and warns at every arc that the two do not share. The models are
+# compared here as files, so the warning is left out.
+suppress_message STA 1111
+set clock_to_output {}
+set table {cell_%s\(\S+\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\);}
+foreach {mode prefix timed_output timed_clock load} $models {
+    foreach {role corner} $corners {
+        set name $prefix$corner.lib
+        set path $views_dir/$name
+        set text [read_text $path]
+        if {![regexp {^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> library]} {
+            fail "$path has no library group"
+            continue
+        }
+        if {[catch {read_liberty $path} message]} {
+            fail "OpenSTA can't read $path: $message"
+            continue
+        }
+        if {[get_lib_cells -quiet $library/acq] eq ""} {
+            fail "$path has no cell acq"
+            continue
+        }
+        set model_signals {}
+        foreach port [get_lib_pins -quiet $library/acq/*] {
+            if {![$port is_bus]} { lappend model_signals [get_name $port] }
+        }
+        same_set "$name signal pins against acq.lef" $lef_signals $model_signals
+
+        # OpenSTA lists no pg_pin among the cell's pins, so each is looked up.
+        set cell [get_lib_cells $library/acq]
+        set found {}
+        foreach supply $lef_supplies {
+            set port [$cell find_liberty_port $supply]
+            if {$port ne "NULL" && [$port is_pwr_gnd]} { lappend found $supply }
+        }
+        same_set "$name pg_pins against acq.lef" $lef_supplies $found
+
+        # Shift timing at the chip level rests on these arcs alone.
+        if {$mode eq "shift"} {
+            set missing {}
+            set scan_inputs 0
+            set scan_outputs 0
+            foreach pin $lef_signals {
+                if {[string match {scan_in\[*} $pin]} {
+                    set types {setup_rising hold_rising}
+                    incr scan_inputs
+                } elseif {[string match {scan_out\[*} $pin]} {
+                    set types rising_edge
+                    incr scan_outputs
+                } else {
+                    continue
+                }
+                foreach type $types {
+                    if {[find_arc $text $pin scan_clk $type] eq ""} { lappend missing "$pin $type" }
+                }
+            }
+            if {!$scan_inputs || !$scan_outputs} {
+                fail "acq.lef has $scan_inputs scan_in and $scan_outputs scan_out pins"
+            } elseif {[llength $missing]} {
+                fail "$name lacks the scan_clk arcs {[lrange $missing 0 9]}, [llength $missing] in all"
+            } else {
+                puts "ok: $name has setup and hold from scan_clk at $scan_inputs scan_in pins\
+                    and clock-to-output at $scan_outputs scan_out pins"
+            }
+        }
+
+        set arc [find_arc $text $timed_output $timed_clock rising_edge]
+        foreach edge {rise fall} {
+            if {![regexp [format $table $edge] $arc -> loads delays]} {
+                fail "$path has no cell_$edge table from $timed_clock to $timed_output"
+                continue
+            }
+            dict set clock_to_output $mode $role $edge [list [split [string map {" " ""} $loads] ,] [split $delays ,]]
+        }
+    }
+
+    # Every model comes from a session of its own corner, so the fast
+    # clock-to-output must be below the slow one. The tables are indexed by
+    # different loads, so both are read at the same load.
+    foreach edge {rise fall} {
+        set delays {}
+        foreach role {slow fast} {
+            if {![dict exists $clock_to_output $mode $role $edge]} {
+                fail "no $mode $edge clock-to-output at the $role corner to compare"
+                continue
+            }
+            lassign [dict get $clock_to_output $mode $role $edge] loads values
+            if {$load < [lindex $loads 0] || $load > [lindex $loads end]} {
+                fail "$load pF is outside the $mode $role corner's load index"
+                continue
+            }
+            for {set index 1} {[lindex $loads $index] < $load} {incr index} {}
+            set low [expr {$index - 1}]
+            set share [expr {($load - [lindex $loads $low]) / ([lindex $loads $index] - [lindex $loads $low])}]
+            dict set delays $role [expr {[lindex $values $low] + $share * ([lindex $values $index] - [lindex $values $low])}]
+        }
+        if {[dict size $delays] < 2} continue
+        set summary [format "%s %s from %s at %.3f pF: fast %.3f ns" $timed_output $edge $timed_clock $load \
+            [dict get $delays fast]]
+        if {[dict get $delays fast] >= [dict get $delays slow]} {
+            fail [format "%s, not under the slow %.3f ns" $summary [dict get $delays slow]]
+        } else {
+            puts [format "ok: %s, slow %.3f ns" $summary [dict get $delays slow]]
+        }
     }
 }
 
