@@ -44,6 +44,10 @@ database:
    * - ``acq_ss_100C_1v60.lib``, ``acq_tt_025C_1v80.lib``,
        ``acq_ff_n40C_1v95.lib``
      - timing models in functional mode, one session for each corner
+   * - ``acq_shift_ss_100C_1v60.lib``, ``acq_shift_tt_025C_1v80.lib``,
+       ``acq_shift_ff_n40C_1v95.lib``
+     - timing models in scan shift: setup and hold of ``scan_in`` and
+       clock-to-output of ``scan_out`` against ``scan_clk``
    * - ``acq_ss_100C_1v60.spef``, ``acq_tt_025C_1v80.spef``,
        ``acq_ff_n40C_1v95.spef``
      - parasitics with the kit's maximum, nominal and minimum RC rules
@@ -52,12 +56,11 @@ database:
 
 Each timing model is written in a session that holds only its own corner,
 because with several corners loaded the fast model took the slow corner's
-clock-to-output. The models come from a copy of the functional constraints
+clock-to-output. The models come from a copy of each mode's constraints
 without ``set_driving_cell``, since the driving cell of the clock port would
-otherwise be counted into every arc. The models carry no scan timing. Their
-paths through the SRAM rest on the typical SRAM view. ``make views-bad``
-checks that the view check rejects a set with the slow and fast models
-swapped.
+otherwise be counted into every arc. Their paths through the SRAM rest on
+the typical SRAM view. ``make views-bad`` checks that the view check
+rejects a set with the slow and fast models swapped.
 
 Timing reports
 --------------
