@@ -44,6 +44,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# ANTENNAS
+
+# The SRAM LEF's gate areas are the run-time copy's, so nets into the macros
+# are repaired too.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+
 # LONG NETS OF THE WORST PATHS
 
 # The router spreads long nets over all four layers by congestion alone, and
@@ -53,15 +60,12 @@ global_route -end_incremental
 # and met4, as the ECO does for the nets it changes. The detailed route can
 # lose that much on a path (run B5: +0.02 ns here, -0.705 ns with the
 # sign-off extraction of the detailed route).
+#
+# This comes after the antenna repair, which crashed on the lifted nets
+# (run K1: signal 11 in addDirtyNet), so any antenna that the lift makes is
+# left to the ECO's antenna rounds.
 estimate_parasitics -global_routing
 lift_nets [critical_long_nets 100 1.0]
-
-# ANTENNAS
-
-# The SRAM LEF's gate areas are the run-time copy's, so nets into the macros
-# are repaired too.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement
 
 estimate_parasitics -global_routing
 report_worst_slack -max
