@@ -150,7 +150,7 @@ foreach {interface patterns} $interfaces {
     set channel [open $out_dir/ports_$interface.rpt w]
     puts $channel "$interface ports, mode $mode, corner $corner, [file tail $spef]"
     puts $channel ""
-    puts $channel [format "%-22s %-4s %9s %9s  %s" port dir setup hold "worst setup path"]
+    puts $channel [format "%-22s %-4s %9s %9s  %s" port dir setup hold "far end of the worst setup path"]
     foreach port $ports {
         set name [get_full_name $port]
         set direction [expr {$port in $inputs ? "in" : "out"}]
@@ -163,7 +163,7 @@ foreach {interface patterns} $interfaces {
 
     # The worst input and output path of the interface in each direction,
     # in full.
-    foreach {label from_to list} [list inputs -from $inputs outputs -to $outputs] {
+    foreach {from_to list} [list -from $inputs -to $outputs] {
         if {![llength $list]} continue
         foreach delay {max min} {
             report_checks $from_to $list -path_delay $delay -format full_clock_expanded -fields $path_fields \
