@@ -196,14 +196,26 @@ $(ACQ)/11_final.gds: $(ACQ)/11_final_gds.stamp
 
 # HAND-OFF VIEWS
 
+.PHONY: views-sdc views-sdc-bad
+
 VIEWS := $(ACQ)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+FUNC_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_func_%.sdc)
+SHIFT_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_shift_%.sdc)
 VIEW_FILES := $(addprefix $(VIEWS)/,acq.lef acq.v \
-        $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_shift_$(corner).lib acq_$(corner).spef) \
-        acq_func.sdc acq_shift.sdc acq.gds)
+        $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_shift_$(corner).lib acq_$(corner).spef) acq.gds) \
+        $(FUNC_SDCS) $(SHIFT_SDCS)
+
+# The sign-off run's parasitics of the final database, on which the hand-off
+# constraints resolve the mean clock arrival and are compared.
+HANDOFF_SPEF_DIR ?= build/signoff/acq/parasitics
+HANDOFF_CHECK := python3 scripts/handoff_check.py --db $(ACQ)/11_final.odb --spef-dir $(HANDOFF_SPEF_DIR)
 
 views: $(VIEW_FILES)
-	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(ACQ)/11_final.odb openroad -no_init -exit scripts/check_views.tcl
+	@status=0; \
+	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(ACQ)/11_final.odb openroad -no_init -exit scripts/check_views.tcl || status=1; \
+	$(HANDOFF_CHECK) --views $(VIEWS) --work $(ACQ)/handoff_check || status=1; \
+	exit $$status
 
 $(ACQ)/views.stamp: $(ACQ)/11_final.odb flow/views.tcl flow/settings.tcl flow/common.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
@@ -236,27 +248,66 @@ $(VIEWS)/acq_%.lib $(VIEWS)/acq_%.spef: $(ACQ)/views_func_%.stamp
 $(VIEWS)/acq_shift_%.lib: $(ACQ)/views_shift_%.stamp $(VIEWS)/acq_%.spef
 	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(ACQ)/views_shift_$*.log
 
-$(VIEWS)/acq_%.sdc: constraints/acq_%.sdc
+# The hand-off constraints of each mode and corner, with the mean clock
+# arrival resolved, so that they read without the sign-off installation.
+define handoff_sdc
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	set -o pipefail; HANDOFF_DB=$(ACQ)/11_final.odb HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
+	    HANDOFF_MODE=$(1) HANDOFF_FILE=$@ openroad -no_init -exit scripts/handoff_sdc.tcl 2>&1 | tee $(ACQ)/handoff_$(1)_$*.log
+endef
+
+$(FUNC_SDCS): $(VIEWS)/acq_func_%.sdc: $(ACQ)/11_final.odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_func.sdc \
+        scripts/handoff_sdc.tcl flow/settings.tcl $(KIT)/$(SRAM).lib
+	$(call handoff_sdc,func)
+
+$(SHIFT_SDCS): $(VIEWS)/acq_shift_%.sdc: $(ACQ)/11_final.odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_shift.sdc \
+        scripts/handoff_sdc.tcl flow/settings.tcl $(KIT)/$(SRAM).lib
+	$(call handoff_sdc,shift)
 
 $(VIEWS)/acq.gds: $(ACQ)/11_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# The check must reject a set whose fast and slow models are swapped.
+# The check must reject a set whose fast and slow models are swapped, whose
+# typical shift model times the scan ports against clk_core, and whose fast
+# functional constraints still source the sign-off helper.
 views-bad: $(VIEW_FILES)
 	@rm -rf $(ACQ)/views_bad; mkdir -p $(ACQ)/views_bad
 	@ln -s $(abspath $(VIEW_FILES)) $(ACQ)/views_bad/
 	@ln -sf $(abspath $(VIEWS)/acq_ff_n40C_1v95.lib) $(ACQ)/views_bad/acq_ss_100C_1v60.lib
 	@ln -sf $(abspath $(VIEWS)/acq_ss_100C_1v60.lib) $(ACQ)/views_bad/acq_ff_n40C_1v95.lib
+	@rm $(ACQ)/views_bad/acq_shift_tt_025C_1v80.lib
+	@sed 's/related_pin : "scan_clk"/related_pin : "clk_core"/' $(VIEWS)/acq_shift_tt_025C_1v80.lib \
+	    > $(ACQ)/views_bad/acq_shift_tt_025C_1v80.lib
+	@ln -sf $(abspath constraints/acq_func.sdc) $(ACQ)/views_bad/acq_func_ff_n40C_1v95.sdc
 	@VIEWS_DIR=$(ACQ)/views_bad VIEWS_DB=$(ACQ)/11_final.odb openroad -no_init -exit scripts/check_views.tcl \
 	    > $(ACQ)/check_views_bad.log 2>&1; \
 	status=$$?; cat $(ACQ)/check_views_bad.log; \
 	if [ $$status -eq 0 ]; then echo "views-bad: the check passed a bad input"; exit 1; fi; \
-	grep -q "^FAIL: ctl_report_valid .* fast .* not under the slow" $(ACQ)/check_views_bad.log || \
-	    { echo "views-bad: the check failed for another reason"; exit 1; }; \
+	for expected in "ctl_report_valid .* fast .* not under the slow" "acq_shift_tt_025C_1v80.lib lacks the scan_clk arcs" \
+	        "acq_func_ff_n40C_1v95.sdc refers to the sign-off helper"; do \
+	    grep -q "^FAIL: $$expected" $(ACQ)/check_views_bad.log || \
+	        { echo "views-bad: no failure for $$expected"; exit 1; }; \
+	done; \
 	echo "views-bad: rejected as expected"
+
+# The comparison of the hand-off constraints with the committed ones at ss
+# and ff, both modes, alone.
+views-sdc: $(FUNC_SDCS) $(SHIFT_SDCS)
+	$(HANDOFF_CHECK) --views $(VIEWS) --work $(ACQ)/handoff_check
+
+# The comparison must reject functional constraints for ss whose late
+# clk_core arrival is 3 ps after the database's.
+views-sdc-bad: tests/cases/handoff_func_ss_100C_1v60_late.sdc
+	@rm -rf $(ACQ)/handoff_bad; mkdir -p $(ACQ)/handoff_bad/views
+	@cp $< $(ACQ)/handoff_bad/views/acq_func_ss_100C_1v60.sdc
+	@$(HANDOFF_CHECK) --views $(ACQ)/handoff_bad/views --work $(ACQ)/handoff_bad --modes func --corners ss_100C_1v60 \
+	    > $(ACQ)/handoff_bad/check.log 2>&1; \
+	status=$$?; cat $(ACQ)/handoff_bad/check.log; \
+	if [ $$status -eq 0 ]; then echo "views-sdc-bad: the check passed a bad input"; exit 1; fi; \
+	grep -q "^FAIL: func ss_100C_1v60: setup slack through " $(ACQ)/handoff_bad/check.log || \
+	    { echo "views-sdc-bad: the check failed for another reason"; exit 1; }; \
+	echo "views-sdc-bad: rejected as expected"
 
 # HAND-OFF REPORTS
 

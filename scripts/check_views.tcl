@@ -37,23 +37,45 @@ set views_dir $::env(VIEWS_DIR)
 
 # FILES
 
-set view_files {acq.lef acq.v acq_func.sdc acq_shift.sdc acq.gds}
+set view_files {acq.lef acq.v acq.gds}
 foreach {role corner} $corners {
-    lappend view_files acq_$corner.lib acq_shift_$corner.lib acq_$corner.spef
+    lappend view_files acq_$corner.lib acq_shift_$corner.lib acq_$corner.spef acq_func_$corner.sdc acq_shift_$corner.sdc
 }
 foreach name $view_files {
     set path $views_dir/$name
-    if {![file isfile $path] || [file size $path] == 0} {
-        fail "$path is missing or empty"
+    if {![file isfile $path] || ![file readable $path] || [file size $path] == 0} {
+        fail "$path is missing, unreadable or empty"
     }
 }
 if {$failures} {
     puts "views: $failures failures"
     exit 1
 }
-foreach mode {func shift} {
-    if {[read_text constraints/acq_$mode.sdc] ne [read_text $views_dir/acq_$mode.sdc]} {
-        fail "acq_$mode.sdc differs from constraints/acq_$mode.sdc"
+
+# CONSTRAINTS
+
+# The hand-off constraints must read where the sign-off command is not
+# installed, and they carry the built tree's arrivals, so they propagate
+# their clocks without the flow's switch.
+foreach {role corner} $corners {
+    foreach mode {func shift} {
+        set name acq_${mode}_$corner.sdc
+        set text [read_text $views_dir/$name]
+        set helper {}
+        foreach word {/opt/signoff /sdc.tcl at_mean_arrival mean_clock_arrival clock_arrival} {
+            if {[string first $word $text] >= 0} { lappend helper $word }
+        }
+        if {[llength $helper]} {
+            fail "$name refers to the sign-off helper ([join $helper {, }])"
+        } elseif {![info complete $text]} {
+            fail "$name is not complete Tcl"
+        } elseif {![regexp -line {^\s*create_clock\s} $text]} {
+            fail "$name creates no clock"
+        } elseif {![regexp -line {^set_propagated_clock\s} $text] || [string first clock_tree_built $text] >= 0} {
+            fail "$name does not propagate its clocks on its own"
+        } else {
+            puts "ok: $name without the sign-off helper, clocks propagated"
+        }
     }
 }
 
@@ -167,8 +189,8 @@ foreach {mode prefix timed_output timed_clock load} $models {
             fail "OpenSTA can't read $path: $message"
             continue
         }
-        if {[get_lib_cells -quiet $library/acq] eq ""} {
-            fail "$path has no cell acq"
+        if {[llength [get_lib_cells -quiet $library/acq]] != 1} {
+            fail "$path has no cell acq, or another model has its library name $library"
             continue
         }
         set model_signals {}
