@@ -103,8 +103,8 @@ def main():
                     print(f"PASS: {case}: worst {side} slack {after} ns, as committed", flush=True)
 
             ports = sorted(key for key in set(committed) | set(handoff) if isinstance(key, tuple) and key[1])
-            moved = [key for key in ports if differ(committed.get(key, "missing"), handoff.get(key, "missing"))
-                     or key not in committed or key not in handoff]
+            moved = [key for key in ports
+                     if key not in committed or key not in handoff or differ(committed[key], handoff[key])]
             for side, port in moved[:10]:
                 fail(f"{case}: {side} slack through {port} {handoff.get((side, port), 'missing')} ns with the "
                      f"hand-off constraints, {committed.get((side, port), 'missing')} ns committed")
