@@ -132,7 +132,7 @@ $(ACQ)/7_hold.stamp: $(ACQ)/7_cts.odb flow/hold_shift.tcl constraints/acq_shift.
 $(ACQ)/7_hold.odb: $(ACQ)/7_hold.stamp
 	$(call openroad_stage,flow/hold_shift.tcl)
 
-$(ACQ)/8_groute.stamp: $(ACQ)/7_hold.odb flow/groute.tcl flow/route_eco.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/8_groute.stamp: $(ACQ)/7_hold.odb flow/groute.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/8_groute.odb: $(ACQ)/8_groute.stamp

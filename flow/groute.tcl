@@ -1,6 +1,5 @@
 source flow/settings.tcl
 source flow/common.tcl
-source flow/route_eco.tcl
 
 open_stage $db_dir/7_hold.odb
 set ::clock_tree_built 1
@@ -19,6 +18,12 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 global_route -congestion_iterations 50 -congestion_report_file $db_dir/8_congestion.rpt -verbose
+
+# Long nets stay on the layers that the router gives them here. Routing the
+# nets of 100 um or more on the worst paths again on met3 and met4, as the
+# ECO does for the nets it changes, made the worst slack of the reloaded
+# estimate -0.378 ns against -0.188 ns without (run K1): most of those nets
+# have weak drivers, and met3 holds 25% more capacitance a micron than met1.
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -50,22 +55,6 @@ global_route -end_incremental
 # are repaired too.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement
-
-# LONG NETS OF THE WORST PATHS
-
-# The router spreads long nets over all four layers by congestion alone, and
-# in run B5 a 1,058 um net of the worst path lay on met1 and met2, which have
-# 5.7 times the resistance of met3 and met4 for each micron. The nets of
-# 100 um or more on paths within 1 ns of failing are routed again on met3
-# and met4, as the ECO does for the nets it changes. The detailed route can
-# lose that much on a path (run B5: +0.02 ns here, -0.705 ns with the
-# sign-off extraction of the detailed route).
-#
-# This comes after the antenna repair, which crashed on the lifted nets
-# (run K1: signal 11 in addDirtyNet), so any antenna that the lift makes is
-# left to the ECO's antenna rounds.
-estimate_parasitics -global_routing
-lift_nets [critical_long_nets 100 1.0]
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -171,66 +171,27 @@ proc eco_edit {edits report {route 1}} {
 # which the global router passes over. Changed nets are those of two or
 # more pins without wires.
 proc lift_long_nets {min_length} {
+    global clock_layers
     set block [ord::get_db_block]
     set limit [expr {round($min_length * [$block getDefUnits])}]
-    set long {}
+    set short {}
+    set long 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         if {[$net getWire] ne "NULL"} continue
         set box [$net getTermBBox]
-        if {[$box dx] + [$box dy] >= $limit} { lappend long $net }
+        if {[$box dx] + [$box dy] < $limit} { lappend short $net } else { incr long }
     }
-    puts "eco: [llength $long] changed nets span $min_length um or more and go to met3 and met4"
-    lift_nets $long
-}
-
-# Route the given nets alone on met3 and met4. Every other net is marked
-# special for that route only, so it keeps its guides or wires.
-proc lift_nets {nets} {
-    global signal_layers clock_layers
-    if {[llength $nets] == 0} return
-    set block [ord::get_db_block]
-    set lifted {}
-    foreach net $nets { dict set lifted $net 1 }
-    set others {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $lifted $net]} continue
-        lappend others $net
-        $net setSpecial
-    }
+    puts "eco: $long changed nets span $min_length um or more and go to met3 and met4,\
+        [llength $short] shorter ones keep their guides"
+    if {$long == 0} return
+    foreach net $short { $net setSpecial }
     set_routing_layers -signal met3-met4 -clock $clock_layers
     # The detailed router resolves an overflow of a few edges; the route
     # step's rounds then see any violation that it leaves.
     global_route -congestion_iterations 50 -allow_congestion -verbose
-    foreach net $others { $net clearSpecial }
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-}
-
-# Nets of at least the given span on the worst setup paths at ss, one path
-# an endpoint, down to the given slack.
-proc critical_long_nets {min_length slack_limit} {
-    set block [ord::get_db_block]
-    set limit [expr {round($min_length * [$block getDefUnits])}]
-    set nets {}
-    set found {}
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max $slack_limit]
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set db_pin [sta::sta_to_db_pin $pin]
-            if {$db_pin eq "NULL"} continue
-            set net [$db_pin getNet]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $found $net]} continue
-            dict set found $net 1
-            set box [$net getTermBBox]
-            if {[$box dx] + [$box dy] >= $limit} { lappend nets $net }
-        }
-    }
-    puts "route: [llength $paths] endpoints within $slack_limit ns, [llength $nets] of their nets span $min_length um or more"
-    return $nets
+    foreach net $short { $net clearSpecial }
 }
 
 # ANTENNAS
