@@ -205,3 +205,12 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 709,812 (cells, no fill)
      - b5_eco_lift.rst
+   * - K1
+     - score-chain slot copies, SRAM clock regions by macro edge, and a long-net lift at global route (reverted)
+     - -0.378 with the lift, -0.188 without (global route, reloaded)
+     - n/a
+     - -0.00 (stage report)
+     - 0
+     - not routed
+     - n/a
+     - k1_closure_trial.rst
