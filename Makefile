@@ -9,7 +9,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-floorplan-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-floorplan-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff FORCE
 .DELETE_ON_ERROR:
@@ -383,8 +383,11 @@ check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
 # judge as the specification states them. A routed stage is judged on the
 # slow corner's SPEF from the sign-off run.
 CLOCK_STAGE ?= 7_cts
+# The offset table with its achieved arrivals goes to $(ACQ)/clock_offsets.csv.
+CLOCK_OFFSETS ?= constraints/clock_offsets.csv
 check-clocks: $(ACQ)/$(CLOCK_STAGE).odb
-	CLOCK_DB=$< $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) openroad -no_init -exit scripts/check_clocks.tcl
+	CLOCK_DB=$< $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) CLOCK_OFFSETS=$(CLOCK_OFFSETS) \
+	    openroad -no_init -exit scripts/check_clocks.tcl
 
 # The placed database has no tree, so its clock mux drives every flop.
 check-clocks-bad: $(ACQ)/6_placed.odb
@@ -394,6 +397,17 @@ check-clocks-bad: $(ACQ)/6_placed.odb
 	grep -q "^FAIL: insertion delay" $(ACQ)/check_clocks_bad.log || \
 	    { echo "check-clocks-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-clocks-bad: rejected as expected"
+
+# An offset table whose target no pin of the tree meets must be rejected.
+check-clocks-offsets-bad: $(ACQ)/$(CLOCK_STAGE).odb
+	@CLOCK_DB=$< $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) CLOCK_OFFSETS=tests/cases/clock_offsets_late.csv \
+	    CLOCK_OFFSET_TABLE=$(ACQ)/clock_offsets_bad.csv openroad -no_init -exit scripts/check_clocks.tcl \
+	    > $(ACQ)/check_clocks_offsets_bad.log 2>&1; \
+	status=$$?; grep -v '^\[' $(ACQ)/check_clocks_offsets_bad.log | tail -8; \
+	if [ $$status -eq 0 ]; then echo "check-clocks-offsets-bad: the check passed a missed offset"; exit 1; fi; \
+	grep -q "^FAIL: scheduled offset u_capture.u_ram_0.u_macro/clk0 achieved" $(ACQ)/check_clocks_offsets_bad.log || \
+	    { echo "check-clocks-offsets-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-clocks-offsets-bad: rejected as expected"
 
 # SCAN
 

@@ -372,8 +372,12 @@ Clocks
 their enables from the controller and the search, and their test enable from
 ``scan_en``. Both trees are balanced to the same insertion delay, with a
 target of 3.2 ns at the slow corner (limit 3.5 ns) and a skew target of 0.3 ns
-(limit 0.6 ns). No scheduled offset is planned, and any that closure adds is
-listed in the offset table.
+(limit 0.6 ns). No scheduled offset is planned. The SRAM clock pins are
+balanced into the window of the flops' arrivals, and a pin that closure
+schedules earlier or later for a read or write path is listed in the offset
+table (constraints/clock_offsets.csv) with its reason and target, which it
+must meet within 0.15 ns. The clock check writes the table with the achieved
+arrivals, even when it is empty.
 
 Crossings
 ~~~~~~~~~

@@ -1,4 +1,5 @@
 # Usage: CLOCK_DB=build/acq/7_cts.odb [CLOCK_SPEF=ss.spef] [CLOCK_CORNER=tt_025C_1v80]
+#        [CLOCK_OFFSETS=constraints/clock_offsets.csv] [CLOCK_OFFSET_TABLE=out.csv]
 #        openroad -no_init -exit scripts/check_clocks.tcl
 source flow/settings.tcl
 source flow/common.tcl
@@ -6,6 +7,7 @@ source flow/common.tcl
 set insertion_limit 3.5      ;# ns, clk_core at ss, every sink
 set skew_limit 0.6           ;# ns, among flops without a scheduled offset
 set hold_share_limit 8.0     ;# percent of standard-cell area
+set offset_tolerance 0.15    ;# ns, a scheduled offset's pin against its target
 set failures 0
 
 proc fail {message} {
@@ -70,10 +72,12 @@ foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
     lappend flop_pins [list $latency [get_full_name $pin]]
 }
 set sram_latencies {}
+set sram_pins {}
 foreach pin [get_pins -hier {*u_macro/clk0 *u_macro/clk1}] {
     set latency [get_property $pin arrival_max_rise]
     if {![string is double -strict $latency] || abs($latency) > 1e6} continue
     lappend sram_latencies $latency
+    lappend sram_pins [get_full_name $pin] $latency
 }
 if {[llength $flop_latencies] == 0 || [llength $sram_latencies] == 0} {
     puts "FAIL: no clocked flop or SRAM pin found in $::env(CLOCK_DB)"
@@ -108,8 +112,75 @@ if {$skew > $skew_limit} {
 
 # SCHEDULED OFFSETS
 
-# The plan schedules none, so no clock pin may carry a latency of its own.
-puts "ok: no scheduled offset is planned; the offset table is empty"
+# An SRAM clock pin must arrive within the flops' window unless the offset
+# table schedules it, with the read or write path that needs it, and then
+# within 0.15 ns of its target. The table is written out with the achieved
+# arrivals, even when it is empty.
+set offsets_file [expr {[info exists ::env(CLOCK_OFFSETS)] ? $::env(CLOCK_OFFSETS) : "constraints/clock_offsets.csv"}]
+if {![file readable $offsets_file]} {
+    puts "FAIL: offset table $offsets_file is not readable"
+    exit 1
+}
+set channel [open $offsets_file]
+set header [gets $channel]
+if {$header ne "pin,reason,target_ns"} {
+    puts "FAIL: $offsets_file does not start with pin,reason,target_ns"
+    exit 1
+}
+set scheduled {}
+while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+        close $channel
+        puts "FAIL: $offsets_file: unreadable line: $line"
+        exit 1
+    }
+    dict set scheduled [lindex $fields 0] [lrange $fields 1 2]
+}
+close $channel
+
+set table_file [expr {[info exists ::env(CLOCK_OFFSET_TABLE)] ? $::env(CLOCK_OFFSET_TABLE) : "$db_dir/clock_offsets.csv"}]
+file mkdir [file dirname $table_file]
+set table [open $table_file w]
+puts $table "pin,reason,target_ns,achieved_ns"
+dict for {name entry} $scheduled {
+    lassign $entry reason target
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+        fail "scheduled offset $name names no single pin"
+        continue
+    }
+    set achieved [get_property $pins arrival_max_rise]
+    puts $table [format "%s,%s,%.3f,%.3f" $name $reason $target $achieved]
+    if {$corner ne "ss_100C_1v60"} continue
+    if {abs($achieved - $target) > $offset_tolerance} {
+        fail [format "scheduled offset %s achieved %.3f ns against its target %.3f, over %.2f" \
+            $name $achieved $target $offset_tolerance]
+    } else {
+        puts [format "ok: scheduled offset %s %.3f ns, target %.3f" $name $achieved $target]
+    }
+}
+close $table
+puts "offset table: $table_file, [dict size $scheduled] scheduled pins"
+
+set outside 0
+foreach {name latency} $sram_pins {
+    if {[dict exists $scheduled $name]} continue
+    if {$latency < $flop_min || $latency > $flop_max} {
+        incr outside
+        if {$corner eq "ss_100C_1v60"} {
+            fail [format "SRAM clock pin %s at %.3f ns, outside the flops' %.3f to %.3f ns and not scheduled" \
+                $name $latency $flop_min $flop_max]
+        } else {
+            puts [format "SRAM clock pin %s at %.3f ns, outside the flops' %.3f to %.3f ns at %s" \
+                $name $latency $flop_min $flop_max $corner]
+        }
+    }
+}
+if {$outside == 0} {
+    puts [format "ok: every unscheduled SRAM clock pin within the flops' %.3f to %.3f ns" $flop_min $flop_max]
+}
 
 # HOLD BUFFERS
 
