@@ -206,14 +206,16 @@ VIEW_FILES := $(addprefix $(VIEWS)/,acq.lef acq.v \
         $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_shift_$(corner).lib acq_$(corner).spef) acq.gds) \
         $(FUNC_SDCS) $(SHIFT_SDCS)
 
-# The sign-off run's parasitics of the final database, on which the hand-off
-# constraints resolve the mean clock arrival and are compared.
+# The sign-off run's parasitics of the final database. They are the hand-off
+# SPEF, the models are written from them, and the hand-off constraints
+# resolve the mean clock arrival on them and are compared.
 HANDOFF_SPEF_DIR ?= build/signoff/acq/parasitics
 HANDOFF_CHECK := python3 scripts/handoff_check.py --db $(ACQ)/11_final.odb --spef-dir $(HANDOFF_SPEF_DIR)
 
 views: $(VIEW_FILES)
 	@status=0; \
-	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(ACQ)/11_final.odb openroad -no_init -exit scripts/check_views.tcl || status=1; \
+	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(ACQ)/11_final.odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	    openroad -no_init -exit scripts/check_views.tcl || status=1; \
 	$(HANDOFF_CHECK) --views $(VIEWS) --work $(ACQ)/handoff_check || status=1; \
 	exit $$status
 
@@ -229,23 +231,32 @@ $(ACQ)/views_%.sdc: constraints/acq_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -n set_driving_cell $@; then echo "views: $@ keeps the driving cell above"; exit 1; fi
 
+# The hand-off SPEF of each corner is the sign-off run's extraction, copied
+# only when it differs so that the models are not written again for
+# nothing. A missing SPEF stops the views, since an own extraction lacks the
+# via resistances of the sign-off one and moves hold by several ps.
+$(VIEWS)/acq_%.spef: FORCE
+	@test -s $(HANDOFF_SPEF_DIR)/$*.spef || \
+	    { echo "views: $(HANDOFF_SPEF_DIR)/$*.spef is missing or empty, run the sign-off extraction or set HANDOFF_SPEF_DIR"; exit 1; }
+	@mkdir -p $(VIEWS)
+	@cmp -s $(HANDOFF_SPEF_DIR)/$*.spef $@ || { cp $(HANDOFF_SPEF_DIR)/$*.spef $@ && echo "views: $@ from $(HANDOFF_SPEF_DIR)"; }
+
 # One session for each mode and corner, with only that corner's libraries
-# loaded. The functional session extracts the corner's SPEF, which the shift
-# session reads.
+# loaded, timed on that corner's hand-off SPEF.
 FUNC_VIEW_STAMPS := $(VIEW_CORNERS:%=$(ACQ)/views_func_%.stamp)
 SHIFT_VIEW_STAMPS := $(VIEW_CORNERS:%=$(ACQ)/views_shift_%.stamp)
-$(FUNC_VIEW_STAMPS): $(ACQ)/views_func_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_func.sdc flow/timing_views.tcl \
-        flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
+$(FUNC_VIEW_STAMPS): $(ACQ)/views_func_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_func.sdc $(VIEWS)/acq_%.spef \
+        flow/timing_views.tcl flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
-$(SHIFT_VIEW_STAMPS): $(ACQ)/views_shift_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_shift.sdc flow/timing_views.tcl \
-        flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
+$(SHIFT_VIEW_STAMPS): $(ACQ)/views_shift_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_shift.sdc $(VIEWS)/acq_%.spef \
+        flow/timing_views.tcl flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
-$(VIEWS)/acq_%.lib $(VIEWS)/acq_%.spef: $(ACQ)/views_func_%.stamp
+$(VIEWS)/acq_%.lib: $(ACQ)/views_func_%.stamp
 	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(ACQ)/views_func_$*.log
 
-$(VIEWS)/acq_shift_%.lib: $(ACQ)/views_shift_%.stamp $(VIEWS)/acq_%.spef
+$(VIEWS)/acq_shift_%.lib: $(ACQ)/views_shift_%.stamp
 	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(ACQ)/views_shift_$*.log
 
 # The hand-off constraints of each mode and corner, with the mean clock
@@ -269,8 +280,9 @@ $(VIEWS)/acq.gds: $(ACQ)/11_final.gds
 	cp $< $@
 
 # The check must reject a set whose fast and slow models are swapped, whose
-# typical shift model times the scan ports against clk_core, and whose fast
-# functional constraints still source the sign-off helper.
+# typical shift model times the scan ports against clk_core, whose fast
+# functional constraints still source the sign-off helper, and whose slow
+# SPEF is the typical corner's.
 views-bad: $(VIEW_FILES)
 	@rm -rf $(ACQ)/views_bad; mkdir -p $(ACQ)/views_bad
 	@ln -s $(abspath $(VIEW_FILES)) $(ACQ)/views_bad/
@@ -280,12 +292,14 @@ views-bad: $(VIEW_FILES)
 	@sed 's/related_pin : "scan_clk"/related_pin : "clk_core"/' $(VIEWS)/acq_shift_tt_025C_1v80.lib \
 	    > $(ACQ)/views_bad/acq_shift_tt_025C_1v80.lib
 	@ln -sf $(abspath constraints/acq_func.sdc) $(ACQ)/views_bad/acq_func_ff_n40C_1v95.sdc
-	@VIEWS_DIR=$(ACQ)/views_bad VIEWS_DB=$(ACQ)/11_final.odb openroad -no_init -exit scripts/check_views.tcl \
-	    > $(ACQ)/check_views_bad.log 2>&1; \
+	@ln -sf $(abspath $(VIEWS)/acq_tt_025C_1v80.spef) $(ACQ)/views_bad/acq_ss_100C_1v60.spef
+	@VIEWS_DIR=$(ACQ)/views_bad VIEWS_DB=$(ACQ)/11_final.odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	    openroad -no_init -exit scripts/check_views.tcl > $(ACQ)/check_views_bad.log 2>&1; \
 	status=$$?; cat $(ACQ)/check_views_bad.log; \
 	if [ $$status -eq 0 ]; then echo "views-bad: the check passed a bad input"; exit 1; fi; \
 	for expected in "ctl_report_valid .* fast .* not under the slow" "acq_shift_tt_025C_1v80.lib lacks the scan_clk arcs" \
-	        "acq_func_ff_n40C_1v95.sdc refers to the sign-off helper"; do \
+	        "acq_func_ff_n40C_1v95.sdc refers to the sign-off helper" \
+	        "acq_ss_100C_1v60.spef differs from the sign-off extraction"; do \
 	    grep -q "^FAIL: $$expected" $(ACQ)/check_views_bad.log || \
 	        { echo "views-bad: no failure for $$expected"; exit 1; }; \
 	done; \

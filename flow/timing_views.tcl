@@ -4,7 +4,6 @@ set_thread_count 4
 
 set corner $::env(VIEW_CORNER)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
-set rc_corner [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 set model [dict get [list func acq_$corner shift acq_shift_$corner] $mode]
 set views_dir $db_dir/views
 set spef $views_dir/acq_$corner.spef
@@ -29,19 +28,28 @@ read_sdc $db_dir/views_$mode.sdc
 
 # PARASITICS
 
-# Read after the constraints, because a load set later is timed wrongly
-# until the SPEF is read again. The functional session extracts the corner's
-# SPEF and the shift session reads it back.
-if {$mode eq "func"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_corner.calibre
-    write_spef $spef
+# The sign-off extraction, which the views folder holds as a copy, so that
+# the models, the hand-off SPEF and the sign-off slacks agree. It is read
+# after the constraints, because a load set later is timed wrongly until the
+# SPEF is read again.
+if {![file isfile $spef] || [file size $spef] == 0} {
+    error "views: $spef is missing or empty, copy the sign-off run's SPEF of $corner there"
 }
 read_spef $spef
 
 # TIMING MODEL
 
 write_timing_model -library_name $model -cell_name acq $model_file
+
+# SLACK
+
+# Counted as at sign-off, with the recovery, removal and clock gating
+# checks. These are enabled only after the model is written, so that they
+# do not change its arcs.
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+puts [format "views: %s %s worst setup %.6f ns, worst hold %.6f ns" $mode $corner \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
 # write_timing_model gives the supply ports as data inputs. They are
 # rewritten as pg_pins at the corner's voltage so that a chip-level timer

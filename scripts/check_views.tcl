@@ -1,4 +1,5 @@
-# Usage: VIEWS_DIR=build/acq/views VIEWS_DB=build/acq/11_final.odb openroad -no_init -exit scripts/check_views.tcl
+# Usage: VIEWS_DIR=build/acq/views VIEWS_DB=build/acq/11_final.odb VIEWS_SPEF_DIR=build/signoff/acq/parasitics \
+#   openroad -no_init -exit scripts/check_views.tcl
 set corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set failures 0
 
@@ -27,7 +28,7 @@ proc same_set {what expected found} {
     }
 }
 
-foreach name {VIEWS_DIR VIEWS_DB} {
+foreach name {VIEWS_DIR VIEWS_DB VIEWS_SPEF_DIR} {
     if {![info exists ::env($name)]} {
         puts "FAIL: set $name"
         exit 1
@@ -50,6 +51,35 @@ foreach name $view_files {
 if {$failures} {
     puts "views: $failures failures"
     exit 1
+}
+
+# PARASITICS
+
+proc same_bytes {first second} {
+    if {[file size $first] != [file size $second]} { return 0 }
+    set channels [list [open $first rb] [open $second rb]]
+    set same 1
+    while {$same} {
+        lassign [lmap channel $channels { read $channel 1048576 }] left right
+        if {$left ne $right} { set same 0 }
+        if {$left eq ""} break
+    }
+    foreach channel $channels { close $channel }
+    return $same
+}
+
+# The models and the hand-off constraints are timed on the sign-off
+# extraction, so each corner's SPEF must be that file unchanged.
+foreach {role corner} $corners {
+    set name acq_$corner.spef
+    set signoff_spef $::env(VIEWS_SPEF_DIR)/$corner.spef
+    if {![file isfile $signoff_spef] || [file size $signoff_spef] == 0} {
+        fail "$signoff_spef is missing or empty"
+    } elseif {![same_bytes $views_dir/$name $signoff_spef]} {
+        fail "$name differs from the sign-off extraction $signoff_spef"
+    } else {
+        puts "ok: $name is the sign-off extraction $signoff_spef"
+    }
 }
 
 # CONSTRAINTS
