@@ -204,7 +204,7 @@ FUNC_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_func_%.sdc)
 SHIFT_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_shift_%.sdc)
 VIEW_FILES := $(addprefix $(VIEWS)/,acq.lef acq.v \
         $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_shift_$(corner).lib acq_$(corner).spef) acq.gds) \
-        $(FUNC_SDCS) $(SHIFT_SDCS)
+        $(FUNC_SDCS) $(SHIFT_SDCS) $(VIEWS)/acq_clock_offsets.csv
 
 # The sign-off run's parasitics of the final database. They are the hand-off
 # SPEF, the models are written from them, and the hand-off constraints
@@ -278,6 +278,15 @@ $(SHIFT_SDCS): $(VIEWS)/acq_shift_%.sdc: $(ACQ)/11_final.odb $(HANDOFF_SPEF_DIR)
 $(VIEWS)/acq.gds: $(ACQ)/11_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# The offset table as the clock check wrote it on the final database.
+$(VIEWS)/acq_clock_offsets.csv: FORCE
+	@test -s $(ACQ)/clock_offsets.csv || \
+	    { echo "views: $(ACQ)/clock_offsets.csv is missing, run make check-clocks CLOCK_STAGE=11_final first"; exit 1; }
+	@head -1 $(ACQ)/clock_offsets.csv | grep -qx 'pin,reason,target_ns,achieved_ns' || \
+	    { echo "views: $(ACQ)/clock_offsets.csv lacks its header"; exit 1; }
+	@mkdir -p $(VIEWS)
+	@cmp -s $(ACQ)/clock_offsets.csv $@ || cp $(ACQ)/clock_offsets.csv $@
 
 # The check must reject a set whose fast and slow models are swapped, whose
 # typical shift model times the scan ports against clk_core, whose fast
