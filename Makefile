@@ -357,7 +357,7 @@ reports: $(ACQ)/11_final.odb
 	done; done; \
 	for corner in $(REPORT_CORNERS); do \
 	    CLOCK_DB=$< CLOCK_CORNER=$$corner CLOCK_SPEF=$(REPORT_SIGNOFF)/parasitics/$$corner.spef \
-	        openroad -no_init -exit scripts/check_clocks.tcl > $(REPORTS)/clocks_$$corner.log 2>&1 || status=1; \
+	        CLOCK_OFFSET_TABLE=$(REPORTS)/clock_offsets_$$corner.csv openroad -no_init -exit scripts/check_clocks.tcl > $(REPORTS)/clocks_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(FAIL|ok|corner|clk_core|insertion|check_clocks)' $(REPORTS)/clocks_$$corner.log; \
 	done; \
 	PINS_DB=$< PINS_FILE=$(REPORTS)/pins.rst openroad -no_init -exit scripts/pin_table.tcl \
