@@ -122,17 +122,43 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make groute`, `droute` | 8_groute.odb (with repair and antennas), 9_droute.odb |
 | `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode; each puts the changed nets of 100 um or more on met3 and met4, routes until the router leaves no violation, repairs antennas and extracts again |
 | `make final`, `gds` | 11_final.odb and .def (fill), 11_final.gds (KLayout) |
-| `make views` | the hand-off set in build/acq/views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make views` | the hand-off set in build/acq/views (below), after `make signoff` |
+| `make reports` | timing reports of both modes at each corner, clk_core insertion at each corner, outline and pin table, in build/acq/reports |
 | `make signoff` | every stage, the whole sign-off run and the project's own checks below |
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps on the stitched database |
 | `make check-floorplan` | the floorplan and scan targets |
-| `make check-clocks` | insertion delay, skew, offsets and hold buffers (`CLOCK_STAGE`, `CLOCK_SPEF`) |
+| `make check-clocks` | insertion delay, skew, SRAM clock pins against the flops' window, the offset table and hold buffers (`CLOCK_STAGE`, `CLOCK_SPEF`); writes build/acq/clock_offsets.csv |
 | `make scan-sim`, `make check-scan-enable` | shift through every chain, slew of the test inputs |
 | `make reset-sim` | four-state netlist run, no output unknown after reset (`NETLIST`) |
 
 Each stage saves its database and reruns only when the content of its inputs
-changes. `check-floorplan-bad`, `check-clocks-bad`, `check-scan-enable-bad`,
-`scan-sim-bad`, `reset-sim-bad` and `views-bad` run the project's own checks
-on a bad input, which each must reject. `make signoff` takes hours and runs
+changes. `check-floorplan-bad`, `check-clocks-bad`, `check-clocks-offsets-bad`,
+`check-scan-enable-bad`, `scan-sim-bad`, `reset-sim-bad`, `views-bad`,
+`views-sdc-bad` and `reports-bad` run the project's own checks on a bad
+input, which each must reject. `make signoff` takes hours and runs
 outside CI.
+
+## Hand-off set
+
+`make signoff` builds every stage, signs the block off and then runs
+`make views`, which fills build/acq/views from committed files and checks
+the set. `make reports` adds the timing reports. Nothing in the set is
+committed.
+
+| File | Content |
+|---|---|
+| acq.gds | final layout, SRAMs included |
+| acq.lef | abstract: outline, pins, obstructions, met5 supply pins |
+| acq.v | netlist with supplies |
+| acq_CORNER.lib, acq_shift_CORNER.lib | timing models of the functional and the shift mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session of its own corner from the SPEF below |
+| acq_CORNER.spef | the sign-off run's extraction of each corner |
+| acq_func_CORNER.sdc, acq_shift_CORNER.sdc | constraints of both modes with the mean clock arrival resolved for each corner, which read in a plain OpenROAD or OpenSTA session; `make views` shows that they time the database as the committed constraints do |
+| acq_clock_offsets.csv | offset table (pin, reason, target, achieved) as the clock check wrote it at ss |
+
+The reports folder holds the worst setup and hold paths, the port paths of
+each interface and a summary for each mode and corner, the clk_core
+insertion delay at each corner, and the outline and pin table. The static
+IR-drop reports of VDD and VSS are those of the sign-off run
+(build/signoff/acq/ir). doc/integration.rst gives the figures that the chip
+level needs.
