@@ -101,16 +101,20 @@ Runs
        decoder changes a record
 
 All twelve runs take 32 to 36 s through the sign-off command (commit
-7d1b106). The mutant check caught 28 of 30 drawn mutants and 17 of 20 in
-control logic, and coverage reached 98.3% of lines and 98.2% of branches.
+7d1b106). In run D1's sign-off (commit b797fc8) the mutant check caught 28
+of 30 drawn mutants and 17 of 20 in control logic, and coverage reached
+98.3% of lines and 98.2% of branches.
 
 Surviving mutants
 -----------------
 
-Six mutants survive every bench run (mutant check of the sign-off command,
-commit 2d27aae). We read each against the RTL and the specification and
-found no behaviour at the ports that tells it apart within a bench run's
-budget, so no run was added. Four are equivalent by the arguments below.
+Five mutants survive every bench run in the mutant check of run D1's
+sign-off (commit b797fc8), and a sixth (111) survived the earlier draw of
+commit 2d27aae. The score chain's change of commit 8fe130e moved the draw,
+so 105 and 106 of that draw are 106 and 107 now, and 111 was not drawn. We
+read each against the RTL and the specification and found no behaviour at
+the ports that tells it apart within a bench run's budget, so no run was
+added. Four are equivalent by the arguments below.
 Tries to prove 6 and 95 equivalent with ABC's pdr on the check's own
 comparison model did not finish in 280 s each, so those arguments rest on
 reading the RTL and on every run passing with the mutant applied.
@@ -150,17 +154,17 @@ reading the RTL and on every run passing with the mutant applied.
      - Equivalent. The window and the sample index change on the same edge,
        and the slot rule leaves at least four idle cycles before the odd
        sample that writes the pair, so the same value is written.
-   * - 105
+   * - 106 (105 before)
      - the seven search outcome registers reloaded in every cycle
      - Equivalent. The controller reads them only while ``search_done`` is
        high (the frequency and timing one cycle later), and none of their
        sources changes between the finish state and those reads.
-   * - 106
+   * - 107 (106 before)
      - ``high_bin_i_q`` updated between transforms
      - Equivalent. ``term_valid_q[4]`` stays high through each transform of
        64 x 17 terms, and the held copy and the peak bits are taken at the
        ``pair_done`` edge, before any extra update.
-   * - 111
+   * - 111 (commit 2d27aae's draw)
      - ``FAILS`` saturates at 0xDFFF
      - Seen only by a fail record that arrives with ``FAILS`` at 0xFFFF.
        The register is read-only, and 65,535 fails take at least 2.95

@@ -7,33 +7,51 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after routing, run B5](runs/images/b5_final.png)
+![acq after routing, run D1](runs/images/d1_final.png)
 
 The picture shows the SRAM columns (blue) and the standard cells (red) of
-the final database of run B5 (runs/b5_eco_lift.rst).
+the final database of run D1 (runs/d1_clean_run.rst).
 
-**Status: SIGNOFF PASS** (run B5, flow of commit f41c99d): `signoff run
-signoff/acq.toml` in full, both modes (`func`, `shift`), all three corners,
-29 checks passing, none failing, signoff/pending empty. Setup at ss is met
-by 0.051 ns, hold by 0.051 ns (shift mode, ff); no pin is over the slew or
-capacitance limit; antennas, routing, DRC, LVS, IR drop, clocks,
-crossings, function, coverage, mutants, equivalence and the register
-comparison with the RTL pass. The project's own checks in the same
-`make signoff` pass: insertion and skew, offsets and hold buffers,
-floorplan and scan chains, scan shift through all eight chains of the
-final netlist, the four-state reset run, and the views. Stages 1 to 9 of
-that database were built by `make` from an empty folder (run B4,
-runs/b4_fresh_folder.rst), and `make gds` and `make signoff` made the rest
-(run B5). Two targets are met only up to their limits: clk_core insertion
-delay 3.417 ns (target 3.2, limit 3.5) and skew among flops 0.520 ns
-(target 0.3, limit 0.6); the sign-off command does not judge these
-targets.
+**Status: SIGNOFF PASS** (run D1, commit b797fc8): one `make signoff` from
+a clean checkout into an empty build folder built every stage and ran
+`signoff run signoff/acq.toml` in full, both modes (`func`, `shift`), all
+three corners: 28 checks passed, none failed, signoff/pending empty (lock
+not applicable in that checkout, which lies outside the project's tree; it
+passes here). `signoff run signoff/acq.toml --release` on the same
+database passed as well, 29 checks with record. Setup at ss is met by
+0.239 ns and hold by 0.053 ns (shift mode, ff); no pin is over the slew or
+capacitance limit; antennas, routing, DRC, LVS, IR drop, clocks, crossings,
+function, coverage, mutants, equivalence and the register comparison with
+the RTL pass, and the die meets its goal of 6,275,000 um2. The project's
+own checks in the same run passed: insertion and skew, hold buffers,
+floorplan and scan chains, scan shift through all eight chains of the final
+netlist, the four-state reset run, and the views. The clock check added
+after that commit, which holds the SRAM clock pins to the flops' window,
+fails on D1's database: 9 of the 14 pins arrive 0.035 to 0.181 ns before
+the earliest flop. That miss is open (signoff/pending, own row). Insertion
+delay 3.347 ns and skew 0.482 ns are within their limits but not at their
+targets (3.2 and 0.3 ns).
 
-What closed setup: on a routed database the global router counts no
-routed net, so the ECO's incremental route had laid the changed long nets
-on met1 and met2 and lost 0.5 to 0.7 ns a round (runs B3, B4). The ECO now
-routes every changed net of 100 um or more on met3 and met4 (runs,
-b5_eco_lift.rst).
+What closed timing: the score chain's one slot-timing register, which
+started every one of B5's ten worst paths, became one copy for each macro,
+and the detailed route met setup (+0.173 ns) before any ECO round, so the
+ECO only repaired slew, capacitance and hold in one round for each mode
+(runs, k1_closure_trial.rst and d1_clean_run.rst). The ECO routes every
+changed net of 100 um or more on met3 and met4 (runs, b5_eco_lift.rst).
+
+## Release 1.0
+
+Release 1.0 is the tag v1.0. Its flow is that of commit b797fc8, which
+built run D1, and the hand-off set is what `make signoff`, `make views` and
+`make reports` build from it (below). What is open at the release:
+
+* The SRAM clock pins arrive up to 0.181 ns before the flops' window at ss
+  (clock check, run D1); the plan balances them into it.
+* Insertion delay 3.347 ns (target 3.2, limit 3.5) and skew among flops
+  0.482 ns (target 0.3, limit 0.6).
+* Mutant survivors 6, 18, 95, 106 and 107 of D1's draw, and 111 of an
+  earlier draw (doc/verification.rst); 18 and 111 are not equivalent.
+* The SRAM figures rest on the macro's typical-only view.
 
 **RTL freeze.** The RTL is frozen at commit 5d1f74b. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
@@ -58,24 +76,25 @@ settings, and gives B1's floorplan and scan chains unchanged.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, B1, 1c3555f |
-| alarm latency | at most 20 cycles | 14 cycles | bench, B1, 1c3555f |
-| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, B1, 1c3555f |
-| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,504 cells at synthesis, 73,698 without buffers and ties. The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | B5, f41c99d |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.051 ns | B5, f41c99d |
-| hold at ss, tt and ff | slack >= 0 | +0.190, +0.107, +0.051 ns, worst of both modes | B5, f41c99d |
-| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.417 ns (an SRAM clock pin; flops at most 3.298 ns), sign-off parasitics; target unmet | B5, f41c99d |
-| skew | at most 0.6 ns (target 0.3) | 0.520 ns among clk_core flops in functional mode, SRAM clock pins 2.969 to 3.417 ns (own check); the sign-off command's figure clock_skew_ns is 0.775 ns; target unmet | B5, f41c99d |
-| scheduled offsets | listed, within 0.15 ns | none planned, the table is empty | B5, f41c99d |
-| hold buffers | at most 8% of cell area | 0.23% | B5, f41c99d |
-| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% on VSS, fed over the met5 pins, 144.7 mW on the workload, an estimate | B5, f41c99d |
-| router violations | none | 0 | B5, f41c99d |
-| LVS | clean | passed (SRAMs as black boxes) | B5, f41c99d |
-| DRC | clean | passed (SRAM insides and density not checked) | B5, f41c99d |
-| antennas | clean | 0 nets | B5, f41c99d |
-| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 1.067 ns against 1.5, an SRAM address pin at ss) | B5, f41c99d |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | B5, f41c99d |
-| mutants | 26 of 30, 14 of 20 in control | passed (93% and 80%); survivors 6, 18, 95, 105, 106, 111, see doc/verification.rst | B5, f41c99d |
+| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D1, b797fc8 |
+| alarm latency | at most 20 cycles | 14 cycles | bench, D1, b797fc8 |
+| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D1, b797fc8 |
+| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,509 cells at synthesis, 73,685 without buffers and ties. The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D1, b797fc8 |
+| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um) | D1, b797fc8 |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.239 ns (functional mode; +0.173 ns on the detailed route before the ECO) | D1, b797fc8 |
+| hold at ss, tt and ff | slack >= 0 | +0.138, +0.126, +0.053 ns, worst of both modes | D1, b797fc8 |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.347 ns, a flop; SRAM clock pins 2.685 to 3.092 ns; sign-off parasitics at ss; target unmet | D1, b797fc8 |
+| skew | at most 0.6 ns (target 0.3) | 0.482 ns: the spread of clk_core's arrivals over its flops in functional mode at ss (own check); target unmet. The sign-off command's clock_skew_ns, 0.792 ns, is its own figure, which its help does not define; it is neither this spread nor the spread over all clk_core sinks | D1, b797fc8 |
+| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | 9 of 14 pins 0.035 to 0.181 ns early, none scheduled: open | D1, b797fc8, clock check of 98cb403 |
+| hold buffers | at most 8% of cell area | 0.23% | D1, b797fc8 |
+| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% (0.868 mV) on VSS, fed over the met5 pins, 145.1 mW on the workload, an estimate | D1, b797fc8 |
+| router violations | none | 0 | D1, b797fc8 |
+| LVS | clean | passed (SRAMs as black boxes) | D1, b797fc8 |
+| DRC | clean | passed (SRAM insides and density not checked) | D1, b797fc8 |
+| antennas | clean | 0 nets | D1, b797fc8 |
+| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 0.850 ns against 1.5, an SRAM address pin at ss) | D1, b797fc8 |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | D1, b797fc8 |
+| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 17 of 20); survivors 6, 18, 95, 106, 107, see doc/verification.rst | D1, b797fc8 |
 
 Figures that involve the SRAMs rest on their typical-only timing view and
 are estimates.
