@@ -214,3 +214,12 @@ corner with ideal clocks until a clock tree exists.
      - not routed
      - n/a
      - k1_closure_trial.rst
+   * - D1
+     - the defining run: make signoff from a clean checkout into an empty folder; SIGNOFF PASS, and --release PASS
+     - +0.239 (sign-off)
+     - 0
+     - +0.053 (shift, ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 711,006 (cells, no fill)
+     - d1_clean_run.rst
