@@ -5,18 +5,27 @@ These notes are for the owner of the chip level that instantiates ``acq``,
 a flat hard block. Its ports, records and registers are in "Interface of
 the acquisition engine", and its floorplan in "Floorplan of acq".
 
-Every figure below comes from run B5: the final database
-build/b4/11_final.odb, built by the flow of commit f41c99d, and the
-sign-off run on it in build/signoff/b5. A later run replaces these
-figures. The scripts named with each figure print it again, and ``make
-reports`` runs them all on a final database and a sign-off folder:
+Every figure below comes from run D1. Its final database
+(build/acq/11_final.odb) was built by ``make signoff`` from commit b797fc8
+in a clean checkout with an empty build folder, and its sign-off run is in
+build/signoff/acq. The checkout was then brought to the final commit of the
+release, whose flow stage files are the same, and the views, the reports
+and the clock check were run there on D1's final database. The figures are
+read from these files of that checkout:
+
+* build/signoff/acq/report.json, ir/VDD.log, ir/VSS.log and
+  power/instances.tsv of the sign-off run
+* build/acq/reports (``summary.txt``, ``<mode>/<corner>/ports_*.rpt``,
+  ``clocks_<corner>.log``, ``pins.rst``)
+* build/acq/views (the ``acq_func_<corner>.sdc`` headers)
+* build/acq/4_stitched.chains
+
+In a release checkout the reports follow the sign-off run:
 
 ::
 
-    make -o build/b4/11_final.odb reports ACQ=build/b4 REPORT_SIGNOFF=build/signoff/b5
-
-The ``-o`` keeps make from rebuilding a database whose flow files have
-changed since it was built.
+    make signoff
+    make reports
 
 The SRAM (sky130_sram_2kbyte_1rw1r_32x512_8) has a typical timing and power
 view only. Every figure below that involves an SRAM pin or a path through
@@ -27,7 +36,7 @@ Views
 -----
 
 ``make views`` writes the hand-off set into build/acq/views from the final
-database:
+database, and ``make signoff`` runs it at the end:
 
 .. list-table::
    :header-rows: 1
@@ -50,17 +59,24 @@ database:
        clock-to-output of ``scan_out`` against ``scan_clk``
    * - ``acq_ss_100C_1v60.spef``, ``acq_tt_025C_1v80.spef``,
        ``acq_ff_n40C_1v95.spef``
-     - parasitics with the kit's maximum, nominal and minimum RC rules
-   * - ``acq_func.sdc``, ``acq_shift.sdc``
-     - the constraints of both modes, as the block is signed off with them
+     - the sign-off run's extraction of each corner
+   * - ``acq_func_<corner>.sdc``, ``acq_shift_<corner>.sdc``
+     - the constraints of both modes for each corner, with the clk_core
+       arrival at the register nearest the mean resolved, so that they read
+       in a plain OpenROAD or OpenSTA session
+   * - ``acq_clock_offsets.csv``
+     - the offset table of the clock check at ss (pin, reason, target,
+       achieved), empty in run D1
 
 Each timing model is written in a session that holds only its own corner,
 because with several corners loaded the fast model took the slow corner's
 clock-to-output. The models come from a copy of each mode's constraints
 without ``set_driving_cell``, since the driving cell of the clock port would
 otherwise be counted into every arc. Their paths through the SRAM rest on
-the typical SRAM view. ``make views-bad`` checks that the view check
-rejects a set with the slow and fast models swapped.
+the typical SRAM view. ``make views`` checks the set against the database
+and shows that the hand-off constraints time it as the committed ones do.
+``make views-bad`` checks that the view check rejects a set with the slow
+and fast models swapped, among other faults.
 
 Timing reports
 --------------
@@ -68,7 +84,7 @@ Timing reports
 ``make reports`` times the final database on the sign-off run's SPEF of
 each corner (``parasitics/<corner>.spef``) with ``scripts/handoff_reports.tcl``,
 one OpenROAD session for each mode and corner with only that corner's
-Liberty loaded. It writes into ``$(ACQ)/reports``:
+Liberty loaded. It writes into build/acq/reports:
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +99,9 @@ Liberty loaded. It writes into ``$(ACQ)/reports``:
        its worst input and output paths in full
    * - ``summary.txt``
      - one line for each mode and corner
-   * - ``clocks_<corner>.log``
-     - clk_core insertion and spread (``scripts/check_clocks.tcl``)
+   * - ``clocks_<corner>.log``, ``clock_offsets_<corner>.csv``
+     - clk_core insertion, spread and SRAM clock pins
+       (``scripts/check_clocks.tcl``), and the offset table of each corner
    * - ``pins.rst``
      - outline and pin table (``scripts/pin_table.tcl``)
 
@@ -100,9 +117,12 @@ The hand-off takes these files from the sign-off run's folder as they are:
 The report script stops with a FAIL line and a non-zero status when the
 database, a SPEF, a Liberty file, the constraints or one of these sign-off
 files is missing. ``make reports-bad`` runs it on a copy of the sign-off
-folder without the slow corner's SPEF, which it must reject.
+folder without the slow corner's SPEF, which it must reject. In run D1
+``make reports`` wrote every file and exited non-zero only because the
+clock check at ss fails nine early SRAM clock pins (see "Clocks and
+budgets").
 
-Run B5 gives (``summary.txt``):
+Run D1 gives (``summary.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -115,56 +135,59 @@ Run B5 gives (``summary.txt``):
      - Failing endpoints
    * - func
      - ss_100C_1v60
-     - +0.051
+     - +0.239
      - 0
-     - +0.190 (an SRAM address pin, typical SRAM view)
+     - +0.343
      - 0
    * - func
      - tt_025C_1v80
-     - +1.882
+     - +1.995
      - 0
-     - +0.107
+     - +0.126
      - 0
    * - func
      - ff_n40C_1v95
-     - +2.530
+     - +2.588
      - 0
-     - +0.053
+     - +0.055
      - 0
    * - shift
      - ss_100C_1v60
-     - +16.286
+     - +16.438
      - 0
-     - +0.190 (an SRAM address pin, typical SRAM view)
+     - +0.138 (``scan_in[1]``)
      - 0
    * - shift
      - tt_025C_1v80
-     - +17.818 (from an SRAM output, typical SRAM view)
+     - +17.910 (from an SRAM output, typical SRAM view)
      - 0
-     - +0.107
+     - +0.126
      - 0
    * - shift
      - ff_n40C_1v95
-     - +18.309 (from an SRAM output, typical SRAM view)
+     - +18.358 (from an SRAM output, typical SRAM view)
      - 0
-     - +0.051
+     - +0.053
      - 0
 
-These are the slacks of the sign-off run to the picosecond. The worst setup
-path at ss runs from ``u_score_chain.stage_q[8]`` to
-``u_score_chain.lane_sum_q_q[15]`` through registers only.
+These are the slacks of the sign-off run (``report.json``) to the
+picosecond. The worst setup path at ss runs from
+``u_pilot_delay.high_read_q[6]`` to ``u_diff_detect.g_lane[2].real_low_q[11]``,
+register to register. Every slack above is timed with the SRAM clock pins
+where the tree puts them, including the nine that arrive early at ss.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 2,851.54 x 2,200.48 um with a core of 2,831.30
-x 2,178.72 um (run B5). Front-end pins are on met3 at the middle channel of
-the west macro column, controller pins on met3 at the middle channel of the
-east column, ring pins on met2 north-centre, and clock, reset and test pins
-on met2 south-centre. The supply pins are the met5 straps. Positions are
-the centres of the pin shapes, from the final database of run B5:
+x 2,178.72 um. Front-end pins are on met3 at the middle channel of the west
+macro column, controller pins on met3 at the middle channel of the east
+column, ring pins on met2 north-centre, and clock, reset and test pins on
+met2 south-centre. The supply pins are the met5 straps. Positions are the
+centres of the pin shapes in D1's final database, as ``pins.rst`` gives
+them:
 
-.. Generated by scripts/pin_table.tcl from build/b4/11_final.odb.
+.. Generated by scripts/pin_table.tcl from build/acq/11_final.odb.
 
 .. list-table::
    :header-rows: 1
@@ -960,7 +983,7 @@ Supply
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop (run B5)
+     - Block's worst drop (run D1)
      - At
      - Left for the chip grid
    * - VDD
@@ -979,8 +1002,8 @@ they are estimates (typical SRAM view).
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run estimates 144.7 mW at tt_025C_1v80 on the bench's
-``workload`` test (691.1 us, 99,981 nJ) in functional mode, from its power
+The sign-off run estimates 145.1 mW at tt_025C_1v80 on the bench's
+``workload`` test (691.1 us, 100,306 nJ) in functional mode, from its power
 folder (``power/instances.tsv``) and ``report.json``. The IR-drop runs use
 the same power.
 
@@ -990,16 +1013,16 @@ the same power.
    * - Part
      - Power (mW)
    * - standard cells
-     - 69.6 (clock tree 13.9, flops 27.8, logic 28.0)
+     - 70.1 (clock tree 14.7, flops 28.4, logic 26.9)
    * - SRAMs (typical SRAM view)
      - 75.0, of which 35.0 from their Liberty view at the workload's
        activity and 40.0 from the 5 mW for each macro that the sign-off
        limits add
    * - total
-     - 144.7
+     - 145.1
 
-Of the 104.7 mW that the cell and SRAM views give, 71.3 mW is internal,
-33.2 mW switching and 0.14 mW leakage. The activity comes from a run
+Of the 105.1 mW that the cell and SRAM views give, 71.9 mW is internal,
+33.1 mW switching and 0.14 mW leakage. The activity comes from a run
 without cell delays, so glitch power is left out.
 
 Clocks and budgets
@@ -1014,8 +1037,8 @@ Clocks and budgets
   test ports at 16 ns against ``scan_clk`` at the pin.
 
 The clk_core tree reaches its sinks at these times after the clk_core pin
-(``scripts/check_clocks.tcl`` with ``CLOCK_CORNER`` on the sign-off SPEF of
-each corner, and the mean arrival from ``report.json``, run B5):
+(``clocks_<corner>.log`` of the reports, on the sign-off SPEF of each
+corner, and the mean register arrival from ``report.json``):
 
 .. list-table::
    :header-rows: 1
@@ -1027,29 +1050,66 @@ each corner, and the mean arrival from ``report.json``, run B5):
      - Insertion delay (ns)
      - Mean register arrival (ns)
    * - ss_100C_1v60
-     - 2.777 to 3.298
-     - 0.520
-     - 2.969 to 3.417
-     - 3.417
-     - 2.911
+     - 2.866 to 3.347
+     - 0.482
+     - 2.685 to 3.092
+     - 3.347
+     - 2.980
    * - tt_025C_1v80
-     - 1.487 to 1.817
-     - 0.329
-     - 1.632 to 1.863
-     - 1.863
-     - 1.594
+     - 1.559 to 1.877
+     - 0.318
+     - 1.488 to 1.715
+     - 1.877
+     - 1.631
    * - ff_n40C_1v95
-     - 0.971 to 1.189
-     - 0.218
-     - 1.063 to 1.190
-     - 1.190
-     - 1.047
+     - 1.005 to 1.237
+     - 0.233
+     - 0.980 to 1.124
+     - 1.237
+     - 1.069
 
-The insertion delay is set by an SRAM clock pin at every corner. The front
-end's and the controller's registers that face the block must be clocked at
-the block's mean register arrival at each corner for the budgets to hold.
+The insertion delay is set by the latest flops
+(``u_pilot_delay.high_read_q[19]`` to ``[21]``) at every corner. The
+chip-level clk_core tree must match this insertion delay.
+
+The SRAM clock pins are an open miss. The clock check on the final database
+at ss (``make check-clocks CLOCK_STAGE=11_final`` on the sign-off SPEF)
+fails 9 of the 14 SRAM clock pins, because they arrive before the flops'
+window of 2.866 to 3.347 ns. They arrive at 2.685 to 2.831 ns, so the
+earliest is 0.181 ns ahead of the earliest flop (typical SRAM view). No pin
+is scheduled, so the offset table (``acq_clock_offsets.csv``) is empty and
+accounts for none of them. At tt 8 pins and at ff 5 pins lie before the
+window as well, which the check reports and judges at ss only. The timing
+above already includes these arrivals.
+
+The front end's and the controller's registers that face the block must be
+clocked at the block's mean register arrival at each corner for the budgets
+to hold. The hand-off constraints take the clk_core arrival at the register
+nearest the mean, early and late (``core_outside_early`` and
+``core_outside_late`` in the ``acq_func_<corner>.sdc`` headers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Register nearest the mean arrival
+     - Early (ns)
+     - Late (ns)
+   * - ss_100C_1v60
+     - ``u_corr_bank.g_engine[3].u_engine.g_pair[13].pair_i_q[6]``
+     - 2.826
+     - 3.134
+   * - tt_025C_1v80
+     - ``u_corr_bank.g_engine[2].u_engine.g_octet[1].octet_q_q[4]``
+     - 1.547
+     - 1.715
+   * - ff_n40C_1v95
+     - ``u_freq_search.codeword_i_q[1][72]``
+     - 1.015
+     - 1.124
+
 Any difference between the two trees comes off the margins below, which are
-the worst port slacks in functional mode (setup at ss, hold at ff, run B5,
+the worst port slacks in functional mode (setup at ss, hold at ff,
 ``ports_<interface>.rpt``):
 
 .. list-table::
@@ -1059,18 +1119,18 @@ the worst port slacks in functional mode (setup at ss, hold at ff, run B5,
      - Inputs, setup / hold (ns)
      - Outputs, setup / hold (ns)
    * - front end
-     - +1.703 / +0.079 (``fe_sample_valid``)
-     - +0.388 / +0.549
+     - +1.396 (``fe_sample_valid``) / +0.217 (``fe_sample_i[5]``)
+     - +0.613 (``fe_corr_timing[0]``) / +0.515
    * - controller
-     - +0.553 / +0.203
-     - +3.305 / +0.513
+     - +0.618 (``ctl_report_ready``) / +0.296 (``ctl_arm``)
+     - +3.248 / +0.531
    * - register ring
-     - +13.960 / +0.146
-     - +19.103 / +1.228
+     - +14.550 / +0.163
+     - +19.183 / +1.191
 
-``scan_clk`` reaches the registers at a mean of 3.932, 2.121 and 1.365 ns at
-ss, tt and ff (``report.json``), and ``ring_clk`` at 2.281, 1.226 and
-0.807 ns.
+``scan_clk`` reaches the registers at a mean of 3.999, 2.158 and 1.388 ns at
+ss, tt and ff (``report.json``), and ``ring_clk`` at 2.304, 1.241 and
+0.815 ns.
 
 Resets
 ------
@@ -1078,7 +1138,7 @@ Resets
 ``rst_core_n`` and ``rst_ring_n`` may change at any time. Each is sampled by
 its own synchronizer, so a reset pulse must span at least two edges of its
 clock to be seen. The wire from each pin to the first synchronizer stage is
-bounded at 11.1 ns and has 10.272 ns (``rst_core_n``) and 10.238 ns
+bounded at 11.1 ns and has 10.395 ns (``rst_core_n``) and 10.188 ns
 (``rst_ring_n``) to spare at ss.
 
 Modes and scan
@@ -1094,8 +1154,8 @@ Modes and scan
   they reach. Both internal resets are then held released.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains of the final
-netlist (build/b4/4_stitched.chains, traced in the final database of run B5
-by the floorplan check and shifted through by ``make scan-sim``) are:
+netlist (``4_stitched.chains`` of run D1, shifted through by ``make
+scan-sim``) are:
 
 .. list-table::
    :header-rows: 1
@@ -1107,51 +1167,51 @@ by the floorplan check and shifted through by ``make scan-sim``) are:
      - Last flop, at ``scan_out``
    * - 0
      - clk_core
-     - 1,352
-     - ``u_capture.read_data_q[0][29]``
-     - ``u_pilot_delay.low_read_q[14]``
+     - 1,362
+     - ``u_capture.port_address_q[0][8]``
+     - ``u_score_chain.g_macro[0].read_enable_q``
    * - 1
      - clk_core
-     - 1,353
-     - ``u_diff_detect.g_lane[1].real_low_q[10]``
-     - ``u_diff_detect.g_lane[0].imag_low_q[4]``
+     - 1,363
+     - ``u_diff_detect.g_lane[1].real_low_q[8]``
+     - ``u_diff_detect.g_lane[1].real_high_q[4]``
    * - 2
      - clk_core
-     - 1,353
-     - ``u_diff_detect.g_lane[0].imag_low_q[8]``
-     - ``u_diff_detect.g_lane[0].imag_high_q[10]``
+     - 1,363
+     - ``u_diff_detect.g_lane[0].imag_high_q[11]``
+     - ``u_diff_detect.product[9]``
    * - 3
      - clk_core
-     - 1,353
-     - ``u_diff_detect.product[21]``
-     - ``u_diff_detect.product[10]``
+     - 1,363
+     - ``u_diff_detect.product[8]``
+     - ``u_window.window[767]``
    * - 4
      - clk_core
-     - 1,353
+     - 1,363
      - ``u_core_reset_sync.meta_q``
-     - ``u_diff_detect.product[11]``
+     - ``u_core_reset_sync.sync_q``
    * - 5
      - clk_core
-     - 1,353
+     - 1,363
      - ``u_diff_detect.product[0]``
-     - ``u_diff_detect.product[5]``
+     - ``u_diff_detect.product[2]``
    * - 6
      - clk_core
-     - 1,353
-     - ``u_diff_detect.product[9]``
-     - ``u_score_chain.lane_sum_q_q[4]``
+     - 1,363
+     - ``u_diff_detect.product[3]``
+     - ``u_score_chain.lane_sum_i_q[15]``
    * - 7
      - ring_clk
      - 429
      - ``u_ring_slave.u_node.status_cdc_q[93]``
-     - ``u_ring_slave.u_node.status_cdc_q[114]``
+     - ``u_ring_slave.u_node.status_cdc_q[89]``
 
-All 9,899 flops are in the chains, and the SRAMs are outside them. A full
-load takes 1,353 ``scan_clk`` cycles. In shift mode both trees run on
+All 9,969 flops are in the chains, and the SRAMs are outside them. A full
+load takes 1,363 ``scan_clk`` cycles. In shift mode both trees run on
 ``scan_clk``, and ``scan_in`` and ``scan_out`` are timed against
 ``scan_clk`` at the pin, so the tester's edges must allow for the insertion
-above. The worst slacks at the pins against the 16 ns budgets (run B5,
-``shift/<corner>/ports_test.rpt``) are:
+above. The worst slacks at the pins against the 16 ns budgets
+(``shift/<corner>/ports_test.rpt``) are:
 
 .. list-table::
    :header-rows: 1
@@ -1160,14 +1220,14 @@ above. The worst slacks at the pins against the 16 ns budgets (run B5,
      - ``scan_in``, setup / hold (ns)
      - ``scan_out``, setup / hold (ns)
    * - ss_100C_1v60
-     - +21.683 / +0.340
-     - +17.076 / +5.106
+     - +21.484 / +0.138
+     - +16.778 / +4.876
    * - tt_025C_1v80
-     - +22.384 / +0.286
-     - +20.172 / +2.702
+     - +22.254 / +0.174
+     - +20.022 / +2.549
    * - ff_n40C_1v95
-     - +22.818 / +0.194
-     - +21.410 / +1.725
+     - +22.704 / +0.124
+     - +21.324 / +1.605
 
 Programming
 -----------
