@@ -41,9 +41,14 @@ changed net of 100 um or more on met3 and met4 (runs, b5_eco_lift.rst).
 
 ## Release 1.0
 
-Release 1.0 is the tag v1.0. Its flow is that of commit b797fc8, which
-built run D1, and the hand-off set is what `make signoff`, `make views` and
-`make reports` build from it (below). What is open at the release:
+Release 1.0 is the tag v1.0. Its flow stage files are those of commit
+b797fc8, which built run D1 from a clean checkout into an empty folder, and
+the hand-off set is what `make signoff`, `make views` and `make reports`
+build (below). In that checkout, brought to the release commit, `make views`
+passed all its checks, the hand-off constraints gave the committed slacks
+at ss and ff in both modes, and `make reports` wrote every report
+(doc/integration.rst gives D1's figures from them). What is open at the
+release:
 
 * The SRAM clock pins arrive up to 0.181 ns before the flops' window at ss
   (clock check, run D1); the plan balances them into it.
