@@ -337,6 +337,7 @@ set die [$block getDieArea]
 set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set sram_regions {}
+set sram_leaves {}
 foreach column {west east} {
     foreach half {lower upper} {
         foreach edge {inner outer} {
@@ -367,6 +368,7 @@ foreach column {west east} {
                 lassign [$iterm getAvgXY] found pin_x pin_y
                 regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" _ stem
                 set leaf_buffer [new_cell ${stem}_leaf_buffer sky130_fd_sc_hd__clkbuf_8 $pin_x $pin_y]
+                lappend sram_leaves $leaf_buffer
                 [$leaf_buffer findITerm A] connect $region
                 set leaf [odb::dbNet_create $block ${stem}_leaf]
                 $leaf setSigType CLOCK
@@ -390,10 +392,14 @@ detailed_placement
 # buffer never takes that size again. The sizes alternate buf and clkbuf to
 # make the steps small, about 0.06 to 0.2 ns at 0.3 pF.
 #
-# The SRAM regions stay at clkbuf_16 and set no target. Their long wires
-# read about 0.2 ns later in the sign-off extraction than in this estimate
-# (run B5: 3.161 ns here, 3.373 ns at the pin), where the flops' regions
-# read about 0.1 ns later.
+# The SRAM regions set no target but are balanced into a band of their own,
+# 0.19 to 0.36 ns ahead of that target, so that their pins land inside the
+# flops' window once extracted. At clkbuf_16 they arrived 2.651 to 2.969 ns
+# here against a target of 3.311 ns (run D1); at the pins in the sign-off
+# extraction each read 0.065 ns earlier to 0.21 ns later than here, while
+# the flops' window widened from 2.948 to 3.327 ns here to 2.866 to 3.347 ns
+# there. Nine of the fourteen pins then came before the earliest flop. The
+# band keeps a pin inside the wider window across that spread.
 proc region_latest {buffer} {
     set latest 0.0
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
@@ -407,6 +413,10 @@ set sizes {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_4
 }
+# An SRAM region's wire runs to a die edge, where the first step, to buf_8,
+# moved its pins by 0.23 ns or more and overshot the band (runs, M1), so
+# buf_12 stands between.
+set sram_sizes [linsert $sizes 1 sky130_fd_sc_hd__buf_12]
 # A resized buffer may grow onto a tap, so the region buffers are unlocked
 # for the legalisation that follows (run K1: a buf_16 over a tap cell).
 set balanced {}
@@ -414,13 +424,14 @@ foreach buffer $region_buffers { $buffer setPlacementStatus PLACED }
 foreach buffer $region_buffers {
     if {[string match search_* [$buffer getName]]} {
         replace_cell [$buffer getName] sky130_fd_sc_hd__buf_16
-    } elseif {$buffer ni $sram_regions} {
+    } else {
         lappend balanced $buffer
         dict set size_index [$buffer getName] 0
     }
 }
 set window 0.25
 set overshoot 0.03
+set sram_band {0.36 0.19}
 set ceiling {}
 for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
@@ -438,24 +449,81 @@ for {set round 1} {$round <= 8} {incr round} {
     foreach buffer $balanced {
         set name [$buffer getName]
         set index [dict get $size_index $name]
-        if {![dict exists $ceiling $name]} { dict set ceiling $name [llength $sizes] }
-        if {[dict get $latest $name] > $target + $overshoot && $index > 0} {
+        set steps [expr {$buffer in $sram_regions ? $sram_sizes : $sizes}]
+        if {![dict exists $ceiling $name]} { dict set ceiling $name [llength $steps] }
+        if {$buffer in $sram_regions} {
+            set low [expr {$target - [lindex $sram_band 0]}]
+            set high [expr {$target - [lindex $sram_band 1]}]
+        } else {
+            set low [expr {$target - $window}]
+            set high [expr {$target + $overshoot}]
+        }
+        if {[dict get $latest $name] > $high && $index > 0} {
             dict set ceiling $name $index
             incr index -1
-        } elseif {[dict get $latest $name] < $target - $window && $index + 1 < [dict get $ceiling $name]} {
+        } elseif {[dict get $latest $name] < $low && $index + 1 < [dict get $ceiling $name]} {
             incr index
         } else {
             continue
         }
         dict set size_index $name $index
-        replace_cell $name [lindex $sizes $index]
+        replace_cell $name [lindex $steps $index]
         incr changed
     }
     if {$changed == 0} break
 }
-if {$changed > 0} {
+
+# A region's steps move its pins by 0.1 to 0.25 ns on the long wire, so some
+# regions stop short of the band (runs, M2: four pins 0.05 ns below it).
+# Each SRAM leaf buffer, which drives one clock pin of 7 fF, then steps on
+# its own under the same rules, judged at its pin. A smaller clkbuf at the
+# leaf made the pin earlier, not later (runs, M3: clkbuf_1 0.03 ns ahead of
+# clkbuf_8), since its input loads the region wire less; the steps are
+# therefore clkbuf_4 and then the kit's clock delay buffers, which added
+# 0.03, 0.12, 0.15 and 0.28 ns over clkbuf_8 at these pins in that trial.
+set leaf_sizes {
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+proc sram_pin_arrival {buffer} {
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        }
+    }
+    error "cts: [$buffer getName] drives no SRAM clock pin"
+}
+set low [expr {$target - [lindex $sram_band 0]}]
+set high [expr {$target - [lindex $sram_band 1]}]
+foreach buffer $sram_leaves { dict set size_index [$buffer getName] 0 }
+for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
-    foreach buffer $region_buffers { dict set latest [$buffer getName] [region_latest $buffer] }
+    set trimmed 0
+    foreach buffer $sram_leaves {
+        set name [$buffer getName]
+        set arrival [sram_pin_arrival $buffer]
+        set index [dict get $size_index $name]
+        if {![dict exists $ceiling $name]} { dict set ceiling $name [llength $leaf_sizes] }
+        if {$arrival > $high && $index > 0} {
+            dict set ceiling $name $index
+            incr index -1
+        } elseif {$arrival < $low && $index + 1 < [dict get $ceiling $name]} {
+            incr index
+        } else {
+            continue
+        }
+        dict set size_index $name $index
+        replace_cell $name [lindex $leaf_sizes $index]
+        incr trimmed
+    }
+    puts "cts: SRAM leaf trim round $round, $trimmed resized"
+    if {$trimmed == 0} break
+}
+estimate_parasitics -placement
+foreach buffer $region_buffers { dict set latest [$buffer getName] [region_latest $buffer] }
+foreach buffer $sram_leaves {
+    puts [format "cts: %s %s %.3f ns at the pin" [$buffer getName] [[$buffer getMaster] getName] \
+        [sram_pin_arrival $buffer]]
 }
 foreach buffer $region_buffers {
     puts [format "cts: %s %s %.3f ns" [$buffer getName] [[$buffer getMaster] getName] [dict get $latest [$buffer getName]]]
