@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reading it
-against the requirements and working concrete cases by hand. No flow or
+The plan was checked in two rounds before design work, each against the
+requirements and on concrete cases worked through step by step. No flow or
 simulation of the design was run for either round. The first round was split
 into three parts that each hunted one kind of fault (ordinary operation;
 limits, errors and mode changes; budgets), and one part also ran a small

@@ -228,9 +228,10 @@ the clock mux:
      - buf_16 to clkbuf_4
      - a tight cluster beside each centre cell, each driving its own wire
        to about 11 leaf buffers (22 below the search gate), or to the SRAM
-       clock leaves of one half of a macro column
+       clock leaves of one die quarter and macro edge (one or two pins)
    * - leaf
-     - clkbuf_16, clkbuf_8 at SRAMs
+     - clkbuf_16; at an SRAM clkbuf_8, clkbuf_4 or a clock delay buffer
+       (clkdlybuf4s18_2, s15_2, s25_2)
      - over about 24 flops found by bisection, cut again until the group's
        width plus height is at most 300 um, or beside one SRAM clock pin
 
@@ -239,7 +240,11 @@ so a region in a channel between SRAMs, where flops lie in long rows and
 need more leaves, gets no more load than another. The region buffers are
 sized last, a round at a time, so that each region arrives within 0.25 ns
 of the latest one. The search branch is the latest, because its gate drives
-eight buf_16 region buffers. The trunk wire carries a double-width,
+eight buf_16 region buffers. The SRAM regions are sized in the same rounds
+into a band 0.19 to 0.36 ns ahead of the latest flop region, and then each
+SRAM leaf on its own, judged at its pin; the band allows for the spread
+between the tree's wire estimate and the sign-off extraction, so that the
+pins land inside the flops' window (runs, M1 to M4). The trunk wire carries a double-width,
 double-spacing rule on met3 and met4. The ring tree is the tree builder's,
 below the ring mux at the north pin, and ``scan_clk`` has a clkbuf_8 at its
 pin for the 2.2 mm to the north mux.

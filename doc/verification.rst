@@ -111,10 +111,10 @@ Surviving mutants
 Five mutants survive every bench run in the mutant check of run D1's
 sign-off (commit b797fc8), and a sixth (111) survived the earlier draw of
 commit 2d27aae. The score chain's change of commit 8fe130e moved the draw,
-so 105 and 106 of that draw are 106 and 107 now, and 111 was not drawn. We
-read each against the RTL and the specification and found no behaviour at
-the ports that tells it apart within a bench run's budget, so no run was
-added. Four are equivalent by the arguments below.
+so 105 and 106 of that draw are 106 and 107 now, and 111 was not drawn. By
+the RTL and the specification, none of them shows a behaviour at the ports
+that a bench run can reach within its budget, so no run was added. Four are
+equivalent by the arguments below.
 Tries to prove 6 and 95 equivalent with ABC's pdr on the check's own
 comparison model did not finish in 280 s each, so those arguments rest on
 reading the RTL and on every run passing with the mutant applied.

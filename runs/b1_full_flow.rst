@@ -165,7 +165,7 @@ The own-check steps of ``make signoff`` did not run from that target: the
 ECO fix above changed ``flow/eco.tcl`` while the sign-off command was
 running, so the first of them began to rebuild the ECO stage and was
 stopped. check-clocks, check-floorplan, scan-sim, reset-sim and views then
-ran by hand on B1's final database, held with ``make -o``. The views passed
+ran as separate make targets on B1's final database, held with ``make -o``. The views passed
 their checks (``views: all checks passed``); their bad input was not run
 again.
 

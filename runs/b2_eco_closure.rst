@@ -125,7 +125,7 @@ check: the SPEF reader failed on an antenna buffer's net, whose name kept a
 backslash from the escaped bracket of ``g_macro\[3\]``. Make then deleted the
 stage's database. Names now keep only letters, digits and underscores, and
 the stage gives its result its name only at the end. The clean step, the
-extraction and the check then ran by hand with the committed scripts
+extraction and the check then ran as separate commands with the committed scripts
 (flow/eco_step.tcl, commit 1db91dc) on the route step's saved database,
 which the new names do not touch, and the result was named 10_eco.odb as
 the stage does; ``make`` then took the shift-mode stage from there.
@@ -166,7 +166,7 @@ Sign-off
 
 The same target then ran the final stage (fill), the GDS, the whole
 sign-off command and the project's own checks on the result, flow of commit
-1db91dc with the functional ECO's steps after the route step run by hand as
+1db91dc with the functional ECO's steps after the route step run as separate commands as
 told above::
 
     make signoff ACQ=build/acq SIGNOFF_ARGS=--record

@@ -63,7 +63,7 @@ levels from the mux at 0.3 to 0.5 ns each, which only a trunk of long,
 wide met4 wires with few clkbuf_16 stages can give.
 
 A last trial (T1, on the stitched placement of S1) replaced the tree
-builder on clk_core with a tree of our own: clkbuf_16 leaves over groups
+builder on clk_core with a tree of the project's own: clkbuf_16 leaves over groups
 of 32 sinks found by recursive bisection, then levels of fanout 12, 6 and
 4, and the two clock gates driven from the mux output with trees of their
 own. It is not in the flow. Per tree, at ss:

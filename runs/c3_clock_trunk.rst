@@ -51,7 +51,7 @@ is the slow corner's, from placement wires.
      - up to 3.64
      - worse: the middle level drove 18 leaves
    * - 3
-     - leaf level of our own, 24 flops a leaf
+     - leaf level of the project's own, 24 flops a leaf
      - 2.48 to 3.29
      - insertion met, skew 0.81 ns, regions far from the centre late
    * - 4 to 7

@@ -2,8 +2,8 @@ DR2: global-route estimate against the sign-off extraction
 ==========================================================
 
 F1's global-route stage ended at -0.62 ns on its own estimate, and the
-sign-off extraction of the routed database gave -1.63 ns. We timed F1's
-databases in two OpenROAD sessions at ss with the functional SDC: the
+sign-off extraction of the routed database gave -1.63 ns. F1's
+databases were timed in two OpenROAD sessions at ss with the functional SDC: the
 global-route database with ``estimate_parasitics -global_routing``, and the
 routed database with the sign-off command's SPEF for ss. The second session
 gives the sign-off figures exactly, so the gap is in the parasitics.

@@ -1,10 +1,10 @@
 Engine count
 ============
 
-The first synthesis of the full RTL decides ``ENGINES``. We synthesized the
-same RTL with four and with five engines, through the flow's synthesis step
-(ORFS, Yosys with the slow-corner library, flat), and counted the cells of
-the netlist: every instance, the eight SRAMs included, before scan, taps,
+The first synthesis of the full RTL decides ``ENGINES``. The
+same RTL was synthesized with four and with five engines, through the flow's
+synthesis step (ORFS, Yosys with the slow-corner library, flat), and the
+cells of the netlist were counted: every instance, the eight SRAMs included, before scan, taps,
 fill, decap, clock tree and repair.
 
 .. list-table::

@@ -35,7 +35,7 @@ repair. Its worst path ends in an xor2_1 that drives a net of two pins:
 
 The two pins of that net lie 207 um apart (x 1,458.5 um, y 724.7 and
 931.8 um). The placement estimate gives it about 36 fF, the global-route
-estimate 0.28 pF. At first we took the estimate for the error, as run DR1
+estimate 0.28 pF. At first the estimate was taken for the error, as run DR1
 had suggested, and the stage routed without repair. The detailed route of
 this run then showed that the routes themselves were long: the same net
 runs south to y = 538 um, east to x = 1,861 um and back north, and the

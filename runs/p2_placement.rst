@@ -17,9 +17,9 @@ The first attempts (P1) placed with timing-driven global placement. Each of
 its reweighting rounds runs repair_design over the whole netlist, and with
 the constraints' 0.5 ns limit on every net that meant 62,629 slew
 violations to repair: both attempts sat in the first round for more than
-eight minutes and were stopped. We gave the design the cell library's own
+eight minutes and were stopped. The design then got the cell library's own
 1.5 ns (the SRAM address pins keep 0.5 ns through the run-time view),
-turned timing-driven placement off, and ran repair as a stage of its own.
+timing-driven placement was turned off, and repair ran as a stage of its own.
 Global placement then took under a minute and repair_design about
 fifteen.
 

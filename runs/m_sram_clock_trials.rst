@@ -1,0 +1,143 @@
+M1 to M4: SRAM clock pins into the flops' window at the tree
+===========================================================
+
+Start: run D1's placed database (build/acq/6_placed.odb of D1's clean
+checkout, commit b797fc8), copied into an empty folder for each trial, and
+``flow/cts.tcl`` of the working tree run on it with 8 threads
+(``ACQ_DIR=build/sN openroad -no_init -exit -threads 8 flow/cts.tcl`` for
+trial MN). The stages before the tree are unchanged since b797fc8, so a clean run of the
+new commit builds the same placed database. Each trial's tree was then
+judged by ``scripts/check_clocks.tcl`` on its 7_cts database with the tree
+step's own wire estimate (no SPEF). All figures are at ss.
+
+Cause
+-----
+
+In D1 the eight SRAM clock regions (one for each die quarter and macro
+edge) stayed at clkbuf_16 and out of the balance, because B5's region nets
+had read about 0.2 ns later in the sign-off extraction than at the tree.
+With one or two leaf buffers on each, they arrived early: 9 of the 14 used
+SRAM clock pins came 0.035 to 0.181 ns before the earliest flop in D1's
+sign-off extraction.
+
+The same check on D1's 7_cts database gives the estimate that the tree step
+works from. Pin by pin, the sign-off extraction read 0.065 ns earlier
+(score-chain macros 0 and 1, clk0) to 0.21 ns later (pilot delay RAM 1,
+clk1) than this estimate, and the flops' window widened at its early end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D1
+     - Flops (ns)
+     - SRAM clock pins (ns)
+     - Pins outside the window
+   * - 7_cts, tree estimate
+     - 2.948 to 3.327
+     - 2.651 to 2.969
+     - 12
+   * - 11_final, sign-off SPEF
+     - 2.866 to 3.347
+     - 2.685 to 3.092
+     - 9
+
+A band of 0.19 to 0.36 ns ahead of the flop regions' target (3.311 ns),
+that is 2.951 to 3.121 ns at the estimate, keeps every pin inside the
+extracted window (2.866 to 3.347 ns) across that spread.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change to the tree step
+     - SRAM pins at the estimate (ns)
+     - Pins outside the flops' 2.948 to 3.327 ns
+   * - M1
+     - SRAM regions join the size steps of the flop regions (clkbuf_16,
+       buf_8, clkbuf_8, buf_4, clkbuf_4), band 0.21 to 0.36 ns ahead
+     - 2.838 to 3.017
+     - 8
+   * - M2
+     - buf_12 between clkbuf_16 and buf_8 for SRAM regions; band 0.16 to
+       0.36 ns ahead
+     - 2.898 to 3.101
+     - 4
+   * - M3
+     - band 0.19 to 0.36 ns; then each SRAM leaf buffer stepped down from
+       clkbuf_8 to clkbuf_1 while its pin was early
+     - 2.858 to 3.101
+     - 4
+   * - M4
+     - leaf steps clkbuf_8, clkbuf_4, clkdlybuf4s18_2, clkdlybuf4s15_2,
+       clkdlybuf4s25_2, judged at the pin (commit 3925c01)
+     - 2.967 to 3.101
+     - 0
+
+In M1 three regions stayed at clkbuf_16 at 2.841 to 2.942 ns, since their
+first step, to buf_8, moved them past the band's late edge (0.23 ns or more
+on wires to the die's edge). In M2 two regions stopped at clkbuf_8 and
+buf_12, their four pins 0.05 ns short of the band. In M3 the smaller leaf
+buffers made those four pins earlier (2.857 to 2.865 ns), not later, since
+a small buffer loads the region wire less and its own delay at 7 fF barely
+grows.
+
+A probe on M2's database swapped the leaf buffers of three of its pins
+(capture RAM 1 clk0, score-chain macro 2 clk1, score-chain macro 0 clk0)
+and read the pins' arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf cell
+     - Arrivals (ns)
+     - Slew at the pin (ns)
+   * - clkbuf_8
+     - 2.906, 2.898, 3.101
+     - 0.093 to 0.101
+   * - clkbuf_4
+     - 2.937, 2.932, 3.140
+     - 0.114 to 0.123
+   * - clkbuf_1
+     - 2.870, 2.869, 3.049
+     - 0.263 to 0.281
+   * - buf_8
+     - 2.824, 2.809, 2.997
+     - 0.079 to 0.085
+   * - clkdlybuf4s18_2
+     - 3.026, 3.015, 3.206
+     - 0.119 to 0.122
+   * - clkdlybuf4s15_2
+     - 3.052, 3.042, 3.230
+     - 0.133 to 0.137
+   * - clkdlybuf4s25_2
+     - 3.190, 3.181, 3.374
+     - 0.134 to 0.137
+
+M4 took its leaf steps from that table. The tree step's log in M4::
+
+    cts: u_capture_u_ram_1_u_macro_clk0_leaf_buffer sky130_fd_sc_hd__clkdlybuf4s18_2 3.020 ns at the pin
+    cts: u_pilot_delay_u_ram_1_u_macro_clk0_leaf_buffer sky130_fd_sc_hd__clkdlybuf4s18_2 3.013 ns at the pin
+    cts: u_score_chain_g_macro_2_u_ram_u_macro_clk1_leaf_buffer sky130_fd_sc_hd__clkdlybuf4s18_2 3.011 ns at the pin
+    cts: u_score_chain_g_macro_3_u_ram_u_macro_clk1_leaf_buffer sky130_fd_sc_hd__clkdlybuf4s18_2 3.012 ns at the pin
+
+and the clock check on its 7_cts database::
+
+    clk_core flops: 9540, latency 2.948 to 3.327 ns
+    clk_core SRAM clock pins: 14, latency 2.967 to 3.101 ns
+    ok: insertion delay 3.327 ns
+    ok: skew among flops 0.380 ns
+    ok: every unscheduled SRAM clock pin within the flops' 2.948 to 3.327 ns
+    check_clocks: pass
+
+The flop regions and the repair after the tree came out as in D1 in every
+trial: the same region sizes but for one of 23 free-branch regions
+(region 14 at clkbuf_8 where D1 had buf_8), worst slack -0.43 ns before
+repair and +0.01 ns after, one setup buffer and 60 hold buffers (D1: -0.45, +0.01, 1 and 60). The SRAM read paths had 2.05 ns
+or more of setup slack in D1's sign-off extraction, so later SRAM clocks
+cost them nothing that matters.
+
+Not done here: no trial went past the tree. The clean run of commit 3925c01
+judges the pins on the sign-off extraction.
