@@ -7,8 +7,8 @@ watches the sample stream, finds the synchronization field at the end of that
 frame down to -10 dB SNR, and returns the frame timing, the carrier frequency
 offset and the 3-bit signalling field. The method is the three-step receiver
 of Giraud, Lesthievent and Méric, "Receiver synchronisation based on a single
-dummy frame for DVB-S2/S2X beam hopping systems", Section II and Fig. 4. This
-plan keeps its field structure and its three steps and fixes every width, rounding
+dummy frame for DVB-S2/S2X beam hopping systems", Section II and Fig. 4. We
+keep its field structure and its three steps and fix every width, rounding
 and order here, so that the RTL and the reference model agree bit for bit.
 
 The block is one flat level ``acq`` on sky130hd, clocked at 90 MHz. The ports,
@@ -30,7 +30,7 @@ the chip ``chip_b[t]`` of its own code SS_b (t = 0 to 27, in the order sent).
   Walsh-Hadamard matrix. The least significant bit of the row is forced, so
   that two consecutive bits always differ, as the reference paper asks.
 
-The paper leaves the scrambling codes open, so this plan defines them. Let u be
+The paper leaves the scrambling codes open, so we define our own. Let u be
 the sequence with u(0) to u(10) all 1 and u(i + 11) = u(i + 2) XOR u(i)
 (the maximal-length sequence of x^11 + x^2 + 1, period 2,047). Chip t of
 block b takes v = 2 u(2 (28 b + t)) + u(2 (28 b + t) + 1) and is j^v, that
@@ -57,8 +57,8 @@ and sample n:
 
 Multiplying by a chip's conjugate is a swap and a negation: x times -j is
 x_Q - j x_I. Each part of c_b fits 13 bits (at most 28 x 128). The detector
-needs the 17 pilot codes (b = 0, 2, ..., 32) at every sample. Here
-c_k(n) denotes the correlation with the code of pilot P(k).
+needs the 17 pilot codes (b = 0, 2, ..., 32) at every sample. We write
+c_k(n) for the correlation with the code of pilot P(k).
 
 Rounding
 ~~~~~~~~
