@@ -314,8 +314,8 @@ views-bad: $(VIEW_FILES)
 	done; \
 	echo "views-bad: rejected as expected"
 
-# The comparison of the hand-off constraints with the committed ones at ss
-# and ff, both modes, alone.
+# The comparison of the hand-off constraints with the committed ones at every
+# corner, both modes, alone.
 views-sdc: $(FUNC_SDCS) $(SHIFT_SDCS)
 	$(HANDOFF_CHECK) --views $(VIEWS) --work $(ACQ)/handoff_check
 

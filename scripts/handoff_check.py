@@ -64,7 +64,7 @@ def main():
     parser.add_argument("--views", required=True, help="folder with acq_MODE_CORNER.sdc")
     parser.add_argument("--work", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--corners", nargs="+", default=["ss_100C_1v60", "ff_n40C_1v95"])
+    parser.add_argument("--corners", nargs="+", default=["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"])
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
