@@ -92,8 +92,9 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins set aside"
 
 # CLOCK PINS AND MUXES
 
-# Each mux sits at its clock pin behind a port buffer, so that the port
-# drives one short wire and the long wires start behind the mux.
+# Each mux sits at its clock pin, so that the long wires start behind it.
+# clk_core drives its mux directly, since a port buffer ahead of it added
+# 0.21 ns to the insertion delay (runs, M5). ring_clk keeps its buffer.
 set core_rows [$block getCoreArea]
 foreach {port mux} [list clk_core $core_mux ring_clk $ring_mux] {
     set bterm [$block findBTerm $port]
@@ -101,10 +102,12 @@ foreach {port mux} [list clk_core $core_mux ring_clk $ring_mux] {
     set inward [expr {$pin_y < [$core_rows yMin] ? 1 : -1}]
     set edge_y [expr {$inward > 0 ? [$core_rows yMin] : [$core_rows yMax]}]
     set step [expr {10 * [$block getDefUnits]}]
-    set buffer [new_cell ${port}_port_buffer sky130_fd_sc_hd__clkbuf_4 $pin_x [expr {$edge_y + $inward * $step}]]
-    [$buffer findITerm A] connect [$bterm getNet]
-    set net [split_net [$bterm getNet] ${port}_buffered [list [$buffer findITerm A]]]
-    [$buffer findITerm X] connect $net
+    if {$port eq "ring_clk"} {
+        set buffer [new_cell ${port}_port_buffer sky130_fd_sc_hd__clkbuf_4 $pin_x [expr {$edge_y + $inward * $step}]]
+        [$buffer findITerm A] connect [$bterm getNet]
+        set net [split_net [$bterm getNet] ${port}_buffered [list [$buffer findITerm A]]]
+        [$buffer findITerm X] connect $net
+    }
     move_cell $mux $pin_x [expr {$edge_y + 2 * $inward * $step}]
 }
 
