@@ -223,12 +223,12 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 711,006 (cells, no fill)
      - d1_clean_run.rst
-   * - M1 to M4
-     - clock tree on D1's placed database: SRAM clock regions and leaves balanced into the flops' window (M4: all 14 pins inside at the tree's estimate)
+   * - M1 to M5
+     - clock tree on D1's placed database: SRAM clock regions and leaves balanced into the flops' window (M4: all 14 pins inside at the tree's estimate); M5: no clk_core port buffer, 0.21 ns less insertion
      - +0.01 (tree stage, after repair)
      - 0.00
      - +0.06 (tree stage)
      - n/a
      - not routed
      - n/a
-     - m_sram_clock_trials.rst
+     - m_clock_trials.rst

@@ -1,5 +1,5 @@
-M1 to M4: SRAM clock pins into the flops' window at the tree
-===========================================================
+M1 to M5: SRAM clock pins into the flops' window, and the clk_core port buffer
+==============================================================================
 
 Start: run D1's placed database (build/acq/6_placed.odb of D1's clean
 checkout, commit b797fc8), copied into an empty folder for each trial, and
@@ -139,5 +139,47 @@ repair and +0.01 ns after, one setup buffer and 60 hold buffers (D1: -0.45, +0.0
 or more of setup slack in D1's sign-off extraction, so later SRAM clocks
 cost them nothing that matters.
 
-Not done here: no trial went past the tree. The clean run of commit 3925c01
-judges the pins on the sign-off extraction.
+M5: the clk_core port buffer
+----------------------------
+
+With M4's tree, the latest flop's clock passed six cells, and the clkbuf_4
+port buffer between the pin and the mux took 0.25 ns of it. Trial M5 ran
+the tree step without repair (``CTS_TRIAL=1``, 4 threads) with clk_core
+driving its mux directly, and traced the latest flop's clock at the
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell output
+     - M4 (ns)
+     - M5 (ns)
+   * - clk_core_port_buffer/X (clkbuf_4)
+     - 0.251
+     - none
+   * - u_core_clock_mux.u_cell/X (mux2_4)
+     - 0.593
+     - 0.383
+   * - core_clock_pin_buffer/X (buf_16)
+     - 1.063
+     - 0.853
+   * - core_clock_centre_twin/X (clkbuf_16)
+     - 1.595
+     - 1.384
+   * - core_clock_region_buffer_17/X (buf_4)
+     - 2.622
+     - 2.411
+   * - core_clock_leaf_buffer_154/X (clkbuf_16)
+     - 3.325
+     - 3.114
+   * - flop clock pin, u_window.window[522]
+     - 3.327
+     - 3.117
+
+Every stage behind the mux kept its delay, and the balance converged to a
+target of 3.100 ns in place of 3.311. Commit b71d3ba takes the buffer out.
+The port then drives 20 um of wire to the mux's input.
+
+Not done here: no trial went past the tree, and M5 did not run the repair.
+The clean run judges the pins and the insertion delay on the sign-off
+extraction.
