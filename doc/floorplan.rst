@@ -204,8 +204,8 @@ Clock tree
 The clk_core tree is built by ``flow/cts.tcl`` rather than by the tree
 builder, because the builder's default tree needed six levels at 0.3 to
 0.8 ns each and missed the 3.5 ns limit by almost 2 ns (runs C1 to C3).
-Every flop and every used SRAM clock pin sees the same five stages behind
-the clock mux:
+Every flop and every used SRAM clock pin sees the same stages from the
+clock mux on:
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +213,9 @@ the clock mux:
    * - Stage
      - Cell
      - Place and load
-   * - port buffer, mux
-     - clkbuf_4, mux2_4
-     - at the south pin
+   * - mux
+     - mux2_4
+     - at the south pin, driven by the port
    * - trunk
      - buf_16
      - at the pin, driving 1.1 mm (0.2 pF) to the centre of the core flops
@@ -246,7 +246,7 @@ SRAM leaf on its own, judged at its pin; the band allows for the spread
 between the tree's wire estimate and the sign-off extraction, so that the
 pins land inside the flops' window (runs, M1 to M4). The trunk wire carries a double-width,
 double-spacing rule on met3 and met4. The ring tree is the tree builder's,
-below the ring mux at the north pin, and ``scan_clk`` has a clkbuf_8 at its
+below the ring mux at the north pin and its clkbuf_4 port buffer, and ``scan_clk`` has a clkbuf_8 at its
 pin for the 2.2 mm to the north mux.
 
 Checks
