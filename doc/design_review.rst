@@ -195,3 +195,70 @@ Second round
      - Both edges of each internal reset are synchronized, and all
        asynchronous clears come from flops on their own clock.
      - recovery and removal checks of sign-off, and bench ``resets``
+
+Findings from run B5
+--------------------
+
+Run B5 passed sign-off, but its setup margin came only from a second ECO
+round and its SRAM clock pins arrived late. Its reports gave the findings
+below; each is listed with its fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-1
+     - Every one of the ten worst setup paths at ss started at the score
+       chain's one slot-timing register ``stage_q[8]``, whose loads beside
+       four macros along the east column were reached through a serial
+       chain of buf_16 and buf_12 (arrival 13.3 ns).
+     - high
+     - Each macro and lane of ``acq_score_chain`` has its own copy of
+       ``stage_q``, kept apart in synthesis (flow/synth_keep.tcl). Routing
+       stage 8's long nets on met3 and met4 made global route worse
+       (-0.378 against -0.188 ns) and was taken back.
+     - runs K1 (ten worst endpoints before and after), D1 and D2; bench,
+       equivalence and register comparison at sign-off
+   * - CL-2
+     - The detailed route read -0.705 ns of setup before the ECO, which then
+       needed two functional rounds.
+     - medium
+     - CL-1; no change of its own.
+     - runs D1 and D2: +0.173 and +0.146 ns before the ECO, one round in
+       each mode
+   * - CL-3
+     - The SRAM clock pins arrived up to 0.119 ns after the latest flop
+       (B5); with a region of their own at each die quarter and macro edge,
+       9 of 14 arrived up to 0.181 ns before the earliest flop (D1).
+     - medium
+     - The SRAM regions are sized into a band ahead of the flops' target
+       that allows for the spread from the tree's estimate to the
+       extraction, and each SRAM leaf is trimmed at its pin.
+     - the clock check on the final database (``make check-clocks``, which
+       fails an unscheduled pin outside the flops' window); runs M1 to M4,
+       and D2 (all 14 pins at 2.788 to 2.955 ns inside the flops' 2.707 to
+       3.127 ns at ss)
+   * - CL-4
+     - Mutant 18 (first stage of the ``ring_running`` synchronizer without
+       reset) survives and is not equivalent.
+     - low
+     - None: no port shows when a test would have to place the toggle, and
+       only a snapshot that the interface leaves open moves.
+     - listed as a survivor, with its reason, in the verification notes
+   * - CL-5
+     - The cycle of ``fe_corr_valid`` against its lock record was not
+       checked, though the front end's NCO loads the correction on it.
+     - medium
+     - The interface states the cycle, and the bench checks it.
+     - every bench run; seen to fail with the lead set to one cycle
+   * - CL-6
+     - The README's size row read "ceiling 72,000" beside 75,504 cells.
+     - low
+     - The row states the sign-off bar (1.5 x 72,000 = 108,000 cells) and
+       the planned size corrected from the first synthesis.
+     - the README size row

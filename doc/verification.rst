@@ -101,15 +101,15 @@ Runs
        decoder changes a record
 
 All twelve runs take 32 to 36 s through the sign-off command (commit
-7d1b106). In run D1's sign-off (commit b797fc8) the mutant check caught 28
-of 30 drawn mutants and 17 of 20 in control logic, and coverage reached
-98.3% of lines and 98.2% of branches.
+7d1b106). In the sign-off of runs D1 (commit b797fc8) and D2 (commit
+b71d3ba) the mutant check caught 28 of 30 drawn mutants and 17 of 20 in
+control logic, and coverage reached 98.3% of lines and 98.2% of branches.
 
 Surviving mutants
 -----------------
 
-Five mutants survive every bench run in the mutant check of run D1's
-sign-off (commit b797fc8), and a sixth (111) survived the earlier draw of
+Five mutants survive every bench run in the mutant check of the sign-off
+of runs D1 and D2, whose draws are the same, and a sixth (111) survived the earlier draw of
 commit 2d27aae. The score chain's change of commit 8fe130e moved the draw,
 so 105 and 106 of that draw are 106 and 107 now, and 111 was not drawn. By
 the RTL and the specification, none of them shows a behaviour at the ports

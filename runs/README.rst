@@ -232,3 +232,12 @@ corner with ideal clocks until a clock tree exists.
      - not routed
      - n/a
      - m_clock_trials.rst
+   * - D2
+     - the defining run: make signoff from a clean checkout into an empty folder; SIGNOFF PASS, --release PASS, SRAM clock pins inside the flops' window, insertion 3.127 ns
+     - +0.442 (sign-off)
+     - 0
+     - +0.056 (shift, ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 710,366 (cells, no fill)
+     - d2_clean_run.rst

@@ -7,55 +7,56 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after routing, run D1](runs/images/d1_final.png)
+![acq after routing, run D2](runs/images/d2_final.png)
 
 The picture shows the SRAM columns (blue) and the standard cells (red) of
-the final database of run D1 (runs/d1_clean_run.rst).
+the final database of run D2 (runs, D2).
 
-**Status: SIGNOFF PASS** (run D1, commit b797fc8): one `make signoff` from
+**Status: SIGNOFF PASS** (run D2, commit b71d3ba): one `make signoff` from
 a clean checkout into an empty build folder built every stage and ran
 `signoff run signoff/acq.toml` in full, both modes (`func`, `shift`), all
 three corners: 28 checks passed, none failed, signoff/pending empty (lock
 not applicable in that checkout, which lies outside the project's tree; it
 passes here). `signoff run signoff/acq.toml --release` on the same
 database passed as well, 29 checks with record. Setup at ss is met by
-0.239 ns and hold by 0.053 ns (shift mode, ff); no pin is over the slew or
+0.442 ns and hold by 0.056 ns (shift mode, ff); no pin is over the slew or
 capacitance limit; antennas, routing, DRC, LVS, IR drop, clocks, crossings,
 function, coverage, mutants, equivalence and the register comparison with
 the RTL pass, and the die meets its goal of 6,275,000 um2. The project's
-own checks in the same run passed: insertion and skew, hold buffers,
-floorplan and scan chains, scan shift through all eight chains of the final
-netlist, the four-state reset run, and the views. The clock check added
-after that commit, which holds the SRAM clock pins to the flops' window,
-fails on D1's database: 9 of the 14 pins arrive 0.035 to 0.181 ns before
-the earliest flop. That miss is open (signoff/pending, own row). Insertion
-delay 3.347 ns and skew 0.482 ns are within their limits but not at their
-targets (3.2 and 0.3 ns).
+own checks in the same run passed: insertion delay (3.127 ns, target 3.2
+met), skew among flops (0.420 ns, within the limit of 0.6 but not at the
+target of 0.3), the 14 SRAM clock pins inside the flops' window with no
+scheduled offset, hold buffers, floorplan and scan chains, scan shift
+through all eight chains of the final netlist, the four-state reset run,
+and the views with the hand-off constraints compared at every corner. The
+whole run took 2 h 27 min.
 
-What closed timing: the score chain's one slot-timing register, which
-started every one of B5's ten worst paths, became one copy for each macro,
-and the detailed route met setup (+0.173 ns) before any ECO round, so the
-ECO only repaired slew, capacitance and hold in one round for each mode
-(runs, k1_closure_trial.rst and d1_clean_run.rst). The ECO routes every
-changed net of 100 um or more on met3 and met4 (runs, b5_eco_lift.rst).
+What closed timing and the clock: the score chain's one slot-timing
+register, which started every one of B5's ten worst paths, became one copy
+for each macro, and the detailed route met setup (+0.146 ns) before any ECO
+round, so the ECO only repaired slew, capacitance and hold in one round for
+each mode (runs, K1, D1 and D2). The ECO routes every changed net of 100 um or
+more on met3 and met4 (runs, B5). The SRAM clock regions and leaves are
+sized into a band ahead of the flops' target, and clk_core drives its clock
+mux directly, which took 0.21 ns off the insertion delay (runs, M1 to M5).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the tag v1.0. Its flow stage files are those of commit
-b797fc8, which built run D1 from a clean checkout into an empty folder, and
+Release 1.1 is the tag v1.1. Its flow stage files are those of commit
+b71d3ba, which built run D2 from a clean checkout into an empty folder, and
 the hand-off set is what `make signoff`, `make views` and `make reports`
-build (below). In that checkout, brought to the release commit, `make views`
-passed all its checks, the hand-off constraints gave the committed slacks
-at ss and ff in both modes, and `make reports` wrote every report
-(doc/integration.rst gives D1's figures from them). What is open at the
-release:
+build (below). In that checkout `make views` passed all its checks, the
+hand-off constraints gave the committed slacks at ss, tt and ff in both
+modes, and `make reports` wrote every report (Integration notes gives D2's
+figures from them). Release 1.0 (tag v1.0, run D1) had 9 SRAM clock pins
+before the flops' window. What is open at release 1.1:
 
-* The SRAM clock pins arrive up to 0.181 ns before the flops' window at ss
-  (clock check, run D1); the plan balances them into it.
-* Insertion delay 3.347 ns (target 3.2, limit 3.5) and skew among flops
-  0.482 ns (target 0.3, limit 0.6).
-* Mutant survivors 6, 18, 95, 106 and 107 of D1's draw, and 111 of an
-  earlier draw (doc/verification.rst); 18 and 111 are not equivalent.
+* Skew among flops 0.420 ns at ss (target 0.3, limit 0.6): the flop
+  regions are balanced within 0.25 ns of the latest, and the leaves of a
+  region spread by about 0.1 ns more.
+* Mutant survivors 6, 18, 95, 106 and 107 of D2's draw, and 111 of an
+  earlier draw (Verification, Surviving mutants); 18 and 111 are not
+  equivalent.
 * The SRAM figures rest on the macro's typical-only view.
 
 **RTL freeze.** The RTL is frozen at commit 5d1f74b. From there on an RTL
@@ -81,25 +82,25 @@ settings, and gives B1's floorplan and scan chains unchanged.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D1, b797fc8 |
-| alarm latency | at most 20 cycles | 14 cycles | bench, D1, b797fc8 |
-| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D1, b797fc8 |
-| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,509 cells at synthesis, 73,685 without buffers and ties. The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D1, b797fc8 |
-| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um) | D1, b797fc8 |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.239 ns (functional mode; +0.173 ns on the detailed route before the ECO) | D1, b797fc8 |
-| hold at ss, tt and ff | slack >= 0 | +0.138, +0.126, +0.053 ns, worst of both modes | D1, b797fc8 |
-| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.347 ns, a flop; SRAM clock pins 2.685 to 3.092 ns; sign-off parasitics at ss; target unmet | D1, b797fc8 |
-| skew | at most 0.6 ns (target 0.3) | 0.482 ns: the spread of clk_core's arrivals over its flops in functional mode at ss (own check); target unmet. The sign-off command's clock_skew_ns, 0.792 ns, is its own figure, which its help does not define; it is neither this spread nor the spread over all clk_core sinks | D1, b797fc8 |
-| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | 9 of 14 pins 0.035 to 0.181 ns early, none scheduled: open | D1, b797fc8, clock check of 98cb403 |
-| hold buffers | at most 8% of cell area | 0.23% | D1, b797fc8 |
-| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% (0.868 mV) on VSS, fed over the met5 pins, 145.1 mW on the workload, an estimate | D1, b797fc8 |
-| router violations | none | 0 | D1, b797fc8 |
-| LVS | clean | passed (SRAMs as black boxes) | D1, b797fc8 |
-| DRC | clean | passed (SRAM insides and density not checked) | D1, b797fc8 |
-| antennas | clean | 0 nets | D1, b797fc8 |
-| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 0.850 ns against 1.5, an SRAM address pin at ss) | D1, b797fc8 |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | D1, b797fc8 |
-| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 17 of 20); survivors 6, 18, 95, 106, 107, see doc/verification.rst | D1, b797fc8 |
+| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D2, b71d3ba |
+| alarm latency | at most 20 cycles | 14 cycles | bench, D2, b71d3ba |
+| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D2, b71d3ba |
+| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,509 cells at synthesis, 73,685 without buffers and ties. The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D2, b71d3ba |
+| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um) | D2, b71d3ba |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.442 ns (functional mode; +0.146 ns on the detailed route before the ECO) | D2, b71d3ba |
+| hold at ss, tt and ff | slack >= 0 | +0.275, +0.138, +0.056 ns, worst of both modes | D2, b71d3ba |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.127 ns, a flop; SRAM clock pins 2.788 to 2.955 ns; sign-off parasitics at ss; target met | D2, b71d3ba |
+| skew | at most 0.6 ns (target 0.3) | 0.420 ns: the spread of clk_core's arrivals over its flops in functional mode at ss (own check); target unmet. The sign-off command's clock_skew_ns, 0.779 ns, is its own figure, which its help does not define; it is neither this spread nor the spread over all clk_core sinks | D2, b71d3ba |
+| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | all 14 inside the flops' 2.707 to 3.127 ns, none scheduled (offset table empty) | D2, b71d3ba |
+| hold buffers | at most 8% of cell area | 0.23% | D2, b71d3ba |
+| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% (0.868 mV) on VSS, fed over the met5 pins, 145.0 mW on the workload, an estimate | D2, b71d3ba |
+| router violations | none | 0 | D2, b71d3ba |
+| LVS | clean | passed (SRAMs as black boxes) | D2, b71d3ba |
+| DRC | clean | passed (SRAM insides and density not checked) | D2, b71d3ba |
+| antennas | clean | 0 nets | D2, b71d3ba |
+| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 0.872 ns against 1.5, an SRAM address pin at ss) | D2, b71d3ba |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | D2, b71d3ba |
+| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 17 of 20); survivors 6, 18, 95, 106, 107 (Verification, Surviving mutants) | D2, b71d3ba |
 
 Figures that involve the SRAMs rest on their typical-only timing view and
 are estimates.
@@ -184,5 +185,5 @@ The reports folder holds the worst setup and hold paths, the port paths of
 each interface and a summary for each mode and corner, the clk_core
 insertion delay at each corner, and the outline and pin table. The static
 IR-drop reports of VDD and VSS are those of the sign-off run
-(build/signoff/acq/ir). doc/integration.rst gives the figures that the chip
+(build/signoff/acq/ir). The integration notes give the figures that the chip
 level needs.
