@@ -5,20 +5,23 @@ These notes are for the owner of the chip level that instantiates ``acq``,
 a flat hard block. Its ports, records and registers are in "Interface of
 the acquisition engine", and its floorplan in "Floorplan of acq".
 
-Every figure below comes from run D1. Its final database
-(build/acq/11_final.odb) was built by ``make signoff`` from commit b797fc8
+Every figure below comes from run D2. Its final database
+(build/acq/11_final.odb) was built by ``make signoff`` from commit b71d3ba
 in a clean checkout with an empty build folder, and its sign-off run is in
-build/signoff/acq. The checkout was then brought to the final commit of the
-release, whose flow stage files are the same, and the views, the reports
-and the clock check were run there on D1's final database. The figures are
-read from these files of that checkout:
+build/signoff/acq. The same ``make signoff`` then ran our own checks on the
+final database (clock check, floorplan check, scan and reset simulation,
+views and the hand-off constraint check), and ``make reports`` was run
+afterwards in that checkout. The figures are read from these files of that
+checkout and from the output of our own checks:
 
 * build/signoff/acq/report.json, ir/VDD.log, ir/VSS.log and
   power/instances.tsv of the sign-off run
 * build/acq/reports (``summary.txt``, ``<mode>/<corner>/ports_*.rpt``,
-  ``clocks_<corner>.log``, ``pins.rst``)
-* build/acq/views (the ``acq_func_<corner>.sdc`` headers)
-* build/acq/4_stitched.chains
+  ``<mode>/<corner>/setup.rpt``, ``clocks_<corner>.log``,
+  ``clock_offsets_<corner>.csv``, ``pins.rst``)
+* build/acq/views (the ``acq_func_<corner>.sdc`` headers,
+  ``acq_clock_offsets.csv`` and ``acq.v``)
+* build/acq/4_stitched.chains and build/acq/clock_offsets.csv
 
 In a release checkout the reports follow the sign-off run:
 
@@ -66,7 +69,7 @@ database, and ``make signoff`` runs it at the end:
        in a plain OpenROAD or OpenSTA session
    * - ``acq_clock_offsets.csv``
      - the offset table of the clock check at ss (pin, reason, target,
-       achieved), empty in run D1
+       achieved), empty in run D2
 
 Each timing model is written in a session that holds only its own corner,
 because with several corners loaded the fast model took the slow corner's
@@ -75,6 +78,9 @@ without ``set_driving_cell``, since the driving cell of the clock port would
 otherwise be counted into every arc. Their paths through the SRAM rest on
 the typical SRAM view. ``make views`` checks the set against the database
 and shows that the hand-off constraints time it as the committed ones do.
+It compares the worst setup and hold slack and the slack through each of
+the 123 ports, in both modes at ss, tt and ff. In run D2 every comparison
+passed, to within 0.000001 ns.
 ``make views-bad`` checks that the view check rejects a set with the slow
 and fast models swapped, among other faults.
 
@@ -117,12 +123,11 @@ The hand-off takes these files from the sign-off run's folder as they are:
 The report script stops with a FAIL line and a non-zero status when the
 database, a SPEF, a Liberty file, the constraints or one of these sign-off
 files is missing. ``make reports-bad`` runs it on a copy of the sign-off
-folder without the slow corner's SPEF, which it must reject. In run D1
-``make reports`` wrote every file and exited non-zero only because the
-clock check at ss fails nine early SRAM clock pins (see "Clocks and
-budgets").
+folder without the slow corner's SPEF, which it must reject. In run D2
+``make reports`` wrote every file and exited with status 0, and the clock
+check passed at all three corners.
 
-Run D1 gives (``summary.txt``):
+Run D2 gives (``summary.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -135,46 +140,47 @@ Run D1 gives (``summary.txt``):
      - Failing endpoints
    * - func
      - ss_100C_1v60
-     - +0.239
+     - +0.442
      - 0
-     - +0.343
+     - +0.380
      - 0
    * - func
      - tt_025C_1v80
-     - +1.995
+     - +2.028
      - 0
-     - +0.126
+     - +0.138
      - 0
    * - func
      - ff_n40C_1v95
-     - +2.588
+     - +2.605
      - 0
-     - +0.055
+     - +0.060
      - 0
    * - shift
      - ss_100C_1v60
-     - +16.438
+     - +16.497
      - 0
-     - +0.138 (``scan_in[1]``)
+     - +0.275 (``scan_in[1]``)
      - 0
    * - shift
      - tt_025C_1v80
-     - +17.910 (from an SRAM output, typical SRAM view)
+     - +18.162 (from an SRAM output, typical SRAM view)
      - 0
-     - +0.126
+     - +0.138
      - 0
    * - shift
      - ff_n40C_1v95
-     - +18.358 (from an SRAM output, typical SRAM view)
+     - +18.521 (from an SRAM output, typical SRAM view)
      - 0
-     - +0.053
+     - +0.056
      - 0
 
 These are the slacks of the sign-off run (``report.json``) to the
 picosecond. The worst setup path at ss runs from
-``u_pilot_delay.high_read_q[6]`` to ``u_diff_detect.g_lane[2].real_low_q[11]``,
+``u_pilot_delay.high_read_q[6]`` to ``u_diff_detect.g_lane[2].real_low_q[10]``,
 register to register. Every slack above is timed with the SRAM clock pins
-where the tree puts them, including the nine that arrive early at ss.
+where the tree puts them, which is inside the flops' window at every corner
+(see "Clocks and budgets").
 
 Outline and pins
 ----------------
@@ -184,7 +190,7 @@ x 2,178.72 um. Front-end pins are on met3 at the middle channel of the west
 macro column, controller pins on met3 at the middle channel of the east
 column, ring pins on met2 north-centre, and clock, reset and test pins on
 met2 south-centre. The supply pins are the met5 straps. Positions are the
-centres of the pin shapes in D1's final database, as ``pins.rst`` gives
+centres of the pin shapes in D2's final database, as ``pins.rst`` gives
 them:
 
 .. Generated by scripts/pin_table.tcl from build/acq/11_final.odb.
@@ -983,7 +989,7 @@ Supply
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop (run D1)
+     - Block's worst drop (run D2)
      - At
      - Left for the chip grid
    * - VDD
@@ -1002,8 +1008,8 @@ they are estimates (typical SRAM view).
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run estimates 145.1 mW at tt_025C_1v80 on the bench's
-``workload`` test (691.1 us, 100,306 nJ) in functional mode, from its power
+The sign-off run estimates 145.0 mW at tt_025C_1v80 on the bench's
+``workload`` test (691.1 us, 100,207 nJ) in functional mode, from its power
 folder (``power/instances.tsv``) and ``report.json``. The IR-drop runs use
 the same power.
 
@@ -1013,15 +1019,15 @@ the same power.
    * - Part
      - Power (mW)
    * - standard cells
-     - 70.1 (clock tree 14.7, flops 28.4, logic 26.9)
+     - 70.0 (clock tree 14.7, flops 28.4, logic 26.9)
    * - SRAMs (typical SRAM view)
      - 75.0, of which 35.0 from their Liberty view at the workload's
        activity and 40.0 from the 5 mW for each macro that the sign-off
        limits add
    * - total
-     - 145.1
+     - 145.0
 
-Of the 105.1 mW that the cell and SRAM views give, 71.9 mW is internal,
+Of the 105.0 mW that the cell and SRAM views give, 71.8 mW is internal,
 33.1 mW switching and 0.14 mW leakage. The activity comes from a run
 without cell delays, so glitch power is left out.
 
@@ -1031,6 +1037,9 @@ Clocks and budgets
 * ``clk_core`` (90 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each
   other. ``scan_clk`` replaces both through the block's clock muxes when
   ``test_mode`` is 1.
+* The ``clk_core`` pin drives the block's clock mux (mux2_4) directly,
+  without a port buffer. ``ring_clk`` enters through a clkbuf_4 and
+  ``scan_clk`` through a clkbuf_8 port buffer.
 * Front-end ports are budgeted at 7.2 ns in and out, and controller ports at
   5.0 ns, both from the clock at the block's register nearest the mean
   clk_core arrival. Ring ports are budgeted at 16 ns against the pin, and
@@ -1050,37 +1059,43 @@ corner, and the mean register arrival from ``report.json``):
      - Insertion delay (ns)
      - Mean register arrival (ns)
    * - ss_100C_1v60
-     - 2.866 to 3.347
-     - 0.482
-     - 2.685 to 3.092
-     - 3.347
-     - 2.980
+     - 2.707 to 3.127
+     - 0.420
+     - 2.788 to 2.955
+     - 3.127
+     - 2.770
    * - tt_025C_1v80
-     - 1.559 to 1.877
-     - 0.318
-     - 1.488 to 1.715
-     - 1.877
-     - 1.631
+     - 1.447 to 1.742
+     - 0.295
+     - 1.515 to 1.625
+     - 1.742
+     - 1.518
    * - ff_n40C_1v95
-     - 1.005 to 1.237
-     - 0.233
-     - 0.980 to 1.124
-     - 1.237
-     - 1.069
+     - 0.932 to 1.149
+     - 0.217
+     - 0.982 to 1.049
+     - 1.149
+     - 0.996
 
-The insertion delay is set by the latest flops
-(``u_pilot_delay.high_read_q[19]`` to ``[21]``) at every corner. The
-chip-level clk_core tree must match this insertion delay.
+The insertion delay is set by the latest flops, at ss
+``u_corr_bank.g_engine[0].u_engine.g_pair[7].pair_q_q[3]``,
+``u_window.window[420]`` and ``u_window.window[450]``, and at tt and ff
+``u_pilot_delay.high_read_q[19]`` to ``[21]``. The chip-level clk_core tree
+must match this insertion delay. Against "Bluegill-ACQ specification",
+section "Clocks", the insertion delay at ss meets its target of 3.2 ns,
+and the spread among flops misses its skew target of 0.3 ns but stays
+inside the 0.6 ns limit.
 
-The SRAM clock pins are an open miss. The clock check on the final database
-at ss (``make check-clocks CLOCK_STAGE=11_final`` on the sign-off SPEF)
-fails 9 of the 14 SRAM clock pins, because they arrive before the flops'
-window of 2.866 to 3.347 ns. They arrive at 2.685 to 2.831 ns, so the
-earliest is 0.181 ns ahead of the earliest flop (typical SRAM view). No pin
-is scheduled, so the offset table (``acq_clock_offsets.csv``) is empty and
-accounts for none of them. At tt 8 pins and at ff 5 pins lie before the
-window as well, which the check reports and judges at ss only. The timing
-above already includes these arrivals.
+Every SRAM clock pin lies inside the flops' window at all three corners
+(typical SRAM view). The tree sizes the SRAM clock regions to arrive ahead
+of the flops and then trims the leaf buffer at each SRAM clock pin
+("Floorplan of acq", section "Clock tree"). In run D2 that buffer is a
+clkbuf_8 at ten pins and a clkdlybuf4s18_2 at four (``acq.v``). The clock
+check that ``make signoff`` runs on the final database at ss, on the
+sign-off SPEF, finds all 14 pins at 2.788 to 2.955 ns, inside the flops'
+2.707 to 3.127 ns, and passes. No pin is scheduled, so the offset table
+(``acq_clock_offsets.csv``) is empty. The check judges ss only. At tt and ff
+it reports the pins inside the window as well.
 
 The front end's and the controller's registers that face the block must be
 clocked at the block's mean register arrival at each corner for the budgets
@@ -1096,17 +1111,17 @@ nearest the mean, early and late (``core_outside_early`` and
      - Early (ns)
      - Late (ns)
    * - ss_100C_1v60
-     - ``u_corr_bank.g_engine[3].u_engine.g_pair[13].pair_i_q[6]``
-     - 2.826
-     - 3.134
+     - ``u_freq_search.pilot_i_q[1][96]``
+     - 2.626
+     - 2.914
    * - tt_025C_1v80
-     - ``u_corr_bank.g_engine[2].u_engine.g_octet[1].octet_q_q[4]``
-     - 1.547
-     - 1.715
+     - ``u_freq_search.pilot_q_q[2][130]``
+     - 1.439
+     - 1.596
    * - ff_n40C_1v95
-     - ``u_freq_search.codeword_i_q[1][72]``
-     - 1.015
-     - 1.124
+     - ``u_corr_bank.g_engine[3].u_engine.g_pair[9].pair_q_q[0]``
+     - 0.945
+     - 1.046
 
 Any difference between the two trees comes off the margins below, which are
 the worst port slacks in functional mode (setup at ss, hold at ff,
@@ -1119,18 +1134,18 @@ the worst port slacks in functional mode (setup at ss, hold at ff,
      - Inputs, setup / hold (ns)
      - Outputs, setup / hold (ns)
    * - front end
-     - +1.396 (``fe_sample_valid``) / +0.217 (``fe_sample_i[5]``)
-     - +0.613 (``fe_corr_timing[0]``) / +0.515
+     - +1.402 (``fe_sample_valid``) / +0.237 (``fe_sample_i[5]``)
+     - +0.666 (``fe_corr_timing[0]``) / +0.518
    * - controller
-     - +0.618 (``ctl_report_ready``) / +0.296 (``ctl_arm``)
-     - +3.248 / +0.531
+     - +0.555 / +0.288 (both ``ctl_report_ready``)
+     - +3.279 / +0.536
    * - register ring
-     - +14.550 / +0.163
-     - +19.183 / +1.191
+     - +14.449 / +0.163
+     - +19.148 / +1.193
 
-``scan_clk`` reaches the registers at a mean of 3.999, 2.158 and 1.388 ns at
-ss, tt and ff (``report.json``), and ``ring_clk`` at 2.304, 1.241 and
-0.815 ns.
+``scan_clk`` reaches the registers at a mean of 3.994, 2.154 and 1.386 ns at
+ss, tt and ff (``report.json``), and ``ring_clk`` at 2.307, 1.243 and
+0.817 ns.
 
 Resets
 ------
@@ -1154,7 +1169,7 @@ Modes and scan
   they reach. Both internal resets are then held released.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains of the final
-netlist (``4_stitched.chains`` of run D1, shifted through by ``make
+netlist (``4_stitched.chains`` of run D2, shifted through by ``make
 scan-sim``) are:
 
 .. list-table::
@@ -1220,14 +1235,14 @@ above. The worst slacks at the pins against the 16 ns budgets
      - ``scan_in``, setup / hold (ns)
      - ``scan_out``, setup / hold (ns)
    * - ss_100C_1v60
-     - +21.484 / +0.138
-     - +16.778 / +4.876
+     - +21.458 / +0.275
+     - +16.783 / +4.901
    * - tt_025C_1v80
-     - +22.254 / +0.174
-     - +20.022 / +2.549
+     - +22.242 / +0.244
+     - +20.026 / +2.563
    * - ff_n40C_1v95
-     - +22.704 / +0.124
-     - +21.324 / +1.605
+     - +22.699 / +0.163
+     - +21.325 / +1.613
 
 Programming
 -----------
