@@ -223,8 +223,8 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 711,006 (cells, no fill)
      - d1_clean_run.rst
-   * - M1 to M5
-     - clock tree on D1's placed database: SRAM clock regions and leaves balanced into the flops' window (M4: all 14 pins inside at the tree's estimate); M5: no clk_core port buffer, 0.21 ns less insertion
+   * - M1 to M7
+     - clock tree on D1's placed database: SRAM clock regions and leaves balanced into the flops' window (M4: all 14 pins inside at the tree's estimate); M5: no clk_core port buffer, 0.21 ns less insertion; M6, M7: skew trials (0.352, 0.345 ns at the estimate), not taken
      - +0.01 (tree stage, after repair)
      - 0.00
      - +0.06 (tree stage)

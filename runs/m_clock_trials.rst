@@ -1,5 +1,5 @@
-M1 to M5: SRAM clock pins into the flops' window, and the clk_core port buffer
-==============================================================================
+M1 to M7: SRAM clock pins into the flops' window, the clk_core port buffer, and skew
+====================================================================================
 
 Start: run D1's placed database (build/acq/6_placed.odb of D1's clean
 checkout, commit b797fc8), copied into an empty folder for each trial, and
@@ -180,6 +180,48 @@ Every stage behind the mux kept its delay, and the balance converged to a
 target of 3.100 ns in place of 3.311. Commit b71d3ba takes the buffer out.
 The port then drives 20 um of wire to the mux's input.
 
-Not done here: no trial went past the tree, and M5 did not run the repair.
-The clean run judges the pins and the insertion delay on the sign-off
-extraction.
+M6 and M7: skew among flops
+---------------------------
+
+After run D2 (skew among flops 0.420 ns at sign-off against a target of
+0.3 ns), two trials ran the tree step of commit b71d3ba without repair
+(``CTS_TRIAL=1``, 4 threads) on D2's placed database, with the clock check
+on the tree's estimate. In D2's own tree the flop regions sit between
+2.737 and 3.117 ns there (0.380 ns): a region counts as balanced once its
+latest leaf is within 0.25 ns of the target, while its leaves spread by up
+to 0.19 ns (core region 10), and the search regions, no longer the latest,
+stay at buf_16 outside the balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change to the balance (flop regions)
+     - Flops at the estimate (ns)
+     - Skew among flops (ns)
+   * - D2's tree
+     - latest leaf within 0.25 ns of the target
+     - 2.737 to 3.117
+     - 0.380
+   * - M6
+     - earliest leaf within 0.25 ns of the target, latest at most 0.03 ns
+       over it; search regions balanced too
+     - 2.752 to 3.104
+     - 0.352
+   * - M7
+     - as M6, with buf_12 between clkbuf_16 and buf_8
+     - 2.785 to 3.130
+     - 0.345
+
+In both trials the earliest regions stopped one size short of the band,
+because the next size moved their latest leaf past the target by more than
+0.03 ns: in M7, core regions 10, 16, 20 and 21 at buf_12 (earliest leaves
+2.794 to 2.802 ns) and decoder region 1 at clkbuf_8 (2.785 ns). M7 also put
+four SRAM pins before the earliest flop, since the flops' early edge moved
+later. With D2's estimate-to-extraction spread (0.04 ns on the skew), about
+0.39 ns would remain at sign-off, so neither change was taken into the
+flow. Finer steps than a cell size on those long region wires (a delay cell
+ahead of an early region, as at the SRAM leaves) are the next thing to try.
+
+Not done here: no trial went past the tree, and M5 to M7 did not run the
+repair. Run D2 judged M4's and M5's changes on the sign-off extraction.

@@ -53,7 +53,10 @@ before the flops' window. What is open at release 1.1:
 
 * Skew among flops 0.420 ns at ss (target 0.3, limit 0.6): the flop
   regions are balanced within 0.25 ns of the latest, and the leaves of a
-  region spread by about 0.1 ns more.
+  region spread by up to 0.19 ns more. Balancing by each region's earliest
+  leaf (runs, M6 and M7) gave 0.345 ns at the tree's estimate, about
+  0.39 ns at sign-off, since the early regions stopped one cell size short,
+  and was not taken.
 * Mutant survivors 6, 18, 95, 106 and 107 of D2's draw, and 111 of an
   earlier draw (Verification, Surviving mutants); 18 and 111 are not
   equivalent.
