@@ -1087,8 +1087,9 @@ and the spread among flops misses its skew target of 0.3 ns but stays
 inside the 0.6 ns limit.
 
 Every SRAM clock pin lies inside the flops' window at all three corners
-(typical SRAM view). The tree sizes the SRAM clock regions to arrive ahead
-of the flops and then trims the leaf buffer at each SRAM clock pin
+(typical SRAM view). The tree sizes the SRAM clock regions into a band
+ahead of the latest flops, inside their window, and then trims the leaf
+buffer at each SRAM clock pin
 ("Floorplan of acq", section "Clock tree"). In run D2 that buffer is a
 clkbuf_8 at ten pins and a clkdlybuf4s18_2 at four (``acq.v``). The clock
 check that ``make signoff`` runs on the final database at ss, on the
