@@ -9,7 +9,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-floorplan-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-floorplan-bad check-spares-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff FORCE
 .DELETE_ON_ERROR:
@@ -71,6 +71,7 @@ global: $(ACQ)/4_global.odb
 stitch: $(ACQ)/4_stitched.odb
 repair: $(ACQ)/5_repair.odb
 place: $(ACQ)/6_placed.odb
+spares: $(ACQ)/6_spares.odb
 cts: $(ACQ)/7_cts.odb
 hold: $(ACQ)/7_hold.odb
 groute: $(ACQ)/8_groute.odb
@@ -120,7 +121,13 @@ $(ACQ)/6_placed.stamp: $(ACQ)/5_repair.odb flow/detail.tcl $(STAGE_COMMON) FORCE
 $(ACQ)/6_placed.odb: $(ACQ)/6_placed.stamp
 	$(call openroad_stage,flow/detail.tcl)
 
-$(ACQ)/7_cts.stamp: $(ACQ)/6_placed.odb flow/cts.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/6_spares.stamp: $(ACQ)/6_placed.odb flow/spares.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/6_spares.odb: $(ACQ)/6_spares.stamp
+	$(call openroad_stage,flow/spares.tcl)
+
+$(ACQ)/7_cts.stamp: $(ACQ)/6_spares.odb flow/cts.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/7_cts.odb: $(ACQ)/7_cts.stamp
@@ -196,7 +203,7 @@ $(ACQ)/11_final.gds: $(ACQ)/11_final_gds.stamp
 
 # HAND-OFF VIEWS
 
-.PHONY: views-sdc views-sdc-bad
+.PHONY: views-sdc views-sdc-bad views-model views-model-bad
 
 VIEWS := $(ACQ)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -204,19 +211,22 @@ FUNC_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_func_%.sdc)
 SHIFT_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_shift_%.sdc)
 VIEW_FILES := $(addprefix $(VIEWS)/,acq.lef acq.v \
         $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_shift_$(corner).lib acq_$(corner).spef) acq.gds) \
-        $(FUNC_SDCS) $(SHIFT_SDCS) $(VIEWS)/acq_clock_offsets.csv
+        $(FUNC_SDCS) $(SHIFT_SDCS) $(VIEWS)/acq_clock_offsets.csv $(VIEWS)/acq_spares.csv
 
 # The sign-off run's parasitics of the final database. They are the hand-off
 # SPEF, the models are written from them, and the hand-off constraints
 # resolve the mean clock arrival on them and are compared.
 HANDOFF_SPEF_DIR ?= build/signoff/acq/parasitics
 HANDOFF_CHECK := python3 scripts/handoff_check.py --db $(ACQ)/11_final.odb --spef-dir $(HANDOFF_SPEF_DIR)
+MODEL_CHECK := python3 scripts/model_check.py --db $(ACQ)/11_final.odb --spef-dir $(HANDOFF_SPEF_DIR)
+MODEL_WORK ?= $(ACQ)/model_check
 
 views: $(VIEW_FILES)
 	@status=0; \
 	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(ACQ)/11_final.odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
 	    openroad -no_init -exit scripts/check_views.tcl || status=1; \
 	$(HANDOFF_CHECK) --views $(VIEWS) --work $(ACQ)/handoff_check || status=1; \
+	$(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK) || status=1; \
 	exit $$status
 
 $(ACQ)/views.stamp: $(ACQ)/11_final.odb flow/views.tcl flow/settings.tcl flow/common.tcl $(KIT)/$(SRAM).lib FORCE
@@ -246,18 +256,26 @@ $(VIEWS)/acq_%.spef: FORCE
 FUNC_VIEW_STAMPS := $(VIEW_CORNERS:%=$(ACQ)/views_func_%.stamp)
 SHIFT_VIEW_STAMPS := $(VIEW_CORNERS:%=$(ACQ)/views_shift_%.stamp)
 $(FUNC_VIEW_STAMPS): $(ACQ)/views_func_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_func.sdc $(VIEWS)/acq_%.spef \
-        flow/timing_views.tcl flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
+        flow/timing_views.tcl scripts/derate_liberty.py scripts/merge_model_checks.py constraints/acq_func.sdc flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
 $(SHIFT_VIEW_STAMPS): $(ACQ)/views_shift_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_shift.sdc $(VIEWS)/acq_%.spef \
-        flow/timing_views.tcl flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
+        flow/timing_views.tcl scripts/derate_liberty.py scripts/merge_model_checks.py constraints/acq_shift.sdc flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
+# The derated session writes the checks, the nominal one the delay arcs and
+# the merged model.
 $(VIEWS)/acq_%.lib: $(ACQ)/views_func_%.stamp
-	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(ACQ)/views_func_$*.log
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func VIEW_OCV=derated $(OPENROAD) flow/timing_views.tcl 2>&1 | \
+	    tee $(ACQ)/views_func_$*_derated.log
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func VIEW_OCV=nominal $(OPENROAD) flow/timing_views.tcl 2>&1 | \
+	    tee $(ACQ)/views_func_$*.log
 
 $(VIEWS)/acq_shift_%.lib: $(ACQ)/views_shift_%.stamp
-	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/timing_views.tcl 2>&1 | tee $(ACQ)/views_shift_$*.log
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift VIEW_OCV=derated $(OPENROAD) flow/timing_views.tcl 2>&1 | \
+	    tee $(ACQ)/views_shift_$*_derated.log
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift VIEW_OCV=nominal $(OPENROAD) flow/timing_views.tcl 2>&1 | \
+	    tee $(ACQ)/views_shift_$*.log
 
 # The hand-off constraints of each mode and corner, with the mean clock
 # arrival resolved, so that they read without the sign-off installation.
@@ -278,6 +296,12 @@ $(SHIFT_SDCS): $(VIEWS)/acq_shift_%.sdc: $(ACQ)/11_final.odb $(HANDOFF_SPEF_DIR)
 $(VIEWS)/acq.gds: $(ACQ)/11_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Every spare cell of the final database with its group's centre.
+$(VIEWS)/acq_spares.csv: $(ACQ)/11_final.odb scripts/spare_inventory.tcl
+	@mkdir -p $(VIEWS)
+	set -o pipefail; SPARES_DB=$< SPARES_FILE=$@ openroad -no_init -exit scripts/spare_inventory.tcl 2>&1 | \
+	    tee $(ACQ)/spare_inventory.log
 
 # The offset table as the clock check wrote it on the final database.
 $(VIEWS)/acq_clock_offsets.csv: FORCE
@@ -332,6 +356,29 @@ views-sdc-bad: tests/cases/handoff_func_ss_100C_1v60_late.sdc
 	    { echo "views-sdc-bad: the check failed for another reason"; exit 1; }; \
 	echo "views-sdc-bad: rejected as expected"
 
+# The timing models against flat timing of the final database, both modes at
+# every corner, alone.
+MODEL_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/acq_$(corner).lib $(VIEWS)/acq_shift_$(corner).lib) \
+        $(FUNC_SDCS) $(SHIFT_SDCS)
+views-model: $(MODEL_FILES)
+	$(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK)
+
+# The comparison must reject the fast functional model read as the slow one,
+# whose clock-to-output takes more than 1 ns off the hold slack at the front
+# end's outputs.
+views-model-bad: $(MODEL_FILES)
+	@rm -rf $(MODEL_WORK)_bad; mkdir -p $(MODEL_WORK)_bad/views
+	@ln -s $(abspath $(MODEL_FILES)) $(MODEL_WORK)_bad/views/
+	@ln -sf $(abspath $(VIEWS)/acq_ff_n40C_1v95.lib) $(MODEL_WORK)_bad/views/acq_ss_100C_1v60.lib
+	@$(MODEL_CHECK) --views $(MODEL_WORK)_bad/views --work $(MODEL_WORK)_bad --modes func \
+	    --corners ss_100C_1v60 > $(MODEL_WORK)_bad/check.log 2>&1; \
+	status=$$?; cat $(MODEL_WORK)_bad/check.log; \
+	if [ $$status -eq 0 ]; then echo "views-model-bad: the check passed a bad input"; exit 1; fi; \
+	grep -q "^FAIL: func ss_100C_1v60: hold slack at fe_corr_[^ ]* [-0-9.]* ns with the model, [-0-9.]* ns flat, -[1-9]" \
+	    $(MODEL_WORK)_bad/check.log || \
+	    { echo "views-model-bad: the check failed for another reason"; exit 1; }; \
+	echo "views-model-bad: rejected as expected"
+
 # HAND-OFF REPORTS
 
 .PHONY: reports reports-bad
@@ -384,12 +431,28 @@ reports-bad: $(ACQ)/11_final.odb
 
 # CHECKS
 
-PLACED_STAGE ?= 6_placed
+PLACED_STAGE ?= 6_spares
 export PLACEMENT_LEGALIZED ?= 1
+# The spare cells are judged from their own stage on, and compared with it.
+export SPARE_CELLS ?= 1
+SPARES_DB := $(ACQ)/6_spares.odb
 
 check-floorplan: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
 	FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/$(PLACED_STAGE).odb FLOW_SETTINGS=flow/settings.tcl \
-	    openroad -no_init -exit scripts/check_floorplan.tcl
+	    $(if $(filter 1,$(SPARE_CELLS)),SPARES_DB=$(SPARES_DB)) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check must reject a spare stage with the group nearest the core's
+# centre taken out, since cells around it are then out of reach.
+check-spares-bad: $(ACQ)/1_floorplan.odb $(SPARES_DB)
+	@SPARES_DB=$(SPARES_DB) SPARES_BAD_DB=$(ACQ)/spares_bad.odb openroad -no_init -exit tests/cases/spares_drop_group.tcl \
+	    > $(ACQ)/check_spares_bad.log 2>&1 || { cat $(ACQ)/check_spares_bad.log; exit 1; }
+	@FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/spares_bad.odb FLOW_SETTINGS=flow/settings.tcl \
+	    openroad -no_init -exit scripts/check_floorplan.tcl >> $(ACQ)/check_spares_bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|check_floorplan|spares_drop_group)' $(ACQ)/check_spares_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-spares-bad: the check passed a bad input"; exit 1; fi; \
+	grep -q "^FAIL: [0-9]* logic cells lie beyond 150 um of every spare group" $(ACQ)/check_spares_bad.log || \
+	    { echo "check-spares-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-spares-bad: rejected as expected"
 
 # The check must reject settings that route signals on met5.
 check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
@@ -534,5 +597,5 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) stitch
 	$(MAKE) early
-	$(MAKE) check-floorplan PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0
-	$(MAKE) check-floorplan-bad PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0
+	$(MAKE) check-floorplan PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0 SPARE_CELLS=0
+	$(MAKE) check-floorplan-bad PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0 SPARE_CELLS=0

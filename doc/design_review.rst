@@ -262,3 +262,47 @@ below; each is listed with its fix and the run or test that covers it.
      - The row states the sign-off bar (1.5 x 72,000 = 108,000 cells) and
        the planned size corrected from the first synthesis.
      - the README size row
+
+Findings for release 1.2
+------------------------
+
+Release 1.1 was signed off, but two gaps remained in what it hands to the
+chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RL-1
+     - A logic fix found after the base layers are made (one more gate in
+       a record qualifier, say) needs a new cell, and the block had no
+       spare cell, so it would cost a full mask set.
+     - medium
+     - Groups of spare cells (inverters, NAND2, NOR2, AND2, OR2, MUX2,
+       XOR2, XNOR2, a buffer and both kinds of scan flop, with their own
+       tie cell) are added after detailed placement into the gaps, fixed
+       and within 150 um of every logic cell. An inventory goes with the
+       hand-off set.
+     - the floorplan check on the final database (``make
+       check-floorplan``, run by ``make signoff``; ``make
+       check-spares-bad``); run D3
+   * - RL-2
+     - Timed as a Liberty cell with the hand-off constraints, release
+       1.1's models were optimistic against flat timing of run D2's
+       database: input setup by up to 0.63 ns (``ring_in_frame``, func,
+       ss), ``scan_in`` hold by 0.46 ns (shift, ss), and ``rst_ring_n`` by
+       30 ns. ``write_timing_model`` leaves the derates out, and it turned
+       the reset pins' wire bound into a setup arc against the clock
+       period. The view check had compared only the models' structure and
+       corners, and the hand-off constraints only with the flat netlist.
+     - high
+     - The setup and hold checks come from a session whose libraries carry
+       the cell derates, the delay arcs from a nominal one, and the reset
+       pins get no arc.
+     - the model check in ``make views`` (``make views-model``; ``make
+       views-model-bad``); runs D2 (database) and D3

@@ -249,6 +249,60 @@ double-spacing rule on met3 and met4. The ring tree is the tree builder's,
 below the ring mux at the north pin and its clkbuf_4 port buffer, and ``scan_clk`` has a clkbuf_8 at its
 pin for the 2.2 mm to the north mux.
 
+Spare cells
+-----------
+
+The base layers carry groups of spare cells, so that a logic fix found after
+they are made can be done in metal alone. Each group holds:
+
+* two inverters, two NAND2 and two NOR2
+* one each of AND2, OR2, MUX2, XOR2, XNOR2 and a buffer
+* a scan flop with asynchronous reset (sdfrbp) and a plain scan flop
+  (sdfxtp), the two kinds that carry most of the logic's state
+* its own conb_1 tie cell
+
+Each function takes the drive that the placed logic uses most, so that a
+spare matches the gates it will join. On the netlist of run D2 that is the
+_1 size for all but OR2 (or2_2) and the buffer (buf_4). A group then covers
+about 136 um2 in 15 cells.
+
+Each tie cell stands between two fixed fill_1 cells. The legalizer keeps
+the free site that a conb_1 needs beside it (npc.2) only against cells that
+it moves, and in run T1 an antenna diode was placed against a fixed spare
+tie cell.
+
+Every input of a spare goes to its group's tie cell, LO for data, select,
+clock and scan pins and HI for the flop's ``RESET_B``, so that a spare flop
+is held in reset with its clock stopped. Outputs are left open. The SCD and
+SCE pins are tied low, so the spare flops are on no scan chain. All spares
+but the flops are dont_touch, so that repair never resizes or removes them.
+The flops are left without it, since the tree builder stops on a dont_touch
+flop (ODB-0370). Nothing drives or reads them, and the floorplan check finds
+them in the final database where their stage put them.
+
+The reach sets the amount. A fix wired to a spare 150 um away adds at most
+about 210 um of route, roughly 40 fF and well under 0.1 ns at ss on a
+single-drive gate, which the sign-off setup margin of run D2 (0.44 ns)
+absorbs. The groups are placed farthest-point first: the first at the core's
+centre, each next one at the logic cell farthest from every group so far,
+until no cell is more than 130 um from a group. The plan uses 130 rather
+than 150 um because legalization spreads a group over up to 40 um. A cell
+in a keep-out (the 16 um strip between a core edge and a macro column, say)
+lends its nearest free point instead. On run D2's placement this gave 119
+groups, 1,785 cells and 16,229 um2, 2.4% of the logic cells' area, inside the
+1.5 to 3% that such a plan usually reserves.
+
+The spares are added in their own stage after detailed placement
+(``flow/spares.tcl``, database ``6_spares``). Every placed cell is held
+fixed, the channel blockages get hard copies for the duration, and only the
+spares are legalized into the gaps, each tie cell as a slot two sites wider
+that it then shares with its fill_1 cells, so no logic cell moves and the timing
+after placement is unchanged. The tree, repair and hold buffers that follow
+then plan around them. The spares are fixed from then on. Added before
+global placement, they would have been spread by the placer and pushed
+logic aside. Added after routing, each group's tie nets would need new
+routes in a finished layout.
+
 Checks
 ------
 
@@ -257,3 +311,12 @@ Checks
 of 70 um or more, halos, pin sides, scan flops, routing layers and the macro
 supply vias). ``make check-floorplan-bad`` runs it on a settings file that
 routes signals on met5, which it must reject.
+
+From the spare stage on, the same check counts the spare groups, their
+share of the logic cells' area (1.5 to 3%) and the distance from every
+logic cell to the nearest group's centre (150 um at most). It requires each
+group complete, fixed, tied by its own tie cell and open at its outputs,
+keeps spares out of the channel blockages, and on a later database finds
+every spare where ``6_spares`` placed it. ``make check-spares-bad`` removes
+the group nearest the core's centre, and the check must then report cells
+out of reach.

@@ -70,6 +70,9 @@ database, and ``make signoff`` runs it at the end:
    * - ``acq_clock_offsets.csv``
      - the offset table of the clock check at ss (pin, reason, target,
        achieved), empty in run D2
+   * - ``acq_spares.csv``
+     - the spare cells of the final database, one line a cell: group, the
+       group's centre, instance, cell, location and orientation
 
 Each timing model is written in a session that holds only its own corner,
 because with several corners loaded the fast model took the slow corner's
@@ -83,6 +86,85 @@ the 123 ports, in both modes at ss, tt and ff. In run D2 every comparison
 passed, to within 0.000001 ns.
 ``make views-bad`` checks that the view check rejects a set with the slow
 and fast models swapped, among other faults.
+
+Each model is written twice. ``write_timing_model`` leaves out the
+derates of the constraints, so a model written once had input setup and
+hold checks up to 0.63 ns optimistic at ss against flat timing (release
+1.1's models, measured on run D2's database). The delay arcs (clock to
+output, and the clock tree's paths) come from a nominal session, and the
+chip's own derates scale them as they scale a flat path. The setup and
+hold checks come from a second session that reads early and late copies of
+the libraries with the cell derates built in (0.95 and 1.05, the SRAM 0.90
+and 1.10), since no derate at the chip level reaches a check arc. The wire
+derate is not in the checks. At the chip level, derate ``acq`` as any other
+cell and set no ``-cell_check`` derate on it.
+
+The two reset pins have no arc in the models. Each enters only the first
+stage of its synchronizer, and the block bounds that wire itself (11.1 ns
+at sign-off). Written as a model arc, the bound became a setup check
+against the clock period, 30 ns optimistic on ``rst_ring_n``. Treat both
+pins as asynchronous at the chip level.
+
+``make views`` then times each model in place of the block and compares it
+with flat timing (``scripts/model_check.py``, alone as ``make
+views-model``). For each mode and corner, OpenSTA times a top netlist that
+holds one ``acq`` cell with every pin on a port of the same name, reading
+the model, that corner's standard cells and the hand-off constraints. The
+final database is timed as in the hand-off constraint check, with that
+corner's cell and SRAM Liberty, the sign-off SPEF and the same constraints.
+The worst setup and hold slack of every signal port must agree within
+0.040 ns, and a port that is timed on one side only fails. Left out are the
+clock ports, whose flat slack is that of the block's worst internal path,
+and the ports that the mode holds by case analysis. The reset pins must
+have no arc in the model and meet their bound flat. The tolerance covers
+the ideal edge at the model's clock ports, the seven-point load table of
+its outputs and the wire derate left out of its checks. ``make
+views-model-bad`` reads the fast functional model as the slow one, and the
+check must reject it at the front end's outputs, whose hold slack drops by
+more than 1 ns.
+
+On run D2's final database, with the models written as above, every port
+agreed. The differences are the model's slack less the flat slack, so a
+positive one is optimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Ports compared
+     - Worst setup difference (ns)
+     - Worst hold difference (ns)
+   * - func
+     - ss_100C_1v60
+     - 98
+     - +0.027 (``ctl_report_data[26]``)
+     - -0.019 (``ring_out_data[4]``)
+   * - func
+     - tt_025C_1v80
+     - 98
+     - +0.012 (``ctl_report_ready``)
+     - -0.010 (``ring_out_data[3]``)
+   * - func
+     - ff_n40C_1v95
+     - 98
+     - +0.010 (``ctl_report_ready``)
+     - +0.007 (``fe_sample_i[5]``)
+   * - shift
+     - ss_100C_1v60
+     - 95
+     - +0.030 (``ring_out_data[4]``)
+     - -0.025 (``ring_out_data[4]``)
+   * - shift
+     - tt_025C_1v80
+     - 95
+     - +0.028 (``scan_in[7]``)
+     - -0.012 (``ring_out_data[3]``)
+   * - shift
+     - ff_n40C_1v95
+     - 95
+     - +0.013 (``scan_in[7]``)
+     - +0.008 (``scan_in[4]``)
 
 Timing reports
 --------------
@@ -1222,8 +1304,12 @@ scan-sim``) are:
      - ``u_ring_slave.u_node.status_cdc_q[93]``
      - ``u_ring_slave.u_node.status_cdc_q[89]``
 
-All 9,969 flops are in the chains, and the SRAMs are outside them. A full
-load takes 1,363 ``scan_clk`` cycles. In shift mode both trees run on
+All 9,969 flops of the logic are in the chains, and the SRAMs are outside
+them. The spare flops (``spare_g*_sdfrbp_0`` and ``spare_g*_sdfxtp_0``, see
+"Floorplan of acq", Spare cells) are on no chain: their SCE and SCD pins
+are tied low by their group's tie cell, and their clocks are tied low and
+their resets held. A spare flop that an ECO takes into use must be stitched
+into a chain by that ECO. A full load takes 1,363 ``scan_clk`` cycles. In shift mode both trees run on
 ``scan_clk``, and ``scan_in`` and ``scan_out`` are timed against
 ``scan_clk`` at the pin, so the tester's edges must allow for the insertion
 above. The worst slacks at the pins against the 16 ns budgets

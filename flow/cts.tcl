@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage $db_dir/6_placed.odb
+open_stage $db_dir/6_spares.odb
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

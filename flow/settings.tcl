@@ -74,6 +74,17 @@ set dont_use {
     sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 }
 
+# SPARE CELLS
+
+# Function and count in each group, and the reach of a group, sized in the
+# floorplan notes.
+set spare_functions {
+    inv 2 nand2 2 nor2 2 and2 1 or2 1 mux2 1 xor2 1 xnor2 1 buf 1
+    sdfrbp 1 sdfxtp 1
+}
+set spare_plan_reach 130.0     ;# um, the check allows 150
+set spare_clearance 5.0        ;# um from the core edge, halos and channel blockages
+
 # ROUTING
 
 set signal_layers met1-met4

@@ -313,6 +313,7 @@ set plain 0
 foreach inst [$placed getInsts] {
     set master [$inst getMaster]
     if {![regexp {^sky130_fd_sc_hd__(s|se|e)?df} [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     incr flops
     if {[$master findMTerm SCE] eq "NULL"} {
         incr plain
@@ -386,6 +387,196 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 if {$chained != $flops} {
     fail "the chains hold $chained of $flops flops"
+}
+
+# SPARE CELLS
+
+# Each group must hold what a small logic fix needs, with its own tie cell,
+# and lie within reach of every logic cell. Function, pattern and least count.
+set spare_reach 150.0
+set spare_share {1.5 3.0}
+set spare_needs {
+    tie {__conb_1$} 1
+    inverter {__inv_[0-9]+$} 2
+    nand2 {__nand2_[0-9]+$} 1
+    nor2 {__nor2_[0-9]+$} 1
+    and2 {__and2_[0-9]+$} 1
+    or2 {__or2_[0-9]+$} 1
+    mux2 {__mux2_[0-9]+$} 1
+    xor2/xnor2 {__x(n)?or2_[0-9]+$} 1
+    buffer {__buf_[0-9]+$} 1
+    reset_flop {__sdfrbp_[0-9]+$} 1
+    plain_flop {__sdfxtp_[0-9]+$} 1
+}
+
+proc open_net {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
+}
+
+set spare_cells [expr {![info exists ::env(SPARE_CELLS)] || $::env(SPARE_CELLS)}]
+set groups {}
+set spare_area 0.0
+set logic_area 0.0
+set logic_points {}
+foreach inst [expr {$spare_cells ? [$placed getInsts] : {}}] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [is_tap $inst] || [regexp {__(fill|decap)_} [$master getName]]} continue
+    if {[regexp {^spare_(g[0-9]+)_} $name -> group]} {
+        dict lappend groups $group $inst
+        set spare_area [expr {$spare_area + [area_of $placed $inst]}]
+    } elseif {[string match spare* $name]} {
+        fail "$name starts with spare but belongs to no group"
+    } else {
+        set logic_area [expr {$logic_area + [area_of $placed $inst]}]
+        set box [$inst getBBox]
+        lappend logic_points [list [um $placed [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [um $placed [expr {([$box yMin] + [$box yMax]) / 2}]] $name]
+    }
+}
+
+set centres {}
+set faults 0
+dict for {group members} $groups {
+    set tie ""
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+        if {[string match *__conb_1 [[$inst getMaster] getName]]} { set tie $inst }
+        set box [$inst getBBox]
+        set x [expr {$x + [um $placed [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set y [expr {$y + [um $placed [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $group]
+    foreach {function pattern least} $spare_needs {
+        set found 0
+        foreach inst $members {
+            if {[regexp $pattern [[$inst getMaster] getName]]} { incr found }
+        }
+        if {$found < $least} {
+            incr faults
+            if {$faults <= 5} { fail "spare group $group holds $found $function, under $least" }
+        }
+    }
+    if {$tie eq ""} continue
+
+    # A fixed fill_1 on each side keeps the legalizer from abutting the tie
+    # cell, which would break npc.2.
+    set box [$tie getBBox]
+    foreach {index x} [list 0 [$box xMin] 1 [$box xMax]] {
+        set guard [$placed findInst spare_${group}_guard_$index]
+        if {$guard eq "NULL" || [[$guard getMaster] getName] ne "sky130_fd_sc_hd__fill_1" ||
+            [$guard getPlacementStatus] ni {FIRM LOCKED} || [[$guard getBBox] yMin] != [$box yMin] ||
+            ([[$guard getBBox] xMax] != $x && [[$guard getBBox] xMin] != $x)} {
+            incr faults
+            if {$faults <= 5} { fail "[$tie getName] lacks its fixed fill_1 on side $index" }
+        }
+    }
+    set low [[$tie findITerm LO] getNet]
+    set high [[$tie findITerm HI] getNet]
+    foreach inst $members {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            incr faults
+            if {$faults <= 5} { fail "$name is [$inst getPlacementStatus], not fixed" }
+        }
+        if {$inst eq $tie} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                set bad [expr {![open_net $iterm]}]
+            } elseif {$pin in {RESET_B SET_B}} {
+                set bad [expr {[$iterm getNet] ne $high}]
+            } else {
+                set bad [expr {[$iterm getNet] ne $low}]
+            }
+            if {$bad} {
+                incr faults
+                if {$faults <= 5} { fail "$name/$pin is not tied as a spare by [$tie getName]" }
+            }
+        }
+    }
+}
+foreach blockage [$placed getBlockages] {
+    if {![$blockage isSoft]} continue
+    set keep [$blockage getBBox]
+    dict for {group members} $groups {
+        foreach inst $members {
+            set box [$inst getBBox]
+            if {[$box xMax] > [$keep xMin] && [$box xMin] < [$keep xMax] &&
+                [$box yMax] > [$keep yMin] && [$box yMin] < [$keep yMax]} {
+                incr faults
+                if {$faults <= 5} { fail "[$inst getName] lies in a channel blockage" }
+            }
+        }
+    }
+}
+
+# Spares keep the place that their stage gave them.
+if {$spare_cells && [info exists ::env(SPARES_DB)] && $::env(SPARES_DB) ne $placed_path} {
+    set inserted [open_block $::env(SPARES_DB)]
+    set moved 0
+    set compared 0
+    foreach inst [$inserted getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        incr compared
+        set now [$placed findInst [$inst getName]]
+        if {$now eq "NULL"} {
+            incr moved
+            if {$moved <= 5} { fail "[$inst getName] of $::env(SPARES_DB) is gone" }
+        } elseif {[$now getLocation] ne [$inst getLocation] || [$now getOrient] ne [$inst getOrient]} {
+            incr moved
+            if {$moved <= 5} { fail "[$inst getName] moved since $::env(SPARES_DB)" }
+        }
+    }
+    if {$compared == 0} {
+        fail "$::env(SPARES_DB) holds no spare cell"
+    } elseif {$moved == 0} {
+        pass "all $compared spare cells where $::env(SPARES_DB) placed them"
+    }
+}
+
+if {!$spare_cells} {
+    puts "not judged: spare cells, which the stage after detailed placement adds"
+} elseif {[dict size $groups] == 0} {
+    fail "no spare group found"
+} else {
+    set share [expr {100 * $spare_area / $logic_area}]
+    set line [format "spare cells %.0f um2 in %d groups, %.2f%% of the %.0f um2 of logic cells" \
+        $spare_area [dict size $groups] $share $logic_area]
+    if {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} {
+        fail "$line, outside [join $spare_share { to }]%"
+    } else {
+        pass $line
+    }
+    set worst 0.0
+    set worst_name ""
+    set beyond 0
+    foreach point $logic_points {
+        lassign $point x y name
+        set nearest 1e9
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_name $name
+        }
+        if {$nearest > $spare_reach} { incr beyond }
+    }
+    if {$beyond} {
+        fail [format "%d logic cells lie beyond %.0f um of every spare group, the farthest %s at %.1f um" \
+            $beyond $spare_reach $worst_name $worst]
+    } else {
+        pass [format "every logic cell within %.0f um of a spare group, the farthest %s at %.1f um" \
+            $spare_reach $worst_name $worst]
+    }
+    if {$faults == 0} {
+        pass "every spare group complete, fixed, tied by its own tie cell and open at its outputs"
+    }
 }
 
 # MACRO SUPPLIES

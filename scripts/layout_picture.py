@@ -1,4 +1,4 @@
-# Draws the macros, the standard cells and the pins of a DEF as a PNG.
+# Draws the macros, the standard cells, the spare groups and the pins of a DEF as a PNG.
 # Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE.def -rd png=FILE.png
 import os
 import sys
@@ -26,6 +26,7 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.instance_property_name = "name"
 source = db.Layout()
 source.read(def_path, options)
 top = source.top_cell()
@@ -51,8 +52,10 @@ canvas = picture.create_cell("acq")
 die_layer = picture.layer(1, 0)
 macro_layer = picture.layer(2, 0)
 cell_layer = picture.layer(3, 0)
+spare_layer = picture.layer(4, 0)
 canvas.shapes(die_layer).insert(top.bbox())
 counts = {"macros": 0, "cells": 0}
+spare_groups = {}
 for instance in top.each_inst():
     name = instance.cell.name
     if name not in sizes:
@@ -68,6 +71,17 @@ for instance in top.each_inst():
     else:
         canvas.shapes(cell_layer).insert(box)
         counts["cells"] += 1
+    instance_name = str(instance.property("name") or "")
+    if instance_name.startswith("spare_g"):
+        group = instance_name.split("_")[1]
+        spare_groups[group] = spare_groups.get(group, db.Box()) + box
+
+# A spare group is a few um across, under one pixel, so it is drawn as a
+# 24 um square around its cells' centre.
+marker = round(12 / picture.dbu)
+for group_box in spare_groups.values():
+    centre = group_box.center()
+    canvas.shapes(spare_layer).insert(db.Box(centre.x - marker, centre.y - marker, centre.x + marker, centre.y + marker))
 if counts["macros"] == 0 or counts["cells"] == 0:
     sys.exit(f"layout_picture: {def_path} holds {counts}")
 
@@ -77,7 +91,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.show_layout(picture, False)
 view.max_hier()
-style = {(1, 0): (0x000000, 1), (2, 0): (0x5a78b4, 0), (3, 0): (0xd05030, 0)}
+style = {(1, 0): (0x000000, 1), (2, 0): (0x5a78b4, 0), (3, 0): (0xd05030, 0), (4, 0): (0x10a040, 0)}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
@@ -89,4 +103,4 @@ while not iterator.at_end():
     iterator.next()
 view.zoom_fit()
 view.save_image(png_path, 800, 640)
-print(f"layout_picture: {png_path}: {counts['macros']} macros, {counts['cells']} cells")
+print(f"layout_picture: {png_path}: {counts['macros']} macros, {counts['cells']} cells, {len(spare_groups)} spare groups")
