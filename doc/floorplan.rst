@@ -272,8 +272,8 @@ it moves, and in run T1 an antenna diode was placed against a fixed spare
 tie cell.
 
 Every input of a spare goes to its group's tie cell, LO for data, select,
-clock and scan pins and HI for the flop's ``RESET_B``, so that a spare flop
-is held in reset with its clock stopped. Outputs are left open. The SCD and
+clock and scan pins and HI for the flop's ``RESET_B``, so that a spare
+flop's clock and reset are both inactive. Outputs are left open. The SCD and
 SCE pins are tied low, so the spare flops are on no scan chain. All spares
 but the flops are dont_touch, so that repair never resizes or removes them.
 The flops are left without it, since the tree builder stops on a dont_touch

@@ -1308,7 +1308,7 @@ All 9,969 flops of the logic are in the chains, and the SRAMs are outside
 them. The spare flops (``spare_g*_sdfrbp_0`` and ``spare_g*_sdfxtp_0``, see
 "Floorplan of acq", Spare cells) are on no chain: their SCE and SCD pins
 are tied low by their group's tie cell, and their clocks are tied low and
-their resets held. A spare flop that an ECO takes into use must be stitched
+their resets inactive. A spare flop that an ECO takes into use must be stitched
 into a chain by that ECO. A full load takes 1,363 ``scan_clk`` cycles. In shift mode both trees run on
 ``scan_clk``, and ``scan_in`` and ``scan_out`` are timed against
 ``scan_clk`` at the pin, so the tester's edges must allow for the insertion

@@ -207,7 +207,9 @@ netlists, with the kit's cell models and the SRAM model in tb/models.
   the ``ctl_report_valid`` flop left open. ``scan_out`` is checked too,
   since it is gated with ``scan_en`` and low in functional mode. Two bits of
   ``ctl_report_data`` come from tie cells, so they are known by
-  construction.
+  construction. The spare flops of a routed netlist stay unknown, since
+  their clocks are tied low and their resets inactive, and nothing reads
+  them.
 * The sign-off command's gate simulation repeats all twelve bench runs on
   the synthesized and the final netlist, from random starts and from all
   ones.

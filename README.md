@@ -146,6 +146,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make synth` | build/acq/1_synth.v |
 | `make floorplan`, `pdn`, `scan` | build/acq/1_floorplan.odb, 2_pdn.odb, 3_scan.odb |
 | `make global`, `stitch`, `repair`, `place` | build/acq/4_global.odb, 4_stitched.odb, 5_repair.odb, 6_placed.odb |
+| `make spares` | 6_spares.odb: the spare groups, legalized into the gaps and fixed |
 | `make cts`, `hold` | 7_cts.odb (clock trees, repair), 7_hold.odb (hold repair in shift mode) |
 | `make groute`, `droute` | 8_groute.odb (with repair and antennas), 9_droute.odb |
 | `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode; each puts the changed nets of 100 um or more on met3 and met4, routes until the router leaves no violation, repairs antennas and extracts again |
@@ -155,15 +156,15 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make signoff` | every stage, the whole sign-off run and the project's own checks below |
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps on the stitched database |
-| `make check-floorplan` | the floorplan and scan targets |
+| `make check-floorplan` | the floorplan and scan targets, and the spare cells' amount, reach, contents and places |
 | `make check-clocks` | insertion delay, skew, SRAM clock pins against the flops' window, the offset table and hold buffers (`CLOCK_STAGE`, `CLOCK_SPEF`); writes build/acq/clock_offsets.csv |
 | `make scan-sim`, `make check-scan-enable` | shift through every chain, slew of the test inputs |
 | `make reset-sim` | four-state netlist run, no output unknown after reset (`NETLIST`) |
 
 Each stage saves its database and reruns only when the content of its inputs
-changes. `check-floorplan-bad`, `check-clocks-bad`, `check-clocks-offsets-bad`,
+changes. `check-floorplan-bad`, `check-spares-bad`, `check-clocks-bad`, `check-clocks-offsets-bad`,
 `check-scan-enable-bad`, `scan-sim-bad`, `reset-sim-bad`, `views-bad`,
-`views-sdc-bad` and `reports-bad` run the project's own checks on a bad
+`views-sdc-bad`, `views-model-bad` and `reports-bad` run the project's own checks on a bad
 input, which each must reject. `make signoff` takes hours and runs
 outside CI.
 
@@ -179,10 +180,11 @@ committed.
 | acq.gds | final layout, SRAMs included |
 | acq.lef | abstract: outline, pins, obstructions, met5 supply pins |
 | acq.v | netlist with supplies |
-| acq_CORNER.lib, acq_shift_CORNER.lib | timing models of the functional and the shift mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session of its own corner from the SPEF below |
+| acq_CORNER.lib, acq_shift_CORNER.lib | timing models of the functional and the shift mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in sessions of its own corner from the SPEF below: delay arcs nominal, setup and hold checks with the block's cell derates; `make views` times each as a Liberty cell and compares every port with flat timing |
 | acq_CORNER.spef | the sign-off run's extraction of each corner |
 | acq_func_CORNER.sdc, acq_shift_CORNER.sdc | constraints of both modes with the mean clock arrival resolved for each corner, which read in a plain OpenROAD or OpenSTA session; `make views` shows that they time the database as the committed constraints do |
 | acq_clock_offsets.csv | offset table (pin, reason, target, achieved) as the clock check wrote it at ss |
+| acq_spares.csv | spare inventory from the final database: group, group centre, instance, cell, location, orientation |
 
 The reports folder holds the worst setup and hold paths, the port paths of
 each interface and a summary for each mode and corner, the clk_core
