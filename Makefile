@@ -76,7 +76,7 @@ cts: $(ACQ)/7_cts.odb
 hold: $(ACQ)/7_hold.odb
 groute: $(ACQ)/8_groute.odb
 droute: $(ACQ)/9_droute.odb
-eco: $(ACQ)/10_eco_shift.odb
+eco: $(ACQ)/10_eco_outputs.odb
 final: $(ACQ)/11_final.odb
 
 $(ACQ)/1_floorplan.stamp: $(ACQ)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON) $(KIT)/$(SRAM).lef FORCE
@@ -163,7 +163,13 @@ $(ACQ)/10_eco_shift.stamp: $(ACQ)/10_eco.odb flow/eco.tcl flow/eco_step.tcl flow
 $(ACQ)/10_eco_shift.odb: $(ACQ)/10_eco_shift.stamp
 	export ECO_MODE=shift; $(call openroad_stage,flow/eco.tcl)
 
-$(ACQ)/11_final.stamp: $(ACQ)/10_eco_shift.odb flow/final.tcl $(STAGE_COMMON) FORCE
+$(ACQ)/10_eco_outputs.stamp: $(ACQ)/10_eco_shift.odb flow/eco_outputs.tcl flow/route_eco.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ACQ)/10_eco_outputs.odb: $(ACQ)/10_eco_outputs.stamp
+	$(call openroad_stage,flow/eco_outputs.tcl)
+
+$(ACQ)/11_final.stamp: $(ACQ)/10_eco_outputs.odb flow/final.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 
 $(ACQ)/11_final.odb $(ACQ)/11_final.def &: $(ACQ)/11_final.stamp

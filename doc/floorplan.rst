@@ -280,10 +280,11 @@ The flops are left without it, since the tree builder stops on a dont_touch
 flop (ODB-0370). Nothing drives or reads them, and the floorplan check finds
 them in the final database where their stage put them.
 
-The reach sets the amount. A fix wired to a spare 150 um away adds at most
-about 210 um of route, roughly 40 fF and well under 0.1 ns at ss on a
-single-drive gate, which the sign-off setup margin of run D2 (0.44 ns)
-absorbs. The groups are placed farthest-point first: the first at the core's
+The reach sets the amount. A fix wired to a spare 150 um away adds up to
+about 210 um of route, roughly 40 fF, which slows a single-drive gate by
+about 0.35 ns at ss (the kit's inv_1 table). One such hop fits in the
+sign-off setup margin of run D2 (0.44 ns), and the group's buf_4 can take a
+longer wire. The groups are placed farthest-point first: the first at the core's
 centre, each next one at the logic cell farthest from every group so far,
 until no cell is more than 130 um from a group. The plan uses 130 rather
 than 150 um because legalization spreads a group over up to 40 um. A cell

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage $db_dir/10_eco_shift.odb
+open_stage $db_dir/10_eco_outputs.odb
 
 # FILL
 

@@ -58,3 +58,21 @@ Fix: each group legalizes a slot two sites wider than its tie cell, which
 the tie cell then shares with a fixed fill_1 on either side (commit
 964056a). The floorplan check requires both fill_1 cells beside every tie
 cell, and it failed on the first attempt's spare database for every group.
+
+Second attempt
+--------------
+
+With the fix, the trial (T1b) ran again from D2's placed database, beside
+run D3 and at a lower priority. It passed global route, whose placement
+check now found no padding fault, and reached the same detailed route as
+D3, figure for figure (the ECO's extraction of the detailed route):
+
+::
+
+    eco: build/acq/9_droute.odb: worst setup slack 0.21487789933363302 ns, worst hold slack
+         0.04649225580560616 ns, 35 pins over the slew limit, 5 over the capacitance limit
+
+It was stopped in its functional ECO, since D3 ran the same stages on the
+same inputs from there on. A check that the final fill keeps the fill_1
+cells beside the tie cells (filler placement on the spare database, then
+the placement check) found all 238 in place.
