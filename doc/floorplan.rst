@@ -284,14 +284,29 @@ The reach sets the amount. A fix wired to a spare 150 um away adds up to
 about 210 um of route, roughly 40 fF, which slows a single-drive gate by
 about 0.35 ns at ss (the kit's inv_1 table). One such hop fits in the
 sign-off setup margin of run D2 (0.44 ns), and the group's buf_4 can take a
-longer wire. The groups are placed farthest-point first: the first at the core's
-centre, each next one at the logic cell farthest from every group so far,
-until no cell is more than 130 um from a group. The plan uses 130 rather
-than 150 um because legalization spreads a group over up to 40 um. A cell
-in a keep-out (the 16 um strip between a core edge and a macro column, say)
-lends its nearest free point instead. On run D2's placement this gave 119
-groups, 1,785 cells and 16,229 um2, 2.4% of the logic cells' area, inside the
-1.5 to 3% that such a plan usually reserves.
+longer wire.
+
+The groups cover the rows, not only the cells placed so far, because the
+clock tree, repair and hold buffers that come later also stand where no
+logic stood at placement. Groups first go on a hexagonal grid whose
+covering radius is the planning reach of 140 um, each point in a keep-out
+moved to the nearest free point (a grid point deep inside a macro is
+dropped). Further groups then go farthest-point first, to the point of the
+rows (sampled every 10 um outside the macros and their halos) farthest
+from every group so far, until none is beyond the reach. The plan uses 140
+rather than 150 um because legalization spreads a group over up to 30 um,
+which moves its centre by a few um. On the placement of runs D2 and D3 this
+gives 134 groups, 2,010 cells and 18,275 um2, 2.74% of the logic cells'
+area, inside the 1.5 to 3% that such a plan usually reserves. Every cell of
+run D3's final database, later buffers included, is within 140.9 um of
+one of these groups.
+
+Run D3 was built with the first plan, which placed groups farthest-point
+first among the placed cells and within 130 um of them: 119 groups, 1,785
+cells and 16,229 um2. Its final database had 17 cells beyond 150 um of a
+group, hold and repair buffers and an SRAM clock leaf buffer added after
+the spare stage in the south and north centre and by SC0, the farthest
+222 um away.
 
 The spares are added in their own stage after detailed placement
 (``flow/spares.tcl``, database ``6_spares``). Every placed cell is held

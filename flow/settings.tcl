@@ -82,7 +82,7 @@ set spare_functions {
     inv 2 nand2 2 nor2 2 and2 1 or2 1 mux2 1 xor2 1 xnor2 1 buf 1
     sdfrbp 1 sdfxtp 1
 }
-set spare_plan_reach 130.0     ;# um, the check allows 150
+set spare_plan_reach 140.0     ;# um, the check allows 150
 set spare_clearance 5.0        ;# um from the core edge, halos and channel blockages
 
 # ROUTING

@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
         [expr {[microns [$box xMin]] - [microns [$halo xMin]]}] [expr {[microns [$box yMin]] - [microns [$halo yMin]]}] \
         [expr {[microns [$box xMax]] + [microns [$halo xMax]]}] [expr {[microns [$box yMax]] + [microns [$halo yMax]]}]]
 }
+set macro_boxes $keep_outs
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} continue
     set box [$blockage getBBox]
@@ -107,34 +108,57 @@ proc free_site_near {x y} {
     return $best
 }
 
-# Farthest-point placement: each new group goes to the cell farthest from
-# every group so far, until none is beyond the planning reach. A cell in a
-# keep-out lends its nearest free point instead. The reach is below the
-# floorplan's limit, because legalization spreads each group.
-set logic {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
-    lassign [centre $inst] x y
-    lappend logic [list [microns $x] [microns $y]]
-}
-set logic [lsort -real -index 0 [lsort -real -index 1 $logic]]
-
+# Farthest-point placement over the rows: each new group goes to the point
+# of the rows farthest from every group so far, until none is beyond the
+# planning reach. The rows are sampled every 10 um, outside the macros and
+# their halos, rather than the placed cells, because the clock tree, repair
+# and hold buffers that come later also stand where no logic stood at
+# placement (run D3: 17 of them beyond 150 um of a group, up to 222 um). A
+# point in a keep-out lends its nearest free point instead. The reach is
+# below the floorplan's limit, because legalization spreads each group.
 lassign $core_box x0 y0 x1 y1
-set far [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-set target [expr {[free_site {*}$far] ? $far : [free_site_near {*}$far]}]
+set samples {}
+for {set y [expr {$y0 + 5.0}]} {$y < $y1} {set y [expr {$y + 10.0}]} {
+    for {set x [expr {$x0 + 5.0}]} {$x < $x1} {set x [expr {$x + 10.0}]} {
+        set placeable 1
+        foreach box $macro_boxes {
+            if {[inside $x $y $box 0.0]} {
+                set placeable 0
+                break
+            }
+        }
+        if {$placeable} { lappend samples [list $x $y] }
+    }
+}
+
+# A hexagonal grid of the planning reach seeds the groups, since it covers
+# the most area for each group; farthest points then fill what it leaves.
+set seeds {}
+set pitch_x [expr {sqrt(3.0) * $spare_plan_reach}]
+set pitch_y [expr {1.5 * $spare_plan_reach}]
+set row 0
+for {set y [expr {$y0 + $pitch_y / 2}]} {$y < $y1} {set y [expr {$y + $pitch_y}]} {
+    for {set x [expr {$x0 + ($row % 2 ? $pitch_x : $pitch_x / 2)}]} {$x < $x1} {set x [expr {$x + $pitch_x}]} {
+        set seed [expr {[free_site $x $y] ? [list $x $y] : [free_site_near $x $y]}]
+        if {$seed ne ""} { lappend seeds $seed }
+    }
+    incr row
+}
+
 set distances {}
-foreach point $logic { lappend distances 1e9 }
+foreach point $samples { lappend distances 1e9 }
 set sites {}
+set target [lindex $seeds 0]
+set seeds [lrange $seeds 1 end]
 while 1 {
     if {$target eq ""} {
-        error [format "spares: no free site within %.0f um of the cell at %.1f %.1f" $spare_plan_reach {*}$far]
+        error [format "spares: no free site within %.0f um of the point %.1f %.1f" $spare_plan_reach {*}$far]
     }
     lappend sites $target
     lassign $target sx sy
     set far_distance 0.0
     set index 0
-    foreach point $logic distance $distances {
+    foreach point $samples distance $distances {
         lassign $point x y
         set distance [expr {min($distance, hypot($x - $sx, $y - $sy))}]
         lset distances $index $distance
@@ -143,6 +167,10 @@ while 1 {
             set far $point
         }
         incr index
+    }
+    if {[llength $seeds] > 0} {
+        set seeds [lassign $seeds target]
+        continue
     }
     if {$far_distance <= $spare_plan_reach} break
     set target [expr {[free_site {*}$far] ? $far : [free_site_near {*}$far]}]

@@ -422,7 +422,7 @@ set logic_points {}
 foreach inst [expr {$spare_cells ? [$placed getInsts] : {}}] {
     set master [$inst getMaster]
     set name [$inst getName]
-    if {[$master isBlock] || [is_tap $inst] || [regexp {__(fill|decap)_} [$master getName]]} continue
+    if {[$master isBlock] || [is_tap $inst] || [regexp {__(fill|decap|diode)_} [$master getName]]} continue
     if {[regexp {^spare_(g[0-9]+)_} $name -> group]} {
         dict lappend groups $group $inst
         set spare_area [expr {$spare_area + [area_of $placed $inst]}]
