@@ -267,7 +267,8 @@ Findings for release 1.2
 ------------------------
 
 Release 1.1 was signed off, but two gaps remained in what it hands to the
-chip level.
+chip level (RL-1, RL-2). Run D3, the first with spare cells, found two more
+in the ECO's routing (RL-3, RL-4).
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +291,10 @@ chip level.
        hand-off set.
      - the floorplan check on the final database (``make
        check-floorplan``, run by ``make signoff``; ``make
-       check-spares-bad``); run D3
+       check-spares-bad``); runs D3 and D3c, whose spares, placed among
+       the placed cells only, left 17 later buffers beyond reach; the
+       groups now cover the rows (floorplan notes), not yet run to a final
+       database
    * - RL-2
      - Timed as a Liberty cell with the hand-off constraints, release
        1.1's models were optimistic against flat timing of run D2's
@@ -306,3 +310,24 @@ chip level.
        pins get no arc.
      - the model check in ``make views`` (``make views-model``; ``make
        views-model-bad``); runs D2 (database) and D3
+   * - RL-3
+     - Run D3's detailed route took an SRAM output (SC1 ``dout1[15]``)
+       over 150 um of wire to a buffer 45 um away, 30.03 fF against the
+       view's 27.56, and the ECO's repair_design did not touch a net that
+       a macro drives.
+     - medium
+     - A stage after the ECO buffers every SRAM output above 75% of its
+       limit at the pin.
+     - run D3c (0 pins over the capacitance limit); the sign-off
+       electrical check
+   * - RL-4
+     - An ECO route that stops on the clock trunk routes it again from
+       the same guides, which miss the trunk's pin buffer. In run D3's
+       second functional round this left the trunk open with no error from
+       the router (routing, LVS, parasitics and DRC failed on that net).
+     - high
+     - The stage after the ECO routes the trunk again from new guides.
+       The ECO's own retry is unchanged.
+     - run D3c (routing, LVS and DRC pass); the sign-off routing and LVS
+       checks
+

@@ -124,7 +124,8 @@ check must reject it at the front end's outputs, whose hold slack drops by
 more than 1 ns.
 
 On run D2's final database, with the models written as above, every port
-agreed. The differences are the model's slack less the flat slack, so a
+agreed, and in run D3c's ``make views`` the check passed with the same worst
+difference to within 1 ps (shift at ss, ``ring_out_data[4]``). The differences are the model's slack less the flat slack, so a
 positive one is optimistic:
 
 .. list-table::

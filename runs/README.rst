@@ -241,3 +241,31 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 710,366 (cells, no fill)
      - d2_clean_run.rst
+   * - T1, T1b
+     - spare stage on D2's placed database, then the later stages: T1 stopped at global route (a diode against a fixed spare tie cell); T1b, with fill_1 beside each tie cell, matched D3 to the detailed route and was stopped
+     - +0.215 (detailed route, before the ECO)
+     - 
+     - +0.046 (detailed route)
+     - 
+     - not signed off
+     - n/a
+     - t1_spare_trial.rst
+   * - D3
+     - make signoff from a clean checkout beside the project, with spares and the new model check; SIGNOFF FAIL: clock trunk left open by the ECO's second route, one SRAM output over its capacitance limit; spare reach missed on 17 late buffers
+     - +0.347 (sign-off, trunk open)
+     - 0
+     - +0.059 (ff)
+     - 0
+     - 4 router violations, DRC and LVS fail (the trunk)
+     - 727,695 (cells, no fill)
+     - d3_clean_run.rst
+   * - D3c
+     - D3's databases to the shift ECO, continued from commit 23a5dfc with the output-buffer stage (SRAM output buffered, trunk routed again); SIGNOFF PASS with lock, 29 checks; spare reach still missed
+     - +0.329 (sign-off)
+     - 0
+     - +0.041 (func, ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 727,703 (cells, no fill)
+     - d3_clean_run.rst
+

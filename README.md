@@ -31,6 +31,20 @@ through all eight chains of the final netlist, the four-state reset run,
 and the views with the hand-off constraints compared at every corner. The
 whole run took 2 h 27 min.
 
+**Release 1.2 is not signed off yet.** It adds spare cells to the base
+layers and timing models checked against flat timing (below). Its first
+clean run, D3 (commit 964056a), ended at SIGNOFF FAIL on two faults of the
+ECO's routing, both since fixed. D3c, D3's databases continued through the
+fix from commit 23a5dfc, passed sign-off with the lock check (29 checks)
+but is not a clean run, and its spares missed their reach on 17 buffers
+added after the spare stage. The flow now places the spares over the rows,
+and no run has taken it to a final database yet (runs, D3).
+
+Spare cells: 134 groups of 15 cells, 2,010 cells and 18,275 um2 in the
+current flow (2.74% of the logic cells' area, on run D3's placement); run
+D3c carries the first plan's 119 groups, 1,785 cells and 16,229 um2. They
+are not counted in the size row below.
+
 What closed timing and the clock: the score chain's one slot-timing
 register, which started every one of B5's ten worst paths, became one copy
 for each macro, and the detailed route met setup (+0.146 ns) before any ECO
@@ -39,6 +53,34 @@ each mode (runs, K1, D1 and D2). The ECO routes every changed net of 100 um or
 more on met3 and met4 (runs, B5). The SRAM clock regions and leaves are
 sized into a band ahead of the flops' target, and clk_core drives its clock
 mux directly, which took 0.21 ns off the insertion delay (runs, M1 to M5).
+
+## Release 1.2 (open)
+
+Release 1.2 adds spare cells for metal-only ECOs and checks the timing
+models as the chip level will use them. Each spare group holds two
+inverters, two NAND2 and two NOR2, an AND2, OR2, MUX2, XOR2, XNOR2, a buf_4,
+a scan flop with reset and one without, at the logic's most used drives,
+tied by its own conb_1 and open at its outputs (Floorplan of acq, Spare
+cells). The models take their setup and hold checks from sessions whose
+libraries carry the block's cell derates and give the reset pins no arc;
+`make views` times each as a Liberty cell under the hand-off constraints
+and compares every port with flat timing (Integration notes, Views).
+
+Run D3c passed sign-off with every own check but the spare reach: setup
++0.329 ns (ss), hold +0.041 ns (ff), insertion 3.108 ns, skew among flops
+0.397 ns, the 14 SRAM clock pins inside the flops' window, clock slew
+142.2 ps, and the model check within 0.040 ns (runs, D3). What is open at
+release 1.2:
+
+* A clean `make signoff` of the current flow (spares over the rows, the
+  output-buffer stage), with `--record` and `--release`, and tag v1.2 on
+  its commit. Until then the spare reach stands in signoff/pending under
+  `check-floorplan`, with D3c's figure.
+* Setup at sign-off is 0.11 ns below D2's, on a multiplier path of the
+  difference detector that D2 did not have among its worst; the detailed
+  route before the ECO was 0.07 ns better than D2's, so the loss came in
+  the ECO's repair and routes, and it was not traced to the spares.
+* The items open at release 1.1 below.
 
 ## Release 1.1
 
