@@ -258,7 +258,13 @@ port as the flat database does:
     shift  ss_100C_1v60  setup        95             2         +0.029965  ring_out_data[4]
     model-check: the models time every port as the flat database does, within 0.04 ns
 
-so ``make signoff`` failed on the spare reach alone. The picture shows
+so ``make signoff`` failed on the spare reach alone. A run with
+``--release`` on D3c's database (out folder build/signoff/release, 4
+cores), started once the first sign-off had ended, passed as well:
+
+::
+
+    SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, levels, faults The picture shows
 D3c's final database with its 119 spare groups as green squares
 (runs/images/d3c_final.png); runs/images/spares_plan.png shows the current
 plan's 134 groups on the same placement.
