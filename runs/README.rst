@@ -268,4 +268,13 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 727,703 (cells, no fill)
      - d3_clean_run.rst
+   * - T2
+     - the current spare plan (134 groups over the rows) on D3's placed database, to global route: placement checks pass, every cell within 140.9 um of a group
+     - -0.25 (global route estimate)
+     - -0.82
+     - +0.07 (estimate)
+     - 
+     - not routed
+     - n/a
+     - t1_spare_trial.rst
 

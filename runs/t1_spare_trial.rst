@@ -76,3 +76,41 @@ It was stopped in its functional ECO, since D3 ran the same stages on the
 same inputs from there on. A check that the final fill keeps the fill_1
 cells beside the tie cells (filler placement on the spare database, then
 the placement check) found all 238 in place.
+
+T2: the plan over the rows, to global route
+-------------------------------------------
+
+Trial T2 took run D3's placed database through the current spare stage
+(commit bb460a3's flow: hexagonal grid and farthest points over the rows)
+and on to global route, to see the new plan before a full run. The stage
+placed 134 groups, 2,010 cells and 18,275 um2. Clock tree, hold repair and
+global route passed their placement checks, and global route ended where
+D3's did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global route's repair
+     - D3 (119 groups among the cells)
+     - T2 (134 groups over the rows)
+   * - worst setup, estimate
+     - -0.24 ns
+     - -0.25 ns
+   * - TNS
+     - -0.81 ns
+     - -0.82 ns
+   * - worst hold, estimate
+     - +0.05 ns
+     - +0.07 ns
+
+The floorplan check on T2's global-route database:
+
+::
+
+    ok: all 2278 spare cells where /var/cache/bluegill-acq/t2/acq/6_spares.odb placed them
+    ok: spare cells 18275 um2 in 134 groups, 2.65% of the 689703 um2 of logic cells
+    ok: every logic cell within 150 um of a spare group, the farthest _108235_ at 140.9 um
+    check_floorplan: pass
+
+T2 was not routed further, so the reach on a final database and the
+closure after the ECO are still to be shown by a full run.
