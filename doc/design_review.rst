@@ -268,7 +268,8 @@ Findings for release 1.2
 
 Release 1.1 was signed off, but two gaps remained in what it hands to the
 chip level (RL-1, RL-2). Run D3, the first with spare cells, found two more
-in the ECO's routing (RL-3, RL-4).
+in the ECO's routing (RL-3, RL-4). Run D5 covers all four at release 1.2,
+and its control run N1 measured what the spares cost (RL-5).
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +293,9 @@ in the ECO's routing (RL-3, RL-4).
      - the floorplan check on the final database (``make
        check-floorplan``, run by ``make signoff``; ``make
        check-spares-bad``); runs D3 and D3c, whose spares, placed among
-       the placed cells only, left 17 later buffers beyond reach; the
-       groups now cover the rows (floorplan notes), not yet run to a final
-       database
+       the placed cells only, left 17 later buffers beyond reach; run D5,
+       whose groups cover the rows: 134 groups, 2.64% of the logic cells'
+       area, every logic cell of the final database within 140.9 um
    * - RL-2
      - Timed as a Liberty cell with the hand-off constraints, release
        1.1's models were optimistic against flat timing of run D2's
@@ -309,7 +310,8 @@ in the ECO's routing (RL-3, RL-4).
        the cell derates, the delay arcs from a nominal one, and the reset
        pins get no arc.
      - the model check in ``make views`` (``make views-model``; ``make
-       views-model-bad``); runs D2 (database) and D3
+       views-model-bad``); runs D2 (database), D3 and D5 (every port
+       within 0.040 ns, the worst +0.030 ns)
    * - RL-3
      - Run D3's detailed route took an SRAM output (SC1 ``dout1[15]``)
        over 150 um of wire to a buffer 45 um away, 30.03 fF against the
@@ -318,7 +320,8 @@ in the ECO's routing (RL-3, RL-4).
      - medium
      - A stage after the ECO buffers every SRAM output above 75% of its
        limit at the pin.
-     - run D3c (0 pins over the capacitance limit); the sign-off
+     - runs D3c and D5 (0 pins over the capacitance limit; in D5 the
+       stage buffered SC0 ``dout1[7]``, 20.72 fF); the sign-off
        electrical check
    * - RL-4
      - An ECO route that stops on the clock trunk routes it again from
@@ -328,6 +331,16 @@ in the ECO's routing (RL-3, RL-4).
      - high
      - The stage after the ECO routes the trunk again from new guides.
        The ECO's own retry is unchanged.
-     - run D3c (routing, LVS and DRC pass); the sign-off routing and LVS
-       checks
-
+     - runs D3c and D5 (routing, LVS and DRC pass); the sign-off routing
+       and LVS checks
+   * - RL-5
+     - The spare cells move no logic cell, but the routes go round their
+       pins and tie nets. Against run D2, run D5 lost 0.09 ns of setup
+       (+0.350 against +0.442 ns) and 0.028 ns of skew among flops (0.448
+       against 0.420 ns), with insertion 5 ps later and clk_core port
+       skew 9 ps more.
+     - low
+     - None taken: every limit is met with margin. A fix wired to a spare
+       150 um away now only just fits on the worst path.
+     - run N1 (D5's placement without spares gave D2's figures exactly);
+       the sign-off slack and clocks checks and the clock check

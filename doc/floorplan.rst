@@ -283,8 +283,9 @@ them in the final database where their stage put them.
 The reach sets the amount. A fix wired to a spare 150 um away adds up to
 about 210 um of route, roughly 40 fF, which slows a single-drive gate by
 about 0.35 ns at ss (the kit's inv_1 table). One such hop fits in the
-sign-off setup margin of run D2 (0.44 ns), and the group's buf_4 can take a
-longer wire.
+sign-off setup margin of run D2 (0.44 ns), and only just in that of run D5
+(0.350 ns), whose routing the spares themselves slowed (runs, D4 and D5).
+The group's buf_4 can take a longer wire.
 
 The groups cover the rows, not only the cells placed so far, because the
 clock tree, repair and hold buffers that come later also stand where no
@@ -299,7 +300,9 @@ which moves its centre by a few um. On the placement of runs D2 and D3 this
 gives 134 groups, 2,010 cells and 18,275 um2, 2.74% of the logic cells'
 area, inside the 1.5 to 3% that such a plan usually reserves. Every cell of
 run D3's final database, later buffers included, is within 140.9 um of
-one of these groups.
+one of these groups. Run D5 built them in the flow: 2.64% of the 691,263
+um2 of logic cells in its final database, and every logic cell within
+140.9 um of a group.
 
 Run D3 was built with the first plan, which placed groups farthest-point
 first among the placed cells and within 130 um of them: 119 groups, 1,785

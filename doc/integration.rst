@@ -5,22 +5,22 @@ These notes are for the owner of the chip level that instantiates ``acq``,
 a flat hard block. Its ports, records and registers are in "Interface of
 the acquisition engine", and its floorplan in "Floorplan of acq".
 
-Every figure below comes from run D2. Its final database
-(build/acq/11_final.odb) was built by ``make signoff`` from commit b71d3ba
-in a clean checkout with an empty build folder, and its sign-off run is in
-build/signoff/acq. The same ``make signoff`` then ran our own checks on the
-final database (clock check, floorplan check, scan and reset simulation,
-views and the hand-off constraint check), and ``make reports`` was run
-afterwards in that checkout. The figures are read from these files of that
-checkout and from the output of our own checks:
+Every figure below comes from run D5 unless it names another run. Its final
+database (build/acq/11_final.odb) was built by ``make signoff`` from commit
+f29e074 in a clean checkout with an empty build folder, and its sign-off run
+is in build/signoff/acq. The same ``make signoff`` then ran our own checks on
+the final database (clock check, floorplan check, scan and reset simulation,
+views, the hand-off constraint check and the model check), and ``make
+reports`` was run afterwards in that checkout. The figures are read from
+these files of that checkout and from the output of our own checks:
 
-* build/signoff/acq/report.json, ir/VDD.log, ir/VSS.log and
-  power/instances.tsv of the sign-off run
+* build/signoff/acq/report.json, ir/VDD.log and ir/VSS.log with their
+  voltage tables, and power/instances.tsv of the sign-off run
 * build/acq/reports (``summary.txt``, ``<mode>/<corner>/ports_*.rpt``,
   ``<mode>/<corner>/setup.rpt``, ``clocks_<corner>.log``,
   ``clock_offsets_<corner>.csv``, ``pins.rst``)
 * build/acq/views (the ``acq_func_<corner>.sdc`` headers,
-  ``acq_clock_offsets.csv`` and ``acq.v``)
+  ``acq_clock_offsets.csv``, ``acq.v`` and ``acq_spares.csv``)
 * build/acq/4_stitched.chains and build/acq/clock_offsets.csv
 
 In a release checkout the reports follow the sign-off run:
@@ -69,10 +69,11 @@ database, and ``make signoff`` runs it at the end:
        in a plain OpenROAD or OpenSTA session
    * - ``acq_clock_offsets.csv``
      - the offset table of the clock check at ss (pin, reason, target,
-       achieved), empty in run D2
+       achieved), empty in run D5
    * - ``acq_spares.csv``
      - the spare cells of the final database, one line a cell: group, the
-       group's centre, instance, cell, location and orientation
+       group's centre, instance, cell, location and orientation (2,010
+       cells in 134 groups, 18,275 um2, in run D5)
 
 Each timing model is written in a session that holds only its own corner,
 because with several corners loaded the fast model took the slow corner's
@@ -82,7 +83,7 @@ otherwise be counted into every arc. Their paths through the SRAM rest on
 the typical SRAM view. ``make views`` checks the set against the database
 and shows that the hand-off constraints time it as the committed ones do.
 It compares the worst setup and hold slack and the slack through each of
-the 123 ports, in both modes at ss, tt and ff. In run D2 every comparison
+the 123 ports, in both modes at ss, tt and ff. In run D5 every comparison
 passed, to within 0.000001 ns.
 ``make views-bad`` checks that the view check rejects a set with the slow
 and fast models swapped, among other faults.
@@ -102,8 +103,8 @@ cell and set no ``-cell_check`` derate on it.
 The two reset pins have no arc in the models. Each enters only the first
 stage of its synchronizer, and the block bounds that wire itself (11.1 ns
 at sign-off). Written as a model arc, the bound became a setup check
-against the clock period, 30 ns optimistic on ``rst_ring_n``. Treat both
-pins as asynchronous at the chip level.
+against the clock period, 30 ns optimistic on ``rst_ring_n`` (release
+1.1's models, run D2). Treat both pins as asynchronous at the chip level.
 
 ``make views`` then times each model in place of the block and compares it
 with flat timing (``scripts/model_check.py``, alone as ``make
@@ -123,10 +124,10 @@ views-model-bad`` reads the fast functional model as the slow one, and the
 check must reject it at the front end's outputs, whose hold slack drops by
 more than 1 ns.
 
-On run D2's final database, with the models written as above, every port
-agreed, and in run D3c's ``make views`` the check passed with the same worst
-difference to within 1 ps (shift at ss, ``ring_out_data[4]``). The differences are the model's slack less the flat slack, so a
-positive one is optimistic:
+On run D5's final database, with the models written as above, every port
+agreed within the 0.040 ns tolerance. The worst difference was +0.030420 ns,
+in shift mode at ss (``ring_out_data[4]``). The differences are the model's
+slack less the flat slack, so a positive one is optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -139,18 +140,18 @@ positive one is optimistic:
    * - func
      - ss_100C_1v60
      - 98
-     - +0.027 (``ctl_report_data[26]``)
+     - +0.027 (``ctl_report_data[13]``)
      - -0.019 (``ring_out_data[4]``)
    * - func
      - tt_025C_1v80
      - 98
-     - +0.012 (``ctl_report_ready``)
-     - -0.010 (``ring_out_data[3]``)
+     - +0.012 (``ctl_report_data[15]``)
+     - -0.009 (``ring_out_data[3]``)
    * - func
      - ff_n40C_1v95
      - 98
-     - +0.010 (``ctl_report_ready``)
-     - +0.007 (``fe_sample_i[5]``)
+     - +0.008 (``fe_sample_q[4]``)
+     - +0.007 (``fe_sample_valid``)
    * - shift
      - ss_100C_1v60
      - 95
@@ -164,7 +165,7 @@ positive one is optimistic:
    * - shift
      - ff_n40C_1v95
      - 95
-     - +0.013 (``scan_in[7]``)
+     - +0.012 (``scan_in[7]``)
      - +0.008 (``scan_in[4]``)
 
 Timing reports
@@ -206,11 +207,11 @@ The hand-off takes these files from the sign-off run's folder as they are:
 The report script stops with a FAIL line and a non-zero status when the
 database, a SPEF, a Liberty file, the constraints or one of these sign-off
 files is missing. ``make reports-bad`` runs it on a copy of the sign-off
-folder without the slow corner's SPEF, which it must reject. In run D2
+folder without the slow corner's SPEF, which it must reject. In run D5
 ``make reports`` wrote every file and exited with status 0, and the clock
 check passed at all three corners.
 
-Run D2 gives (``summary.txt``):
+Run D5 gives (``summary.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -223,44 +224,44 @@ Run D2 gives (``summary.txt``):
      - Failing endpoints
    * - func
      - ss_100C_1v60
-     - +0.442
+     - +0.350
      - 0
-     - +0.380
+     - +0.397
      - 0
    * - func
      - tt_025C_1v80
-     - +2.028
+     - +2.026
      - 0
-     - +0.138
+     - +0.137
      - 0
    * - func
      - ff_n40C_1v95
-     - +2.605
+     - +2.603
      - 0
-     - +0.060
+     - +0.054
      - 0
    * - shift
      - ss_100C_1v60
-     - +16.497
+     - +16.487
      - 0
-     - +0.275 (``scan_in[1]``)
+     - +0.224 (``scan_in[1]``)
      - 0
    * - shift
      - tt_025C_1v80
-     - +18.162 (from an SRAM output, typical SRAM view)
+     - +18.145 (from an SRAM output, typical SRAM view)
      - 0
-     - +0.138
+     - +0.135
      - 0
    * - shift
      - ff_n40C_1v95
-     - +18.521 (from an SRAM output, typical SRAM view)
+     - +18.532 (from an SRAM output, typical SRAM view)
      - 0
-     - +0.056
+     - +0.054
      - 0
 
 These are the slacks of the sign-off run (``report.json``) to the
 picosecond. The worst setup path at ss runs from
-``u_pilot_delay.high_read_q[6]`` to ``u_diff_detect.g_lane[2].real_low_q[10]``,
+``u_pilot_delay.high_read_q[6]`` to ``u_diff_detect.g_lane[2].real_low_q[11]``,
 register to register. Every slack above is timed with the SRAM clock pins
 where the tree puts them, which is inside the flops' window at every corner
 (see "Clocks and budgets").
@@ -273,7 +274,7 @@ x 2,178.72 um. Front-end pins are on met3 at the middle channel of the west
 macro column, controller pins on met3 at the middle channel of the east
 column, ring pins on met2 north-centre, and clock, reset and test pins on
 met2 south-centre. The supply pins are the met5 straps. Positions are the
-centres of the pin shapes in D2's final database, as ``pins.rst`` gives
+centres of the pin shapes in D5's final database, as ``pins.rst`` gives
 them:
 
 .. Generated by scripts/pin_table.tcl from build/acq/11_final.odb.
@@ -1072,7 +1073,7 @@ Supply
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop (run D2)
+     - Block's worst drop (run D5)
      - At
      - Left for the chip grid
    * - VDD
@@ -1092,7 +1093,7 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off run estimates 145.0 mW at tt_025C_1v80 on the bench's
-``workload`` test (691.1 us, 100,207 nJ) in functional mode, from its power
+``workload`` test (691.1 us, 100,189 nJ) in functional mode, from its power
 folder (``power/instances.tsv``) and ``report.json``. The IR-drop runs use
 the same power.
 
@@ -1102,7 +1103,7 @@ the same power.
    * - Part
      - Power (mW)
    * - standard cells
-     - 70.0 (clock tree 14.7, flops 28.4, logic 26.9)
+     - 69.9 (clock tree 14.7, flops 28.5, logic 26.8)
    * - SRAMs (typical SRAM view)
      - 75.0, of which 35.0 from their Liberty view at the workload's
        activity and 40.0 from the 5 mW for each macro that the sign-off
@@ -1142,42 +1143,40 @@ corner, and the mean register arrival from ``report.json``):
      - Insertion delay (ns)
      - Mean register arrival (ns)
    * - ss_100C_1v60
-     - 2.707 to 3.127
-     - 0.420
-     - 2.788 to 2.955
-     - 3.127
-     - 2.770
+     - 2.684 to 3.132
+     - 0.448
+     - 2.782 to 2.955
+     - 3.132
+     - 2.763
    * - tt_025C_1v80
-     - 1.447 to 1.742
-     - 0.295
-     - 1.515 to 1.625
-     - 1.742
-     - 1.518
+     - 1.448 to 1.766
+     - 0.318
+     - 1.514 to 1.624
+     - 1.766
+     - 1.515
    * - ff_n40C_1v95
-     - 0.932 to 1.149
-     - 0.217
-     - 0.982 to 1.049
-     - 1.149
-     - 0.996
+     - 0.931 to 1.166
+     - 0.235
+     - 0.981 to 1.048
+     - 1.166
+     - 0.994
 
-The insertion delay is set by the latest flops, at ss
-``u_corr_bank.g_engine[0].u_engine.g_pair[7].pair_q_q[3]``,
-``u_window.window[420]`` and ``u_window.window[450]``, and at tt and ff
-``u_pilot_delay.high_read_q[19]`` to ``[21]``. The chip-level clk_core tree
-must match this insertion delay. Against "Bluegill-ACQ specification",
-section "Clocks", the insertion delay at ss meets its target of 3.2 ns,
-and the spread among flops misses its skew target of 0.3 ns but stays
-inside the 0.6 ns limit.
+The insertion delay is set by the latest flops,
+``u_pilot_delay.high_read_q[19]`` to ``[21]``, at all three corners. The
+chip-level clk_core tree must match this insertion delay. Against
+"Bluegill-ACQ specification", section "Clocks", the insertion delay at ss
+meets its target of 3.2 ns, and the spread among flops misses its skew
+target of 0.3 ns but stays inside the 0.6 ns limit.
 
 Every SRAM clock pin lies inside the flops' window at all three corners
 (typical SRAM view). The tree sizes the SRAM clock regions into a band
 ahead of the latest flops, inside their window, and then trims the leaf
 buffer at each SRAM clock pin
-("Floorplan of acq", section "Clock tree"). In run D2 that buffer is a
+("Floorplan of acq", section "Clock tree"). In run D5 that buffer is a
 clkbuf_8 at ten pins and a clkdlybuf4s18_2 at four (``acq.v``). The clock
 check that ``make signoff`` runs on the final database at ss, on the
-sign-off SPEF, finds all 14 pins at 2.788 to 2.955 ns, inside the flops'
-2.707 to 3.127 ns, and passes. No pin is scheduled, so the offset table
+sign-off SPEF, finds all 14 pins at 2.782 to 2.955 ns, inside the flops'
+2.684 to 3.132 ns, and passes. No pin is scheduled, so the offset table
 (``acq_clock_offsets.csv``) is empty. The check judges ss only. At tt and ff
 it reports the pins inside the window as well.
 
@@ -1195,17 +1194,17 @@ nearest the mean, early and late (``core_outside_early`` and
      - Early (ns)
      - Late (ns)
    * - ss_100C_1v60
-     - ``u_freq_search.pilot_i_q[1][96]``
-     - 2.626
-     - 2.914
+     - ``u_freq_search.symbol_valid_q``
+     - 2.620
+     - 2.907
    * - tt_025C_1v80
-     - ``u_freq_search.pilot_q_q[2][130]``
-     - 1.439
-     - 1.596
+     - ``u_diff_detect.product[67]``
+     - 1.436
+     - 1.593
    * - ff_n40C_1v95
-     - ``u_corr_bank.g_engine[3].u_engine.g_pair[9].pair_q_q[0]``
-     - 0.945
-     - 1.046
+     - ``u_corr_bank.g_engine[0].u_engine.g_pair[0].pair_q_q[5]``
+     - 0.944
+     - 1.045
 
 Any difference between the two trees comes off the margins below, which are
 the worst port slacks in functional mode (setup at ss, hold at ff,
@@ -1218,18 +1217,18 @@ the worst port slacks in functional mode (setup at ss, hold at ff,
      - Inputs, setup / hold (ns)
      - Outputs, setup / hold (ns)
    * - front end
-     - +1.402 (``fe_sample_valid``) / +0.237 (``fe_sample_i[5]``)
-     - +0.666 (``fe_corr_timing[0]``) / +0.518
+     - +1.612 (``fe_sample_q[3]``) / +0.087 (``fe_sample_valid``)
+     - +0.664 (``fe_corr_timing[0]``) / +0.527
    * - controller
-     - +0.555 / +0.288 (both ``ctl_report_ready``)
-     - +3.279 / +0.536
+     - +0.510 (``ctl_report_ready``) / +0.317 (``ctl_arm``)
+     - +3.411 / +0.500
    * - register ring
-     - +14.449 / +0.163
-     - +19.148 / +1.193
+     - +14.522 / +0.160
+     - +19.198 / +1.190
 
-``scan_clk`` reaches the registers at a mean of 3.994, 2.154 and 1.386 ns at
-ss, tt and ff (``report.json``), and ``ring_clk`` at 2.307, 1.243 and
-0.817 ns.
+``scan_clk`` reaches the registers at a mean of 4.001, 2.162 and 1.391 ns at
+ss, tt and ff (``report.json``), and ``ring_clk`` at 2.286, 1.234 and
+0.811 ns.
 
 Resets
 ------
@@ -1237,7 +1236,7 @@ Resets
 ``rst_core_n`` and ``rst_ring_n`` may change at any time. Each is sampled by
 its own synchronizer, so a reset pulse must span at least two edges of its
 clock to be seen. The wire from each pin to the first synchronizer stage is
-bounded at 11.1 ns and has 10.395 ns (``rst_core_n``) and 10.188 ns
+bounded at 11.1 ns and has 10.395 ns (``rst_core_n``) and 10.184 ns
 (``rst_ring_n``) to spare at ss.
 
 Modes and scan
@@ -1253,7 +1252,7 @@ Modes and scan
   they reach. Both internal resets are then held released.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains of the final
-netlist (``4_stitched.chains`` of run D2, shifted through by ``make
+netlist (``4_stitched.chains`` of run D5, shifted through by ``make
 scan-sim``) are:
 
 .. list-table::
@@ -1323,14 +1322,14 @@ above. The worst slacks at the pins against the 16 ns budgets
      - ``scan_in``, setup / hold (ns)
      - ``scan_out``, setup / hold (ns)
    * - ss_100C_1v60
-     - +21.458 / +0.275
-     - +16.783 / +4.901
+     - +21.470 / +0.224
+     - +16.805 / +4.880
    * - tt_025C_1v80
-     - +22.242 / +0.244
-     - +20.026 / +2.563
+     - +22.250 / +0.209
+     - +20.038 / +2.554
    * - ff_n40C_1v95
-     - +22.699 / +0.163
-     - +21.325 / +1.613
+     - +22.702 / +0.144
+     - +21.334 / +1.608
 
 Programming
 -----------

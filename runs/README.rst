@@ -278,3 +278,30 @@ corner with ideal clocks until a clock tree exists.
      - n/a
      - t1_spare_trial.rst
 
+   * - D4
+     - the defining run of release 1.2: make signoff from a clean checkout of f29e074 beside the project, with the spares over the rows; SIGNOFF PASS with lock, 29 checks; build folder lost with its machine
+     - +0.350 (sign-off)
+     - 0
+     - +0.054 (ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 728,771 (cells, no fill)
+     - d5_clean_run.rst
+   * - D5
+     - D4 repeated on a new machine, the run of record of release 1.2: the same figures to the last digit; SIGNOFF PASS with lock, --release PASS
+     - +0.350 (sign-off)
+     - 0
+     - +0.054 (ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 728,771 (cells, no fill)
+     - d5_clean_run.rst
+   * - N1
+     - control: D5's placed database without the spare stage, through every later stage at 4 threads; partial sign-off (parasitics, electrical, slack, clocks)
+     - +0.442 (sign-off slack check)
+     - 0
+     - +0.056 (shift, ff)
+     - 0
+     - not checked
+     - 710,366 (cells, no fill)
+     - d5_clean_run.rst

@@ -264,9 +264,10 @@ cores), started once the first sign-off had ended, passed as well:
 
 ::
 
-    SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, levels, faults The picture shows
-D3c's final database with its 119 spare groups as green squares
-(runs/images/d3c_final.png); runs/images/spares_plan.png shows the current
+    SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The picture shows D3c's final database with its 119 spare groups as green
+squares (runs/images/d3c_final.png); runs/images/spares_plan.png shows the current
 plan's 134 groups on the same placement.
 
 What the runs show

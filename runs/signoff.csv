@@ -2,16 +2,16 @@ name,figure,value
 acq,bench_alarm_latency_cycles,14
 acq,bench_report_latency_cycles,2249
 acq,bench_sample_rate_msps,18
-acq,cell_area_um2,710366
+acq,cell_area_um2,728771
 acq,core_area_um2,6.16861e+06
 acq,die_area_um2,6.27476e+06
 acq,excepted_endpoints,538
 acq,exceptions,17
-acq,hold_slack_ns,0.056052
+acq,hold_slack_ns,0.05414
 acq,max_delays_ns,11.1
 acq,period_ns,11.111
-acq,power_mw,144.997
-acq,setup_slack_ns,0.442268
+acq,power_mw,144.971
+acq,setup_slack_ns,0.34953
 acq,synth_cells,75509
 acq,timed_endpoints,51352
-acq,wire_length_um,3.1082e+06
+acq,wire_length_um,3.11777e+06

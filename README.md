@@ -7,80 +7,94 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after routing, run D2](runs/images/d2_final.png)
+![acq after routing, run D5](runs/images/d5_final.png)
 
-The picture shows the SRAM columns (blue) and the standard cells (red) of
-the final database of run D2 (runs, D2).
+The picture shows the SRAM columns (blue), the standard cells (red) and the
+134 spare-cell groups (green) of the final database of run D5 (runs, D4
+and D5).
 
-**Status: SIGNOFF PASS** (run D2, commit b71d3ba): one `make signoff` from
-a clean checkout into an empty build folder built every stage and ran
-`signoff run signoff/acq.toml` in full, both modes (`func`, `shift`), all
-three corners: 28 checks passed, none failed, signoff/pending empty (lock
-not applicable in that checkout, which lies outside the project's tree; it
-passes here). `signoff run signoff/acq.toml --release` on the same
-database passed as well, 29 checks with record. Setup at ss is met by
-0.442 ns and hold by 0.056 ns (shift mode, ff); no pin is over the slew or
-capacitance limit; antennas, routing, DRC, LVS, IR drop, clocks, crossings,
-function, coverage, mutants, equivalence and the register comparison with
-the RTL pass, and the die meets its goal of 6,275,000 um2. The project's
-own checks in the same run passed: insertion delay (3.127 ns, target 3.2
-met), skew among flops (0.420 ns, within the limit of 0.6 but not at the
-target of 0.3), the 14 SRAM clock pins inside the flops' window with no
-scheduled offset, hold buffers, floorplan and scan chains, scan shift
+**Status: SIGNOFF PASS** (run D5, commit f29e074, release 1.2): one `make
+signoff` from a clean checkout beside the project's own, into an empty
+build folder, built every stage and ran `signoff run signoff/acq.toml
+--record` in full, both modes (`func`, `shift`), all three corners: 29
+checks passed, the lock check among them, none failed, signoff/pending
+empty. `signoff run signoff/acq.toml --release` on the same database passed
+as well, 30 checks with the record. Setup at ss is met by 0.350 ns and hold
+by 0.054 ns (ff, both modes); no pin is over the slew or capacitance limit;
+antennas, routing, DRC, LVS, IR drop, clocks, crossings, function,
+coverage, mutants, equivalence and the register comparison with the RTL
+pass, and the die meets its goal of 6,275,000 um2. The project's own checks
+in the same run passed: insertion delay (3.132 ns, target 3.2 met), skew
+among flops (0.448 ns, within the limit of 0.6 but not at the target of
+0.3), the 14 SRAM clock pins inside the flops' window with no scheduled
+offset, hold buffers, floorplan, scan chains and spare cells, scan shift
 through all eight chains of the final netlist, the four-state reset run,
-and the views with the hand-off constraints compared at every corner. The
-whole run took 2 h 27 min.
+and the views with the hand-off constraints and the timing models compared
+with flat timing at every corner. The whole run took 2 h 20 min. Run D4,
+the same commit on the machine before, gave the same figures to the last
+digit; its build folder was lost with that machine.
 
-**Release 1.2 is not signed off yet.** It adds spare cells to the base
-layers and timing models checked against flat timing (below). Its first
-clean run, D3 (commit 964056a), ended at SIGNOFF FAIL on two faults of the
-ECO's routing, both since fixed. D3c, D3's databases continued through the
-fix from commit 23a5dfc, passed sign-off with the lock check (29 checks,
-and 30 with `--release`) but is not a clean run, and its spares missed their reach on 17 buffers
-added after the spare stage. The flow now places the spares over the rows,
-and no run has taken it to a final database yet (runs, D3).
-
-Spare cells: 134 groups of 15 cells, 2,010 cells and 18,275 um2 in the
-current flow (2.74% of the logic cells' area, on run D3's placement); run
-D3c carries the first plan's 119 groups, 1,785 cells and 16,229 um2. They
-are not counted in the size row below.
+Spare cells: 134 groups of 15 cells, 2,010 cells and 18,275 um2 (2.64% of
+the logic cells' area in run D5), every logic cell within 140.9 um of a
+group. They are not counted in the size row below.
 
 What closed timing and the clock: the score chain's one slot-timing
 register, which started every one of B5's ten worst paths, became one copy
-for each macro, and the detailed route met setup (+0.146 ns) before any ECO
-round, so the ECO only repaired slew, capacitance and hold in one round for
-each mode (runs, K1, D1 and D2). The ECO routes every changed net of 100 um or
+for each macro, and the detailed route met setup before any ECO round, so
+the ECO only repaired slew, capacitance and hold in one round for each mode
+(runs, K1, D1, D2 and D5). The ECO routes every changed net of 100 um or
 more on met3 and met4 (runs, B5). The SRAM clock regions and leaves are
 sized into a band ahead of the flops' target, and clk_core drives its clock
 mux directly, which took 0.21 ns off the insertion delay (runs, M1 to M5).
+After the ECO, a stage buffers each SRAM output near its capacitance limit
+and routes the clock trunk again from new guides (runs, D3).
 
-## Release 1.2 (open)
+## Release 1.2
 
-Release 1.2 adds spare cells for metal-only ECOs and checks the timing
-models as the chip level will use them. Each spare group holds two
-inverters, two NAND2 and two NOR2, an AND2, OR2, MUX2, XOR2, XNOR2, a buf_4,
-a scan flop with reset and one without, at the logic's most used drives,
-tied by its own conb_1 and open at its outputs (Floorplan of acq, Spare
-cells). The models take their setup and hold checks from sessions whose
+Release 1.2 is the tag v1.2. Its RTL, constraints, flow and stage scripts
+are those of commit f29e074, which built runs D4 and D5 from a clean
+checkout into an empty folder; the tagged commit adds their record and the
+scripts that compare runs. It adds spare cells for metal-only ECOs and
+checks the timing models as the chip level will use them. Each spare group
+holds two inverters, two NAND2 and two NOR2, an AND2, OR2, MUX2, XOR2,
+XNOR2, a buf_4, a scan flop with reset and one without, at the logic's most
+used drives, tied by its own conb_1 and open at its outputs; the spare
+flops are on no scan chain (Floorplan of acq, Spare cells; Integration
+notes). The models take their setup and hold checks from sessions whose
 libraries carry the block's cell derates and give the reset pins no arc;
 `make views` times each as a Liberty cell under the hand-off constraints
-and compares every port with flat timing (Integration notes, Views).
+and compares every port with flat timing, within a tolerance of 0.040 ns
+(worst difference +0.030 ns in run D5, shift mode at ss,
+`ring_out_data[4]`), and `make views-model-bad` shows it rejecting the fast
+model read as the slow one (Integration notes, Views).
 
-Run D3c passed sign-off with every own check but the spare reach: setup
-+0.329 ns (ss), hold +0.041 ns (ff), insertion 3.108 ns, skew among flops
-0.397 ns, the 14 SRAM clock pins inside the flops' window, clock slew
-142.2 ps, and the model check within 0.040 ns (runs, D3). What is open at
-release 1.2:
+Against release 1.1 (run D2), D5 keeps the SRAM clock pins inside the
+flops' window (2.782 to 2.955 ns against the flops' 2.684 to 3.132 ns) and
+its clock slew (142.8 against 143.4 ps), and comes out lower elsewhere:
+setup +0.350 against +0.442 ns, hold at ff +0.054 against +0.056 ns,
+insertion 3.132 against 3.127 ns, skew among flops 0.448 against 0.420 ns,
+clk_core port skew 0.146 against 0.137 ns. Control run N1, the same flow
+on D5's placement without the spare stage, gave D2's figures exactly, so
+the spares are the cause. They move no cell, but the routes go round their
+pins and tie nets, which adds a few femtofarads to many nets and moves the
+ends of the flops' clock window by 20 to 35 ps (runs, D4 and D5).
 
-* A clean `make signoff` of the current flow (spares over the rows, the
-  output-buffer stage), with `--record` and `--release`, and tag v1.2 on
-  its commit. Until then the spare reach stands in signoff/pending under
-  `check-floorplan`, with D3c's figure.
-* Setup at sign-off is 0.11 ns below D2's, on a multiplier path of the
-  difference detector that D2 did not have among its worst; the detailed
-  route before the ECO was 0.07 ns better than D2's, so the loss came in
-  the ECO's repair and routes, and it was not traced to the spares.
-* The items open at release 1.1 below.
+What is open at release 1.2:
+
+* Skew among flops 0.448 ns at ss (target 0.3, limit 0.6), 0.028 ns more
+  than D2's through the spares' effect on routing.
+* Setup +0.350 ns, 0.09 ns below D2's for the same reason. A fix wired to
+  a spare 150 um away costs up to about 0.35 ns at ss (Floorplan of acq,
+  Spare cells), so on the worst path it only just fits.
+* Hold at ff +0.054 ns, set by the ECO's hold margin of 0.05 ns. The
+  input `fe_sample_valid` keeps +0.087 ns of hold at its port at ff
+  (Integration notes, Clocks and budgets).
+* The ECO's own retry still routes the clock trunk from the guides that
+  miss its pin buffer; the output-buffer stage routes it again from new
+  guides (Design review, RL-4).
+* Mutant survivors 6, 18, 95, 106 and 107, and 111 of an earlier draw, of
+  which 18 and 111 are not equivalent (Verification, Surviving mutants).
+* The SRAM figures rest on the macro's typical-only view.
 
 ## Release 1.1
 
@@ -89,8 +103,8 @@ b71d3ba, which built run D2 from a clean checkout into an empty folder, and
 the hand-off set is what `make signoff`, `make views` and `make reports`
 build (below). In that checkout `make views` passed all its checks, the
 hand-off constraints gave the committed slacks at ss, tt and ff in both
-modes, and `make reports` wrote every report (Integration notes gives D2's
-figures from them). Release 1.0 (tag v1.0, run D1) had 9 SRAM clock pins
+modes, and `make reports` wrote every report (the integration notes at
+that tag give D2's figures from them). Release 1.0 (tag v1.0, run D1) had 9 SRAM clock pins
 before the flops' window. What is open at release 1.1:
 
 * Skew among flops 0.420 ns at ss (target 0.3, limit 0.6): the flop
@@ -127,25 +141,25 @@ settings, and gives B1's floorplan and scan chains unchanged.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D2, b71d3ba |
-| alarm latency | at most 20 cycles | 14 cycles | bench, D2, b71d3ba |
-| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D2, b71d3ba |
-| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,509 cells at synthesis, 73,685 without buffers and ties. The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D2, b71d3ba |
-| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um) | D2, b71d3ba |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.442 ns (functional mode; +0.146 ns on the detailed route before the ECO) | D2, b71d3ba |
-| hold at ss, tt and ff | slack >= 0 | +0.275, +0.138, +0.056 ns, worst of both modes | D2, b71d3ba |
-| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.127 ns, a flop; SRAM clock pins 2.788 to 2.955 ns; sign-off parasitics at ss; target met | D2, b71d3ba |
-| skew | at most 0.6 ns (target 0.3) | 0.420 ns: the spread of clk_core's arrivals over its flops in functional mode at ss (own check); target unmet. The sign-off command's clock_skew_ns, 0.779 ns, is its own figure, which its help does not define; it is neither this spread nor the spread over all clk_core sinks | D2, b71d3ba |
-| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | all 14 inside the flops' 2.707 to 3.127 ns, none scheduled (offset table empty) | D2, b71d3ba |
-| hold buffers | at most 8% of cell area | 0.23% | D2, b71d3ba |
-| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% (0.868 mV) on VSS, fed over the met5 pins, 145.0 mW on the workload, an estimate | D2, b71d3ba |
-| router violations | none | 0 | D2, b71d3ba |
-| LVS | clean | passed (SRAMs as black boxes) | D2, b71d3ba |
-| DRC | clean | passed (SRAM insides and density not checked) | D2, b71d3ba |
-| antennas | clean | 0 nets | D2, b71d3ba |
-| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 0.872 ns against 1.5, an SRAM address pin at ss) | D2, b71d3ba |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | D2, b71d3ba |
-| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 17 of 20); survivors 6, 18, 95, 106, 107 (Verification, Surviving mutants) | D2, b71d3ba |
+| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D5, f29e074 |
+| alarm latency | at most 20 cycles | 14 cycles | bench, D5, f29e074 |
+| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D5, f29e074 |
+| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,509 cells at synthesis, 73,685 without buffers and ties. The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D5, f29e074 |
+| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um) | D5, f29e074 |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.350 ns (functional mode; +0.270 ns on the detailed route before the ECO) | D5, f29e074 |
+| hold at ss, tt and ff | slack >= 0 | +0.224, +0.135, +0.054 ns, worst of both modes | D5, f29e074 |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.132 ns, a flop; SRAM clock pins 2.782 to 2.955 ns; sign-off parasitics at ss; target met | D5, f29e074 |
+| skew | at most 0.6 ns (target 0.3) | 0.448 ns: the spread of clk_core's arrivals over its flops in functional mode at ss (own check); target unmet. The sign-off command's clock_skew_ns, 0.809 ns, is its own figure, which its help does not define; it is neither this spread nor the spread over all clk_core sinks | D5, f29e074 |
+| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | all 14 inside the flops' 2.684 to 3.132 ns, none scheduled (offset table empty) | D5, f29e074 |
+| hold buffers | at most 8% of cell area | 0.23% | D5, f29e074 |
+| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% (0.868 mV) on VSS, fed over the met5 pins, 145.0 mW on the workload, an estimate | D5, f29e074 |
+| router violations | none | 0 | D5, f29e074 |
+| LVS | clean | passed (SRAMs as black boxes) | D5, f29e074 |
+| DRC | clean | passed (SRAM insides and density not checked) | D5, f29e074 |
+| antennas | clean | 0 nets | D5, f29e074 |
+| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 0.862 ns against 1.5, an SRAM address pin at ss) | D5, f29e074 |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | D5, f29e074 |
+| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 17 of 20); survivors 6, 18, 95, 106, 107 (Verification, Surviving mutants) | D5, f29e074 |
 
 Figures that involve the SRAMs rest on their typical-only timing view and
 are estimates.
@@ -176,7 +190,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | tb/ | testbench, bit-exact reference model, SRAM model |
 | constraints/ | `acq_func.sdc` (functional), `acq_shift.sdc` (scan shift) |
 | flow/ | ORFS synthesis settings and the stage scripts |
-| scripts/ | floorplan and clock checks, layout picture, twiddle table generator |
+| scripts/ | floorplan and clock checks, views and model checks, layout picture, run comparison (clock arrivals, path detail, SPEF nets), twiddle table generator |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, floorplan, integration notes, verification, design review |
 | runs/ | run table and records |
