@@ -2,6 +2,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 KIT := build/kit
 ACQ ?= build/acq
+ECO ?= build/acq_eco
 export ACQ_DIR := $(ACQ)
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 ifndef RTL_FILES
@@ -9,7 +10,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-floorplan-bad check-spares-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-floorplan-bad check-spares-bad check-spares-used-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff FORCE
 .DELETE_ON_ERROR:
@@ -182,16 +183,17 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky1
         $(KIT)/$(SRAM).lef
 STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
+GDS_STEMS := $(ACQ)/11_final $(ECO)/12_alarms
 gds: $(ACQ)/11_final.gds
 
 # The LEF paths in the .lyt are relative, and KLayout resolves them from the
 # DEF's folder, so that folder is the reference. A LEF it can't find costs
 # the GDS its vias with only a warning.
-$(ACQ)/11_final.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) $(FLOW_HOME)/util/generate_klayout_tech.py
+$(GDS_STEMS:%=%.lyt): %.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) $(FLOW_HOME)/util/generate_klayout_tech.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(STREAM_LEFS) --reference-dir $(ACQ)
+	    --lef-files $(STREAM_LEFS) --reference-dir $(@D)
 
-$(ACQ)/11_final_gds.stamp: $(ACQ)/11_final.def $(ACQ)/11_final.lyt $(STREAM_LEFS) $(STREAM_GDS) \
+$(GDS_STEMS:%=%_gds.stamp): %_gds.stamp: %.def %.lyt $(STREAM_LEFS) $(STREAM_GDS) \
         $(FLOW_HOME)/util/def2stream.py scripts/check_gds.py FORCE
 	$(stamp)
 
@@ -199,19 +201,24 @@ $(ACQ)/11_final_gds.stamp: $(ACQ)/11_final.def $(ACQ)/11_final.lyt $(STREAM_LEFS
 # report is searched as well as its status. GDS_ALLOW_EMPTY is cleared so
 # that it excuses no empty cell. Any KLayout warning stops the rule, since a
 # missing LEF or via shows up as nothing else.
-$(ACQ)/11_final.gds: $(ACQ)/11_final_gds.stamp
-	set -o pipefail; GDS_ALLOW_EMPTY= klayout -zz -rd design_name=acq -rd in_def=$(ACQ)/11_final.def \
-	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ACQ)/11_final.lyt \
-	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ACQ)/11_final_gds.log
-	@if grep -i -E '^(warning|error)|\[(warning|error)\]' $(ACQ)/11_final_gds.log; then \
+$(GDS_STEMS:%=%.gds): %.gds: %_gds.stamp
+	set -o pipefail; GDS_ALLOW_EMPTY= klayout -zz -rd design_name=acq -rd in_def=$*.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$*.lyt \
+	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $*_gds.log
+	@if grep -i -E '^(warning|error)|\[(warning|error)\]' $*_gds.log; then \
 	    echo "gds: KLayout reported the lines above"; exit 1; fi
-	klayout -zz -r scripts/check_gds.py -rd in_gds=$@ -rd in_def=$(ACQ)/11_final.def -rd top=acq
+	klayout -zz -r scripts/check_gds.py -rd in_gds=$@ -rd in_def=$*.def -rd top=acq
 
 # HAND-OFF VIEWS
 
+# The views, reports and final checks judge one final database: the base's
+# by default, or the late change's (FINAL_DIR=build/acq_eco FINAL=12_alarms).
+FINAL_DIR ?= $(ACQ)
+FINAL ?= 11_final
+
 .PHONY: views-sdc views-sdc-bad views-model views-model-bad
 
-VIEWS := $(ACQ)/views
+VIEWS := $(FINAL_DIR)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 FUNC_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_func_%.sdc)
 SHIFT_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_shift_%.sdc)
@@ -223,27 +230,27 @@ VIEW_FILES := $(addprefix $(VIEWS)/,acq.lef acq.v \
 # SPEF, the models are written from them, and the hand-off constraints
 # resolve the mean clock arrival on them and are compared.
 HANDOFF_SPEF_DIR ?= build/signoff/acq/parasitics
-HANDOFF_CHECK := python3 scripts/handoff_check.py --db $(ACQ)/11_final.odb --spef-dir $(HANDOFF_SPEF_DIR)
-MODEL_CHECK := python3 scripts/model_check.py --db $(ACQ)/11_final.odb --spef-dir $(HANDOFF_SPEF_DIR)
-MODEL_WORK ?= $(ACQ)/model_check
+HANDOFF_CHECK := python3 scripts/handoff_check.py --db $(FINAL_DIR)/$(FINAL).odb --spef-dir $(HANDOFF_SPEF_DIR)
+MODEL_CHECK := python3 scripts/model_check.py --db $(FINAL_DIR)/$(FINAL).odb --spef-dir $(HANDOFF_SPEF_DIR)
+MODEL_WORK ?= $(FINAL_DIR)/model_check
 
 views: $(VIEW_FILES)
 	@status=0; \
-	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(ACQ)/11_final.odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
 	    openroad -no_init -exit scripts/check_views.tcl || status=1; \
-	$(HANDOFF_CHECK) --views $(VIEWS) --work $(ACQ)/handoff_check || status=1; \
+	$(HANDOFF_CHECK) --views $(VIEWS) --work $(FINAL_DIR)/handoff_check || status=1; \
 	$(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK) || status=1; \
 	exit $$status
 
-$(ACQ)/views.stamp: $(ACQ)/11_final.odb flow/views.tcl flow/settings.tcl flow/common.tcl $(KIT)/$(SRAM).lib FORCE
+$(FINAL_DIR)/views.stamp: $(FINAL_DIR)/$(FINAL).odb flow/views.tcl flow/settings.tcl flow/common.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
-$(VIEWS)/acq.lef $(VIEWS)/acq.v &: $(ACQ)/views.stamp
-	set -o pipefail; $(OPENROAD) flow/views.tcl 2>&1 | tee $(ACQ)/views.log
+$(VIEWS)/acq.lef $(VIEWS)/acq.v &: $(FINAL_DIR)/views.stamp
+	set -o pipefail; ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FINAL_DIR)/views.log
 
 # OpenSTA can't unset a driving cell (set_drive leaves it in force), so the
 # models are written from a copy of each mode's constraints without them.
-$(ACQ)/views_%.sdc: constraints/acq_%.sdc
+$(FINAL_DIR)/views_%.sdc: constraints/acq_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -n set_driving_cell $@; then echo "views: $@ keeps the driving cell above"; exit 1; fi
 
@@ -259,87 +266,88 @@ $(VIEWS)/acq_%.spef: FORCE
 
 # One session for each mode and corner, with only that corner's libraries
 # loaded, timed on that corner's hand-off SPEF.
-FUNC_VIEW_STAMPS := $(VIEW_CORNERS:%=$(ACQ)/views_func_%.stamp)
-SHIFT_VIEW_STAMPS := $(VIEW_CORNERS:%=$(ACQ)/views_shift_%.stamp)
-$(FUNC_VIEW_STAMPS): $(ACQ)/views_func_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_func.sdc $(VIEWS)/acq_%.spef \
+FUNC_VIEW_STAMPS := $(VIEW_CORNERS:%=$(FINAL_DIR)/views_func_%.stamp)
+SHIFT_VIEW_STAMPS := $(VIEW_CORNERS:%=$(FINAL_DIR)/views_shift_%.stamp)
+$(FUNC_VIEW_STAMPS): $(FINAL_DIR)/views_func_%.stamp: $(FINAL_DIR)/$(FINAL).odb $(FINAL_DIR)/views_func.sdc $(VIEWS)/acq_%.spef \
         flow/timing_views.tcl scripts/derate_liberty.py scripts/merge_model_checks.py constraints/acq_func.sdc flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
-$(SHIFT_VIEW_STAMPS): $(ACQ)/views_shift_%.stamp: $(ACQ)/11_final.odb $(ACQ)/views_shift.sdc $(VIEWS)/acq_%.spef \
+$(SHIFT_VIEW_STAMPS): $(FINAL_DIR)/views_shift_%.stamp: $(FINAL_DIR)/$(FINAL).odb $(FINAL_DIR)/views_shift.sdc $(VIEWS)/acq_%.spef \
         flow/timing_views.tcl scripts/derate_liberty.py scripts/merge_model_checks.py constraints/acq_shift.sdc flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
 # The derated session writes the checks, the nominal one the delay arcs and
 # the merged model.
-$(VIEWS)/acq_%.lib: $(ACQ)/views_func_%.stamp
-	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func VIEW_OCV=derated $(OPENROAD) flow/timing_views.tcl 2>&1 | \
-	    tee $(ACQ)/views_func_$*_derated.log
-	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func VIEW_OCV=nominal $(OPENROAD) flow/timing_views.tcl 2>&1 | \
-	    tee $(ACQ)/views_func_$*.log
+$(VIEWS)/acq_%.lib: $(FINAL_DIR)/views_func_%.stamp
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func VIEW_OCV=derated ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/timing_views.tcl 2>&1 | \
+	    tee $(FINAL_DIR)/views_func_$*_derated.log
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func VIEW_OCV=nominal ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/timing_views.tcl 2>&1 | \
+	    tee $(FINAL_DIR)/views_func_$*.log
 
-$(VIEWS)/acq_shift_%.lib: $(ACQ)/views_shift_%.stamp
-	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift VIEW_OCV=derated $(OPENROAD) flow/timing_views.tcl 2>&1 | \
-	    tee $(ACQ)/views_shift_$*_derated.log
-	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift VIEW_OCV=nominal $(OPENROAD) flow/timing_views.tcl 2>&1 | \
-	    tee $(ACQ)/views_shift_$*.log
+$(VIEWS)/acq_shift_%.lib: $(FINAL_DIR)/views_shift_%.stamp
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift VIEW_OCV=derated ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/timing_views.tcl 2>&1 | \
+	    tee $(FINAL_DIR)/views_shift_$*_derated.log
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift VIEW_OCV=nominal ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/timing_views.tcl 2>&1 | \
+	    tee $(FINAL_DIR)/views_shift_$*.log
 
 # The hand-off constraints of each mode and corner, with the mean clock
 # arrival resolved, so that they read without the sign-off installation.
 define handoff_sdc
 	@mkdir -p $(VIEWS)
-	set -o pipefail; HANDOFF_DB=$(ACQ)/11_final.odb HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
-	    HANDOFF_MODE=$(1) HANDOFF_FILE=$@ openroad -no_init -exit scripts/handoff_sdc.tcl 2>&1 | tee $(ACQ)/handoff_$(1)_$*.log
+	set -o pipefail; HANDOFF_DB=$(FINAL_DIR)/$(FINAL).odb HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
+	    HANDOFF_MODE=$(1) HANDOFF_FILE=$@ openroad -no_init -exit scripts/handoff_sdc.tcl 2>&1 | tee $(FINAL_DIR)/handoff_$(1)_$*.log
 endef
 
-$(FUNC_SDCS): $(VIEWS)/acq_func_%.sdc: $(ACQ)/11_final.odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_func.sdc \
+$(FUNC_SDCS): $(VIEWS)/acq_func_%.sdc: $(FINAL_DIR)/$(FINAL).odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_func.sdc \
         scripts/handoff_sdc.tcl flow/settings.tcl $(KIT)/$(SRAM).lib
 	$(call handoff_sdc,func)
 
-$(SHIFT_SDCS): $(VIEWS)/acq_shift_%.sdc: $(ACQ)/11_final.odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_shift.sdc \
+$(SHIFT_SDCS): $(VIEWS)/acq_shift_%.sdc: $(FINAL_DIR)/$(FINAL).odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_shift.sdc \
         scripts/handoff_sdc.tcl flow/settings.tcl $(KIT)/$(SRAM).lib
 	$(call handoff_sdc,shift)
 
-$(VIEWS)/acq.gds: $(ACQ)/11_final.gds
+$(VIEWS)/acq.gds: $(FINAL_DIR)/$(FINAL).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 # Every spare cell of the final database with its group's centre.
-$(VIEWS)/acq_spares.csv: $(ACQ)/11_final.odb scripts/spare_inventory.tcl
+# With a list of used spares, those cells are marked.
+$(VIEWS)/acq_spares.csv: $(FINAL_DIR)/$(FINAL).odb scripts/spare_inventory.tcl $(SPARES_USED)
 	@mkdir -p $(VIEWS)
-	set -o pipefail; SPARES_DB=$< SPARES_FILE=$@ openroad -no_init -exit scripts/spare_inventory.tcl 2>&1 | \
-	    tee $(ACQ)/spare_inventory.log
+	set -o pipefail; SPARES_DB=$< SPARES_FILE=$@ $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) openroad -no_init -exit scripts/spare_inventory.tcl 2>&1 | \
+	    tee $(FINAL_DIR)/spare_inventory.log
 
 # The offset table as the clock check wrote it on the final database.
 $(VIEWS)/acq_clock_offsets.csv: FORCE
-	@test -s $(ACQ)/clock_offsets.csv || \
-	    { echo "views: $(ACQ)/clock_offsets.csv is missing, run make check-clocks CLOCK_STAGE=11_final first"; exit 1; }
-	@head -1 $(ACQ)/clock_offsets.csv | grep -qx 'pin,reason,target_ns,achieved_ns' || \
-	    { echo "views: $(ACQ)/clock_offsets.csv lacks its header"; exit 1; }
+	@test -s $(FINAL_DIR)/clock_offsets.csv || \
+	    { echo "views: $(FINAL_DIR)/clock_offsets.csv is missing, run make check-clocks CLOCK_STAGE=$(FINAL) first"; exit 1; }
+	@head -1 $(FINAL_DIR)/clock_offsets.csv | grep -qx 'pin,reason,target_ns,achieved_ns' || \
+	    { echo "views: $(FINAL_DIR)/clock_offsets.csv lacks its header"; exit 1; }
 	@mkdir -p $(VIEWS)
-	@cmp -s $(ACQ)/clock_offsets.csv $@ || cp $(ACQ)/clock_offsets.csv $@
+	@cmp -s $(FINAL_DIR)/clock_offsets.csv $@ || cp $(FINAL_DIR)/clock_offsets.csv $@
 
 # The check must reject a set whose fast and slow models are swapped, whose
 # typical shift model times the scan ports against clk_core, whose fast
 # functional constraints still source the sign-off helper, and whose slow
 # SPEF is the typical corner's.
 views-bad: $(VIEW_FILES)
-	@rm -rf $(ACQ)/views_bad; mkdir -p $(ACQ)/views_bad
-	@ln -s $(abspath $(VIEW_FILES)) $(ACQ)/views_bad/
-	@ln -sf $(abspath $(VIEWS)/acq_ff_n40C_1v95.lib) $(ACQ)/views_bad/acq_ss_100C_1v60.lib
-	@ln -sf $(abspath $(VIEWS)/acq_ss_100C_1v60.lib) $(ACQ)/views_bad/acq_ff_n40C_1v95.lib
-	@rm $(ACQ)/views_bad/acq_shift_tt_025C_1v80.lib
+	@rm -rf $(FINAL_DIR)/views_bad; mkdir -p $(FINAL_DIR)/views_bad
+	@ln -s $(abspath $(VIEW_FILES)) $(FINAL_DIR)/views_bad/
+	@ln -sf $(abspath $(VIEWS)/acq_ff_n40C_1v95.lib) $(FINAL_DIR)/views_bad/acq_ss_100C_1v60.lib
+	@ln -sf $(abspath $(VIEWS)/acq_ss_100C_1v60.lib) $(FINAL_DIR)/views_bad/acq_ff_n40C_1v95.lib
+	@rm $(FINAL_DIR)/views_bad/acq_shift_tt_025C_1v80.lib
 	@sed 's/related_pin : "scan_clk"/related_pin : "clk_core"/' $(VIEWS)/acq_shift_tt_025C_1v80.lib \
-	    > $(ACQ)/views_bad/acq_shift_tt_025C_1v80.lib
-	@ln -sf $(abspath constraints/acq_func.sdc) $(ACQ)/views_bad/acq_func_ff_n40C_1v95.sdc
-	@ln -sf $(abspath $(VIEWS)/acq_tt_025C_1v80.spef) $(ACQ)/views_bad/acq_ss_100C_1v60.spef
-	@VIEWS_DIR=$(ACQ)/views_bad VIEWS_DB=$(ACQ)/11_final.odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
-	    openroad -no_init -exit scripts/check_views.tcl > $(ACQ)/check_views_bad.log 2>&1; \
-	status=$$?; cat $(ACQ)/check_views_bad.log; \
+	    > $(FINAL_DIR)/views_bad/acq_shift_tt_025C_1v80.lib
+	@ln -sf $(abspath constraints/acq_func.sdc) $(FINAL_DIR)/views_bad/acq_func_ff_n40C_1v95.sdc
+	@ln -sf $(abspath $(VIEWS)/acq_tt_025C_1v80.spef) $(FINAL_DIR)/views_bad/acq_ss_100C_1v60.spef
+	@VIEWS_DIR=$(FINAL_DIR)/views_bad VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	    openroad -no_init -exit scripts/check_views.tcl > $(FINAL_DIR)/check_views_bad.log 2>&1; \
+	status=$$?; cat $(FINAL_DIR)/check_views_bad.log; \
 	if [ $$status -eq 0 ]; then echo "views-bad: the check passed a bad input"; exit 1; fi; \
 	for expected in "ctl_report_valid .* fast .* not under the slow" "acq_shift_tt_025C_1v80.lib lacks the scan_clk arcs" \
 	        "acq_func_ff_n40C_1v95.sdc refers to the sign-off helper" \
 	        "acq_ss_100C_1v60.spef differs from the sign-off extraction"; do \
-	    grep -q "^FAIL: $$expected" $(ACQ)/check_views_bad.log || \
+	    grep -q "^FAIL: $$expected" $(FINAL_DIR)/check_views_bad.log || \
 	        { echo "views-bad: no failure for $$expected"; exit 1; }; \
 	done; \
 	echo "views-bad: rejected as expected"
@@ -347,18 +355,18 @@ views-bad: $(VIEW_FILES)
 # The comparison of the hand-off constraints with the committed ones at every
 # corner, both modes, alone.
 views-sdc: $(FUNC_SDCS) $(SHIFT_SDCS)
-	$(HANDOFF_CHECK) --views $(VIEWS) --work $(ACQ)/handoff_check
+	$(HANDOFF_CHECK) --views $(VIEWS) --work $(FINAL_DIR)/handoff_check
 
 # The comparison must reject functional constraints for ss whose late
 # clk_core arrival is 3 ps after the database's.
 views-sdc-bad: tests/cases/handoff_func_ss_100C_1v60_late.sdc
-	@rm -rf $(ACQ)/handoff_bad; mkdir -p $(ACQ)/handoff_bad/views
-	@cp $< $(ACQ)/handoff_bad/views/acq_func_ss_100C_1v60.sdc
-	@$(HANDOFF_CHECK) --views $(ACQ)/handoff_bad/views --work $(ACQ)/handoff_bad --modes func --corners ss_100C_1v60 \
-	    > $(ACQ)/handoff_bad/check.log 2>&1; \
-	status=$$?; cat $(ACQ)/handoff_bad/check.log; \
+	@rm -rf $(FINAL_DIR)/handoff_bad; mkdir -p $(FINAL_DIR)/handoff_bad/views
+	@cp $< $(FINAL_DIR)/handoff_bad/views/acq_func_ss_100C_1v60.sdc
+	@$(HANDOFF_CHECK) --views $(FINAL_DIR)/handoff_bad/views --work $(FINAL_DIR)/handoff_bad --modes func --corners ss_100C_1v60 \
+	    > $(FINAL_DIR)/handoff_bad/check.log 2>&1; \
+	status=$$?; cat $(FINAL_DIR)/handoff_bad/check.log; \
 	if [ $$status -eq 0 ]; then echo "views-sdc-bad: the check passed a bad input"; exit 1; fi; \
-	grep -q "^FAIL: func ss_100C_1v60: setup slack through " $(ACQ)/handoff_bad/check.log || \
+	grep -q "^FAIL: func ss_100C_1v60: setup slack through " $(FINAL_DIR)/handoff_bad/check.log || \
 	    { echo "views-sdc-bad: the check failed for another reason"; exit 1; }; \
 	echo "views-sdc-bad: rejected as expected"
 
@@ -389,7 +397,7 @@ views-model-bad: $(MODEL_FILES)
 
 .PHONY: reports reports-bad
 
-REPORTS := $(ACQ)/reports
+REPORTS := $(FINAL_DIR)/reports
 REPORT_SIGNOFF ?= $(SIGNOFF_OUT)
 REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -398,7 +406,7 @@ REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # corner, and the outline and pin table. Every mode and corner has a session
 # of its own, with only that corner's Liberty loaded. Each step runs even
 # after another failed.
-reports: $(ACQ)/11_final.odb
+reports: $(FINAL_DIR)/$(FINAL).odb
 	@mkdir -p $(REPORTS); status=0; \
 	echo "$< with $(REPORT_SIGNOFF)/parasitics" > $(REPORTS)/summary.txt; \
 	for mode in func shift; do for corner in $(REPORT_CORNERS); do \
@@ -422,7 +430,7 @@ reports: $(ACQ)/11_final.odb
 
 # The reports must stop on a sign-off folder that lacks the slow corner's
 # SPEF and holds everything else.
-reports-bad: $(ACQ)/11_final.odb
+reports-bad: $(FINAL_DIR)/$(FINAL).odb
 	@rm -rf $(REPORTS)_bad; mkdir -p $(REPORTS)_bad/signoff/parasitics; \
 	ln -s $(abspath $(REPORT_SIGNOFF)/report.json $(REPORT_SIGNOFF)/ir $(REPORT_SIGNOFF)/timing) $(REPORTS)_bad/signoff/; \
 	ln -s $(abspath $(REPORT_SIGNOFF)/parasitics/tt_025C_1v80.spef $(REPORT_SIGNOFF)/parasitics/ff_n40C_1v95.spef) \
@@ -442,10 +450,16 @@ export PLACEMENT_LEGALIZED ?= 1
 # The spare cells are judged from their own stage on, and compared with it.
 export SPARE_CELLS ?= 1
 SPARES_DB := $(ACQ)/6_spares.odb
+PLACED_DB_PATH ?= $(ACQ)/$(PLACED_STAGE).odb
+# A metal change's list of the spares it took, one instance a line. It is
+# passed only where named, so that no other check inherits it.
+SPARES_USED ?=
+unexport SPARES_USED
 
-check-floorplan: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
-	FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(ACQ)/$(PLACED_STAGE).odb FLOW_SETTINGS=flow/settings.tcl \
-	    $(if $(filter 1,$(SPARE_CELLS)),SPARES_DB=$(SPARES_DB)) openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan: $(ACQ)/1_floorplan.odb $(PLACED_DB_PATH)
+	FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(PLACED_DB_PATH) FLOW_SETTINGS=flow/settings.tcl \
+	    $(if $(filter 1,$(SPARE_CELLS)),SPARES_DB=$(SPARES_DB)) $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The check must reject a spare stage with the group nearest the core's
 # centre taken out, since cells around it are then out of reach.
@@ -459,6 +473,26 @@ check-spares-bad: $(ACQ)/1_floorplan.odb $(SPARES_DB)
 	grep -q "^FAIL: [0-9]* logic cells lie beyond 150 um of every spare group" $(ACQ)/check_spares_bad.log || \
 	    { echo "check-spares-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-spares-bad: rejected as expected"
+
+# With the list, the check must reject a second spare of the listed spare's
+# group that left its tie but not the list. The copy is kept beside the
+# database under test.
+SPARES_USED_BAD = $(dir $(PLACED_DB_PATH))spares_used_bad
+check-spares-used-bad: $(ACQ)/1_floorplan.odb $(PLACED_DB_PATH) $(SPARES_DB) $(SPARES_USED)
+	@test -n "$(SPARES_USED)" || { echo "check-spares-used-bad: set SPARES_USED to the used spare list"; exit 1; }
+	@PLACED_DB=$(PLACED_DB_PATH) SPARES_USED=$(SPARES_USED) SPARES_BAD_DB=$(SPARES_USED_BAD).odb \
+	    openroad -no_init -exit tests/cases/spares_untie_unlisted.tcl > $(SPARES_USED_BAD).log 2>&1 || \
+	    { cat $(SPARES_USED_BAD).log; exit 1; }
+	@FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(SPARES_USED_BAD).odb FLOW_SETTINGS=flow/settings.tcl \
+	    SPARES_DB=$(SPARES_DB) SPARES_USED=$(SPARES_USED) openroad -no_init -exit scripts/check_floorplan.tcl \
+	    >> $(SPARES_USED_BAD).log 2>&1; \
+	status=$$?; grep -E '^(FAIL|check_floorplan|spares_untie_unlisted)' $(SPARES_USED_BAD).log; \
+	if [ $$status -eq 0 ]; then echo "check-spares-used-bad: the check passed a bad input"; exit 1; fi; \
+	pin=$$(sed -n 's/^spares_untie_unlisted: \([^ ]*\) moved from .*/\1/p' $(SPARES_USED_BAD).log); \
+	grep -q "^FAIL: $$pin is not tied as a spare by " $(SPARES_USED_BAD).log && \
+	    [ $$(grep -c '^FAIL' $(SPARES_USED_BAD).log) -eq 1 ] || \
+	    { echo "check-spares-used-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-spares-used-bad: rejected as expected"
 
 # The check must reject settings that route signals on met5.
 check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
@@ -477,9 +511,10 @@ check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
 CLOCK_STAGE ?= 7_cts
 # The offset table with its achieved arrivals goes to $(ACQ)/clock_offsets.csv.
 CLOCK_OFFSETS ?= constraints/clock_offsets.csv
-check-clocks: $(ACQ)/$(CLOCK_STAGE).odb
+CLOCK_DIR ?= $(ACQ)
+check-clocks: $(CLOCK_DIR)/$(CLOCK_STAGE).odb
 	CLOCK_DB=$< $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) CLOCK_OFFSETS=$(CLOCK_OFFSETS) \
-	    openroad -no_init -exit scripts/check_clocks.tcl
+	    CLOCK_OFFSET_TABLE=$(CLOCK_DIR)/clock_offsets.csv openroad -no_init -exit scripts/check_clocks.tcl
 
 # The placed database has no tree, so its clock mux drives every flop.
 check-clocks-bad: $(ACQ)/6_placed.odb
@@ -504,11 +539,12 @@ check-clocks-offsets-bad: $(ACQ)/$(CLOCK_STAGE).odb
 # SCAN
 
 SCAN_STAGE ?= 6_placed
-SCAN_SIM := $(ACQ)/scan_sim
+SCAN_DIR ?= $(ACQ)
+SCAN_SIM := $(SCAN_DIR)/scan_sim
 
 # The constraints hold scan_en, test_mode and scan_in constant, so repair
 # leaves their nets alone and their slew is judged here.
-check-scan-enable: $(ACQ)/$(SCAN_STAGE).odb
+check-scan-enable: $(SCAN_DIR)/$(SCAN_STAGE).odb
 	SCAN_DB=$< openroad -no_init -exit scripts/check_scan_enable.tcl
 
 # The globally placed database has neither the scan_en tree nor the chains.
@@ -520,7 +556,7 @@ check-scan-enable-bad: $(ACQ)/4_global.odb
 	    { echo "check-scan-enable-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-scan-enable-bad: rejected as expected"
 
-$(SCAN_SIM)/$(SCAN_STAGE).v: $(ACQ)/$(SCAN_STAGE).odb
+$(SCAN_SIM)/$(SCAN_STAGE).v: $(SCAN_DIR)/$(SCAN_STAGE).odb
 	@mkdir -p $(@D)
 	set -o pipefail; NETLIST_DB=$< NETLIST_FILE=$@ openroad -no_init -exit scripts/write_netlist.tcl 2>&1 | \
 	    tee $(SCAN_SIM)/$(SCAN_STAGE)_netlist.log
@@ -542,7 +578,7 @@ scan-sim-bad: $(SCAN_SIM)/$(SCAN_STAGE).v $(ACQ)/4_stitched.odb
 
 # RESET SIMULATION
 
-RESET_SIM := $(ACQ)/reset_sim
+RESET_SIM ?= $(ACQ)/reset_sim
 NETLIST ?= $(ACQ)/1_synth.v
 
 # Four-state run of a netlist from time 0, every output known from the
@@ -576,7 +612,6 @@ mutants:
 # own checks of what the command does not measure, on the final database
 # and its netlist. Each step runs even after another failed, and the target
 # fails if any did.
-FINAL := 11_final
 SIGNOFF_OUT := build/signoff/acq
 
 signoff: gds
@@ -587,6 +622,7 @@ signoff: gds
 	$(MAKE) scan-sim SCAN_STAGE=$(FINAL) || status=1; \
 	$(MAKE) reset-sim NETLIST=$(SCAN_SIM)/$(FINAL).v || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
@@ -594,13 +630,144 @@ signoff: gds
 early: $(ACQ)/4_stitched.odb
 	$(SIGNOFF) --early $(ACQ)/4_stitched.odb
 
+# LATE CHANGE: IGNORED ALARMS COUNTED ONLY WHILE ARMED
+
+# The frozen rtl/ and tb/ build release 1.2. The change is the patch set in
+# eco/, applied in name order to copies under the build folder, and its
+# design description points at those copies.
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO)/design.json
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DESIGN)
+
+$(ECO)/sources.stamp: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv) FORCE
+	$(stamp)
+
+$(ECO_DESIGN): $(ECO)/sources.stamp
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	jq --arg src $(ECO_SRC)/ '.files |= map(sub("^rtl/"; $$src + "rtl/")) | .bench.files |= map(sub("^tb/"; $$src + "tb/")) | .model |= sub("^tb/"; $$src + "tb/")' design.json > $@
+
+# The patched RTL through the frozen synthesis settings, for the
+# equivalence check of the changed netlist.
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+$(ECO)/1_synth.v: $(ECO_DESIGN) FORCE
+	$(MAKE) synth ACQ=$(ECO)/synth RTL_FILES="$(ECO_RTL_FILES)"
+	@cmp -s $(ECO)/synth/1_synth.v $@ || cp $(ECO)/synth/1_synth.v $@
+
+# The change on the base's final database, in metal alone. Its group is
+# chosen on the base sign-off's slow extraction.
+ECO_FINAL := 12_alarms
+ECO_BASE_SPEF := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+ECO_USED := $(ECO)/$(ECO_FINAL)_spares.txt
+
+.PHONY: eco-layout signoff-eco
+eco-layout: $(ECO)/$(ECO_FINAL).gds
+
+$(ECO_BASE_SPEF):
+	@echo "eco: $@ is missing, run the base sign-off first"; exit 1
+
+$(ECO)/$(ECO_FINAL).stamp: $(ACQ)/11_final.odb $(ECO_BASE_SPEF) flow/eco_alarms.tcl flow/route_eco.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(ECO)/$(ECO_FINAL).odb $(ECO)/$(ECO_FINAL).def $(ECO_USED) &: $(ECO)/$(ECO_FINAL).stamp
+	export ECO_DIR=$(ECO) ECO_BASE_SPEF=$(ECO_BASE_SPEF); $(call openroad_stage,flow/eco_alarms.tcl)
+
+# The change's own sign-off run with its configuration, then the project's
+# checks on its database and netlist, and its hand-off set. Each step runs
+# even after another failed.
+ECO_SIGNOFF := signoff run signoff/acq_eco.toml -D base=$(ACQ) -D eco=$(ECO)
+ECO_SIGNOFF_OUT := build/signoff/acq_eco
+
+signoff-eco: $(ECO)/$(ECO_FINAL).gds $(ECO)/1_synth.v $(ECO_DESIGN)
+	@status=0; \
+	$(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-clocks CLOCK_DIR=$(ECO) CLOCK_STAGE=$(ECO_FINAL) \
+	    CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
+	$(MAKE) check-floorplan PLACED_DB_PATH=$(ECO)/$(ECO_FINAL).odb SPARES_USED=$(ECO_USED) || status=1; \
+	$(MAKE) check-spares-used-bad PLACED_DB_PATH=$(ECO)/$(ECO_FINAL).odb SPARES_USED=$(ECO_USED) || status=1; \
+	$(MAKE) scan-sim SCAN_DIR=$(ECO) SCAN_STAGE=$(ECO_FINAL) || status=1; \
+	$(MAKE) reset-sim NETLIST=$(ECO)/scan_sim/$(ECO_FINAL).v RESET_SIM=$(ECO)/reset_sim || status=1; \
+	$(MAKE) views FINAL_DIR=$(ECO) FINAL=$(ECO_FINAL) HANDOFF_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	    SPARES_USED=$(ECO_USED) || status=1; \
+	$(MAKE) reports FINAL_DIR=$(ECO) FINAL=$(ECO_FINAL) REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-xor || status=1; \
+	$(MAKE) eco-xor-bad || status=1; \
+	$(MAKE) eco-slacks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-eco: a step failed, see above"; fi; \
+	exit $$status
+
+# Slack, slew and load at the change's pins before and after it, both modes
+# at ss and ff, each from its own sign-off run's extraction.
+.PHONY: eco-slacks
+eco-slacks: $(ACQ)/11_final.odb $(ECO)/$(ECO_FINAL).odb
+	@echo "run,mode,corner,role,pin,setup_ns,hold_ns,slew_ns,load_ff" > $(ECO)/eco_slacks.csv; status=0; \
+	for run in base eco; do for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    if [ $$run = base ]; then db=$(ACQ)/11_final.odb; spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	    else db=$(ECO)/$(ECO_FINAL).odb; spef=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef; fi; \
+	    SLACK_DB=$$db SLACK_SPEF=$$spef SLACK_CORNER=$$corner SLACK_MODE=$$mode SLACK_LABEL=$$run \
+	        openroad -no_init -exit scripts/eco_slack.tcl > $(ECO)/eco_slack_$${run}_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^FAIL' $(ECO)/eco_slack_$${run}_$${mode}_$$corner.log && status=1; \
+	    sed -n 's/^eco_slack: //p' $(ECO)/eco_slack_$${run}_$${mode}_$$corner.log >> $(ECO)/eco_slacks.csv; \
+	done; done; done; \
+	column -s, -t $(ECO)/eco_slacks.csv; exit $$status
+
+# MASK CHANGES
+
+# Layer-by-layer XOR of the release 1.2 GDS and the changed one. A change in
+# metal alone may differ on met1 to met4, their pins and labels, and the
+# cuts from mcon to via3. li1 is allowed too, because an mcon via carries its
+# own li1 pad, which can reach past a cell's li1 pin by a few nm (trial L2, a
+# 0.01 x 0.17 um sliver on a flop's D pin).
+ECO_XOR_BASE ?= $(ACQ)/11_final.gds
+ECO_XOR_CHANGED ?= $(ECO)/$(ECO_FINAL).gds
+ECO_XOR_REPORT ?= $(ECO)/views/acq_mask_changes.txt
+ECO_XOR_ALLOWED ?= li1 mcon met1 met1.pin met1.label via met2 met2.pin met2.label via2 met3 met3.pin met3.label \
+        via3 met4 met4.pin met4.label
+ECO_XOR = klayout -b -r scripts/gds_xor.py -rd top=acq -rd base=$(ECO_XOR_BASE) -rd allowed="$(ECO_XOR_ALLOWED)"
+
+.PHONY: eco-xor eco-xor-bad
+eco-xor: $(ECO_XOR_BASE) $(ECO_XOR_CHANGED)
+	$(ECO_XOR) -rd changed=$(ECO_XOR_CHANGED) -rd report=$(ECO_XOR_REPORT)
+
+# The XOR must reject the changed GDS with one met5 box added.
+eco-xor-bad: $(ECO_XOR_BASE) $(ECO_XOR_CHANGED)
+	@rm -rf $(ECO)/xor_bad; mkdir -p $(ECO)/xor_bad
+	@klayout -b -r tests/cases/gds_extra_met5.py -rd in_gds=$(ECO_XOR_CHANGED) -rd top=acq \
+	    -rd out_gds=$(ECO)/xor_bad/$(ECO_FINAL)_met5.gds > $(ECO)/xor_bad/check.log 2>&1 || \
+	    { cat $(ECO)/xor_bad/check.log; exit 1; }
+	@$(ECO_XOR) -rd changed=$(ECO)/xor_bad/$(ECO_FINAL)_met5.gds -rd report=$(ECO)/xor_bad/acq_mask_changes.txt \
+	    >> $(ECO)/xor_bad/check.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|differing layers|gds_extra_met5)' $(ECO)/xor_bad/check.log; \
+	if [ $$status -eq 0 ]; then echo "eco-xor-bad: the XOR passed a bad input"; exit 1; fi; \
+	grep -q "^FAIL: 72/20 met5 differs and is not an allowed layer" $(ECO)/xor_bad/check.log || \
+	    { echo "eco-xor-bad: the XOR failed for another reason"; exit 1; }; \
+	echo "eco-xor-bad: rejected as expected"
+
+# A picture of the changed nets' wires and cells, with the used spare
+# enlarged beside it.
+.PHONY: eco-picture
+eco-picture: $(ECO)/$(ECO_FINAL).def
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r scripts/eco_picture.py -rd def=$(ECO)/$(ECO_FINAL).def \
+	    -rd nets=$(ECO)/$(ECO_FINAL)_nets.txt -rd spares=$(ECO)/$(ECO_FINAL)_spares.txt \
+	    -rd png=$(ECO)/$(ECO_FINAL)_zoom.png
+
 # CONTINUOUS INTEGRATION
 
-# The function checks (coverage since the RTL freeze), then the flow through
+# The function checks (coverage since the RTL freeze) of the base and of the
+# late change's patched sources, then the flow through
 # global placement and scan stitching, the early sign-off on that database
 # and the floorplan check with its bad input.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco-sources
+	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/ci_eco
 	$(MAKE) stitch
 	$(MAKE) early
 	$(MAKE) check-floorplan PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0 SPARE_CELLS=0

@@ -215,7 +215,21 @@ threshold and above the score of the current mark, seen after the mark
 window has closed, then supersedes the search: the search stops, a fail
 record with reason 3 is queued for it, and the later sample is treated as a
 new alarm. Any other score above the threshold during a search is ignored
-and counted in ``IGNORED_ALARMS``.
+and counted in ``IGNORED_ALARMS``, from release 1.3 only while the engine is
+armed.
+
+A search whose arm has ended, by a switch strobe or by an arm request refused
+for lack of room, therefore counts nothing until a new arm is accepted.
+Releases up to 1.2 count every such score, armed or not.
+
+The alarm rule is applied to the score of sample m 12 cycles after the cycle
+in which m was valid at the port. A switch strobe or an arm request that is
+high at the port in cycle c acts on the alarm rule from cycle c + 1 and on
+the count from cycle c + 2. When it ends the arm, the scores of samples valid
+at the port up to cycle c - 11 are still counted, and none from cycle c - 10
+on. An arm accepted in cycle c while the engine is not armed counts again
+from the sample valid in cycle c - 10. Note that the sample valid in cycle
+c - 11 meets the new arm in the alarm rule and the old one in the count.
 
 The report stream uses valid and ready. A record is transferred on a rising
 edge at which both ``ctl_report_valid`` and ``ctl_report_ready`` are high.
@@ -375,7 +389,8 @@ Registers
      - ``IGNORED_ALARMS``
      - read
      - 0
-     - [15:0] scores above the threshold ignored during a search
+     - [15:0] scores above the threshold ignored during a search while
+       armed (every such score, armed or not, up to release 1.2)
    * - 0x0B
      - ``LOCKS``
      - read
@@ -457,6 +472,15 @@ Requests that meet
        reserved, otherwise ignored and counted.
    * - arm with a full report queue
      - Refused and counted.
+   * - switch strobe during a search
+     - The arm ends, and the search completes into its own reserved entry.
+       No later score can supersede it until a new arm reserves a pair. From
+       release 1.3, ``IGNORED_ALARMS`` stops counting until a new arm is
+       accepted, with the timing given in "Arming and reports". Up to release
+       1.2 it counts every ignored score.
+   * - arm refused during a search (report queue held full)
+     - ``REFUSED_ARMS`` counts the request and the arm ends. The search and
+       ``IGNORED_ALARMS`` then behave as after a switch strobe.
    * - arm and switch strobe in the same cycle
      - The switch strobe acts first, then the arm.
    * - valids closer than a slot

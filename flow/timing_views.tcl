@@ -64,7 +64,8 @@ switch $ocv {
     }
     default { error "views: VIEW_OCV is $ocv, not nominal or derated" }
 }
-read_db $db_dir/11_final.odb
+set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "11_final"}]
+read_db $db_dir/$final.odb
 
 # CONSTRAINTS
 

@@ -2,7 +2,8 @@ source flow/settings.tcl
 source flow/common.tcl
 
 read_libraries
-read_db $db_dir/11_final.odb
+set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "11_final"}]
+read_db $db_dir/$final.odb
 set views_dir $db_dir/views
 file mkdir $views_dir
 
