@@ -105,6 +105,55 @@ All twelve runs take 32 to 36 s through the sign-off command (commit
 b71d3ba) the mutant check caught 28 of 30 drawn mutants and 17 of 20 in
 control logic, and coverage reached 98.3% of lines and 98.2% of branches.
 
+Late change to IGNORED_ALARMS
+-----------------------------
+
+Release 1.3 counts an ignored score only while the engine is armed
+(Interface, Arming and reports). The frozen bench stays as release 1.2 has
+it, and ``eco/2_ignored_alarms_bench.patch`` changes its copy under the build
+folder, with the RTL patch applied before it (``make eco-sources``).
+
+* The model counts an ignored score only while armed. A score whose
+  comparison meets a switch strobe in the same or the next cycle is decided
+  exactly: a strobe up to 10 cycles after the sample's valid stops its count,
+  one 11 cycles after does not.
+* An arm strobe near a score leaves that score's count open, since the bench
+  knows whether the arm is taken only later. A count that the model made
+  may then be missing from the register, and one that it left out may be
+  there. The range check reads ``model - undetermined <= IGNORED_ALARMS <=
+  model + possible``, and search ends and threshold changes widen it only
+  while the model is armed.
+* ``arm_edges`` gains a switch strobe during a search at +5 dB, placed 11
+  cycles after one tail score (still counted) and, after a paused re-arm, 10
+  cycles after another (not counted), followed by 50 scores above the
+  threshold in the search without an arm. The register is read at two
+  settled points around the segment and must move exactly as the model's
+  count, with no open score between them.
+* ``backpressure`` gains an arm refused during a search with the report
+  queue held full, which ends the arm, followed by 53 scores above the
+  threshold before the search ends, checked exactly in the same way, and
+  ``REFUSED_ARMS`` one higher.
+
+Both segments join existing runs, since the design description's twelve
+runs are all in use. With the patched bench on the frozen RTL, exactly these
+two runs fail::
+
+   ERROR [cycle 78435] arm_edges, switch in a search: IGNORED_ALARMS reads 68, the model has 17 (0 of them undetermined, 0 more possible)
+   ERROR [cycle 65443] backpressure, arm refused in a search: IGNORED_ALARMS reads 643, the model has 592 (5 of them undetermined, 0 more possible)
+
+On the patched RTL every run passes. Coverage stays at 98.3% of lines and
+98.2% of branches, and the mutant check caught 28 of 30 and 17 of 20 in
+control logic, with survivors 6, 18, 95, 106 and 107 as below (sign-off of
+trial L9, ``signoff run signoff/acq_eco.toml``). No drawn mutant falls on the
+changed line, so hand mutants of it were run against all twelve runs:
+``ignored_event & !armed_q``, a constant 0 and an inverted event fail 11 or
+12 runs, the frozen line fails ``arm_edges`` and ``backpressure``, and
+gating by ``armed_d`` or one cycle late fails ``arm_edges`` by one score.
+
+Arm strobes are still judged within a range, so the cycle of an accepted or
+refused arm is pinned only through the switch strobe's rule, which shares
+the gate.
+
 Surviving mutants
 -----------------
 

@@ -305,3 +305,57 @@ corner with ideal clocks until a clock tree exists.
      - not checked
      - 710,366 (cells, no fill)
      - d5_clean_run.rst
+   * - L1
+     - late change on D5's final database: the stage stopped on an antenna violation of the new output net (met2 side area 663 against 400)
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 728,771 (cells, no fill)
+     - l_late_change_trials.rst
+   * - L2
+     - L1 with the long new nets on met3 and met4; the router also took up the clock trunk and left it open; sign-off FAIL (routing, LVS, DRC, parasitics on the trunk, 5 nets rerouted)
+     - +0.369 (sign-off)
+     - 0
+     - +0.060 (ff)
+     - 0
+     - 4 minimum-area faults on the trunk
+     - 728,771 (cells, no fill)
+     - l_late_change_trials.rst
+   * - L3 to L6
+     - ways of holding the trunk out of the route: DRT-0218 (L3), a crash (L4), 423 nets changed (L5), the trunk's wire lost (L6)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 728,771 (cells, no fill)
+     - l_late_change_trials.rst
+   * - L7
+     - the trunk routed again from new guides; partial sign-off passed (routing, LVS, parasitics, frozen), 5 nets rerouted
+     - +0.348 (sign-off)
+     - 0
+     - +0.049 (ff)
+     - 0
+     - 0 router violations (DRC not run)
+     - 728,771 (cells, no fill)
+     - l_late_change_trials.rst
+   * - L8
+     - the trunk's wire detached during the route: only the four changed nets differ from D5's DEF
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 728,771 (cells, no fill)
+     - l_late_change_trials.rst
+   * - L9
+     - the committed stage through ``make signoff-eco`` on a copy of D5's folder: 30 checks passed, record not written (no --record)
+     - +0.350 (sign-off)
+     - 0
+     - +0.054 (ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 728,771 (cells, no fill)
+     - l_late_change_trials.rst

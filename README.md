@@ -75,7 +75,7 @@ are estimates.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off (only its SIGNOFF PASS signs the design off), and OpenROAD with OpenROAD-flow-scripts ($FLOW_HOME),
-Yosys, Verilator, Icarus Verilog, KLayout and jq. Magic and Netgen serve the
+Yosys, Verilator, Icarus Verilog, KLayout, jq and patch. Magic and Netgen serve the
 layout checks of `signoff`.
 
 ## Test
@@ -83,6 +83,7 @@ layout checks of `signoff`.
     make ci
 
 This runs `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants`,
+the lock, design and bench checks of the late change (`signoff/acq_eco.toml`) on its patched sources,
 then synthesis, floorplan, power grid, scan replacement, global placement
 and scan stitching, then `signoff run signoff/acq.toml --early` on that
 database, and the floorplan and scan check with its bad input. Cells inside
@@ -98,7 +99,8 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | constraints/ | `acq_func.sdc` (functional), `acq_shift.sdc` (scan shift) |
 | flow/ | ORFS synthesis settings and the stage scripts |
 | scripts/ | floorplan and clock checks, views and model checks, layout picture, run comparison (clock arrivals, path detail, SPEF nets), twiddle table generator |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations of the base (`acq.toml`) and of the late change (`acq_eco.toml`), their common entries and the locked limits |
+| eco/ | the late change's patch set to the RTL and the bench |
 | doc/ | specification, interface, floorplan, integration notes, verification, design review, and releases.rst with each release's commit and defining run |
 | runs/ | run table and records |
 
@@ -116,7 +118,12 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make final`, `gds` | 11_final.odb and .def (fill), 11_final.gds (KLayout) |
 | `make views` | the hand-off set in build/acq/views (below), after `make signoff` |
 | `make reports` | timing reports of both modes at each corner, clk_core insertion at each corner, outline and pin table, in build/acq/reports |
-| `make signoff` | every stage, the whole sign-off run and the project's own checks below |
+| `make signoff` | every stage, the whole sign-off run and the project's own checks below, then the same for the late change (`make signoff-eco`) |
+| `make eco-sources` | build/acq_eco/src and design.json: copies of rtl/ and tb/ with the patch set in eco/ applied |
+| `make eco-layout` | build/acq_eco/12_alarms.odb, .def and .gds: the late change wired in metal to a spare AND2 of the final database, with 12_alarms_groups.csv (the tap and group costs), 12_alarms_spares.txt and 12_alarms_nets.txt |
+| `make signoff-eco` | `signoff run signoff/acq_eco.toml` on the change, then the clock, floorplan (with the used spares), scan and reset checks, views and reports in build/acq_eco, the mask XOR and the slack table |
+| `make eco-xor` | layer-by-layer XOR of the base and changed GDS, build/acq_eco/views/acq_mask_changes.txt; fails on a layer outside li1, mcon and met1 to met4 with their cuts |
+| `make eco-slacks`, `make eco-picture` | slack, slew and load at the changed pins before and after the change (eco_slacks.csv); the picture zoomed on the change |
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps on the stitched database |
 | `make check-floorplan` | the floorplan and scan targets, and the spare cells' amount, reach, contents and places |
@@ -127,7 +134,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 Each stage saves its database and reruns only when the content of its inputs
 changes. `check-floorplan-bad`, `check-spares-bad`, `check-clocks-bad`, `check-clocks-offsets-bad`,
 `check-scan-enable-bad`, `scan-sim-bad`, `reset-sim-bad`, `views-bad`,
-`views-sdc-bad`, `views-model-bad` and `reports-bad` run the project's own checks on a bad
+`views-sdc-bad`, `views-model-bad`, `reports-bad`, `check-spares-used-bad` and `eco-xor-bad` run the project's own checks on a bad
 input, which each must reject. `make signoff` takes hours and runs
 outside CI.
 
