@@ -344,3 +344,97 @@ and its control run N1 measured what the spares cost (RL-5).
        150 um away now only just fits on the worst path.
      - run N1 (D5's placement without spares gave D2's figures exactly);
        the sign-off slack and clocks checks and the clock check
+
+Review of the late change (release 1.3)
+---------------------------------------
+
+The late change to ``IGNORED_ALARMS`` was reviewed once more against the
+plan's section on it, the built block's RTL, bench, flow scripts and run
+records, and the sign-off command's help, with no run. A first pass had read
+the plan without that section and reported against the block as built, and
+its findings that hold are kept (EC-1 to EC-3). Its claim that a
+configuration named ``acq_eco`` has no locked limits to include did not hold:
+``signoff run --only lock`` passed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The closure ECO stage runs repair_design, repair_timing,
+       insert_buffer, repair_antennas and detailed_placement. Reused for the
+       late change, it would add, resize and move cells and fail the
+       base_layers and placement items of the frozen check.
+     - high
+     - A stage of its own, ``flow/eco_alarms.tcl``, with no repair,
+       buffering, diode or placement step. The new nets are routed in the
+       router's ECO pass on met1 to met4 with their vias and mcon.
+     - run D6: the frozen check with no cell added, removed, moved or
+       resized and 4 nets rerouted (goals), trials L1 to L9
+   * - EC-2
+     - The floorplan check fails any spare whose inputs are off its tie
+       cell, so ``make signoff`` would fail on a correct change.
+     - high
+     - The stage writes the used spares. The check exempts exactly those
+       from the tie rule, fails a listed cell that is not a spare or is
+       still tied, and holds every other spare to the rule.
+     - run D6: the floorplan check with the list, and
+       ``check-spares-used-bad`` (one more spare untied, rejected)
+   * - EC-3
+     - The bench's range check of ``IGNORED_ALARMS`` has no allowance for a
+       strobe or an ending arm near a score, so a score compared within a
+       few cycles of a strobe fails the exact count one way or the other,
+       and an arm refused during a search has no case.
+     - medium
+     - Switch strobes are decided to the cycle and arm strobes within a
+       range. ``arm_edges`` gains a switch during a search and
+       ``backpressure`` a refused arm during a search, each checked exactly
+       (Verification, Late change to IGNORED_ALARMS).
+     - bench runs on the patched RTL in run D6; both cases fail on the
+       frozen RTL (recorded in Verification)
+   * - EC-4
+     - Read as the layers that may change, ``layers = [mcon, met1 ..
+       met4, vias]`` makes every new wire a change on a frozen layer.
+     - high
+     - ``layers`` names the layers that must stay the same (met5 and
+       via4), and the changed mask layers come from an XOR of the two GDS
+       files.
+     - the early frozen run on trial L2 (met5 and via4 unchanged); run D6:
+       the frozen check and ``make eco-xor`` with its bad input
+   * - EC-5
+     - The logic near ``armed_d`` ends in small gates (max_capacitance 27
+       to 50 fF at ss), and a few hundred um of new wire would take the
+       tapped driver past its capacitance and slew limits, which no
+       metal-only change can resize.
+     - high
+     - The stage costs every group by load. ``armed_d``'s driver, an
+       o21ai_0 with a 26.6 fF limit, would reach 167% at the best group, so
+       the armed register's output is tapped, and the specification states
+       the one-cycle difference.
+     - the tap table in runs, L1 to L9; run D6: the electrical check and the
+       slack table of the changed pins
+   * - EC-6
+     - The spare stage sets dont_touch on every spare but the flops and on
+       each tie net, so disconnecting a spare input stops with ODB-0370 and
+       ODB-0372.
+     - low
+     - The stage clears dont_touch on the used spare and its tie net only,
+       sets it again on the tie net, and reroutes the tie net, which is
+       listed among the changed nets.
+     - run D6: the changed-net list and LVS
+   * - EC-7
+     - ``make views`` read the base's final database and sign-off
+       extraction, so the change's GDS would be handed off with the base's
+       models and reports.
+     - low
+     - The views, reports and final checks take the final database's
+       folder as a setting, and ``make signoff`` builds the change's set from
+       its own database and sign-off run, with the mask XOR and the spare
+       inventory marking the used cell.
+     - run D6: ``make views`` with the model check and ``make reports`` on
+       the change

@@ -35,6 +35,47 @@ view only. Every figure below that involves an SRAM pin or a path through
 an SRAM rests on that view at every corner, is an estimate, and is marked
 "typical SRAM view".
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule at the ports: a score above the threshold
+during a search is counted in ``IGNORED_ALARMS`` only while the engine is
+armed (Interface, Arming and reports). Every other port, register, timing
+budget and view keeps release 1.2's behaviour, and the base layers are
+release 1.2's as made. Run D6 built release 1.2's database from a clean
+checkout and then the change on it, and signed off both.
+
+The change is wired in metal to one spare cell, ``spare_g097_and2_0``
+(group g097, at about 1,953 x 1,588 um), between the ignored-alarm logic and
+the D input of ``ignored_event_q``, with its other input on the armed
+register's output. Four nets changed: ``u_ctrl.ignored_event``,
+``status_armed``, the spare group's tie net ``spare_g097_lo`` and the new
+``u_ctrl.ignored_event_armed``. No cell was added, removed, moved or
+resized, the pins and outline are release 1.2's, and met5 and via4 did not
+change (the sign-off command's frozen check). The layer-by-layer XOR of the
+two GDS files differs on li1, mcon, met1, via, met2, via2, met3, via3 and
+met4 only. The li1 difference is a 0.0017 um2 sliver of a new mcon via's pad
+on a flop's D pin.
+
+The hand-off set of release 1.3 is built the same way as release 1.2's,
+from the change's final database (build/acq_eco/12_alarms.odb) and its own
+sign-off run (build/signoff/acq_eco):
+
+* build/acq_eco/views: the files listed under "Views", and
+  ``acq_mask_changes.txt``, the XOR report of the mask layers. In
+  ``acq_spares.csv`` a column ``used`` marks the used spare.
+* build/acq_eco/reports: the timing reports listed under "Timing reports".
+* build/signoff/acq_eco/ir: the static IR-drop reports.
+
+The figures in the rest of these notes hold for release 1.3 as well. Run
+D6's sign-off of the change gave release 1.2's setup slack (+0.350 ns at
+ss), hold slack (+0.054 ns at ff), clock figures (insertion 3.132 ns, skew
+among flops 0.448 ns, clock slew 142.8 ps), power, IR drop and port budgets,
+and its models agree with flat timing within the same tolerance (worst
+difference +0.030 ns, shift mode at ss, ``ring_out_data[4]``). The armed
+register's output now drives 49 fF at ss, 42% of its limit, and its other
+paths keep 3.35 ns of setup slack.
+
 Views
 -----
 

@@ -26,11 +26,14 @@ so we name every release by its commit and its run.
      - 771c4ee
      - f29e074
      - D5 (D4 on the machine before, with the same figures)
+   * - 1.3
+     - RELEASE_COMMIT
+     - 856316f
+     - D6
 
 The defining run checked out the commit under "Built from". The commits
 from there to the release commit add the run's record and the documents
-that give its figures, and the sections below say what else they changed. Release 1.3, the late change to ``IGNORED_ALARMS`` made in metal on
-release 1.2's base layers, is not yet signed off.
+that give its figures, and the sections below say what else they changed.
 
 RTL and outline freeze
 ----------------------
@@ -195,3 +198,43 @@ What stayed open at release 1.2:
   which 18 and 111 are not equivalent ("Verification", section "Surviving
   mutants").
 * The SRAM figures rest on the macro's typical-only view.
+
+Release 1.3
+-----------
+
+Release 1.3 is the late change to ``IGNORED_ALARMS``: during a search a
+score above the threshold is counted only while the engine is armed, so a
+beam's count over its dwell no longer takes in the next beam's samples
+(Interface, Arming and reports). It is a metal-only change on release 1.2's
+base layers, which are taken as made.
+
+* The frozen rtl/ and tb/ still build release 1.2's database. The change is
+  the patch set in eco/ (the RTL, the reference model and the bench), which
+  ``make`` applies to copies under the build folder.
+* ``flow/eco_alarms.tcl`` wires it on release 1.2's final database to the
+  spare AND2 of group g097, tapped on the armed register's output because
+  ``armed_d``'s driver could not take the branch (runs, L1 to L9). It adds,
+  removes, moves and resizes no cell, and changes four nets.
+* ``signoff/acq_eco.toml`` signs the change off with the same locked limits,
+  a frozen table against release 1.2's final database and goals of no cell
+  added, removed, moved or resized and at most four nets rerouted.
+* ``make signoff`` signs off the base with ``signoff/acq.toml`` as before,
+  then the change, and runs the own checks and builds the hand-off set for
+  both.
+
+Release 1.3 is commit RELEASE_COMMIT, built from commit 856316f by run D6,
+which signed off both the base (``signoff/acq.toml``, run D5's figures to
+the last digit) and the change (``signoff/acq_eco.toml``), each with
+``--release`` as well. What stays open is
+release 1.2's list above, with these additions:
+
+* The stage holds the clock trunk out of the router's ECO pass by detaching
+  its wire, since the router otherwise takes up the trunk from its stale
+  guides and leaves it open (trial L2, the fault of RL-4). Any later
+  metal-only change needs the same hold.
+* The change's li1 differs from release 1.2's by one 0.0017 um2 sliver, the
+  pad of a new mcon via on a flop's D pin.
+* Arm strobes near a score are still judged within a range by the bench;
+  only the switch strobe's cycle is pinned exactly (Verification, Late
+  change to IGNORED_ALARMS).
+

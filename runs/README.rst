@@ -359,3 +359,12 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 728,771 (cells, no fill)
      - l_late_change_trials.rst
+   * - D6
+     - defining run of release 1.3: clean ``make signoff`` of 856316f, the base with D5's figures to the last digit and the late change on it; SIGNOFF PASS for acq and acq_eco with lock, --release PASS on both
+     - +0.350 (sign-off, both)
+     - 0
+     - +0.054 (ff, both)
+     - 0
+     - 0 router violations, DRC and LVS pass (both)
+     - 728,771 (cells, no fill)
+     - d6_clean_run.rst

@@ -13,33 +13,50 @@ The picture shows the SRAM columns (blue), the standard cells (red) and the
 134 spare-cell groups (green) of the final database of run D5 (runs, D4
 and D5).
 
-**Status: SIGNOFF PASS** (run D5, commit f29e074, release 1.2): one `make
-signoff` from a clean checkout beside the project's own, into an empty
-build folder, built every stage and ran `signoff run signoff/acq.toml
---record` in full, both modes (`func`, `shift`), all three corners: 29
-checks passed, the lock check among them, none failed, signoff/pending
-empty. `signoff run signoff/acq.toml --release` on the same database passed
-as well, 30 checks with the record. Setup at ss is met by 0.350 ns and hold
-by 0.054 ns (ff, both modes); no pin is over the slew or capacitance limit;
-antennas, routing, DRC, LVS, IR drop, clocks, crossings, function,
-coverage, mutants, equivalence and the register comparison with the RTL
-pass, and the die meets its goal of 6,275,000 um2. The project's own checks
-in the same run passed: insertion delay (3.132 ns, target 3.2 met), skew
-among flops (0.448 ns, within the limit of 0.6 but not at the target of
-0.3), the 14 SRAM clock pins inside the flops' window with no scheduled
-offset, hold buffers, floorplan, scan chains and spare cells, scan shift
-through all eight chains of the final netlist, the four-state reset run,
-and the views with the hand-off constraints and the timing models compared
-with flat timing at every corner. The whole run took 2 h 20 min. Run D4,
-the same commit on the machine before, gave the same figures to the last
-digit; its build folder was lost with that machine.
+**Status: SIGNOFF PASS, release 1.3** (run D6, built from commit
+856316f). One `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+beside the project's own, into an empty build folder, built release 1.2's
+database again and signed it off with `signoff/acq.toml`, then made the
+late change to `IGNORED_ALARMS` (a score during a search counts only while
+the engine is armed; Interface, Arming and reports) in metal alone on that
+database and signed it off with `signoff/acq_eco.toml`. Both modes (`func`,
+`shift`), all three corners:
+
+* Base: 29 checks passed, the lock check among them, with run D5's figures
+  to the last digit. `--release` passed, 30 checks with the record.
+* Change: 30 checks passed, the lock and frozen checks among them. One spare
+  AND2 (`spare_g097_and2_0`) is wired between the ignored-alarm logic and
+  `ignored_event_q`, tapped on the armed register. No cell was added,
+  removed, moved or resized, four nets were rerouted, and the base layers,
+  placement, pins, outline, clock tree, met5 and via4 are unchanged. The
+  mask XOR against release 1.2's GDS differs on li1, mcon and met1 to met4
+  with their cuts only. `--release` passed, 31 checks with the record.
+* Both: setup at ss met by 0.350 ns and hold by 0.054 ns (ff, both modes);
+  no pin over the slew or capacitance limit; antennas, routing, DRC, LVS, IR
+  drop, clocks, crossings, function, coverage, mutants, equivalence and the
+  register comparison with the RTL pass; the die meets its goal of
+  6,275,000 um2. The project's own checks passed on both: insertion delay
+  (3.132 ns, target 3.2 met), skew among flops (0.448 ns, within the limit
+  of 0.6 but not at the target of 0.3), the 14 SRAM clock pins inside the
+  flops' window, hold buffers, floorplan, scan chains and spare cells (on
+  the change with the used spare exempt, and a copy with one more spare
+  untied rejected), scan shift through all eight chains, the four-state
+  reset run, and the views with the hand-off constraints and the timing
+  models compared with flat timing at every corner.
+
+The whole run took 3 h 56 min. The bench of the change fails on the
+frozen RTL in exactly its two new cases (Verification, Late change to
+IGNORED_ALARMS).
 
 Spare cells: 134 groups of 15 cells, 2,010 cells and 18,275 um2 (2.64% of
-the logic cells' area in run D5), every logic cell within 140.9 um of a
-group. They are not counted in the size row below.
+the logic cells' area), every logic cell within 140.9 um of a group; one
+AND2 of group g097 is used by release 1.3. They are not counted in the size
+row below.
 
-Release 1.3, the late change to `IGNORED_ALARMS` made in metal on release
-1.2's base layers, is not yet signed off.
+![the late change, run D6](runs/images/d6_change.png)
+
+The second picture zooms on the change: the used spare (yellow) in its
+group (green), and the four changed nets.
 
 Each release, with its commit, defining run, changes and open items, is
 described in "Releases".
@@ -48,25 +65,26 @@ described in "Releases".
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D5, f29e074 |
-| alarm latency | at most 20 cycles | 14 cycles | bench, D5, f29e074 |
-| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D5, f29e074 |
-| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,509 cells at synthesis, 73,685 without buffers and ties. The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D5, f29e074 |
-| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um) | D5, f29e074 |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.350 ns (functional mode; +0.270 ns on the detailed route before the ECO) | D5, f29e074 |
-| hold at ss, tt and ff | slack >= 0 | +0.224, +0.135, +0.054 ns, worst of both modes | D5, f29e074 |
-| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.132 ns, a flop; SRAM clock pins 2.782 to 2.955 ns; sign-off parasitics at ss; target met | D5, f29e074 |
-| skew | at most 0.6 ns (target 0.3) | 0.448 ns: the spread of clk_core's arrivals over its flops in functional mode at ss (own check); target unmet. The sign-off command's clock_skew_ns, 0.809 ns, is its own figure, which its help does not define; it is neither this spread nor the spread over all clk_core sinks | D5, f29e074 |
-| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | all 14 inside the flops' 2.684 to 3.132 ns, none scheduled (offset table empty) | D5, f29e074 |
-| hold buffers | at most 8% of cell area | 0.23% | D5, f29e074 |
-| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% (0.868 mV) on VSS, fed over the met5 pins, 145.0 mW on the workload, an estimate | D5, f29e074 |
-| router violations | none | 0 | D5, f29e074 |
-| LVS | clean | passed (SRAMs as black boxes) | D5, f29e074 |
-| DRC | clean | passed (SRAM insides and density not checked) | D5, f29e074 |
-| antennas | clean | 0 nets | D5, f29e074 |
-| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 0.862 ns against 1.5, an SRAM address pin at ss) | D5, f29e074 |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | D5, f29e074 |
-| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 17 of 20); survivors 6, 18, 95, 106, 107 (Verification, Surviving mutants) | D5, f29e074 |
+| metal-only change | no cell added, removed, moved or resized; at most four nets rerouted; base layers, met5 and via4 unchanged | 0, 0, 0, 0; 4 nets; unchanged (sign-off frozen check) | D6, 856316f (change) |
+| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D6, 856316f (base and change) |
+| alarm latency | at most 20 cycles | 14 cycles | bench, D6, 856316f (base and change) |
+| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D6, 856316f (base and change) |
+| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,509 cells at synthesis, 73,685 without buffers and ties (the change's patched RTL gives 75,116 with the same settings). The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D6, 856316f (base and change) |
+| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um) | D6, 856316f (base and change) |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.350 ns (functional mode; +0.270 ns on the detailed route before the ECO) | D6, 856316f (base and change) |
+| hold at ss, tt and ff | slack >= 0 | +0.224, +0.135, +0.054 ns, worst of both modes | D6, 856316f (base and change) |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.132 ns, a flop; SRAM clock pins 2.782 to 2.955 ns; sign-off parasitics at ss; target met | D6, 856316f (base and change) |
+| skew | at most 0.6 ns (target 0.3) | 0.448 ns: the spread of clk_core's arrivals over its flops in functional mode at ss (own check); target unmet. The sign-off command's clock_skew_ns, 0.809 ns, is its own figure, which its help does not define; it is neither this spread nor the spread over all clk_core sinks | D6, 856316f (base and change) |
+| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | all 14 inside the flops' 2.684 to 3.132 ns, none scheduled (offset table empty) | D6, 856316f (base and change) |
+| hold buffers | at most 8% of cell area | 0.23% | D6, 856316f (base and change) |
+| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% (0.868 mV) on VSS, fed over the met5 pins, 145.0 mW on the workload, an estimate | D6, 856316f (base and change) |
+| router violations | none | 0 | D6, 856316f (base and change) |
+| LVS | clean | passed (SRAMs as black boxes) | D6, 856316f (base and change) |
+| DRC | clean | passed (SRAM insides and density not checked) | D6, 856316f (base and change) |
+| antennas | clean | 0 nets | D6, 856316f (base and change) |
+| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 0.862 ns against 1.5, an SRAM address pin at ss) | D6, 856316f (base and change) |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | D6, 856316f (base and change) |
+| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 17 of 20); survivors 6, 18, 95, 106, 107 (Verification, Surviving mutants) | D6, 856316f (base and change) |
 
 Figures that involve the SRAMs rest on their typical-only timing view and
 are estimates.
