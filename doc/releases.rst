@@ -27,7 +27,7 @@ so we name every release by its commit and its run.
      - f29e074
      - D5 (D4 on the machine before, with the same figures)
    * - 1.3
-     - RELEASE_COMMIT
+     - eef3a62
      - 856316f
      - D6
 
@@ -222,7 +222,7 @@ base layers, which are taken as made.
   then the change, and runs the own checks and builds the hand-off set for
   both.
 
-Release 1.3 is commit RELEASE_COMMIT, built from commit 856316f by run D6,
+Release 1.3 is commit eef3a62, built from commit 856316f by run D6,
 which signed off both the base (``signoff/acq.toml``, run D5's figures to
 the last digit) and the change (``signoff/acq_eco.toml``), each with
 ``--release`` as well. What stays open is

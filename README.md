@@ -13,8 +13,8 @@ The picture shows the SRAM columns (blue), the standard cells (red) and the
 134 spare-cell groups (green) of the final database of run D5 (runs, D4
 and D5).
 
-**Status: SIGNOFF PASS, release 1.3** (run D6, built from commit
-856316f). One `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+**Status: SIGNOFF PASS, release 1.3** (commit eef3a62, run D6, built from
+commit 856316f). One `make signoff SIGNOFF_ARGS=--record` from a clean checkout
 beside the project's own, into an empty build folder, built release 1.2's
 database again and signed it off with `signoff/acq.toml`, then made the
 late change to `IGNORED_ALARMS` (a score during a search counts only while
