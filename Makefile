@@ -2,7 +2,6 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 KIT := build/kit
 ACQ ?= build/acq
-ECO ?= build/acq_eco
 export ACQ_DIR := $(ACQ)
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 ifndef RTL_FILES
@@ -10,7 +9,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-floorplan-bad check-spares-bad check-spares-used-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-floorplan-bad check-spares-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff FORCE
 .DELETE_ON_ERROR:
@@ -183,7 +182,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky1
         $(KIT)/$(SRAM).lef
 STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
-GDS_STEMS := $(ACQ)/11_final $(ECO)/12_alarms
+GDS_STEMS := $(ACQ)/11_final
 gds: $(ACQ)/11_final.gds
 
 # The LEF paths in the .lyt are relative, and KLayout resolves them from the
@@ -211,8 +210,7 @@ $(GDS_STEMS:%=%.gds): %.gds: %_gds.stamp
 
 # HAND-OFF VIEWS
 
-# The views, reports and final checks judge one final database: the base's
-# by default, or the late change's (FINAL_DIR=build/acq_eco FINAL=12_alarms).
+# The views, reports and final checks judge one final database.
 FINAL_DIR ?= $(ACQ)
 FINAL ?= 11_final
 
@@ -312,9 +310,9 @@ $(VIEWS)/acq.gds: $(FINAL_DIR)/$(FINAL).gds
 
 # Every spare cell of the final database with its group's centre.
 # With a list of used spares, those cells are marked.
-$(VIEWS)/acq_spares.csv: $(FINAL_DIR)/$(FINAL).odb scripts/spare_inventory.tcl $(SPARES_USED)
+$(VIEWS)/acq_spares.csv: $(FINAL_DIR)/$(FINAL).odb scripts/spare_inventory.tcl
 	@mkdir -p $(VIEWS)
-	set -o pipefail; SPARES_DB=$< SPARES_FILE=$@ $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) openroad -no_init -exit scripts/spare_inventory.tcl 2>&1 | \
+	set -o pipefail; SPARES_DB=$< SPARES_FILE=$@ openroad -no_init -exit scripts/spare_inventory.tcl 2>&1 | \
 	    tee $(FINAL_DIR)/spare_inventory.log
 
 # The offset table as the clock check wrote it on the final database.
@@ -451,14 +449,10 @@ export PLACEMENT_LEGALIZED ?= 1
 export SPARE_CELLS ?= 1
 SPARES_DB := $(ACQ)/6_spares.odb
 PLACED_DB_PATH ?= $(ACQ)/$(PLACED_STAGE).odb
-# A metal change's list of the spares it took, one instance a line. It is
-# passed only where named, so that no other check inherits it.
-SPARES_USED ?=
-unexport SPARES_USED
 
 check-floorplan: $(ACQ)/1_floorplan.odb $(PLACED_DB_PATH)
 	FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(PLACED_DB_PATH) FLOW_SETTINGS=flow/settings.tcl \
-	    $(if $(filter 1,$(SPARE_CELLS)),SPARES_DB=$(SPARES_DB)) $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) \
+	    $(if $(filter 1,$(SPARE_CELLS)),SPARES_DB=$(SPARES_DB)) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The check must reject a spare stage with the group nearest the core's
@@ -473,26 +467,6 @@ check-spares-bad: $(ACQ)/1_floorplan.odb $(SPARES_DB)
 	grep -q "^FAIL: [0-9]* logic cells lie beyond 150 um of every spare group" $(ACQ)/check_spares_bad.log || \
 	    { echo "check-spares-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-spares-bad: rejected as expected"
-
-# With the list, the check must reject a second spare of the listed spare's
-# group that left its tie but not the list. The copy is kept beside the
-# database under test.
-SPARES_USED_BAD = $(dir $(PLACED_DB_PATH))spares_used_bad
-check-spares-used-bad: $(ACQ)/1_floorplan.odb $(PLACED_DB_PATH) $(SPARES_DB) $(SPARES_USED)
-	@test -n "$(SPARES_USED)" || { echo "check-spares-used-bad: set SPARES_USED to the used spare list"; exit 1; }
-	@PLACED_DB=$(PLACED_DB_PATH) SPARES_USED=$(SPARES_USED) SPARES_BAD_DB=$(SPARES_USED_BAD).odb \
-	    openroad -no_init -exit tests/cases/spares_untie_unlisted.tcl > $(SPARES_USED_BAD).log 2>&1 || \
-	    { cat $(SPARES_USED_BAD).log; exit 1; }
-	@FLOORPLAN_DB=$(ACQ)/1_floorplan.odb PLACED_DB=$(SPARES_USED_BAD).odb FLOW_SETTINGS=flow/settings.tcl \
-	    SPARES_DB=$(SPARES_DB) SPARES_USED=$(SPARES_USED) openroad -no_init -exit scripts/check_floorplan.tcl \
-	    >> $(SPARES_USED_BAD).log 2>&1; \
-	status=$$?; grep -E '^(FAIL|check_floorplan|spares_untie_unlisted)' $(SPARES_USED_BAD).log; \
-	if [ $$status -eq 0 ]; then echo "check-spares-used-bad: the check passed a bad input"; exit 1; fi; \
-	pin=$$(sed -n 's/^spares_untie_unlisted: \([^ ]*\) moved from .*/\1/p' $(SPARES_USED_BAD).log); \
-	grep -q "^FAIL: $$pin is not tied as a spare by " $(SPARES_USED_BAD).log && \
-	    [ $$(grep -c '^FAIL' $(SPARES_USED_BAD).log) -eq 1 ] || \
-	    { echo "check-spares-used-bad: the check failed for another reason"; exit 1; }; \
-	echo "check-spares-used-bad: rejected as expected"
 
 # The check must reject settings that route signals on met5.
 check-floorplan-bad: $(ACQ)/1_floorplan.odb $(ACQ)/$(PLACED_STAGE).odb
@@ -622,7 +596,6 @@ signoff: gds
 	$(MAKE) scan-sim SCAN_STAGE=$(FINAL) || status=1; \
 	$(MAKE) reset-sim NETLIST=$(SCAN_SIM)/$(FINAL).v || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
@@ -630,144 +603,13 @@ signoff: gds
 early: $(ACQ)/4_stitched.odb
 	$(SIGNOFF) --early $(ACQ)/4_stitched.odb
 
-# LATE CHANGE: IGNORED ALARMS COUNTED ONLY WHILE ARMED
-
-# The frozen rtl/ and tb/ build release 1.2. The change is the patch set in
-# eco/, applied in name order to copies under the build folder, and its
-# design description points at those copies.
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := $(ECO)/design.json
-
-.PHONY: eco-sources
-eco-sources: $(ECO_DESIGN)
-
-$(ECO)/sources.stamp: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv) FORCE
-	$(stamp)
-
-$(ECO_DESIGN): $(ECO)/sources.stamp
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
-	jq --arg src $(ECO_SRC)/ '.files |= map(sub("^rtl/"; $$src + "rtl/")) | .bench.files |= map(sub("^tb/"; $$src + "tb/")) | .model |= sub("^tb/"; $$src + "tb/")' design.json > $@
-
-# The patched RTL through the frozen synthesis settings, for the
-# equivalence check of the changed netlist.
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-
-$(ECO)/1_synth.v: $(ECO_DESIGN) FORCE
-	$(MAKE) synth ACQ=$(ECO)/synth RTL_FILES="$(ECO_RTL_FILES)"
-	@cmp -s $(ECO)/synth/1_synth.v $@ || cp $(ECO)/synth/1_synth.v $@
-
-# The change on the base's final database, in metal alone. Its group is
-# chosen on the base sign-off's slow extraction.
-ECO_FINAL := 12_alarms
-ECO_BASE_SPEF := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
-ECO_USED := $(ECO)/$(ECO_FINAL)_spares.txt
-
-.PHONY: eco-layout signoff-eco
-eco-layout: $(ECO)/$(ECO_FINAL).gds
-
-$(ECO_BASE_SPEF):
-	@echo "eco: $@ is missing, run the base sign-off first"; exit 1
-
-$(ECO)/$(ECO_FINAL).stamp: $(ACQ)/11_final.odb $(ECO_BASE_SPEF) flow/eco_alarms.tcl flow/route_eco.tcl $(STAGE_COMMON) FORCE
-	$(stamp)
-
-$(ECO)/$(ECO_FINAL).odb $(ECO)/$(ECO_FINAL).def $(ECO_USED) &: $(ECO)/$(ECO_FINAL).stamp
-	export ECO_DIR=$(ECO) ECO_BASE_SPEF=$(ECO_BASE_SPEF); $(call openroad_stage,flow/eco_alarms.tcl)
-
-# The change's own sign-off run with its configuration, then the project's
-# checks on its database and netlist, and its hand-off set. Each step runs
-# even after another failed.
-ECO_SIGNOFF := signoff run signoff/acq_eco.toml -D base=$(ACQ) -D eco=$(ECO)
-ECO_SIGNOFF_OUT := build/signoff/acq_eco
-
-signoff-eco: $(ECO)/$(ECO_FINAL).gds $(ECO)/1_synth.v $(ECO_DESIGN)
-	@status=0; \
-	$(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-clocks CLOCK_DIR=$(ECO) CLOCK_STAGE=$(ECO_FINAL) \
-	    CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
-	$(MAKE) check-floorplan PLACED_DB_PATH=$(ECO)/$(ECO_FINAL).odb SPARES_USED=$(ECO_USED) || status=1; \
-	$(MAKE) check-spares-used-bad PLACED_DB_PATH=$(ECO)/$(ECO_FINAL).odb SPARES_USED=$(ECO_USED) || status=1; \
-	$(MAKE) scan-sim SCAN_DIR=$(ECO) SCAN_STAGE=$(ECO_FINAL) || status=1; \
-	$(MAKE) reset-sim NETLIST=$(ECO)/scan_sim/$(ECO_FINAL).v RESET_SIM=$(ECO)/reset_sim || status=1; \
-	$(MAKE) views FINAL_DIR=$(ECO) FINAL=$(ECO_FINAL) HANDOFF_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
-	    SPARES_USED=$(ECO_USED) || status=1; \
-	$(MAKE) reports FINAL_DIR=$(ECO) FINAL=$(ECO_FINAL) REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-xor || status=1; \
-	$(MAKE) eco-xor-bad || status=1; \
-	$(MAKE) eco-slacks || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff-eco: a step failed, see above"; fi; \
-	exit $$status
-
-# Slack, slew and load at the change's pins before and after it, both modes
-# at ss and ff, each from its own sign-off run's extraction.
-.PHONY: eco-slacks
-eco-slacks: $(ACQ)/11_final.odb $(ECO)/$(ECO_FINAL).odb
-	@echo "run,mode,corner,role,pin,setup_ns,hold_ns,slew_ns,load_ff" > $(ECO)/eco_slacks.csv; status=0; \
-	for run in base eco; do for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	    if [ $$run = base ]; then db=$(ACQ)/11_final.odb; spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
-	    else db=$(ECO)/$(ECO_FINAL).odb; spef=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef; fi; \
-	    SLACK_DB=$$db SLACK_SPEF=$$spef SLACK_CORNER=$$corner SLACK_MODE=$$mode SLACK_LABEL=$$run \
-	        openroad -no_init -exit scripts/eco_slack.tcl > $(ECO)/eco_slack_$${run}_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep '^FAIL' $(ECO)/eco_slack_$${run}_$${mode}_$$corner.log && status=1; \
-	    sed -n 's/^eco_slack: //p' $(ECO)/eco_slack_$${run}_$${mode}_$$corner.log >> $(ECO)/eco_slacks.csv; \
-	done; done; done; \
-	column -s, -t $(ECO)/eco_slacks.csv; exit $$status
-
-# MASK CHANGES
-
-# Layer-by-layer XOR of the release 1.2 GDS and the changed one. A change in
-# metal alone may differ on met1 to met4, their pins and labels, and the
-# cuts from mcon to via3. li1 is allowed too, because an mcon via carries its
-# own li1 pad, which can reach past a cell's li1 pin by a few nm (trial L2, a
-# 0.01 x 0.17 um sliver on a flop's D pin).
-ECO_XOR_BASE ?= $(ACQ)/11_final.gds
-ECO_XOR_CHANGED ?= $(ECO)/$(ECO_FINAL).gds
-ECO_XOR_REPORT ?= $(ECO)/views/acq_mask_changes.txt
-ECO_XOR_ALLOWED ?= li1 mcon met1 met1.pin met1.label via met2 met2.pin met2.label via2 met3 met3.pin met3.label \
-        via3 met4 met4.pin met4.label
-ECO_XOR = klayout -b -r scripts/gds_xor.py -rd top=acq -rd base=$(ECO_XOR_BASE) -rd allowed="$(ECO_XOR_ALLOWED)"
-
-.PHONY: eco-xor eco-xor-bad
-eco-xor: $(ECO_XOR_BASE) $(ECO_XOR_CHANGED)
-	$(ECO_XOR) -rd changed=$(ECO_XOR_CHANGED) -rd report=$(ECO_XOR_REPORT)
-
-# The XOR must reject the changed GDS with one met5 box added.
-eco-xor-bad: $(ECO_XOR_BASE) $(ECO_XOR_CHANGED)
-	@rm -rf $(ECO)/xor_bad; mkdir -p $(ECO)/xor_bad
-	@klayout -b -r tests/cases/gds_extra_met5.py -rd in_gds=$(ECO_XOR_CHANGED) -rd top=acq \
-	    -rd out_gds=$(ECO)/xor_bad/$(ECO_FINAL)_met5.gds > $(ECO)/xor_bad/check.log 2>&1 || \
-	    { cat $(ECO)/xor_bad/check.log; exit 1; }
-	@$(ECO_XOR) -rd changed=$(ECO)/xor_bad/$(ECO_FINAL)_met5.gds -rd report=$(ECO)/xor_bad/acq_mask_changes.txt \
-	    >> $(ECO)/xor_bad/check.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|differing layers|gds_extra_met5)' $(ECO)/xor_bad/check.log; \
-	if [ $$status -eq 0 ]; then echo "eco-xor-bad: the XOR passed a bad input"; exit 1; fi; \
-	grep -q "^FAIL: 72/20 met5 differs and is not an allowed layer" $(ECO)/xor_bad/check.log || \
-	    { echo "eco-xor-bad: the XOR failed for another reason"; exit 1; }; \
-	echo "eco-xor-bad: rejected as expected"
-
-# A picture of the changed nets' wires and cells, with the used spare
-# enlarged beside it.
-.PHONY: eco-picture
-eco-picture: $(ECO)/$(ECO_FINAL).def
-	FLOW_HOME=$(FLOW_HOME) klayout -zz -r scripts/eco_picture.py -rd def=$(ECO)/$(ECO_FINAL).def \
-	    -rd nets=$(ECO)/$(ECO_FINAL)_nets.txt -rd spares=$(ECO)/$(ECO_FINAL)_spares.txt \
-	    -rd png=$(ECO)/$(ECO_FINAL)_zoom.png
-
 # CONTINUOUS INTEGRATION
 
-# The function checks (coverage since the RTL freeze) of the base and of the
-# late change's patched sources, then the flow through
+# The function checks (coverage since the RTL freeze), then the flow through
 # global placement and scan stitching, the early sign-off on that database
 # and the floorplan check with its bad input.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) eco-sources
-	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/ci_eco
 	$(MAKE) stitch
 	$(MAKE) early
 	$(MAKE) check-floorplan PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0 SPARE_CELLS=0

@@ -35,6 +35,30 @@ The defining run checked out the commit under "Built from". The commits
 from there to the release commit add the run's record and the documents
 that give its figures, and the sections below say what else they changed.
 
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from its own commit, never from main, because main
+drops what a later release no longer needs (release 1.3's patch set and
+metal-only stage, for example). Check out the release commit in a folder of
+its own, make ``build`` an empty folder or a link to one, and run ``make
+signoff`` there:
+
+::
+
+    git clone REPOSITORY acq-1.3
+    cd acq-1.3
+    git checkout eef3a62
+    mkdir build
+    make signoff
+
+The run builds every stage of that release, signs it off with the
+configurations of that commit and runs its own checks and ``make views``.
+For release 1.3 this is the base database of release 1.2, its sign-off with
+``signoff/acq.toml``, then the metal-only change and its sign-off with
+``signoff/acq_eco.toml``. The figures come out as the defining run's, within
+the record check's tolerance (run D6 gave D5's to the last digit).
+
 RTL and outline freeze
 ----------------------
 
@@ -238,3 +262,23 @@ release 1.2's list above, with these additions:
   only the switch strobe's cycle is pinned exactly (Verification, Late
   change to IGNORED_ALARMS).
 
+
+Revision in progress: 2.0
+-------------------------
+
+Main is the full-layer revision that will become release 2.0. It is not
+signed off, and release 1.3 (commit eef3a62) stays the signed-off release
+until it is.
+
+* ``acq_ctrl`` carries the late change in the RTL, exactly as release 1.3's
+  patch had it: the ignored-alarm count is gated by the armed register. The
+  rule of the interface holds from release 1.3 on.
+* tb/ is release 1.3's patched bench and reference model, locked for this
+  revision. The pending list is tb/pending.
+* The eco/ patch set, ``flow/eco_alarms.tcl``, ``signoff/acq_eco.toml`` and
+  their make targets, mask XOR and slack table are gone from main. They stay
+  in release 1.3's commit.
+* The revision's aim is the workload's power, 145.0 mW in release 1.3 (run
+  D6), at most 132 mW by the locked goal, through clock gates on the SRAM
+  ports and on register banks that load on fewer than half of the cycles.
+  The gates are not in yet.

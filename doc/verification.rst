@@ -109,9 +109,11 @@ Late change to IGNORED_ALARMS
 -----------------------------
 
 Release 1.3 counts an ignored score only while the engine is armed
-(Interface, Arming and reports). The frozen bench stays as release 1.2 has
-it, and ``eco/2_ignored_alarms_bench.patch`` changes its copy under the build
-folder, with the RTL patch applied before it (``make eco-sources``).
+(Interface, Arming and reports). In release 1.3 the bench and model changes
+were a patch applied to a copy, beside the RTL patch, so that the frozen
+bench still built release 1.2. From revision 2.0 on, tb/ is that patched
+bench and model, and ``acq_ctrl`` carries the change in the RTL. The bench
+is locked for revision 2.0 and does not change during it.
 
 * The model counts an ignored score only while armed. A score whose
   comparison meets a switch strobe in the same or the next cycle is decided

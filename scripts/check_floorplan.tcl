@@ -436,39 +436,6 @@ foreach inst [expr {$spare_cells ? [$placed getInsts] : {}}] {
     }
 }
 
-# Spares in use
-# A metal change lists the spares it took in SPARES_USED, one name a line.
-# Only those are exempt from the tie rule below, and each must be in use.
-set used_spares {}
-set used_pins {}
-if {[info exists ::env(SPARES_USED)]} {
-    set used_path $::env(SPARES_USED)
-    if {!$spare_cells} {
-        fail "SPARES_USED is set, but spare cells are not judged here"
-    } elseif {[catch {open $used_path r} channel] || [catch {read $channel} text]} {
-        fail "cannot read the used spare list $used_path"
-    } else {
-        close $channel
-        set listed 0
-        foreach line [split $text \n] {
-            set name [string trim $line]
-            if {$name eq ""} continue
-            incr listed
-            if {$name in $used_spares} continue
-            set inst [$placed findInst $name]
-            if {![regexp {^spare_(g[0-9]+)_} $name -> group] || $inst eq "NULL" || ![dict exists $groups $group] ||
-                $inst ni [dict get $groups $group] || [string match *__conb_1 [[$inst getMaster] getName]]} {
-                fail "$name of $used_path is not a spare cell of $placed_path"
-            } else {
-                lappend used_spares $name
-            }
-        }
-        if {$listed == 0} {
-            fail "$used_path names no spare cell"
-        }
-    }
-}
-
 set centres {}
 set faults 0
 dict for {group members} $groups {
@@ -525,29 +492,13 @@ dict for {group members} $groups {
             } else {
                 set bad [expr {[$iterm getNet] ne $low}]
             }
-            if {$name in $used_spares} {
-                dict lappend used_pins $name {*}[expr {$bad ? [list $pin] : {}}]
-            } elseif {$bad} {
+            if {$bad} {
                 incr faults
                 if {$faults <= 5} { fail "$name/$pin is not tied as a spare by [$tie getName]" }
             }
         }
     }
 }
-set exempt {}
-foreach name $used_spares {
-    if {![dict exists $used_pins $name]} continue
-    set pins [dict get $used_pins $name]
-    if {[llength $pins] == 0} {
-        fail "$name is listed as used in $used_path but is still tied and open"
-    } else {
-        lappend exempt "$name ([join $pins {, }])"
-    }
-}
-if {[llength $exempt] > 0} {
-    pass "used spares off their tie, exempt from the tie rule: [join $exempt {; }]"
-}
-
 foreach blockage [$placed getBlockages] {
     if {![$blockage isSoft]} continue
     set keep [$blockage getBBox]
@@ -623,10 +574,8 @@ if {!$spare_cells} {
         pass [format "every logic cell within %.0f um of a spare group, the farthest %s at %.1f um" \
             $spare_reach $worst_name $worst]
     }
-    if {$faults == 0 && [llength $exempt] == 0} {
+    if {$faults == 0} {
         pass "every spare group complete, fixed, tied by its own tie cell and open at its outputs"
-    } elseif {$faults == 0} {
-        pass "every spare group complete and fixed, and every spare but the [llength $exempt] used tied by its own tie cell and open at its outputs"
     }
 }
 

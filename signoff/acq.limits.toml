@@ -104,3 +104,7 @@ max = 3000
 [[goal]]
 figure = "die_area_um2"            # outline frozen at RTL freeze: 46% start utilization, 1.3:1
 max = 6275000                      # die 2,851.54 x 2,200.48 um
+
+[[goal]]
+figure = "power_mw"                # full-layer revision: 9% below 145.0 mW on the workload
+max = 132

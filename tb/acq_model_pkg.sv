@@ -468,8 +468,13 @@ package acq_model_pkg;
       return score;
     endfunction
 
-    function void decide(longint n, longint score, longint cycle);
+    // Ignored scores count only while armed. The core gates the count with its
+    // arm register, which a switch strobe clears two cycles later. The bench
+    // sets count_held for a score compared after that, whose sample the model
+    // sees before the strobe.
+    function void decide(longint n, longint score, longint cycle, bit count_held = 1'b0);
       bit above = (score > alarm_threshold);
+      bit counted = above && armed && !count_held;
 
       case (phase)
         PHASE_IDLE: begin
@@ -480,7 +485,7 @@ package acq_model_pkg;
             mark = n;
             mark_score = score;
           end
-          if (above) ignored_alarms = saturate(ignored_alarms + 1);
+          if (counted) ignored_alarms = saturate(ignored_alarms + 1);
           if (n == alarm_sample + MARK_WINDOW) phase = PHASE_WAIT;
         end
         default: begin
@@ -490,7 +495,7 @@ package acq_model_pkg;
             fails = saturate(fails + 1);
             last_outcome = SUPERSEDED_RECORD;
             raise_alarm(n, score, cycle, 1'b1);
-          end else if (above) begin
+          end else if (counted) begin
             ignored_alarms = saturate(ignored_alarms + 1);
           end
         end

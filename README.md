@@ -13,40 +13,27 @@ The picture shows the SRAM columns (blue), the standard cells (red) and the
 134 spare-cell groups (green) of the final database of run D5 (runs, D4
 and D5).
 
-**Status: SIGNOFF PASS, release 1.3** (commit eef3a62, run D6, built from
-commit 856316f). One `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-beside the project's own, into an empty build folder, built release 1.2's
-database again and signed it off with `signoff/acq.toml`, then made the
-late change to `IGNORED_ALARMS` (a score during a search counts only while
-the engine is armed; Interface, Arming and reports) in metal alone on that
-database and signed it off with `signoff/acq_eco.toml`. Both modes (`func`,
-`shift`), all three corners:
+**Signed-off release: 1.3** (commit eef3a62, run D6, built from commit
+856316f). SIGNOFF PASS for release 1.2's database (`signoff/acq.toml`) and
+for the late change to `IGNORED_ALARMS` made on it in metal alone
+(`signoff/acq_eco.toml`), both modes, all three corners, the lock check and
+`--release` passed on both, and every own check passing. The table below
+gives release 1.3's figures. "Releases" says how a release is rebuilt from
+its commit.
 
-* Base: 29 checks passed, the lock check among them, with run D5's figures
-  to the last digit. `--release` passed, 30 checks with the record.
-* Change: 30 checks passed, the lock and frozen checks among them. One spare
-  AND2 (`spare_g097_and2_0`) is wired between the ignored-alarm logic and
-  `ignored_event_q`, tapped on the armed register. No cell was added,
-  removed, moved or resized, four nets were rerouted, and the base layers,
-  placement, pins, outline, clock tree, met5 and via4 are unchanged. The
-  mask XOR against release 1.2's GDS differs on li1, mcon and met1 to met4
-  with their cuts only. `--release` passed, 31 checks with the record.
-* Both: setup at ss met by 0.350 ns and hold by 0.054 ns (ff, both modes);
-  no pin over the slew or capacitance limit; antennas, routing, DRC, LVS, IR
-  drop, clocks, crossings, function, coverage, mutants, equivalence and the
-  register comparison with the RTL pass; the die meets its goal of
-  6,275,000 um2. The project's own checks passed on both: insertion delay
-  (3.132 ns, target 3.2 met), skew among flops (0.448 ns, within the limit
-  of 0.6 but not at the target of 0.3), the 14 SRAM clock pins inside the
-  flops' window, hold buffers, floorplan, scan chains and spare cells (on
-  the change with the used spare exempt, and a copy with one more spare
-  untied rejected), scan shift through all eight chains, the four-state
-  reset run, and the views with the hand-off constraints and the timing
-  models compared with flat timing at every corner.
+**Main: revision 2.0 in progress, not signed off.** Main is the full-layer
+revision that will become release 2.0: the late change in the RTL, and the
+workload's power brought from 145.0 mW (run D6) to at most 132 mW by clock
+gates on the SRAM ports and on register banks that load rarely, with every
+other target held.
 
-The whole run took 3 h 56 min. The bench of the change fails on the
-frozen RTL in exactly its two new cases (Verification, Late change to
-IGNORED_ALARMS).
+* Done: `acq_ctrl` carries the late change as release 1.3's patch had it
+  (gated by the armed register), and tb/ is release 1.3's patched bench,
+  locked for this revision. The metal-only stage, its patch set and its
+  configuration are gone from main and stay in release 1.3's commit.
+* Open: no run of main's RTL has been made yet, the power table and gate
+  plan, the clock gates, their tree and checks, and the defining run.
+  tb/pending lists the power goal (145.0 mW, run D6).
 
 Spare cells: 134 groups of 15 cells, 2,010 cells and 18,275 um2 (2.64% of
 the logic cells' area), every logic cell within 140.9 um of a group; one
@@ -55,13 +42,17 @@ row below.
 
 ![the late change, run D6](runs/images/d6_change.png)
 
-The second picture zooms on the change: the used spare (yellow) in its
-group (green), and the four changed nets.
+The second picture zooms on release 1.3's change: the used spare (yellow)
+in its group (green), and the four changed nets.
 
 Each release, with its commit, defining run, changes and open items, is
 described in "Releases".
 
 ## Targets
+
+Release 1.3, run D6. "Base" is release 1.2's database, "change" the
+metal-only change on it.
+
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -92,16 +83,16 @@ are estimates.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the
-project's sign-off (only its SIGNOFF PASS signs the design off), and OpenROAD with OpenROAD-flow-scripts ($FLOW_HOME),
-Yosys, Verilator, Icarus Verilog, KLayout, jq and patch. Magic and Netgen serve the
-layout checks of `signoff`.
+project's sign-off (only its SIGNOFF PASS signs the design off), and
+OpenROAD with OpenROAD-flow-scripts ($FLOW_HOME), Yosys, Verilator, Icarus
+Verilog, KLayout and jq. Magic and Netgen serve the layout checks of
+`signoff`.
 
 ## Test
 
     make ci
 
 This runs `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants`,
-the lock, design and bench checks of the late change (`signoff/acq_eco.toml`) on its patched sources,
 then synthesis, floorplan, power grid, scan replacement, global placement
 and scan stitching, then `signoff run signoff/acq.toml --early` on that
 database, and the floorplan and scan check with its bad input. Cells inside
@@ -113,12 +104,11 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | Path | Content |
 |---|---|
 | rtl/ | SystemVerilog of `acq`, one module per file |
-| tb/ | testbench, bit-exact reference model, SRAM model |
+| tb/ | testbench, bit-exact reference model, SRAM model (locked), pending list |
 | constraints/ | `acq_func.sdc` (functional), `acq_shift.sdc` (scan shift) |
 | flow/ | ORFS synthesis settings and the stage scripts |
 | scripts/ | floorplan and clock checks, views and model checks, layout picture, run comparison (clock arrivals, path detail, SPEF nets), twiddle table generator |
-| signoff/ | sign-off configurations of the base (`acq.toml`) and of the late change (`acq_eco.toml`), their common entries and the locked limits |
-| eco/ | the late change's patch set to the RTL and the bench |
+| signoff/ | sign-off configuration (`acq.toml`) and the locked limits |
 | doc/ | specification, interface, floorplan, integration notes, verification, design review, and releases.rst with each release's commit and defining run |
 | runs/ | run table and records |
 
@@ -136,12 +126,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make final`, `gds` | 11_final.odb and .def (fill), 11_final.gds (KLayout) |
 | `make views` | the hand-off set in build/acq/views (below), after `make signoff` |
 | `make reports` | timing reports of both modes at each corner, clk_core insertion at each corner, outline and pin table, in build/acq/reports |
-| `make signoff` | every stage, the whole sign-off run and the project's own checks below, then the same for the late change (`make signoff-eco`) |
-| `make eco-sources` | build/acq_eco/src and design.json: copies of rtl/ and tb/ with the patch set in eco/ applied |
-| `make eco-layout` | build/acq_eco/12_alarms.odb, .def and .gds: the late change wired in metal to a spare AND2 of the final database, with 12_alarms_groups.csv (the tap and group costs), 12_alarms_spares.txt and 12_alarms_nets.txt |
-| `make signoff-eco` | `signoff run signoff/acq_eco.toml` on the change, then the clock, floorplan (with the used spares), scan and reset checks, views and reports in build/acq_eco, the mask XOR and the slack table |
-| `make eco-xor` | layer-by-layer XOR of the base and changed GDS, build/acq_eco/views/acq_mask_changes.txt; fails on a layer outside li1, mcon and met1 to met4 with their cuts |
-| `make eco-slacks`, `make eco-picture` | slack, slew and load at the changed pins before and after the change (eco_slacks.csv); the picture zoomed on the change |
+| `make signoff` | every stage, the whole sign-off run and the project's own checks below |
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps on the stitched database |
 | `make check-floorplan` | the floorplan and scan targets, and the spare cells' amount, reach, contents and places |
@@ -152,7 +137,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 Each stage saves its database and reruns only when the content of its inputs
 changes. `check-floorplan-bad`, `check-spares-bad`, `check-clocks-bad`, `check-clocks-offsets-bad`,
 `check-scan-enable-bad`, `scan-sim-bad`, `reset-sim-bad`, `views-bad`,
-`views-sdc-bad`, `views-model-bad`, `reports-bad`, `check-spares-used-bad` and `eco-xor-bad` run the project's own checks on a bad
+`views-sdc-bad`, `views-model-bad` and `reports-bad` run the project's own checks on a bad
 input, which each must reject. `make signoff` takes hours and runs
 outside CI.
 
