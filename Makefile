@@ -9,9 +9,9 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
-.PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-floorplan-bad check-spares-bad \
+.PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-clocks-stage-bad check-floorplan-bad check-spares-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
-        early ci signoff FORCE
+        early ci signoff power-table power-table-bad layout-picture-bad bank-duty bank-duty-bad power-cts power-cts-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -486,9 +486,13 @@ CLOCK_STAGE ?= 7_cts
 # The offset table with its achieved arrivals goes to $(ACQ)/clock_offsets.csv.
 CLOCK_OFFSETS ?= constraints/clock_offsets.csv
 CLOCK_DIR ?= $(ACQ)
+# The limits hold at ss, the clock slew limit at tt (CLOCK_CORNER, with that
+# corner's SPEF). The gate table goes to clock_gates_CORNER.csv.
+CLOCK_CORNER ?= ss_100C_1v60
 check-clocks: $(CLOCK_DIR)/$(CLOCK_STAGE).odb
-	CLOCK_DB=$< $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) CLOCK_OFFSETS=$(CLOCK_OFFSETS) \
-	    CLOCK_OFFSET_TABLE=$(CLOCK_DIR)/clock_offsets.csv openroad -no_init -exit scripts/check_clocks.tcl
+	CLOCK_DB=$< CLOCK_CORNER=$(CLOCK_CORNER) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) CLOCK_OFFSETS=$(CLOCK_OFFSETS) \
+	    CLOCK_OFFSET_TABLE=$(CLOCK_DIR)/clock_offsets$(if $(filter-out ss_100C_1v60,$(CLOCK_CORNER)),_$(CLOCK_CORNER)).csv \
+	    CLOCK_GATE_TABLE=$(CLOCK_DIR)/clock_gates_$(CLOCK_CORNER).csv openroad -no_init -exit scripts/check_clocks.tcl
 
 # The placed database has no tree, so its clock mux drives every flop.
 check-clocks-bad: $(ACQ)/6_placed.odb
@@ -509,6 +513,20 @@ check-clocks-offsets-bad: $(ACQ)/$(CLOCK_STAGE).odb
 	grep -q "^FAIL: scheduled offset u_capture.u_ram_0.u_macro/clk0 achieved" $(ACQ)/check_clocks_offsets_bad.log || \
 	    { echo "check-clocks-offsets-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-clocks-offsets-bad: rejected as expected"
+
+# A tree with one leaf buffer a stage deeper than the others must be
+# rejected on the equal depth of the clk_core sinks.
+check-clocks-stage-bad: $(CLOCK_DIR)/$(CLOCK_STAGE).odb
+	@CLOCK_GOOD_DB=$< CLOCK_BAD_DB=$(CLOCK_DIR)/clock_stage_bad.odb openroad -no_init -exit tests/cases/clock_extra_stage.tcl \
+	    > $(CLOCK_DIR)/check_clocks_stage_bad.log 2>&1 || { cat $(CLOCK_DIR)/check_clocks_stage_bad.log; exit 1; }
+	@CLOCK_DB=$(CLOCK_DIR)/clock_stage_bad.odb $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	    CLOCK_OFFSET_TABLE=$(CLOCK_DIR)/clock_offsets_stage_bad.csv CLOCK_GATE_TABLE=$(CLOCK_DIR)/clock_gates_stage_bad.csv \
+	    openroad -no_init -exit scripts/check_clocks.tcl >> $(CLOCK_DIR)/check_clocks_stage_bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|clock_extra_stage|clk_core sinks)' $(CLOCK_DIR)/check_clocks_stage_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-clocks-stage-bad: the check passed an extra stage"; exit 1; fi; \
+	grep -q "^FAIL: clk_core sinks lie at 2 different depths" $(CLOCK_DIR)/check_clocks_stage_bad.log || \
+	    { echo "check-clocks-stage-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-clocks-stage-bad: rejected as expected"
 
 # SCAN
 
@@ -572,6 +590,109 @@ reset-sim-bad: $(NETLIST)
 	    { echo "reset-sim-bad: the run failed for another reason"; exit 1; }; \
 	echo "reset-sim-bad: rejected as expected"
 
+# POWER TABLE
+
+POWER_DB ?= $(FINAL_DIR)/$(FINAL).odb
+POWER_TSV ?= build/signoff/acq/power/instances.tsv
+POWER_REPORT ?= $(dir $(POWER_TSV))../report.json
+POWER_DIR := $(FINAL_DIR)/power
+POWER_TABLE = POWER_DB=$(POWER_DB) POWER_REPORT=$(POWER_REPORT) openroad -python -no_init -threads 4 scripts/power_table.py
+
+# The workload's power at tt from the sign-off run's instance table, by
+# class and by unit. The rows must add up to the table and to the sign-off
+# figure less the fixed power that the limits give each macro.
+power-table:
+	@mkdir -p $(POWER_DIR)
+	set -o pipefail; POWER_TSV=$(POWER_TSV) POWER_CSV=$(POWER_DIR)/power_by_unit.csv $(POWER_TABLE) 2>&1 | \
+	    tee $(POWER_DIR)/power_table.log
+
+# The table must reject an instance table with one macro renamed.
+power-table-bad:
+	@mkdir -p $(POWER_DIR)/bad
+	@python3 tests/cases/power_rename_row.py $(POWER_TSV) $(POWER_DIR)/bad/instances.tsv \
+	    u_capture.u_ram_1.u_macro u_capture.u_ram_9.u_macro
+	@POWER_TSV=$(POWER_DIR)/bad/instances.tsv POWER_CSV=$(POWER_DIR)/bad/power_by_unit.csv $(POWER_TABLE) \
+	    > $(POWER_DIR)/bad/power_table.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|power_table)' $(POWER_DIR)/bad/power_table.log; \
+	if [ $$status -eq 0 ]; then echo "power-table-bad: the table passed a bad input"; exit 1; fi; \
+	for name in u_capture.u_ram_1.u_macro u_capture.u_ram_9.u_macro; do \
+	    grep -q "^FAIL: 1 instance in .* and not in .*, first $$name$$" $(POWER_DIR)/bad/power_table.log || \
+	        { echo "power-table-bad: no failure for $$name"; exit 1; }; \
+	done; \
+	echo "power-table-bad: rejected as expected"
+
+# LAYOUT PICTURE
+
+# The picture script must fail on a DEF without macros and on a missing DEF.
+layout-picture-bad: $(KIT)/$(SRAM).lef
+	@mkdir -p $(ACQ)/picture_bad
+	@for case in "tests/cases/layout_no_macros.def:holds 0 macros" "$(ACQ)/picture_bad/missing.def:is missing"; do \
+	    def=$${case%%:*}; expected=$${case#*:}; \
+	    FLOW_HOME=$(FLOW_HOME) klayout -zz -r scripts/layout_picture.py -rd def=$$def -rd png=$(ACQ)/picture_bad/acq.png \
+	        > $(ACQ)/picture_bad/run.log 2>&1; \
+	    status=$$?; cat $(ACQ)/picture_bad/run.log; \
+	    if [ $$status -eq 0 ]; then echo "layout-picture-bad: the script passed $$def"; exit 1; fi; \
+	    grep -q "^layout_picture: FAIL: $$def $$expected" $(ACQ)/picture_bad/run.log || \
+	        { echo "layout-picture-bad: $$def failed for another reason"; exit 1; }; \
+	done; \
+	echo "layout-picture-bad: rejected as expected"
+
+# POWER
+
+WORKLOAD_DIR := $(ACQ)/power
+WORKLOAD_SIM := scripts/workload_sim.py scripts/workload_sim.cpp scripts/workload_sim_flops.v design.json \
+        $(shell jq -r '.bench.files[]' design.json) tb/models/$(SRAM).v
+
+# Toggles and time at 1 of every net of the synthesized netlist over the
+# bench's workload test, zero-delay.
+$(WORKLOAD_DIR)/synth_activity.txt: $(ACQ)/1_synth.v $(WORKLOAD_SIM)
+	python3 scripts/workload_sim.py --netlist $< --out $@ --work $(WORKLOAD_DIR)/synth_sim
+
+# Select duty of each SRAM port and load duty of each register bank on the
+# workload.
+bank-duty: $(WORKLOAD_DIR)/synth_activity.txt scripts/bank_duty.py
+	python3 scripts/bank_duty.py --netlist $(ACQ)/1_synth.v --activity $< --out $(WORKLOAD_DIR)/bank_duty.csv
+
+# The table must refuse an activity file that lacks the core clock net.
+bank-duty-bad: $(WORKLOAD_DIR)/synth_activity.txt scripts/bank_duty.py
+	@mkdir -p $(WORKLOAD_DIR)/bank_duty_bad
+	@awk '$$1 == "nets" { $$2 -= 1 } $$1 != "core_clock"' $< > $(WORKLOAD_DIR)/bank_duty_bad/synth_activity.txt
+	@python3 scripts/bank_duty.py --netlist $(ACQ)/1_synth.v --activity $(WORKLOAD_DIR)/bank_duty_bad/synth_activity.txt \
+	    --out $(WORKLOAD_DIR)/bank_duty_bad/bank_duty.csv > $(WORKLOAD_DIR)/bank_duty_bad/bank_duty.log 2>&1; \
+	status=$$?; cat $(WORKLOAD_DIR)/bank_duty_bad/bank_duty.log; \
+	if [ $$status -eq 0 ]; then echo "bank-duty-bad: the table passed a bad input"; exit 1; fi; \
+	grep -q "^bank-duty: FAIL, nets of .* without activity: 1, first core_clock$$" $(WORKLOAD_DIR)/bank_duty_bad/bank_duty.log || \
+	    { echo "bank-duty-bad: the table failed for another reason"; exit 1; }; \
+	echo "bank-duty-bad: rejected as expected"
+
+# The workload's power on a clock-tree database at tt, on wires estimated
+# from placement. No clock is defined, so every pin's activity comes from
+# the workload run on the database's own netlist.
+CTS_POWER_DB ?= $(ACQ)/7_cts.odb
+CTS_POWER_DIR ?= $(WORKLOAD_DIR)/$(basename $(notdir $(CTS_POWER_DB)))
+
+power-cts: $(CTS_POWER_DB) $(WORKLOAD_SIM) scripts/cts_power.py scripts/cts_power.tcl
+	python3 scripts/cts_power.py --db $< --work $(CTS_POWER_DIR)
+
+# The synthesized netlist's activity must be refused for the database, both
+# by the driver, which compares netlists, and by the power session alone,
+# whose pins then lack activity.
+power-cts-bad: $(CTS_POWER_DB) $(WORKLOAD_DIR)/synth_activity.txt scripts/cts_power.py scripts/cts_power.tcl
+	@mkdir -p $(CTS_POWER_DIR)_bad
+	@python3 scripts/cts_power.py --db $< --work $(CTS_POWER_DIR)_bad --activity $(WORKLOAD_DIR)/synth_activity.txt \
+	    > $(CTS_POWER_DIR)_bad/driver.log 2>&1; \
+	status=$$?; cat $(CTS_POWER_DIR)_bad/driver.log; \
+	if [ $$status -eq 0 ]; then echo "power-cts-bad: the driver passed a bad input"; exit 1; fi; \
+	grep -q "^power-cts: FAIL, .* was recorded on another netlist than the one of " $(CTS_POWER_DIR)_bad/driver.log || \
+	    { echo "power-cts-bad: the driver failed for another reason"; exit 1; }
+	@CTS_POWER_DB=$< CTS_POWER_ACTIVITY=$(WORKLOAD_DIR)/synth_activity.txt CTS_POWER_REPORT=$(CTS_POWER_DIR)_bad/power.rpt \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/cts_power.tcl > $(CTS_POWER_DIR)_bad/session.log 2>&1; \
+	status=$$?; grep '^power-cts' $(CTS_POWER_DIR)_bad/session.log; \
+	if [ $$status -eq 0 ]; then echo "power-cts-bad: the session passed a bad input"; exit 1; fi; \
+	grep -q "^power-cts: FAIL, only [0-9]* of [0-9]* pins (.*%) got an activity" $(CTS_POWER_DIR)_bad/session.log || \
+	    { echo "power-cts-bad: the session failed for another reason"; exit 1; }; \
+	echo "power-cts-bad: rejected as expected"
+
 # SIGN-OFF
 
 SIGNOFF := signoff run signoff/acq.toml -D build=$(ACQ)
@@ -592,10 +713,13 @@ signoff: gds
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-clocks CLOCK_STAGE=$(FINAL) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
+	$(MAKE) check-clocks CLOCK_STAGE=$(FINAL) CLOCK_CORNER=tt_025C_1v80 \
+	    CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
 	$(MAKE) check-floorplan PLACED_STAGE=$(FINAL) || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=$(FINAL) || status=1; \
 	$(MAKE) reset-sim NETLIST=$(SCAN_SIM)/$(FINAL).v || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) power-table || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 

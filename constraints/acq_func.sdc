@@ -21,8 +21,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 
 # MODE
 
-# Functional mode: the clock muxes pass clk_core and ring_clk, and the clock
-# gates follow their functional enables.
+# Functional mode: the clock muxes pass clk_core and ring_clk, and every clock
+# gate follows its functional enable.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

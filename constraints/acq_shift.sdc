@@ -23,7 +23,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 # MODE
 
 # Shift mode: test_mode selects scan_clk at both clock muxes, and scan_en
-# selects the scan inputs and holds both clock gates open.
+# selects the scan inputs and holds every clock gate open.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -438,3 +438,71 @@ configuration named ``acq_eco`` has no locked limits to include did not hold:
        inventory marking the used cell.
      - run D6: ``make views`` with the model check and ``make reports`` on
        the change
+
+Review of the power revision (release 2.0)
+------------------------------------------
+
+The plan's section on the power revision was reviewed against the block as
+built (RTL, clock-tree stage, own checks, run records), the sign-off
+command's help and the SRAM and cell Liberty views, with no run. The review
+confirmed the SRAM view's equal energy on every clock edge in every state of
+``csb`` and ``web`` (13.81 pJ, 2.49 mW a pin at 90 MHz), the port duties
+behind the 11.4 mW estimate for the SRAM gates, and the 145.0 mW breakdown
+of run D6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A bank gate at its bank's centroid adds a stage above the leaf
+       buffers. sdlclkp_4 takes 0.30 ns at ss into 7 fF and 0.78 ns into
+       150 fF, so gated flops land 0.3 to 0.8 ns behind the free flops of
+       their region (D6: 2.684 to 3.132 ns). Skew would reach 0.75 to
+       1.2 ns, or insertion 3.4 to 3.9 ns if the free regions are slowed to
+       match, and a gate driving a flop leaf directly gives a 228 ps edge
+       at tt against the 150 ps limit.
+     - high
+     - A gate replaces a cell of the tree. Bank gates stand on the trunk
+       beside the search and decoder gates and drive their banks' own
+       region buffers (the window's gate gets a twin). An SRAM gate is its
+       pin's leaf. No gate drives a flop.
+     - the clock check on the CTS and final databases: equal depth of every
+       clk_core sink, insertion, skew among flops, SRAM pin window, clock
+       slew at tt, and the gate table with each gate's level and loads
+   * - PR-2
+     - The report queue loads on a pop, in the cycle in which
+       ``ctl_report_ready`` is high. An enable from registers alone would
+       shift the queue in every back-pressure cycle and lose records, and
+       putting ready into the enable moves the worst controller input onto
+       a gate whose clock leads its flops. ``fe_corr_*`` qualifies by size
+       but has +0.664 ns of output slack.
+     - high
+     - Port registers are never gated (the report queue and ``fe_corr_*``
+       among them), nor any bank that a port input loads in the same cycle.
+     - the locked bench's ``backpressure`` run on the RTL and both
+       netlists; the sign-off clocks check; the gate plan in the power
+       note, with the exempt banks
+   * - PR-3
+     - A power estimate in a flow session that reads the constraints
+       charges every clock pin at the clock's rate whatever activity is
+       annotated, so the CTS database would read about 145 mW with working
+       gates.
+     - high
+     - The estimate at the tree defines no clock, takes the ports' drivers
+       and loads, and annotates every pin, clock pins included, from a
+       zero-delay run of the workload on the CTS netlist (``make
+       power-cts``). The sign-off's ``power_mw`` is the figure that counts.
+     - the run record of the revision compares the CTS estimate with the
+       sign-off's ``power_mw``
+   * - PR-4
+     - Without a goal on ``power_mw`` in the limits, a revision at 135 mW
+       passes every check while missing its one new target.
+     - high
+     - The locked limits carry a goal of at most 132 mW on ``power_mw``.
+     - the sign-off goals check of the revision's defining run

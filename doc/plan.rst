@@ -357,7 +357,7 @@ Clocks
    * - ``clk_core``
      - south pin, chip PLL
      - 11.111 ns
-     - all core flops, the 14 used SRAM clock pins, two gated branches
+     - all core flops, the 14 used SRAM clock pins, through 26 clock gates
    * - ``ring_clk``
      - north pin, ring master
      - 40 ns
@@ -368,9 +368,9 @@ Clocks
      - both trees, in shift mode only
 
 ``acq_clock_mux`` at each functional root selects ``scan_clk`` when
-``test_mode`` is 1. The clock gates of the search and of the decoder take
-their enables from the controller and the search, and their test enable from
-``scan_en``. Both trees are balanced to the same insertion delay, with a
+``test_mode`` is 1. Every clock gate is an ``acq_clock_gate`` with its test
+enable on ``scan_en``, so shift mode opens them all (Clock gates, below).
+Both trees are balanced to the same insertion delay, with a
 target of 3.2 ns at the slow corner (limit 3.5 ns) and a skew target of 0.3 ns
 (limit 0.6 ns). No scheduled offset is planned. The SRAM clock pins are
 balanced into the window of the flops' arrivals, and a pin that closure
@@ -378,6 +378,78 @@ schedules earlier or later for a read or write path is listed in the offset
 table (constraints/clock_offsets.csv) with its reason and target, which it
 must meet within 0.15 ns. The clock check writes the table with the achieved
 arrivals, even when it is empty.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate of ``clk_core`` replaces a cell of the tree, so it never
+adds a stage. The search and decoder gates and the bank gates stand on the
+trunk in place of the centre buffer and drive their banks' own region
+buffers. Each SRAM port gate stands at its macro's clock pin as that pin's
+leaf. No gate drives a flop directly, and every flop and SRAM clock pin lies
+five cells below the clock pin (mux, pin buffer, trunk, region, leaf). A
+gate's enable comes from a register, or from a register through a few gates,
+one cycle ahead of the load, because the gate's clock leads its bank's flops
+by the region and leaf buffers. A gated bank loads at every edge that its
+gate passes, with no hold mux, so a wrong enable is seen at the ports. The
+reason and the expected saving of each gate are in the power note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enable
+   * - ``u_search_gate``
+     - frequency search
+     - search running (controller)
+   * - ``u_decode_gate``
+     - signalling decoder
+     - decode running (search)
+   * - ``u_window.u_window_gate``
+     - sample window, sample index and row
+     - sample accepted, or core in reset
+   * - ``u_pilot_delay.u_code_9_gate``
+     - ``code_9_q``
+     - slot stage 6
+   * - ``u_pilot_delay.u_code_12_gate``
+     - ``code_4_q``, ``code_12_q``
+     - slot stage 9
+   * - ``u_score_chain.u_stage_11_gate``
+     - ``stage_11_q``
+     - slot stage 8 of lane 3
+   * - ``u_score_chain.u_score_gate``
+     - score and its sample index
+     - slot stage 10 of lane 3, or core in reset
+   * - ``u_capture.u_pair_gate``
+     - ``even_sample_q``
+     - even sample accepted
+   * - ``u_capture.u_write_data_gate``
+     - ``port_write_data_q``
+     - odd sample accepted
+   * - ``u_ctrl.u_score_stage_gate``
+     - score, index, threshold and mark compares, eligibility
+     - score valid, or core in reset
+   * - ``u_ring_slave.u_core.u_config_gate``
+     - configuration copy ``config_cdc_q``
+     - new configuration toggle seen while the ring runs, or core in reset
+   * - ``u_ring_slave.u_core.u_snapshot_gate``
+     - status snapshot ``status_held_q``
+     - snapshot timer at zero
+   * - ``u_port0_gate`` of each SRAM (8)
+     - ``clk0``
+     - port 0 select for the coming edge
+   * - ``u_port1_gate`` of PDL0, PDL1 and SC0 to SC3 (6)
+     - ``clk1``
+     - port 1 select for the coming edge
+
+Gates that open in reset do so because the bench holds the reset low from
+time 0, and an asynchronous reset with no falling edge acts in simulation
+only on a clock edge. The ring domain has no gate: its tree comes from the
+tree builder, which puts a gate above a subtree of its own and adds two
+stages (trial Q2: gated ring flops 6 cells below the pin, free ones 4).
+Port registers are never gated, nor any bank that a port input loads in the
+same cycle.
 
 Crossings
 ~~~~~~~~~

@@ -73,22 +73,33 @@ proc bisect {points count} {
 # SRAM CLOCK PINS
 
 # The tree builder gives macros a tree of their own, which clocked the SRAMs
-# 4.5 ns after the nearest flops (runs, C1). The SRAM clock pins leave the
-# clock net here and join the register tree at its nearest leaf afterwards.
+# 4.5 ns after the nearest flops (runs, C1). Each used SRAM clock pin is
+# driven by its port's clock gate, so the gates leave the clock net here and
+# become the SRAM pins' leaves afterwards.
 set core_mux [find_cell u_core_clock_mux*u_cell]
 set ring_mux [find_cell u_ring_clock_mux*u_cell]
 set core_clock_net [[$core_mux findITerm X] getNet]
-set sram_clock_pins {}
+set gate_masters {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     foreach pin {clk0 clk1} {
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne $core_clock_net} continue
-        lappend sram_clock_pins $iterm
-        $iterm disconnect
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] eq [$core_clock_net getName]} {
+            error "cts: [$inst getName]/$pin is not driven by its port's clock gate"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set gate [$driver getInst]
+        if {[[$gate getMaster] getName] ni $gate_masters} continue
+        if {[[$gate findITerm CLK] getNet] ne $core_clock_net} {
+            error "cts: [$gate getName] is not clocked by clk_core"
+        }
+        lappend sram_gates [list [$inst findITerm $pin] $gate]
+        [$gate findITerm CLK] disconnect
     }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins set aside"
+puts "cts: [llength $sram_gates] SRAM port gates set aside"
 
 # CLOCK PINS AND MUXES
 
@@ -132,19 +143,28 @@ set net [split_net [$scan_port getNet] scan_clk_buffered [list [$scan_buffer fin
 # have the same number of stages. The tree builder's own H-tree put three
 # levels below each region (runs, C3).
 set core_sinks [sinks_of $core_clock_net]
-set search_gate [find_cell u_search_gate*u_cell]
-set decode_gate [find_cell u_decode_gate*u_cell]
-set gates [list $search_gate $decode_gate]
-set gate_pins [lmap gate $gates { $gate findITerm CLK }]
+set gates {}
 set flop_sinks {}
 foreach sink $core_sinks {
     set iterm [lindex $sink 2]
-    if {$iterm in $gate_pins} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $gate_masters} {
+        lappend gates $inst
+        continue
+    }
     if {[[$iterm getMTerm] getName] ne "CLK"} {
-        error "cts: clk_core reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        error "cts: clk_core reaches [$inst getName]/[[$iterm getMTerm] getName]"
     }
     lappend flop_sinks $sink
 }
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+set gate_pins [lmap gate $gates { $gate findITerm CLK }]
+foreach name {u_search_gate u_decode_gate} {
+    if {[lsearch -glob [lmap gate $gates { $gate getName }] ${name}*] < 0} {
+        error "cts: no $name on clk_core"
+    }
+}
+puts "cts: [llength $gates] register-bank gates on clk_core"
 
 set all_points $flop_sinks
 foreach gate $gates { lappend all_points {*}[sinks_of [[$gate findITerm GCLK] getNet]] }
@@ -164,15 +184,32 @@ foreach iterm $gate_pins {
 }
 set centre_buffer [new_cell core_clock_centre_buffer sky130_fd_sc_hd__clkbuf_16 $centre_x $centre_y]
 [$centre_buffer findITerm A] connect $trunk
-move_cell $search_gate [expr {$centre_x - 40 * $um}] $centre_y
-move_cell $decode_gate [expr {$centre_x + 40 * $um}] $centre_y
+
+# The gates stand in a row across the end of the trunk, 40 um apart and
+# alternating west and east of the centre buffer, with the search and decoder
+# gates nearest. Their region buffers hang in columns below them.
+set index 0
+foreach gate $gates {
+    set side [expr {$index % 2 == 0 ? -1 : 1}]
+    set step [expr {40 + 40 * ($index / 2)}]
+    if {[string match u_search_gate* [$gate getName]]} {
+        set offset -40
+    } elseif {[string match u_decode_gate* [$gate getName]]} {
+        set offset 40
+    } else {
+        set offset [expr {$side * ($step + 80)}]
+        incr index
+    }
+    move_cell $gate [expr {$centre_x + $offset * $um}] $centre_y
+}
 set fanout [odb::dbNet_create $block core_clock_fanout]
 $fanout setSigType CLOCK
 [$centre_buffer findITerm X] connect $fanout
 
 # LEAVES AND REGIONS
 
-# Each branch's flops are cut into leaf groups of about 24 by bisection.
+# Each branch's flops are cut into leaf groups of at most 24 by bisection.
+# A gated bank of 32 flops in one group gave a 193 ps edge at tt (trial Q1).
 # Flops in a channel between SRAMs lie in long rows, where such a group
 # stretched up to 960 um and its clock edge took 346 ps at tt against a
 # limit of 150 (runs, G3). A group is therefore cut again until its width
@@ -198,7 +235,7 @@ proc compact {groups reach} {
 proc make_leaves {sinks stem size reach} {
     set block [ord::get_db_block]
     set leaves {}
-    set groups [bisect $sinks [expr {max(1, round([llength $sinks] / double($size)))}]]
+    set groups [bisect $sinks [expr {max(1, int(ceil([llength $sinks] / double($size))))}]]
     foreach group [compact $groups $reach] {
         set xs [lmap point $group { lindex $point 0 }]
         set ys [lmap point $group { lindex $point 1 }]
@@ -251,17 +288,33 @@ proc drive_regions {driver_net stem leaves per_region x y} {
 }
 
 # The search gate would be slow with sixteen loads, so its branch has half
-# as many regions, each twice the size, on buf_16 drivers.
+# as many regions, each twice the size, on buf_16 drivers. Every other gate
+# has regions of the free branch's size.
 set leaf_size 24
 set leaf_reach [expr {300 * $um}]
 set leaf_count 0
 set branches [list [list $centre_buffer $fanout $flop_sinks core_clock 11]]
-foreach gate $gates stem {search_clock decode_clock} per_region {22 11} {
+foreach gate $gates {
+    set name [$gate getName]
+    if {[string match u_search_gate* $name]} {
+        set stem search_clock
+        set per_region 22
+    } elseif {[string match u_decode_gate* $name]} {
+        set stem decode_clock
+        set per_region 11
+    } else {
+        regsub {^u_} [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_cell$} $name {}] _] {} stem
+        set stem ${stem}_clock
+        set per_region 11
+    }
     set gated_net [[$gate findITerm GCLK] getNet]
     lappend branches [list $gate $gated_net [sinks_of $gated_net] $stem $per_region]
 }
 foreach branch $branches {
     lassign $branch driver driver_net sinks stem per_region
+    if {[llength $sinks] == 0} {
+        error "cts: [$driver getName] clocks nothing"
+    }
     set leaves [make_leaves $sinks $stem $leaf_size $leaf_reach]
     incr leaf_count [llength $leaves]
     lassign [centre $driver] x y
@@ -272,10 +325,10 @@ puts "cts: [llength $flop_sinks] free flops, $leaf_count leaf buffers, [llength 
 # TWIN DRIVERS
 
 # With 21 and 8 region buffers on them, the centre buffer and the search
-# gate set the pace (runs, C4). Each gets a twin beside it on the trunk that
-# takes every second of its regions. The search gate's twin takes the same
-# enable and test enable, so both halves of the search branch are gated
-# alike.
+# gate set the pace (runs, C4). Each driver with three or more region
+# buffers gets a twin beside it on the trunk that takes every second of its
+# regions. A gate's twin takes the same enable and test enable, so both
+# halves of its branch are gated alike.
 proc twin {driver output name x y} {
     global trunk region_buffers
     set block [ord::get_db_block]
@@ -299,9 +352,29 @@ proc twin {driver output name x y} {
     }
     return $copy
 }
+proc region_count {driver output} {
+    global region_buffers
+    set driven [[$driver findITerm $output] getNet]
+    set count 0
+    foreach buffer $region_buffers {
+        if {[[$buffer findITerm A] getNet] eq $driven} { incr count }
+    }
+    return $count
+}
 set centre_twin [twin $centre_buffer X core_clock_centre_twin [expr {$centre_x + 60 * $um}] $centre_y]
-set search_twin [twin $search_gate GCLK u_search_gate.u_cell_twin [expr {$centre_x - 60 * $um}] $centre_y]
-lappend gates $search_twin
+set twins {}
+foreach gate $gates {
+    if {[region_count $gate GCLK] < 3} continue
+    lassign [centre $gate] gate_x gate_y
+    if {[string match u_search_gate* [$gate getName]]} {
+        set twin_x [expr {$centre_x - 60 * $um}]
+    } else {
+        set twin_x [expr {$gate_x + ($gate_x < $centre_x ? -20 : 20) * $um}]
+    }
+    lappend twins [twin $gate GCLK [$gate getName]_twin $twin_x $gate_y]
+}
+lappend gates {*}$twins
+puts "cts: [llength $twins] gates twinned: [join [lmap twin $twins { $twin getName }] {, }]"
 global_connect
 
 # The trunk is legalised and then locked, because the tree builder moves the
@@ -319,9 +392,16 @@ foreach inst $trunk_cells { $inst setPlacementStatus LOCKED }
 # are estimated with the mean of the two layers' values from the platform.
 set_wire_rc -clock -resistance 1.567e-04 -capacitance 1.815e-04
 
-# The ring tree comes from the tree builder.
+# The ring tree comes from the tree builder. A net behind a gate gets a
+# tree only if it is listed.
 set ring_net [[$ring_mux findITerm X] getNet]
-clock_tree_synthesis -clk_nets [list [$ring_net getName]] \
+set ring_nets [list [$ring_net getName]]
+foreach iterm [$ring_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $gate_masters} {
+        lappend ring_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $ring_nets \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -apply_ndr none
@@ -330,8 +410,8 @@ set_propagated_clock [all_clocks]
 # SRAM CLOCK LEAVES
 
 # The SRAM clock pins of each quarter of the die get a region net of their
-# own from the centre, and each pin a leaf buffer beside it, so that they pass
-# as many stages as the flops. A macro's clk0 and clk1 lie on opposite edges,
+# own from the centre, and each pin's clock gate stands beside the pin as its
+# leaf, so that the pins pass as many stages as the flops. A macro's clk0 and clk1 lie on opposite edges,
 # and a net that served both edges of a column ran round the macros (run B5:
 # 2,057 um, 0.29 ns of wire to the outer pins, 3.374 ns at the pin against a
 # latest flop at 3.298 ns), so the pins on the die's side of a column get a
@@ -345,14 +425,15 @@ foreach column {west east} {
     foreach half {lower upper} {
         foreach edge {inner outer} {
             set pins {}
-            foreach iterm $sram_clock_pins {
+            foreach pair $sram_gates {
+                set iterm [lindex $pair 0]
                 lassign [$iterm getAvgXY] found pin_x pin_y
                 set macro_box [[$iterm getInst] getBBox]
                 set macro_x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
                 set outer [expr {$column eq "west" ? $pin_x < $macro_x : $pin_x > $macro_x}]
                 if {($pin_x < $die_middle_x) == ($column eq "west") && ($pin_y < $die_middle_y) == ($half eq "lower")
                     && $outer == ($edge eq "outer")} {
-                    lappend pins $iterm
+                    lappend pins $pair
                 }
             }
             if {[llength $pins] == 0} continue
@@ -367,16 +448,13 @@ foreach column {west east} {
             lappend region_nets [$region getName]
             lappend region_buffers $buffer
             lappend sram_regions $buffer
-            foreach iterm $pins {
+            foreach pair $pins {
+                lassign $pair iterm gate
                 lassign [$iterm getAvgXY] found pin_x pin_y
-                regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" _ stem
-                set leaf_buffer [new_cell ${stem}_leaf_buffer sky130_fd_sc_hd__clkbuf_8 $pin_x $pin_y]
-                lappend sram_leaves $leaf_buffer
-                [$leaf_buffer findITerm A] connect $region
-                set leaf [odb::dbNet_create $block ${stem}_leaf]
-                $leaf setSigType CLOCK
-                [$leaf_buffer findITerm X] connect $leaf
-                $iterm connect $leaf
+                move_cell $gate $pin_x $pin_y
+                lappend sram_leaves $gate
+                [$gate findITerm CLK] connect $region
+                [[$gate findITerm GCLK] getNet] setSigType CLOCK
             }
             puts "cts: [llength $pins] SRAM clock pins on sram_clock_region_$side"
         }
@@ -407,14 +485,19 @@ proc region_latest {buffer} {
     set latest 0.0
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
-        set arrival [get_property [get_pins [[$iterm getInst] getName]/X] arrival_max_rise]
+        set output [expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "X"}]
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/$output] arrival_max_rise]
         set latest [expr {max($latest, $arrival)}]
     }
     return $latest
 }
+# A small gated bank near the centre has one region and a short wire, and
+# arrived 0.72 ns ahead of the target at clkbuf_4 (trial Q1), so the steps
+# go on into clkbuf_2 and the kit's clock delay buffers.
 set sizes {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 # An SRAM region's wire runs to a die edge, where the first step, to buf_8,
 # moved its pins by 0.23 ns or more and overshot the band (runs, M1), so
@@ -478,23 +561,17 @@ for {set round 1} {$round <= 8} {incr round} {
 
 # A region's steps move its pins by 0.1 to 0.25 ns on the long wire, so some
 # regions stop short of the band (runs, M2: four pins 0.05 ns below it).
-# Each SRAM leaf buffer, which drives one clock pin of 7 fF, then steps on
-# its own under the same rules, judged at its pin. A smaller clkbuf at the
-# leaf made the pin earlier, not later (runs, M3: clkbuf_1 0.03 ns ahead of
-# clkbuf_8), since its input loads the region wire less; the steps are
-# therefore clkbuf_4 and then the kit's clock delay buffers, which added
-# 0.03, 0.12, 0.15 and 0.28 ns over clkbuf_8 at these pins in that trial.
-set leaf_sizes {
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2
-    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2
-}
-proc sram_pin_arrival {buffer} {
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+# Each SRAM port gate, which drives one clock pin of 7 fF, then steps on its
+# own under the same rules, judged at its pin. sdlclkp_1 gave the pin a
+# 160 ps edge at tt (trial Q3), so the steps end at sdlclkp_2.
+set leaf_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
+proc sram_pin_arrival {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
             return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
         }
     }
-    error "cts: [$buffer getName] drives no SRAM clock pin"
+    error "cts: [$gate getName] drives no SRAM clock pin"
 }
 set low [expr {$target - [lindex $sram_band 0]}]
 set high [expr {$target - [lindex $sram_band 1]}]

@@ -107,6 +107,7 @@ module acq #(
   ) u_window (
     .clk             (core_clock),
     .rst_n           (rst_core_sync_n),
+    .test_enable     (scan_en),
     .fe_sample_i     (fe_sample_i),
     .fe_sample_q     (fe_sample_q),
     .fe_sample_valid (fe_sample_valid),
@@ -133,6 +134,7 @@ module acq #(
   ) u_pilot_delay (
     .clk                 (core_clock),
     .rst_n               (rst_core_sync_n),
+    .test_enable         (scan_en),
     .sample_accept       (sample_accept),
     .sample_row          (sample_row),
     .correlation         (correlation),
@@ -150,6 +152,7 @@ module acq #(
   acq_score_chain u_score_chain (
     .clk           (core_clock),
     .rst_n         (rst_core_sync_n),
+    .test_enable   (scan_en),
     .sample_accept (sample_accept),
     .sample_row    (sample_row),
     .product       (product),
@@ -195,6 +198,7 @@ module acq #(
   acq_capture u_capture (
     .clk                  (core_clock),
     .rst_n                (rst_core_sync_n),
+    .test_enable          (scan_en),
     .sample_accept        (sample_accept),
     .sample_data          (sample_data),
     .sample_index         (sample_index),
@@ -275,6 +279,7 @@ module acq #(
   acq_ctrl u_ctrl (
     .clk                  (core_clock),
     .rst_n                (rst_core_sync_n),
+    .test_enable          (scan_en),
     .ctl_arm              (ctl_arm),
     .ctl_switch_window    (ctl_switch_window),
     .ctl_report_ready     (ctl_report_ready),
@@ -321,6 +326,7 @@ module acq #(
     .rst_core_n         (rst_core_sync_n),
     .ring_clk           (ring_clock),
     .rst_ring_n         (rst_ring_sync_n),
+    .test_enable        (scan_en),
     .ring_in_data       (ring_in_data),
     .ring_in_frame      (ring_in_frame),
     .ring_out_data      (ring_out_data),

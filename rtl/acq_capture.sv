@@ -2,6 +2,7 @@
 module acq_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        sample_accept,
   input  logic [15:0] sample_data,
   input  logic [11:0] sample_index,
@@ -21,12 +22,24 @@ module acq_capture (
   logic [31:0] port_write_data_q;
   logic [31:0] port_read_data [2];
   logic [31:0] read_data_q [2];
+  logic        even_accept;
+  logic        odd_accept;
+  logic        pair_clock;
+  logic        write_data_clock;
+
+  assign even_accept = sample_accept && !sample_index[0];
+  assign odd_accept = sample_accept && sample_index[0];
 
   // SAMPLE PAIRING
-  always_ff @(posedge clk) begin
-    if (sample_accept && !sample_index[0]) begin
-      even_sample_q <= sample_data;
-    end
+  acq_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (even_accept),
+    .test_enable (test_enable),
+    .gated_clock (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    even_sample_q <= sample_data;
   end
 
   // PORT 0 ARBITRATION
@@ -55,14 +68,23 @@ module acq_capture (
     for (int macro = 0; macro < 2; macro++) begin
       port_address_q[macro] <= write_request[macro] ? sample_index[10:2] : capture_read_word[9:1];
     end
-    if (sample_accept && sample_index[0]) begin
-      port_write_data_q <= {sample_data, even_sample_q};
-    end
+  end
+
+  acq_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (odd_accept),
+    .test_enable (test_enable),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    port_write_data_q <= {sample_data, even_sample_q};
   end
 
   // MACROS
   acq_sram #(.PORT1_USED(1'b0)) u_ram_0 (
     .clk              (clk),
+    .test_enable      (test_enable),
     .port0_enable     (port_enable_q[0]),
     .port0_write      (port_write_q[0]),
     .port0_address    (port_address_q[0]),
@@ -75,6 +97,7 @@ module acq_capture (
 
   acq_sram #(.PORT1_USED(1'b0)) u_ram_1 (
     .clk              (clk),
+    .test_enable      (test_enable),
     .port0_enable     (port_enable_q[1]),
     .port0_write      (port_write_q[1]),
     .port0_address    (port_address_q[1]),

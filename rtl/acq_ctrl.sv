@@ -2,6 +2,7 @@
 module acq_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        ctl_arm,
   input  logic        ctl_switch_window,
@@ -88,28 +89,46 @@ module acq_ctrl (
   logic        eligible_q;
   logic [10:0] scored_count_q;           // scores since the core reset, up to 1,850
   logic [16:0] mark_score_q;
+  logic        score_stage_load;
+  logic        score_stage_clock;
+
+  // The gate also opens in reset, so that the asynchronous reset acts in a simulation that starts in reset.
+  assign score_stage_load = score_valid || !rst_n;
+
+  acq_clock_gate u_score_stage_gate (
+    .clk         (clk),
+    .enable      (score_stage_load),
+    .test_enable (test_enable),
+    .gated_clock (score_stage_clock)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_valid_q <= 1'b0;
+      scored_count_q <= '0;
+    end else begin
+      score_valid_q <= score_valid;
+      if (score_valid) begin
+        if (scored_count_q != PRIMING_SAMPLES) begin
+          scored_count_q <= scored_count_q + 11'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge score_stage_clock or negedge rst_n) begin
+    if (!rst_n) begin
       score_q <= '0;
       score_index_q <= '0;
       above_threshold_q <= 1'b0;
       above_mark_q <= 1'b0;
       eligible_q <= 1'b0;
-      scored_count_q <= '0;
     end else begin
-      score_valid_q <= score_valid;
-      if (score_valid) begin
-        score_q <= score;
-        score_index_q <= score_index;
-        above_threshold_q <= score > alarm_threshold;
-        above_mark_q <= score > mark_score_q;
-        eligible_q <= scored_count_q >= PRIMING_SAMPLES - 11'd1;
-        if (scored_count_q != PRIMING_SAMPLES) begin
-          scored_count_q <= scored_count_q + 11'd1;
-        end
-      end
+      score_q <= score;
+      score_index_q <= score_index;
+      above_threshold_q <= score > alarm_threshold;
+      above_mark_q <= score > mark_score_q;
+      eligible_q <= scored_count_q >= PRIMING_SAMPLES - 11'd1;
     end
   end
 

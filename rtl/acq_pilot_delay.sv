@@ -4,6 +4,7 @@ module acq_pilot_delay #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     sample_accept,
   input  logic [6:0]               sample_row,
   input  logic [ENGINES-1:0][15:0] correlation,          // engine outputs, cycle 6 + phase
@@ -57,6 +58,31 @@ module acq_pilot_delay #(
   logic        last_low_write;
   logic [31:0] code_0_and_4;
 
+  // CODE HOLD CLOCK GATES
+  // Code 4 shares the gate of code 12, since both are held from cycle 9.
+  logic code_9_clock;
+  logic code_12_clock;
+
+  acq_clock_gate u_code_9_gate (
+    .clk         (clk),
+    .enable      (stage_q[6]),
+    .test_enable (test_enable),
+    .gated_clock (code_9_clock)
+  );
+
+  acq_clock_gate u_code_12_gate (
+    .clk         (clk),
+    .enable      (stage_q[9]),
+    .test_enable (test_enable),
+    .gated_clock (code_12_clock)
+  );
+
+  always_ff @(posedge code_9_clock)
+    code_9_q <= correlation[2];
+
+  always_ff @(posedge code_12_clock)
+    code_12_q <= correlation[2];
+
   // Code 0 comes from engine 4 together with code 4, or from engine 0 in the
   // phase after code 4.
   if (ENGINES == 5) begin : g_code_0_engine_4
@@ -65,9 +91,8 @@ module acq_pilot_delay #(
   end else begin : g_code_0_engine_0
     logic [15:0] code_4_q;
 
-    always_ff @(posedge clk)
-      if (stage_q[9])
-        code_4_q <= correlation[0];
+    always_ff @(posedge code_12_clock)
+      code_4_q <= correlation[0];
 
     assign last_low_write = stage_q[10];
     assign code_0_and_4 = {code_4_q, correlation[0]};
@@ -83,11 +108,6 @@ module acq_pilot_delay #(
     end
 
   always_ff @(posedge clk) begin
-    if (stage_q[6])
-      code_9_q <= correlation[2];
-    if (stage_q[9])
-      code_12_q <= correlation[2];
-
     if (stage_q[6])
       write_low_address_q <= {read_address_q[8:2], 2'd1};
     else if (write_low_enable_q)
@@ -117,6 +137,7 @@ module acq_pilot_delay #(
 
   acq_sram u_ram_0 (
     .clk              (clk),
+    .test_enable      (test_enable),
     .port0_enable     (write_low_enable_q),
     .port0_write      (1'b1),
     .port0_address    (write_low_address_q),
@@ -129,6 +150,7 @@ module acq_pilot_delay #(
 
   acq_sram u_ram_1 (
     .clk              (clk),
+    .test_enable      (test_enable),
     .port0_enable     (write_high_enable_q),
     .port0_write      (1'b1),
     .port0_address    (write_high_address_q),

@@ -2,6 +2,7 @@
 module acq_ring_core (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         ring_rst_n,         // ring domain's internal reset
   input  logic         config_toggle,
@@ -63,18 +64,36 @@ module acq_ring_core (
   logic        config_last_q;
   logic [72:0] config_cdc_q;
   logic        reload_pending_q;
+  logic        config_load;
+  logic        config_clock;
+
+  // The gate also opens in reset, so that the asynchronous reset acts in a simulation that starts in reset.
+  assign config_load = (ring_running && config_toggle_seen != config_last_q) || !rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_last_q <= 1'b0;
-      config_cdc_q <= CONFIG_RESET;
       reload_pending_q <= 1'b1;
     end else if (!ring_running) begin
       config_last_q <= config_toggle_seen;
     end else if (config_toggle_seen != config_last_q) begin
       config_last_q <= config_toggle_seen;
-      config_cdc_q <= config_held;
       reload_pending_q <= 1'b0;
+    end
+  end
+
+  acq_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (test_enable),
+    .gated_clock (config_clock)
+  );
+
+  always_ff @(posedge config_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      config_cdc_q <= CONFIG_RESET;
+    end else begin
+      config_cdc_q <= config_held;
     end
   end
 
@@ -88,6 +107,8 @@ module acq_ring_core (
   logic         status_toggle_q;
   logic [191:0] status_held_q;
   logic [6:0]   status_bits;
+  logic         snapshot_capture;
+  logic         snapshot_clock;
 
   assign status_bits = {status_queue_count, reload_pending_q, status_primed, status_busy, status_armed};
 
@@ -105,11 +126,18 @@ module acq_ring_core (
 
   // The held bus has no reset and the timer rests at 1 in reset, so a core reset leaves the bus as it is
   // under a capture in progress.
-  always_ff @(posedge clk) begin
-    if (snapshot_timer_q == 5'd0) begin
-      status_held_q <= {refused_arms, ignored_alarms, locks, fails, slot_errors, status_bits, last_outcome,
-                        config_cdc_q};
-    end
+  assign snapshot_capture = snapshot_timer_q == 5'd0;
+
+  acq_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_capture),
+    .test_enable (test_enable),
+    .gated_clock (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    status_held_q <= {refused_arms, ignored_alarms, locks, fails, slot_errors, status_bits, last_outcome,
+                      config_cdc_q};
   end
 
   assign status_toggle = status_toggle_q;

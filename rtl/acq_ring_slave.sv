@@ -4,6 +4,7 @@ module acq_ring_slave (
   input  logic        rst_core_n,
   input  logic        ring_clk,
   input  logic        rst_ring_n,
+  input  logic        test_enable,
 
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
@@ -34,6 +35,7 @@ module acq_ring_slave (
   acq_ring_core u_core (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
+    .test_enable        (test_enable),
     .ring_rst_n         (rst_ring_n),
     .config_toggle      (config_toggle),
     .config_held        (config_held),

@@ -2,6 +2,7 @@
 module acq_score_chain (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             sample_accept,
   input  logic [6:0]       sample_row,
   input  logic [3:0][23:0] product,        // lane outputs, cycle 8 + step
@@ -90,6 +91,7 @@ module acq_score_chain (
 
     acq_sram u_ram (
       .clk              (clk),
+      .test_enable      (test_enable),
       .port0_enable     (write_enable_q),
       .port0_write      (1'b1),
       .port0_address    (write_address_q),
@@ -105,11 +107,18 @@ module acq_score_chain (
   end
 
   // S_11 HOLD
+  logic        stage_11_clock;
   logic [31:0] stage_11_q;
 
-  always_ff @(posedge clk)
-    if (stage_q[3][8])
-      stage_11_q <= read_q[2];
+  acq_clock_gate u_stage_11_gate (
+    .clk         (clk),
+    .enable      (stage_q[3][8]),
+    .test_enable (test_enable),
+    .gated_clock (stage_11_clock)
+  );
+
+  always_ff @(posedge stage_11_clock)
+    stage_11_q <= read_q[2];
 
   // LANE SUMS
   // S_0 is p_0 alone. The sums are the write data of the macros, and lane 3
@@ -162,18 +171,34 @@ module acq_score_chain (
   assign magnitude = 17'((20'(larger_q) * 20'd15) >> 4) + 17'((20'(smaller_q) * 20'd15) >> 5);
 
   // SCORE OUTPUT
-  // The index counts scores, which come one per accepted sample and in order.
+  // The gate also opens in reset, so that the asynchronous reset acts in a
+  // simulation that starts in reset.
+  logic score_load;
+  logic score_clock;
+
+  assign score_load = stage_q[3][10] || !rst_n;
+
+  acq_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (score_load),
+    .test_enable (test_enable),
+    .gated_clock (score_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       score_valid <= 1'b0;
+    else
+      score_valid <= stage_q[3][10];
+
+  // The index counts scores, which come one per accepted sample and in order.
+  always_ff @(posedge score_clock or negedge rst_n)
+    if (!rst_n) begin
       score <= '0;
       score_index <= 12'hfff;
     end else begin
-      score_valid <= stage_q[3][10];
-      if (stage_q[3][10]) begin
-        score <= magnitude;
-        score_index <= score_index + 12'd1;
-      end
+      score <= magnitude;
+      score_index <= score_index + 12'd1;
     end
 
 endmodule

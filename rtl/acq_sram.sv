@@ -3,6 +3,7 @@ module acq_sram #(
   parameter bit PORT1_USED = 1'b1
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        port0_enable,
   input  logic        port0_write,
   input  logic [8:0]  port0_address,
@@ -13,6 +14,18 @@ module acq_sram #(
   output logic [31:0] port1_read_data      // after the falling edge
 );
 
+  // PORT CLOCK GATES
+  // The macro draws its clock energy whether selected or not, so each port's clock
+  // runs only at the edges where its select is low.
+  logic port0_clock;
+
+  acq_clock_gate u_port0_gate (
+    .clk         (clk),
+    .enable      (port0_enable),
+    .test_enable (test_enable),
+    .gated_clock (port0_clock)
+  );
+
   // PORT 1 TIES
   // An unused port 1 gets no clock and stays deselected.
   logic       port1_clock;
@@ -20,7 +33,13 @@ module acq_sram #(
   logic [8:0] port1_pin_address;
 
   if (PORT1_USED) begin : g_port1
-    assign port1_clock = clk;
+    acq_clock_gate u_port1_gate (
+      .clk         (clk),
+      .enable      (port1_enable),
+      .test_enable (test_enable),
+      .gated_clock (port1_clock)
+    );
+
     assign port1_select_n = !port1_enable;
     assign port1_pin_address = port1_address;
   end else begin : g_port1_tied
@@ -31,7 +50,7 @@ module acq_sram #(
 
   // MACRO
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clock),
     .csb0   (!port0_enable),
     .web0   (!port0_write),
     .wmask0 (4'b1111),

@@ -4,6 +4,7 @@ module acq_window #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic [7:0]        fe_sample_i,
   input  logic [7:0]        fe_sample_q,
   input  logic              fe_sample_valid,
@@ -46,28 +47,46 @@ module acq_window #(
     else if (guard_q != 3'd0)
       guard_q <= guard_q - 3'd1;
 
-  // SAMPLE COUNTERS
-  // The row counts modulo 112 on its own, since 4096 is not a multiple of 112
-  // and the wrapped index would break the delay lines.
+  // WINDOW CLOCK GATE
+  // The gate also opens in reset. A reset that is low from the start has no
+  // falling edge, so in simulation the counters would clear only on a clock edge.
+  logic window_load;
+  logic window_clock;
+
+  assign window_load = accept || !rst_n;
+
+  acq_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (test_enable),
+    .gated_clock (window_clock)
+  );
+
+  // SLOT OUTPUTS
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sample_accept <= 1'b0;
       slot_error <= 1'b0;
-      sample_index <= 12'hfff;
-      sample_row <= 7'd111;
     end else begin
       sample_accept <= accept;
       slot_error <= port_valid_q && !accept;
-      if (accept) begin
-        sample_index <= sample_index + 12'd1;
-        sample_row <= (sample_row == 7'd111) ? 7'd0 : sample_row + 7'd1;
-      end
+    end
+
+  // SAMPLE COUNTERS
+  // The row counts modulo 112 on its own, since 4096 is not a multiple of 112
+  // and the wrapped index would break the delay lines.
+  always_ff @(posedge window_clock or negedge rst_n)
+    if (!rst_n) begin
+      sample_index <= 12'hfff;
+      sample_row <= 7'd111;
+    end else begin
+      sample_index <= sample_index + 12'd1;
+      sample_row <= (sample_row == 7'd111) ? 7'd0 : sample_row + 7'd1;
     end
 
   // WINDOW
-  always_ff @(posedge clk)
-    if (accept)
-      window <= {window[54:0], port_data_q};
+  always_ff @(posedge window_clock)
+    window <= {window[54:0], port_data_q};
 
   assign sample_data = window[0];
 

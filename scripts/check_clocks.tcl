@@ -182,6 +182,114 @@ if {$outside == 0} {
     puts [format "ok: every unscheduled SRAM clock pin within the flops' %.3f to %.3f ns" $flop_min $flop_max]
 }
 
+# STAGES AND GATES
+
+# A clock gate replaces a cell of the tree and never adds a stage, so every
+# clk_core flop and SRAM clock pin lies the same number of cells below the
+# clock mux. No gate drives a flop directly. The table lists every gate with
+# its stage (the clock mux is stage 1), cell and loads.
+set block [ord::get_db_block]
+set core_mux NULL
+foreach inst [$block getInsts] {
+    if {[string match u_core_clock_mux*u_cell [$inst getName]]} { set core_mux $inst }
+}
+if {$core_mux eq "NULL"} {
+    puts "FAIL: no clk_core clock mux in $::env(CLOCK_DB)"
+    exit 1
+}
+set depths {}
+set gate_rows {}
+set nets [list [list [[$core_mux findITerm X] getNet] 1]]
+while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net level
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match *__diode_* $master]} continue
+        if {[$inst isBlock]} {
+            dict lappend depths $level "[$inst getName]/$pin"
+        } elseif {[string match *sdlclkp* $master] && $pin eq "CLK"} {
+            set gated [[$inst findITerm GCLK] getNet]
+            set loads {}
+            set flops 0
+            foreach load [$gated getITerms] {
+                if {![$load isInputSignal] || [string match *__diode_* [[[$load getInst] getMaster] getName]]} continue
+                set load_inst [$load getInst]
+                if {[$load_inst isBlock]} {
+                    lappend loads "[$load_inst getName]/[[$load getMTerm] getName]"
+                } elseif {[[$load getMTerm] getName] eq "CLK" && ![string match *sdlclkp* [[$load_inst getMaster] getName]]} {
+                    incr flops
+                } else {
+                    lappend loads [[$load_inst getMaster] getName]
+                }
+            }
+            if {$flops > 0} {
+                fail "clock gate [$inst getName] drives $flops flops directly"
+            }
+            set counts {}
+            foreach load $loads { dict incr counts [regsub {^sky130_fd_sc_hd__} $load {}] }
+            set arrival [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise]
+            set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+            lappend gate_rows [list [$inst getName] [regsub {^sky130_fd_sc_hd__} $master {}] [expr {$level + 1}] \
+                [join [lmap {name count} $counts { format "%d %s" $count $name }] "; "] $arrival $slew]
+            lappend nets [list $gated [expr {$level + 1}]]
+        } elseif {[regexp {__(clk)?(buf|inv|dlybuf4s[0-9]+)_} $master] && $pin eq "A"} {
+            lappend nets [list [[$inst findITerm X] getNet] [expr {$level + 1}]]
+        } elseif {$pin eq "CLK"} {
+            dict lappend depths $level [$inst getName]
+        } else {
+            fail "clk_core reaches $master [$inst getName]/$pin"
+        }
+    }
+}
+dict for {level sinks} $depths {
+    puts [format "clk_core sinks %d cells below the clock pin: %d" $level [llength $sinks]]
+}
+if {[dict size $depths] != 1} {
+    set levels [lsort -integer [dict keys $depths]]
+    fail "clk_core sinks lie at [llength $levels] different depths ([join $levels {, }] cells), for example [lindex [dict get $depths [lindex $levels end]] 0] at [lindex $levels end]"
+} else {
+    puts "ok: every clk_core flop and SRAM clock pin [dict keys $depths] cells below the clock pin"
+}
+set gate_file [expr {[info exists ::env(CLOCK_GATE_TABLE)] ? $::env(CLOCK_GATE_TABLE) : "$db_dir/clock_gates.csv"}]
+file mkdir [file dirname $gate_file]
+set channel [open $gate_file w]
+puts $channel "gate,cell,stage,loads,arrival_ns,slew_ns"
+foreach row [lsort -index 0 $gate_rows] {
+    lassign $row name cell level loads arrival slew
+    puts $channel [format "%s,%s,%d,%s,%.3f,%.3f" $name $cell $level $loads $arrival $slew]
+}
+close $channel
+puts "clock gates: [llength $gate_rows] on clk_core, table $gate_file"
+
+# CLOCK SLEW
+
+# The limit holds at the register clock pins at tt. Another corner's
+# worst slew is reported only.
+set slew_limit 0.150
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [concat [all_registers -clock [get_clocks clk_core] -clock_pins] [get_pins -hier {*u_macro/clk0 *u_macro/clk1}]] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || abs($slew) > 1e6} continue
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+if {$worst_pin eq ""} {
+    fail "no clock slew found at the clk_core sinks"
+} elseif {$corner ne "tt_025C_1v80"} {
+    puts [format "clock slew %.3f ns at %s at %s, judged at tt only" $worst_slew $worst_pin $corner]
+} elseif {$worst_slew > $slew_limit} {
+    fail [format "clock slew %.3f ns at %s, over %.3f" $worst_slew $worst_pin $slew_limit]
+} else {
+    puts [format "ok: clock slew %.3f ns at most, at %s" $worst_slew $worst_pin]
+}
+
 # HOLD BUFFERS
 
 set hold_area 0.0

@@ -6,10 +6,22 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+
+# KLayout ends with status 0 when SystemExit carries a message, so a failure
+# prints its own line and exits with a number.
+def fail(message):
+    print(f"layout_picture: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
 def_path = globals().get("def")
 png_path = globals().get("png")
 if not def_path or not png_path:
-    sys.exit("layout_picture: give -rd def=FILE -rd png=FILE")
+    fail("give -rd def=FILE -rd png=FILE")
+if not os.environ.get("FLOW_HOME"):
+    fail("set FLOW_HOME")
+if not os.path.isfile(def_path):
+    fail(f"{def_path} is missing")
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
 lefs = [
@@ -19,7 +31,7 @@ lefs = [
 ]
 for path in lefs:
     if not os.path.exists(path):
-        sys.exit(f"layout_picture: missing {path}")
+        fail(f"missing {path}")
 
 # READ
 options = db.LoadLayoutOptions()
@@ -28,8 +40,13 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.instance_property_name = "name"
 source = db.Layout()
-source.read(def_path, options)
+try:
+    source.read(def_path, options)
+except RuntimeError as error:
+    fail(f"{def_path} is not readable: {error}")
 top = source.top_cell()
+if top is None:
+    fail(f"{def_path} holds no design")
 
 # CELL SIZES
 # The LEF reader gives cells without geometry here, so the outline of each
@@ -83,7 +100,7 @@ for group_box in spare_groups.values():
     centre = group_box.center()
     canvas.shapes(spare_layer).insert(db.Box(centre.x - marker, centre.y - marker, centre.x + marker, centre.y + marker))
 if counts["macros"] == 0 or counts["cells"] == 0:
-    sys.exit(f"layout_picture: {def_path} holds {counts}")
+    fail(f"{def_path} holds {counts['macros']} macros and {counts['cells']} cells")
 
 # RENDER
 view = lay.LayoutView()
@@ -102,5 +119,8 @@ while not iterator.at_end():
     node.dither_pattern = pattern
     iterator.next()
 view.zoom_fit()
-view.save_image(png_path, 800, 640)
+try:
+    view.save_image(png_path, 800, 640)
+except RuntimeError as error:
+    fail(f"{png_path} not written: {error}")
 print(f"layout_picture: {png_path}: {counts['macros']} macros, {counts['cells']} cells, {len(spare_groups)} spare groups")
