@@ -368,3 +368,30 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass (both)
      - 728,771 (cells, no fill)
      - d6_clean_run.rst
+   * - Q1
+     - clock tree with the gates: skew 0.719 ns over the limit, a 193 ps clock edge at tt
+     - +0.01 (after repair, estimate)
+     - 
+     - +0.05
+     - 
+     - 
+     - 683,708 (cells, no fill)
+     - q_clock_gate_trials.rst
+   * - Q2
+     - clock tree: skew 0.457 ns, insertion 3.261 ns; ring gates add two stages and leave the RTL
+     - 0.00 (after repair, estimate)
+     - 
+     - +0.05
+     - 
+     - 
+     - 683,676 (cells, no fill)
+     - q_clock_gate_trials.rst
+   * - Q3
+     - clock tree without ring gates: skew 0.451 ns, insertion 3.259 ns, power estimate 124.07 mW
+     - 0.00 (after repair, estimate)
+     - 
+     - +0.06
+     - 
+     - 
+     - 684,366 (cells, no fill)
+     - q_clock_gate_trials.rst

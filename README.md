@@ -130,12 +130,15 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps on the stitched database |
 | `make check-floorplan` | the floorplan and scan targets, and the spare cells' amount, reach, contents and places |
-| `make check-clocks` | insertion delay, skew, SRAM clock pins against the flops' window, the offset table and hold buffers (`CLOCK_STAGE`, `CLOCK_SPEF`); writes build/acq/clock_offsets.csv |
+| `make check-clocks` | insertion delay, skew, SRAM clock pins against the flops' window, equal depth of every clk_core sink through the clock gates, clock slew (judged at tt), the offset table and hold buffers (`CLOCK_STAGE`, `CLOCK_SPEF`, `CLOCK_CORNER`); writes build/acq/clock_offsets.csv and the gate table clock_gates_CORNER.csv |
 | `make scan-sim`, `make check-scan-enable` | shift through every chain, slew of the test inputs |
 | `make reset-sim` | four-state netlist run, no output unknown after reset (`NETLIST`) |
+| `make power-table` | the sign-off's power per instance grouped by class (SRAM, clock tree, flops, logic) and by unit, build/acq/power/power_by_unit.csv |
+| `make bank-duty` | zero-delay workload run of the synthesized netlist, and the select duty of every SRAM port and the load duty of every register bank, build/acq/power/bank_duty.csv |
+| `make power-cts` | power estimate of the clock-tree database on the workload, with no clock defined and every pin's activity from a workload run of that database's netlist (`CTS_POWER_DB`) |
 
 Each stage saves its database and reruns only when the content of its inputs
-changes. `check-floorplan-bad`, `check-spares-bad`, `check-clocks-bad`, `check-clocks-offsets-bad`,
+changes. `check-floorplan-bad`, `check-spares-bad`, `check-clocks-bad`, `check-clocks-offsets-bad`, `check-clocks-stage-bad`, `power-table-bad`, `bank-duty-bad`, `power-cts-bad`, `layout-picture-bad`,
 `check-scan-enable-bad`, `scan-sim-bad`, `reset-sim-bad`, `views-bad`,
 `views-sdc-bad`, `views-model-bad` and `reports-bad` run the project's own checks on a bad
 input, which each must reject. `make signoff` takes hours and runs
