@@ -220,29 +220,40 @@ clock mux on:
      - buf_16
      - at the pin, driving 1.1 mm (0.2 pF) to the centre of the core flops
    * - centre
-     - clkbuf_16, or a clock gate
-     - at the end of the trunk; the search and decoder gates stand beside
-       the free branch's buffer, so a gated flop has as many stages as a
-       free one
+     - clkbuf_16, or a clock gate (sdlclkp_4)
+     - at the end of the trunk; the search, decoder and register-bank gates
+       stand in a row beside the free branch's buffer, so a gated flop has
+       as many stages as a free one
    * - region
-     - buf_16 to clkbuf_4
-     - a tight cluster beside each centre cell, each driving its own wire
-       to about 11 leaf buffers (22 below the search gate), or to the SRAM
+     - buf_16 to clkbuf_2, or a clock delay buffer (clkdlybuf4s25_2, s50_2)
+     - in a column below each centre cell, each driving its own wire to
+       about 11 leaf buffers (22 below the search gate), or to the SRAM
        clock leaves of one die quarter and macro edge (one or two pins)
    * - leaf
-     - clkbuf_16; at an SRAM clkbuf_8, clkbuf_4 or a clock delay buffer
-       (clkdlybuf4s18_2, s15_2, s25_2)
-     - over about 24 flops found by bisection, cut again until the group's
-       width plus height is at most 300 um, or beside one SRAM clock pin
+     - clkbuf_16; at an SRAM, that port's clock gate (sdlclkp_4 or
+       sdlclkp_2)
+     - over at most 24 flops of one branch found by bisection, cut again
+       until the group's width plus height is at most 300 um, or beside one
+       SRAM clock pin
+
+The stage finds every clock gate by query. A gate whose output drives an
+SRAM clock pin leaves the clock net and becomes that pin's leaf, and every
+other gate on the clock net joins the trunk row, with its bank's flops as a
+branch of their own. A centre cell with three or more regions gets a twin
+beside it that takes every second region: the free branch's buffer and the
+search, decoder and window gates (a gate's twin takes the same enable and
+test enable).
 
 The leaf groups are cut first and the regions are formed from the leaves,
 so a region in a channel between SRAMs, where flops lie in long rows and
 need more leaves, gets no more load than another. The region buffers are
 sized last, a round at a time, so that each region arrives within 0.25 ns
-of the latest one. The search branch is the latest, because its gate drives
-eight buf_16 region buffers. The SRAM regions are sized in the same rounds
+of the latest one. The search branch is among the latest, because its gate drives
+eight buf_16 region buffers. A small gated bank near the centre has one
+short region and steps down to the delay buffers (trial Q1). The SRAM regions are sized in the same rounds
 into a band 0.19 to 0.36 ns ahead of the latest flop region, and then each
-SRAM leaf on its own, judged at its pin; the band allows for the spread
+SRAM port gate on its own between sdlclkp_4 and sdlclkp_2, judged at its
+pin; the band allows for the spread
 between the tree's wire estimate and the sign-off extraction, so that the
 pins land inside the flops' window (runs, M1 to M4). The trunk wire carries a double-width,
 double-spacing rule on met3 and met4. The ring tree is the tree builder's,

@@ -395,3 +395,12 @@ corner with ideal clocks until a clock tree exists.
      - 
      - 684,366 (cells, no fill)
      - q_clock_gate_trials.rst
+   * - D7
+     - clean ``make signoff`` of 18bfb7d, the folded RTL before the gates: SIGNOFF OPEN on the power goal alone (145.05 mW), every own check passing
+     - +0.124 (sign-off)
+     - 0
+     - +0.064 (ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 727,239 (cells, no fill)
+     - d7_measure_run.rst
