@@ -5,14 +5,15 @@ These notes are for the owner of the chip level that instantiates ``acq``,
 a flat hard block. Its ports, records and registers are in "Interface of
 the acquisition engine", and its floorplan in "Floorplan of acq".
 
-Every figure below comes from run D5 unless it names another run. Its final
+Every figure below comes from run D8 unless it names another run. Its final
 database (build/acq/11_final.odb) was built by ``make signoff`` from commit
-f29e074 in a clean checkout with an empty build folder, and its sign-off run
+29cd213 in a clean checkout with an empty build folder, and its sign-off run
 is in build/signoff/acq. The same ``make signoff`` then ran our own checks on
-the final database (clock check, floorplan check, scan and reset simulation,
-views, the hand-off constraint check and the model check), and ``make
-reports`` was run afterwards in that checkout. The figures are read from
-these files of that checkout and from the output of our own checks:
+the final database (clock check at ss and tt, floorplan check, scan and
+reset simulation, views, the hand-off constraint check, the model check and
+the power table), and ``make reports`` was run afterwards in that checkout.
+The figures are read from these files of that checkout and from the output
+of our own checks:
 
 * build/signoff/acq/report.json, ir/VDD.log and ir/VSS.log with their
   voltage tables, and power/instances.tsv of the sign-off run
@@ -21,7 +22,14 @@ these files of that checkout and from the output of our own checks:
   ``clock_offsets_<corner>.csv``, ``pins.rst``)
 * build/acq/views (the ``acq_func_<corner>.sdc`` headers,
   ``acq_clock_offsets.csv``, ``acq.v`` and ``acq_spares.csv``)
+* build/acq/clock_gates_ss_100C_1v60.csv and clock_gates_tt_025C_1v80.csv,
+  the gate table of the clock check
+* build/acq/power/power_by_unit.csv and power_table.log, the power by unit
+  and by class
 * build/acq/4_stitched.chains and build/acq/clock_offsets.csv
+
+Release 1.3's figures, where they are given for comparison, are those of
+run D6.
 
 In a release checkout the reports follow the sign-off run:
 
@@ -35,46 +43,198 @@ view only. Every figure below that involves an SRAM pin or a path through
 an SRAM rests on that view at every corner, is an estimate, and is marked
 "typical SRAM view".
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.3 changes one rule at the ports: a score above the threshold
-during a search is counted in ``IGNORED_ALARMS`` only while the engine is
-armed (Interface, Arming and reports). Every other port, register, timing
-budget and view keeps release 1.2's behaviour, and the base layers are
-release 1.2's as made. Run D6 built release 1.2's database from a clean
-checkout and then the change on it, and signed off both.
+Release 2.0 is a full-layer revision of release 1.3. It carries release
+1.3's late change in the RTL and adds clock gates that cut the workload's
+power. Release 1.3's metal-only change is described in "Releases",
+section "Release 1.3". For the chip level:
 
-The change is wired in metal to one spare cell, ``spare_g097_and2_0``
-(group g097, at about 1,953 x 1,588 um), between the ignored-alarm logic and
-the D input of ``ignored_event_q``, with its other input on the armed
-register's output. Four nets changed: ``u_ctrl.ignored_event``,
-``status_armed``, the spare group's tie net ``spare_g097_lo`` and the new
-``u_ctrl.ignored_event_armed``. No cell was added, removed, moved or
-resized, the pins and outline are release 1.2's, and met5 and via4 did not
-change (the sign-off command's frozen check). The layer-by-layer XOR of the
-two GDS files differs on li1, mcon, met1, via, met2, via2, met3, via3 and
-met4 only. The li1 difference is a 0.0017 um2 sliver of a new mcon via's pad
-on a flop's D pin.
+* The rule at the ports is release 1.3's. A score above the threshold
+  during a search is counted in ``IGNORED_ALARMS`` only while the engine is
+  armed ("Interface of the acquisition engine", section "Arming and
+  reports").
+* No port, pin, outline, timing budget or mode changed. The abstract
+  (``acq.lef``) and the pin table are release 1.3's, and the hand-off
+  constraints differ from release 1.3's only in the clk_core arrivals that
+  they carry.
+* The clk_core tree arrives later than release 1.3's, by 0.257 ns at ss
+  (insertion delay 3.389 against 3.132 ns), so the chip-level tree must be
+  balanced again to the figures in "Clocks and budgets".
+* In shift mode ``scan_en`` opens every clock gate (see "Modes and scan").
 
-The hand-off set of release 1.3 is built the same way as release 1.2's,
-from the change's final database (build/acq_eco/12_alarms.odb) and its own
-sign-off run (build/signoff/acq_eco):
+The clk_core tree now holds 26 clock gates ("Bluegill-ACQ specification",
+section "Clock gates"): one at each of the 14 used SRAM clock pins, enabled
+by that port's select, ten on register banks that load rarely, and the
+search and decoder gates that release 1.3 already had. Each gate replaces a
+cell of the tree, so none adds a stage. The bank, search and decoder gates
+stand at the end of the trunk in place of the centre buffer (stage 3, with
+the clock mux as stage 1) and drive their banks' own region buffers. Each
+SRAM port gate is the leaf at its pin (stage 5). Every clk_core flop and
+SRAM clock pin lies five cells below the clock pin, and no gate drives a
+flop directly ("Floorplan of acq", section "Clock tree"). The search,
+decoder and window gates each have a twin with the same enables that takes
+every second region, so the clock check finds 29 gate cells.
 
-* build/acq_eco/views: the files listed under "Views", and
-  ``acq_mask_changes.txt``, the XOR report of the mask layers. In
-  ``acq_spares.csv`` a column ``used`` marks the used spare.
-* build/acq_eco/reports: the timing reports listed under "Timing reports".
-* build/signoff/acq_eco/ir: the static IR-drop reports.
+The table below is the clock check's gate table at ss, on the sign-off
+SPEF. The loads are the cells or SRAM pins on the gate's output, and the
+arrival is that of the gate's output after the clk_core pin. The SRAM
+arrivals rest on the typical SRAM view.
 
-The figures in the rest of these notes hold for release 1.3 as well. Run
-D6's sign-off of the change gave release 1.2's setup slack (+0.350 ns at
-ss), hold slack (+0.054 ns at ff), clock figures (insertion 3.132 ns, skew
-among flops 0.448 ns, clock slew 142.8 ps), power, IR drop and port budgets,
-and its models agree with flat timing within the same tolerance (worst
-difference +0.030 ns, shift mode at ss, ``ring_out_data[4]``). The armed
-register's output now drives 49 fF at ss, 42% of its limit, and its other
-paths keep 3.35 ns of setup slack.
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Stage
+     - Loads
+     - Arrival at ss (ns)
+   * - ``u_search_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 4 buf_16
+     - 1.835
+   * - ``u_search_gate.u_cell_twin``
+     - sdlclkp_4
+     - 3
+     - 4 buf_16
+     - 1.857
+   * - ``u_decode_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 2 clkbuf_8
+     - 1.627
+   * - ``u_decode_gate.u_cell_twin``
+     - sdlclkp_4
+     - 3
+     - 1 clkbuf_8
+     - 1.616
+   * - ``u_window.u_window_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 clkbuf_8, 1 buf_8
+     - 1.642
+   * - ``u_window.u_window_gate.u_cell_twin``
+     - sdlclkp_4
+     - 3
+     - 2 buf_8
+     - 1.678
+   * - ``u_pilot_delay.u_code_9_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 clkdlybuf4s25_2
+     - 1.596
+   * - ``u_pilot_delay.u_code_12_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 clkbuf_8
+     - 1.590
+   * - ``u_score_chain.u_stage_11_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 clkbuf_8
+     - 1.602
+   * - ``u_score_chain.u_score_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 buf_4
+     - 1.576
+   * - ``u_capture.u_pair_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 clkbuf_2
+     - 1.586
+   * - ``u_capture.u_write_data_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 buf_4
+     - 1.571
+   * - ``u_ctrl.u_score_stage_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 buf_4
+     - 1.594
+   * - ``u_ring_slave.u_core.u_config_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 buf_4
+     - 1.578
+   * - ``u_ring_slave.u_core.u_snapshot_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 1 buf_8
+     - 1.620
+   * - ``u_capture.u_ram_0.u_port0_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk0`` of CAP0
+     - 3.039
+   * - ``u_capture.u_ram_1.u_port0_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk0`` of CAP1
+     - 3.026
+   * - ``u_pilot_delay.u_ram_0.u_port0_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk0`` of PDL0
+     - 3.046
+   * - ``u_pilot_delay.u_ram_0.g_port1.u_port1_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk1`` of PDL0
+     - 2.999
+   * - ``u_pilot_delay.u_ram_1.u_port0_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk0`` of PDL1
+     - 3.019
+   * - ``u_pilot_delay.u_ram_1.g_port1.u_port1_gate.u_cell``
+     - sdlclkp_2
+     - 5
+     - ``clk1`` of PDL1
+     - 3.096
+   * - ``u_score_chain.g_macro[0].u_ram.u_port0_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk0`` of SC0
+     - 2.914
+   * - ``u_score_chain.g_macro[0].u_ram.g_port1.u_port1_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk1`` of SC0
+     - 3.143
+   * - ``u_score_chain.g_macro[1].u_ram.u_port0_gate.u_cell``
+     - sdlclkp_2
+     - 5
+     - ``clk0`` of SC1
+     - 2.904
+   * - ``u_score_chain.g_macro[1].u_ram.g_port1.u_port1_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk1`` of SC1
+     - 3.136
+   * - ``u_score_chain.g_macro[2].u_ram.u_port0_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk0`` of SC2
+     - 3.128
+   * - ``u_score_chain.g_macro[2].u_ram.g_port1.u_port1_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk1`` of SC2
+     - 3.045
+   * - ``u_score_chain.g_macro[3].u_ram.u_port0_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk0`` of SC3
+     - 3.162
+   * - ``u_score_chain.g_macro[3].u_ram.g_port1.u_port1_gate.u_cell``
+     - sdlclkp_4
+     - 5
+     - ``clk1`` of SC3
+     - 3.050
 
 Views
 -----
@@ -110,11 +270,11 @@ database, and ``make signoff`` runs it at the end:
        in a plain OpenROAD or OpenSTA session
    * - ``acq_clock_offsets.csv``
      - the offset table of the clock check at ss (pin, reason, target,
-       achieved), empty in run D5
+       achieved), empty in run D8
    * - ``acq_spares.csv``
      - the spare cells of the final database, one line a cell: group, the
        group's centre, instance, cell, location and orientation (2,010
-       cells in 134 groups, 18,275 um2, in run D5)
+       cells in 134 groups, 18,275 um2, none used, in run D8)
 
 Each timing model is written in a session that holds only its own corner,
 because with several corners loaded the fast model took the slow corner's
@@ -124,7 +284,7 @@ otherwise be counted into every arc. Their paths through the SRAM rest on
 the typical SRAM view. ``make views`` checks the set against the database
 and shows that the hand-off constraints time it as the committed ones do.
 It compares the worst setup and hold slack and the slack through each of
-the 123 ports, in both modes at ss, tt and ff. In run D5 every comparison
+the 123 ports, in both modes at ss, tt and ff. In run D8 every comparison
 passed, to within 0.000001 ns.
 ``make views-bad`` checks that the view check rejects a set with the slow
 and fast models swapped, among other faults.
@@ -165,8 +325,8 @@ views-model-bad`` reads the fast functional model as the slow one, and the
 check must reject it at the front end's outputs, whose hold slack drops by
 more than 1 ns.
 
-On run D5's final database, with the models written as above, every port
-agreed within the 0.040 ns tolerance. The worst difference was +0.030420 ns,
+On run D8's final database, with the models written as above, every port
+agreed within the 0.040 ns tolerance. The worst difference was +0.029444 ns,
 in shift mode at ss (``ring_out_data[4]``). The differences are the model's
 slack less the flat slack, so a positive one is optimistic:
 
@@ -181,33 +341,33 @@ slack less the flat slack, so a positive one is optimistic:
    * - func
      - ss_100C_1v60
      - 98
-     - +0.027 (``ctl_report_data[13]``)
-     - -0.019 (``ring_out_data[4]``)
+     - +0.027 (``ctl_report_data[8]``)
+     - -0.020 (``ring_out_data[4]``)
    * - func
      - tt_025C_1v80
      - 98
-     - +0.012 (``ctl_report_data[15]``)
-     - -0.009 (``ring_out_data[3]``)
+     - +0.012 (``ctl_report_data[14]``)
+     - +0.012 (``fe_sample_q[1]``)
    * - func
      - ff_n40C_1v95
      - 98
-     - +0.008 (``fe_sample_q[4]``)
-     - +0.007 (``fe_sample_valid``)
+     - +0.012 (``ctl_report_ready``)
+     - +0.008 (``fe_sample_q[1]``)
    * - shift
      - ss_100C_1v60
      - 95
-     - +0.030 (``ring_out_data[4]``)
+     - +0.029 (``ring_out_data[4]``)
      - -0.025 (``ring_out_data[4]``)
    * - shift
      - tt_025C_1v80
      - 95
-     - +0.028 (``scan_in[7]``)
-     - -0.012 (``ring_out_data[3]``)
+     - +0.026 (``scan_in[7]``)
+     - +0.014 (``scan_in[4]``)
    * - shift
      - ff_n40C_1v95
      - 95
-     - +0.012 (``scan_in[7]``)
-     - +0.008 (``scan_in[4]``)
+     - +0.012 (``scan_in[5]``)
+     - +0.011 (``scan_in[4]``)
 
 Timing reports
 --------------
@@ -231,8 +391,9 @@ Liberty loaded. It writes into build/acq/reports:
    * - ``summary.txt``
      - one line for each mode and corner
    * - ``clocks_<corner>.log``, ``clock_offsets_<corner>.csv``
-     - clk_core insertion, spread and SRAM clock pins
-       (``scripts/check_clocks.tcl``), and the offset table of each corner
+     - clk_core insertion, spread, SRAM clock pins and the depth of every
+       sink through the clock gates (``scripts/check_clocks.tcl``), and the
+       offset table of each corner
    * - ``pins.rst``
      - outline and pin table (``scripts/pin_table.tcl``)
 
@@ -248,11 +409,11 @@ The hand-off takes these files from the sign-off run's folder as they are:
 The report script stops with a FAIL line and a non-zero status when the
 database, a SPEF, a Liberty file, the constraints or one of these sign-off
 files is missing. ``make reports-bad`` runs it on a copy of the sign-off
-folder without the slow corner's SPEF, which it must reject. In run D5
+folder without the slow corner's SPEF, which it must reject. In run D8
 ``make reports`` wrote every file and exited with status 0, and the clock
 check passed at all three corners.
 
-Run D5 gives (``summary.txt``):
+Run D8 gives (``summary.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -265,47 +426,47 @@ Run D5 gives (``summary.txt``):
      - Failing endpoints
    * - func
      - ss_100C_1v60
-     - +0.350
+     - +0.218
      - 0
-     - +0.397
+     - +0.292
      - 0
    * - func
      - tt_025C_1v80
-     - +2.026
+     - +2.139
      - 0
-     - +0.137
+     - +0.121
      - 0
    * - func
      - ff_n40C_1v95
-     - +2.603
+     - +2.615
      - 0
      - +0.054
      - 0
    * - shift
      - ss_100C_1v60
-     - +16.487
+     - +16.558
      - 0
-     - +0.224 (``scan_in[1]``)
+     - +0.143 (``scan_in[4]``)
      - 0
    * - shift
      - tt_025C_1v80
-     - +18.145 (from an SRAM output, typical SRAM view)
+     - +18.050 (from an SRAM output, typical SRAM view)
      - 0
-     - +0.135
+     - +0.121
      - 0
    * - shift
      - ff_n40C_1v95
-     - +18.532 (from an SRAM output, typical SRAM view)
+     - +18.447 (from an SRAM output, typical SRAM view)
      - 0
      - +0.054
      - 0
 
 These are the slacks of the sign-off run (``report.json``) to the
 picosecond. The worst setup path at ss runs from
-``u_pilot_delay.high_read_q[6]`` to ``u_diff_detect.g_lane[2].real_low_q[11]``,
-register to register. Every slack above is timed with the SRAM clock pins
-where the tree puts them, which is inside the flops' window at every corner
-(see "Clocks and budgets").
+``u_score_chain.g_macro[0].write_start`` to
+``u_score_chain.lane_sum_q_q[14]``, register to register. Every slack above
+is timed with the SRAM clock pins where the tree puts them, which is inside
+the flops' window at every corner (see "Clocks and budgets").
 
 Outline and pins
 ----------------
@@ -315,8 +476,8 @@ x 2,178.72 um. Front-end pins are on met3 at the middle channel of the west
 macro column, controller pins on met3 at the middle channel of the east
 column, ring pins on met2 north-centre, and clock, reset and test pins on
 met2 south-centre. The supply pins are the met5 straps. Positions are the
-centres of the pin shapes in D5's final database, as ``pins.rst`` gives
-them:
+centres of the pin shapes in D8's final database, as ``pins.rst`` gives
+them, unchanged from release 1.3:
 
 .. Generated by scripts/pin_table.tcl from build/acq/11_final.odb.
 
@@ -1114,47 +1275,71 @@ Supply
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop (run D5)
+     - Block's worst drop (run D8)
      - At
      - Left for the chip grid
    * - VDD
-     - 0.895 mV, 0.050%
+     - 0.800 mV, 0.044%
      - SC1 (``u_score_chain.g_macro[1].u_ram.u_macro``)
-     - 53.1 mV, 2.950%
+     - 53.2 mV, 2.956%
    * - VSS
-     - 0.868 mV, 0.048%
+     - 0.776 mV, 0.043%
      - PDL0 (``u_pilot_delay.u_ram_0.u_macro``)
-     - 53.1 mV, 2.952%
+     - 53.2 mV, 2.957%
 
 The drops come from ``ir/VDD.log``, ``ir/VSS.log`` and ``report.json`` of
 the sign-off run. Both lie at SRAMs and rest on the SRAM power below, so
-they are estimates (typical SRAM view).
+they are estimates (typical SRAM view). Release 1.3 (run D6) dropped
+0.895 mV on VDD and 0.868 mV on VSS at the same places.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run estimates 145.0 mW at tt_025C_1v80 on the bench's
-``workload`` test (691.1 us, 100,189 nJ) in functional mode, from its power
+The sign-off run estimates 125.7 mW at tt_025C_1v80 on the bench's
+``workload`` test (691.1 us, 86,901 nJ) in functional mode, from its power
 folder (``power/instances.tsv``) and ``report.json``. The IR-drop runs use
-the same power.
+the same power. ``make power-table`` groups the instances by class
+(``power_table.log``). The 40 mW that the sign-off limits add to the SRAMs
+(5 mW for each macro) has a row of its own:
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Power (mW)
-   * - standard cells
-     - 69.9 (clock tree 14.7, flops 28.5, logic 26.8)
-   * - SRAMs (typical SRAM view)
-     - 75.0, of which 35.0 from their Liberty view at the workload's
-       activity and 40.0 from the 5 mW for each macro that the sign-off
-       limits add
+   * - Class
+     - Release 1.3, run D6 (mW)
+     - Release 2.0, run D8 (mW)
+   * - SRAMs, Liberty view at the workload's activity (typical SRAM view)
+     - 35.0
+     - 23.1
+   * - SRAMs, added by the sign-off limits
+     - 40.0
+     - 40.0
+   * - clock tree
+     - 14.7
+     - 12.7
+   * - flops
+     - 28.5
+     - 23.1
+   * - logic
+     - 26.8
+     - 26.9
    * - total
      - 145.0
+     - 125.7
 
-Of the 105.0 mW that the cell and SRAM views give, 71.8 mW is internal,
-33.1 mW switching and 0.14 mW leakage. The activity comes from a run
-without cell delays, so glitch power is left out.
+The total is 19.2 mW below release 1.3's and meets the goal of at most
+132 mW ("Power"). The clock tree and the flops give 7.4 mW of the saving,
+and the logic is unchanged within 0.1 mW. Of the 85.7 mW that the cell and
+SRAM views give, 53.9 mW is internal, 31.7 mW switching and 0.14 mW
+leakage. The activity comes from a run without cell delays, so glitch power
+is left out.
+
+The SRAM saving of 11.9 mW is the view's. The macro's Liberty view charges
+the same energy on every edge of a clock pin, selected or not, and a gate
+that holds an idle port's clock saves that energy in full. A real macro
+spends much less on an idle edge than on an access, so the saving on silicon
+is smaller, by an amount that the view does not let us estimate ("Power",
+section "The SRAM view").
 
 Clocks and budgets
 ------------------
@@ -1172,7 +1357,8 @@ Clocks and budgets
 
 The clk_core tree reaches its sinks at these times after the clk_core pin
 (``clocks_<corner>.log`` of the reports, on the sign-off SPEF of each
-corner, and the mean register arrival from ``report.json``):
+corner, and the mean register arrival from ``report.json``). The flops
+include the gated banks:
 
 .. list-table::
    :header-rows: 1
@@ -1184,42 +1370,48 @@ corner, and the mean register arrival from ``report.json``):
      - Insertion delay (ns)
      - Mean register arrival (ns)
    * - ss_100C_1v60
-     - 2.684 to 3.132
-     - 0.448
-     - 2.782 to 2.955
-     - 3.132
-     - 2.763
+     - 2.846 to 3.389
+     - 0.543
+     - 2.905 to 3.162
+     - 3.389
+     - 3.021
    * - tt_025C_1v80
-     - 1.448 to 1.766
-     - 0.318
-     - 1.514 to 1.624
-     - 1.766
-     - 1.515
+     - 1.572 to 1.908
+     - 0.336
+     - 1.598 to 1.729
+     - 1.908
+     - 1.657
    * - ff_n40C_1v95
-     - 0.931 to 1.166
-     - 0.235
-     - 0.981 to 1.048
-     - 1.166
-     - 0.994
+     - 1.009 to 1.248
+     - 0.239
+     - 1.047 to 1.128
+     - 1.248
+     - 1.085
 
-The insertion delay is set by the latest flops,
-``u_pilot_delay.high_read_q[19]`` to ``[21]``, at all three corners. The
-chip-level clk_core tree must match this insertion delay. Against
+The insertion delay is set by the latest flop,
+``u_pilot_delay.write_low_data_q[26]``, at all three corners, with
+``u_capture.read_data_q[0]`` within 2 ps of it at ss. The chip-level
+clk_core tree must match this insertion delay, which is 0.257, 0.142 and
+0.082 ns later than release 1.3's at ss, tt and ff. Against
 "Bluegill-ACQ specification", section "Clocks", the insertion delay at ss
-meets its target of 3.2 ns, and the spread among flops misses its skew
-target of 0.3 ns but stays inside the 0.6 ns limit.
+misses its target of 3.2 ns but stays inside the 3.5 ns limit, and the
+spread among flops misses its skew target of 0.3 ns but stays inside the
+0.6 ns limit.
 
 Every SRAM clock pin lies inside the flops' window at all three corners
 (typical SRAM view). The tree sizes the SRAM clock regions into a band
-ahead of the latest flops, inside their window, and then trims the leaf
-buffer at each SRAM clock pin
-("Floorplan of acq", section "Clock tree"). In run D5 that buffer is a
-clkbuf_8 at ten pins and a clkdlybuf4s18_2 at four (``acq.v``). The clock
-check that ``make signoff`` runs on the final database at ss, on the
-sign-off SPEF, finds all 14 pins at 2.782 to 2.955 ns, inside the flops'
-2.684 to 3.132 ns, and passes. No pin is scheduled, so the offset table
-(``acq_clock_offsets.csv``) is empty. The check judges ss only. At tt and ff
-it reports the pins inside the window as well.
+ahead of the latest flops, inside their window, and then sizes the port
+gate that is the leaf at each SRAM clock pin ("Floorplan of acq", section
+"Clock tree"). In run D8 that gate is an sdlclkp_4 at twelve pins and an
+sdlclkp_2 at two, ``clk1`` of PDL1 and ``clk0`` of SC1 (``acq.v``). The
+clock check that ``make signoff`` runs on the final database at ss, on the
+sign-off SPEF, finds all 14 pins at 2.905 to 3.162 ns, inside the flops'
+2.846 to 3.389 ns, and passes. No pin is scheduled, so the offset table
+(``acq_clock_offsets.csv``) is empty. The check judges the insertion delay
+at ss only and the clock slew at tt only. At tt and ff it reports the pins
+inside the window as well. The clock slew at the flops' and SRAM clock pins
+is at most 0.147 ns at tt (``u_pilot_delay.low_read_q[9]``), against the
+limit of 0.150 ns.
 
 The front end's and the controller's registers that face the block must be
 clocked at the block's mean register arrival at each corner for the budgets
@@ -1235,17 +1427,17 @@ nearest the mean, early and late (``core_outside_early`` and
      - Early (ns)
      - Late (ns)
    * - ss_100C_1v60
-     - ``u_freq_search.symbol_valid_q``
-     - 2.620
-     - 2.907
+     - ``u_freq_search.pilot_q_q[1][41]``
+     - 2.865
+     - 3.177
    * - tt_025C_1v80
-     - ``u_diff_detect.product[67]``
-     - 1.436
-     - 1.593
+     - ``u_score_chain.g_macro[3].write_address_q[6]``
+     - 1.572
+     - 1.743
    * - ff_n40C_1v95
-     - ``u_corr_bank.g_engine[0].u_engine.g_pair[0].pair_q_q[5]``
-     - 0.944
-     - 1.045
+     - ``u_freq_search.pilot_i_q[0][31]``
+     - 1.030
+     - 1.140
 
 Any difference between the two trees comes off the margins below, which are
 the worst port slacks in functional mode (setup at ss, hold at ff,
@@ -1258,18 +1450,24 @@ the worst port slacks in functional mode (setup at ss, hold at ff,
      - Inputs, setup / hold (ns)
      - Outputs, setup / hold (ns)
    * - front end
-     - +1.612 (``fe_sample_q[3]``) / +0.087 (``fe_sample_valid``)
-     - +0.664 (``fe_corr_timing[0]``) / +0.527
+     - +1.618 (``fe_sample_q[4]``) / +0.248 (``fe_sample_q[7]``)
+     - +0.937 (``fe_corr_freq[14]``) / +0.625
    * - controller
-     - +0.510 (``ctl_report_ready``) / +0.317 (``ctl_arm``)
-     - +3.411 / +0.500
+     - +0.458 (``ctl_report_ready``) / +0.064 (``ctl_arm``)
+     - +3.343 / +0.529
    * - register ring
-     - +14.522 / +0.160
-     - +19.198 / +1.190
+     - +15.356 / +0.133
+     - +19.209 / +1.233
 
-``scan_clk`` reaches the registers at a mean of 4.001, 2.162 and 1.391 ns at
-ss, tt and ff (``report.json``), and ``ring_clk`` at 2.286, 1.234 and
-0.811 ns.
+Note that the hold margin of ``ctl_arm`` at ff is now the smallest port
+margin in functional mode, against +0.317 ns in release 1.3, and
+``ctl_switch_window`` follows at +0.097 ns. A chip-level tree that clocks
+the controller's registers earlier than the block's mean arrival takes from
+this margin first.
+
+``scan_clk`` reaches the registers at a mean of 4.188, 2.261 and 1.456 ns at
+ss, tt and ff (``report.json``), and ``ring_clk`` at 2.276, 1.229 and
+0.808 ns.
 
 Resets
 ------
@@ -1277,7 +1475,7 @@ Resets
 ``rst_core_n`` and ``rst_ring_n`` may change at any time. Each is sampled by
 its own synchronizer, so a reset pulse must span at least two edges of its
 clock to be seen. The wire from each pin to the first synchronizer stage is
-bounded at 11.1 ns and has 10.395 ns (``rst_core_n``) and 10.184 ns
+bounded at 11.1 ns and has 10.383 ns (``rst_core_n``) and 10.245 ns
 (``rst_ring_n``) to spare at ss.
 
 Modes and scan
@@ -1291,9 +1489,12 @@ Modes and scan
   1) and both reset pins released while it shifts. The shift-mode
   constraints set them so, because ``scan_en`` deselects every D pin that
   they reach. Both internal resets are then held released.
+* ``scan_en`` is also the test enable of every clock gate, so in shift mode
+  every gate is open and every flop and SRAM clock pin sees each
+  ``scan_clk`` edge.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains of the final
-netlist (``4_stitched.chains`` of run D5, shifted through by ``make
+netlist (``4_stitched.chains`` of run D8, shifted through by ``make
 scan-sim``) are:
 
 .. list-table::
@@ -1307,50 +1508,51 @@ scan-sim``) are:
    * - 0
      - clk_core
      - 1,362
-     - ``u_capture.port_address_q[0][8]``
-     - ``u_score_chain.g_macro[0].read_enable_q``
+     - ``u_capture.port_address_q[0][5]``
+     - ``u_diff_detect.g_lane[1].real_low_q[9]``
    * - 1
      - clk_core
      - 1,363
-     - ``u_diff_detect.g_lane[1].real_low_q[8]``
-     - ``u_diff_detect.g_lane[1].real_high_q[4]``
+     - ``u_diff_detect.g_lane[1].real_low_q[6]``
+     - ``u_diff_detect.g_lane[0].real_low_q[2]``
    * - 2
      - clk_core
      - 1,363
-     - ``u_diff_detect.g_lane[0].imag_high_q[11]``
-     - ``u_diff_detect.product[9]``
+     - ``u_diff_detect.g_lane[0].real_low_q[4]``
+     - ``u_diff_detect.g_lane[0].real_low_q[10]``
    * - 3
      - clk_core
      - 1,363
-     - ``u_diff_detect.product[8]``
-     - ``u_window.window[767]``
+     - ``u_diff_detect.product[17]``
+     - ``u_diff_detect.product[22]``
    * - 4
      - clk_core
      - 1,363
      - ``u_core_reset_sync.meta_q``
-     - ``u_core_reset_sync.sync_q``
+     - ``u_diff_detect.product[14]``
    * - 5
      - clk_core
      - 1,363
-     - ``u_diff_detect.product[0]``
+     - ``u_diff_detect.product[18]``
      - ``u_diff_detect.product[2]``
    * - 6
      - clk_core
      - 1,363
-     - ``u_diff_detect.product[3]``
-     - ``u_score_chain.lane_sum_i_q[15]``
+     - ``u_diff_detect.product[20]``
+     - ``u_score_chain.g_macro[0].write_address_q[1]``
    * - 7
      - ring_clk
      - 429
-     - ``u_ring_slave.u_node.status_cdc_q[93]``
-     - ``u_ring_slave.u_node.status_cdc_q[89]``
+     - ``u_ring_slave.u_node.status_cdc_q[94]``
+     - ``u_ring_slave.u_node.status_cdc_q[85]``
 
-All 9,969 flops of the logic are in the chains, and the SRAMs are outside
-them. The spare flops (``spare_g*_sdfrbp_0`` and ``spare_g*_sdfxtp_0``, see
-"Floorplan of acq", Spare cells) are on no chain: their SCE and SCD pins
-are tied low by their group's tie cell, and their clocks are tied low and
-their resets inactive. A spare flop that an ECO takes into use must be stitched
-into a chain by that ECO. A full load takes 1,363 ``scan_clk`` cycles. In shift mode both trees run on
+All 9,969 flops of the logic are in the chains, and the SRAMs and the clock
+gates are outside them. The spare flops (``spare_g*_sdfrbp_0`` and
+``spare_g*_sdfxtp_0``, see "Floorplan of acq", section "Spare cells") are
+on no chain: their SCE and SCD pins are tied low by their group's tie cell,
+and their clocks are tied low and their resets inactive. A spare flop that
+an ECO takes into use must be stitched into a chain by that ECO. A full
+load takes 1,363 ``scan_clk`` cycles. In shift mode both trees run on
 ``scan_clk``, and ``scan_in`` and ``scan_out`` are timed against
 ``scan_clk`` at the pin, so the tester's edges must allow for the insertion
 above. The worst slacks at the pins against the 16 ns budgets
@@ -1363,14 +1565,14 @@ above. The worst slacks at the pins against the 16 ns budgets
      - ``scan_in``, setup / hold (ns)
      - ``scan_out``, setup / hold (ns)
    * - ss_100C_1v60
-     - +21.470 / +0.224
-     - +16.805 / +4.880
+     - +21.550 / +0.143
+     - +17.149 / +5.353
    * - tt_025C_1v80
-     - +22.250 / +0.209
-     - +20.038 / +2.554
+     - +22.280 / +0.202
+     - +20.212 / +2.829
    * - ff_n40C_1v95
-     - +22.702 / +0.144
-     - +21.334 / +1.608
+     - +22.716 / +0.142
+     - +21.429 / +1.808
 
 Programming
 -----------

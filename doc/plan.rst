@@ -387,7 +387,8 @@ adds a stage. The search and decoder gates and the bank gates stand on the
 trunk in place of the centre buffer and drive their banks' own region
 buffers. Each SRAM port gate stands at its macro's clock pin as that pin's
 leaf. No gate drives a flop directly, and every flop and SRAM clock pin lies
-five cells below the clock pin (mux, pin buffer, trunk, region, leaf). A
+five cells below the clock pin (mux, pin buffer, centre cell or gate,
+region, leaf). A
 gate's enable comes from a register, or from a register through a few gates,
 one cycle ahead of the load, because the gate's clock leads its bank's flops
 by the region and leaf buffers. A gated bank loads at every edge that its

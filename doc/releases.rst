@@ -30,6 +30,10 @@ so we name every release by its commit and its run.
      - eef3a62
      - 856316f
      - D6
+   * - 2.0
+     - the commit that adds this row
+     - 29cd213
+     - D8
 
 The defining run checked out the commit under "Built from". The commits
 from there to the release commit add the run's record and the documents
@@ -263,22 +267,47 @@ release 1.2's list above, with these additions:
   change to IGNORED_ALARMS).
 
 
-Revision in progress: 2.0
--------------------------
+Release 2.0
+-----------
 
-Main is the full-layer revision that will become release 2.0. It is not
-signed off, and release 1.3 (commit eef3a62) stays the signed-off release
-until it is.
+Release 2.0 is a full-layer revision of release 1.3 that brings the
+workload's power down with every other target held.
 
 * ``acq_ctrl`` carries the late change in the RTL, exactly as release 1.3's
   patch had it: the ignored-alarm count is gated by the armed register. The
   rule of the interface holds from release 1.3 on.
 * tb/ is release 1.3's patched bench and reference model, locked for this
-  revision. The pending list is tb/pending.
+  revision, and the pending list is tb/pending (empty at the release).
 * The eco/ patch set, ``flow/eco_alarms.tcl``, ``signoff/acq_eco.toml`` and
   their make targets, mask XOR and slack table are gone from main. They stay
   in release 1.3's commit.
-* The revision's aim is the workload's power, 145.0 mW in release 1.3 (run
-  D6), at most 132 mW by the locked goal, through clock gates on the SRAM
-  ports and on register banks that load on fewer than half of the cycles.
-  The gates are not in yet.
+* 24 new clock gates: one at each of the 14 used SRAM clock pins and ten on
+  register banks that load on fewer than half of the workload's cycles
+  (Specification, Clock gates). The power note gives the measurement behind
+  them (run D7, the folded RTL before the gates) and the banks left out.
+* The clock-tree stage finds every gate by query and puts each where a cell
+  of the tree stood, so no sink gains a stage. The clock check measures
+  through the gates and checks the equal depth, and the clock slew at tt.
+* Own tools for the power: the workload run of a netlist, the duty of every
+  SRAM port and bank, the estimate at the tree with no clock defined, and
+  the power table by unit and class of the sign-off run.
+
+Release 2.0 is the commit that adds this section, built from commit 29cd213 by run D8
+(SIGNOFF PASS, 29 checks, ``--release`` passed, every own check passing).
+The workload's power is 125.7 mW against 145.0 mW in release 1.3 and the
+goal of 132 mW. Open:
+
+* Insertion is 3.389 ns against its 3.2 ns target and skew among flops
+  0.543 ns against its 0.3 ns aim, both inside their limits; the gates cost
+  0.26 ns of insertion against release 1.3.
+* The SRAM saving rests on the typical-only view's equal energy per clock
+  edge, so the silicon saving is smaller by an amount the view does not
+  give.
+* Mutant 111 of the D8 draw (the decoder gate's enable) survives and is
+  not analysed. The bench is locked for this revision (Verification,
+  Surviving mutants).
+* The ring domain has no clock gate, since its tree comes from the tree
+  builder, which would add stages below a gate.
+* Release 1.3's open items that do not concern the metal-only change stand:
+  the skew target, hold at ff set by the ECO margin, the other survivors and
+  the typical-only SRAM view.

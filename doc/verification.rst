@@ -222,6 +222,44 @@ reading the RTL and on every run passing with the mutant applied.
        million cycles (superseded searches, 45 cycles each), over seven
        times the bench's time-out of 400,000 cycles.
 
+Revision 2.0 moved the draw again (run D8: 28 of 30 caught, 16 of 20 in
+control logic). Its survivors are the cases above under new numbers, and one
+new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant in D8
+     - Change
+     - Case above
+   * - 7
+     - ``decode_score[15]`` cleared on an abort
+     - 6
+   * - 19
+     - first stage of the ``ring_running`` synchronizer never reset
+     - 18
+   * - 103
+     - ``state_q == STATE_FINISH`` held true in the search's outcome logic
+     - 106
+   * - 104
+     - ``term_valid_q[4]`` held true for ``high_bin_i_q``
+     - 107
+   * - 109
+     - ``FAILS`` saturates at 0xDFFF
+     - 111 of commit 2d27aae's draw
+   * - 111
+     - ``peak_step_q == 2'd1`` compared with 0 instead, in the decoder
+       gate's enable
+     - new, not analysed
+
+Mutant 111 of D8 changes the step at which the decoder gate's enable
+rises, and no bench run sees it. It has not been shown equivalent, and the
+bench is locked for revision 2.0, so it stands as an open gap: it needs a
+run that checks the decoder's first cycle after the transform's peak, or a
+proof that the decoder reads nothing at that step. Mutant 95 above
+(``even_sample_q`` in idle cycles) is no longer drawn, since that bank is
+now gated and has no hold mux.
+
 The design check allows twelve bench runs, and all twelve are in use, so a
 later check must join an existing run.
 

@@ -404,3 +404,12 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 727,239 (cells, no fill)
      - d7_measure_run.rst
+   * - D8
+     - defining run of release 2.0: clean ``make signoff`` of 29cd213, SIGNOFF PASS with lock and the power goal (125.74 mW), --release PASS, every own check passing
+     - +0.218 (sign-off)
+     - 0
+     - +0.054 (ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 715,247 (cells, no fill)
+     - d8_clean_run.rst

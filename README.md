@@ -7,78 +7,75 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after routing, run D5](runs/images/d5_final.png)
+![acq after routing, run D8](runs/images/d8_final.png)
 
 The picture shows the SRAM columns (blue), the standard cells (red) and the
-134 spare-cell groups (green) of the final database of run D5 (runs, D4
-and D5).
+134 spare-cell groups (green) of the final database of run D8.
 
-**Signed-off release: 1.3** (commit eef3a62, run D6, built from commit
-856316f). SIGNOFF PASS for release 1.2's database (`signoff/acq.toml`) and
-for the late change to `IGNORED_ALARMS` made on it in metal alone
-(`signoff/acq_eco.toml`), both modes, all three corners, the lock check and
-`--release` passed on both, and every own check passing. The table below
-gives release 1.3's figures. "Releases" says how a release is rebuilt from
-its commit.
+**Status: SIGNOFF PASS, release 2.0** (run D8, built
+from commit 29cd213). One `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout beside the project's own, into an empty build folder, gave SIGNOFF
+PASS for `acq` (29 checks, the lock check on the locked bench and limits
+among them), both modes (`func`, `shift`), all three corners, with every
+own check passing, and `--release` passed on its database. Release 2.0 is a
+full-layer revision of release 1.3:
 
-**Main: revision 2.0 in progress, not signed off.** Main is the full-layer
-revision that will become release 2.0: the late change in the RTL, and the
-workload's power brought from 145.0 mW (run D6) to at most 132 mW by clock
-gates on the SRAM ports and on register banks that load rarely, with every
-other target held.
+* The late change to `IGNORED_ALARMS` (a score during a search counts only
+  while the engine is armed; Interface, Arming and reports) is in the RTL,
+  as release 1.3 had it in metal.
+* 24 new clock gates, 26 with the search and decoder gates: one at each of
+  the 14 used SRAM clock pins, enabled by that port's select, and ten on
+  register banks that load on fewer than half of the workload's cycles, the
+  898-flop sample window first
+  (Specification, Clock gates; Power). Each gate replaces a cell of the
+  clock tree, and every clk_core flop and SRAM clock pin lies five cells
+  below the clock pin.
+* The workload's power fell from 145.0 mW (release 1.3, run D6) to
+  125.7 mW, against the goal of at most 132 mW. 11.9 mW of the saving is
+  the SRAM view's, which charges every clock edge alike, so on silicon it
+  is smaller (Power, The SRAM view).
 
-* Done: `acq_ctrl` carries the late change as release 1.3's patch had it
-  (gated by the armed register), and tb/ is release 1.3's patched bench,
-  locked for this revision. The metal-only stage, its patch set and its
-  configuration are gone from main and stay in release 1.3's commit.
-* Open: no run of main's RTL has been made yet, the power table and gate
-  plan, the clock gates, their tree and checks, and the defining run.
-  tb/pending lists the power goal (145.0 mW, run D6).
+Release 1.3 (commit eef3a62, run D6) stays buildable from its commit
+("Releases", Rebuilding a release).
 
-Spare cells: 134 groups of 15 cells, 2,010 cells and 18,275 um2 (2.64% of
-the logic cells' area), every logic cell within 140.9 um of a group; one
-AND2 of group g097 is used by release 1.3. They are not counted in the size
-row below.
-
-![the late change, run D6](runs/images/d6_change.png)
-
-The second picture zooms on release 1.3's change: the used spare (yellow)
-in its group (green), and the four changed nets.
+Spare cells: 134 groups of 15 cells, 2,010 cells and 18,275 um2 (2.70% of
+the logic cells' area), every logic cell within 140.9 um of a group. They
+are not counted in the size row below.
 
 Each release, with its commit, defining run, changes and open items, is
 described in "Releases".
 
 ## Targets
 
-Release 1.3, run D6. "Base" is release 1.2's database, "change" the
-metal-only change on it.
+Release 2.0, run D8 (commit 29cd213). Release 1.3's figure follows where
+it differs.
 
-
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| metal-only change | no cell added, removed, moved or resized; at most four nets rerouted; base layers, met5 and via4 unchanged | 0, 0, 0, 0; 4 nets; unchanged (sign-off frozen check) | D6, 856316f (change) |
-| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D6, 856316f (base and change) |
-| alarm latency | at most 20 cycles | 14 cycles | bench, D6, 856316f (base and change) |
-| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D6, 856316f (base and change) |
-| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,509 cells at synthesis, 73,685 without buffers and ties (the change's patched RTL gives 75,116 with the same settings). The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D6, 856316f (base and change) |
-| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um) | D6, 856316f (base and change) |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.350 ns (functional mode; +0.270 ns on the detailed route before the ECO) | D6, 856316f (base and change) |
-| hold at ss, tt and ff | slack >= 0 | +0.224, +0.135, +0.054 ns, worst of both modes | D6, 856316f (base and change) |
-| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.132 ns, a flop; SRAM clock pins 2.782 to 2.955 ns; sign-off parasitics at ss; target met | D6, 856316f (base and change) |
-| skew | at most 0.6 ns (target 0.3) | 0.448 ns: the spread of clk_core's arrivals over its flops in functional mode at ss (own check); target unmet. The sign-off command's clock_skew_ns, 0.809 ns, is its own figure, which its help does not define; it is neither this spread nor the spread over all clk_core sinks | D6, 856316f (base and change) |
-| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | all 14 inside the flops' 2.684 to 3.132 ns, none scheduled (offset table empty) | D6, 856316f (base and change) |
-| hold buffers | at most 8% of cell area | 0.23% | D6, 856316f (base and change) |
-| static IR drop | at most 3% per rail | 0.050% (0.895 mV) on VDD, 0.048% (0.868 mV) on VSS, fed over the met5 pins, 145.0 mW on the workload, an estimate | D6, 856316f (base and change) |
-| router violations | none | 0 | D6, 856316f (base and change) |
-| LVS | clean | passed (SRAMs as black boxes) | D6, 856316f (base and change) |
-| DRC | clean | passed (SRAM insides and density not checked) | D6, 856316f (base and change) |
-| antennas | clean | 0 nets | D6, 856316f (base and change) |
-| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 0.862 ns against 1.5, an SRAM address pin at ss) | D6, 856316f (base and change) |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.2% of branches | D6, 856316f (base and change) |
-| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 17 of 20); survivors 6, 18, 95, 106, 107 (Verification, Surviving mutants) | D6, 856316f (base and change) |
+| power on the workload | at most 132 mW (goal) | 125.7 mW at tt (SRAM 63.1 with the 40 mW that the limits add, clock tree 12.7, flops 23.1, logic 26.9); release 1.3: 145.0 mW. Estimate at the tree 124.1 mW | D8 |
+| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D8 |
+| alarm latency | at most 20 cycles | 14 cycles | bench, D8 |
+| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D8 |
+| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,252 cells at synthesis, 73,473 without buffers and ties. The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D8 |
+| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um), unchanged | D8 |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.218 ns (functional mode); release 1.3: +0.350 ns | D8 |
+| hold at ss, tt and ff | slack >= 0 | +0.143, +0.121, +0.054 ns, worst of both modes | D8 |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.389 ns, a flop; sign-off parasitics at ss; target unmet (release 1.3: 3.132 ns) | D8 |
+| skew | at most 0.6 ns (target 0.3) | 0.543 ns: the spread of clk_core's arrivals over its flops, the gated banks among them, in functional mode at ss (own check); target unmet (release 1.3: 0.448 ns). The sign-off command's clock_skew_ns, 1.085 ns, is its own figure, which its help does not define | D8 |
+| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | all 14 at 2.905 to 3.162 ns, inside the flops' 2.846 to 3.389 ns, none scheduled (offset table empty) | D8 |
+| clock slew | at most 150 ps at tt at the registers' clock pins | 146.7 ps (sign-off), 147 ps (own check, SRAM pins included) | D8 |
+| hold buffers | at most 8% of cell area | 0.26% | D8 |
+| static IR drop | at most 3% per rail | 0.044% (0.800 mV) on VDD, 0.043% (0.776 mV) on VSS, fed over the met5 pins, at 125.7 mW, an estimate | D8 |
+| router violations | none | 0 | D8 |
+| LVS | clean | passed (SRAMs as black boxes) | D8 |
+| DRC | clean | passed (SRAM insides and density not checked) | D8 |
+| antennas | clean | 0 nets | D8 |
+| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 1.004 ns against 1.5, an SRAM address pin at ss) | D8 |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.1% of branches | D8 |
+| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 16 of 20); survivors 7, 19, 103, 104, 109, 111, of which 111 is new and not analysed (Verification, Surviving mutants) | D8 |
 
-Figures that involve the SRAMs rest on their typical-only timing view and
-are estimates.
+Figures that involve the SRAMs rest on their typical-only timing and power
+view and are estimates.
 
 ## Tools
 
@@ -109,7 +106,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | flow/ | ORFS synthesis settings and the stage scripts |
 | scripts/ | floorplan and clock checks, views and model checks, layout picture, run comparison (clock arrivals, path detail, SPEF nets), twiddle table generator |
 | signoff/ | sign-off configuration (`acq.toml`) and the locked limits |
-| doc/ | specification, interface, floorplan, integration notes, verification, design review, and releases.rst with each release's commit and defining run |
+| doc/ | specification, interface, floorplan, integration notes, verification, design review, the power note, and releases.rst with each release's commit and defining run |
 | runs/ | run table and records |
 
 ## Make targets
