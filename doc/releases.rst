@@ -31,7 +31,7 @@ so we name every release by its commit and its run.
      - 856316f
      - D6
    * - 2.0
-     - the commit that adds this row
+     - e6fcb0e
      - 29cd213
      - D8
 
@@ -292,7 +292,7 @@ workload's power down with every other target held.
   SRAM port and bank, the estimate at the tree with no clock defined, and
   the power table by unit and class of the sign-off run.
 
-Release 2.0 is the commit that adds this section, built from commit 29cd213 by run D8
+Release 2.0 is commit e6fcb0e, built from commit 29cd213 by run D8
 (SIGNOFF PASS, 29 checks, ``--release`` passed, every own check passing).
 The workload's power is 125.7 mW against 145.0 mW in release 1.3 and the
 goal of 132 mW. Open:

@@ -12,7 +12,7 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 The picture shows the SRAM columns (blue), the standard cells (red) and the
 134 spare-cell groups (green) of the final database of run D8.
 
-**Status: SIGNOFF PASS, release 2.0** (run D8, built
+**Status: SIGNOFF PASS, release 2.0** (commit e6fcb0e, run D8, built
 from commit 29cd213). One `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout beside the project's own, into an empty build folder, gave SIGNOFF
 PASS for `acq` (29 checks, the lock check on the locked bench and limits
