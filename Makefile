@@ -9,6 +9,14 @@ RTL_FILES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 endif
 OPENROAD := openroad -no_init -exit -threads 8
 
+# SPEED GRADES
+
+# The functional constraints read a grade's figures from the variables of
+# that grade's sign-off configuration. Every stage of the flow is timed at
+# the 100 MHz grade, the tighter one on every path.
+FLOW_GRADE := acq_100
+$(foreach assignment,$(shell python3 scripts/grade_vars.py signoff/$(FLOW_GRADE).toml),$(eval export $(assignment)))
+
 .PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-clocks-stage-bad check-floorplan-bad check-spares-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff power-table power-table-bad layout-picture-bad bank-duty bank-duty-bad power-cts power-cts-bad FORCE
@@ -50,7 +58,8 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOM
 
 synth: $(ACQ)/1_synth.v
 
-$(ACQ)/1_synth.stamp: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/acq_func.sdc $(KIT)/$(SRAM).lib FORCE
+$(ACQ)/1_synth.stamp: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/acq_func.sdc signoff/$(FLOW_GRADE).toml \
+        $(KIT)/$(SRAM).lib FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none"; exit 1; }
 	$(stamp)
 
@@ -62,7 +71,7 @@ $(ACQ)/1_synth.v: $(ACQ)/1_synth.stamp
 
 # PHYSICAL STAGES
 
-STAGE_COMMON := flow/settings.tcl flow/common.tcl constraints/acq_func.sdc $(KIT)/$(SRAM).lib
+STAGE_COMMON := flow/settings.tcl flow/common.tcl constraints/acq_func.sdc signoff/$(FLOW_GRADE).toml $(KIT)/$(SRAM).lib
 
 floorplan: $(ACQ)/1_floorplan.odb
 pdn: $(ACQ)/2_pdn.odb
@@ -416,7 +425,7 @@ reports: $(FINAL_DIR)/$(FINAL).odb
 	done; done; \
 	for corner in $(REPORT_CORNERS); do \
 	    CLOCK_DB=$< CLOCK_CORNER=$$corner CLOCK_SPEF=$(REPORT_SIGNOFF)/parasitics/$$corner.spef \
-	        CLOCK_OFFSET_TABLE=$(REPORTS)/clock_offsets_$$corner.csv openroad -no_init -exit scripts/check_clocks.tcl > $(REPORTS)/clocks_$$corner.log 2>&1 || status=1; \
+	        CLOCK_OFFSET_TABLE=$(REPORTS)/clock_offsets_$$corner.csv CLOCK_GATE_TABLE=$(REPORTS)/clock_gates_$$corner.csv openroad -no_init -exit scripts/check_clocks.tcl > $(REPORTS)/clocks_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(FAIL|ok|corner|clk_core|insertion|check_clocks)' $(REPORTS)/clocks_$$corner.log; \
 	done; \
 	PINS_DB=$< PINS_FILE=$(REPORTS)/pins.rst openroad -no_init -exit scripts/pin_table.tcl \
@@ -696,9 +705,11 @@ power-cts-bad: $(CTS_POWER_DB) $(WORKLOAD_DIR)/synth_activity.txt scripts/cts_po
 # SIGN-OFF
 
 SIGNOFF := signoff run signoff/acq.toml -D build=$(ACQ)
+SIGNOFF_100 := signoff run signoff/acq_100.toml -D build=$(ACQ)
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF_100) --only lock,design,bench --out build/signoff/bench_100
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
@@ -723,17 +734,21 @@ signoff: gds
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
-# Constraints and taps on the globally placed and stitched database.
+# Constraints and taps of both grades on the globally placed and stitched
+# database.
 early: $(ACQ)/4_stitched.odb
 	$(SIGNOFF) --early $(ACQ)/4_stitched.odb
+	$(SIGNOFF_100) --early $(ACQ)/4_stitched.odb
 
 # CONTINUOUS INTEGRATION
 
-# The function checks (coverage since the RTL freeze), then the flow through
-# global placement and scan stitching, the early sign-off on that database
-# and the floorplan check with its bad input.
+# The function checks of both grades (coverage and mutants at 90 MHz), then
+# the flow through global placement and scan stitching, the early sign-off
+# of both grades on that database and the floorplan check with its bad
+# input.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(SIGNOFF_100) --only lock,design,bench --out build/signoff/ci_100
 	$(MAKE) stitch
 	$(MAKE) early
 	$(MAKE) check-floorplan PLACED_STAGE=4_stitched PLACEMENT_LEGALIZED=0 SPARE_CELLS=0

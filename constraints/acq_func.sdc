@@ -1,6 +1,16 @@
+# SPEED GRADE
+
+# One file serves both grades. Each figure comes in as the specification's
+# value for the grade, never derived from the period: 11.111 ns as a bound
+# would exceed the 90 MHz grade's 11.1 ns, and 45% of it falls under 5.0 ns.
+set core_period $::env(CORE_PERIOD_NS)
+set core_bound $::env(CORE_BOUND_NS)
+set fe_delay $::env(FE_DELAY_NS)
+set ctl_delay $::env(CTL_DELAY_NS)
+
 # CLOCKS
 
-create_clock -name clk_core -period 11.111 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.33 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -49,16 +59,16 @@ source /opt/signoff/sdc.tcl
 # CLK_CORE: FRONT END, WEST
 
 set core_outside [at_mean_arrival clk_core]
-set_input_delay {*}$core_outside -max 7.2 $fe_inputs
+set_input_delay {*}$core_outside -max $fe_delay $fe_inputs
 set_input_delay {*}$core_outside -min 0.0 $fe_inputs
-set_output_delay {*}$core_outside -max 7.2 $fe_outputs
+set_output_delay {*}$core_outside -max $fe_delay $fe_outputs
 set_output_delay {*}$core_outside -min 0.0 $fe_outputs
 
 # CLK_CORE: DEMODULATOR CONTROLLER, EAST
 
-set_input_delay {*}$core_outside -max 5.0 $ctl_inputs
+set_input_delay {*}$core_outside -max $ctl_delay $ctl_inputs
 set_input_delay {*}$core_outside -min 0.0 $ctl_inputs
-set_output_delay {*}$core_outside -max 5.0 $ctl_outputs
+set_output_delay {*}$core_outside -max $ctl_delay $ctl_outputs
 set_output_delay {*}$core_outside -min 0.0 $ctl_outputs
 
 # RING_CLK: REGISTER RING, NORTH
@@ -82,9 +92,9 @@ set_output_delay -clock ring_clk 0.0 [get_ports {scan_out[7]}]
 # into it to one core period so that the settling time stays with the second
 # stage, and drop the hold check, which has no meaning across domains.
 set meta_inputs [get_pins {*meta_q*/D}]
-set_max_delay 11.1 -ignore_clock_latency -from [get_clocks ring_clk] -to $meta_inputs
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $meta_inputs
 set_false_path -hold -from [get_clocks ring_clk] -to $meta_inputs
-set_max_delay 11.1 -ignore_clock_latency -from [get_clocks clk_core] -to $meta_inputs
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to $meta_inputs
 set_false_path -hold -from [get_clocks clk_core] -to $meta_inputs
 
 # The raw resets enter only the first stage of their synchronisers. Each gets
@@ -92,7 +102,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $meta_inputs
 # would leave the path unconstrained.
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock ring_clk 0.0 [get_ports rst_ring_n]
-set_max_delay 11.1 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] -to $meta_inputs
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] -to $meta_inputs
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}] -to $meta_inputs
 
 # Held buses change only before their toggle, and the receiver loads them two
@@ -101,7 +111,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}] -to $meta_inputs
 # output port that each one drives (config_held, status_held).
 set held [get_cells {*_held*}]
 set captured [get_pins {*_cdc_q*/D}]
-set_max_delay 11.1 -ignore_clock_latency -from $held -to $captured
+set_max_delay $core_bound -ignore_clock_latency -from $held -to $captured
 set_false_path -hold -from $held -to $captured
 
 # SLEW

@@ -1,0 +1,63 @@
+[vars]
+build = "build/acq"
+final = "11_final"
+
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM's typical-only view limits these pins to a 0.04 ns transition, which no cell meets at ss; the flow holds them to the view's default of 0.5 ns through a run-time copy without that entry, and the constraints set the design's limit"
+
+[[allow]]
+what = "constant_output"
+names = ["ctl_report_data[30]", "ctl_report_data[31]"]
+reason = "record types run from 1 to 3, so the top two bits of the type field are always zero"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.meta_q"]
+modes = ["func"]
+reason = "asynchronous reset pin, asserted at once and released through its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.meta_q"]
+modes = ["func"]
+reason = "asynchronous reset pin, asserted at once and released through its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_q", "u_ring_reset_sync.sync_q"]
+reason = "each domain sees the other's synchronised reset state through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_slave.u_core.status_toggle", "u_ring_slave.u_node.config_toggle"]
+reason = "toggle handshakes of the held status and configuration buses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slave.u_core.status_held"]
+to = ["u_ring_slave.u_node.status_cdc_q"]
+reason = "status snapshot, held from before its toggle until the ring side has loaded it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slave.u_node.config_held"]
+to = ["u_ring_slave.u_core.config_cdc_q"]
+reason = "configuration, held from before its toggle until the core side has loaded it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains and the scan_out gates are stitched after placement"
