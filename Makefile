@@ -19,7 +19,7 @@ $(foreach assignment,$(shell python3 scripts/grade_vars.py signoff/$(FLOW_GRADE)
 
 .PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-clocks-stage-bad check-floorplan-bad check-spares-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
-        early ci signoff power-table power-table-bad layout-picture-bad bank-duty bank-duty-bad power-cts power-cts-bad FORCE
+        early ci signoff timing-classes power-table power-table-bad layout-picture-bad bank-duty bank-duty-bad power-cts power-cts-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -449,6 +449,26 @@ reports-bad: $(FINAL_DIR)/$(FINAL).odb
 	grep -q "^FAIL: SPEF .*/ss_100C_1v60.spef is missing" $(REPORTS)_bad/run.log || \
 	    { echo "reports-bad: the reports failed for another reason"; exit 1; }; \
 	echo "reports-bad: rejected as expected"
+
+# FAILING PATHS BY CLASS
+
+# Every failing setup endpoint of one grade at ss, in both modes, grouped by
+# unit and by start and end kind, from a database and a sign-off run's
+# extraction of it (with no SPEF, on wires estimated from placement).
+CLASSES_GRADE ?= $(FLOW_GRADE)
+CLASSES_STAGE ?= $(FINAL)
+CLASSES_SPEF ?= build/signoff/$(CLASSES_GRADE)/parasitics/ss_100C_1v60.spef
+CLASSES_DIR := $(FINAL_DIR)/classes_$(CLASSES_GRADE)
+timing-classes: $(FINAL_DIR)/$(CLASSES_STAGE).odb
+	@mkdir -p $(CLASSES_DIR); status=0; \
+	for mode in func shift; do \
+	    env $$(python3 scripts/grade_vars.py signoff/$(CLASSES_GRADE).toml) CLASSES_DB=$< \
+	        $(if $(filter-out none,$(CLASSES_SPEF)),CLASSES_SPEF=$(CLASSES_SPEF)) CLASSES_MODE=$$mode \
+	        CLASSES_FILE=$(CLASSES_DIR)/$${mode}_$(CLASSES_STAGE).csv \
+	        openroad -no_init -exit -threads 4 scripts/failing_classes.tcl > $(CLASSES_DIR)/$${mode}_$(CLASSES_STAGE).log 2>&1 || status=1; \
+	    grep -E '^(FAIL|failing_classes)' $(CLASSES_DIR)/$${mode}_$(CLASSES_STAGE).log; \
+	done; \
+	exit $$status
 
 # CHECKS
 

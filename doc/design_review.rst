@@ -506,3 +506,69 @@ of run D6.
      - high
      - The locked limits carry a goal of at most 132 mW on ``power_mw``.
      - the sign-off goals check of the revision's defining run
+
+Review of the 100 MHz grade (release 3.0)
+-----------------------------------------
+
+The plan's section on the 100 MHz grade and the draft limits of that grade
+were reviewed against the block as built (RTL, locked testbench,
+constraints, run records), the sign-off command's help and the SRAM view,
+with no run. The review found the port budgets at 100 MHz sound (3.5 ns
+inside the block at the front end, about -0.15 ns at ``ctl_report_ready``),
+as well as the SRAM half-cycle reads (at least 1.49 ns left at 10 ns, and
+the view's minimum period of 1.956 ns met), the 10 ns crossing bounds, the
+status snapshot's hold time across the ring crossing (260 ns against about
+214 ns), hold and scan shift, IR drop and the 20.0 Msps sample rate. A
+fourth finding, that an ``acq_100`` item could not stand in the pending list
+while the testbench is locked, was tried and does not hold: the locked list
+keeps its row ``*``, and a lock check with the row
+``acq_100:goals:power_mw`` passed for both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The locked testbench compares a score 12 cycles after its valid,
+       clears the arm state 2 cycles after a switch strobe, and expects
+       ``fe_corr_valid`` in the cycle in which an empty queue offers the
+       lock record. A split of the S_15 add in the score chain moves the
+       compare to valid + 13, so a switch at valid + 11 ends the arm before
+       a score that must still count, ``IGNORED_ALARMS`` ends one low and
+       ``arm_edges`` fails at both periods while the alarm latency (15 of
+       20) still looks fine. An output register behind the report queue
+       would offer the lock record one cycle after ``fe_corr_valid``.
+     - high
+     - The three relations are fixed in the plan. Registers are retimed
+       across existing stages on those paths. A stage added before the
+       compare gets a matching stage on the strobe and arm paths, and a
+       stage on the report side a matching one on ``fe_corr_*``.
+     - the locked testbench (``arm_edges``, ``backpressure``, ``workload``)
+       at 11.111 and 10.0 ns on the RTL and both netlists
+   * - SG-3
+     - One constraint file that derives its figures from the period gives
+       ``set_max_delay 11.111`` at 90 MHz against the specification's
+       bound of 11.1 ns, so the sdc item of ``acq`` fails in the early run
+       of CI. 45% of 11.111 ns is 4.99995 ns, under the 5.0 ns controller
+       budget.
+     - medium
+     - Each grade's figures are variables of the functional mode in that
+       grade's sign-off configuration, each holding the specification's
+       value (11.1 or 10.0, 7.2 or 6.5, 5.0 or 4.5 ns), never computed
+       from the period.
+     - the early sign-off of both configurations in CI, and the sdc item
+       of both sign-off runs
+   * - SG-4
+     - A draft goal of 146 mW scaled all of 132 mW by 10/9, the 40 mW that
+       the limits add for the SRAMs among it, which does not follow the
+       clock. A database at 145.9 mW at 100 MHz would pass while drawing
+       about 135 mW at 90 MHz, over 132 mW.
+     - low
+     - ``power_mw`` of at most 142 mW for ``acq_100``: the 40 mW fixed and
+       the other 92 mW scaled by 10/9.
+     - the goals check of the ``acq_100`` sign-off
