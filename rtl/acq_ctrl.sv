@@ -141,7 +141,8 @@ module acq_ctrl (
   logic        running_q;                // search started and not yet done or aborted
   logic [3:0]  offset_q;                 // samples since the alarm, saturating
   logic [11:0] mark_index_q;
-  logic [2:0]  count_q;
+  logic [2:0]  filled_q;                 // queue count before the last transfer
+  logic        taken_q;                  // a record was taken at the last edge
   logic [1:0]  push_count_q;             // records on their way into the queue
 
   logic        armed_d;
@@ -180,12 +181,13 @@ module acq_ctrl (
   assign in_window = sample_offset <= MARK_WINDOW;
 
   // A pair fits when the filled and reserved entries, with no pair held, leave two free. Pushes only turn
-  // reserved entries into filled ones, so counting those in flight keeps the sum exact.
-  function automatic logic pair_fits(input logic [2:0] count, input logic [1:0] pending, input logic [1:0] pushes,
-                                     input logic busy);
+  // reserved entries into filled ones, so counting those in flight keeps the sum exact. The sum uses the
+  // count before the last transfer and a taken record raises the bound, to keep a subtraction off the sum.
+  function automatic logic pair_fits(input logic [2:0] filled, input logic taken, input logic [1:0] pending,
+                                     input logic [1:0] pushes, input logic busy);
     logic [3:0] used;
-    used = {1'b0, count} + {2'b00, pending} + {2'b00, pushes} + {3'b000, busy};
-    return used <= 4'(QUEUE_DEPTH - 2);
+    used = {1'b0, filled} + {2'b00, pending} + {2'b00, pushes} + {3'b000, busy};
+    return used <= 4'(QUEUE_DEPTH - 2) + {3'b000, taken};
   endfunction
 
   always_comb begin
@@ -229,7 +231,7 @@ module acq_ctrl (
       end else begin
         fail_event = 1'b1;
         if (armed_d && !pair_d) begin
-          if (pair_fits(count_q, push_count_q, push_count, busy_d)) begin
+          if (pair_fits(filled_q, taken_q, push_count_q, push_count, busy_d)) begin
             pair_d = 1'b1;
           end else begin
             armed_d = 1'b0;
@@ -249,7 +251,7 @@ module acq_ctrl (
     if (arm_q) begin
       pair_d = 1'b0;
       owned_d = 1'b0;
-      if (pair_fits(count_q, push_count_q, push_count, busy_d)) begin
+      if (pair_fits(filled_q, taken_q, push_count_q, push_count, busy_d)) begin
         armed_d = 1'b1;
         pair_d = 1'b1;
       end else begin
@@ -310,7 +312,7 @@ module acq_ctrl (
     end
 
     // next pair while busy
-    if (armed_d && !pair_d && pair_fits(count_q, push_count_q, push_count, busy_d)) begin
+    if (armed_d && !pair_d && pair_fits(filled_q, taken_q, push_count_q, push_count, busy_d)) begin
       pair_d = 1'b1;
     end
   end
@@ -389,59 +391,83 @@ module acq_ctrl (
 
   // REPORT QUEUE
 
-  // Entry 0 is the port register. The ready pin only selects between two precomputed next states,
-  // because a registered ready would offer a taken record twice.
-  logic [31:0] entry_q [QUEUE_DEPTH];
-  logic [31:0] entry_hold [QUEUE_DEPTH];
-  logic [31:0] entry_pop [QUEUE_DEPTH];
-  logic [2:0]  count_hold;
-  logic [2:0]  count_pop;
+  // Ready loads only the port register, its valid and taken_q, to keep the late pin off the queue. The
+  // entries behind the port register and their count are written as if nothing was taken and catch up
+  // one cycle later from taken_q. The port register still takes ready itself, because a registered ready
+  // would offer a taken record twice.
+  logic [31:0] behind_q [QUEUE_DEPTH - 1];   // entries 1 to 3 before the last transfer
+  logic [2:0]  queue_count;
+  logic [31:0] entry [QUEUE_DEPTH];
+  logic [31:0] entry_next [QUEUE_DEPTH];
+  logic [2:0]  filled_next;
   logic        pop;
 
+  // queue as it stands
   always_comb begin
-    for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      entry_hold[index] = entry_q[index];
-      entry_pop[index] = (index < QUEUE_DEPTH - 1) ? entry_q[index + 1] : entry_q[index];
-      if (push_count_q != 2'd0 && index == int'(count_q)) begin
-        entry_hold[index] = push_first_q;
-      end
-      if (push_count_q == 2'd2 && index == int'(count_q) + 1) begin
-        entry_hold[index] = push_second_q;
-      end
-      if (push_count_q != 2'd0 && index == int'(count_q) - 1) begin
-        entry_pop[index] = push_first_q;
-      end
-      if (push_count_q == 2'd2 && index == int'(count_q)) begin
-        entry_pop[index] = push_second_q;
+    entry[0] = ctl_report_data;
+    for (int index = 1; index < QUEUE_DEPTH; index++) begin
+      entry[index] = behind_q[index - 1];
+    end
+    if (taken_q) begin
+      for (int index = 1; index < QUEUE_DEPTH - 1; index++) begin
+        entry[index] = behind_q[index];
       end
     end
-    count_hold = count_q + {1'b0, push_count_q};
-    count_pop = count_hold - 3'd1;
+  end
+
+  assign queue_count = filled_q - {2'b00, taken_q};
+
+  // pushes
+  always_comb begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      entry_next[index] = entry[index];
+      if (push_count_q != 2'd0 && index == int'(queue_count)) begin
+        entry_next[index] = push_first_q;
+      end
+      if (push_count_q == 2'd2 && index == int'(queue_count) + 1) begin
+        entry_next[index] = push_second_q;
+      end
+    end
+    filled_next = queue_count + {1'b0, push_count_q};
   end
 
   assign pop = ctl_report_valid && ctl_report_ready;
 
+  // port register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        entry_q[index] <= '0;
-      end
-      count_q <= '0;
+      ctl_report_data <= '0;
       ctl_report_valid <= 1'b0;
+      taken_q <= 1'b0;
     end else begin
-      for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        entry_q[index] <= pop ? entry_pop[index] : entry_hold[index];
-      end
-      count_q <= pop ? count_pop : count_hold;
-      ctl_report_valid <= pop ? (count_pop != 3'd0) : (count_hold != 3'd0);
+      ctl_report_data <= pop ? entry_next[1] : entry_next[0];
+      ctl_report_valid <= pop ? (filled_next > 3'd1) : (filled_next != 3'd0);
+      taken_q <= pop;
     end
   end
 
-  assign ctl_report_data = entry_q[0];
+  // entries behind the port register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
+        behind_q[index] <= '0;
+      end
+      filled_q <= '0;
+    end else begin
+      for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
+        behind_q[index] <= entry_next[index + 1];
+      end
+      filled_q <= filled_next;
+    end
+  end
 
   // Reservations keep filled plus reserved entries within the depth, so a push always finds a free entry.
   queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    {1'b0, count_q} + {2'b00, push_count_q} <= 4'(QUEUE_DEPTH));
+    {1'b0, filled_q} + {2'b00, push_count_q} <= 4'(QUEUE_DEPTH) + {3'b000, taken_q});
+
+  // valid against the count
+  report_valid_count: assert property (@(posedge clk) disable iff (!rst_n)
+    ctl_report_valid == (queue_count != 3'd0));
 
   // CORRECTION OUTPUT
 
@@ -506,6 +532,6 @@ module acq_ctrl (
   assign status_armed = armed_q;
   assign status_busy = busy_q;
   assign status_primed = scored_count_q == PRIMING_SAMPLES;
-  assign status_queue_count = count_q;
+  assign status_queue_count = queue_count;
 
 endmodule
