@@ -122,22 +122,45 @@ module acq_score_chain (
 
   // LANE SUMS
   // S_0 is p_0 alone. The sums are the write data of the macros, and lane 3
-  // keeps the 17-bit S_15 for the magnitude.
+  // keeps the 17-bit S_15 for the magnitude. A lane adds its own macro's
+  // read, except for zero (lane 0) or the lower macro's read (lanes 1 and 2)
+  // in the first step and S_11 in the second step of lane 3.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic        other_next;
     logic [31:0] previous;
 
-    always_comb begin
-      if (stage_q[lane][8]) begin
-        if (lane == 0)
-          previous = '0;
-        else if (lane == 3)
-          previous = read_q[3];
-        else
-          previous = read_q[lane - 1];
-      end else if (lane == 3 && stage_q[lane][9]) begin
-        previous = stage_11_q;
-      end else begin
-        previous = read_q[lane];
+    if (lane == 3) begin : g_hold
+      assign other_next = stage_q[lane][8] && !stage_q[lane][7];
+    end else begin : g_start
+      assign other_next = stage_q[lane][7];
+    end
+
+    // SOURCE SELECT
+    // The choice is decoded a cycle ahead into one-hot registers, one copy
+    // for each byte of the source, which synthesis keeps. They have no reset,
+    // because they load the idle choice at the first edge in reset and no
+    // lane sum is used before a sample has passed.
+    for (genvar part = 0; part < 4; part++) begin : g_byte
+      logic [7:0] own;
+      logic       own_select_q;
+
+      assign own = read_q[lane][8 * part +: 8];
+
+      always_ff @(posedge clk)
+        own_select_q <= !other_next;
+
+      if (lane == 0) begin : g_zero
+        assign previous[8 * part +: 8] = own & {8{own_select_q}};
+      end else begin : g_other
+        logic [7:0] other;
+        logic       other_select_q;
+
+        assign other = lane == 3 ? stage_11_q[8 * part +: 8] : read_q[lane - 1][8 * part +: 8];
+
+        always_ff @(posedge clk)
+          other_select_q <= other_next;
+
+        assign previous[8 * part +: 8] = own & {8{own_select_q}} | other & {8{other_select_q}};
       end
     end
 
