@@ -260,19 +260,19 @@ module acq_freq_search (
   // BLOCK CORRELATIONS
   logic signed [12:0] correlation_i_q [3];
   logic signed [12:0] correlation_q_q [3];
-  logic               block_done_q;
-  logic               block_pilot_q;
+  logic               pilot_end;
+  logic               codeword_end;
+
+  assign pilot_end = despread_valid_q && despread_last_q && despread_pilot_q && !restart;
+  assign codeword_end = despread_valid_q && despread_last_q && !despread_pilot_q && !restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       despread_valid_q <= 1'b0;
-      block_done_q <= 1'b0;
     end else if (restart) begin
       despread_valid_q <= 1'b0;
-      block_done_q <= 1'b0;
     end else begin
       despread_valid_q <= symbol_valid_q;
-      block_done_q <= despread_valid_q && despread_last_q;
     end
   end
 
@@ -288,7 +288,6 @@ module acq_freq_search (
         end
       end
     end
-    block_pilot_q <= despread_pilot_q;
   end
 
   // BLOCK STORES
@@ -297,32 +296,59 @@ module acq_freq_search (
   logic signed [12:0] pilot_q_q [3][17];
   logic signed [12:0] codeword_i_q [3][16];
   logic signed [12:0] codeword_q_q [3][16];
-  logic               store_pilot;
-  logic               store_codeword;
-  logic               rotate_pilot;
-  logic               rotate_codeword;
+  logic               store_pilot_q [3];        // one per hypothesis
+  logic               store_codeword_q [3];
+  logic               shift_pilot_q [3][17];    // one per hypothesis and position
+  logic               shift_codeword_q [3][16];
+  logic               codeword_taken;
+  logic               codeword_taken_q;
   logic               transform_issue_q;
+  logic               transform_issue_next;
   logic [1:0]         choice_q;
 
-  assign store_pilot = block_done_q && block_pilot_q;
-  assign store_codeword = block_done_q && !block_pilot_q;
-  assign rotate_pilot = transform_issue_q;
-  assign rotate_codeword = (state_q == STATE_DECODE) && codeword_next;
+  assign codeword_taken = (state_q == STATE_DECODE) && codeword_next;
+
+  // Every enable and select is registered in one copy for each bank of 26
+  // flops, and synthesis must keep the copies apart, because a single enable
+  // cannot reach the whole store within a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int hypothesis = 0; hypothesis < 3; hypothesis++) begin
+        store_pilot_q[hypothesis] <= 1'b0;
+        store_codeword_q[hypothesis] <= 1'b0;
+        shift_pilot_q[hypothesis] <= '{default: 1'b0};
+        shift_codeword_q[hypothesis] <= '{default: 1'b0};
+      end
+      codeword_taken_q <= 1'b0;
+    end else begin
+      for (int hypothesis = 0; hypothesis < 3; hypothesis++) begin
+        store_pilot_q[hypothesis] <= pilot_end;
+        store_codeword_q[hypothesis] <= codeword_end;
+        shift_pilot_q[hypothesis] <= '{default: pilot_end || transform_issue_next};
+        shift_codeword_q[hypothesis] <= '{default: codeword_end || codeword_taken};
+      end
+      codeword_taken_q <= codeword_taken;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int hypothesis = 0; hypothesis < 3; hypothesis++) begin
-      if (store_pilot || rotate_pilot) begin
-        pilot_i_q[hypothesis][0] <= store_pilot ? correlation_i_q[hypothesis] : pilot_i_q[hypothesis][16];
-        pilot_q_q[hypothesis][0] <= store_pilot ? correlation_q_q[hypothesis] : pilot_q_q[hypothesis][16];
-        for (int position = 1; position < 17; position++) begin
+      if (shift_pilot_q[hypothesis][0]) begin
+        pilot_i_q[hypothesis][0] <= store_pilot_q[hypothesis] ? correlation_i_q[hypothesis] : pilot_i_q[hypothesis][16];
+        pilot_q_q[hypothesis][0] <= store_pilot_q[hypothesis] ? correlation_q_q[hypothesis] : pilot_q_q[hypothesis][16];
+      end
+      for (int position = 1; position < 17; position++) begin
+        if (shift_pilot_q[hypothesis][position]) begin
           pilot_i_q[hypothesis][position] <= pilot_i_q[hypothesis][position-1];
           pilot_q_q[hypothesis][position] <= pilot_q_q[hypothesis][position-1];
         end
       end
-      if (store_codeword || rotate_codeword) begin
-        codeword_i_q[hypothesis][0] <= store_codeword ? correlation_i_q[hypothesis] : codeword_i_q[hypothesis][15];
-        codeword_q_q[hypothesis][0] <= store_codeword ? correlation_q_q[hypothesis] : codeword_q_q[hypothesis][15];
-        for (int position = 1; position < 16; position++) begin
+      if (shift_codeword_q[hypothesis][0]) begin
+        codeword_i_q[hypothesis][0] <= store_codeword_q[hypothesis] ? correlation_i_q[hypothesis] : codeword_i_q[hypothesis][15];
+        codeword_q_q[hypothesis][0] <= store_codeword_q[hypothesis] ? correlation_q_q[hypothesis] : codeword_q_q[hypothesis][15];
+      end
+      for (int position = 1; position < 16; position++) begin
+        if (shift_codeword_q[hypothesis][position]) begin
           codeword_i_q[hypothesis][position] <= codeword_i_q[hypothesis][position-1];
           codeword_q_q[hypothesis][position] <= codeword_q_q[hypothesis][position-1];
         end
@@ -330,8 +356,10 @@ module acq_freq_search (
     end
   end
 
-  assign codeword_i = codeword_i_q[choice_q][15];
-  assign codeword_q = codeword_q_q[choice_q][15];
+  // A codeword taken by the decoder shifts its store one cycle late, so in
+  // that cycle the output reads one position ahead.
+  assign codeword_i = codeword_taken_q ? codeword_i_q[choice_q][14] : codeword_i_q[choice_q][15];
+  assign codeword_q = codeword_taken_q ? codeword_q_q[choice_q][14] : codeword_q_q[choice_q][15];
 
   // PILOT ENERGIES
   logic [13:0] pilot_magnitude [3];
@@ -344,7 +372,7 @@ module acq_freq_search (
       .clk       (clk),
       .rst_n     (rst_n),
       .flush     (restart),
-      .in_valid  (store_pilot),
+      .in_valid  (store_pilot_q[hypothesis]),
       .in_i      (correlation_i_q[hypothesis]),
       .in_q      (correlation_q_q[hypothesis]),
       .out_valid (pilot_magnitude_valid[hypothesis]),
@@ -396,28 +424,35 @@ module acq_freq_search (
   logic [5:0] issue_pair_q;
   logic [4:0] issue_term_q;
   logic [7:0] twiddle_index_q;
+  logic       transform_begin;
+  logic       transform_last;
+
+  assign transform_begin = (state_q == STATE_CHOOSE) && choose_step_q && !restart;
+  assign transform_last = (issue_term_q == 5'd16) && (issue_pair_q == 6'd63);
+  assign transform_issue_next = transform_begin || (transform_issue_q && !transform_last && !restart);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transform_issue_q <= 1'b0;
+    end else begin
+      transform_issue_q <= transform_issue_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_pair_q <= 6'd0;
       issue_term_q <= 5'd0;
       twiddle_index_q <= 8'd0;
-    end else if (restart) begin
-      transform_issue_q <= 1'b0;
-    end else if (state_q == STATE_CHOOSE && choose_step_q) begin
-      transform_issue_q <= 1'b1;
+    end else if (transform_begin) begin
       issue_pair_q <= 6'd0;
       issue_term_q <= 5'd0;
       twiddle_index_q <= 8'd0;
-    end else if (transform_issue_q) begin
+    end else if (transform_issue_q && !restart) begin
       if (issue_term_q == 5'd16) begin
         issue_term_q <= 5'd0;
         twiddle_index_q <= 8'd0;
         issue_pair_q <= issue_pair_q + 6'd1;
-        if (issue_pair_q == 6'd63) begin
-          transform_issue_q <= 1'b0;
-        end
       end else begin
         issue_term_q <= issue_term_q + 5'd1;
         twiddle_index_q <= twiddle_index_q + {1'b0, issue_pair_q, 1'b0};
@@ -517,6 +552,7 @@ module acq_freq_search (
   logic signed [11:0] high_peak_i_q;
   logic signed [11:0] high_peak_q_q;
   logic               pair_done_q;
+  logic               select_low_q [2];  // one per part of the magnitude input
   logic               high_pending_q;
 
   always_ff @(posedge clk) begin
@@ -546,12 +582,15 @@ module acq_freq_search (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_done_q <= 1'b0;
+      select_low_q <= '{default: 1'b0};
       high_pending_q <= 1'b0;
     end else if (restart) begin
       pair_done_q <= 1'b0;
+      select_low_q <= '{default: 1'b0};
       high_pending_q <= 1'b0;
     end else begin
       pair_done_q <= term_valid_q[4] && term_last_q[4];
+      select_low_q <= '{default: term_valid_q[4] && term_last_q[4]};
       high_pending_q <= pair_done_q;
     end
   end
@@ -564,9 +603,11 @@ module acq_freq_search (
   logic [28:0]        bin_magnitude;
   logic [3:0]         high_half_q;
 
+  // The input select uses its own copies of pair_done_q, and synthesis must
+  // keep them, because the bin register enables would otherwise load it.
   assign bin_magnitude_in_valid = pair_done_q || high_pending_q;
-  assign bin_magnitude_in_i = pair_done_q ? low_bin_i_q : held_high_i_q;
-  assign bin_magnitude_in_q = pair_done_q ? low_bin_q_q : held_high_q_q;
+  assign bin_magnitude_in_i = select_low_q[0] ? low_bin_i_q : held_high_i_q;
+  assign bin_magnitude_in_q = select_low_q[1] ? low_bin_q_q : held_high_q_q;
 
   acq_magnitude #(.WIDTH(28)) u_bin_magnitude (
     .clk       (clk),
