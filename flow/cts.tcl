@@ -134,14 +134,14 @@ set net [split_net [$scan_port getNet] scan_clk_buffered [list [$scan_buffer fin
 
 # CORE TRUNK
 
-# The mux output drives one buf_16 at the pin, whose met4 wire climbs to the
-# centre of the core flops. buf_16 drives that 0.2 pF about 0.06 ns faster
-# than clkbuf_16. There a second clkbuf_16 and both clock gates
-# share that wire. Each of them drives a tight cluster of region buffers,
-# and each region buffer a wire of its own to its share of the leaf buffers.
-# A gate thus stands in for the centre buffer, and gated and free branches
-# have the same number of stages. The tree builder's own H-tree put three
-# levels below each region (runs, C3).
+# The mux output drives buf_16 trunk buffers at the pin, whose met4 wires
+# climb to the centre of the core flops. buf_16 drives that 0.2 pF about
+# 0.06 ns faster than clkbuf_16. There the centre buffer and the clock gates
+# sit at the trunk ends. Each of them drives a tight cluster of region
+# buffers, and each region buffer a wire of its own to its share of the leaf
+# buffers. A gate thus stands in for the centre buffer, and gated and free
+# branches have the same number of stages. The tree builder's own H-tree put
+# three levels below each region (runs, C3).
 set core_sinks [sinks_of $core_clock_net]
 set gates {}
 set flop_sinks {}
@@ -172,32 +172,48 @@ set centre_x [expr {[tcl::mathop::+ {*}[lmap point $all_points { lindex $point 0
 set centre_y [expr {[tcl::mathop::+ {*}[lmap point $all_points { lindex $point 1 }]] / [llength $all_points]}]
 set um [$block getDefUnits]
 
+# The free branch, the search gate and the other gates get a trunk each,
+# from three buf_16 side by side at the pin. With one trunk the pin buffer
+# drove 0.4 pF and gave a 0.60 ns edge at ss to every gate and centre buffer
+# (trial R1), and the search gate's twins on the gates' trunk made it
+# slower still (trial R2).
 lassign [centre $core_mux] mux_x mux_y
 set pin_buffer [new_cell core_clock_pin_buffer sky130_fd_sc_hd__buf_16 $mux_x [expr {$mux_y + 6 * $um}]]
 [$pin_buffer findITerm A] connect $core_clock_net
 set trunk [odb::dbNet_create $block core_clock_trunk]
 $trunk setSigType CLOCK
 [$pin_buffer findITerm X] connect $trunk
+set search_pin_buffer [new_cell core_clock_search_pin_buffer sky130_fd_sc_hd__buf_16 \
+    [expr {$mux_x - 14 * $um}] [expr {$mux_y + 6 * $um}]]
+[$search_pin_buffer findITerm A] connect $core_clock_net
+set search_trunk [odb::dbNet_create $block core_clock_search_trunk]
+$search_trunk setSigType CLOCK
+[$search_pin_buffer findITerm X] connect $search_trunk
 foreach iterm $gate_pins {
     $iterm disconnect
-    $iterm connect $trunk
+    $iterm connect [expr {[string match u_search_gate* [[$iterm getInst] getName]] ? $search_trunk : $trunk}]
 }
+set free_pin_buffer [new_cell core_clock_free_pin_buffer sky130_fd_sc_hd__buf_16 \
+    [expr {$mux_x + 14 * $um}] [expr {$mux_y + 6 * $um}]]
+[$free_pin_buffer findITerm A] connect $core_clock_net
+set free_trunk [odb::dbNet_create $block core_clock_free_trunk]
+$free_trunk setSigType CLOCK
+[$free_pin_buffer findITerm X] connect $free_trunk
 set centre_buffer [new_cell core_clock_centre_buffer sky130_fd_sc_hd__clkbuf_16 $centre_x $centre_y]
-[$centre_buffer findITerm A] connect $trunk
+[$centre_buffer findITerm A] connect $free_trunk
 
-# The gates stand in a row across the end of the trunk, 40 um apart and
+# The gates stand in a row across the end of the trunk, 30 um apart and
 # alternating west and east of the centre buffer, with the search and decoder
 # gates nearest. Their region buffers hang in columns below them.
 set index 0
 foreach gate $gates {
     set side [expr {$index % 2 == 0 ? -1 : 1}]
-    set step [expr {40 + 40 * ($index / 2)}]
     if {[string match u_search_gate* [$gate getName]]} {
         set offset -40
     } elseif {[string match u_decode_gate* [$gate getName]]} {
         set offset 40
     } else {
-        set offset [expr {$side * ($step + 80)}]
+        set offset [expr {$side * (80 + 30 * ($index / 2))}]
         incr index
     }
     move_cell $gate [expr {$centre_x + $offset * $um}] $centre_y
@@ -208,12 +224,13 @@ $fanout setSigType CLOCK
 
 # LEAVES AND REGIONS
 
-# Each branch's flops are cut into leaf groups of at most 24 by bisection.
+# Each branch's flops are cut into leaf groups of at most 20 by bisection.
 # A gated bank of 32 flops in one group gave a 193 ps edge at tt (trial Q1).
 # Flops in a channel between SRAMs lie in long rows, where such a group
 # stretched up to 960 um and its clock edge took 346 ps at tt against a
 # limit of 150 (runs, G3). A group is therefore cut again until its width
-# plus height is at most 300 um.
+# plus height is at most 220 um. Groups of 24 flops within 300 um still gave
+# 0.21 to 0.24 ns at ss, about 0.16 ns at tt (trial R3).
 proc compact {groups reach} {
     set result {}
     foreach group $groups {
@@ -265,15 +282,22 @@ proc make_leaves {sinks stem size reach} {
 }
 
 # The leaves are cut into regions by bisection too. Region buffers stand in
-# a column below their driver, 10 um apart, each with a wire of its own to
-# its leaves.
+# a column below their driver, 10 um apart and nearest region first, each
+# with a wire of its own to its leaves.
 set region_nets {}
 set region_buffers {}
 proc drive_regions {driver_net stem leaves per_region x y} {
     global region_nets region_buffers um
     set block [ord::get_db_block]
-    set index 0
+    set groups {}
     foreach group [bisect $leaves [expr {max(1, round([llength $leaves] / double($per_region)))}]] {
+        set distance 0
+        foreach point $group { incr distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] }
+        lappend groups [list [expr {$distance / [llength $group]}] $group]
+    }
+    set index 0
+    foreach entry [lsort -integer -index 0 $groups] {
+        set group [lindex $entry 1]
         set buffer [new_cell ${stem}_region_buffer_$index sky130_fd_sc_hd__clkbuf_16 \
             $x [expr {$y - (10 + 10 * $index) * $um}]]
         [$buffer findITerm A] connect $driver_net
@@ -287,31 +311,28 @@ proc drive_regions {driver_net stem leaves per_region x y} {
     }
 }
 
-# The search gate would be slow with sixteen loads, so its branch has half
-# as many regions, each twice the size, on buf_16 drivers. Every other gate
-# has regions of the free branch's size.
-set leaf_size 24
-set leaf_reach [expr {300 * $um}]
+# Every branch has regions of at most eight leaves. Regions of 11 and 22
+# leaves spread their leaves by up to 0.2 ns (trial R1).
+set leaf_size 20
+set leaf_reach [expr {220 * $um}]
+set per_region 8
 set leaf_count 0
-set branches [list [list $centre_buffer $fanout $flop_sinks core_clock 11]]
+set branches [list [list $centre_buffer $fanout $flop_sinks core_clock]]
 foreach gate $gates {
     set name [$gate getName]
     if {[string match u_search_gate* $name]} {
         set stem search_clock
-        set per_region 22
     } elseif {[string match u_decode_gate* $name]} {
         set stem decode_clock
-        set per_region 11
     } else {
         regsub {^u_} [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_cell$} $name {}] _] {} stem
         set stem ${stem}_clock
-        set per_region 11
     }
     set gated_net [[$gate findITerm GCLK] getNet]
-    lappend branches [list $gate $gated_net [sinks_of $gated_net] $stem $per_region]
+    lappend branches [list $gate $gated_net [sinks_of $gated_net] $stem]
 }
 foreach branch $branches {
-    lassign $branch driver driver_net sinks stem per_region
+    lassign $branch driver driver_net sinks stem
     if {[llength $sinks] == 0} {
         error "cts: [$driver getName] clocks nothing"
     }
@@ -324,13 +345,14 @@ puts "cts: [llength $flop_sinks] free flops, $leaf_count leaf buffers, [llength 
 
 # TWIN DRIVERS
 
-# With 21 and 8 region buffers on them, the centre buffer and the search
-# gate set the pace (runs, C4). Each driver with three or more region
-# buffers gets a twin beside it on the trunk that takes every second of its
-# regions. A gate's twin takes the same enable and test enable, so both
-# halves of its branch are gated alike.
-proc twin {driver output name x y} {
-    global trunk region_buffers
+# A driver with many region buffers sets the pace: in trial R1 the search
+# gates took 0.75 ns with four buf_16 each and the centre buffer 0.65 ns with
+# seventeen loads, against 0.50 ns for a gate with one. Each driver therefore
+# keeps the first few regions of its column, and twins on its trunk, placed
+# beside the rest of the column, take the others in runs of the same size. A
+# gate's twin takes the same enable and test enable, so every part of its
+# branch is gated alike.
+proc twin {driver output name x y regions} {
     set block [ord::get_db_block]
     set copy [new_cell $name [[$driver getMaster] getName] $x $y]
     foreach iterm [$driver getITerms] {
@@ -340,46 +362,47 @@ proc twin {driver output name x y} {
     set net [odb::dbNet_create $block ${name}_output]
     $net setSigType CLOCK
     [$copy findITerm $output] connect $net
-    set driven [[$driver findITerm $output] getNet]
-    set index 0
-    foreach buffer $region_buffers {
-        if {[[$buffer findITerm A] getNet] ne $driven} continue
-        if {$index % 2 == 1} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $net
-        }
-        incr index
+    foreach buffer $regions {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
     }
     return $copy
 }
-proc region_count {driver output} {
-    global region_buffers
+proc share_regions {driver output limit} {
+    global region_buffers um centre_x
     set driven [[$driver findITerm $output] getNet]
-    set count 0
+    set own {}
     foreach buffer $region_buffers {
-        if {[[$buffer findITerm A] getNet] eq $driven} { incr count }
+        if {[[$buffer findITerm A] getNet] eq $driven} { lappend own $buffer }
     }
-    return $count
+    set parts [expr {int(ceil([llength $own] / double($limit)))}]
+    if {$parts < 2} { return {} }
+    set run [expr {int(ceil([llength $own] / double($parts)))}]
+    lassign [centre $driver] x y
+    set side [expr {$x < $centre_x ? -1 : 1}]
+    set copies {}
+    for {set part 1} {$part < $parts} {incr part} {
+        set regions [lrange $own [expr {$part * $run}] [expr {($part + 1) * $run - 1}]]
+        set middle [lindex [centre [lindex $regions [expr {[llength $regions] / 2}]]] 1]
+        lappend copies [twin $driver $output [$driver getName]_twin_$part \
+            [expr {$x + $side * 12 * $um}] $middle $regions]
+    }
+    return $copies
 }
-set centre_twin [twin $centre_buffer X core_clock_centre_twin [expr {$centre_x + 60 * $um}] $centre_y]
+set region_limit 4
+set gate_region_limit 3
+set centre_twins [share_regions $centre_buffer X $region_limit]
 set twins {}
 foreach gate $gates {
-    if {[region_count $gate GCLK] < 3} continue
-    lassign [centre $gate] gate_x gate_y
-    if {[string match u_search_gate* [$gate getName]]} {
-        set twin_x [expr {$centre_x - 60 * $um}]
-    } else {
-        set twin_x [expr {$gate_x + ($gate_x < $centre_x ? -20 : 20) * $um}]
-    }
-    lappend twins [twin $gate GCLK [$gate getName]_twin $twin_x $gate_y]
+    lappend twins {*}[share_regions $gate GCLK $gate_region_limit]
 }
 lappend gates {*}$twins
-puts "cts: [llength $twins] gates twinned: [join [lmap twin $twins { $twin getName }] {, }]"
+puts "cts: [llength $centre_twins] centre buffer twins, [llength $twins] gate twins"
 global_connect
 
 # The trunk is legalised and then locked, because the tree builder moves the
 # driver of each net that it is given to the middle of that net's sinks.
-set trunk_cells [list $core_mux $ring_mux $pin_buffer $centre_buffer $centre_twin {*}$gates]
+set trunk_cells [list $core_mux $ring_mux $pin_buffer $search_pin_buffer $free_pin_buffer $centre_buffer {*}$centre_twins {*}$gates]
 foreach inst [$block getInsts] {
     if {[string match *_region_buffer_* [$inst getName]] || [string match *_port_buffer [$inst getName]]} {
         lappend trunk_cells $inst
@@ -410,7 +433,7 @@ set_propagated_clock [all_clocks]
 # SRAM CLOCK LEAVES
 
 # The SRAM clock pins of each quarter of the die get a region net of their
-# own from the centre, and each pin's clock gate stands beside the pin as its
+# own from a driver of their own at the centre, and each pin's clock gate stands beside the pin as its
 # leaf, so that the pins pass as many stages as the flops. A macro's clk0 and clk1 lie on opposite edges,
 # and a net that served both edges of a column ran round the macros (run B5:
 # 2,057 um, 0.29 ns of wire to the outer pins, 3.374 ns at the pin against a
@@ -421,6 +444,11 @@ set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set sram_regions {}
 set sram_leaves {}
+set sram_driver [new_cell core_clock_sram_buffer sky130_fd_sc_hd__clkbuf_16 $centre_x [expr {$centre_y + 25 * $um}]]
+[$sram_driver findITerm A] connect $free_trunk
+set sram_fanout [odb::dbNet_create $block core_clock_sram_fanout]
+$sram_fanout setSigType CLOCK
+[$sram_driver findITerm X] connect $sram_fanout
 foreach column {west east} {
     foreach half {lower upper} {
         foreach edge {inner outer} {
@@ -441,7 +469,7 @@ foreach column {west east} {
             set buffer [new_cell sram_clock_region_buffer_$side sky130_fd_sc_hd__clkbuf_16 \
                 [expr {$centre_x + ($column eq "west" ? -20 : 20) * $um}] \
                 [expr {$centre_y + ($half eq "lower" ? 20 : 30) * $um + ($edge eq "outer" ? 5 : 0) * $um}]]
-            [$buffer findITerm A] connect $fanout
+            [$buffer findITerm A] connect $sram_fanout
             set region [odb::dbNet_create $block sram_clock_region_$side]
             $region setSigType CLOCK
             [$buffer findITerm X] connect $region
@@ -466,96 +494,203 @@ detailed_placement
 # BALANCE
 
 # Region wires differ in length, so regions near the centre arrive early.
-# The search branch is the latest, and its region buffers stay at buf_16.
-# Each other flop region buffer steps down in size, a round at a time, while
-# its latest leaf is more than 0.25 ns ahead of the latest flop region of the
-# first round. A step that overshoots that region is taken back, and the
-# buffer never takes that size again. The sizes alternate buf and clkbuf to
-# make the steps small, about 0.06 to 0.2 ns at 0.3 pF.
+# Every flop region buffer steps down in size, a round at a time, while its
+# earliest leaf is more than 0.15 ns ahead of the target. The target is the
+# latest leaf among the regions still at full size, taken again each round,
+# because every step lightens a driver and makes its other regions earlier.
+# A step that puts the region's latest leaf more than 0.03 ns past the
+# target, or a clock edge slower than 0.2 ns at ss on one of its flops, is
+# taken back, and the buffer never takes that size again. The sizes
+# alternate buf and clkbuf to make the steps small.
 #
 # The SRAM regions set no target but are balanced into a band of their own,
-# 0.19 to 0.36 ns ahead of that target, so that their pins land inside the
-# flops' window once extracted. At clkbuf_16 they arrived 2.651 to 2.969 ns
-# here against a target of 3.311 ns (run D1); at the pins in the sign-off
-# extraction each read 0.065 ns earlier to 0.21 ns later than here, while
-# the flops' window widened from 2.948 to 3.327 ns here to 2.866 to 3.347 ns
-# there. Nine of the fourteen pins then came before the earliest flop. The
-# band keeps a pin inside the wider window across that spread.
-proc region_latest {buffer} {
+# 0.05 to 0.17 ns ahead of the target, inside the flops' window here. Pins
+# read up to 0.065 ns earlier and 0.21 ns later in the sign-off extraction
+# than here (run D1), while the flops' window widened at both ends.
+proc sink_span {net} {
+    set earliest inf
     set latest 0.0
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return [list $earliest $latest $slew]
+}
+proc leaf_net {leaf} {
+    set output [expr {[string match *sdlclkp* [[$leaf getMaster] getName]] ? "GCLK" : "X"}]
+    return [[$leaf findITerm $output] getNet]
+}
+proc region_span {buffer} {
+    set earliest inf
+    set latest 0.0
+    set slew 0.0
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
-        set output [expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "X"}]
-        set arrival [get_property [get_pins [[$iterm getInst] getName]/$output] arrival_max_rise]
-        set latest [expr {max($latest, $arrival)}]
+        lassign [sink_span [leaf_net [$iterm getInst]]] low high edge
+        set earliest [expr {min($earliest, $low)}]
+        set latest [expr {max($latest, $high)}]
+        set slew [expr {max($slew, $edge)}]
     }
-    return $latest
+    return [list $earliest $latest $slew]
 }
 # A small gated bank near the centre has one region and a short wire, and
 # arrived 0.72 ns ahead of the target at clkbuf_4 (trial Q1), so the steps
 # go on into clkbuf_2 and the kit's clock delay buffers.
 set sizes {
-    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-# An SRAM region's wire runs to a die edge, where the first step, to buf_8,
-# moved its pins by 0.23 ns or more and overshot the band (runs, M1), so
-# buf_12 stands between.
-set sram_sizes [linsert $sizes 1 sky130_fd_sc_hd__buf_12]
+# Free regions start at buf_16, which drives a long region wire with a
+# sharper edge. On clkbuf_16 some of them gave their flops a 0.235 ns edge at
+# ss before any step (trial R2).
+set free_sizes [linsert $sizes 0 sky130_fd_sc_hd__buf_16]
+
+# A region that is early throughout is delayed at its driver, because a
+# smaller region buffer slows the edge on its long wire. Each driver of flop
+# regions, twins included, steps down in size while its latest leaf is more
+# than 0.2 ns ahead of the target. Regions are ordered by distance in their
+# columns, so a driver serves regions of about the same delay.
+set driver_steps {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set gate_steps {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+
+set size_index {}
+set ceiling {}
+proc step_cell {inst steps early late} {
+    global size_index ceiling
+    set name [$inst getName]
+    if {![dict exists $size_index $name]} { dict set size_index $name 0 }
+    if {![dict exists $ceiling $name]} { dict set ceiling $name [llength $steps] }
+    set index [dict get $size_index $name]
+    if {$late && $index > 0} {
+        dict set ceiling $name $index
+        incr index -1
+    } elseif {$early && !$late && $index + 1 < [dict get $ceiling $name]} {
+        incr index
+    } else {
+        return 0
+    }
+    dict set size_index $name $index
+    replace_cell $name [lindex $steps $index]
+    return 1
+}
+
 # A resized buffer may grow onto a tap, so the region buffers are unlocked
 # for the legalisation that follows (run K1: a buf_16 over a tap cell).
-set balanced {}
-foreach buffer $region_buffers { $buffer setPlacementStatus PLACED }
+set region_steps {}
+set region_driver {}
+set drivers {}
 foreach buffer $region_buffers {
-    if {[string match search_* [$buffer getName]]} {
-        replace_cell [$buffer getName] sky130_fd_sc_hd__buf_16
-    } else {
-        lappend balanced $buffer
-        dict set size_index [$buffer getName] 0
+    $buffer setPlacementStatus PLACED
+    set name [$buffer getName]
+    dict set size_index $name 0
+    dict set region_steps $name [expr {[string match core_clock_* $name] ? $free_sizes : $sizes}]
+    replace_cell $name [lindex [dict get $region_steps $name] 0]
+    if {$buffer in $sram_regions} continue
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    dict set region_driver $name [$driver getInst]
+    if {[$driver getInst] ni $drivers} { lappend drivers [$driver getInst] }
+}
+foreach driver $drivers {
+    $driver setPlacementStatus PLACED
+    dict set size_index [$driver getName] 0
+}
+set window 0.15
+set driver_window 0.2
+set overshoot 0.03
+set slew_limit 0.20
+set sram_band {0.17 0.05}
+set base_slew {}
+set rounds 16
+for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set span {}
+    foreach buffer $region_buffers { dict set span [$buffer getName] [region_span $buffer] }
+    set full_size {}
+    set flop_latest {}
+    set driver_latest {}
+    foreach buffer $region_buffers {
+        if {$buffer in $sram_regions} continue
+        set name [$buffer getName]
+        lassign [dict get $span $name] earliest latest slew
+        if {$round == 1} { dict set base_slew $name $slew }
+        lappend flop_latest $latest
+        set driver [dict get $region_driver $name]
+        if {[dict get $size_index $name] == 0 && [dict get $size_index [$driver getName]] == 0} {
+            lappend full_size $latest
+        }
+        if {![dict exists $driver_latest [$driver getName]] || [dict get $driver_latest [$driver getName]] < $latest} {
+            dict set driver_latest [$driver getName] $latest
+        }
+    }
+    set target [tcl::mathfunc::max {*}[expr {[llength $full_size] ? $full_size : $flop_latest}]]
+    puts [format "cts: balance round %d, flop regions %.3f to %.3f ns, target %.3f ns" $round \
+        [tcl::mathfunc::min {*}$flop_latest] [tcl::mathfunc::max {*}$flop_latest] $target]
+    set changed 0
+    set moved {}
+    foreach driver $drivers {
+        set latest [dict get $driver_latest [$driver getName]]
+        set steps [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? $gate_steps : $driver_steps}]
+        set early [expr {$round < $rounds && $latest < $target - $driver_window}]
+        if {[step_cell $driver $steps $early [expr {$latest > $target + $overshoot}]]} {
+            lappend moved $driver
+            incr changed
+        }
+    }
+    foreach buffer $region_buffers {
+        set name [$buffer getName]
+        lassign [dict get $span $name] earliest latest slew
+        if {$buffer in $sram_regions} {
+            set early [expr {$round < $rounds && $latest < $target - [lindex $sram_band 0]}]
+            set late [expr {$latest > $target - [lindex $sram_band 1]}]
+        } else {
+            if {[dict get $region_driver $name] in $moved} continue
+            set early [expr {$round < $rounds && $earliest < $target - $window}]
+            set late [expr {$latest > $target + $overshoot ||
+                            $slew > max($slew_limit, [dict get $base_slew $name] + 0.005)}]
+        }
+        incr changed [step_cell $buffer [dict get $region_steps $name] $early $late]
+    }
+    if {$changed == 0} break
+}
+
+# LEAVES
+
+# Inside a region the leaves nearest its buffer arrive first, by up to
+# 0.2 ns on a long region wire (trial R1). A flop leaf more than 0.12 ns ahead
+# of the target steps down to clkbuf_8 and then clkbuf_4 under the rules of
+# the regions.
+set leaf_window 0.12
+set leaf_steps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set flop_leaves {}
+foreach buffer $region_buffers {
+    if {$buffer in $sram_regions} continue
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend flop_leaves [$iterm getInst] }
     }
 }
-set window 0.25
-set overshoot 0.03
-set sram_band {0.36 0.19}
-set ceiling {}
-for {set round 1} {$round <= 8} {incr round} {
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set latest {}
-    foreach buffer $region_buffers { dict set latest [$buffer getName] [region_latest $buffer] }
-    if {$round == 1} {
-        set target 0.0
-        foreach buffer $region_buffers {
-            if {$buffer ni $sram_regions} { set target [expr {max($target, [dict get $latest [$buffer getName]])}] }
-        }
-    }
-    puts [format "cts: balance round %d, regions %.3f to %.3f ns, target %.3f ns" $round \
-        [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $target]
     set changed 0
-    foreach buffer $balanced {
-        set name [$buffer getName]
-        set index [dict get $size_index $name]
-        set steps [expr {$buffer in $sram_regions ? $sram_sizes : $sizes}]
-        if {![dict exists $ceiling $name]} { dict set ceiling $name [llength $steps] }
-        if {$buffer in $sram_regions} {
-            set low [expr {$target - [lindex $sram_band 0]}]
-            set high [expr {$target - [lindex $sram_band 1]}]
-        } else {
-            set low [expr {$target - $window}]
-            set high [expr {$target + $overshoot}]
-        }
-        if {[dict get $latest $name] > $high && $index > 0} {
-            dict set ceiling $name $index
-            incr index -1
-        } elseif {[dict get $latest $name] < $low && $index + 1 < [dict get $ceiling $name]} {
-            incr index
-        } else {
-            continue
-        }
-        dict set size_index $name $index
-        replace_cell $name [lindex $steps $index]
-        incr changed
+    foreach leaf $flop_leaves {
+        lassign [sink_span [leaf_net $leaf]] earliest latest slew
+        if {$round == 1} { dict set base_slew [$leaf getName] $slew }
+        set early [expr {$round < $rounds && $earliest < $target - $leaf_window}]
+        set late [expr {$latest > $target + $overshoot ||
+                        $slew > max($slew_limit, [dict get $base_slew [$leaf getName]] + 0.005)}]
+        incr changed [step_cell $leaf $leaf_steps $early $late]
     }
+    puts "cts: leaf round $round, $changed resized"
     if {$changed == 0} break
 }
 
@@ -573,50 +708,40 @@ proc sram_pin_arrival {gate} {
     }
     error "cts: [$gate getName] drives no SRAM clock pin"
 }
-set low [expr {$target - [lindex $sram_band 0]}]
-set high [expr {$target - [lindex $sram_band 1]}]
-foreach buffer $sram_leaves { dict set size_index [$buffer getName] 0 }
 for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set trimmed 0
-    foreach buffer $sram_leaves {
-        set name [$buffer getName]
-        set arrival [sram_pin_arrival $buffer]
-        set index [dict get $size_index $name]
-        if {![dict exists $ceiling $name]} { dict set ceiling $name [llength $leaf_sizes] }
-        if {$arrival > $high && $index > 0} {
-            dict set ceiling $name $index
-            incr index -1
-        } elseif {$arrival < $low && $index + 1 < [dict get $ceiling $name]} {
-            incr index
-        } else {
-            continue
-        }
-        dict set size_index $name $index
-        replace_cell $name [lindex $leaf_sizes $index]
-        incr trimmed
+    foreach gate $sram_leaves {
+        set arrival [sram_pin_arrival $gate]
+        incr trimmed [step_cell $gate $leaf_sizes [expr {$arrival < $target - [lindex $sram_band 0]}] \
+            [expr {$arrival > $target - [lindex $sram_band 1]}]]
     }
     puts "cts: SRAM leaf trim round $round, $trimmed resized"
     if {$trimmed == 0} break
 }
 estimate_parasitics -placement
-foreach buffer $region_buffers { dict set latest [$buffer getName] [region_latest $buffer] }
 foreach buffer $sram_leaves {
     puts [format "cts: %s %s %.3f ns at the pin" [$buffer getName] [[$buffer getMaster] getName] \
         [sram_pin_arrival $buffer]]
 }
+foreach driver $drivers {
+    puts "cts: [$driver getName] [[$driver getMaster] getName]"
+}
 foreach buffer $region_buffers {
-    puts [format "cts: %s %s %.3f ns" [$buffer getName] [[$buffer getMaster] getName] [dict get $latest [$buffer getName]]]
+    puts [format "cts: %s %s %.3f to %.3f ns, edge %.3f ns" [$buffer getName] [[$buffer getMaster] getName] \
+        {*}[region_span $buffer]]
 }
 
 # TRUNK WIRES
 
-# The trunk gets double width and spacing on met3 and met4 to halve its
+# The trunks get double width and spacing on met3 and met4 to halve their
 # resistance and coupling. The region nets keep the default rule, because
 # the global router's incremental pass stopped with a heap underflow
 # (GRT-0183) on a region net that carried it (runs, G3).
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 assign_ndr -ndr clock_trunk -net core_clock_trunk
+assign_ndr -ndr clock_trunk -net core_clock_free_trunk
+assign_ndr -ndr clock_trunk -net core_clock_search_trunk
 
 detailed_placement
 check_placement
