@@ -15,7 +15,8 @@ OPENROAD := openroad -no_init -exit -threads 8
 # that grade's sign-off configuration. Every stage of the flow is timed at
 # the 100 MHz grade, the tighter one on every path.
 FLOW_GRADE := acq_100
-$(foreach assignment,$(shell python3 scripts/grade_vars.py signoff/$(FLOW_GRADE).toml),$(eval export $(assignment)))
+grade_vars = $(shell python3 scripts/grade_vars.py signoff/$(1).toml)
+$(foreach assignment,$(call grade_vars,$(FLOW_GRADE)),$(eval export $(assignment)))
 
 .PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-clocks-stage-bad check-floorplan-bad check-spares-bad \
         check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
@@ -225,13 +226,27 @@ FINAL ?= 11_final
 
 .PHONY: views-sdc views-sdc-bad views-model views-model-bad
 
-VIEWS := $(FINAL_DIR)/views
+# The functional constraints and the checks on them belong to one grade
+# (GRADE), whose views folder links the views that serve both grades: the
+# timing models, abstract, netlist, SPEF, GDS, shift-mode constraints, offset
+# table and spare inventory, all kept in the 90 MHz grade's folder.
+GRADE ?= acq
+GRADE_ENV = env $(call grade_vars,$(GRADE))
+GRADE_SUFFIX := $(patsubst acq%,%,$(GRADE))
+SHARED_VIEWS := $(FINAL_DIR)/views
+VIEWS := $(SHARED_VIEWS)$(GRADE_SUFFIX)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 FUNC_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_func_%.sdc)
-SHIFT_SDCS := $(VIEW_CORNERS:%=$(VIEWS)/acq_shift_%.sdc)
-VIEW_FILES := $(addprefix $(VIEWS)/,acq.lef acq.v \
-        $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_shift_$(corner).lib acq_$(corner).spef) acq.gds) \
-        $(FUNC_SDCS) $(SHIFT_SDCS) $(VIEWS)/acq_clock_offsets.csv $(VIEWS)/acq_spares.csv
+SHIFT_SDCS := $(VIEW_CORNERS:%=$(SHARED_VIEWS)/acq_shift_%.sdc)
+SHARED_NAMES := acq.lef acq.v acq.gds acq_clock_offsets.csv acq_spares.csv $(notdir $(SHIFT_SDCS)) \
+        $(foreach corner,$(VIEW_CORNERS),acq_$(corner).lib acq_shift_$(corner).lib acq_$(corner).spef)
+VIEW_FILES := $(addprefix $(VIEWS)/,$(SHARED_NAMES)) $(FUNC_SDCS)
+
+ifneq ($(VIEWS),$(SHARED_VIEWS))
+$(addprefix $(VIEWS)/,$(SHARED_NAMES)): $(VIEWS)/%: $(SHARED_VIEWS)/%
+	@mkdir -p $(@D)
+	ln -sf $(abspath $<) $@
+endif
 
 # The sign-off run's parasitics of the final database. They are the hand-off
 # SPEF, the models are written from them, and the hand-off constraints
@@ -243,16 +258,16 @@ MODEL_WORK ?= $(FINAL_DIR)/model_check
 
 views: $(VIEW_FILES)
 	@status=0; \
-	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	$(GRADE_ENV) VIEWS_DIR=$(VIEWS) VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
 	    openroad -no_init -exit scripts/check_views.tcl || status=1; \
-	$(HANDOFF_CHECK) --views $(VIEWS) --work $(FINAL_DIR)/handoff_check || status=1; \
-	$(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK) || status=1; \
+	$(GRADE_ENV) $(HANDOFF_CHECK) --views $(VIEWS) --work $(FINAL_DIR)/handoff_check$(GRADE_SUFFIX) || status=1; \
+	$(GRADE_ENV) $(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK)$(GRADE_SUFFIX) || status=1; \
 	exit $$status
 
 $(FINAL_DIR)/views.stamp: $(FINAL_DIR)/$(FINAL).odb flow/views.tcl flow/settings.tcl flow/common.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
-$(VIEWS)/acq.lef $(VIEWS)/acq.v &: $(FINAL_DIR)/views.stamp
+$(SHARED_VIEWS)/acq.lef $(SHARED_VIEWS)/acq.v &: $(FINAL_DIR)/views.stamp
 	set -o pipefail; ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FINAL_DIR)/views.log
 
 # OpenSTA can't unset a driving cell (set_drive leaves it in force), so the
@@ -265,33 +280,33 @@ $(FINAL_DIR)/views_%.sdc: constraints/acq_%.sdc
 # only when it differs so that the models are not written again for
 # nothing. A missing SPEF stops the views, since an own extraction lacks the
 # via resistances of the sign-off one and moves hold by several ps.
-$(VIEWS)/acq_%.spef: FORCE
+$(SHARED_VIEWS)/acq_%.spef: FORCE
 	@test -s $(HANDOFF_SPEF_DIR)/$*.spef || \
 	    { echo "views: $(HANDOFF_SPEF_DIR)/$*.spef is missing or empty, run the sign-off extraction or set HANDOFF_SPEF_DIR"; exit 1; }
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(SHARED_VIEWS)
 	@cmp -s $(HANDOFF_SPEF_DIR)/$*.spef $@ || { cp $(HANDOFF_SPEF_DIR)/$*.spef $@ && echo "views: $@ from $(HANDOFF_SPEF_DIR)"; }
 
 # One session for each mode and corner, with only that corner's libraries
 # loaded, timed on that corner's hand-off SPEF.
 FUNC_VIEW_STAMPS := $(VIEW_CORNERS:%=$(FINAL_DIR)/views_func_%.stamp)
 SHIFT_VIEW_STAMPS := $(VIEW_CORNERS:%=$(FINAL_DIR)/views_shift_%.stamp)
-$(FUNC_VIEW_STAMPS): $(FINAL_DIR)/views_func_%.stamp: $(FINAL_DIR)/$(FINAL).odb $(FINAL_DIR)/views_func.sdc $(VIEWS)/acq_%.spef \
+$(FUNC_VIEW_STAMPS): $(FINAL_DIR)/views_func_%.stamp: $(FINAL_DIR)/$(FINAL).odb $(FINAL_DIR)/views_func.sdc $(SHARED_VIEWS)/acq_%.spef \
         flow/timing_views.tcl scripts/derate_liberty.py scripts/merge_model_checks.py constraints/acq_func.sdc flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
-$(SHIFT_VIEW_STAMPS): $(FINAL_DIR)/views_shift_%.stamp: $(FINAL_DIR)/$(FINAL).odb $(FINAL_DIR)/views_shift.sdc $(VIEWS)/acq_%.spef \
+$(SHIFT_VIEW_STAMPS): $(FINAL_DIR)/views_shift_%.stamp: $(FINAL_DIR)/$(FINAL).odb $(FINAL_DIR)/views_shift.sdc $(SHARED_VIEWS)/acq_%.spef \
         flow/timing_views.tcl scripts/derate_liberty.py scripts/merge_model_checks.py constraints/acq_shift.sdc flow/settings.tcl $(KIT)/$(SRAM).lib FORCE
 	$(stamp)
 
 # The derated session writes the checks, the nominal one the delay arcs and
 # the merged model.
-$(VIEWS)/acq_%.lib: $(FINAL_DIR)/views_func_%.stamp
+$(SHARED_VIEWS)/acq_%.lib: $(FINAL_DIR)/views_func_%.stamp
 	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func VIEW_OCV=derated ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/timing_views.tcl 2>&1 | \
 	    tee $(FINAL_DIR)/views_func_$*_derated.log
 	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func VIEW_OCV=nominal ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/timing_views.tcl 2>&1 | \
 	    tee $(FINAL_DIR)/views_func_$*.log
 
-$(VIEWS)/acq_shift_%.lib: $(FINAL_DIR)/views_shift_%.stamp
+$(SHARED_VIEWS)/acq_shift_%.lib: $(FINAL_DIR)/views_shift_%.stamp
 	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift VIEW_OCV=derated ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/timing_views.tcl 2>&1 | \
 	    tee $(FINAL_DIR)/views_shift_$*_derated.log
 	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift VIEW_OCV=nominal ACQ_DIR=$(FINAL_DIR) FINAL=$(FINAL) $(OPENROAD) flow/timing_views.tcl 2>&1 | \
@@ -300,37 +315,37 @@ $(VIEWS)/acq_shift_%.lib: $(FINAL_DIR)/views_shift_%.stamp
 # The hand-off constraints of each mode and corner, with the mean clock
 # arrival resolved, so that they read without the sign-off installation.
 define handoff_sdc
-	@mkdir -p $(VIEWS)
-	set -o pipefail; HANDOFF_DB=$(FINAL_DIR)/$(FINAL).odb HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
-	    HANDOFF_MODE=$(1) HANDOFF_FILE=$@ openroad -no_init -exit scripts/handoff_sdc.tcl 2>&1 | tee $(FINAL_DIR)/handoff_$(1)_$*.log
+	@mkdir -p $(@D)
+	set -o pipefail; $(GRADE_ENV) HANDOFF_DB=$(FINAL_DIR)/$(FINAL).odb HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
+	    HANDOFF_MODE=$(1) HANDOFF_FILE=$@ openroad -no_init -exit scripts/handoff_sdc.tcl 2>&1 | tee $(FINAL_DIR)/handoff_$(1)$(GRADE_SUFFIX)_$*.log
 endef
 
 $(FUNC_SDCS): $(VIEWS)/acq_func_%.sdc: $(FINAL_DIR)/$(FINAL).odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_func.sdc \
         scripts/handoff_sdc.tcl flow/settings.tcl $(KIT)/$(SRAM).lib
 	$(call handoff_sdc,func)
 
-$(SHIFT_SDCS): $(VIEWS)/acq_shift_%.sdc: $(FINAL_DIR)/$(FINAL).odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_shift.sdc \
+$(SHIFT_SDCS): $(SHARED_VIEWS)/acq_shift_%.sdc: $(FINAL_DIR)/$(FINAL).odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_shift.sdc \
         scripts/handoff_sdc.tcl flow/settings.tcl $(KIT)/$(SRAM).lib
 	$(call handoff_sdc,shift)
 
-$(VIEWS)/acq.gds: $(FINAL_DIR)/$(FINAL).gds
-	@mkdir -p $(VIEWS)
+$(SHARED_VIEWS)/acq.gds: $(FINAL_DIR)/$(FINAL).gds
+	@mkdir -p $(SHARED_VIEWS)
 	cp $< $@
 
 # Every spare cell of the final database with its group's centre.
 # With a list of used spares, those cells are marked.
-$(VIEWS)/acq_spares.csv: $(FINAL_DIR)/$(FINAL).odb scripts/spare_inventory.tcl
-	@mkdir -p $(VIEWS)
+$(SHARED_VIEWS)/acq_spares.csv: $(FINAL_DIR)/$(FINAL).odb scripts/spare_inventory.tcl
+	@mkdir -p $(SHARED_VIEWS)
 	set -o pipefail; SPARES_DB=$< SPARES_FILE=$@ openroad -no_init -exit scripts/spare_inventory.tcl 2>&1 | \
 	    tee $(FINAL_DIR)/spare_inventory.log
 
 # The offset table as the clock check wrote it on the final database.
-$(VIEWS)/acq_clock_offsets.csv: FORCE
+$(SHARED_VIEWS)/acq_clock_offsets.csv: FORCE
 	@test -s $(FINAL_DIR)/clock_offsets.csv || \
 	    { echo "views: $(FINAL_DIR)/clock_offsets.csv is missing, run make check-clocks CLOCK_STAGE=$(FINAL) first"; exit 1; }
 	@head -1 $(FINAL_DIR)/clock_offsets.csv | grep -qx 'pin,reason,target_ns,achieved_ns' || \
 	    { echo "views: $(FINAL_DIR)/clock_offsets.csv lacks its header"; exit 1; }
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(SHARED_VIEWS)
 	@cmp -s $(FINAL_DIR)/clock_offsets.csv $@ || cp $(FINAL_DIR)/clock_offsets.csv $@
 
 # The check must reject a set whose fast and slow models are swapped, whose
@@ -347,7 +362,7 @@ views-bad: $(VIEW_FILES)
 	    > $(FINAL_DIR)/views_bad/acq_shift_tt_025C_1v80.lib
 	@ln -sf $(abspath constraints/acq_func.sdc) $(FINAL_DIR)/views_bad/acq_func_ff_n40C_1v95.sdc
 	@ln -sf $(abspath $(VIEWS)/acq_tt_025C_1v80.spef) $(FINAL_DIR)/views_bad/acq_ss_100C_1v60.spef
-	@VIEWS_DIR=$(FINAL_DIR)/views_bad VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	@$(GRADE_ENV) VIEWS_DIR=$(FINAL_DIR)/views_bad VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
 	    openroad -no_init -exit scripts/check_views.tcl > $(FINAL_DIR)/check_views_bad.log 2>&1; \
 	status=$$?; cat $(FINAL_DIR)/check_views_bad.log; \
 	if [ $$status -eq 0 ]; then echo "views-bad: the check passed a bad input"; exit 1; fi; \
@@ -361,15 +376,15 @@ views-bad: $(VIEW_FILES)
 
 # The comparison of the hand-off constraints with the committed ones at every
 # corner, both modes, alone.
-views-sdc: $(FUNC_SDCS) $(SHIFT_SDCS)
-	$(HANDOFF_CHECK) --views $(VIEWS) --work $(FINAL_DIR)/handoff_check
+views-sdc: $(FUNC_SDCS) $(addprefix $(VIEWS)/,$(notdir $(SHIFT_SDCS)))
+	$(GRADE_ENV) $(HANDOFF_CHECK) --views $(VIEWS) --work $(FINAL_DIR)/handoff_check$(GRADE_SUFFIX)
 
 # The comparison must reject functional constraints for ss whose late
 # clk_core arrival is 3 ps after the database's.
 views-sdc-bad: tests/cases/handoff_func_ss_100C_1v60_late.sdc
 	@rm -rf $(FINAL_DIR)/handoff_bad; mkdir -p $(FINAL_DIR)/handoff_bad/views
 	@cp $< $(FINAL_DIR)/handoff_bad/views/acq_func_ss_100C_1v60.sdc
-	@$(HANDOFF_CHECK) --views $(FINAL_DIR)/handoff_bad/views --work $(FINAL_DIR)/handoff_bad --modes func --corners ss_100C_1v60 \
+	@$(GRADE_ENV) $(HANDOFF_CHECK) --views $(FINAL_DIR)/handoff_bad/views --work $(FINAL_DIR)/handoff_bad --modes func --corners ss_100C_1v60 \
 	    > $(FINAL_DIR)/handoff_bad/check.log 2>&1; \
 	status=$$?; cat $(FINAL_DIR)/handoff_bad/check.log; \
 	if [ $$status -eq 0 ]; then echo "views-sdc-bad: the check passed a bad input"; exit 1; fi; \
@@ -380,9 +395,9 @@ views-sdc-bad: tests/cases/handoff_func_ss_100C_1v60_late.sdc
 # The timing models against flat timing of the final database, both modes at
 # every corner, alone.
 MODEL_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/acq_$(corner).lib $(VIEWS)/acq_shift_$(corner).lib) \
-        $(FUNC_SDCS) $(SHIFT_SDCS)
+        $(FUNC_SDCS) $(addprefix $(VIEWS)/,$(notdir $(SHIFT_SDCS)))
 views-model: $(MODEL_FILES)
-	$(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK)
+	$(GRADE_ENV) $(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK)$(GRADE_SUFFIX)
 
 # The comparison must reject the fast functional model read as the slow one,
 # whose clock-to-output takes more than 1 ns off the hold slack at the front
@@ -391,7 +406,7 @@ views-model-bad: $(MODEL_FILES)
 	@rm -rf $(MODEL_WORK)_bad; mkdir -p $(MODEL_WORK)_bad/views
 	@ln -s $(abspath $(MODEL_FILES)) $(MODEL_WORK)_bad/views/
 	@ln -sf $(abspath $(VIEWS)/acq_ff_n40C_1v95.lib) $(MODEL_WORK)_bad/views/acq_ss_100C_1v60.lib
-	@$(MODEL_CHECK) --views $(MODEL_WORK)_bad/views --work $(MODEL_WORK)_bad --modes func \
+	@$(GRADE_ENV) $(MODEL_CHECK) --views $(MODEL_WORK)_bad/views --work $(MODEL_WORK)_bad --modes func \
 	    --corners ss_100C_1v60 > $(MODEL_WORK)_bad/check.log 2>&1; \
 	status=$$?; cat $(MODEL_WORK)_bad/check.log; \
 	if [ $$status -eq 0 ]; then echo "views-model-bad: the check passed a bad input"; exit 1; fi; \
@@ -404,8 +419,8 @@ views-model-bad: $(MODEL_FILES)
 
 .PHONY: reports reports-bad
 
-REPORTS := $(FINAL_DIR)/reports
-REPORT_SIGNOFF ?= $(SIGNOFF_OUT)
+REPORTS := $(FINAL_DIR)/reports$(GRADE_SUFFIX)
+REPORT_SIGNOFF ?= build/signoff/$(GRADE)
 REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Worst paths and port paths of both modes at each corner, from the final
@@ -417,7 +432,7 @@ reports: $(FINAL_DIR)/$(FINAL).odb
 	@mkdir -p $(REPORTS); status=0; \
 	echo "$< with $(REPORT_SIGNOFF)/parasitics" > $(REPORTS)/summary.txt; \
 	for mode in func shift; do for corner in $(REPORT_CORNERS); do \
-	    REPORTS_DB=$< REPORTS_SIGNOFF=$(REPORT_SIGNOFF) REPORTS_DIR=$(REPORTS) REPORTS_MODE=$$mode \
+	    $(GRADE_ENV) REPORTS_DB=$< REPORTS_SIGNOFF=$(REPORT_SIGNOFF) REPORTS_DIR=$(REPORTS) REPORTS_MODE=$$mode \
 	        REPORTS_CORNER=$$corner openroad -no_init -exit scripts/handoff_reports.tcl \
 	        > $(REPORTS)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(FAIL|handoff_reports):' $(REPORTS)/$${mode}_$$corner.log; \
@@ -442,7 +457,7 @@ reports-bad: $(FINAL_DIR)/$(FINAL).odb
 	ln -s $(abspath $(REPORT_SIGNOFF)/report.json $(REPORT_SIGNOFF)/ir $(REPORT_SIGNOFF)/timing) $(REPORTS)_bad/signoff/; \
 	ln -s $(abspath $(REPORT_SIGNOFF)/parasitics/tt_025C_1v80.spef $(REPORT_SIGNOFF)/parasitics/ff_n40C_1v95.spef) \
 	    $(REPORTS)_bad/signoff/parasitics/; \
-	REPORTS_DB=$< REPORTS_SIGNOFF=$(REPORTS)_bad/signoff REPORTS_DIR=$(REPORTS)_bad REPORTS_MODE=func \
+	$(GRADE_ENV) REPORTS_DB=$< REPORTS_SIGNOFF=$(REPORTS)_bad/signoff REPORTS_DIR=$(REPORTS)_bad REPORTS_MODE=func \
 	    REPORTS_CORNER=ss_100C_1v60 openroad -no_init -exit scripts/handoff_reports.tcl > $(REPORTS)_bad/run.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|handoff_reports)' $(REPORTS)_bad/run.log; \
 	if [ $$status -eq 0 ]; then echo "reports-bad: the reports passed a missing SPEF"; exit 1; fi; \
@@ -457,13 +472,13 @@ reports-bad: $(FINAL_DIR)/$(FINAL).odb
 # extraction of it (with no SPEF, on wires estimated from placement).
 CLASSES_GRADE ?= $(FLOW_GRADE)
 CLASSES_STAGE ?= $(FINAL)
-CLASSES_SPEF ?= build/signoff/$(CLASSES_GRADE)/parasitics/ss_100C_1v60.spef
+CLASSES_PARASITICS ?= build/signoff/$(CLASSES_GRADE)/parasitics/ss_100C_1v60.spef
 CLASSES_DIR := $(FINAL_DIR)/classes_$(CLASSES_GRADE)
 timing-classes: $(FINAL_DIR)/$(CLASSES_STAGE).odb
 	@mkdir -p $(CLASSES_DIR); status=0; \
 	for mode in func shift; do \
 	    env $$(python3 scripts/grade_vars.py signoff/$(CLASSES_GRADE).toml) CLASSES_DB=$< \
-	        $(if $(filter-out none,$(CLASSES_SPEF)),CLASSES_SPEF=$(CLASSES_SPEF)) CLASSES_MODE=$$mode \
+	        $(if $(filter-out none,$(CLASSES_PARASITICS)),CLASSES_SPEF=$(CLASSES_PARASITICS)) CLASSES_MODE=$$mode \
 	        CLASSES_FILE=$(CLASSES_DIR)/$${mode}_$(CLASSES_STAGE).csv \
 	        openroad -no_init -exit -threads 4 scripts/failing_classes.tcl > $(CLASSES_DIR)/$${mode}_$(CLASSES_STAGE).log 2>&1 || status=1; \
 	    grep -E '^(FAIL|failing_classes)' $(CLASSES_DIR)/$${mode}_$(CLASSES_STAGE).log; \
@@ -622,9 +637,9 @@ reset-sim-bad: $(NETLIST)
 # POWER TABLE
 
 POWER_DB ?= $(FINAL_DIR)/$(FINAL).odb
-POWER_TSV ?= build/signoff/acq/power/instances.tsv
+POWER_TSV ?= build/signoff/$(GRADE)/power/instances.tsv
 POWER_REPORT ?= $(dir $(POWER_TSV))../report.json
-POWER_DIR := $(FINAL_DIR)/power
+POWER_DIR := $(FINAL_DIR)/power$(GRADE_SUFFIX)
 POWER_TABLE = POWER_DB=$(POWER_DB) POWER_REPORT=$(POWER_REPORT) openroad -python -no_init -threads 4 scripts/power_table.py
 
 # The workload's power at tt from the sign-off run's instance table, by
@@ -734,23 +749,30 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
-# Every stage to the GDS, the whole sign-off run on it, and the project's
-# own checks of what the command does not measure, on the final database
-# and its netlist. Each step runs even after another failed, and the target
-# fails if any did.
+# Every stage to the GDS, the whole sign-off run of each grade on it, each
+# into its own folder, and the project's own checks of what the command does
+# not measure, on the final database and its netlist: once for what both
+# grades share, and for each grade the views with their checks, the reports
+# and the power table. Each step runs even after another failed, and the
+# target fails if any did.
 SIGNOFF_OUT := build/signoff/acq
+SIGNOFF_OUT_100 := build/signoff/acq_100
 
 signoff: gds
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_100) --out $(SIGNOFF_OUT_100) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-clocks CLOCK_STAGE=$(FINAL) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
 	$(MAKE) check-clocks CLOCK_STAGE=$(FINAL) CLOCK_CORNER=tt_025C_1v80 \
 	    CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
 	$(MAKE) check-floorplan PLACED_STAGE=$(FINAL) || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=$(FINAL) || status=1; \
 	$(MAKE) reset-sim NETLIST=$(SCAN_SIM)/$(FINAL).v || status=1; \
-	$(MAKE) views || status=1; \
-	$(MAKE) power-table || status=1; \
+	for grade in acq acq_100; do \
+	    $(MAKE) views GRADE=$$grade || status=1; \
+	    $(MAKE) reports GRADE=$$grade || status=1; \
+	    $(MAKE) power-table GRADE=$$grade || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 

@@ -35,6 +35,19 @@ full-layer revision of release 1.3:
   the SRAM view's, which charges every clock edge alike, so on silicon it
   is smaller (Power, The SRAM view).
 
+Main is the revision in progress toward release 3.0, which adds a 100 MHz
+speed grade (configuration `acq_100`, 10.0 ns, 20 Msps) signed off on the
+same database as the 90 MHz grade (`acq`). Done so far: the second
+configuration with its locked limits, constraints that take each grade's
+figures from the mode's variables, a flow timed at 100 MHz, three RTL
+changes at the causes of the failing classes (report queue output stage,
+score-chain source selects, frequency-search store enables), and a clock
+tree that reads 2.967 ns of insertion and 0.359 ns of skew at the tree
+(trials U1 and R1 to R4, runs). The locked testbench passes at both periods.
+Open: the measurement of release 2.0's final database at 100 MHz, the full
+run, both sign-offs and the release. The targets table below is release
+2.0's.
+
 Release 1.3 (commit eef3a62, run D6) stays buildable from its commit
 ("Releases", Rebuilding a release).
 
@@ -89,9 +102,9 @@ Verilog, KLayout and jq. Magic and Netgen serve the layout checks of
 
     make ci
 
-This runs `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants`,
+This runs `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants` and `signoff run signoff/acq_100.toml --only lock,design,bench`,
 then synthesis, floorplan, power grid, scan replacement, global placement
-and scan stitching, then `signoff run signoff/acq.toml --early` on that
+and scan stitching, then `signoff run --early` of both configurations on that
 database, and the floorplan and scan check with its bad input. Cells inside
 macro halos are judged only on a legalized database, so CI leaves them to
 `make check-floorplan` after `make place`. `.ci/run` calls it.
@@ -125,7 +138,9 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make reports` | timing reports of both modes at each corner, clk_core insertion at each corner, outline and pin table, in build/acq/reports |
 | `make signoff` | every stage, the whole sign-off run and the project's own checks below |
 | `make bench`, `make mutants` | the function checks of `signoff` |
-| `make early` | constraints and taps on the stitched database |
+| `make early` | constraints and taps of both grades on the stitched database |
+| `make timing-classes` | failing setup endpoints of one grade (CLASSES_GRADE, default `acq_100`) by unit and by start and end kind, on a database (CLASSES_STAGE) |
+| `make views GRADE=acq_100`, `reports GRADE=acq_100` | the hand-off constraints, their checks and the reports of one grade; `GRADE=acq` (the default) is the 90 MHz grade |
 | `make check-floorplan` | the floorplan and scan targets, and the spare cells' amount, reach, contents and places |
 | `make check-clocks` | insertion delay, skew, SRAM clock pins against the flops' window, equal depth of every clk_core sink through the clock gates, clock slew (judged at tt), the offset table and hold buffers (`CLOCK_STAGE`, `CLOCK_SPEF`, `CLOCK_CORNER`); writes build/acq/clock_offsets.csv and the gate table clock_gates_CORNER.csv |
 | `make scan-sim`, `make check-scan-enable` | shift through every chain, slew of the test inputs |
