@@ -112,6 +112,55 @@ only step back. Every sink stays five cells below the clock pin. After
 repair at 100 MHz it read setup 0.00 ns and hold +0.05 ns (76 cells resized,
 3 buffers and 49 hold buffers added).
 
+Release 2.0's final database at 100 MHz
+---------------------------------------
+
+``signoff run signoff/acq_100.toml --only timing`` on the final database of
+the rebuild of commit e6fcb0e, then ``make timing-classes`` on its
+extraction:
+
+::
+
+    figures: period_ns=10 setup_slack_ns=-0.89268 hold_slack_ns=0.053729
+    SIGNOFF FAIL acq_100 (not signed off): 7 passed; failed: slack
+    failing_classes: func, 159 failing endpoints at ss (ss_100C_1v60.spef) in 5 classes
+    failing_classes: shift, 0 failing endpoints at ss (ss_100C_1v60.spef) in 0 classes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, start to end
+     - Worst (ns)
+     - Endpoints
+     - Depth
+   * - score chain, ``write_start`` to ``lane_sum_q_q``
+     - -0.893
+     - 8
+     - 21
+   * - differential detector, ``u_pilot_delay.high_read_q`` to ``imag_low_q``
+     - -0.732
+     - 17
+     - 23
+   * - frequency search, ``block_done_q`` to the ``codeword_q_q`` enables
+     - -0.573
+     - 106
+     - 14
+   * - signalling decoder, ``operand_a_i_q`` to a multiplier partial
+     - -0.346
+     - 14
+     - 24
+   * - controller, ``ctl_report_ready`` to ``ctl_report_data``
+     - -0.168
+     - 14
+     - 10
+
+No SRAM read, SRAM write or clock-gate enable fails at 10 ns on this
+database, and hold at ff stays at +0.054 ns. The score chain, frequency
+search and controller classes are those fixed in the RTL above. The
+detector and decoder paths are arithmetic behind weak registers on cells
+sized for 90 MHz, and U1's placement at 10 ns no longer shows them, so they
+are left to repair and judged again at the tree and after routing.
+
 Open and unchecked
 ------------------
 
@@ -124,6 +173,3 @@ Open and unchecked
   untested. The clock cells grew from 13,751 to 15,197 um2.
 * Hold at ff, the power estimate at the tree and any routed figure were not
   run for R4, and U1 was not taken to the tree.
-* The measurement of release 2.0's final database with ``acq_100``'s timing
-  (the written reason asked for before an RTL change) was started and had
-  not finished when this record was written.
