@@ -30,12 +30,29 @@ the chip ``chip_b[t]`` of its own code SS_b (t = 0 to 27, in the order sent).
   Walsh-Hadamard matrix. The least significant bit of the row is forced, so
   that two consecutive bits always differ, as the reference paper asks.
 
-The paper leaves the scrambling codes open, so we define our own. Let u be
-the sequence with u(0) to u(10) all 1 and u(i + 11) = u(i + 2) XOR u(i)
-(the maximal-length sequence of x^11 + x^2 + 1, period 2,047). Chip t of
-block b takes v = 2 u(2 (28 b + t)) + u(2 (28 b + t) + 1) and is j^v, that
-is +1, +j, -1 or -j for v = 0, 1, 2, 3. The field uses 1,848 bits of the
-sequence.
+The paper leaves the scrambling codes open, so we define our own from a
+preferred pair of maximal-length sequences. Let u and w be the sequences
+whose first 11 bits are all 1, with
+
+    u(i + 11) = u(i + 2) XOR u(i)                             (x^11 + x^2 + 1)
+
+    w(i + 11) = w(i + 8) XOR w(i + 5) XOR w(i + 2) XOR w(i)   (x^11 + x^8 + x^5 + x^2 + 1)
+
+Both have period 2,047, and their periodic cross-correlation takes only the
+values -1, -65 and 63. Chip t of block b takes v = 2 u(28 b + t) + w(28 b + t)
+and is j^v, that is +1, +j, -1 or -j for v = 0, 1, 2, 3. The field uses the
+first 924 bits of each sequence. Note that bit pairs of a single sequence
+would not do, because both bits of a pair are shifts of the same sequence
+and the codes of the later pilots then match the field about 509 symbols
+away.
+
+For a noise-free field (pilot parts of 40 LSB, no frequency offset, zero
+samples outside the field) the score is 18,375 at E for every field value.
+More than 3 samples away from E it is at most 466, 2.54% of the peak (field
+value 0, at E + 178). A search on any mark more than 3 samples from E gives a
+transform peak of at most 15.1% and a Walsh peak of at most 1.3% of the
+field's own (13,971,825 and 4,894 to 4,897). ``make code-check`` computes
+these figures and fails above 3%, 20% and 2%.
 
 Samples come two per symbol (18 Msps at 9 Mbaud). Block b of a field whose
 last sample has index E ends at sample E - 56 (32 - b), and its chip t lines

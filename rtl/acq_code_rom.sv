@@ -30,11 +30,13 @@ module acq_code_rom #(
   endfunction
 
   // PILOT CODES
-  // Chip t of block b is j^v with v = 2 u(2 (28 b + t)) + u(2 (28 b + t) + 1),
-  // u from x^11 + x^2 + 1 with all ones in u(0) to u(10). Multiplying by
-  // conj(j^v) gives (I, Q), (Q, -I), (-I, -Q) or (-Q, I) for v = 0 to 3.
+  // Chip t of block b is j^v with v = 2 u(28 b + t) + w(28 b + t), u from
+  // x^11 + x^2 + 1 and w from x^11 + x^8 + x^5 + x^2 + 1, both with all ones
+  // in their first 11 bits. Multiplying by conj(j^v) gives (I, Q), (Q, -I),
+  // (-I, -Q) or (-Q, I) for v = 0 to 3.
   function automatic logic [SLOT_LENGTH-1:0][93:0] phase_controls();
-    logic [1847:0] sequence_bits;
+    logic [923:0] high_bits;
+    logic [923:0] low_bits;
     logic [SLOT_LENGTH-1:0][93:0] controls;
     logic [27:0] swap;
     logic [27:0] negate_i;
@@ -42,18 +44,22 @@ module acq_code_rom #(
     logic [4:0] count_i;
     logic [4:0] count_q;
     int position;
-    for (int i = 0; i < 11; i++)
-      sequence_bits[i] = 1'b1;
-    for (int i = 11; i < 1848; i++)
-      sequence_bits[i] = sequence_bits[i - 9] ^ sequence_bits[i - 11];
+    for (int i = 0; i < 11; i++) begin
+      high_bits[i] = 1'b1;
+      low_bits[i] = 1'b1;
+    end
+    for (int i = 11; i < 924; i++) begin
+      high_bits[i] = high_bits[i - 9] ^ high_bits[i - 11];
+      low_bits[i] = low_bits[i - 3] ^ low_bits[i - 6] ^ low_bits[i - 9] ^ low_bits[i - 11];
+    end
     for (int phase_index = 0; phase_index < SLOT_LENGTH; phase_index++) begin
       count_i = '0;
       count_q = '0;
       for (int t = 0; t < 28; t++) begin
-        position = 2 * (28 * (2 * pilot_of(phase_index)) + t);
-        swap[t] = sequence_bits[position + 1];
-        negate_i[t] = sequence_bits[position];
-        negate_q[t] = sequence_bits[position] ^ sequence_bits[position + 1];
+        position = 28 * (2 * pilot_of(phase_index)) + t;
+        swap[t] = low_bits[position];
+        negate_i[t] = high_bits[position];
+        negate_q[t] = high_bits[position] ^ low_bits[position];
         count_i = count_i + 5'(negate_i[t]);
         count_q = count_q + 5'(negate_q[t]);
       end

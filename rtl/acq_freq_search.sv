@@ -196,21 +196,25 @@ module acq_freq_search (
   end
 
   // CHIPS AND BLOCK POSITION
-  logic [10:0] chip_state_q;  // u(2j) to u(2j + 10)
+  logic [10:0] chip_high_q;  // u(j) to u(j + 10)
+  logic [10:0] chip_low_q;   // w(j) to w(j + 10)
   logic [4:0]  chip_in_block_q;
   logic [5:0]  block_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chip_state_q <= 11'h7FF;
+      chip_high_q <= 11'h7FF;
+      chip_low_q <= 11'h7FF;
       chip_in_block_q <= 5'd0;
       block_q <= 6'd0;
     end else if (search_start) begin
-      chip_state_q <= 11'h7FF;
+      chip_high_q <= 11'h7FF;
+      chip_low_q <= 11'h7FF;
       chip_in_block_q <= 5'd0;
       block_q <= 6'd0;
     end else if (symbol_valid_q) begin
-      chip_state_q <= {chip_state_q[3] ^ chip_state_q[1], chip_state_q[2] ^ chip_state_q[0], chip_state_q[10:2]};
+      chip_high_q <= {chip_high_q[2] ^ chip_high_q[0], chip_high_q[10:1]};
+      chip_low_q <= {chip_low_q[8] ^ chip_low_q[5] ^ chip_low_q[2] ^ chip_low_q[0], chip_low_q[10:1]};
       if (chip_in_block_q == 5'd27) begin
         chip_in_block_q <= 5'd0;
         block_q <= block_q + 6'd1;
@@ -246,7 +250,7 @@ module acq_freq_search (
   assign hypothesis_sample[0] = odd_start_q ? older_word_q[31:16] : older_word_q[15:0];
   assign hypothesis_sample[1] = odd_start_q ? newer_word_q[15:0] : older_word_q[31:16];
   assign hypothesis_sample[2] = odd_start_q ? newer_word_q[31:16] : newer_word_q[15:0];
-  assign chip_phase = {chip_state_q[0], chip_state_q[1]};
+  assign chip_phase = {chip_high_q[0], chip_low_q[0]};
 
   always_ff @(posedge clk) begin
     for (int hypothesis = 0; hypothesis < 3; hypothesis++) begin
