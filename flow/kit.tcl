@@ -17,14 +17,16 @@ proc spill {path text} {
     file rename -force $path.new $path
 }
 
-# LIBERTY WITHOUT THE ADDRESS PIN LIMIT
+# LIBERTY WITH A REACHABLE ADDRESS PIN LIMIT
 
 # The typical view bounds addr0, addr1 and wmask0 at 0.04 ns, which no cell
-# meets at ss, so repair_design stops. The SDC sets the bound used instead.
+# meets at ss, so repair_design stops. The copy bounds them at 0.5 ns, which
+# repair meets with strong drivers. The view gives no default limit that
+# OpenSTA applies to a macro input, so the bound must be on the pins.
 set text [slurp $source/lib/${sram}_TT_1p8V_25C.lib]
-set removed [regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text]
-if {$removed != 3} {
-    error "expected 3 max_transition 0.04 entries in the SRAM Liberty, found $removed"
+set replaced [regsub -all {(\n\s*max_transition\s*:\s*)0\.04(\s*;)} $text {\10.5\2} text]
+if {$replaced != 3} {
+    error "expected 3 max_transition 0.04 entries in the SRAM Liberty, found $replaced"
 }
 spill $folder/$sram.lib $text
 
@@ -39,4 +41,4 @@ if {$added != 59} {
 }
 spill $folder/$sram.lef $text
 
-puts "kit: $folder/$sram.lib ($removed limits removed), $folder/$sram.lef ($added input pins)"
+puts "kit: $folder/$sram.lib ($replaced limits at 0.5 ns), $folder/$sram.lef ($added input pins)"
