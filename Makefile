@@ -19,7 +19,7 @@ grade_vars = $(shell python3 scripts/grade_vars.py signoff/$(1).toml)
 $(foreach assignment,$(call grade_vars,$(FLOW_GRADE)),$(eval export $(assignment)))
 
 .PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-clocks-stage-bad check-floorplan-bad check-spares-bad \
-        check-scan-enable check-scan-enable-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
+        check-scan-enable check-scan-enable-bad check-sram-slew check-sram-slew-bad code-check code-check-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff timing-classes power-table power-table-bad layout-picture-bad bank-duty bank-duty-bad power-cts power-cts-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -572,6 +572,47 @@ check-clocks-stage-bad: $(CLOCK_DIR)/$(CLOCK_STAGE).odb
 	    { echo "check-clocks-stage-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-clocks-stage-bad: rejected as expected"
 
+# SRAM ADDRESS SLEW
+
+# The address and mask pins of every SRAM on the sign-off parasitics of the
+# final database, one session for each corner.
+SLEW_DB ?= $(FINAL_DIR)/$(FINAL).odb
+SLEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+SLEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+check-sram-slew: $(SLEW_DB)
+	@status=0; for corner in $(SLEW_CORNERS); do \
+	    SLEW_DB=$< SLEW_SPEF=$(SLEW_SPEF_DIR)/$$corner.spef SLEW_CORNER=$$corner \
+	        openroad -no_init -exit scripts/check_sram_slew.tcl > $(FINAL_DIR)/check_sram_slew_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FAIL|check_sram_slew)' $(FINAL_DIR)/check_sram_slew_$$corner.log || status=1; \
+	done; exit $$status
+
+# A net of 0.3 pF on one address pin must be rejected.
+check-sram-slew-bad: $(SLEW_DB)
+	@SLEW_DB=$< SLEW_SPEF=$(SLEW_SPEF_DIR)/ss_100C_1v60.spef SLEW_CORNER=ss_100C_1v60 SLEW_CASE=tests/cases/sram_slew_heavy_net.tcl \
+	    openroad -no_init -exit scripts/check_sram_slew.tcl > $(FINAL_DIR)/check_sram_slew_bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|check_sram_slew|sram_slew_heavy_net)' $(FINAL_DIR)/check_sram_slew_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-sram-slew-bad: the check passed a heavy address net"; exit 1; fi; \
+	grep -q "^FAIL: .*u_macro/addr0\[0\] slew .* above 0.500 ns" $(FINAL_DIR)/check_sram_slew_bad.log || \
+	    { echo "check-sram-slew-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-sram-slew-bad: rejected as expected"
+
+# CODES
+
+# The off-peak response of the specification's codes on a noise-free field,
+# and the single-sequence codes, which must be rejected.
+code-check:
+	python3 scripts/code_check.py
+
+code-check-bad:
+	@mkdir -p build/code_check
+	@python3 tests/cases/codes_one_sequence.py > build/code_check/codes_one_sequence.txt
+	@python3 scripts/code_check.py --codes build/code_check/codes_one_sequence.txt > build/code_check/bad.log 2>&1; \
+	status=$$?; tail -3 build/code_check/bad.log; \
+	if [ $$status -eq 0 ]; then echo "code-check-bad: the check passed the single-sequence codes"; exit 1; fi; \
+	grep -q "^FAIL: field 0: off-peak score is 8.18% of the field's own, above 3.0%" build/code_check/bad.log || \
+	    { echo "code-check-bad: the check failed for another reason"; exit 1; }; \
+	echo "code-check-bad: rejected as expected"
+
 # SCAN
 
 SCAN_STAGE ?= 6_placed
@@ -766,6 +807,8 @@ signoff: gds
 	$(MAKE) check-clocks CLOCK_STAGE=$(FINAL) CLOCK_CORNER=tt_025C_1v80 \
 	    CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
 	$(MAKE) check-floorplan PLACED_STAGE=$(FINAL) || status=1; \
+	$(MAKE) check-sram-slew || status=1; \
+	$(MAKE) check-sram-slew-bad || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=$(FINAL) || status=1; \
 	$(MAKE) reset-sim NETLIST=$(SCAN_SIM)/$(FINAL).v || status=1; \
 	for grade in acq acq_100; do \
@@ -789,6 +832,8 @@ early: $(ACQ)/4_stitched.odb
 # of both grades on that database and the floorplan check with its bad
 # input.
 ci:
+	$(MAKE) code-check
+	$(MAKE) code-check-bad
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(SIGNOFF_100) --only lock,design,bench --out build/signoff/ci_100
 	$(MAKE) stitch

@@ -119,6 +119,8 @@ set_false_path -hold -from $held -to $captured
 # The SRAM view bounds addr0, addr1 and wmask0 at 0.04 ns, which no cell
 # meets at ss, and OpenSTA takes no slew limit on a single pin. The design
 # keeps the cell library's own 1.5 ns. The flow's run-time copy of the SRAM
-# view drops the 0.04 ns entries, so those pins fall back to the view's
-# default of 0.5 ns, which repair then meets with strong drivers.
+# view bounds those pins at 0.5 ns instead, which repair meets with strong
+# drivers, and make check-sram-slew holds the final database to it on the
+# sign-off parasitics. Address setup and hold at such slews are the view's
+# flat values, characterised up to 0.04 ns only, so they are extrapolated.
 set_max_transition 1.5 [current_design]
