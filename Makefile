@@ -13,8 +13,9 @@ OPENROAD := openroad -no_init -exit -threads 8
 
 # The functional constraints read a grade's figures from the variables of
 # that grade's sign-off configuration. Every stage of the flow is timed at
-# the 100 MHz grade, the tighter one on every path.
-FLOW_GRADE := acq_100
+# the 90 MHz grade, which this layout is signed off at. FLOW_GRADE=acq_100
+# times it at 100 MHz, the tighter grade on every path.
+FLOW_GRADE ?= acq
 grade_vars = $(shell python3 scripts/grade_vars.py signoff/$(1).toml)
 $(foreach assignment,$(call grade_vars,$(FLOW_GRADE)),$(eval export $(assignment)))
 

@@ -96,10 +96,14 @@ First round
      - The SRAM address and mask pins carry a 0.04 ns transition limit that
        no cell meets at the slow corner, so repair stops (RSZ-0090).
      - medium
-     - ``wmask0`` tied high, strong drivers at the pins, a maximum
-       transition in the constraints, a run-time copy of the view without
-       the limit, and the pins listed as macro pins with the reason.
-     - the electrical check of sign-off and the repair log of the placed run
+     - ``wmask0`` tied high, a run-time copy of the view that bounds the
+       pins at 0.5 ns, which repair meets with strong drivers, a maximum
+       transition in the constraints, and the pins listed as macro pins with
+       the reason. Address setup and hold at these slews extrapolate the
+       view, which is characterised up to 0.04 ns.
+     - ``make check-sram-slew`` (every address and mask pin at 0.5 ns or
+       less, at each corner, on the sign-off parasitics of the final
+       database) and its bad input, and the electrical check of sign-off
    * - DR-9
      - The farthest clock sinks lie 2.6 to 3.3 mm from the south pin, and a
        stock trunk gives about 4.5 ns of insertion against 3.5 ns.

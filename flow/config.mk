@@ -18,8 +18,8 @@ export ADDITIONAL_LIBS = $(KIT)/$(SRAM).lib
 # Map at the slow corner, where the block must close. The platform sets
 # LIB_FILES to its typical library after this file is read, hence override.
 override export LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
-# The 100 MHz grade, at which every stage is timed.
-export ABC_CLOCK_PERIOD_IN_PS = 10000
+# The period of the flow's grade (Makefile, FLOW_GRADE).
+export ABC_CLOCK_PERIOD_IN_PS = $(shell python3 -c "print(round(1000 * $(CORE_PERIOD_NS)))")
 
 # Delay cells are for hold repair, never for logic.
 export DONT_USE_CELLS += sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 \

@@ -13,7 +13,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM's typical-only view limits these pins to a 0.04 ns transition, which no cell meets at ss; the flow holds them to the view's default of 0.5 ns through a run-time copy without that entry, and the constraints set the design's limit"
+reason = "the SRAM's typical-only view limits these pins to a 0.04 ns transition, which no cell meets at ss; the flow's run-time copy of the view bounds them at 0.5 ns instead, which make check-sram-slew holds at every corner on the sign-off parasitics of the final database, and the constraints set the design's limit of 1.5 ns; address setup and hold at these slews are the view's flat values, characterised up to 0.04 ns, so they are extrapolated"
 
 [[allow]]
 what = "constant_output"
