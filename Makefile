@@ -20,7 +20,7 @@ grade_vars = $(shell python3 scripts/grade_vars.py signoff/$(1).toml)
 $(foreach assignment,$(call grade_vars,$(FLOW_GRADE)),$(eval export $(assignment)))
 
 .PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-clocks-stage-bad check-floorplan-bad check-spares-bad \
-        check-scan-enable check-scan-enable-bad check-sram-slew check-sram-slew-bad code-check code-check-bad scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
+        check-scan-enable check-scan-enable-bad check-sram-slew check-sram-slew-bad code-check code-check-bad threshold-study scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff timing-classes power-table power-table-bad layout-picture-bad bank-duty bank-duty-bad power-cts power-cts-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -603,6 +603,11 @@ check-sram-slew-bad: $(SLEW_DB)
 # and the single-sequence codes, which must be rejected.
 code-check:
 	python3 scripts/code_check.py
+
+# Locks of fields armed 200 samples early at the thresholds and input level
+# of the integration notes (Programming), on the specification's arithmetic.
+threshold-study:
+	python3 scripts/threshold_study.py
 
 code-check-bad:
 	@mkdir -p build/code_check

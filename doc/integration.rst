@@ -1583,3 +1583,82 @@ writes the three thresholds over the ring and then arms the engine from the
 beam-hop timer. After a core reset alone the block reloads the ring's copy of
 the configuration by itself, and after a ring reset alone the ring reloads
 its copy from the core, so neither needs software.
+
+The thresholds depend on the input level, which the front end's gain control
+must hold. We assume a total level of 30 LSB rms, signal and noise together
+(complex), which keeps each part within the 8-bit range at any SNR. At that
+level the block is programmed with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+   * - ``ALARM_THRESHOLD``
+     - 250
+   * - ``DFT_THRESHOLD``
+     - 1,000,000
+   * - ``WHT_THRESHOLD``
+     - 40
+
+Scores and Walsh peaks grow with the square of the level and transform peaks
+in proportion to it, so another level needs the thresholds scaled in the
+same way.
+
+The alarm threshold lies between the highest score away from a field and the
+scores of fields at -10 dB. At 30 LSB rms, 198,150 samples of noise alone
+peaked at a score of 240, and as many of QPSK data alone at 215. A
+noise-free field at the full level scores about 5,170 at its end and at most
+2.54% of that elsewhere (Specification, Synchronization field), which is
+about 131. A search on a wrong mark is refused by the Walsh confirmation even
+at high SNR, since its Walsh peak is at most 1.3% of the field's own.
+
+``make threshold-study`` applies the specification's arithmetic to 600 frames
+at each SNR (seed 11). Each frame is armed 200 samples before the first
+sample of its field, as the beam-hop timer arms at the switch, and has a
+random field value, phase and offset within 0.003 cycles per symbol. A
+failed search keeps the engine busy for 450 samples, as at one sample every
+fifth cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR
+     - Locked at E, field sent
+     - Locked at E - 1 or E + 1
+     - Missed
+     - Failed searches before E
+   * - -10 dB
+     - 593
+     - 5
+     - 2
+     - 1
+   * - 0 dB
+     - 600
+     - 0
+     - 0
+     - 1
+   * - +5 dB
+     - 600
+     - 0
+     - 0
+     - 0
+   * - +10 dB
+     - 600
+     - 0
+     - 0
+     - 1
+   * - +20 dB
+     - 600
+     - 0
+     - 0
+     - 1
+
+No frame locked more than one sample from its end at any SNR. At -10 dB, 7
+of 600 frames (1.2%) did not lock at E, which is far above the 1e-4 that the
+reference paper reaches for missed detections and timing errors, so the
+block does not meet that figure at -10 dB. The five frames at E - 1 or
+E + 1 come from the choice of the timing hypothesis on noisy pilot energies
+and do not depend on the thresholds. With the alarm threshold at 200, 14 of
+600 frames at -10 dB were lost to searches started on noise, and a higher
+threshold loses more frames whose score stays below it.
