@@ -60,15 +60,22 @@ package acq_model_pkg;
   endfunction
 
   function automatic void init_tables();
-    bit sequence_bits [2048];
+    bit u_sequence [BLOCKS * CHIPS];
+    bit w_sequence [BLOCKS * CHIPS];
     real pi = 3.14159265358979323846;
     if (tables_ready) return;
-    for (int i = 0; i < 11; i++) sequence_bits[i] = 1'b1;
-    for (int i = 0; i + 11 < 2048; i++) sequence_bits[i + 11] = sequence_bits[i + 2] ^ sequence_bits[i];
+    for (int i = 0; i < 11; i++) begin
+      u_sequence[i] = 1'b1;
+      w_sequence[i] = 1'b1;
+    end
+    for (int i = 0; i + 11 < BLOCKS * CHIPS; i++) begin
+      u_sequence[i + 11] = u_sequence[i + 2] ^ u_sequence[i];
+      w_sequence[i + 11] = w_sequence[i + 8] ^ w_sequence[i + 5] ^ w_sequence[i + 2] ^ w_sequence[i];
+    end
     for (int b = 0; b < BLOCKS; b++) begin
       for (int t = 0; t < CHIPS; t++) begin
-        int position = 2 * (CHIPS * b + t);
-        chip_code[b][t] = 2 * int'(sequence_bits[position]) + int'(sequence_bits[position + 1]);
+        int position = CHIPS * b + t;
+        chip_code[b][t] = 2 * int'(u_sequence[position]) + int'(w_sequence[position]);
       end
     end
     for (int i = 0; i < 256; i++) begin

@@ -15,6 +15,15 @@ module acq_tb;
   localparam longint WHT_LEVEL = 40;
   localparam real NOISE_VARIANCE = 1152.0;  // complex, 24 LSB rms per part
 
+  // Fields armed ahead of their start are sent with signal and noise together
+  // at 30 LSB rms. A -10 dB field then has A^2 = 82 against 115 above, so the
+  // alarm threshold is lower.
+  localparam longint AHEAD_ALARM_LEVEL = 250;
+  localparam longint AHEAD_DFT_LEVEL = 1_000_000;
+  localparam longint AHEAD_WHT_LEVEL = 40;
+  localparam real AHEAD_INPUT_POWER = 900.0; // complex, A^2 plus the noise variance
+  localparam int AHEAD_ARM_SAMPLES = 2046;   // arm to the field end, 200 samples before its first sample
+
   // LIMITS
   localparam int ALARM_LATENCY_LIMIT = 20;
   localparam int REPORT_LATENCY_LIMIT = 3000;
@@ -479,6 +488,16 @@ module acq_tb;
 
   correction_t corrections [$];
 
+  // LOCKS AT THE PORTS
+  typedef struct {
+    logic [31:0] data;
+    longint cycle;
+    int streamed;                            // stream positions valid by then
+  } port_lock_t;
+
+  port_lock_t port_locks [$];
+  correction_t port_pulses [$];
+
   task automatic check_correction(bit offered, bit rise);
     correction_t pulse;
     if (fe_corr_valid) begin
@@ -536,6 +555,7 @@ module acq_tb;
         check_correction(ctl_report_valid && (!previous_valid || previous_ready), !previous_valid);
         if (fe_corr_valid) begin
           automatic item_t item = new_item(ITEM_PULSE, cycle);
+          port_pulses.push_back('{cycle, fe_corr_freq, fe_corr_timing});
           item.data = {4'd0, fe_corr_freq, fe_corr_timing};
           timeline.push_back(item);
         end
@@ -547,6 +567,7 @@ module acq_tb;
         end
         if (ctl_report_valid && ctl_report_ready) begin
           automatic item_t item = new_item(ITEM_TRANSFER, cycle);
+          if (ctl_report_data[31:28] == RECORD_LOCK) port_locks.push_back('{ctl_report_data, cycle, streamed});
           item.data = ctl_report_data;
           timeline.push_back(item);
         end
@@ -574,7 +595,7 @@ module acq_tb;
   // SAMPLE AND STROBE STREAMER
   typedef enum int {
     COMMAND_SAMPLE, COMMAND_DROP, COMMAND_ARM, COMMAND_SWITCH, COMMAND_ARM_SWITCH, COMMAND_IDLE, COMMAND_HOLD,
-    COMMAND_READY
+    COMMAND_READY, COMMAND_ARM_SAMPLE
   } command_kind_t;
 
   typedef struct {
@@ -592,6 +613,7 @@ module acq_tb;
   longint last_valid_cycle = -1;
   int valids_driven = 0;
   longint ready_low_since = -1;
+  longint sample_arm_cycles [$];             // arms driven with a sample
 
   task automatic drive_sample(int position, bit with_arm);
     item_t item = new_item(ITEM_SAMPLE, cycle + 1);
@@ -640,6 +662,10 @@ module acq_tb;
         countdown = command.gap - 1;
         case (command.kind)
           COMMAND_SAMPLE: drive_sample(command.position, 1'b0);
+          COMMAND_ARM_SAMPLE: begin
+            drive_sample(command.position, 1'b1);
+            sample_arm_cycles.push_back(cycle + 1);
+          end
           COMMAND_DROP: begin
             automatic item_t item = new_item(ITEM_DROP, cycle + 1);
             fe_sample_valid = 1'b1;
@@ -695,6 +721,7 @@ module acq_tb;
   // score is pending.
   function automatic void queue_stream(int first, int last);
     for (int position = first; position < last; position++) begin
+      bit with_arm = 1'b0;
       if (plans.exists(position)) begin
         foreach (plans[position][p]) begin
           plan_t entry = plans[position][p];
@@ -723,11 +750,12 @@ module acq_tb;
               push_command(COMMAND_HOLD, 0, 1);
             end
             COMMAND_READY: push_command(COMMAND_READY, entry.value, 1);
+            COMMAND_ARM_SAMPLE: with_arm = 1'b1;
             default: ;
           endcase
         end
       end
-      push_command(COMMAND_SAMPLE, position, next_spacing());
+      push_command(with_arm ? COMMAND_ARM_SAMPLE : COMMAND_SAMPLE, position, next_spacing());
     end
   endfunction
 
@@ -1511,6 +1539,74 @@ module acq_tb;
     wait_stream_done();
     check_registers("high_snr");
     if (early_alarms == 0) fail("no strong frame raised its alarm on a sidelobe before the peak");
+    test_snr_arm();
+  endtask
+
+  // Every field is armed with the sample 200 samples before its first one,
+  // after the previous lock. A pilot code that matches the field some 509
+  // symbols away locks there and ends the arm before the field ends. The arm
+  // comes more than 1,848 samples after the previous field, so that no tail
+  // score of that field can raise an alarm.
+  task automatic test_snr_arm();
+    localparam int FRAMES = 10;
+    real snrs [FRAMES] = '{-10.0, 20.0, 0.0, 10.0, 5.0, -10.0, 10.0, 5.0, 0.0, 20.0};
+    real offsets [FRAMES] = '{0.0011, -0.00185, 0.0024, -0.0029, 0.0003, -0.0017, 0.0030, -0.0008, -0.00185, 0.0016};
+    real timings [FRAMES] = '{0.1, 0.0, -0.1, 0.15, 0.0, -0.05, 0.1, 0.2, 0.0, -0.15};
+    int fields [FRAMES] = '{3, 0, 5, 6, 1, 7, 2, 4, 0, 6};
+    longint ends [FRAMES];
+    string where = "high_snr, armed ahead";
+    int first = signal.size();
+    int first_lock = port_locks.size();
+    int first_pulse = port_pulses.size();
+    int first_arm = sample_arm_cycles.size();
+
+    program_thresholds(AHEAD_ALARM_LEVEL, AHEAD_DFT_LEVEL, AHEAD_WHT_LEVEL);
+    foreach (snrs[f]) begin
+      real amplitude = $sqrt(AHEAD_INPUT_POWER / (1.0 + 10.0 ** (-snrs[f] / 10.0)));
+      ends[f] = add_frame(amplitude, snrs[f], offsets[f], timings[f], fields[f], (f == 0) ? 700 : 150, 900);
+      plan(int'(ends[f]) - AHEAD_ARM_SAMPLES, COMMAND_ARM_SAMPLE);
+    end
+    queue_stream(first, signal.size());
+    wait_stream_done();
+    check_registers(where);
+
+    // one lock per field, at its end, before the next arm
+    if (sample_arm_cycles.size() - first_arm != FRAMES)
+      fail($sformatf("%s: %0d arms driven with a sample, %0d planned", where, sample_arm_cycles.size() - first_arm,
+                     FRAMES));
+    if (port_locks.size() - first_lock != FRAMES)
+      fail($sformatf("%s: %0d lock records for %0d fields", where, port_locks.size() - first_lock, FRAMES));
+    if (port_pulses.size() - first_pulse != FRAMES)
+      fail($sformatf("%s: %0d fe_corr_valid pulses for %0d fields", where, port_pulses.size() - first_pulse, FRAMES));
+    foreach (ends[f]) begin
+      longint from = (first_arm + f < sample_arm_cycles.size()) ? sample_arm_cycles[first_arm + f] : cycle;
+      longint to = (first_arm + f + 1 < sample_arm_cycles.size()) ? sample_arm_cycles[first_arm + f + 1] : cycle;
+      int last = int'(ends[f]);
+      int index = count_of_position.exists(last) ? count_of_position[last] & (HISTORY - 1) : -1;
+      string frame = $sformatf("field %0d at %.0f dB, offset %.5f, ending at sample %0d (index %0d)", fields[f],
+                               snrs[f], offsets[f], last, index);
+      int locks = 0;
+      int pulses = 0;
+      for (int l = first_lock; l < port_locks.size(); l++) begin
+        port_lock_t lock = port_locks[l];
+        if (lock.cycle <= from || lock.cycle > to) continue;
+        locks++;
+        if (lock.streamed <= last)
+          fail($sformatf("%s: lock record %s in cycle %0d, with %0d samples of the %s still to come", where,
+                         describe(lock.data), lock.cycle, last + 1 - lock.streamed, frame));
+        else if (lock.data[15:4] != 12'(index) || lock.data[27:25] != 3'(fields[f]))
+          fail($sformatf("%s: lock record %s for the %s", where, describe(lock.data), frame));
+      end
+      for (int p = first_pulse; p < port_pulses.size(); p++) begin
+        if (port_pulses[p].cycle <= from || port_pulses[p].cycle > to) continue;
+        pulses++;
+        if (port_pulses[p].timing !== 12'(index))
+          fail($sformatf("%s: fe_corr_timing %0d for the %s", where, port_pulses[p].timing, frame));
+      end
+      if (locks != 1 || pulses != 1)
+        fail($sformatf("%s: %0d lock records and %0d fe_corr_valid pulses between the arms of the %s", where, locks,
+                       pulses, frame));
+    end
   endtask
 
   task automatic test_freq_edges();
