@@ -47,7 +47,9 @@ Thresholds
 The runs program ``ALARM_THRESHOLD`` = 300, ``DFT_THRESHOLD`` = 1,600,000 and
 ``WHT_THRESHOLD`` = 40, with noise at 24 LSB rms per part. They were chosen
 with the model: noise alone peaked at a score of 284 in 200,000 samples, and
-200 fields at -10 dB peaked at 317 or more.
+200 fields at -10 dB peaked at 317 or more. The second part of ``high_snr``
+programs 250, 1,000,000 and 40 instead, with signal and noise together at
+30 LSB rms (A^2 plus the noise variance is 900).
 
 Runs
 ----
@@ -81,6 +83,12 @@ Runs
    * - ``high_snr``
      - +10 and +20 dB with 0.2 T timing offsets
      - sidelobe crossings still lock on the peak (DR-7, case 1)
+   * - ``high_snr``, second part
+     - ten fields, two each at -10, 0, +5, +10 and +20 dB, at offsets up to
+       0.003 cycles per symbol, each armed 200 samples before its first
+       sample and long after the previous lock
+     - exactly one lock record and one correction pulse per field, at its
+       end and with its field, and no lock before the field has ended
    * - ``freq_edges``
      - -10 dB at offsets of +0.003 and -0.003 cycles per symbol
      - both ends of the offset range (DR-12)
@@ -100,10 +108,29 @@ Runs
      - one step of error in the transform peak, the hypothesis choice or the
        decoder changes a record
 
-All twelve runs take 32 to 36 s through the sign-off command (commit
-7d1b106). In the sign-off of runs D1 (commit b797fc8) and D2 (commit
-b71d3ba) the mutant check caught 28 of 30 drawn mutants and 17 of 20 in
-control logic, and coverage reached 98.3% of lines and 98.2% of branches.
+The other runs arm a field at 0 dB or more at most 9 samples before its
+end, and arm earlier only at -5 and -10 dB, so a code that matches a strong
+field elsewhere is seen only in the second part of ``high_snr``. That part
+joins an existing run because all twelve runs are in use. With the
+single-sequence codes of commit fd88c1f in both the RTL and the model, the
+other eleven runs pass and this part fails on two of its ten fields, each
+locked 1,018 samples before its end, which ends the arm and loses the field::
+
+   ERROR [cycle 96141] lock at timing 2175 lies on no frame (stream position 18559)
+   ERROR [cycle 266472] high_snr, armed ahead: lock record 29d187f0 (lock f=4 k=116 h+1=1 timing=2175 reason=0) in cycle 96061, with 566 samples of the field 0 at 20 dB, offset -0.00185, ending at sample 19577 (index 3193) still to come
+   ERROR [cycle 266721] frame 5 (field end at stream position 19577, 20.0 dB, offset -0.0019) never locked
+
+The other field was field 6 at +10 dB and -0.0029 cycles per symbol. With
+the codes of the specification every run passes at both grades.
+
+At commit 621bf3e the twelve runs use 4.7 to 7.3 s of processor time
+together at either grade, ``high_snr`` 1.1 to 1.4 s of it, and the sign-off
+command's bench check takes 32 to 34 s with the build (30 to 31 s at
+100 MHz), over two sign-offs of each grade. Coverage reaches 98.3% of
+lines and 98.1% of branches. In the sign-off of runs D1 (commit
+b797fc8) and D2 (commit b71d3ba) the mutant check caught 28 of 30 drawn
+mutants and 17 of 20 in control logic, and coverage reached 98.3% of lines
+and 98.2% of branches.
 
 Late change to IGNORED_ALARMS
 -----------------------------
