@@ -139,8 +139,10 @@ Release 1.3 counts an ignored score only while the engine is armed
 (Interface, Arming and reports). In release 1.3 the bench and model changes
 were a patch applied to a copy, beside the RTL patch, so that the frozen
 bench still built release 1.2. From revision 2.0 on, tb/ is that patched
-bench and model, and ``acq_ctrl`` carries the change in the RTL. The bench
-is locked for revision 2.0 and does not change during it.
+bench and model, and ``acq_ctrl`` carries the change in the RTL. The SRAM
+model and the pending list are locked. The testbench, the model and the
+signal generator were locked for revision 2.0 and have changed since only
+for the specification's codes and the second part of ``high_snr``.
 
 * The model counts an ignored score only while armed. A score whose
   comparison meets a switch strobe in the same or the next cycle is decided
@@ -280,8 +282,8 @@ new one:
      - new, not analysed
 
 Mutant 111 of D8 changes the step at which the decoder gate's enable
-rises, and no bench run sees it. It has not been shown equivalent, and the
-bench is locked for revision 2.0, so it stands as an open gap: it needs a
+rises, and no bench run sees it. It has not been shown equivalent, so it
+stands as an open gap: it needs a
 run that checks the decoder's first cycle after the transform's peak, or a
 proof that the decoder reads nothing at that step. Mutant 95 above
 (``even_sample_q`` in idle cycles) is no longer drawn, since that bank is

@@ -1543,8 +1543,8 @@ module acq_tb;
   endtask
 
   // Every field is armed with the sample 200 samples before its first one,
-  // after the previous lock. A pilot code that matches the field some 509
-  // symbols away locks there and ends the arm before the field ends. The arm
+  // after the previous lock. A code that matched the field away from its end
+  // would lock there and end the arm before the field ends. The arm
   // comes more than 1,848 samples after the previous field, so that no tail
   // score of that field can raise an alarm.
   task automatic test_snr_arm();
