@@ -224,7 +224,7 @@ $(GDS_STEMS:%=%.gds): %.gds: %_gds.stamp
 FINAL_DIR ?= $(ACQ)
 FINAL ?= 11_final
 
-.PHONY: views-sdc views-sdc-bad views-model views-model-bad
+.PHONY: views-sdc views-sdc-bad views-sdc-env-bad views-model views-model-bad
 
 # The functional constraints and the checks on them belong to one grade
 # (GRADE), whose views folder links the views that serve both grades: the
@@ -258,10 +258,10 @@ MODEL_WORK ?= $(FINAL_DIR)/model_check
 
 views: $(VIEW_FILES)
 	@status=0; \
-	$(GRADE_ENV) VIEWS_DIR=$(VIEWS) VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
 	    openroad -no_init -exit scripts/check_views.tcl || status=1; \
 	$(GRADE_ENV) $(HANDOFF_CHECK) --views $(VIEWS) --work $(FINAL_DIR)/handoff_check$(GRADE_SUFFIX) || status=1; \
-	$(GRADE_ENV) $(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK)$(GRADE_SUFFIX) || status=1; \
+	$(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK)$(GRADE_SUFFIX) || status=1; \
 	exit $$status
 
 $(FINAL_DIR)/views.stamp: $(FINAL_DIR)/$(FINAL).odb flow/views.tcl flow/settings.tcl flow/common.tcl $(KIT)/$(SRAM).lib FORCE
@@ -313,7 +313,8 @@ $(SHARED_VIEWS)/acq_shift_%.lib: $(FINAL_DIR)/views_shift_%.stamp
 	    tee $(FINAL_DIR)/views_shift_$*.log
 
 # The hand-off constraints of each mode and corner, with the mean clock
-# arrival resolved, so that they read without the sign-off installation.
+# arrival resolved and the grade's figures written in as numbers, so that
+# they read without the sign-off installation and without its variables.
 define handoff_sdc
 	@mkdir -p $(@D)
 	set -o pipefail; $(GRADE_ENV) HANDOFF_DB=$(FINAL_DIR)/$(FINAL).odb HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
@@ -321,7 +322,7 @@ define handoff_sdc
 endef
 
 $(FUNC_SDCS): $(VIEWS)/acq_func_%.sdc: $(FINAL_DIR)/$(FINAL).odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_func.sdc \
-        scripts/handoff_sdc.tcl flow/settings.tcl $(KIT)/$(SRAM).lib
+        signoff/$(GRADE).toml scripts/handoff_sdc.tcl flow/settings.tcl $(KIT)/$(SRAM).lib
 	$(call handoff_sdc,func)
 
 $(SHIFT_SDCS): $(SHARED_VIEWS)/acq_shift_%.sdc: $(FINAL_DIR)/$(FINAL).odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_shift.sdc \
@@ -362,7 +363,7 @@ views-bad: $(VIEW_FILES)
 	    > $(FINAL_DIR)/views_bad/acq_shift_tt_025C_1v80.lib
 	@ln -sf $(abspath constraints/acq_func.sdc) $(FINAL_DIR)/views_bad/acq_func_ff_n40C_1v95.sdc
 	@ln -sf $(abspath $(VIEWS)/acq_tt_025C_1v80.spef) $(FINAL_DIR)/views_bad/acq_ss_100C_1v60.spef
-	@$(GRADE_ENV) VIEWS_DIR=$(FINAL_DIR)/views_bad VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+	@VIEWS_DIR=$(FINAL_DIR)/views_bad VIEWS_DB=$(FINAL_DIR)/$(FINAL).odb VIEWS_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
 	    openroad -no_init -exit scripts/check_views.tcl > $(FINAL_DIR)/check_views_bad.log 2>&1; \
 	status=$$?; cat $(FINAL_DIR)/check_views_bad.log; \
 	if [ $$status -eq 0 ]; then echo "views-bad: the check passed a bad input"; exit 1; fi; \
@@ -392,12 +393,29 @@ views-sdc-bad: tests/cases/handoff_func_ss_100C_1v60_late.sdc
 	    { echo "views-sdc-bad: the check failed for another reason"; exit 1; }; \
 	echo "views-sdc-bad: rejected as expected"
 
+# The comparison must reject functional constraints for ss that still read
+# the grade's figures from the environment, and the hand-off session must
+# stop on the first of them.
+views-sdc-env-bad: tests/cases/handoff_func_ss_100C_1v60_env.sdc
+	@rm -rf $(FINAL_DIR)/handoff_env_bad; mkdir -p $(FINAL_DIR)/handoff_env_bad/views
+	@cp $< $(FINAL_DIR)/handoff_env_bad/views/acq_func_ss_100C_1v60.sdc
+	@$(GRADE_ENV) $(HANDOFF_CHECK) --views $(FINAL_DIR)/handoff_env_bad/views --work $(FINAL_DIR)/handoff_env_bad \
+	    --modes func --corners ss_100C_1v60 > $(FINAL_DIR)/handoff_env_bad/check.log 2>&1; \
+	status=$$?; cat $(FINAL_DIR)/handoff_env_bad/check.log; \
+	if [ $$status -eq 0 ]; then echo "views-sdc-env-bad: the check passed a bad input"; exit 1; fi; \
+	for expected in "reads the environment (::env) at lines" \
+	        "hand-off constraints: .* no report (.*can't read \"::env(CORE_PERIOD_NS)\": no such variable)"; do \
+	    grep -q "^FAIL: func ss_100C_1v60: .*$$expected" $(FINAL_DIR)/handoff_env_bad/check.log || \
+	        { echo "views-sdc-env-bad: no failure for $$expected"; exit 1; }; \
+	done; \
+	echo "views-sdc-env-bad: rejected as expected"
+
 # The timing models against flat timing of the final database, both modes at
 # every corner, alone.
 MODEL_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/acq_$(corner).lib $(VIEWS)/acq_shift_$(corner).lib) \
         $(FUNC_SDCS) $(addprefix $(VIEWS)/,$(notdir $(SHIFT_SDCS)))
 views-model: $(MODEL_FILES)
-	$(GRADE_ENV) $(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK)$(GRADE_SUFFIX)
+	$(MODEL_CHECK) --views $(VIEWS) --work $(MODEL_WORK)$(GRADE_SUFFIX)
 
 # The comparison must reject the fast functional model read as the slow one,
 # whose clock-to-output takes more than 1 ns off the hold slack at the front
@@ -406,7 +424,7 @@ views-model-bad: $(MODEL_FILES)
 	@rm -rf $(MODEL_WORK)_bad; mkdir -p $(MODEL_WORK)_bad/views
 	@ln -s $(abspath $(MODEL_FILES)) $(MODEL_WORK)_bad/views/
 	@ln -sf $(abspath $(VIEWS)/acq_ff_n40C_1v95.lib) $(MODEL_WORK)_bad/views/acq_ss_100C_1v60.lib
-	@$(GRADE_ENV) $(MODEL_CHECK) --views $(MODEL_WORK)_bad/views --work $(MODEL_WORK)_bad --modes func \
+	@$(MODEL_CHECK) --views $(MODEL_WORK)_bad/views --work $(MODEL_WORK)_bad --modes func \
 	    --corners ss_100C_1v60 > $(MODEL_WORK)_bad/check.log 2>&1; \
 	status=$$?; cat $(MODEL_WORK)_bad/check.log; \
 	if [ $$status -eq 0 ]; then echo "views-model-bad: the check passed a bad input"; exit 1; fi; \

@@ -276,6 +276,10 @@ database, and ``make signoff`` runs it at the end:
        group's centre, instance, cell, location and orientation (2,010
        cells in 134 groups, 18,275 um2, none used, in run D8)
 
+Each speed grade has a copy of ``acq_func_<corner>.sdc`` of its own (views
+for 90 MHz, views_100 for 100 MHz), which carries that grade's clock
+period, crossing bound and port delays as numbers.
+
 Each timing model is written in a session that holds only its own corner,
 because with several corners loaded the fast model took the slow corner's
 clock-to-output. The models come from a copy of each mode's constraints

@@ -1,16 +1,33 @@
 #!/usr/bin/env python3
 
 import argparse
+import glob
 import os
+import re
 import subprocess
 import sys
 
 TOLERANCE = 0.001  # ns
 SESSION_TIMEOUT = 1800  # s
+# Exported by the Makefile to every recipe, with the flow grade's figures.
+FLOW_VARIABLES = {"ACQ_DIR", "PLACEMENT_LEGALIZED", "SPARE_CELLS"}
+ENVIRONMENT_READ = re.compile(r"(::|\$)env\b")
 
 
-def run_session(args, corner, sdc, report):
-    environment = dict(os.environ, HANDOFF_DB=args.db, HANDOFF_CORNER=corner,
+def handoff_environment():
+    """The caller's environment without the variables of the committed constraints and the flow."""
+    names = set(FLOW_VARIABLES)
+    committed = glob.glob("constraints/*.sdc")
+    if not committed:
+        sys.exit("FAIL: no committed constraints in constraints/, run from the top of the repository")
+    for path in committed:
+        with open(path) as text:
+            names |= set(re.findall(r"env\((\w+)\)", text.read()))
+    return {name: value for name, value in os.environ.items() if name not in names}
+
+
+def run_session(args, corner, sdc, report, environment):
+    environment = dict(environment, HANDOFF_DB=args.db, HANDOFF_CORNER=corner,
                        HANDOFF_SPEF=os.path.join(args.spef_dir, f"{corner}.spef"),
                        HANDOFF_SDC=sdc, HANDOFF_REPORT=report)
     if os.path.exists(report):
@@ -26,8 +43,23 @@ def run_session(args, corner, sdc, report):
         except OSError as error:
             return None, f"openroad can't run: {error}"
     if status != 0 or not os.path.exists(report):
-        return None, f"{sdc} at {corner} ended with status {status} and no report, see {log}"
+        return None, f"{sdc} at {corner} ended with status {status} and no report ({last_error(log)}), see {log}"
     return parse_report(report)
+
+
+def last_error(log):
+    found = "no error in the log"
+    with open(log, errors="replace") as lines:
+        for line in lines:
+            if line.startswith("Error"):
+                found = line.strip()
+    return found
+
+
+def environment_reads(path):
+    """Line numbers of the file that read a variable of the environment."""
+    with open(path, errors="replace") as lines:
+        return [number for number, line in enumerate(lines, 1) if ENVIRONMENT_READ.search(line)]
 
 
 def parse_report(path):
@@ -76,17 +108,27 @@ def main():
         failures += 1
         print(f"FAIL: {message}", flush=True)
 
+    # Only the committed constraints get the grade's figures. The hand-off
+    # copies are read without them, so one that still needs them stops.
+    isolated = handoff_environment()
     for mode in args.modes:
         for corner in args.corners:
             case = f"{mode} {corner}"
             handoff_sdc = os.path.join(args.views, f"acq_{mode}_{corner}.sdc")
+            if not os.path.isfile(handoff_sdc):
+                fail(f"{case}: {handoff_sdc} is missing")
+                continue
+            reads = environment_reads(handoff_sdc)
+            if reads:
+                fail(f"{case}: {handoff_sdc} reads the environment (::env) at line{'s' if len(reads) > 1 else ''} "
+                     f"{', '.join(str(number) for number in reads)}")
             committed, error = run_session(args, corner, f"constraints/acq_{mode}.sdc",
-                                           os.path.join(args.work, f"committed_{mode}_{corner}.txt"))
+                                           os.path.join(args.work, f"committed_{mode}_{corner}.txt"), os.environ)
             if error:
                 fail(f"{case}: committed constraints: {error}")
                 continue
             handoff, error = run_session(args, corner, handoff_sdc,
-                                         os.path.join(args.work, f"handoff_{mode}_{corner}.txt"))
+                                         os.path.join(args.work, f"handoff_{mode}_{corner}.txt"), isolated)
             if error:
                 fail(f"{case}: hand-off constraints: {error}")
                 continue

@@ -61,12 +61,22 @@ foreach {line variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at
 
 # HAND-OFF COPY
 
+# The grade's figures are written in as numbers, because a copy that read
+# them from the environment would stop where they are unset and take another
+# block's or grade's values where they are left over.
 # A reference pin's early arrival bounds the -min delays and its late arrival
 # the -max delays, for input and output delays alike. An output delay is a
 # required time, so the arrival is taken off it.
 set lines {}
 foreach line [split [string trimright $text \n] \n] {
     if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} continue
+    if {[regexp {^(\s*set\s+\w+\s+)\$(?:::)?env\((\w+)\)\s*$} $line -> head name]} {
+        if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+            error "$name is not set to a number for the grade being written"
+        }
+        lappend lines "$head$::env($name) ;# $name"
+        continue
+    }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]} $line -> variable]} {
         lassign [dict get $arrivals $variable] clock pin early late
         lappend lines "# $clock rising at $pin, the register nearest the mean arrival, at $corner" \
@@ -97,6 +107,7 @@ foreach variable [dict keys $arrivals] {
 foreach word {clock_tree_built at_mean_arrival mean_clock_arrival clock_arrival /opt/signoff /sdc.tcl} {
     if {[string first $word $copy] >= 0} { error "the hand-off copy of $sdc still holds $word" }
 }
+if {[regexp {(::|\$)env\M} $copy]} { error "the hand-off copy of $sdc still reads the environment" }
 set channel [open $::env(HANDOFF_FILE) w]
 puts $channel "# Written by scripts/handoff_sdc.tcl from $sdc for $corner on $::env(HANDOFF_DB) and $spef."
 puts -nonewline $channel $copy

@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+from handoff_check import handoff_environment
+
 # The models are written with an ideal edge at the clock ports and take the
 # output load from a seven-point table. Their clock-to-output slacks differ
 # from flat timing by up to 0.030 ns at ss in run D2 on that account alone.
@@ -18,12 +20,14 @@ SESSION_TIMEOUT = 1800  # s
 SHOWN_FAILURES = 10
 
 
+# Both sessions read the hand-off constraints, which must not need the
+# variables that the committed ones read.
 def run_session(command, environment, report, log):
     if os.path.exists(report):
         os.remove(report)
     with open(log, "w") as output:
         try:
-            status = subprocess.run(command, env=dict(os.environ, **environment), stdout=output,
+            status = subprocess.run(command, env=dict(handoff_environment(), **environment), stdout=output,
                                     stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT).returncode
         except subprocess.TimeoutExpired:
             return None, f"timed out after {SESSION_TIMEOUT} s, see {log}"
