@@ -319,7 +319,7 @@ $(SHARED_VIEWS)/acq_shift_%.lib: $(FINAL_DIR)/views_shift_%.stamp
 define handoff_sdc
 	@mkdir -p $(@D)
 	set -o pipefail; $(GRADE_ENV) HANDOFF_DB=$(FINAL_DIR)/$(FINAL).odb HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$*.spef \
-	    HANDOFF_MODE=$(1) HANDOFF_FILE=$@ openroad -no_init -exit scripts/handoff_sdc.tcl 2>&1 | tee $(FINAL_DIR)/handoff_$(1)$(GRADE_SUFFIX)_$*.log
+	    HANDOFF_MODE=$(1) HANDOFF_GRADE=$(GRADE) HANDOFF_FILE=$@ openroad -no_init -exit scripts/handoff_sdc.tcl 2>&1 | tee $(FINAL_DIR)/handoff_$(1)$(GRADE_SUFFIX)_$*.log
 endef
 
 $(FUNC_SDCS): $(VIEWS)/acq_func_%.sdc: $(FINAL_DIR)/$(FINAL).odb $(HANDOFF_SPEF_DIR)/%.spef constraints/acq_func.sdc \

@@ -1,9 +1,10 @@
 # Usage: HANDOFF_DB=build/acq/11_final.odb HANDOFF_CORNER=ss_100C_1v60 HANDOFF_SPEF=CORNER.spef \
-#   HANDOFF_MODE=func HANDOFF_FILE=build/acq/views/acq_func_ss_100C_1v60.sdc openroad -no_init -exit scripts/handoff_sdc.tcl
+#   HANDOFF_MODE=func HANDOFF_GRADE=acq HANDOFF_FILE=build/acq/views/acq_func_ss_100C_1v60.sdc \
+#   openroad -no_init -exit scripts/handoff_sdc.tcl
 source flow/settings.tcl
 set_thread_count 4
 
-foreach name {HANDOFF_DB HANDOFF_CORNER HANDOFF_SPEF HANDOFF_MODE HANDOFF_FILE} {
+foreach name {HANDOFF_DB HANDOFF_CORNER HANDOFF_SPEF HANDOFF_MODE HANDOFF_FILE HANDOFF_GRADE} {
     if {![info exists ::env($name)]} { error "set $name" }
 }
 set corner $::env(HANDOFF_CORNER)
@@ -68,8 +69,18 @@ foreach {line variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at
 # the -max delays, for input and output delays alike. An output delay is a
 # required time, so the arrival is taken off it.
 set lines {}
+set grade_note 0
 foreach line [split [string trimright $text \n] \n] {
     if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} continue
+    if {[string match "# One file serves both grades*" $line]} {
+        set grade_note 1
+        lappend lines "# The figures of the $::env(HANDOFF_GRADE) grade."
+        continue
+    }
+    if {$grade_note} {
+        if {[string match "#*" $line]} continue
+        set grade_note 0
+    }
     if {[regexp {^(\s*set\s+\w+\s+)\$(?:::)?env\((\w+)\)\s*$} $line -> head name]} {
         if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
             error "$name is not set to a number for the grade being written"
@@ -109,7 +120,8 @@ foreach word {clock_tree_built at_mean_arrival mean_clock_arrival clock_arrival 
 }
 if {[regexp {(::|\$)env\M} $copy]} { error "the hand-off copy of $sdc still reads the environment" }
 set channel [open $::env(HANDOFF_FILE) w]
-puts $channel "# Written by scripts/handoff_sdc.tcl from $sdc for $corner on $::env(HANDOFF_DB) and $spef."
+set target [expr {$mode eq "func" ? "grade $::env(HANDOFF_GRADE) at $corner" : $corner}]
+puts $channel "# Written by scripts/handoff_sdc.tcl from $sdc for $target on $::env(HANDOFF_DB) and $spef."
 puts -nonewline $channel $copy
 close $channel
 puts "handoff_sdc: wrote $::env(HANDOFF_FILE)"
