@@ -840,6 +840,7 @@ signoff: gds
 	    $(MAKE) reports GRADE=$$grade || status=1; \
 	    $(MAKE) power-table GRADE=$$grade || status=1; \
 	done; \
+	$(MAKE) views-sdc-env-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
