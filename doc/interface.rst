@@ -207,16 +207,20 @@ An alarm is raised for sample m when all of these hold: the engine is armed,
 a pair of entries is reserved, at least 1,850 samples have been accepted
 since the core reset (sample m included), no search is in progress, and the
 score of m is above ``ALARM_THRESHOLD``. The alarm record is queued at once.
-The score then decides the mark over samples m to m + 8, the search starts
-after sample m + 11 has been accepted, and the outcome (a lock or a fail
-record) follows. While the engine is armed and busy with a search, it
-reserves a pair for the next alarm as soon as room allows. A later sample whose score is above the
-threshold and above the score of the current mark, seen after the mark
-window has closed, then supersedes the search: the search stops, a fail
-record with reason 3 is queued for it, and the later sample is treated as a
-new alarm. Any other score above the threshold during a search is ignored
-and counted in ``IGNORED_ALARMS``, from release 1.3 only while the engine is
-armed.
+A search is in progress from its alarm until its outcome, the mark window and
+the wait for sample m + 11 included, so a score above the threshold in the
+mark window also counts in ``IGNORED_ALARMS``. The score then decides the
+mark over samples m to m + 8, the search starts after sample m + 11 has been
+accepted, and the outcome (a lock or a fail record) follows. While the engine
+is armed and busy with a search, it reserves a pair for the next alarm as
+soon as room allows, and an entry freed by a record that leaves in cycle c
+serves this reservation as it serves an arm request of cycle c ("Requests
+that meet"). A later sample whose score is above the threshold and above the
+score of the current mark, seen after the mark window has closed, then
+supersedes the search: the search stops, a fail record with reason 3 is
+queued for it, and the later sample is treated as a new alarm. Any other
+score above the threshold during a search is ignored and counted in
+``IGNORED_ALARMS``, from release 1.3 only while the engine is armed.
 
 A search whose arm has ended, by a switch strobe or by an arm request refused
 for lack of room, therefore counts nothing until a new arm is accepted.
@@ -231,6 +235,10 @@ on. An arm accepted in cycle c while the engine is not armed counts again
 from the sample valid in cycle c - 10. Note that the sample valid in cycle
 c - 11 meets the new arm in the alarm rule and the old one in the count.
 
+For the alarm rule and the count, a search ends, and a lock ends its arm, two
+cycles before the outcome record joins the queue (for a lock, the cycle of
+``fe_corr_valid``).
+
 The report stream uses valid and ready. A record is transferred on a rising
 edge at which both ``ctl_report_valid`` and ``ctl_report_ready`` are high.
 While ``ctl_report_valid`` is high and ``ctl_report_ready`` is low, the
@@ -242,7 +250,8 @@ Latencies, measured with an empty queue:
 * The alarm record is offered (the rise of ``ctl_report_valid``) at most 20
   cycles after the cycle in which sample m was valid at the port.
 * The outcome record is offered at most 3,000 cycles after the alarm record,
-  at 18 Msps and with no superseding alarm.
+  at 18 Msps and with no superseding alarm. The length of a search is
+  otherwise free.
 
 Records
 -------
@@ -291,7 +300,8 @@ Correction output
 
 With each lock, ``fe_corr_freq`` and ``fe_corr_timing`` are loaded and
 ``fe_corr_valid`` is high for exactly one cycle. The values hold until the
-next lock.
+next lock. After a core reset, ``fe_corr_freq`` and ``fe_corr_timing`` are 0
+until the first lock.
 
 ``fe_corr_valid`` is high in the cycle in which the lock record joins the
 report queue. When no other record is queued, this is also the first cycle in
@@ -342,6 +352,9 @@ undefined.
 The block is not ready while the core is in reset, and after a ring reset
 until its copy of the configuration has been reloaded from the core, which
 takes at most 16 ``ring_clk`` cycles once both domains are out of reset.
+The ring sees each edge of the core's internal reset within three
+``ring_clk`` cycles. An access whose byte 1 arrives later is answered by the
+new state, and one whose byte 1 arrives sooner by either.
 
 Registers
 ---------
@@ -378,8 +391,10 @@ Registers
      - ``STATUS``
      - read
      - 0
-     - [0] armed, [1] search busy, [2] 1,850 samples captured, [3] reload
-       pending, [6:4] records in the queue
+     - [0] armed, [1] search in progress (from the alarm), [2] 1,850 samples
+       captured, [3] core reload pending (from a core reset until the core
+       has loaded the ring's copy, and left at 0 by a ring reset alone),
+       [6:4] records in the queue
    * - 0x09
      - ``REFUSED_ARMS``
      - read
@@ -413,11 +428,12 @@ Registers
      - [31:0] the last lock or fail record
 
 Unused bits read as 0. Other addresses read as 0 and ignore writes, and are
-served. The counters stop at 0xFFFF. All registers but ``ID`` are core
-registers: their reset is the core reset. Reads of the read-only registers
-return a snapshot of the core that is at most 16 ``ring_clk`` cycles old. A
-configuration register reads back the value last written from the ring,
-which reaches the core within 16 ``ring_clk`` cycles.
+served. Writes to the read-only registers are served and change nothing. The
+counters stop at 0xFFFF. All registers but ``ID`` are core registers: their
+reset is the core reset. Reads of the read-only registers return a snapshot
+of the core that is at most 16 ``ring_clk`` cycles old. A configuration
+register reads back the value last written from the ring, which reaches the
+core within 16 ``ring_clk`` cycles of byte 6 of the write's frame.
 
 Resets
 ------
@@ -447,6 +463,10 @@ pin falls, and released on the second rising edge after the pin rises. While
        ring reloads its copy from the core before it serves an access.
    * - both
      - Both clear. The configuration is at its reset values until written.
+       Resets of the two domains whose internal resets overlap act as both.
+       A reset of one domain that starts after the other's release, before
+       the reload that follows it is complete, leaves the configuration at
+       its reset values or at the reloaded copy, the same on both sides.
 
 The first cycle after the internal release of the core accepts a sample and
 an arm. The first cycle after the internal release of the ring accepts a
@@ -472,6 +492,9 @@ Requests that meet
        reserved, otherwise ignored and counted.
    * - arm with a full report queue
      - Refused and counted.
+   * - arm request in the cycle in which a record leaves
+     - The leaving entry counts as free, for the arm and for a pair reserved
+       during a search.
    * - switch strobe during a search
      - The arm ends, and the search completes into its own reserved entry.
        No later score can supersede it until a new arm reserves a pair. From

@@ -99,9 +99,10 @@ which lies within -6.3% and +4.8% of the true magnitude at any phase, so the
 threshold does not move with the frequency offset. The score of sample n is
 mag(S_15(n)), at most 46,057.
 
-S_15(n) is complete once 1,792 samples have been accepted since reset. The
-delay lines hold nothing defined before that, which is one reason for the
-1,850-sample rule below.
+S_15(n) is complete from sample 1,846 on, once 1,847 samples have been
+accepted since reset, because it reads c_0(n - 1,792), whose taps start at
+sample n - 1,846. The delay lines hold nothing defined before that, which is
+one reason for the 1,850-sample rule below.
 
 Alarm and mark
 ~~~~~~~~~~~~~~
@@ -337,12 +338,14 @@ c_15(n - 112) and S_14(n - 112) are read ahead, so the path is:
      - 1
    * - magnitude estimate
      - 2
-   * - compare, queue
+   * - threshold and mark compare
+     - 1
+   * - alarm decision into the queue's push stage
      - 1
    * - report register
      - 1
    * - total
-     - 13, leaving 7
+     - 14, leaving 6
 
 Clocks
 ------

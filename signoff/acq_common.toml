@@ -25,14 +25,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.meta_q"]
 modes = ["func"]
-reason = "asynchronous reset pin, asserted at once and released through its own two-stage synchroniser"
+reason = "asynchronous reset pin, sampled as data by its own two-stage synchroniser, which asserts and releases the internal reset on the second clock edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["u_ring_reset_sync.meta_q"]
 modes = ["func"]
-reason = "asynchronous reset pin, asserted at once and released through its own two-stage synchroniser"
+reason = "asynchronous reset pin, sampled as data by its own two-stage synchroniser, which asserts and releases the internal reset on the second clock edge"
 
 [[crossing]]
 scheme = "reset"
