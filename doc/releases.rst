@@ -42,9 +42,10 @@ that give its figures, and the sections below say what else they changed.
 Rebuilding a release
 --------------------
 
-Each release is rebuilt from its own commit, never from main, because main
-drops what a later release no longer needs (release 1.3's patch set and
-metal-only stage, for example). Check out the release commit in a folder of
+Each release is rebuilt from its own commit, never from main, because main's
+Makefile and configurations follow the latest revision. Release 1.3's patch
+set, metal-only stage and their checks are kept in eco/ as they are at
+commit eef3a62, and they run only there. Check out the release commit in a folder of
 its own, make ``build`` an empty folder or a link to one, and run ``make
 signoff`` there:
 
@@ -279,8 +280,8 @@ workload's power down with every other target held.
 * tb/ is release 1.3's patched bench and reference model, locked for this
   revision, and the pending list is tb/pending (empty at the release).
 * The eco/ patch set, ``flow/eco_alarms.tcl``, ``signoff/acq_eco.toml`` and
-  their make targets, mask XOR and slack table are gone from main. They stay
-  in release 1.3's commit.
+  their make targets, mask XOR and slack table are not used by main's build
+  or CI. They run at release 1.3's commit, and eco/ keeps a copy of each.
 * 24 new clock gates: one at each of the 14 used SRAM clock pins and ten on
   register banks that load on fewer than half of the workload's cycles
   (Specification, Clock gates). The power note gives the measurement behind

@@ -95,14 +95,15 @@ view and are estimates.
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off (only its SIGNOFF PASS signs the design off), and
 OpenROAD with OpenROAD-flow-scripts ($FLOW_HOME), Yosys, Verilator, Icarus
-Verilog, KLayout and jq. Magic and Netgen serve the layout checks of
+Verilog, KLayout, jq and Python 3 with NumPy. Magic and Netgen serve the layout checks of
 `signoff`.
 
 ## Test
 
     make ci
 
-This runs `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants` and `signoff run signoff/acq_100.toml --only lock,design,bench`,
+This runs the code check with its bad input (`make code-check`,
+`code-check-bad`), `signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants` and `signoff run signoff/acq_100.toml --only lock,design,bench`,
 then synthesis, floorplan, power grid, scan replacement, global placement
 and scan stitching, then `signoff run --early` of both configurations on that
 database, and the floorplan and scan check with its bad input. Cells inside
@@ -121,6 +122,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | signoff/ | sign-off configuration (`acq.toml`) and the locked limits |
 | doc/ | specification, interface, floorplan, integration notes, verification, design review, the power note, and releases.rst with each release's commit and defining run |
 | runs/ | run table and records |
+| eco/ | release 1.3's metal-only change (RTL and bench patches, stage script, checks and its configuration) as it is at commit eef3a62, where it runs; main's build and CI do not use it |
 
 ## Make targets
 
@@ -139,7 +141,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make signoff` | every stage, the whole sign-off run and the project's own checks below |
 | `make bench`, `make mutants` | the function checks of `signoff` |
 | `make early` | constraints and taps of both grades on the stitched database |
-| `make timing-classes` | failing setup endpoints of one grade (CLASSES_GRADE, default `acq_100`) by unit and by start and end kind, on a database (CLASSES_STAGE) |
+| `make timing-classes` | failing setup endpoints of one grade (CLASSES_GRADE, default the flow's grade) by unit and by start and end kind, on a database (CLASSES_STAGE) |
 | `make views GRADE=acq_100`, `reports GRADE=acq_100` | the hand-off constraints, their checks and the reports of one grade; `GRADE=acq` (the default) is the 90 MHz grade |
 | `make check-floorplan` | the floorplan and scan targets, and the spare cells' amount, reach, contents and places |
 | `make check-clocks` | insertion delay, skew, SRAM clock pins against the flops' window, equal depth of every clk_core sink through the clock gates, clock slew (judged at tt), the offset table and hold buffers (`CLOCK_STAGE`, `CLOCK_SPEF`, `CLOCK_CORNER`); writes build/acq/clock_offsets.csv and the gate table clock_gates_CORNER.csv |
@@ -147,13 +149,17 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make reset-sim` | four-state netlist run, no output unknown after reset (`NETLIST`) |
 | `make power-table` | the sign-off's power per instance grouped by class (SRAM, clock tree, flops, logic) and by unit, build/acq/power/power_by_unit.csv |
 | `make bank-duty` | zero-delay workload run of the synthesized netlist, and the select duty of every SRAM port and the load duty of every register bank, build/acq/power/bank_duty.csv |
+| `make check-sram-slew` | the slew at every SRAM address and mask pin of the final database on the sign-off parasitics of each corner, at most 0.5 ns |
+| `make code-check` | the noise-free score and search of the specification's codes at every sample and mark away from a field's end, for every field value |
+| `make threshold-study` | locks of 600 fields at each of five SNRs, armed 200 samples early, at the thresholds and input level of "Integration notes", Programming |
 | `make power-cts` | power estimate of the clock-tree database on the workload, with no clock defined and every pin's activity from a workload run of that database's netlist (`CTS_POWER_DB`) |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `check-floorplan-bad`, `check-spares-bad`, `check-clocks-bad`, `check-clocks-offsets-bad`, `check-clocks-stage-bad`, `power-table-bad`, `bank-duty-bad`, `power-cts-bad`, `layout-picture-bad`,
 `check-scan-enable-bad`, `scan-sim-bad`, `reset-sim-bad`, `views-bad`,
-`views-sdc-bad`, `views-model-bad` and `reports-bad` run the project's own checks on a bad
-input, which each must reject. `make signoff` takes hours and runs
+`views-sdc-bad`, `views-sdc-env-bad`, `views-model-bad`, `reports-bad`, `check-sram-slew-bad` and `code-check-bad` run the project's own checks on a bad
+input, which each must reject. `FLOW_GRADE` (default `acq`) is the grade at
+which every stage is timed. `make signoff` takes hours and runs
 outside CI.
 
 ## Hand-off set
