@@ -289,6 +289,49 @@ proof that the decoder reads nothing at that step. Mutant 95 above
 (``even_sample_q`` in idle cycles) is no longer drawn, since that bank is
 now gated and has no hold mux.
 
+The report queue's output stage and the search's store enables and chip
+generator moved the draw again. The mutant check of commit 621bf3e caught 28
+of 30 and 15 of 20 in control logic. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Case above
+   * - 7
+     - ``decode_score[15]`` cleared on an abort
+     - 6
+   * - 19
+     - first stage of the ``ring_running`` synchronizer never reset
+     - 18
+   * - 98
+     - ``taken_q`` of the report queue never reset
+     - new, below
+   * - 105
+     - ``state_q == STATE_FINISH`` held true in the search's outcome logic
+     - 106
+   * - 106
+     - ``term_valid_q[4]`` held true for ``high_bin_i_q``
+     - 107
+   * - 111
+     - ``FAILS`` saturates at 0xDFFF
+     - 111 of commit 2d27aae's draw
+   * - 112
+     - ``peak_step_q == 2'd1`` compared with 0 instead, in the decoder
+       gate's enable
+     - 111 of D8, not analysed
+
+Mutant 98 is not equivalent. Without its reset, ``taken_q`` keeps the value
+that it loaded at the edge on which the internal core reset asserts. When a
+record leaves at that edge, ``taken_q`` is 1 after the release while the
+queue is empty, the queue count wraps to 7, and ``ctl_report_valid`` rises
+with no record behind it. The ``resets`` run never asserts a core reset in a
+cycle in which a record leaves, so it misses this. A run that holds
+``ctl_report_ready`` low over two queued records and raises it in the cycle
+before the internal reset asserts would catch it, and no run does this yet.
+This case was worked out from the RTL and not simulated.
+
 The design check allows twelve bench runs, and all twelve are in use, so a
 later check must join an existing run.
 
