@@ -15,11 +15,6 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM's typical-only view limits these pins to a 0.04 ns transition, which no cell meets at ss; the flow's run-time copy of the view bounds them at 0.5 ns instead, which make check-sram-slew holds at every corner on the sign-off parasitics of the final database, and the constraints set the design's limit of 1.5 ns; address setup and hold at these slews are the view's flat values, characterised up to 0.04 ns, so they are extrapolated"
 
-[[allow]]
-what = "constant_output"
-names = ["ctl_report_data[30]", "ctl_report_data[31]"]
-reason = "record types run from 1 to 3, so the top two bits of the type field are always zero"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
