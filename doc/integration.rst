@@ -5,15 +5,15 @@ These notes are for the owner of the chip level that instantiates ``acq``,
 a flat hard block. Its ports, records and registers are in "Interface of
 the acquisition engine", and its floorplan in "Floorplan of acq".
 
-Every figure below comes from run D8 unless it names another run. Its final
-database (build/acq/11_final.odb) was built by ``make signoff`` from commit
-29cd213 in a clean checkout with an empty build folder, and its sign-off run
-is in build/signoff/acq. The same ``make signoff`` then ran our own checks on
-the final database (clock check at ss and tt, floorplan check, scan and
-reset simulation, views, the hand-off constraint check, the model check and
-the power table), and ``make reports`` was run afterwards in that checkout.
-The figures are read from these files of that checkout and from the output
-of our own checks:
+Every figure below comes from run D10 unless it names another run. Its
+final database (build/acq/11_final.odb) was built by ``make signoff`` from
+commit 7a238cf in a clean checkout with an empty build folder, and its
+sign-off run is in build/signoff/acq. The same ``make signoff`` then ran our
+own checks on the final database (clock check at ss and tt, floorplan check,
+SRAM address slew check, scan and reset simulation, and for each speed grade
+the views, the hand-off constraint check, the model check, the reports and
+the power table). The figures are read from these files of that checkout
+and from the output of our own checks:
 
 * build/signoff/acq/report.json, ir/VDD.log and ir/VSS.log with their
   voltage tables, and power/instances.tsv of the sign-off run
@@ -29,14 +29,10 @@ of our own checks:
 * build/acq/4_stitched.chains and build/acq/clock_offsets.csv
 
 Release 1.3's figures, where they are given for comparison, are those of
-run D6.
+run D6, and release 2.0's are those of run D8.
 
-In a release checkout the reports follow the sign-off run:
-
-::
-
-    make signoff
-    make reports
+In a release checkout ``make signoff`` writes the reports after the sign-off
+run, and ``make reports`` alone writes them again from the same files.
 
 The SRAM (sky130_sram_2kbyte_1rw1r_32x512_8) has a typical timing and power
 view only. Every figure below that involves an SRAM pin or a path through
@@ -59,9 +55,10 @@ section "Release 1.3". For the chip level:
   (``acq.lef``) and the pin table are release 1.3's, and the hand-off
   constraints differ from release 1.3's only in the clk_core arrivals that
   they carry.
-* The clk_core tree arrives later than release 1.3's, by 0.257 ns at ss
-  (insertion delay 3.389 against 3.132 ns), so the chip-level tree must be
-  balanced again to the figures in "Clocks and budgets".
+* The clk_core tree of run D10 arrives earlier than release 1.3's, by
+  0.040 ns at ss (insertion delay 3.092 against 3.132 ns), and earlier than
+  release 2.0's, so the chip-level tree must be balanced again to the
+  figures in "Clocks and budgets".
 * In shift mode ``scan_en`` opens every clock gate (see "Modes and scan").
 
 The clk_core tree now holds 26 clock gates ("Bluegill-ACQ specification",
@@ -69,13 +66,15 @@ section "Clock gates"): one at each of the 14 used SRAM clock pins, enabled
 by that port's select, ten on register banks that load rarely, and the
 search and decoder gates that release 1.3 already had. Each gate replaces a
 cell of the tree, so none adds a stage. The bank, search and decoder gates
-stand at the end of the trunk in place of the centre buffer (stage 3, with
-the clock mux as stage 1) and drive their banks' own region buffers. Each
-SRAM port gate is the leaf at its pin (stage 5). Every clk_core flop and
-SRAM clock pin lies five cells below the clock pin, and no gate drives a
-flop directly ("Floorplan of acq", section "Clock tree"). The search,
-decoder and window gates each have a twin with the same enables that takes
-every second region, so the clock check finds 29 gate cells.
+stand at the end of a trunk in place of the centre buffer (stage 3, with the
+clock mux as stage 1) and drive their banks' own region buffers. The free
+branch, the search gate and the other gates have a trunk each from the pin.
+Each SRAM port gate is the leaf at its pin (stage 5). Every clk_core flop
+and SRAM clock pin lies five cells below the clock pin, and no gate drives a
+flop directly ("Floorplan of acq", section "Clock tree"). A gate with many
+regions has twins with the same enables that take its regions in runs, nine
+for the search gate, two for the window gate and one for the decoder gate,
+so the clock check finds 38 gate cells.
 
 The table below is the clock check's gate table at ss, on the sign-off
 SPEF. The loads are the cells or SRAM pins on the gate's output, and the
@@ -91,150 +90,195 @@ arrivals rest on the typical SRAM view.
      - Loads
      - Arrival at ss (ns)
    * - ``u_search_gate.u_cell``
+     - sdlclkp_1
+     - 3
+     - 2 buf_4, 1 clkbuf_4
+     - 1.541
+   * - ``u_search_gate.u_cell_twin_1``
+     - sdlclkp_1
+     - 3
+     - 2 buf_4, 1 clkbuf_4
+     - 1.506
+   * - ``u_search_gate.u_cell_twin_2``
+     - sdlclkp_1
+     - 3
+     - 3 buf_4
+     - 1.530
+   * - ``u_search_gate.u_cell_twin_3``
      - sdlclkp_4
      - 3
-     - 4 buf_16
-     - 1.835
-   * - ``u_search_gate.u_cell_twin``
+     - 1 buf_6, 2 buf_4
+     - 1.509
+   * - ``u_search_gate.u_cell_twin_4``
+     - sdlclkp_1
+     - 3
+     - 3 buf_8
+     - 1.681
+   * - ``u_search_gate.u_cell_twin_5``
+     - sdlclkp_1
+     - 3
+     - 3 buf_8
+     - 1.655
+   * - ``u_search_gate.u_cell_twin_6``
+     - sdlclkp_1
+     - 3
+     - 2 clkbuf_16, 1 buf_12
+     - 1.714
+   * - ``u_search_gate.u_cell_twin_7``
+     - sdlclkp_1
+     - 3
+     - 3 buf_12
+     - 1.734
+   * - ``u_search_gate.u_cell_twin_8``
      - sdlclkp_4
      - 3
-     - 4 buf_16
-     - 1.857
+     - 2 buf_8, 1 clkbuf_8
+     - 1.548
+   * - ``u_search_gate.u_cell_twin_9``
+     - sdlclkp_1
+     - 3
+     - 2 buf_8
+     - 1.559
    * - ``u_decode_gate.u_cell``
-     - sdlclkp_4
+     - sdlclkp_2
      - 3
-     - 2 clkbuf_8
-     - 1.627
-   * - ``u_decode_gate.u_cell_twin``
-     - sdlclkp_4
-     - 3
-     - 1 clkbuf_8
-     - 1.616
-   * - ``u_window.u_window_gate.u_cell``
-     - sdlclkp_4
-     - 3
-     - 1 clkbuf_8, 1 buf_8
-     - 1.642
-   * - ``u_window.u_window_gate.u_cell_twin``
+     - 2 buf_8, 1 clkbuf_8
+     - 1.755
+   * - ``u_decode_gate.u_cell_twin_1``
      - sdlclkp_4
      - 3
      - 2 buf_8
-     - 1.678
+     - 1.695
+   * - ``u_window.u_window_gate.u_cell``
+     - sdlclkp_4
+     - 3
+     - 2 buf_8, 1 clkbuf_8
+     - 1.724
+   * - ``u_window.u_window_gate.u_cell_twin_1``
+     - sdlclkp_4
+     - 3
+     - 2 buf_12, 1 buf_8
+     - 1.761
+   * - ``u_window.u_window_gate.u_cell_twin_2``
+     - sdlclkp_1
+     - 3
+     - 1 buf_8
+     - 1.674
    * - ``u_pilot_delay.u_code_9_gate.u_cell``
      - sdlclkp_4
      - 3
-     - 1 clkdlybuf4s25_2
-     - 1.596
+     - 1 clkbuf_4
+     - 1.631
    * - ``u_pilot_delay.u_code_12_gate.u_cell``
-     - sdlclkp_4
+     - sdlclkp_1
      - 3
-     - 1 clkbuf_8
-     - 1.590
+     - 1 buf_8
+     - 1.685
    * - ``u_score_chain.u_stage_11_gate.u_cell``
      - sdlclkp_4
      - 3
-     - 1 clkbuf_8
-     - 1.602
+     - 1 buf_12
+     - 1.665
    * - ``u_score_chain.u_score_gate.u_cell``
-     - sdlclkp_4
+     - sdlclkp_1
+     - 3
+     - 1 buf_6
+     - 1.647
+   * - ``u_capture.u_pair_gate.u_cell``
+     - sdlclkp_1
      - 3
      - 1 buf_4
-     - 1.576
-   * - ``u_capture.u_pair_gate.u_cell``
-     - sdlclkp_4
-     - 3
-     - 1 clkbuf_2
-     - 1.586
+     - 1.598
    * - ``u_capture.u_write_data_gate.u_cell``
      - sdlclkp_4
      - 3
-     - 1 buf_4
-     - 1.571
+     - 1 buf_6
+     - 1.642
    * - ``u_ctrl.u_score_stage_gate.u_cell``
-     - sdlclkp_4
+     - sdlclkp_1
      - 3
-     - 1 buf_4
-     - 1.594
+     - 1 buf_8
+     - 1.657
    * - ``u_ring_slave.u_core.u_config_gate.u_cell``
-     - sdlclkp_4
+     - sdlclkp_1
      - 3
-     - 1 buf_4
-     - 1.578
+     - 1 clkbuf_8
+     - 1.602
    * - ``u_ring_slave.u_core.u_snapshot_gate.u_cell``
      - sdlclkp_4
      - 3
-     - 1 buf_8
-     - 1.620
+     - 1 clkbuf_16
+     - 1.661
    * - ``u_capture.u_ram_0.u_port0_gate.u_cell``
      - sdlclkp_4
      - 5
      - ``clk0`` of CAP0
-     - 3.039
+     - 2.869
    * - ``u_capture.u_ram_1.u_port0_gate.u_cell``
      - sdlclkp_4
      - 5
      - ``clk0`` of CAP1
-     - 3.026
+     - 2.861
    * - ``u_pilot_delay.u_ram_0.u_port0_gate.u_cell``
      - sdlclkp_4
      - 5
      - ``clk0`` of PDL0
-     - 3.046
+     - 2.872
    * - ``u_pilot_delay.u_ram_0.g_port1.u_port1_gate.u_cell``
      - sdlclkp_4
      - 5
      - ``clk1`` of PDL0
-     - 2.999
+     - 2.905
    * - ``u_pilot_delay.u_ram_1.u_port0_gate.u_cell``
      - sdlclkp_4
      - 5
      - ``clk0`` of PDL1
-     - 3.019
+     - 2.854
    * - ``u_pilot_delay.u_ram_1.g_port1.u_port1_gate.u_cell``
-     - sdlclkp_2
-     - 5
-     - ``clk1`` of PDL1
-     - 3.096
-   * - ``u_score_chain.g_macro[0].u_ram.u_port0_gate.u_cell``
      - sdlclkp_4
      - 5
+     - ``clk1`` of PDL1
+     - 2.939
+   * - ``u_score_chain.g_macro[0].u_ram.u_port0_gate.u_cell``
+     - sdlclkp_2
+     - 5
      - ``clk0`` of SC0
-     - 2.914
+     - 2.700
    * - ``u_score_chain.g_macro[0].u_ram.g_port1.u_port1_gate.u_cell``
      - sdlclkp_4
      - 5
      - ``clk1`` of SC0
-     - 3.143
+     - 2.904
    * - ``u_score_chain.g_macro[1].u_ram.u_port0_gate.u_cell``
      - sdlclkp_2
      - 5
      - ``clk0`` of SC1
-     - 2.904
+     - 2.683
    * - ``u_score_chain.g_macro[1].u_ram.g_port1.u_port1_gate.u_cell``
      - sdlclkp_4
      - 5
      - ``clk1`` of SC1
-     - 3.136
+     - 2.899
    * - ``u_score_chain.g_macro[2].u_ram.u_port0_gate.u_cell``
      - sdlclkp_4
      - 5
      - ``clk0`` of SC2
-     - 3.128
+     - 2.855
    * - ``u_score_chain.g_macro[2].u_ram.g_port1.u_port1_gate.u_cell``
-     - sdlclkp_4
+     - sdlclkp_2
      - 5
      - ``clk1`` of SC2
-     - 3.045
+     - 2.826
    * - ``u_score_chain.g_macro[3].u_ram.u_port0_gate.u_cell``
      - sdlclkp_4
      - 5
      - ``clk0`` of SC3
-     - 3.162
+     - 2.882
    * - ``u_score_chain.g_macro[3].u_ram.g_port1.u_port1_gate.u_cell``
-     - sdlclkp_4
+     - sdlclkp_2
      - 5
      - ``clk1`` of SC3
-     - 3.050
+     - 2.832
 
 Views
 -----
@@ -270,11 +314,11 @@ database, and ``make signoff`` runs it at the end:
        in a plain OpenROAD or OpenSTA session
    * - ``acq_clock_offsets.csv``
      - the offset table of the clock check at ss (pin, reason, target,
-       achieved), empty in run D8
+       achieved), empty in run D10
    * - ``acq_spares.csv``
      - the spare cells of the final database, one line a cell: group, the
        group's centre, instance, cell, location and orientation (2,010
-       cells in 134 groups, 18,275 um2, none used, in run D8)
+       cells in 134 groups, 18,275 um2, none used, in run D10)
 
 Each speed grade has a copy of ``acq_func_<corner>.sdc`` of its own (views
 for 90 MHz, views_100 for 100 MHz), which carries that grade's clock
@@ -288,7 +332,7 @@ otherwise be counted into every arc. Their paths through the SRAM rest on
 the typical SRAM view. ``make views`` checks the set against the database
 and shows that the hand-off constraints time it as the committed ones do.
 It compares the worst setup and hold slack and the slack through each of
-the 123 ports, in both modes at ss, tt and ff. In run D8 every comparison
+the 123 ports, in both modes at ss, tt and ff. In run D10 every comparison
 passed, to within 0.000001 ns.
 ``make views-bad`` checks that the view check rejects a set with the slow
 and fast models swapped, among other faults.
@@ -329,8 +373,8 @@ views-model-bad`` reads the fast functional model as the slow one, and the
 check must reject it at the front end's outputs, whose hold slack drops by
 more than 1 ns.
 
-On run D8's final database, with the models written as above, every port
-agreed within the 0.040 ns tolerance. The worst difference was +0.029444 ns,
+On run D10's final database, with the models written as above, every port
+agreed within the 0.040 ns tolerance. The worst difference was +0.029593 ns,
 in shift mode at ss (``ring_out_data[4]``). The differences are the model's
 slack less the flat slack, so a positive one is optimistic:
 
@@ -344,34 +388,34 @@ slack less the flat slack, so a positive one is optimistic:
      - Worst hold difference (ns)
    * - func
      - ss_100C_1v60
-     - 98
-     - +0.027 (``ctl_report_data[8]``)
-     - -0.020 (``ring_out_data[4]``)
+     - 100
+     - +0.026 (``fe_corr_timing[8]``)
+     - -0.020 (``fe_corr_timing[8]``)
    * - func
      - tt_025C_1v80
-     - 98
-     - +0.012 (``ctl_report_data[14]``)
-     - +0.012 (``fe_sample_q[1]``)
+     - 100
+     - +0.012 (``ctl_report_data[11]``)
+     - -0.010 (``ring_out_data[0]``)
    * - func
      - ff_n40C_1v95
-     - 98
-     - +0.012 (``ctl_report_ready``)
-     - +0.008 (``fe_sample_q[1]``)
+     - 100
+     - +0.007 (``ctl_switch_window``)
+     - +0.006 (``fe_sample_q[1]``)
    * - shift
      - ss_100C_1v60
-     - 95
-     - +0.029 (``ring_out_data[4]``)
+     - 97
+     - +0.030 (``ring_out_data[4]``)
      - -0.025 (``ring_out_data[4]``)
    * - shift
      - tt_025C_1v80
-     - 95
+     - 97
      - +0.026 (``scan_in[7]``)
-     - +0.014 (``scan_in[4]``)
+     - -0.012 (``ring_out_data[0]``)
    * - shift
      - ff_n40C_1v95
-     - 95
-     - +0.012 (``scan_in[5]``)
-     - +0.011 (``scan_in[4]``)
+     - 97
+     - +0.011 (``scan_in[7]``)
+     - -0.007 (``ring_out_data[0]``)
 
 Timing reports
 --------------
@@ -417,7 +461,7 @@ folder without the slow corner's SPEF, which it must reject. In run D8
 ``make reports`` wrote every file and exited with status 0, and the clock
 check passed at all three corners.
 
-Run D8 gives (``summary.txt``):
+Run D10 gives (``summary.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -430,47 +474,47 @@ Run D8 gives (``summary.txt``):
      - Failing endpoints
    * - func
      - ss_100C_1v60
-     - +0.218
+     - +0.626
      - 0
-     - +0.292
+     - +0.248
      - 0
    * - func
      - tt_025C_1v80
-     - +2.139
+     - +2.080
      - 0
-     - +0.121
+     - +0.113
      - 0
    * - func
      - ff_n40C_1v95
-     - +2.615
+     - +2.580
      - 0
-     - +0.054
+     - +0.052
      - 0
    * - shift
      - ss_100C_1v60
-     - +16.558
+     - +16.724
      - 0
-     - +0.143 (``scan_in[4]``)
+     - +0.311
      - 0
    * - shift
      - tt_025C_1v80
-     - +18.050 (from an SRAM output, typical SRAM view)
+     - +17.982 (from an SRAM output, typical SRAM view)
      - 0
-     - +0.121
+     - +0.128
      - 0
    * - shift
      - ff_n40C_1v95
-     - +18.447 (from an SRAM output, typical SRAM view)
+     - +18.395 (from an SRAM output, typical SRAM view)
      - 0
-     - +0.054
+     - +0.052
      - 0
 
 These are the slacks of the sign-off run (``report.json``) to the
 picosecond. The worst setup path at ss runs from
-``u_score_chain.g_macro[0].write_start`` to
-``u_score_chain.lane_sum_q_q[14]``, register to register. Every slack above
-is timed with the SRAM clock pins where the tree puts them, which is inside
-the flops' window at every corner (see "Clocks and budgets").
+``u_core_reset_sync.sync_q`` to the enable (``GATE``) of the clock gate
+``u_score_chain.u_score_gate.u_cell``. Every slack above is timed with the
+SRAM clock pins where the tree puts them, which is inside the flops' window
+at every corner (see "Clocks and budgets").
 
 Outline and pins
 ----------------
@@ -480,7 +524,7 @@ x 2,178.72 um. Front-end pins are on met3 at the middle channel of the west
 macro column, controller pins on met3 at the middle channel of the east
 column, ring pins on met2 north-centre, and clock, reset and test pins on
 met2 south-centre. The supply pins are the met5 straps. Positions are the
-centres of the pin shapes in D8's final database, as ``pins.rst`` gives
+centres of the pin shapes in D10's final database, as ``pins.rst`` gives
 them, unchanged from release 1.3:
 
 .. Generated by scripts/pin_table.tcl from build/acq/11_final.odb.
@@ -1279,7 +1323,7 @@ Supply
    :header-rows: 1
 
    * - Rail
-     - Block's worst drop (run D8)
+     - Block's worst drop (run D10)
      - At
      - Left for the chip grid
    * - VDD
@@ -1299,8 +1343,8 @@ they are estimates (typical SRAM view). Release 1.3 (run D6) dropped
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run estimates 125.7 mW at tt_025C_1v80 on the bench's
-``workload`` test (691.1 us, 86,901 nJ) in functional mode, from its power
+The sign-off run estimates 128.8 mW at tt_025C_1v80 on the bench's
+``workload`` test (691.1 us, 89,006 nJ) in functional mode, from its power
 folder (``power/instances.tsv``) and ``report.json``. The IR-drop runs use
 the same power. ``make power-table`` groups the instances by class
 (``power_table.log``). The 40 mW that the sign-off limits add to the SRAMs
@@ -1312,31 +1356,39 @@ the same power. ``make power-table`` groups the instances by class
    * - Class
      - Release 1.3, run D6 (mW)
      - Release 2.0, run D8 (mW)
+     - Run D10 (mW)
    * - SRAMs, Liberty view at the workload's activity (typical SRAM view)
      - 35.0
      - 23.1
+     - 23.1
    * - SRAMs, added by the sign-off limits
+     - 40.0
      - 40.0
      - 40.0
    * - clock tree
      - 14.7
      - 12.7
+     - 14.3
    * - flops
      - 28.5
      - 23.1
+     - 23.4
    * - logic
      - 26.8
      - 26.9
+     - 27.9
    * - total
      - 145.0
      - 125.7
+     - 128.8
 
-The total is 19.2 mW below release 1.3's and meets the goal of at most
-132 mW ("Power"). The clock tree and the flops give 7.4 mW of the saving,
-and the logic is unchanged within 0.1 mW. Of the 85.7 mW that the cell and
-SRAM views give, 53.9 mW is internal, 31.7 mW switching and 0.14 mW
-leakage. The activity comes from a run without cell delays, so glitch power
-is left out.
+The total is 16.2 mW below release 1.3's and meets the goal of at most
+132 mW ("Power"). It is 3.0 mW above release 2.0's, mostly because the
+clock tree takes 1.6 mW and the logic 1.0 mW more. Against release 1.3 the
+flops and the clock tree give 5.4 mW of the saving, and the logic takes
+1.1 mW more. Of the 88.8 mW that the cell and SRAM views give, 54.9 mW is
+internal, 33.8 mW switching and 0.14 mW leakage. The activity comes from a
+run without cell delays, so glitch power is left out.
 
 The SRAM saving of 11.9 mW is the view's. The macro's Liberty view charges
 the same energy on every edge of a clock pin, selected or not, and a gate
@@ -1374,47 +1426,50 @@ include the gated banks:
      - Insertion delay (ns)
      - Mean register arrival (ns)
    * - ss_100C_1v60
-     - 2.846 to 3.389
-     - 0.543
-     - 2.905 to 3.162
-     - 3.389
-     - 3.021
+     - 2.621 to 3.092
+     - 0.472
+     - 2.683 to 2.939
+     - 3.092
+     - 2.757
    * - tt_025C_1v80
-     - 1.572 to 1.908
-     - 0.336
-     - 1.598 to 1.729
-     - 1.908
-     - 1.657
+     - 1.420 to 1.679
+     - 0.258
+     - 1.453 to 1.577
+     - 1.679
+     - 1.490
    * - ff_n40C_1v95
-     - 1.009 to 1.248
-     - 0.239
-     - 1.047 to 1.128
-     - 1.248
-     - 1.085
+     - 0.926 to 1.091
+     - 0.165
+     - 0.947 to 1.013
+     - 1.091
+     - 0.973
 
 The insertion delay is set by the latest flop,
-``u_pilot_delay.write_low_data_q[26]``, at all three corners, with
-``u_capture.read_data_q[0]`` within 2 ps of it at ss. The chip-level
-clk_core tree must match this insertion delay, which is 0.257, 0.142 and
-0.082 ns later than release 1.3's at ss, tt and ff. Against
-"Bluegill-ACQ specification", section "Clocks", the insertion delay at ss
-misses its target of 3.2 ns but stays inside the 3.5 ns limit, and the
-spread among flops misses its skew target of 0.3 ns but stays inside the
+``u_capture.port_write_q[1]``, at ss and tt, with
+``u_pilot_delay.write_high_data_q[29]`` and
+``u_pilot_delay.write_high_address_q[4]`` within 1 ps of it. At ff it is
+set by ``u_corr_bank.g_engine[3].tap_swap_q[12]``, with other flops of the
+correlator bank at the same 1.091 ns. The chip-level clk_core tree must
+match this insertion delay, which is 0.040, 0.087 and 0.075 ns earlier
+than release 1.3's at ss, tt and ff. Against "Bluegill-ACQ specification",
+section "Clocks", the insertion delay at ss meets its target of 3.2 ns, and
+the spread among flops misses its skew target of 0.3 ns but stays inside the
 0.6 ns limit.
 
 Every SRAM clock pin lies inside the flops' window at all three corners
-(typical SRAM view). The tree sizes the SRAM clock regions into a band
-ahead of the latest flops, inside their window, and then sizes the port
-gate that is the leaf at each SRAM clock pin ("Floorplan of acq", section
-"Clock tree"). In run D8 that gate is an sdlclkp_4 at twelve pins and an
-sdlclkp_2 at two, ``clk1`` of PDL1 and ``clk0`` of SC1 (``acq.v``). The
+(typical SRAM view). The tree sizes the SRAM clock regions into a band ahead
+of the latest flops, inside their window, and then sizes the port gate that
+is the leaf at each SRAM clock pin ("Floorplan of acq", section "Clock
+tree"). In run D10 that gate is an sdlclkp_4 at ten pins and an sdlclkp_2 at
+four, ``clk0`` of SC0 and SC1 and ``clk1`` of SC2 and SC3 (``acq.v``). The
 clock check that ``make signoff`` runs on the final database at ss, on the
-sign-off SPEF, finds all 14 pins at 2.905 to 3.162 ns, inside the flops'
-2.846 to 3.389 ns, and passes. No pin is scheduled, so the offset table
+sign-off SPEF, finds all 14 pins at 2.683 to 2.939 ns, inside the flops'
+2.621 to 3.092 ns, and passes. No pin is scheduled, so the offset table
 (``acq_clock_offsets.csv``) is empty. The check judges the insertion delay
 at ss only and the clock slew at tt only. At tt and ff it reports the pins
 inside the window as well. The clock slew at the flops' and SRAM clock pins
-is at most 0.147 ns at tt (``u_pilot_delay.low_read_q[9]``), against the
+is at most 0.133 ns at tt
+(``u_corr_bank.g_engine[2].u_engine.g_pair[11].pair_i_q[6]``), against the
 limit of 0.150 ns.
 
 The front end's and the controller's registers that face the block must be
@@ -1431,17 +1486,17 @@ nearest the mean, early and late (``core_outside_early`` and
      - Early (ns)
      - Late (ns)
    * - ss_100C_1v60
-     - ``u_freq_search.pilot_q_q[1][41]``
-     - 2.865
-     - 3.177
+     - ``u_score_chain.g_macro[2].write_address_q[5]``
+     - 2.617
+     - 2.897
    * - tt_025C_1v80
-     - ``u_score_chain.g_macro[3].write_address_q[6]``
-     - 1.572
-     - 1.743
+     - ``u_freq_search.capture_read_word[2]``
+     - 1.415
+     - 1.566
    * - ff_n40C_1v95
-     - ``u_freq_search.pilot_i_q[0][31]``
-     - 1.030
-     - 1.140
+     - ``u_diff_detect.g_lane[1].real_low_q[8]``
+     - 0.924
+     - 1.022
 
 Any difference between the two trees comes off the margins below, which are
 the worst port slacks in functional mode (setup at ss, hold at ff,
@@ -1454,24 +1509,24 @@ the worst port slacks in functional mode (setup at ss, hold at ff,
      - Inputs, setup / hold (ns)
      - Outputs, setup / hold (ns)
    * - front end
-     - +1.618 (``fe_sample_q[4]``) / +0.248 (``fe_sample_q[7]``)
-     - +0.937 (``fe_corr_freq[14]``) / +0.625
+     - +1.566 (``fe_sample_i[2]``) / +0.111 (``fe_sample_valid``)
+     - +0.806 (``fe_corr_freq[14]``) / +0.496
    * - controller
-     - +0.458 (``ctl_report_ready``) / +0.064 (``ctl_arm``)
-     - +3.343 / +0.529
+     - +0.909 (``ctl_report_ready``) / +0.055 (``ctl_arm``)
+     - +3.228 / +0.545
    * - register ring
-     - +15.356 / +0.133
-     - +19.209 / +1.233
+     - +15.812 / +0.085
+     - +19.143 / +1.290
 
 Note that the hold margin of ``ctl_arm`` at ff is now the smallest port
 margin in functional mode, against +0.317 ns in release 1.3, and
-``ctl_switch_window`` follows at +0.097 ns. A chip-level tree that clocks
-the controller's registers earlier than the block's mean arrival takes from
-this margin first.
+``ring_in_data[5]`` (+0.085 ns) and ``ctl_switch_window`` (+0.092 ns)
+follow. A chip-level tree that clocks the controller's registers earlier
+than the block's mean arrival takes from this margin first.
 
-``scan_clk`` reaches the registers at a mean of 4.188, 2.261 and 1.456 ns at
-ss, tt and ff (``report.json``), and ``ring_clk`` at 2.276, 1.229 and
-0.808 ns.
+``scan_clk`` reaches the registers at a mean of 3.926, 2.093 and 1.344 ns at
+ss, tt and ff (``report.json``), and ``ring_clk`` at 2.375, 1.282 and
+0.844 ns.
 
 Resets
 ------
@@ -1479,7 +1534,7 @@ Resets
 ``rst_core_n`` and ``rst_ring_n`` may change at any time. Each is sampled by
 its own synchronizer, so a reset pulse must span at least two edges of its
 clock to be seen. The wire from each pin to the first synchronizer stage is
-bounded at 11.1 ns and has 10.383 ns (``rst_core_n``) and 10.245 ns
+bounded at 11.1 ns and has 10.384 ns (``rst_core_n``) and 10.208 ns
 (``rst_ring_n``) to spare at ss.
 
 Modes and scan
@@ -1498,7 +1553,7 @@ Modes and scan
   ``scan_clk`` edge.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains of the final
-netlist (``4_stitched.chains`` of run D8, shifted through by ``make
+netlist (``4_stitched.chains`` of run D10, shifted through by ``make
 scan-sim``) are:
 
 .. list-table::
@@ -1511,52 +1566,52 @@ scan-sim``) are:
      - Last flop, at ``scan_out``
    * - 0
      - clk_core
-     - 1,362
-     - ``u_capture.port_address_q[0][5]``
-     - ``u_diff_detect.g_lane[1].real_low_q[9]``
+     - 1,385
+     - ``u_capture.port_address_q[0][3]``
+     - ``u_diff_detect.g_lane[1].real_low_q[7]``
    * - 1
      - clk_core
-     - 1,363
+     - 1,385
      - ``u_diff_detect.g_lane[1].real_low_q[6]``
-     - ``u_diff_detect.g_lane[0].real_low_q[2]``
+     - ``u_diff_detect.g_lane[1].imag_low_q[12]``
    * - 2
      - clk_core
-     - 1,363
-     - ``u_diff_detect.g_lane[0].real_low_q[4]``
-     - ``u_diff_detect.g_lane[0].real_low_q[10]``
+     - 1,385
+     - ``u_corr_bank.g_engine[1].u_engine.sum_i_q[9]``
+     - ``u_diff_detect.g_lane[0].imag_low_q[10]``
    * - 3
      - clk_core
-     - 1,363
-     - ``u_diff_detect.product[17]``
-     - ``u_diff_detect.product[22]``
+     - 1,385
+     - ``u_diff_detect.g_lane[0].imag_low_q[11]``
+     - ``u_corr_bank.g_engine[1].u_engine.g_pair[1].pair_i_q[8]``
    * - 4
      - clk_core
-     - 1,363
+     - 1,385
      - ``u_core_reset_sync.meta_q``
-     - ``u_diff_detect.product[14]``
+     - ``u_window.window[758]``
    * - 5
      - clk_core
-     - 1,363
-     - ``u_diff_detect.product[18]``
+     - 1,385
+     - ``u_diff_detect.product[6]``
      - ``u_diff_detect.product[2]``
    * - 6
      - clk_core
-     - 1,363
-     - ``u_diff_detect.product[20]``
-     - ``u_score_chain.g_macro[0].write_address_q[1]``
+     - 1,385
+     - ``u_diff_detect.product[3]``
+     - ``u_score_chain.lane_sum_i_q[15]``
    * - 7
      - ring_clk
      - 429
-     - ``u_ring_slave.u_node.status_cdc_q[94]``
-     - ``u_ring_slave.u_node.status_cdc_q[85]``
+     - ``u_ring_slave.u_node.status_cdc_q[93]``
+     - ``u_ring_slave.u_node.status_cdc_q[84]``
 
-All 9,969 flops of the logic are in the chains, and the SRAMs and the clock
+All 10,124 flops of the logic are in the chains, and the SRAMs and the clock
 gates are outside them. The spare flops (``spare_g*_sdfrbp_0`` and
 ``spare_g*_sdfxtp_0``, see "Floorplan of acq", section "Spare cells") are
 on no chain: their SCE and SCD pins are tied low by their group's tie cell,
 and their clocks are tied low and their resets inactive. A spare flop that
 an ECO takes into use must be stitched into a chain by that ECO. A full
-load takes 1,363 ``scan_clk`` cycles. In shift mode both trees run on
+load takes 1,385 ``scan_clk`` cycles. In shift mode both trees run on
 ``scan_clk``, and ``scan_in`` and ``scan_out`` are timed against
 ``scan_clk`` at the pin, so the tester's edges must allow for the insertion
 above. The worst slacks at the pins against the 16 ns budgets
@@ -1569,14 +1624,14 @@ above. The worst slacks at the pins against the 16 ns budgets
      - ``scan_in``, setup / hold (ns)
      - ``scan_out``, setup / hold (ns)
    * - ss_100C_1v60
-     - +21.550 / +0.143
-     - +17.149 / +5.353
+     - +21.821 / +0.346
+     - +17.048 / +5.145
    * - tt_025C_1v80
-     - +22.280 / +0.202
-     - +20.212 / +2.829
+     - +22.432 / +0.238
+     - +20.162 / +2.673
    * - ff_n40C_1v95
-     - +22.716 / +0.142
-     - +21.429 / +1.808
+     - +22.815 / +0.154
+     - +21.390 / +1.700
 
 Programming
 -----------
