@@ -413,3 +413,39 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 715,247 (cells, no fill)
      - d8_clean_run.rst
+   * - V1
+     - main before the repairs, timed at 100 MHz, to global route
+     - -0.50 (10 ns, after repair)
+     - -4.30
+     - +0.07
+     - 0
+     -
+     -
+     - d10_clean_run.rst
+   * - V2
+     - rehearsal ``make signoff`` of 974a77e (stage inputs of D10, older bench): structure failed on a stale constant-output entry
+     - +0.626 (sign-off)
+     - 0
+     - +0.052 (ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 727,315 (cells, no fill)
+     - d10_clean_run.rst
+   * - D9
+     - clean ``make signoff`` of ce3b69a, stopped in the functional ECO
+     - +0.335 (detailed route)
+     -
+     -
+     - 0
+     -
+     -
+     - d10_clean_run.rst
+   * - D10
+     - defining run of the code, hand-off and slew repairs: clean ``make signoff`` of 7a238cf, @@D10ROW@@
+     - +0.626 (sign-off)
+     - 0
+     - +0.052 (ff)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 727,315 (cells, no fill)
+     - d10_clean_run.rst

@@ -7,52 +7,61 @@ returns the frame timing, the carrier frequency offset and the 3-bit
 signalling field. It is one flat block, `acq`, on sky130hd at 90 MHz, with
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![acq after routing, run D8](runs/images/d8_final.png)
+![acq after routing, run D10](runs/images/d10_final.png)
 
 The picture shows the SRAM columns (blue), the standard cells (red) and the
-134 spare-cell groups (green) of the final database of run D8.
+134 spare-cell groups (green) of the final database of run D10.
 
-**Status: SIGNOFF PASS, release 2.0** (commit e6fcb0e, run D8, built
-from commit 29cd213). One `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout beside the project's own, into an empty build folder, gave SIGNOFF
-PASS for `acq` (29 checks, the lock check on the locked bench and limits
-among them), both modes (`func`, `shift`), all three corners, with every
-own check passing, and `--release` passed on its database. Release 2.0 is a
-full-layer revision of release 1.3:
+**Status: SIGNOFF PASS at commit 7a238cf** (run D10). One `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout beside the project's own, into
+an empty build folder, gave SIGNOFF PASS for `acq` at 90 MHz, both modes
+(`func`, `shift`), all three corners. @@D10_STATUS@@ The commits after
+7a238cf change only documents and run records. It is release 2.0's block
+with three repairs, laid out once:
 
-* The late change to `IGNORED_ALARMS` (a score during a search counts only
-  while the engine is armed; Interface, Arming and reports) is in the RTL,
-  as release 1.3 had it in metal.
-* 24 new clock gates, 26 with the search and decoder gates: one at each of
-  the 14 used SRAM clock pins, enabled by that port's select, and ten on
-  register banks that load on fewer than half of the workload's cycles, the
-  898-flop sample window first
-  (Specification, Clock gates; Power). Each gate replaces a cell of the
-  clock tree, and every clk_core flop and SRAM clock pin lies five cells
-  below the clock pin.
-* The workload's power fell from 145.0 mW (release 1.3, run D6) to
-  125.7 mW, against the goal of at most 132 mW. 11.9 mW of the saving is
-  the SRAM view's, which charges every clock edge alike, so on silicon it
-  is smaller (Power, The SRAM view).
+* The scrambling codes come from a preferred pair of m-sequences
+  (Specification, Synchronization field). With the codes of one sequence, a
+  field at 0 dB or more armed 200 samples before it could lock 1,018
+  samples before its end, which ended the arm and lost the frame (284 of
+  600 frames at +20 dB in `make threshold-study`). Now every frame from
+  0 dB up locks at its own end with its field, at the thresholds that
+  "Integration notes", Programming, gives for a total input level of
+  30 LSB rms, and the bench's `high_snr` run checks ten such frames.
+* Each grade's hand-off functional constraints carry that grade's period,
+  crossing bound and port delays as numbers, so they read in a plain
+  OpenROAD or OpenSTA session.
+* The SRAM address and mask pins are held to 0.5 ns by the flow and by
+  `make check-sram-slew` on the sign-off parasitics (worst 0.370 ns at ss,
+  against 1.004 ns in run D8). Address setup and hold at such slews are the
+  view's flat values, characterised up to 0.04 ns, so they are
+  extrapolated.
 
-Main is the revision in progress toward release 3.0, which adds a 100 MHz
-speed grade (configuration `acq_100`, 10.0 ns, 20 Msps) signed off on the
-same database as the 90 MHz grade (`acq`). Done so far: the second
-configuration with its locked limits, constraints that take each grade's
-figures from the mode's variables, a flow timed at 100 MHz, three RTL
-changes at the causes of the failing classes (report queue output stage,
-score-chain source selects, frequency-search store enables), and a clock
-tree that reads 2.967 ns of insertion and 0.359 ns of skew at the tree
-(trials U1 and R1 to R4, runs). The locked testbench passes at both periods.
-Open: the measurement of release 2.0's final database at 100 MHz, the full
-run, both sign-offs and the release. The targets table below is release
-2.0's.
+Release 2.0 (commit e6fcb0e, run D8) is the last numbered release, and
+release 1.3 (commit eef3a62, run D6) stays buildable from its commit
+("Releases", Rebuilding a release). Release 1.3's metal-only change lies in
+eco/ and runs at commit eef3a62.
 
-Release 1.3 (commit eef3a62, run D6) stays buildable from its commit
-("Releases", Rebuilding a release).
+Open:
 
-Spare cells: 134 groups of 15 cells, 2,010 cells and 18,275 um2 (2.70% of
-the logic cells' area), every logic cell within 140.9 um of a group. They
+* The 100 MHz grade (configuration `acq_100`) is deferred. The layout is
+  timed at the 90 MHz grade (`FLOW_GRADE`), and at 10.0 ns its setup
+  misses by 0.485 ns on 29 endpoints (rehearsal V2), which tb/pending
+  lists.
+* At -10 dB, 7 of 600 frames of the threshold study (1.2%) did not lock at
+  their end: 5 locked one sample off and 2 were missed. The reference
+  paper's 1e-4 is not met there ("Integration notes", Programming).
+* A ring reset just after a ring write can leave the core with the write
+  and the ring's copy without it (Interface, Requests that meet).
+* Mutant 98 (`taken_q` never reset) is visible at the ports and no run
+  catches it, and mutant 112 (the decoder gate's enable) is not analysed
+  (Verification, Surviving mutants).
+* The skew among flops, 0.472 ns, misses its 0.3 ns target.
+* The test input of `views-sdc-bad` carries run B5's arrivals, so on a
+  later database that check fails for another reason as well. It is not
+  part of `make signoff`.
+
+Spare cells: 134 groups of 15 cells, 2,010 cells and 18,275 um2 (2.66% of
+the logic cells' area), every logic cell within 140.6 um of a group. They
 are not counted in the size row below.
 
 Each release, with its commit, defining run, changes and open items, is
@@ -60,32 +69,32 @@ described in "Releases".
 
 ## Targets
 
-Release 2.0, run D8 (commit 29cd213). Release 1.3's figure follows where
-it differs.
+Run D10 (commit 7a238cf). Release 2.0's figure (run D8) follows where it
+differs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| power on the workload | at most 132 mW (goal) | 125.7 mW at tt (SRAM 63.1 with the 40 mW that the limits add, clock tree 12.7, flops 23.1, logic 26.9); release 1.3: 145.0 mW. Estimate at the tree 124.1 mW | D8 |
-| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D8 |
-| alarm latency | at most 20 cycles | 14 cycles | bench, D8 |
-| report latency | at most 3,000 cycles | 2,249 cycles (2,201 to 2,250 over the runs) | bench, D8 |
-| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 75,252 cells at synthesis, 73,473 without buffers and ties. The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D8 |
-| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um), unchanged | D8 |
-| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.218 ns (functional mode); release 1.3: +0.350 ns | D8 |
-| hold at ss, tt and ff | slack >= 0 | +0.143, +0.121, +0.054 ns, worst of both modes | D8 |
-| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.389 ns, a flop; sign-off parasitics at ss; target unmet (release 1.3: 3.132 ns) | D8 |
-| skew | at most 0.6 ns (target 0.3) | 0.543 ns: the spread of clk_core's arrivals over its flops, the gated banks among them, in functional mode at ss (own check); target unmet (release 1.3: 0.448 ns). The sign-off command's clock_skew_ns, 1.085 ns, is its own figure, which its help does not define | D8 |
-| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | all 14 at 2.905 to 3.162 ns, inside the flops' 2.846 to 3.389 ns, none scheduled (offset table empty) | D8 |
-| clock slew | at most 150 ps at tt at the registers' clock pins | 146.7 ps (sign-off), 147 ps (own check, SRAM pins included) | D8 |
-| hold buffers | at most 8% of cell area | 0.26% | D8 |
-| static IR drop | at most 3% per rail | 0.044% (0.800 mV) on VDD, 0.043% (0.776 mV) on VSS, fed over the met5 pins, at 125.7 mW, an estimate | D8 |
-| router violations | none | 0 | D8 |
-| LVS | clean | passed (SRAMs as black boxes) | D8 |
-| DRC | clean | passed (SRAM insides and density not checked) | D8 |
-| antennas | clean | 0 nets | D8 |
-| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode (worst slew 1.004 ns against 1.5, an SRAM address pin at ss) | D8 |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.1% of branches | D8 |
-| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 16 of 20); survivors 7, 19, 103, 104, 109, 111, of which 111 is new and not analysed (Verification, Surviving mutants) | D8 |
+| power on the workload | at most 132 mW (goal) | 128.8 mW at tt (SRAM 63.1 with the 40 mW that the limits add, clock tree 14.3, flops 23.4, logic 27.9); release 2.0: 125.7 mW | D10 |
+| sample rate | at least 18 Msps | 18.0 Msps | bench `workload`, D10 |
+| alarm latency | at most 20 cycles | 14 cycles | bench, D10 |
+| report latency | at most 3,000 cycles | 2,249 cycles (2,204 to 2,250 over the runs) | bench, D10 |
+| size | about 36,000 instances planned; sign-off bar at most 1.5 times 72,000 (108,000) synthesized cells | 76,250 cells at synthesis (release 2.0: 75,252). The planned size was corrected from the first synthesis (runs, Engine count), with nothing padded or cut | D10 |
+| die area | goal of the frozen outline, at most 6,275,000 um2 | 6,274,757 um2 (2,851.54 x 2,200.48 um), unchanged | D10 |
+| setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 | +0.626 ns (functional mode); release 2.0: +0.218 ns | D10 |
+| hold at ss, tt and ff | slack >= 0 | +0.248, +0.113, +0.052 ns, worst of both modes | D10 |
+| clk_core insertion delay | at most 3.5 ns (target 3.2) | 3.092 ns, a flop; sign-off parasitics at ss; target met (release 2.0: 3.389 ns) | D10 |
+| skew | at most 0.6 ns (target 0.3) | 0.472 ns: the spread of clk_core's arrivals over its flops, the gated banks among them, in functional mode at ss (own check); target unmet (release 2.0: 0.543 ns). The sign-off command's clock_skew_ns, 0.687 ns, is its own figure, which its help does not define | D10 |
+| SRAM clock pins and scheduled offsets | inside the flops' window, or listed with reason and target and met within 0.15 ns | all 14 at 2.683 to 2.939 ns, inside the flops' 2.621 to 3.092 ns, none scheduled (offset table empty) | D10 |
+| clock slew | at most 150 ps at tt at the registers' clock pins | 133.4 ps (sign-off), 133 ps (own check, SRAM pins included); release 2.0: 146.7 ps | D10 |
+| hold buffers | at most 8% of cell area | 0.24% | D10 |
+| static IR drop | at most 3% per rail | 0.044% (0.800 mV) on VDD, 0.043% (0.776 mV) on VSS, fed over the met5 pins, at 128.8 mW, an estimate | D10 |
+| router violations | none | 0 | D10 |
+| LVS | clean | passed (SRAMs as black boxes) | D10 |
+| DRC | clean | passed (SRAM insides and density not checked) | D10 |
+| antennas | clean | 0 nets | D10 |
+| slew and capacitance | within the limits | 0 pins over either limit at any corner in either mode; worst slew 0.370 ns at an SRAM address pin at ss, inside the flow's 0.5 ns bound on those pins (release 2.0: 1.004 ns) | D10 |
+| coverage | 90% of lines and branches | 98.3% of lines, 98.1% of branches | D10 |
+| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 15 of 20); survivors 7, 19, 98, 105, 106, 111, 112, of which 98 is visible at the ports and 112 is not analysed (Verification, Surviving mutants) | D10 |
 
 Figures that involve the SRAMs rest on their typical-only timing and power
 view and are estimates.
