@@ -441,7 +441,7 @@ corner with ideal clocks until a clock tree exists.
      -
      - d10_clean_run.rst
    * - D10
-     - defining run of the code, hand-off and slew repairs: clean ``make signoff`` of 7a238cf, @@D10ROW@@
+     - defining run of the code, hand-off and slew repairs: clean ``make signoff`` of 7a238cf, SIGNOFF PASS for acq, acq_100 OPEN on setup alone, every own check of acq passing
      - +0.626 (sign-off)
      - 0
      - +0.052 (ff)

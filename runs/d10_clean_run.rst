@@ -4,7 +4,7 @@ D10: the defining run of the code, hand-off and slew repairs
 Start: commit 7a238cf, cloned beside the project's own checkout, with
 ``build`` a link to a new, empty folder under /var/cache, then ``make signoff
 SIGNOFF_ARGS=--record`` with 8 threads for every OpenROAD stage, at 04:40.
-@@END@@
+The sign-off of acq ended at 07:42 with SIGNOFF PASS, and that of acq_100 with SIGNOFF OPEN (27 passed, open: slack, which tb/pending lists).
 
 ::
 
@@ -139,7 +139,7 @@ Stages
    * - from the clone to the GDS
      - 2 h 28 min
    * - the whole ``make signoff``
-     - @@T_ALL@@
+     - 3 h 2 min to the acq verdict
 
 The functional ECO met timing in one round (``eco: func mode met after 1
 rounds``) from +0.335 ns of setup, +0.035 ns of hold and 123 pins over a
@@ -205,5 +205,27 @@ brings insertion under its 3.2 ns target and the clock slew down by 13 ps,
 at 1.6 mW more clock power, and the 90 MHz timing gains 0.41 ns of setup.
 Power rises by 3.05 mW and stays under the 132 mW goal.
 
-@@CHECKS@@
+Own checks
+----------
+
+The own checks of the 90 MHz grade were run with the recipe's make targets
+on a copy of D10's build from the same commit, at 07:44 to 08:12, while
+the run signed off acq_100. The copy was made so that they would finish
+before the session's end. All passed (exit 0):
+
+* clock check at ss and tt (insertion 3.092 ns, skew 0.472 ns, SRAM pins
+  inside the window, every sink five cells below the clock pin, clock slew
+  0.133 ns at tt, hold buffers 0.24%)
+* floorplan, chains and spares
+* ``check-sram-slew`` (0.370, 0.225 and 0.152 ns) and its bad input
+  (``rejected as expected``)
+* scan shift through all eight chains, the four-state reset run
+* views, with the hand-off check (``the hand-off constraints give the
+  committed slacks``) and the model check (within 0.04 ns)
+* reports and the power table
+* ``views-sdc-env-bad`` (``rejected as expected``)
+
+Not checked: the run's own steps for the 100 MHz grade (views, reports
+and power table of acq_100), which had not finished when the session
+ended. ``views-sdc-bad`` was not run.
 

@@ -15,7 +15,7 @@ The picture shows the SRAM columns (blue), the standard cells (red) and the
 **Status: SIGNOFF PASS at commit 7a238cf** (run D10). One `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout beside the project's own, into
 an empty build folder, gave SIGNOFF PASS for `acq` at 90 MHz, both modes
-(`func`, `shift`), all three corners. @@D10_STATUS@@ The commits after
+(`func`, `shift`), all three corners. The make signoff run ended the acq_100 sign-off as SIGNOFF OPEN, with only its setup slack open, which tb/pending lists. Every own check of the 90 MHz grade passed (clock check at ss and tt, floorplan and spares, SRAM address slew with its bad input, scan shift, reset run, views with the hand-off and model checks, reports, power table, and the hand-off check on its bad input). It was run on a copy of D10's build from the same commit while the run was still signing off acq_100.The commits after
 7a238cf change only documents and run records. It is release 2.0's block
 with three repairs, laid out once:
 
