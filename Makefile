@@ -20,7 +20,7 @@ grade_vars = $(shell python3 scripts/grade_vars.py signoff/$(1).toml)
 $(foreach assignment,$(call grade_vars,$(FLOW_GRADE)),$(eval export $(assignment)))
 
 .PHONY: all kit synth floorplan pdn scan global stitch repair place spares cts hold groute droute eco final gds views views-bad check-floorplan check-clocks check-clocks-bad check-clocks-offsets-bad check-clocks-stage-bad check-floorplan-bad check-spares-bad \
-        check-scan-enable check-scan-enable-bad check-sram-slew check-sram-slew-bad code-check code-check-bad threshold-study scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
+        check-scan-enable check-scan-enable-bad check-sram-slew check-sram-slew-bad code-check code-check-bad threshold-study low-snr-frames scan-sim scan-sim-bad reset-sim reset-sim-bad bench mutants \
         early ci signoff timing-classes power-table power-table-bad layout-picture-bad bank-duty bank-duty-bad power-cts power-cts-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -623,9 +623,26 @@ code-check:
 	python3 scripts/code_check.py
 
 # Locks of fields armed 200 samples early at the thresholds and input level
-# of the integration notes (Programming), on the specification's arithmetic.
+# of the integration notes (Programming), on the specification's arithmetic:
+# 30,000 frames at -10 dB on the sample grid, 6,000 an eighth of a symbol
+# off it, and 600 at each higher SNR.
+STUDY_JOBS ?= 8
+
 threshold-study:
-	python3 scripts/threshold_study.py
+	python3 scripts/threshold_study.py --frames 30000 --snr -10 --jobs $(STUDY_JOBS)
+	python3 scripts/threshold_study.py --frames 6000 --snr -10 --delay 0.125 --jobs $(STUDY_JOBS) --noise-samples 0
+	python3 scripts/threshold_study.py --frames 600 --snr 0 5 10 20 --jobs $(STUDY_JOBS)
+
+# The bench's fields at -10 dB, written again and compared with the committed
+# copies.
+LOW_SNR_FRAMES := 302 340 546 766 771 944 1081 1360
+
+low-snr-frames:
+	@mkdir -p build/low_snr_frames
+	python3 scripts/low_snr_frames.py --frames $(LOW_SNR_FRAMES) \
+	    --samples build/low_snr_frames/low_snr_frames.hex --fields build/low_snr_frames/low_snr_fields.hex
+	cmp build/low_snr_frames/low_snr_frames.hex tests/cases/low_snr_frames.hex
+	cmp build/low_snr_frames/low_snr_fields.hex tests/cases/low_snr_fields.hex
 
 code-check-bad:
 	@mkdir -p build/code_check
@@ -633,7 +650,7 @@ code-check-bad:
 	@python3 scripts/code_check.py --codes build/code_check/codes_one_sequence.txt > build/code_check/bad.log 2>&1; \
 	status=$$?; tail -3 build/code_check/bad.log; \
 	if [ $$status -eq 0 ]; then echo "code-check-bad: the check passed the single-sequence codes"; exit 1; fi; \
-	grep -q "^FAIL: field 0: off-peak score is 8.18% of the field's own, above 3.0%" build/code_check/bad.log || \
+	grep -q "^FAIL: field 0: off-peak score is 9.11% of the field's own, above 3.0%" build/code_check/bad.log || \
 	    { echo "code-check-bad: the check failed for another reason"; exit 1; }; \
 	echo "code-check-bad: rejected as expected"
 
@@ -859,6 +876,7 @@ early: $(ACQ)/4_stitched.odb
 ci:
 	$(MAKE) code-check
 	$(MAKE) code-check-bad
+	$(MAKE) low-snr-frames
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(SIGNOFF_100) --only lock,design,bench --out build/signoff/ci_100
 	$(MAKE) stitch

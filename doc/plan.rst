@@ -47,12 +47,12 @@ and the codes of the later pilots then match the field about 509 symbols
 away.
 
 For a noise-free field (pilot parts of 40 LSB, no frequency offset, zero
-samples outside the field) the score is 18,375 at E for every field value.
-More than 3 samples away from E it is at most 466, 2.54% of the peak (field
-value 0, at E + 178). A search on any mark more than 3 samples from E gives a
-transform peak of at most 15.1% and a Walsh peak of at most 1.3% of the
-field's own (13,971,825 and 4,894 to 4,897). ``make code-check`` computes
-these figures and fails above 3%, 20% and 2%.
+samples outside the field) the score peaks at E + 1 with 10,481 to 10,593,
+depending on the field value. More than 3 samples away from E + 1 it is at
+most 308, 2.91% of the peak (field value 4, at E - 239). A search on any mark
+more than 3 samples from E + 1 gives a transform peak of at most 15.1% and a
+field sum of at most 11.8% of the field's own (13,971,825 and 53,060).
+``make code-check`` computes these figures and fails above 3%, 20% and 15%.
 
 Samples come two per symbol (18 Msps at 9 Mbaud). Block b of a field whose
 last sample has index E ends at sample E - 56 (32 - b), and its chip t lines
@@ -67,20 +67,29 @@ Correlations
 
 Let x(n) = x_I(n) + j x_Q(n) be accepted sample n (8-bit signed parts).
 Samples before the first one after reset are undefined, and no record
-depends on them, since an alarm needs 1,850 accepted samples. For code b
-and sample n:
+depends on them, since an alarm needs 1,850 accepted samples. The detector
+works on smoothed samples
 
-    c_b(n) = sum over t = 0..27 of conj(chip_b[t]) x x(n - 54 + 2t)
+    z(n) = x(n - 2) + 2 x(n - 1) + x(n)
+
+with 10-bit signed parts (-512 to 508). The weights match the pulse of a
+signal sampled twice per symbol, whose odd samples carry half of each
+neighbouring symbol, and gain about 1.8 dB at the correlator output. The
+smoothing is causal, so it adds no wait for a later sample, and the score
+of a field whose last sample is E peaks at sample E + 1. For code b and
+sample n:
+
+    c_b(n) = sum over t = 0..27 of conj(chip_b[t]) x z(n - 54 + 2t)
 
 Multiplying by a chip's conjugate is a swap and a negation: x times -j is
-x_Q - j x_I. Each part of c_b fits 13 bits (at most 28 x 128). The detector
+x_Q - j x_I. Each part of c_b fits 16 bits (at most 28 x 512). The detector
 needs the 17 pilot codes (b = 0, 2, ..., 32) at every sample. We write
 c_k(n) for the correlation with the code of pilot P(k).
 
 Rounding
 ~~~~~~~~
 
-* r8(v) = clamp((v + 8) >>> 4, -127, 127), applied to each part of a
+* r8(v) = clamp((v + 32) >>> 6, -127, 127), applied to each part of a
   correlation before it is stored or multiplied.
 * r12(v) = clamp((v + 4) >>> 3, -2047, 2047), applied to each part of a
   product.
@@ -116,9 +125,9 @@ which lies within -6.3% and +4.8% of the true magnitude at any phase, so the
 threshold does not move with the frequency offset. The score of sample n is
 mag(S_15(n)), at most 46,057.
 
-S_15(n) is complete from sample 1,846 on, once 1,847 samples have been
+S_15(n) is complete from sample 1,848 on, once 1,849 samples have been
 accepted since reset, because it reads c_0(n - 1,792), whose taps start at
-sample n - 1,846. The delay lines hold nothing defined before that, which is
+z(n - 1,846) and so at sample n - 1,848. The delay lines hold nothing defined before that, which is
 one reason for the 1,850-sample rule below.
 
 Alarm and mark
@@ -128,7 +137,10 @@ An alarm is raised for sample m when the score of m is above
 ``ALARM_THRESHOLD`` and the conditions of the interface document hold: armed,
 a reserved pair, at least 1,850 samples accepted since the core reset, and
 no search in progress. The correlators, delay lines and capture buffer run
-whether armed or not, so an arm just before the field is enough.
+whether armed or not, so an arm just before the field is enough. A later
+score above the threshold and above the mark's can supersede a search (the
+interface document, Arming and reports), so a search started by noise
+before the field does not cost the field.
 
 At high SNR the sidelobe of the peak, one to three samples early, can cross
 the threshold first. The mark M is therefore the sample with the largest
@@ -140,27 +152,32 @@ Search and decoding
 
 The capture buffer holds the last 2,048 accepted samples and is written
 continuously, also during a search. The search starts once sample m + 11 has
-been accepted, so that every sample up to M + 2 is stored. It reads the
+been accepted, so that every sample up to M + 2 is stored, although the
+hypotheses below need samples only up to M. It reads the
 oldest samples first, and the writer, at one sample every L cycles, stays
 more than 180 samples behind the field's first sample.
 
 Timing hypotheses
 ~~~~~~~~~~~~~~~~~
 
-For each hypothesis h in {-1, 0, +1}, the field's last sample is E = M + h,
-and all 33 block correlations are recomputed at full precision from the
-capture buffer:
+The score of a field peaks one sample after its end, so the hypotheses are
+centred on M - 1. For each h in {-1, 0, +1} the field's last sample is
+E = M - 1 + h, and all 33 block correlations are recomputed at full precision
+from the unsmoothed samples of the capture buffer:
 
     C_b(h) = sum over t of conj(chip_b[t]) x x(E - 56 (32 - b) - 54 + 2t)
 
-The pilot energy is G(h) = sum over k = 0..16 of mag(C_2k(h)). The chosen
-hypothesis h* starts at 0, and is replaced by -1 if G(-1) > G(0), then by +1
-if G(+1) is above the best so far.
+The pilot energy is G(h) = sum over k = 0..16 of mag(C_2k(h)). The
+hypothesis h_G for the transform starts at 0, and is replaced by -1 if
+G(-1) > G(0), then by +1 if G(+1) is above the best so far. The energy only
+picks the pilots that give the frequency. The timing is chosen later from the
+field sums, because a sum of magnitudes picks a neighbouring sample in about
+0.3% of frames at -10 dB.
 
 Frequency transform
 ~~~~~~~~~~~~~~~~~~~
 
-Let P_k = C_2k(h*). The table e(i) = Tc(i) + j Ts(i), i = 0..255, holds
+Let P_k = C_2k(h_G). The table e(i) = Tc(i) + j Ts(i), i = 0..255, holds
 Tc(i) = round(511 cos(2 pi i / 256)) and Ts(i) = round(511 sin(2 pi i / 256)),
 rounded to nearest. For k_bin = 0 to 127:
 
@@ -172,30 +189,41 @@ mag(X(k*)) > ``DFT_THRESHOLD``. A frequency offset of F cycles per symbol
 puts the peak near bin 7,168 F mod 128. The paper's offsets up to 0.003 per
 symbol give bins within 22 of zero.
 
-Signalling decoder
-~~~~~~~~~~~~~~~~~~
+Field sums
+~~~~~~~~~~
 
-Let X' = X(k*) >>> 15 (each part, 12 bits). For i = 0 to 15, with
-D_i = C_(2i+1)(h*):
+Each hypothesis is then scored on the whole field, pilots and codewords
+together, at the bin k*. Let k_s be k* read as a signed 7-bit number
+(k* - 128 when k* >= 64) and q_i = (k_s (2i + 1)) mod 256, the phase at the
+centre of CW_i. The unsigned bin would turn q_i by half a cycle for every
+negative offset. For each h in {-1, 0, +1}, exactly:
 
-* u_i = (D_i x conj(X')) >>> 11, each part: the phase of P0 is removed.
-* q_i = (k_s (2i + 1)) mod 256, where k_s is k* read as a signed 7-bit
-  number (k* - 128 when k* >= 64). The unsigned bin would turn the angle by
-  half a cycle for every negative offset and flip the sign of every r_i.
-  Then
-  r_i = (u_i,I Tc(q_i) + u_i,Q Ts(q_i)) >>> 9, the real part after the
-  frequency offset is removed at the centre of CW_i.
-* H(j) = sum over i of r_i (-1)^popcount(i AND j), for j = 0..15.
+    A(h) = sum over k = 0..16 of C_2k(h) x conj(e((2 k* k) mod 256))
 
-The field is f* = the value 0 to 7 with the largest H(2f + 1), the lowest on
-a tie. The decoder confirms the frame when H(2f* + 1) > ``WHT_THRESHOLD``
-(a negative H never does).
+    B_i(h) = C_(2i+1)(h) x conj(e(q_i)),   i = 0..15
+
+and for each field value f = 0 to 7:
+
+    Y(h, f) = (A(h) + sum over i of (-1)^popcount(i AND (2f + 1)) B_i(h)) >>> 9
+
+    F(h, f) = mag(Y(h, f))
+
+Each product part is at most 3,584 x 1,022 in size, so A and the signed sum
+of the B_i fit 27-bit parts, their sum 28 bits, and Y 19 bits. F is at most
+332,000. The pair (h*, f*) is the one with the largest F, taken in the order
+h = -1, 0, +1 and within each h f = 0 to 7, the first on a tie. The field is
+f*, the field's last sample is M - 1 + h*, and the decoder confirms the frame
+when F(h*, f*) > ``WHT_THRESHOLD``.
+
+A wrong field value leaves the codeword sum near zero, and a neighbouring
+sample halves every correlation of a field on the sample grid, so the field's
+own F stands about twice as high as any other candidate's.
 
 Outcome
 ~~~~~~~
 
-A search locks when both confirmations hold, and otherwise fails (reason 1 or
-2). A lock gives the lock record, the correction output and the end of the
+A search locks when both confirmations hold, and otherwise fails (reason 1
+when the transform does not confirm, else 2). A lock gives the lock record, the correction output and the end of the
 arm. Record and output formats are in the interface document.
 
 Cycle budget of the search

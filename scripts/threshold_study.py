@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import multiprocessing
 import os
 import sys
 
@@ -12,13 +13,13 @@ from code_check import BLOCKS, CHIPS, FIRST_SCORE, read_codes, scores, searches,
 PREAMBLE = 1500                      # QPSK symbols before the field
 POSTAMBLE = 700                      # and after it
 ARM_LEAD = 2046                      # arm on sample E - 2,046, 200 samples before the field
-SEARCH_SAMPLES = 450                 # a search lasts about 2,250 cycles, one sample every fifth cycle
+SEARCH_SAMPLES = 500                 # a search lasts about 2,500 cycles, one sample every fifth cycle
 WINDOW = 9                           # the mark is the largest score of m to m + 8
 
 
 # FRAMES
 
-def frame(codes, random, level, snr_db):
+def frame(codes, random, level, snr_db, delay=0.0):
     amplitude = level / np.sqrt(1.0 + 10.0 ** (-snr_db / 10.0))
     variance = amplitude ** 2 / 10.0 ** (snr_db / 10.0)
     field = int(random.integers(8))
@@ -35,7 +36,7 @@ def frame(codes, random, level, snr_db):
     symbols = amplitude * np.exp(1j * np.pi * np.concatenate(eighths) / 4.0)
 
     count = 2 * len(symbols) + 2
-    position = (np.arange(count) - 1.0) / 2.0
+    position = (np.arange(count) - 1.0) / 2.0 - delay
     low = np.floor(position).astype(int)
     fraction = position - low
     samples = np.zeros(count, complex)
@@ -54,31 +55,50 @@ def frame(codes, random, level, snr_db):
 # ALARM, MARK AND SEARCH
 
 def acquire(codes, part_i, part_q, last, thresholds):
-    alarm, transform, walsh = thresholds
+    alarm_threshold, transform, field_sum = thresholds
     score = scores(part_i, part_q, codes)
     sample = last - ARM_LEAD
-    idle_from = 0
+    alarm = mark = None
     early_alarms = 0
     while sample < last + 2 * SEARCH_SAMPLES:
-        if sample >= idle_from and sample >= FIRST_SCORE and score[sample] > alarm:
-            mark = sample + int(np.argmax(score[sample:sample + WINDOW]))
+        if mark is not None and sample > alarm + 11 + SEARCH_SAMPLES:
             result = searches(part_i, part_q, codes, np.array([mark]))
-            if result["peak"][0] > transform and result["walsh"][0] > walsh:
+            if result["peak"][0] > transform and result["field_sum"][0] > field_sum:
                 return int(result["end"][0]), int(result["field"][0]), early_alarms
             if mark < last - 3:
                 early_alarms += 1
-            idle_from = sample + SEARCH_SAMPLES
+            alarm = mark = None
+        free = mark is None or (sample > alarm + WINDOW - 1 and score[sample] > score[mark])
+        if free and sample >= FIRST_SCORE and score[sample] > alarm_threshold:
+            if mark is not None and mark < last - 3:
+                early_alarms += 1
+            alarm = sample
+            mark = sample + int(np.argmax(score[sample:sample + WINDOW]))
         sample += 1
     return None, None, early_alarms
+
+
+def study_frame(job):
+    codes, seed, snr_db, index, level, delay, thresholds = job
+    random = np.random.default_rng([seed, int(round(10 * snr_db)) + 1000, index])
+    part_i, part_q, last, field = frame(codes, random, level, snr_db, delay)
+    end, found, early_alarms = acquire(codes, part_i, part_q, last, thresholds)
+    if end is None:
+        return "missed", early_alarms
+    if end != last:
+        return ("early" if end < last else "late"), early_alarms
+    return ("own" if found == field else "wrong_field"), early_alarms
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", type=float, default=30.0, help="total input level, LSB rms, complex")
-    parser.add_argument("--thresholds", type=int, nargs=3, default=[250, 1_000_000, 40], metavar=("ALARM", "DFT", "WHT"))
+    parser.add_argument("--thresholds", type=int, nargs=3, default=[70, 600_000, 5_000], metavar=("ALARM", "DFT", "WHT"))
     parser.add_argument("--snr", type=float, nargs="+", default=[-10.0, 0.0, 5.0, 10.0, 20.0])
     parser.add_argument("--frames", type=int, default=600)
     parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--jobs", type=int, default=4, help="worker processes")
+    parser.add_argument("--delay", type=float, default=0.0, help="field delay against the sample grid, in symbols")
     parser.add_argument("--noise-samples", type=int, default=200_000, help="samples of noise alone and of data alone")
     parser.add_argument("--codes", help="table of 33 codes, one row of 28 digits v per block (default: the specification's)")
     args = parser.parse_args()
@@ -86,28 +106,21 @@ def main():
 
     print(f"level {args.level} LSB rms, thresholds {args.thresholds[0]} / {args.thresholds[1]} / {args.thresholds[2]}, "
           f"{args.frames} frames at each SNR, seed {args.seed}")
-    print("snr_db,own,early,late,wrong_field,missed,early_alarms")
+    print("snr_db,frames,own,early,late,wrong_field,missed,early_alarms")
     for snr_db in args.snr:
-        random = np.random.default_rng([args.seed, int(round(10 * snr_db)) + 1000])
+        jobs = [(codes, args.seed, snr_db, index, args.level, args.delay, tuple(args.thresholds)) for index in range(args.frames)]
+        with multiprocessing.Pool(args.jobs) as pool:
+            outcomes = pool.map(study_frame, jobs, chunksize=16)
         counts = dict(own=0, early=0, late=0, wrong_field=0, missed=0, early_alarms=0)
-        for _ in range(args.frames):
-            part_i, part_q, last, field = frame(codes, random, args.level, snr_db)
-            end, found, early_alarms = acquire(codes, part_i, part_q, last, args.thresholds)
+        for outcome, early_alarms in outcomes:
+            counts[outcome] += 1
             counts["early_alarms"] += early_alarms
-            if end is None:
-                counts["missed"] += 1
-            elif end < last:
-                counts["early"] += 1
-            elif end > last:
-                counts["late"] += 1
-            elif found != field:
-                counts["wrong_field"] += 1
-            else:
-                counts["own"] += 1
-        print(f"{snr_db:+.0f}," + ",".join(str(counts[name]) for name in counts), flush=True)
+        print(f"{snr_db:+.0f},{args.frames}," + ",".join(str(counts[name]) for name in counts), flush=True)
 
     # Highest score away from any field, on noise alone and on QPSK data alone,
     # both at the full level.
+    if args.noise_samples == 0:
+        return 0
     random = np.random.default_rng([args.seed, 1])
     count = args.noise_samples
     deviation = args.level / np.sqrt(2.0)
