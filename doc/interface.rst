@@ -485,10 +485,8 @@ Requests that meet
      - Both carry the whole ring copy, and they reach the core in the order
        sent, so the core ends with the copy that includes the write.
    * - ring reset just after a ring write
-     - The core can take the write while the ring's copy, reloaded from a
-       snapshot taken before it, keeps the earlier value. The two then
-       disagree until the register is written again, so the configuration
-       is written again after a ring reset that may follow a write.
+     - The write may be kept or lost, and the ring's reloaded copy and the
+       core's configuration agree in either case.
    * - arm during a search
      - The search completes into its own reserved entry. The new arm reserves
        its own pair or is refused.

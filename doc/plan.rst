@@ -456,7 +456,7 @@ reason and the expected saving of each gate are in the power note.
      - new configuration toggle seen while the ring runs, or core in reset
    * - ``u_ring_slave.u_core.u_snapshot_gate``
      - status snapshot ``status_held_q``
-     - snapshot timer at zero
+     - snapshot timer at zero while the ring runs
    * - ``u_port0_gate`` of each SRAM (8)
      - ``clk0``
      - port 0 select for the coming edge
@@ -487,6 +487,11 @@ Crossings
   with the sender's reset is never taken for a request. The toggle is delayed
   two cycles behind the reset state on the receiving side, so the reset is
   always seen first.
+* The core takes no snapshot while it sees the ring in reset, and takes one
+  in the first cycle in which it sees the ring running again. Every send
+  from before the ring reset has then been loaded or dropped, and the ring
+  takes no snapshot before its third edge after the release, so the copy
+  that the ring reloads is the configuration that the core uses.
 * Each crossing path is bounded by set_max_delay 11.1 ns in the constraints.
 
 Resets

@@ -112,21 +112,26 @@ module acq_ring_core (
 
   assign status_bits = {status_queue_count, reload_pending_q, status_primed, status_busy, status_armed};
 
+  // The timer waits at zero while the ring is seen in reset and fires in the first cycle with ring_running
+  // high, by when every send from before the ring reset has been loaded or dropped. This cuts short the hold
+  // of the previous snapshot, which is safe because the ring takes none before its third edge after release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_timer_q <= 5'd1;
+      snapshot_timer_q <= 5'd0;
       status_toggle_q <= 1'b0;
-    end else if (snapshot_timer_q == 5'd0) begin
+    end else if (snapshot_capture) begin
       snapshot_timer_q <= SNAPSHOT_PERIOD - 5'd1;
       status_toggle_q <= !status_toggle_q;
+    end else if (!ring_running) begin
+      snapshot_timer_q <= 5'd0;
     end else begin
       snapshot_timer_q <= snapshot_timer_q - 5'd1;
     end
   end
 
-  // The held bus has no reset and the timer rests at 1 in reset, so a core reset leaves the bus as it is
+  // The held bus has no reset and ring_running is low in reset, so a core reset leaves the bus as it is
   // under a capture in progress.
-  assign snapshot_capture = snapshot_timer_q == 5'd0;
+  assign snapshot_capture = ring_running && snapshot_timer_q == 5'd0;
 
   acq_clock_gate u_snapshot_gate (
     .clk         (clk),
