@@ -74,6 +74,14 @@ Runs
      - each reset alone in mid-traffic after odd and even ring write counts
      - configuration kept or reloaded, accesses in the first cycle after
        each release (DR-3, DR-6, second review case 5)
+   * - ``resets``, second part
+     - 121 configuration writes cut by a ring reset, with ``rst_ring_n``
+       falling from one ring cycle before the edge that takes byte 6 to
+       three cycles after it and low for 2.12 to 2.60 cycles, each followed
+       by a ring reset of three cycles with no write near it
+     - the ring serves every access whose byte 1 comes more than 16 ring
+       cycles after a release, and the register reads the old or the new
+       value, the same after both resets
    * - ``backpressure``
      - ``ctl_report_ready`` low for 10,000 cycles across two acquisitions
      - no record lost, refused arm counted (DR-4)
@@ -122,6 +130,36 @@ locked 1,018 samples before its end, which ends the arm and loses the field::
 
 The other field was field 6 at +10 dB and -0.0029 cycles per symbol. With
 the codes of the specification every run passes at both grades.
+
+The second part of ``resets`` checks that a ring reset which cuts a write
+short leaves the ring's copy and the core's configuration equal (Interface of
+the acquisition engine, Resets). The read after the later reset shows the
+core's value, so the two reads must agree. Most trials write
+``ALARM_THRESHOLD``, and eight each write ``DFT_THRESHOLD`` and
+``WHT_THRESHOLD``. Every trial first writes the other value and waits 20 ring
+cycles or more, so it starts with both sides equal. The write of each trial
+starts one ring cycle later than the last, modulo 80, so that it meets the
+core clock and the core's snapshots at a new phase each time. Note that the
+row "ring reset just after a ring write" of the same document (Requests that
+meet) still allows the two sides to disagree, and must be brought in line with
+this rule.
+
+On the RTL of commit 446dcad the part fails four of its 121 trials. In each
+one the core took the write and the ring reloaded the earlier value::
+
+   ERROR [cycle 98513] resets, cut write 15: ALARM_THRESHOLD 0001f401 to 00002121, rst_ring_n low -0.425 ring cycles from byte 6 for 2.120: reads 0001f401 after the reset and 00002121 after a later ring reset
+   ERROR [cycle 108366] resets, cut write 32: ALARM_THRESHOLD 00002121 to 0001f401, rst_ring_n low -0.745 ring cycles from byte 6 for 2.360: reads 00002121 after the reset and 0001f401 after a later ring reset
+   ERROR [cycle 122276] resets, cut write 56: ALARM_THRESHOLD 00002121 to 0001f401, rst_ring_n low -0.785 ring cycles from byte 6 for 2.600: reads 00002121 after the reset and 0001f401 after a later ring reset
+   ERROR [cycle 155894] resets, cut write 114: DFT_THRESHOLD 5a5a0f0f to 00c33ca5, rst_ring_n low -0.465 ring cycles from byte 6 for 2.160: reads 5a5a0f0f after the reset and 00c33ca5 after a later ring reset
+
+All four fell within the cycle before the edge that took byte 6 and rose less
+than two cycles after that edge, so the internal reset was asserted for two
+ring cycles from the edge after byte 6. Which trials fail depends on the phase
+at which the write meets the core, which the ports do not show. No
+``WHT_THRESHOLD`` trial failed. The other 117 trials kept the write on both
+sides, and no access was answered not ready later than 16 ring cycles after a
+release. The part takes the ``resets`` run from 1.0 to 1.8 ms of simulated
+time and adds about 0.25 s of processor time.
 
 At commit 621bf3e the twelve runs use 4.7 to 7.3 s of processor time
 together at either grade, ``high_snr`` 1.1 to 1.4 s of it, and the sign-off

@@ -788,6 +788,7 @@ module acq_tb;
     bit served;
     bit not_ready;
     logic [31:0] data;
+    longint status_cycle;                    // ring cycle of the edge that took byte 6
   } ring_result_t;
 
   ring_frame_t ring_requests [$];
@@ -846,6 +847,7 @@ module acq_tb;
             result.served = added[0];
             result.not_ready = added[1];
             result.data = {frame_out[5], frame_out[4], frame_out[3], frame_out[2]};
+            result.status_cycle = ring_cycle;
             if ((frame_in[0][7:6] == 2'd2 || result.not_ready) &&
                 result.data !== {frame_in[5], frame_in[4], frame_in[3], frame_in[2]})
               fail($sformatf("ring frame data %h changed to %h by a %s", {frame_in[5], frame_in[4], frame_in[3],
@@ -893,6 +895,7 @@ module acq_tb;
       result.served = 1'b0;
       result.not_ready = 1'b0;
       result.data = '0;
+      result.status_cycle = ring_cycle;
     end
   endtask
 
@@ -1423,6 +1426,129 @@ module acq_tb;
       wait_stream_done();
       check_registers("after the second core reset");
     end
+
+    test_cut_writes();
+  endtask
+
+  // WRITES CUT BY A RING RESET
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam int CUT_WALK = 80;              // ring cycles over which the write's start steps
+
+  typedef struct {
+    logic [7:0] address;
+    string name;
+    logic [31:0] values [2];
+  } cut_register_t;
+
+  int cut_trials = 0;
+  int cut_failures = 0;
+  int worst_ready_cycles = -1;               // from the release to byte 1 of the first served frame
+
+  // Called after the reset pin has risen. The ring must serve every access
+  // whose byte 1 comes more than 16 ring cycles after its internal release.
+  task automatic read_after_ring_reset(logic [7:0] address, string where, output logic [31:0] value);
+    ring_result_t result;
+    longint release_cycle;
+    while (!ring_sync) @(negedge ring_clk);
+    release_cycle = ring_cycle;
+    forever begin
+      longint late;
+      ring_frame(2'd1, 6'd1, address, 32'hA5C3_5A3C, 8'd0, result);
+      late = result.status_cycle - 5 - release_cycle;
+      if (result.served) begin
+        value = result.data;
+        if (late > worst_ready_cycles) worst_ready_cycles = int'(late);
+        return;
+      end
+      if (late > RING_RELOAD_CYCLES) begin
+        fail($sformatf("%s: not ready for a frame whose byte 1 came %0d ring cycles after the release", where, late));
+        value = 'x;
+        return;
+      end
+    end
+  endtask
+
+  // The reset pin falls the given number of ring cycles after the edge that
+  // takes byte 6 of the write (negative for a fall before that edge) and
+  // stays low for the given cycles.
+  task automatic cut_write(cut_register_t target, bit forward, real fall, real low);
+    ring_result_t result;
+    logic [31:0] earlier = target.values[forward ? 0 : 1];
+    logic [31:0] written = target.values[forward ? 1 : 0];
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    int errors_before = errors;
+    string where;
+
+    cut_trials++;
+    where = $sformatf("resets, cut write %0d: %s %h to %h, rst_ring_n low %.3f ring cycles from byte 6 for %.3f",
+                      cut_trials, target.name, earlier, written, fall, low);
+
+    // both sides agree before the write
+    ring_write(target.address, earlier);
+    repeat (RING_RELOAD_CYCLES + 4) @(negedge ring_clk);
+
+    // The write starts one ring cycle later in each trial, modulo CUT_WALK,
+    // so that byte 6 meets the core clock and the core's snapshots (at most
+    // 16 ring cycles apart) at a new phase in each trial.
+    while (ring_cycle % CUT_WALK != cut_trials % CUT_WALK) @(negedge ring_clk);
+
+    fork
+      ring_frame(2'd2, 6'd1, target.address, written, 8'd0, result);
+      begin
+        do @(posedge ring_clk); while (ring_in_frame !== 1'b1);
+        repeat (5) @(posedge ring_clk);
+        #((1.0 + fall) * RING_PERIOD_NS) rst_ring_n = 1'b0;
+        #(low * RING_PERIOD_NS) rst_ring_n = 1'b1;
+      end
+    join
+    if (!result.served) fail($sformatf("%s: write not served", where));
+    read_after_ring_reset(target.address, where, first_read);
+
+    // later ring reset alone, clear of any write
+    repeat (RING_RELOAD_CYCLES + 4) @(negedge ring_clk);
+    rst_ring_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    rst_ring_n = 1'b1;
+    read_after_ring_reset(target.address, where, second_read);
+
+    if (first_read !== earlier && first_read !== written)
+      fail($sformatf("%s: reads %h after the reset", where, first_read));
+    if (second_read !== earlier && second_read !== written)
+      fail($sformatf("%s: reads %h after a later ring reset", where, second_read));
+    if (first_read !== second_read)
+      fail($sformatf("%s: reads %h after the reset and %h after a later ring reset", where, first_read,
+                     second_read));
+    if (verbose) $display("%s: reads %h, then %h", where, first_read, second_read);
+    if (errors > errors_before) cut_failures++;
+  endtask
+
+  // The pin falls from just after the edge that takes byte 5, the earliest
+  // fall that still leaves the answer to byte 6, to three cycles after byte
+  // 6. Steps are 0.04 cycles up to byte 6 and 0.2 cycles after it, and every
+  // fall and rise lies at least 0.005 cycles from a ring edge.
+  task automatic test_cut_writes();
+    cut_register_t alarm = '{REG_ALARM_THRESHOLD, "ALARM_THRESHOLD", '{32'h0001_F401, 32'h0000_2121}};
+    cut_register_t dft = '{REG_DFT_THRESHOLD, "DFT_THRESHOLD", '{32'h5A5A_0F0F, 32'h00C3_3CA5}};
+    cut_register_t wht = '{REG_WHT_THRESHOLD, "WHT_THRESHOLD", '{32'h00F0_0F0F, 32'h000F_F0F0}};
+    real lows [3] = '{2.12, 2.36, 2.60};
+    real spot_falls [8] = '{-0.945, -0.865, -0.705, -0.585, -0.465, -0.345, -0.225, 0.135};
+
+    foreach (lows[l])
+      for (int step = 0; step < 25; step++) cut_write(alarm, cut_trials % 2 == 0, -0.985 + 0.04 * step, lows[l]);
+    for (int step = 0; step < 15; step++) begin
+      cut_write(alarm, cut_trials % 2 == 0, 0.015 + 0.2 * step, lows[0]);
+      cut_write(alarm, cut_trials % 2 == 0, 0.115 + 0.2 * step, lows[2]);
+    end
+    foreach (spot_falls[f]) begin
+      cut_write(dft, f % 2 == 0, spot_falls[f], 2.16);
+      cut_write(wht, f % 2 == 0, spot_falls[f], 2.16);
+    end
+    $display("resets, cut writes: %0d trials, %0d failed, first served byte 1 at most %0d ring cycles after the release",
+             cut_trials, cut_failures, worst_ready_cycles);
+
+    program_thresholds(ALARM_LEVEL, DFT_LEVEL, WHT_LEVEL);
+    check_registers("after the cut writes");
   endtask
 
   task automatic test_backpressure();
