@@ -139,10 +139,7 @@ core's value, so the two reads must agree. Most trials write
 ``WHT_THRESHOLD``. Every trial first writes the other value and waits 20 ring
 cycles or more, so it starts with both sides equal. The write of each trial
 starts one ring cycle later than the last, modulo 80, so that it meets the
-core clock and the core's snapshots at a new phase each time. Note that the
-row "ring reset just after a ring write" of the same document (Requests that
-meet) still allows the two sides to disagree, and must be brought in line with
-this rule.
+core clock and the core's snapshots at a new phase each time.
 
 On the RTL of commit 446dcad the part fails four of its 121 trials. In each
 one the core took the write and the ring reloaded the earlier value::
