@@ -50,8 +50,6 @@ Open:
 * At -10 dB, 7 of 600 frames of the threshold study (1.2%) did not lock at
   their end: 5 locked one sample off and 2 were missed. The reference
   paper's 1e-4 is not met there ("Integration notes", Programming).
-* A ring reset just after a ring write can leave the core with the write
-  and the ring's copy without it (Interface, Requests that meet).
 * Mutant 98 (`taken_q` never reset) is visible at the ports and no run
   catches it, and mutant 112 (the decoder gate's enable) is not analysed
   (Verification, Surviving mutants).
