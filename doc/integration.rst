@@ -1654,70 +1654,95 @@ level the block is programmed with:
    * - Register
      - Value
    * - ``ALARM_THRESHOLD``
-     - 250
+     - 70
    * - ``DFT_THRESHOLD``
-     - 1,000,000
+     - 600,000
    * - ``WHT_THRESHOLD``
-     - 40
+     - 5,000
 
-Scores and Walsh peaks grow with the square of the level and transform peaks
-in proportion to it, so another level needs the thresholds scaled in the
+Scores grow with the square of the level and transform peaks
+and field sums in proportion to it, so another level needs the thresholds scaled in the
 same way.
 
-The alarm threshold lies between the highest score away from a field and the
-scores of fields at -10 dB. At 30 LSB rms, 198,150 samples of noise alone
-peaked at a score of 240, and as many of QPSK data alone at 215. A
-noise-free field at the full level scores about 5,170 at its end and at most
-2.54% of that elsewhere (Specification, Synchronization field), which is
-about 131. A search on a wrong mark is refused by the Walsh confirmation even
-at high SNR, since its Walsh peak is at most 1.3% of the field's own.
+The alarm threshold sits below the scores of fields at -10 dB, and a search
+started by noise is superseded by the field's higher score, so the threshold
+need not clear the noise. At 30 LSB rms, 198,150 samples of noise alone
+peaked at a score of 87 (28 samples above 70), and as many of QPSK data alone
+at 84 (20 above 70). The weakest of the 30,000 fields at -10 dB in the
+study below scored 89 at E + 1. A noise-free field at the full level scores about 2,950 at
+E + 1 and at most 2.91% of that elsewhere (Specification, Synchronization
+field), about 86, so from 0 dB up the field's own sidelobes raise alarms
+before its end. Each such search is superseded, with a fail record of reason
+3, and the queue must be read as fast as they come: about 2 such pairs per
+frame at 0 dB and 5 at +20 dB in the study below.
 
-``make threshold-study`` applies the specification's arithmetic to 600 frames
-at each SNR (seed 11). Each frame is armed 200 samples before the first
-sample of its field, as the beam-hop timer arms at the switch, and has a
-random field value, phase and offset within 0.003 cycles per symbol. A
-failed search keeps the engine busy for 450 samples, as at one sample every
-fifth cycle.
+The field sum decides. A search on noise gave at most 3,963 in 60,000 marks
+placed away from fields at -10 dB, and a field at -10 dB at least 6,319 in
+3,000 (median 8,596). A search on a wrong mark of a field reaches at most
+11.8% of the field's own, about 3,300 at the full level. The transform
+threshold only refuses searches with almost no pilot energy: fields at
+-10 dB gave transform peaks of at least 1,459,764, and noise marks up to
+1,372,442.
+
+``make threshold-study`` applies the specification's arithmetic to 30,000
+frames at -10 dB, 6,000 frames at -10 dB with the field delayed by an eighth
+of a symbol against the sample grid, and 600 frames at each higher SNR
+(seed 11). Each frame is armed 200 samples before the first sample of its
+field, as the beam-hop timer arms at the switch, and has a random field
+value, phase and offset within 0.003 cycles per symbol. Samples between
+symbols are interpolated linearly. A search keeps the engine busy for 500
+samples unless a higher score supersedes it.
 
 .. list-table::
    :header-rows: 1
 
    * - SNR
+     - Frames
      - Locked at E, field sent
-     - Locked at E - 1 or E + 1
+     - Locked at E + 1
      - Missed
-     - Failed searches before E
+     - Searches before E
    * - -10 dB
-     - 593
-     - 5
-     - 2
-     - 1
+     - 30,000
+     - 30,000
+     - 0
+     - 0
+     - 10,722
+   * - -10 dB, an eighth of a symbol late
+     - 6,000
+     - 5,913
+     - 87
+     - 0
+     - 1,904
    * - 0 dB
      - 600
+     - 600
      - 0
      - 0
-     - 1
+     - 1,224
    * - +5 dB
      - 600
+     - 600
      - 0
      - 0
-     - 0
+     - 2,253
    * - +10 dB
      - 600
-     - 0
-     - 0
-     - 1
-   * - +20 dB
      - 600
      - 0
      - 0
-     - 1
+     - 2,813
+   * - +20 dB
+     - 600
+     - 600
+     - 0
+     - 0
+     - 3,108
 
-No frame locked more than one sample from its end at any SNR. At -10 dB, 7
-of 600 frames (1.2%) did not lock at E, which is far above the 1e-4 that the
-reference paper reaches for missed detections and timing errors, so the
-block does not meet that figure at -10 dB. The five frames at E - 1 or
-E + 1 come from the choice of the timing hypothesis on noisy pilot energies
-and do not depend on the thresholds. With the alarm threshold at 200, 14 of
-600 frames at -10 dB were lost to searches started on noise, and a higher
-threshold loses more frames whose score stays below it.
+With no failure in 30,000 frames on the sample grid, the rate of missed
+detections and timing errors at -10 dB is below 1e-4 with 95% confidence,
+the figure of the reference paper. For the field an eighth of a symbol late,
+E is the sample nearest to its end, T/8 away, and E + 1 lies 3T/8 away,
+beyond the paper's T/4. There 1.45% of frames lock at E + 1, because the
+two samples then share the field's energy three to one. The searches before
+E are superseded or refused, and none of them locked.
