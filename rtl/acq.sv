@@ -94,7 +94,7 @@ module acq #(
   logic [11:0]              sample_index;
   logic [6:0]               sample_row;
   logic                     slot_error;
-  logic [55:0][15:0]        window;
+  logic [55:0][19:0]        window;
   logic [ENGINES-1:0][15:0] correlation;
   logic [3:0][15:0]         delayed_correlation;
   logic [3:0][23:0]         product;

@@ -5,7 +5,7 @@ module acq_corr_bank #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      sample_accept,   // first cycle of a slot
-  input  logic [55:0][15:0]         window,          // position p holds x(n - p)
+  input  logic [55:0][19:0]         window,          // position p holds z(n - p)
   output logic [ENGINES-1:0][15:0]  correlation      // r8 of c_k(n) as {I, Q}
 );
 
@@ -30,7 +30,7 @@ module acq_corr_bank #(
       phase_q <= phase_next;
 
   // TAPS
-  logic [27:0][15:0] taps;
+  logic [27:0][19:0] taps;
 
   always_comb
     for (int t = 0; t < 28; t++)

@@ -1,4 +1,4 @@
-// Front-end port register, slot rule and the 56-sample window.
+// Front-end port register, slot rule and the 56-sample window of smoothed samples.
 module acq_window #(
   parameter int ENGINES = 4
 ) (
@@ -9,11 +9,11 @@ module acq_window #(
   input  logic [7:0]        fe_sample_q,
   input  logic              fe_sample_valid,
   output logic              sample_accept,
-  output logic [15:0]       sample_data,     // {I, Q}
+  output logic [15:0]       sample_data,     // x(n) as {I, Q}
   output logic [11:0]       sample_index,
   output logic [6:0]        sample_row,      // n mod 112
   output logic              slot_error,
-  output logic [55:0][15:0] window          // position p holds x(n - p)
+  output logic [55:0][19:0] window          // position p holds z(n - p) as {I, Q}
 );
 
   localparam int SLOT_LENGTH = (17 + ENGINES - 1) / ENGINES;
@@ -50,6 +50,9 @@ module acq_window #(
   // WINDOW CLOCK GATE
   // The gate also opens in reset. A reset that is low from the start has no
   // falling edge, so in simulation the counters would clear only on a clock edge.
+  // The window and the two raw samples have no reset and shift port data while
+  // the core is in reset, so z of the first two samples after a reset takes in
+  // whatever the port held then.
   logic window_load;
   logic window_clock;
 
@@ -84,10 +87,29 @@ module acq_window #(
       sample_row <= (sample_row == 7'd111) ? 7'd0 : sample_row + 7'd1;
     end
 
+  // SMOOTHING
+  logic [15:0] sample_q;           // x(n)
+  logic [15:0] previous_sample_q;  // x(n - 1)
+  logic [19:0] smoothed;
+
+  function automatic logic [9:0] smooth(input logic signed [7:0] oldest,
+                                        input logic signed [7:0] middle,
+                                        input logic signed [7:0] newest);
+    return 10'(oldest) + (10'(middle) <<< 1) + 10'(newest);
+  endfunction
+
+  assign smoothed = {smooth(previous_sample_q[15:8], sample_q[15:8], port_data_q[15:8]),
+                     smooth(previous_sample_q[7:0], sample_q[7:0], port_data_q[7:0])};
+
+  always_ff @(posedge window_clock) begin
+    sample_q <= port_data_q;
+    previous_sample_q <= sample_q;
+  end
+
+  assign sample_data = sample_q;
+
   // WINDOW
   always_ff @(posedge window_clock)
-    window <= {window[54:0], port_data_q};
-
-  assign sample_data = window[0];
+    window <= {window[54:0], smoothed};
 
 endmodule
