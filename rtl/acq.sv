@@ -185,15 +185,15 @@ module acq #(
 
   logic               decode_start;
   logic               decode_abort;
-  logic [6:0]         decode_bin;
-  logic signed [11:0] decode_peak_i;
-  logic signed [11:0] decode_peak_q;
-  logic signed [12:0] codeword_i;
-  logic signed [12:0] codeword_q;
-  logic               codeword_next;
+  logic               field_term_valid;
+  logic signed [23:0] field_term_i;
+  logic signed [23:0] field_term_q;
+  logic signed [27:0] field_pilot_sum_i;
+  logic signed [27:0] field_pilot_sum_q;
   logic               decode_done;
   logic [2:0]         decode_field;
-  logic signed [18:0] decode_score;
+  logic [1:0]         decode_hypothesis;
+  logic [18:0]        decode_score;
 
   acq_capture u_capture (
     .clk                  (core_clock),
@@ -233,31 +233,31 @@ module acq #(
     .decode_clock_enable  (decode_clock_enable),
     .decode_start         (decode_start),
     .decode_abort         (decode_abort),
-    .decode_bin           (decode_bin),
-    .decode_peak_i        (decode_peak_i),
-    .decode_peak_q        (decode_peak_q),
-    .codeword_i           (codeword_i),
-    .codeword_q           (codeword_q),
-    .codeword_next        (codeword_next),
+    .field_term_valid     (field_term_valid),
+    .field_term_i         (field_term_i),
+    .field_term_q         (field_term_q),
+    .field_pilot_sum_i    (field_pilot_sum_i),
+    .field_pilot_sum_q    (field_pilot_sum_q),
     .decode_done          (decode_done),
     .decode_field         (decode_field),
+    .decode_hypothesis    (decode_hypothesis),
     .decode_score         (decode_score)
   );
 
   acq_sig_decode u_sig_decode (
-    .clk           (decode_clock),
-    .rst_n         (rst_core_sync_n),
-    .decode_start  (decode_start),
-    .decode_abort  (decode_abort),
-    .decode_bin    (decode_bin),
-    .decode_peak_i (decode_peak_i),
-    .decode_peak_q (decode_peak_q),
-    .codeword_i    (codeword_i),
-    .codeword_q    (codeword_q),
-    .codeword_next (codeword_next),
-    .decode_done   (decode_done),
-    .decode_field  (decode_field),
-    .decode_score  (decode_score)
+    .clk               (decode_clock),
+    .rst_n             (rst_core_sync_n),
+    .decode_start      (decode_start),
+    .decode_abort      (decode_abort),
+    .field_term_valid  (field_term_valid),
+    .field_term_i      (field_term_i),
+    .field_term_q      (field_term_q),
+    .field_pilot_sum_i (field_pilot_sum_i),
+    .field_pilot_sum_q (field_pilot_sum_q),
+    .decode_done       (decode_done),
+    .decode_field      (decode_field),
+    .decode_hypothesis (decode_hypothesis),
+    .decode_score      (decode_score)
   );
 
   // CONTROL AND REGISTER RING

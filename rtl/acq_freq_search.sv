@@ -1,4 +1,4 @@
-// Frequency search: block correlations at three timing hypotheses, energy choice and 128-bin transform.
+// Frequency search: block correlations at three timing hypotheses, energy choice, 128-bin transform and field sums.
 module acq_freq_search (
   input  logic               clk,
   input  logic               rst_n,
@@ -23,18 +23,18 @@ module acq_freq_search (
   output logic               decode_clock_enable,
   output logic               decode_start,
   output logic               decode_abort,
-  output logic [6:0]         decode_bin,
-  output logic signed [11:0] decode_peak_i,
-  output logic signed [11:0] decode_peak_q,
-  output logic signed [12:0] codeword_i,
-  output logic signed [12:0] codeword_q,
-  input  logic               codeword_next,
+  output logic               field_term_valid,
+  output logic signed [23:0] field_term_i,
+  output logic signed [23:0] field_term_q,
+  output logic signed [27:0] field_pilot_sum_i,
+  output logic signed [27:0] field_pilot_sum_q,
   input  logic               decode_done,
   input  logic [2:0]         decode_field,
-  input  logic signed [18:0] decode_score
+  input  logic [1:0]         decode_hypothesis,
+  input  logic [18:0]        decode_score
 );
 
-  localparam logic [10:0] FIELD_START_OFFSET = 11'd1847;  // M minus first sample of hypothesis -1
+  localparam logic [10:0] FIELD_START_OFFSET = 11'd1848;  // M minus first sample of hypothesis -1
   localparam logic [9:0]  LAST_READ = 10'd924;            // 925 words cover 924 symbols
 
   typedef enum logic [2:0] {
@@ -61,6 +61,7 @@ module acq_freq_search (
   logic       magnitude_valid;
   logic       magnitude_high_half;
   logic [5:0] result_pair_q;
+  logic [6:0] peak_bin_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,6 +114,7 @@ module acq_freq_search (
   end
 
   // MARK
+  logic [10:0] first_sample;
   logic [11:0] mark_q;
   logic        odd_start_q;  // first sample of hypothesis -1 is odd
 
@@ -122,12 +124,11 @@ module acq_freq_search (
       odd_start_q <= 1'b0;
     end else if (search_start) begin
       mark_q <= search_mark;
-      odd_start_q <= !search_mark[0];
+      odd_start_q <= first_sample[0];
     end
   end
 
   // CAPTURE READS
-  logic [10:0] first_sample;
   logic [9:0]  reads_left_q;
   logic        read_granted;
   logic [2:0]  granted_q;
@@ -304,13 +305,11 @@ module acq_freq_search (
   logic               store_codeword_q [3];
   logic               shift_pilot_q [3][17];    // one per hypothesis and position
   logic               shift_codeword_q [3][16];
-  logic               codeword_taken;
-  logic               codeword_taken_q;
   logic               transform_issue_q;
   logic               transform_issue_next;
+  logic               field_pilot_next;
+  logic               field_codeword_next;
   logic [1:0]         choice_q;
-
-  assign codeword_taken = (state_q == STATE_DECODE) && codeword_next;
 
   // Every enable and select is registered in one copy for each bank of 26
   // flops, and synthesis must keep the copies apart, because a single enable
@@ -323,15 +322,13 @@ module acq_freq_search (
         shift_pilot_q[hypothesis] <= '{default: 1'b0};
         shift_codeword_q[hypothesis] <= '{default: 1'b0};
       end
-      codeword_taken_q <= 1'b0;
     end else begin
       for (int hypothesis = 0; hypothesis < 3; hypothesis++) begin
         store_pilot_q[hypothesis] <= pilot_end;
         store_codeword_q[hypothesis] <= codeword_end;
-        shift_pilot_q[hypothesis] <= '{default: pilot_end || transform_issue_next};
-        shift_codeword_q[hypothesis] <= '{default: codeword_end || codeword_taken};
+        shift_pilot_q[hypothesis] <= '{default: pilot_end || transform_issue_next || field_pilot_next};
+        shift_codeword_q[hypothesis] <= '{default: codeword_end || field_codeword_next};
       end
-      codeword_taken_q <= codeword_taken;
     end
   end
 
@@ -359,11 +356,6 @@ module acq_freq_search (
       end
     end
   end
-
-  // A codeword taken by the decoder shifts its store one cycle late, so in
-  // that cycle the output reads one position ahead.
-  assign codeword_i = codeword_taken_q ? codeword_i_q[choice_q][14] : codeword_i_q[choice_q][15];
-  assign codeword_q = codeword_taken_q ? codeword_q_q[choice_q][14] : codeword_q_q[choice_q][15];
 
   // PILOT ENERGIES
   logic [13:0] pilot_magnitude [3];
@@ -443,23 +435,74 @@ module acq_freq_search (
     end
   end
 
+  // FIELD PASS ISSUE
+  // Each pass reads one hypothesis, 17 pilots at angle 2 k* k and then 16 codewords at angle k_s (2i + 1).
+  logic       field_begin;
+  logic       field_pilot_q;
+  logic       field_codeword_q;
+  logic       field_pilot_last;
+  logic       field_codeword_last;
+  logic [1:0] pass_hypothesis_q;
+  logic [7:0] bin_step;
+
+  assign field_begin = (state_q == STATE_PEAK) && (peak_step_q == 2'd2) && !restart;
+  assign field_pilot_last = field_pilot_q && (issue_term_q == 5'd16);
+  assign field_codeword_last = field_codeword_q && (issue_term_q == 5'd15);
+  assign field_pilot_next = field_begin
+                         || (!restart && ((field_pilot_q && !field_pilot_last)
+                                          || (field_codeword_last && pass_hypothesis_q != 2'd2)));
+  assign field_codeword_next = !restart && (field_pilot_last || (field_codeword_q && !field_codeword_last));
+  assign bin_step = {peak_bin_q, 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_pilot_q <= 1'b0;
+      field_codeword_q <= 1'b0;
+    end else begin
+      field_pilot_q <= field_pilot_next;
+      field_codeword_q <= field_codeword_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_hypothesis_q <= 2'd0;
+    end else if (field_begin) begin
+      pass_hypothesis_q <= 2'd0;
+    end else if (field_codeword_last) begin
+      pass_hypothesis_q <= pass_hypothesis_q + 2'd1;
+    end
+  end
+
+  // TERM COUNT AND TWIDDLE INDEX
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_pair_q <= 6'd0;
       issue_term_q <= 5'd0;
       twiddle_index_q <= 8'd0;
-    end else if (transform_begin) begin
+    end else if (transform_begin || field_begin) begin
       issue_pair_q <= 6'd0;
       issue_term_q <= 5'd0;
       twiddle_index_q <= 8'd0;
-    end else if (transform_issue_q && !restart) begin
-      if (issue_term_q == 5'd16) begin
+    end else if (!restart) begin
+      if (transform_issue_q) begin
+        if (issue_term_q == 5'd16) begin
+          issue_term_q <= 5'd0;
+          twiddle_index_q <= 8'd0;
+          issue_pair_q <= issue_pair_q + 6'd1;
+        end else begin
+          issue_term_q <= issue_term_q + 5'd1;
+          twiddle_index_q <= twiddle_index_q + {1'b0, issue_pair_q, 1'b0};
+        end
+      end else if (field_pilot_last) begin
+        issue_term_q <= 5'd0;
+        twiddle_index_q <= {peak_bin_q[6], peak_bin_q};
+      end else if (field_codeword_last) begin
         issue_term_q <= 5'd0;
         twiddle_index_q <= 8'd0;
-        issue_pair_q <= issue_pair_q + 6'd1;
-      end else begin
+      end else if (field_pilot_q || field_codeword_q) begin
         issue_term_q <= issue_term_q + 5'd1;
-        twiddle_index_q <= twiddle_index_q + {1'b0, issue_pair_q, 1'b0};
+        twiddle_index_q <= twiddle_index_q + bin_step;
       end
     end
   end
@@ -480,10 +523,19 @@ module acq_freq_search (
   logic [4:0]         term_first_q;
   logic [4:0]         term_odd_q;
   logic [4:0]         term_last_q;
+  logic [4:0]         term_codeword_q;
+  logic [1:0]         read_hypothesis;
+
+  assign read_hypothesis = (state_q == STATE_DECODE) ? pass_hypothesis_q : choice_q;
 
   always_ff @(posedge clk) begin
-    term_i_q[0] <= pilot_i_q[choice_q][16];
-    term_q_q[0] <= pilot_q_q[choice_q][16];
+    if (field_codeword_q) begin
+      term_i_q[0] <= codeword_i_q[pass_hypothesis_q][15];
+      term_q_q[0] <= codeword_q_q[pass_hypothesis_q][15];
+    end else begin
+      term_i_q[0] <= pilot_i_q[read_hypothesis][16];
+      term_q_q[0] <= pilot_q_q[read_hypothesis][16];
+    end
     term_i_q[1] <= term_i_q[0];
     term_q_q[1] <= term_q_q[0];
   end
@@ -534,7 +586,7 @@ module acq_freq_search (
     end else if (restart) begin
       term_valid_q <= 5'd0;
     end else begin
-      term_valid_q <= {term_valid_q[3:0], transform_issue_q};
+      term_valid_q <= {term_valid_q[3:0], transform_issue_q || field_pilot_q || field_codeword_q};
     end
   end
 
@@ -542,25 +594,26 @@ module acq_freq_search (
     term_first_q <= {term_first_q[3:0], issue_term_q == 5'd0};
     term_odd_q <= {term_odd_q[3:0], issue_term_q[0]};
     term_last_q <= {term_last_q[3:0], issue_term_q == 5'd16};
+    term_codeword_q <= {term_codeword_q[3:0], field_codeword_q};
   end
 
   // BIN ACCUMULATORS
+  // A field pass sums its pilots in the low bin, and the sum stays there while the codeword terms go to the decoder.
   logic signed [27:0] low_bin_i_q;
   logic signed [27:0] low_bin_q_q;
   logic signed [27:0] high_bin_i_q;
   logic signed [27:0] high_bin_q_q;
   logic signed [27:0] held_high_i_q;
   logic signed [27:0] held_high_q_q;
-  logic signed [11:0] low_peak_i_q;
-  logic signed [11:0] low_peak_q_q;
-  logic signed [11:0] high_peak_i_q;
-  logic signed [11:0] high_peak_q_q;
   logic               pair_done_q;
   logic               select_low_q [2];  // one per part of the magnitude input
   logic               high_pending_q;
+  logic               pair_end;
+
+  assign pair_end = term_valid_q[4] && term_last_q[4] && (state_q == STATE_TRANSFORM);
 
   always_ff @(posedge clk) begin
-    if (term_valid_q[4]) begin
+    if (term_valid_q[4] && !term_codeword_q[4]) begin
       if (term_first_q[4]) begin
         low_bin_i_q <= 28'(rotated_i_q);
         low_bin_q_q <= 28'(rotated_q_q);
@@ -576,10 +629,6 @@ module acq_freq_search (
     if (pair_done_q) begin
       held_high_i_q <= high_bin_i_q;
       held_high_q_q <= high_bin_q_q;
-      low_peak_i_q <= low_bin_i_q[26:15];
-      low_peak_q_q <= low_bin_q_q[26:15];
-      high_peak_i_q <= high_bin_i_q[26:15];
-      high_peak_q_q <= high_bin_q_q[26:15];
     end
   end
 
@@ -593,8 +642,8 @@ module acq_freq_search (
       select_low_q <= '{default: 1'b0};
       high_pending_q <= 1'b0;
     end else begin
-      pair_done_q <= term_valid_q[4] && term_last_q[4];
-      select_low_q <= '{default: term_valid_q[4] && term_last_q[4]};
+      pair_done_q <= pair_end;
+      select_low_q <= '{default: pair_end};
       high_pending_q <= pair_done_q;
     end
   end
@@ -637,10 +686,6 @@ module acq_freq_search (
   logic [28:0]        best_high_magnitude_q;
   logic [5:0]         best_low_bin_q;
   logic [5:0]         best_high_bin_q;
-  logic signed [11:0] best_low_peak_i_q;
-  logic signed [11:0] best_low_peak_q_q;
-  logic signed [11:0] best_high_peak_i_q;
-  logic signed [11:0] best_high_peak_q_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -657,25 +702,18 @@ module acq_freq_search (
       if (result_pair_q == 6'd0 || bin_magnitude > best_low_magnitude_q) begin
         best_low_magnitude_q <= bin_magnitude;
         best_low_bin_q <= result_pair_q;
-        best_low_peak_i_q <= low_peak_i_q;
-        best_low_peak_q_q <= low_peak_q_q;
       end
     end
     if (magnitude_valid && magnitude_high_half) begin
       if (result_pair_q == 6'd0 || bin_magnitude > best_high_magnitude_q) begin
         best_high_magnitude_q <= bin_magnitude;
         best_high_bin_q <= result_pair_q;
-        best_high_peak_i_q <= high_peak_i_q;
-        best_high_peak_q_q <= high_peak_q_q;
       end
     end
   end
 
   // PEAK AND CONFIRMATION
   logic [28:0]        peak_magnitude_q;
-  logic [6:0]         peak_bin_q;
-  logic signed [11:0] peak_i_q;
-  logic signed [11:0] peak_q_q;
   logic               dft_confirmed_q;
   logic               wht_confirmed_q;
 
@@ -683,31 +721,21 @@ module acq_freq_search (
     if (!rst_n) begin
       peak_magnitude_q <= 29'd0;
       peak_bin_q <= 7'd0;
-      peak_i_q <= 12'sd0;
-      peak_q_q <= 12'sd0;
     end else if (state_q == STATE_PEAK && peak_step_q == 2'd0) begin
       if (best_high_magnitude_q > best_low_magnitude_q) begin
         peak_magnitude_q <= best_high_magnitude_q;
         peak_bin_q <= {1'b1, best_high_bin_q};
-        peak_i_q <= best_high_peak_i_q;
-        peak_q_q <= best_high_peak_q_q;
       end else begin
         peak_magnitude_q <= best_low_magnitude_q;
         peak_bin_q <= {1'b0, best_low_bin_q};
-        peak_i_q <= best_low_peak_i_q;
-        peak_q_q <= best_low_peak_q_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     dft_confirmed_q <= {3'b000, peak_magnitude_q} > dft_threshold;
-    wht_confirmed_q <= !decode_score[18] && ({5'b00000, decode_score} > wht_threshold);
+    wht_confirmed_q <= {5'b00000, decode_score} > wht_threshold;
   end
-
-  assign decode_bin = peak_bin_q;
-  assign decode_peak_i = peak_i_q;
-  assign decode_peak_q = peak_q_q;
 
   // FREQUENCY WORD
   // floor(-k_s x 585 / 128) with 585 = 512 + 64 + 8 + 1
@@ -742,6 +770,13 @@ module acq_freq_search (
     end
   end
 
+  // FIELD TERMS TO THE DECODER
+  assign field_term_valid = term_valid_q[4] && term_codeword_q[4];
+  assign field_term_i = rotated_i_q;
+  assign field_term_q = rotated_q_q;
+  assign field_pilot_sum_i = low_bin_i_q;
+  assign field_pilot_sum_q = low_bin_q_q;
+
   // OUTCOME
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -760,8 +795,8 @@ module acq_freq_search (
         search_locked <= dft_confirmed_q && wht_confirmed_q;
         search_reason <= !dft_confirmed_q ? 2'd1 : (!wht_confirmed_q ? 2'd2 : 2'd0);
         search_bin <= peak_bin_q;
-        search_hypothesis <= choice_q;
-        search_timing <= mark_q + {10'd0, choice_q} - 12'd1;
+        search_hypothesis <= decode_hypothesis;
+        search_timing <= mark_q + {10'd0, decode_hypothesis} - 12'd2;
         search_freq <= 16'(frequency_product_q >>> 7);
       end
     end
