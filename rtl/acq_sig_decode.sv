@@ -117,7 +117,7 @@ module acq_sig_decode (
     end else begin
       decode_done <= 1'b0;
       if (magnitude_valid) begin
-        if ((candidate_hypothesis_q == 2'd0 && candidate_field_q == 3'd0) || magnitude[18:0] > decode_score) begin
+        if ((candidate_hypothesis_q == 2'd0 && candidate_field_q == 3'd0) || magnitude > {1'b0, decode_score}) begin
           decode_score <= magnitude[18:0];
           decode_field <= candidate_field_q;
           decode_hypothesis <= candidate_hypothesis_q;
