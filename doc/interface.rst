@@ -282,7 +282,7 @@ lock, 3 fail.
      - timing hypothesis h + 1 (0, 1 or 2)
    * - lock, fail
      - [15:4]
-     - timing index (M + h) mod 4096, where M is the mark
+     - timing index (M - 1 + h) mod 4096, where M is the mark
    * - lock, fail
      - [3:2]
      - reason: 0 for a lock, else as below
@@ -291,7 +291,7 @@ lock, 3 fail.
      - 0
 
 A fail record has reason 1 when the transform peak is not above
-``DFT_THRESHOLD``, 2 when the transform passed and the Walsh peak is not
+``DFT_THRESHOLD``, 2 when the transform passed and the field sum is not
 above ``WHT_THRESHOLD``, and 3 when a later alarm superseded the search. A
 superseded fail record has zeros in [27:4].
 
@@ -386,7 +386,7 @@ Registers
      - ``WHT_THRESHOLD``
      - read, write
      - 0
-     - [23:0] lock needs the Walsh peak above this value
+     - [23:0] lock needs the field sum above this value
    * - 0x08
      - ``STATUS``
      - read

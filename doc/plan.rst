@@ -243,15 +243,18 @@ Cycle budget of the search
      - about 40
    * - 128 bins at two complex products per cycle
      - 1,088
-   * - derotation and Walsh transform
-     - about 100
+   * - field sums: three passes of 17 pilot and 16 codeword products,
+       magnitudes and choice
+     - about 120
    * - outcome and report
      - a few
    * - total
-     - about 2,260, against the limit of 3,000
+     - about 2,330, against the limit of 3,000
 
 Three transforms, one per hypothesis, would need 3,264 cycles for the
-transforms alone, so the hypothesis is chosen by energy first.
+transforms alone, so the transform runs once, on the pilots that the energy
+picks, and each hypothesis is then summed at the bin k* alone. The passes
+use the transform's multipliers and twiddle table.
 
 Architecture
 ------------
@@ -291,7 +294,7 @@ valids further apart and unevenly spaced.
      - three hypotheses, energy choice, 128-bin transform
    * - signalling decoder
      - ``acq_sig_decode``
-     - derotation, Walsh transform, field and confirmation
+     - complex Walsh rows of the field sums, magnitudes, field and confirmation
    * - controller
      - ``acq_ctrl``
      - arm, alarm, mark, search sequencing, report queue, correction output
