@@ -41,11 +41,12 @@ package acq_model_pkg;
     int reason;
     int field;
     int bin;
-    int hypothesis;                          // h, -1 to +1
-    int timing;                              // (M + h) mod 4096
+    int hypothesis;                          // h*, -1 to +1
+    int timing;                              // (M - 1 + h*) mod 4096
     int frequency;                           // floor(-k_s * 585 / 128)
     longint peak;                            // mag(X(k*))
-    longint walsh;                           // H(2f* + 1)
+    longint field_sum;                       // F(h*, f*)
+    int energy_choice;                       // h_G
     longint energy [3];
   } search_result_t;
 
@@ -93,7 +94,7 @@ package acq_model_pkg;
   endfunction
 
   function automatic int round8(longint value);
-    return int'(clamp((value + 8) >>> 4, -127, 127));
+    return int'(clamp((value + 32) >>> 6, -127, 127));
   endfunction
 
   function automatic int round12(longint value);
@@ -110,6 +111,12 @@ package acq_model_pkg;
 
   function automatic int popcount_parity(int value);
     return $countones(value) & 1;
+  endfunction
+
+  // (i + jq) x conj(e(angle))
+  function automatic void derotate(longint i, longint q, int angle, output longint out_i, output longint out_q);
+    out_i = i * cosine_table[angle] + q * sine_table[angle];
+    out_q = q * cosine_table[angle] - i * sine_table[angle];
   endfunction
 
   // conj(j^v) x (i + jq)
@@ -143,6 +150,8 @@ package acq_model_pkg;
   class acq_detector;
     int sample_i [HISTORY];
     int sample_q [HISTORY];
+    int smooth_i [HISTORY];                  // z(n) = x(n - 2) + 2 x(n - 1) + x(n)
+    int smooth_q [HISTORY];
     int pilot_i [PILOTS][HISTORY];           // r8 of c_k
     int pilot_q [PILOTS][HISTORY];
     int partial_i [PILOTS - 2][HISTORY];     // S_0 to S_14
@@ -160,6 +169,8 @@ package acq_model_pkg;
       foreach (sample_i[n]) begin
         sample_i[n] = 0;
         sample_q[n] = 0;
+        smooth_i[n] = 0;
+        smooth_q[n] = 0;
         score[n] = 0;
       end
       foreach (pilot_i[k, n]) begin
@@ -177,22 +188,27 @@ package acq_model_pkg;
     endfunction
 
     // Samples from before the reset read as zero; no record depends on them.
-    function void sample_at(longint n, output longint i, output longint q);
+    function void sample_at(longint n, output longint i, output longint q, input bit smoothed = 1'b0);
       if (n < 0 || n >= count || n < count - HISTORY) begin
         i = 0;
         q = 0;
+      end else if (smoothed) begin
+        i = smooth_i[slot(n)];
+        q = smooth_q[slot(n)];
       end else begin
         i = sample_i[slot(n)];
         q = sample_q[slot(n)];
       end
     endfunction
 
-    function void block_correlation(int block, longint last, output longint sum_i, output longint sum_q);
+    // The detector correlates smoothed samples, the search raw ones.
+    function void block_correlation(int block, longint last, output longint sum_i, output longint sum_q,
+                                    input bit smoothed = 1'b0);
       sum_i = 0;
       sum_q = 0;
       for (int t = 0; t < CHIPS; t++) begin
         longint i, q, di, dq;
-        sample_at(last - 54 + 2 * t, i, q);
+        sample_at(last - 54 + 2 * t, i, q, smoothed);
         despread(chip_code[block][t], i, q, di, dq);
         sum_i += di;
         sum_q += dq;
@@ -205,13 +221,18 @@ package acq_model_pkg;
       int back = slot(n - PILOT_SPACING);
       bit have_back = (n >= PILOT_SPACING);
       int chain_i, chain_q;
+      longint older_i, older_q, old_i, old_q;
+      sample_at(n - 2, older_i, older_q);
+      sample_at(n - 1, old_i, old_q);
       sample_i[here] = i;
       sample_q[here] = q;
+      smooth_i[here] = int'(older_i + 2 * old_i + i);
+      smooth_q[here] = int'(older_q + 2 * old_q + q);
       count++;
 
       for (int k = 0; k < PILOTS; k++) begin
         longint ci, cq;
-        block_correlation(2 * k, n, ci, cq);
+        block_correlation(2 * k, n, ci, cq, 1'b1);
         pilot_i[k][here] = round8(ci);
         pilot_q[k][here] = round8(cq);
       end
@@ -243,7 +264,7 @@ package acq_model_pkg;
     endfunction
   endclass
 
-  // SEARCH: hypotheses, transform, signalling decoder
+  // SEARCH: hypotheses, transform, field sums
   function automatic search_result_t search(acq_detector detector, longint mark, longint dft_threshold,
                                             longint wht_threshold);
     search_result_t result;
@@ -251,18 +272,15 @@ package acq_model_pkg;
     longint block_q [3][BLOCKS];
     longint best_energy;
     int chosen;
+    int signed_bin;
     longint pilot_i [PILOTS];
     longint pilot_q [PILOTS];
-    longint peak_i, peak_q;
-    longint top_i, top_q;
-    longint walsh [16];
-    longint remainder [CODEWORDS];
 
-    // Hypotheses in the order of the choice rule
+    // Hypotheses around M - 1, in the order of the choice rule
     for (int h = -1; h <= 1; h++) begin
       longint energy = 0;
       for (int b = 0; b < BLOCKS; b++) begin
-        detector.block_correlation(b, mark + h - 56 * (32 - b), block_i[h + 1][b], block_q[h + 1][b]);
+        detector.block_correlation(b, mark - 1 + h - 56 * (32 - b), block_i[h + 1][b], block_q[h + 1][b]);
       end
       for (int k = 0; k < PILOTS; k++) energy += magnitude(block_i[h + 1][2 * k], block_q[h + 1][2 * k]);
       result.energy[h + 1] = energy;
@@ -274,8 +292,7 @@ package acq_model_pkg;
       best_energy = result.energy[0];
     end
     if (result.energy[2] > best_energy) chosen = 1;
-    result.hypothesis = chosen;
-    result.timing = int'((mark + chosen) & (HISTORY - 1));
+    result.energy_choice = chosen;
 
     // Frequency transform
     for (int k = 0; k < PILOTS; k++) begin
@@ -288,50 +305,65 @@ package acq_model_pkg;
       longint sum_q = 0;
       longint level;
       for (int k = 0; k < PILOTS; k++) begin
-        int angle = (2 * bin * k) % 256;
-        sum_i += pilot_i[k] * cosine_table[angle] + pilot_q[k] * sine_table[angle];
-        sum_q += pilot_q[k] * cosine_table[angle] - pilot_i[k] * sine_table[angle];
+        longint term_i, term_q;
+        derotate(pilot_i[k], pilot_q[k], (2 * bin * k) % 256, term_i, term_q);
+        sum_i += term_i;
+        sum_q += term_q;
       end
       level = magnitude(sum_i, sum_q);
       if (level > result.peak) begin
         result.peak = level;
         result.bin = bin;
-        peak_i = sum_i;
-        peak_q = sum_q;
       end
     end
     result.frequency = correction_frequency(result.bin);
+    signed_bin = (result.bin >= 64) ? result.bin - 128 : result.bin;
 
-    // Signalling decoder
-    top_i = peak_i >>> 15;
-    top_q = peak_q >>> 15;
-    for (int i = 0; i < CODEWORDS; i++) begin
-      longint data_i = block_i[chosen + 1][2 * i + 1];
-      longint data_q = block_q[chosen + 1][2 * i + 1];
-      longint unrotated_i = (data_i * top_i + data_q * top_q) >>> 11;
-      longint unrotated_q = (data_q * top_i - data_i * top_q) >>> 11;
-      int signed_bin = (result.bin >= 64) ? result.bin - 128 : result.bin;
-      int angle = ((signed_bin * (2 * i + 1)) % 256 + 256) % 256;
-      remainder[i] = (unrotated_i * cosine_table[angle] + unrotated_q * sine_table[angle]) >>> 9;
-    end
-    for (int j = 0; j < 16; j++) begin
-      walsh[j] = 0;
-      for (int i = 0; i < CODEWORDS; i++) walsh[j] += popcount_parity(i & j) ? -remainder[i] : remainder[i];
-    end
-    result.field = 0;
-    result.walsh = walsh[1];
-    for (int f = 1; f < 8; f++) begin
-      if (walsh[2 * f + 1] > result.walsh) begin
-        result.field = f;
-        result.walsh = walsh[2 * f + 1];
+    // Field sums, first largest in the order h = -1, 0, +1 and f = 0 to 7
+    result.field_sum = -1;
+    for (int h = -1; h <= 1; h++) begin
+      longint pilot_sum_i = 0;
+      longint pilot_sum_q = 0;
+      longint word_i [CODEWORDS];
+      longint word_q [CODEWORDS];
+      for (int k = 0; k < PILOTS; k++) begin
+        longint term_i, term_q;
+        derotate(block_i[h + 1][2 * k], block_q[h + 1][2 * k], (2 * result.bin * k) % 256, term_i, term_q);
+        pilot_sum_i += term_i;
+        pilot_sum_q += term_q;
+      end
+      for (int i = 0; i < CODEWORDS; i++) begin
+        int angle = ((signed_bin * (2 * i + 1)) % 256 + 256) % 256;
+        derotate(block_i[h + 1][2 * i + 1], block_q[h + 1][2 * i + 1], angle, word_i[i], word_q[i]);
+      end
+      for (int f = 0; f < 8; f++) begin
+        longint total_i = pilot_sum_i;
+        longint total_q = pilot_sum_q;
+        longint level;
+        for (int i = 0; i < CODEWORDS; i++) begin
+          if (popcount_parity(i & (2 * f + 1))) begin
+            total_i -= word_i[i];
+            total_q -= word_q[i];
+          end else begin
+            total_i += word_i[i];
+            total_q += word_q[i];
+          end
+        end
+        level = magnitude(total_i >>> 9, total_q >>> 9);
+        if (level > result.field_sum) begin
+          result.field_sum = level;
+          result.hypothesis = h;
+          result.field = f;
+        end
       end
     end
+    result.timing = int'((mark - 1 + result.hypothesis) & (HISTORY - 1));
 
     // Outcome
     if (result.peak <= dft_threshold) begin
       result.locked = 1'b0;
       result.reason = 1;
-    end else if (result.walsh <= wht_threshold) begin
+    end else if (result.field_sum <= wht_threshold) begin
       result.locked = 1'b0;
       result.reason = 2;
     end else begin
