@@ -63,7 +63,10 @@
       "tb/acq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/low_snr_frames.hex",
+      "tests/cases/low_snr_fields.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

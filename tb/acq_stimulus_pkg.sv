@@ -58,6 +58,7 @@ package acq_stimulus_pkg;
     real timing;                             // samples
     real snr_db;
     bit corrupt;
+    bit recorded;                            // read from a file, frequency and timing offsets not known
   } frame_truth_t;
 
   // SIGNAL GENERATOR
@@ -151,6 +152,7 @@ package acq_stimulus_pkg;
       truth.timing = timing;
       truth.snr_db = snr_db;
       truth.corrupt = corrupt;
+      truth.recorded = 1'b0;
       frames.push_back(truth);
       return truth.last;
     endfunction

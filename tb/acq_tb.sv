@@ -5,22 +5,16 @@ module acq_tb;
   import acq_stimulus_pkg::*;
 
   // THRESHOLDS
-  // Chosen with the model at a noise of 24 LSB rms per component. Noise alone
-  // gave a highest score of 284 in 200,000 samples, and -10 dB frames gave
-  // peaks of 317 and up in 200 frames, so the alarm sits at 300. Transform
-  // peaks were at most 1.44e6 on noise and at least 1.78e6 on -10 dB frames,
-  // and Walsh peaks at most 23 on noise and at least 62 on frames.
-  localparam longint ALARM_LEVEL = 300;
-  localparam longint DFT_LEVEL = 1_600_000;
-  localparam longint WHT_LEVEL = 40;
-  localparam real NOISE_VARIANCE = 1152.0;  // complex, 24 LSB rms per part
+  // The documented thresholds hold for a total input level of 30 LSB rms, so
+  // the noise of the bench has that level. Noise alone then scores at most
+  // about 75, well below the alarm threshold.
+  localparam longint ALARM_LEVEL = 90;
+  localparam longint DFT_LEVEL = 600_000;
+  localparam longint WHT_LEVEL = 5_000;
+  localparam real NOISE_VARIANCE = 900.0;   // complex, 30 LSB rms
 
   // Fields armed ahead of their start are sent with signal and noise together
-  // at 30 LSB rms. A -10 dB field then has A^2 = 82 against 115 above, so the
-  // alarm threshold is lower.
-  localparam longint AHEAD_ALARM_LEVEL = 250;
-  localparam longint AHEAD_DFT_LEVEL = 1_000_000;
-  localparam longint AHEAD_WHT_LEVEL = 40;
+  // at 30 LSB rms.
   localparam real AHEAD_INPUT_POWER = 900.0; // complex, A^2 plus the noise variance
   localparam int AHEAD_ARM_SAMPLES = 2046;   // arm to the field end, 200 samples before its first sample
 
@@ -172,7 +166,7 @@ module acq_tb;
   int switch_offsets [int];                  // cycles from the valid of a stream position to the switch after it
   longint sample_cycle = -1;                 // valid cycle and stream position of the model's last sample
   int sample_position = -1;
-  int early_alarms = 0;                      // locks whose alarm came before the field end
+  int early_alarms = 0;                      // locks whose alarm came before the score peak at E + 1
   logic [11:0] alarm_index = '0;
 
   function automatic item_t new_item(item_kind_t kind, longint at);
@@ -230,7 +224,7 @@ module acq_tb;
                        truth_count & (HISTORY - 1)));
       if (!truth.corrupt && result.field != truth.field)
         fail($sformatf("frame %0d locked with field %0d, sent %0d", frame, result.field, truth.field));
-      if (distance > bin_tolerance(truth.snr_db))
+      if (!truth.recorded && distance > bin_tolerance(truth.snr_db))
         fail($sformatf("frame %0d locked at bin %0d, offset %.4f is bin %.2f", frame, result.bin, truth.frequency,
                        true_bin(truth.frequency)));
     end
@@ -259,7 +253,7 @@ module acq_tb;
         end
       end else if (expected.data[3:2] != 2'd3) begin
         int latency = int'(got.appear_cycle - alarm_appear);
-        if (expected.data[31:28] == RECORD_LOCK && expected.data[15:4] != alarm_index) early_alarms++;
+        if (expected.data[31:28] == RECORD_LOCK && expected.data[15:4] + 12'd1 != alarm_index) early_alarms++;
         if (alarm_clean && last_ready_low < alarm_appear) begin
           if (latency > REPORT_LATENCY_LIMIT)
             fail($sformatf("outcome record %0d offered %0d cycles after its alarm", records_seen, latency));
@@ -1110,7 +1104,7 @@ module acq_tb;
   endfunction
 
   // SEARCHES AT THE CONFIRMATION EDGES
-  // A look-ahead detector predicts the transform peak and the Walsh peak of
+  // A look-ahead detector predicts the transform peak and the field sum of
   // each search, and the thresholds are set one LSB away from them.
   typedef enum int {EDGE_LOCK, EDGE_PEAK, EDGE_WALSH, EDGE_PROBE} edge_kind_t;
 
@@ -1213,23 +1207,23 @@ module acq_tb;
     foreach (edge_searches[s]) begin
       edge_search_t entry = edge_searches[s];
       longint peak = entry.result.peak;
-      longint walsh = entry.result.walsh;
+      longint field_sum = entry.result.field_sum;
       if (entry.alarm < 0) return;
 
       case (entry.kind)
         EDGE_LOCK: begin
           entry.dft_threshold = peak - 1;
-          entry.wht_threshold = walsh - 1;
+          entry.wht_threshold = field_sum - 1;
           entry.reason = 0;
         end
         EDGE_PEAK: begin
           entry.dft_threshold = peak;
-          entry.wht_threshold = walsh - 1;
+          entry.wht_threshold = field_sum - 1;
           entry.reason = 1;
         end
         EDGE_WALSH: begin
           entry.dft_threshold = peak - 1;
-          entry.wht_threshold = walsh;
+          entry.wht_threshold = field_sum;
           entry.reason = 2;
         end
         default: begin
@@ -1254,7 +1248,7 @@ module acq_tb;
           first_copy[entry.group] = s;
         end else begin
           edge_search_t reference = edge_searches[first_copy[entry.group]];
-          if (entry.result.peak != reference.result.peak || entry.result.walsh != reference.result.walsh ||
+          if (entry.result.peak != reference.result.peak || entry.result.field_sum != reference.result.field_sum ||
               entry.result.bin != reference.result.bin || entry.result.field != reference.result.field ||
               entry.result.hypothesis != reference.result.hypothesis ||
               offset != reference.mark - signal.frames[reference.frame].last)
@@ -1263,8 +1257,8 @@ module acq_tb;
       end
 
       if (verbose)
-        $display("edge search %0d: kind %0d, alarm %0d, mark %0d, h %0d, bin %0d, peak %0d, Walsh %0d, G %0d %0d %0d",
-                 s, entry.kind, entry.alarm, entry.mark, entry.result.hypothesis, entry.result.bin, peak, walsh,
+        $display("edge search %0d: kind %0d, alarm %0d, mark %0d, h %0d, bin %0d, peak %0d, F %0d, G %0d %0d %0d",
+                 s, entry.kind, entry.alarm, entry.mark, entry.result.hypothesis, entry.result.bin, peak, field_sum,
                  entry.result.energy[0], entry.result.energy[1], entry.result.energy[2]);
       if (entry.forced) begin
         plan(entry.alarm, COMMAND_HOLD);
@@ -1285,11 +1279,11 @@ module acq_tb;
       int outcome = result.locked ? 0 : result.reason;
       if (s >= edge_searches.size()) break;
       if (finished_marks[s] != edge_searches[s].mark || result.peak != edge_searches[s].result.peak ||
-          result.walsh != edge_searches[s].result.walsh || outcome != edge_searches[s].reason)
-        fail($sformatf({"edge search %0d: planned mark %0d, peak %0d, Walsh %0d and reason %0d, ",
+          result.field_sum != edge_searches[s].result.field_sum || outcome != edge_searches[s].reason)
+        fail($sformatf({"edge search %0d: planned mark %0d, peak %0d, F %0d and reason %0d, ",
                         "the model had %0d, %0d, %0d and %0d"}, s, edge_searches[s].mark,
-                       edge_searches[s].result.peak, edge_searches[s].result.walsh, edge_searches[s].reason,
-                       finished_marks[s], result.peak, result.walsh, outcome));
+                       edge_searches[s].result.peak, edge_searches[s].result.field_sum, edge_searches[s].reason,
+                       finished_marks[s], result.peak, result.field_sum, outcome));
       if (edge_searches[s].kind == EDGE_PROBE) begin
         if (!(result.energy[0] >= result.energy[2] && result.energy[2] > result.energy[1]))
           fail($sformatf("probe %0d: energies %0d, %0d, %0d are not in the planned order", s, result.energy[0],
@@ -1494,9 +1488,10 @@ module acq_tb;
       ends.push_back(last);
       starts.push_back(int'(last) - spacings[s]);
     end
-    // Walsh confirmation fails on a frame without codewords
+    // Field confirmation fails on a frame without codewords. Its pilots alone
+    // give F of about 4,100 at this amplitude, and a transform peak of 2.1e6.
     signal.noise(200, 0.0);
-    ends.push_back(add_frame(30.0, 99.0, 0.0010, 0.0, 0, 20, 5, 1'b0, 1'b1));
+    ends.push_back(add_frame(8.0, 99.0, 0.0010, 0.0, 0, 20, 5, 1'b0, 1'b1));
     signal.noise(800, 0.0);
 
     foreach (starts[s]) begin
@@ -1560,7 +1555,7 @@ module acq_tb;
     int first_pulse = port_pulses.size();
     int first_arm = sample_arm_cycles.size();
 
-    program_thresholds(AHEAD_ALARM_LEVEL, AHEAD_DFT_LEVEL, AHEAD_WHT_LEVEL);
+    program_thresholds(ALARM_LEVEL, DFT_LEVEL, WHT_LEVEL);
     foreach (snrs[f]) begin
       real amplitude = $sqrt(AHEAD_INPUT_POWER / (1.0 + 10.0 ** (-snrs[f] / 10.0)));
       ends[f] = add_frame(amplitude, snrs[f], offsets[f], timings[f], fields[f], (f == 0) ? 700 : 150, 900);
@@ -1570,21 +1565,36 @@ module acq_tb;
     wait_stream_done();
     check_registers(where);
 
-    // one lock per field, at its end, before the next arm
-    if (sample_arm_cycles.size() - first_arm != FRAMES)
+    begin
+      longint last_samples [$];
+      int field_values [$];
+      string names [$];
+      foreach (ends[f]) begin
+        last_samples.push_back(ends[f]);
+        field_values.push_back(fields[f]);
+        names.push_back($sformatf("field %0d at %.0f dB, offset %.5f", fields[f], snrs[f], offsets[f]));
+      end
+      check_armed_locks(where, last_samples, field_values, names, first_lock, first_pulse, first_arm);
+    end
+  endtask
+
+  // One lock per field, at its end, between its arm and the next one
+  task automatic check_armed_locks(string where, longint ends [$], int fields [$], string names [$], int first_lock,
+                                   int first_pulse, int first_arm);
+    int frames = ends.size();
+    if (sample_arm_cycles.size() - first_arm != frames)
       fail($sformatf("%s: %0d arms driven with a sample, %0d planned", where, sample_arm_cycles.size() - first_arm,
-                     FRAMES));
-    if (port_locks.size() - first_lock != FRAMES)
-      fail($sformatf("%s: %0d lock records for %0d fields", where, port_locks.size() - first_lock, FRAMES));
-    if (port_pulses.size() - first_pulse != FRAMES)
-      fail($sformatf("%s: %0d fe_corr_valid pulses for %0d fields", where, port_pulses.size() - first_pulse, FRAMES));
+                     frames));
+    if (port_locks.size() - first_lock != frames)
+      fail($sformatf("%s: %0d lock records for %0d fields", where, port_locks.size() - first_lock, frames));
+    if (port_pulses.size() - first_pulse != frames)
+      fail($sformatf("%s: %0d fe_corr_valid pulses for %0d fields", where, port_pulses.size() - first_pulse, frames));
     foreach (ends[f]) begin
       longint from = (first_arm + f < sample_arm_cycles.size()) ? sample_arm_cycles[first_arm + f] : cycle;
       longint to = (first_arm + f + 1 < sample_arm_cycles.size()) ? sample_arm_cycles[first_arm + f + 1] : cycle;
       int last = int'(ends[f]);
       int index = count_of_position.exists(last) ? count_of_position[last] & (HISTORY - 1) : -1;
-      string frame = $sformatf("field %0d at %.0f dB, offset %.5f, ending at sample %0d (index %0d)", fields[f],
-                               snrs[f], offsets[f], last, index);
+      string frame = $sformatf("%s, ending at sample %0d (index %0d)", names[f], last, index);
       int locks = 0;
       int pulses = 0;
       for (int l = first_lock; l < port_locks.size(); l++) begin
@@ -1726,6 +1736,88 @@ module acq_tb;
     check_registers("noise");
     if (records_seen != 0 || model.locks != 0) fail("noise alone raised a record");
     expect_register(REG_STATUS, 32'h5, "STATUS after noise alone (armed, 1,850 samples)");
+    test_low_snr_frames();
+  endtask
+
+  // LOW-SNR FRAMES FROM FILE
+  // Fields at -10 dB and a total level of 30 LSB rms that the detection and
+  // search arithmetic must lock on. Each frame holds 2,801 samples with its
+  // last field sample E at offset 2,100, and is armed with the sample at
+  // offset 54, 200 samples before the field. The frames follow 2,000 zero
+  // samples, so that no score of the preceding noise reaches them, and run
+  // back to back with the documented thresholds.
+  localparam int LOW_SNR_FRAMES = 8;
+  localparam int LOW_SNR_LENGTH = 2801;
+  localparam int LOW_SNR_END = 2100;
+  localparam int LOW_SNR_LEAD = 2000;
+
+  task automatic test_low_snr_frames();
+    logic [16:0] samples [LOW_SNR_FRAMES * LOW_SNR_LENGTH];
+    logic [4:0] values [LOW_SNR_FRAMES];
+    longint ends [$];
+    int fields [$];
+    string names [$];
+    string where = "noise, low-SNR frames";
+    int first;
+    int first_lock = port_locks.size();
+    int first_pulse = port_pulses.size();
+    int first_arm = sample_arm_cycles.size();
+
+    // Words left at their marker show a short or missing file.
+    foreach (samples[n]) samples[n] = 17'h1_0000;
+    foreach (values[f]) values[f] = 5'h10;
+    $readmemh("tests/cases/low_snr_frames.hex", samples);
+    $readmemh("tests/cases/low_snr_fields.hex", values);
+    foreach (samples[n]) begin
+      if (samples[n][16] !== 1'b0) begin
+        fail($sformatf("%s: tests/cases/low_snr_frames.hex holds %0d samples, %0d needed", where, n, $size(samples)));
+        return;
+      end
+    end
+    foreach (values[f]) begin
+      if (values[f][4:3] !== 2'b00) begin
+        fail($sformatf("%s: tests/cases/low_snr_fields.hex holds no field value for frame %0d", where, f));
+        return;
+      end
+    end
+
+    first = signal.size();
+    for (int n = 0; n < LOW_SNR_LEAD; n++) begin
+      signal.stream_i.push_back(0);
+      signal.stream_q.push_back(0);
+    end
+    plan(first, COMMAND_SWITCH, 1'b1);
+    for (int f = 0; f < LOW_SNR_FRAMES; f++) begin
+      int start = signal.size();
+      for (int n = 0; n < LOW_SNR_LENGTH; n++) begin
+        logic [15:0] word = samples[f * LOW_SNR_LENGTH + n][15:0];
+        signal.stream_i.push_back(int'($signed(word[15:8])));
+        signal.stream_q.push_back(int'($signed(word[7:0])));
+      end
+      begin
+        frame_truth_t truth;
+        truth.last = start + LOW_SNR_END;
+        truth.field = int'(values[f]);
+        truth.frequency = 0.0;
+        truth.timing = 0.0;
+        truth.snr_db = -10.0;
+        truth.corrupt = 1'b0;
+        truth.recorded = 1'b1;
+        signal.frames.push_back(truth);
+        must_lock.push_back(1'b1);
+        frame_found.push_back(1'b0);
+      end
+      ends.push_back(start + LOW_SNR_END);
+      fields.push_back(int'(values[f]));
+      names.push_back($sformatf("frame %0d of the file, field %0d", f, values[f]));
+      plan(start + LOW_SNR_END - AHEAD_ARM_SAMPLES, COMMAND_ARM_SAMPLE);
+    end
+
+    program_thresholds(ALARM_LEVEL, DFT_LEVEL, WHT_LEVEL);
+    queue_stream(first, signal.size());
+    wait_stream_done();
+    check_registers(where);
+    check_armed_locks(where, ends, fields, names, first_lock, first_pulse, first_arm);
   endtask
 
   task automatic test_ring();
@@ -1784,15 +1876,16 @@ module acq_tb;
 
   // Every field is sent three times with the same samples. Thresholds one
   // below both peaks lock, the transform peak itself fails with reason 1, and
-  // the Walsh peak itself fails with reason 2, so an error of either sign in
-  // either peak changes one of the three records. A field whose alarm is
-  // forced nine samples before its end has its mark one sample early and
-  // chooses h = +1, and one forced a sample after the end chooses h = -1.
+  // the field sum itself fails with reason 2, so an error of either sign in
+  // either peak changes one of the three records. The score peaks at E + 1.
+  // A field whose alarm is forced eight samples before its end has its mark
+  // on E, so the search centres on E - 1 and chooses h = +1, and one forced
+  // two samples after the end centres on E + 1 and chooses h = -1.
   task automatic test_thresholds();
     real snrs [6] = '{0.0, 3.0, 5.0, 2.0, 4.0, 1.0};
     real offsets [6] = '{0.0011, -0.0013, 0.0024, -0.0021, 0.0006, -0.0007};
     real timings [6] = '{0.2, -0.3, 0.25, -0.2, 0.1, 0.0};
-    int forced_alarms [6] = '{-9, 0, 0, 1, 0, 0};    // from the field end, 0 for an armed alarm
+    int forced_alarms [6] = '{-8, 0, 0, 2, 0, 0};    // from the field end, 0 for an armed alarm
     edge_kind_t copies [3] = '{EDGE_LOCK, EDGE_PEAK, EDGE_WALSH};
 
     // two probes on noise, then every field three times
