@@ -14,7 +14,8 @@ Every record is compared word for word and in order with the model, and
 every lock also against the frame that was sent: the timing index must be
 the sample nearest the true end of the field (within T/4), the field must be
 the one sent, and the bin must lie within one bin of the true offset (two at
--10 dB). Each correction pulse, the register values read over the ring, every
+-10 dB). Frames read from a file carry no offset, so only their timing and
+field are checked against the file. Each correction pulse, the register values read over the ring, every
 ring byte's pass-through, and the latency bounds are checked too. A watchdog
 ends a run that hangs.
 
@@ -44,12 +45,43 @@ behind their alarm records and take the second rule.
 Thresholds
 ----------
 
-The runs program ``ALARM_THRESHOLD`` = 300, ``DFT_THRESHOLD`` = 1,600,000 and
-``WHT_THRESHOLD`` = 40, with noise at 24 LSB rms per part. They were chosen
-with the model: noise alone peaked at a score of 284 in 200,000 samples, and
-200 fields at -10 dB peaked at 317 or more. The second part of ``high_snr``
-programs 250, 1,000,000 and 40 instead, with signal and noise together at
-30 LSB rms (A^2 plus the noise variance is 900).
+The runs program the documented thresholds, ``ALARM_THRESHOLD`` = 90,
+``DFT_THRESHOLD`` = 600,000 and ``WHT_THRESHOLD`` = 5,000, which hold for a
+total input level of 30 LSB rms. The noise of the bench has that level (a
+complex variance of 900), and fields add their signal on top of it. In the
+second part of ``high_snr`` signal and noise together are at 30 LSB rms.
+Noise alone scores at most 73 in the threshold study, so ``noise`` raises no
+record.
+
+The model computes the detection and search arithmetic bit for bit:
+
+* The detector correlates the smoothed samples x(n - 2) + 2 x(n - 1) + x(n)
+  and rounds with r8(v) = (v + 32) >>> 6, so the score of a field peaks at
+  E + 1.
+* The search correlates the raw samples at E = M - 1 + h for h = -1, 0 and
+  +1, and chooses h* and f* by the largest field sum F(h, f). Records and
+  the correction output carry M - 1 + h*.
+
+We checked the model against the code check's NumPy functions (``scores``
+and ``searches``) on three noise-free fields, four noisy frames from -10 to
++10 dB and the low-SNR frames, with a small program that prints the
+model's results. Every score of 53,608 samples and every result of 687
+searches (timing, h*, f*, bin, transform peak, F, the three pilot energies,
+the energy choice and the outcome) agreed.
+
+Tests that placed a field relative to its alarm follow the peak at E + 1.
+``thresholds`` forces alarms at E - 8 and E + 2 (before E - 9 and E + 1), and
+``high_snr`` counts an early alarm when it lies before E + 1. The frame
+without codewords in ``false_alarm`` is sent at an amplitude of 8, where its
+pilots alone give F of about 4,100 against 5,000, so it still fails with
+reason 2.
+
+The low-SNR frames were chosen because the earlier arithmetic misses them.
+Their part joins ``noise``, since all twelve runs are in use. On the RTL of
+commit 446dcad every run fails at its first alarm, because that RTL still
+computes the earlier scores::
+
+   ERROR [cycle 9542] record 173d0061 (alarm m=1853 score=97) transferred while the model holds none
 
 Runs
 ----
@@ -107,6 +139,13 @@ Runs
    * - ``noise``
      - noise alone
      - no record
+   * - ``noise``, second part
+     - the eight -10 dB frames of ``tests/cases/low_snr_frames.hex`` after
+       2,000 zero samples, each armed with its sample 2,046 before its last
+       field sample E, at the documented thresholds
+     - every frame locks at E with the field of
+       ``tests/cases/low_snr_fields.hex``, one lock and one correction pulse
+       between its arm and the next
    * - ``ring``
      - every register, unmapped addresses, frames for other nodes
      - register map and frame protocol
@@ -114,7 +153,7 @@ Runs
      - fields at 0 to +5 dB with the confirmation thresholds one step either
        side of the model's values
      - one step of error in the transform peak, the hypothesis choice or the
-       decoder changes a record
+       field sums changes a record
 
 The other runs arm a field at 0 dB or more at most 9 samples before its
 end, and arm earlier only at -5 and -10 dB, so a code that matches a strong
@@ -177,7 +216,8 @@ bench still built release 1.2. From revision 2.0 on, tb/ is that patched
 bench and model, and ``acq_ctrl`` carries the change in the RTL. The SRAM
 model and the pending list are locked. The testbench, the model and the
 signal generator were locked for revision 2.0 and have changed since only
-for the specification's codes and the second part of ``high_snr``.
+for the specification's codes, the second part of ``high_snr``, the second
+part of ``resets``, and the detection and search arithmetic.
 
 * The model counts an ignored score only while armed. A score whose
   comparison meets a switch strobe in the same or the next cycle is decided
