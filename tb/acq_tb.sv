@@ -1109,7 +1109,7 @@ module acq_tb;
   // SEARCHES AT THE CONFIRMATION EDGES
   // A look-ahead detector predicts the transform peak and the field sum of
   // each search, and the thresholds are set one LSB away from them.
-  typedef enum int {EDGE_LOCK, EDGE_PEAK, EDGE_WALSH, EDGE_PROBE} edge_kind_t;
+  typedef enum int {EDGE_LOCK, EDGE_PEAK, EDGE_FIELD_SUM, EDGE_PROBE} edge_kind_t;
 
   typedef struct {
     edge_kind_t kind;
@@ -1224,7 +1224,7 @@ module acq_tb;
           entry.wht_threshold = field_sum - 1;
           entry.reason = 1;
         end
-        EDGE_WALSH: begin
+        EDGE_FIELD_SUM: begin
           entry.dft_threshold = peak - 1;
           entry.wht_threshold = field_sum;
           entry.reason = 2;
@@ -2012,7 +2012,7 @@ module acq_tb;
     real offsets [6] = '{0.0011, -0.0013, 0.0024, -0.0021, 0.0006, -0.0007};
     real timings [6] = '{0.2, -0.3, 0.25, -0.2, 0.1, 0.0};
     int forced_alarms [6] = '{-8, 0, 0, 2, 0, 0};    // from the field end, 0 for an armed alarm
-    edge_kind_t copies [3] = '{EDGE_LOCK, EDGE_PEAK, EDGE_WALSH};
+    edge_kind_t copies [3] = '{EDGE_LOCK, EDGE_PEAK, EDGE_FIELD_SUM};
 
     // two probes on noise, then every field three times
     signal.noise(ALARM_MIN_SAMPLES, NOISE_VARIANCE);
