@@ -8,7 +8,7 @@ module acq_tb;
   // The documented thresholds hold for a total input level of 30 LSB rms, so
   // the noise of the bench has that level. Noise alone then scores at most
   // about 75, well below the alarm threshold.
-  localparam longint ALARM_LEVEL = 90;
+  localparam longint ALARM_LEVEL = 70;
   localparam longint DFT_LEVEL = 600_000;
   localparam longint WHT_LEVEL = 5_000;
   localparam real NOISE_VARIANCE = 900.0;   // complex, 30 LSB rms
