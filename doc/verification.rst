@@ -45,13 +45,14 @@ behind their alarm records and take the second rule.
 Thresholds
 ----------
 
-The runs program the documented thresholds, ``ALARM_THRESHOLD`` = 90,
+The runs program the documented thresholds, ``ALARM_THRESHOLD`` = 70,
 ``DFT_THRESHOLD`` = 600,000 and ``WHT_THRESHOLD`` = 5,000, which hold for a
 total input level of 30 LSB rms. The noise of the bench has that level (a
 complex variance of 900), and fields add their signal on top of it. In the
 second part of ``high_snr`` signal and noise together are at 30 LSB rms.
-Noise alone scores at most 73 in the threshold study, so ``noise`` raises no
-record.
+Noise alone passes 70 at about one sample in 7,000 (28 of 198,150 in the
+threshold study), so ``noise`` can raise alarms, and each must end in a fail
+record that matches the model.
 
 The model computes the detection and search arithmetic bit for bit:
 
@@ -76,10 +77,14 @@ without codewords in ``false_alarm`` is sent at an amplitude of 8, where its
 pilots alone give F of about 4,100 against 5,000, so it still fails with
 reason 2.
 
-The low-SNR frames were chosen because the earlier arithmetic misses them.
+The low-SNR frames are frames 302, 340, 546, 766, 771, 944, 1,081 and
+1,360 of the threshold study at -10 dB (seed 11), on which the arithmetic
+of commit 446dcad, with its thresholds 250 / 1,000,000 / 40, missed the
+field or locked at E + 1. ``make low-snr-frames`` writes them again and
+compares them with the committed files.
 Their part joins ``noise``, since all twelve runs are in use. On the RTL of
 commit 446dcad every run fails at its first alarm, because that RTL still
-computes the earlier scores::
+computes the earlier scores, so the part itself is not reached there::
 
    ERROR [cycle 9542] record 173d0061 (alarm m=1853 score=97) transferred while the model holds none
 
@@ -138,7 +143,7 @@ Runs
      - arming and room rules (cases 2 and 4)
    * - ``noise``
      - noise alone
-     - no record
+     - no lock, records as the model's
    * - ``noise``, second part
      - the eight -10 dB frames of ``tests/cases/low_snr_frames.hex`` after
        2,000 zero samples, each armed with its sample 2,046 before its last
