@@ -12,21 +12,40 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 The picture shows the SRAM columns (blue), the standard cells (red) and the
 134 spare-cell groups (green) of the final database of run D10.
 
-**Status: SIGNOFF PASS at commit 7a238cf** (run D10). One `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout beside the project's own, into
-an empty build folder, gave SIGNOFF PASS for `acq` at 90 MHz, both modes
-(`func`, `shift`), all three corners. The make signoff run ended the acq_100 sign-off as SIGNOFF OPEN, with only its setup slack open, which tb/pending lists. Every own check of the 90 MHz grade passed (clock check at ss and tt, floorplan and spares, SRAM address slew with its bad input, scan shift, reset run, views with the hand-off and model checks, reports, power table, and the hand-off check on its bad input). It was run on a copy of D10's build from the same commit while the run was still signing off acq_100.The commits after
-7a238cf change only documents and run records. It is release 2.0's block
-with three repairs, laid out once:
+**Status: the current commit is not signed off.** Its RTL adds two repairs
+to the block of commit 7a238cf, and that RTL has not been laid out yet. The
+last signed-off layout is that of commit 7a238cf (run D10): one `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout into an empty build
+folder gave SIGNOFF PASS for `acq` at 90 MHz, both modes (`func`, `shift`),
+all three corners, and ended the acq_100 sign-off as SIGNOFF OPEN with only
+its setup slack open, which tb/pending lists. Every own check of the 90 MHz
+grade passed on a copy of D10's build from the same commit. The targets
+below are D10's.
+
+The repairs since 7a238cf:
+
+* A ring reset just after a configuration write could leave the ring's
+  copy with the old value while the core used the new one. The core now
+  takes its first status snapshot after a ring reset only once it sees the
+  ring running, so the ring reloads a copy that holds every write the core
+  took (Interface, Requests that meet). The `resets` run sweeps such resets
+  over 121 writes.
+* At -10 dB, 7 of 600 frames of the threshold study did not lock at their
+  end. The detector now correlates smoothed samples, the timing and field
+  are chosen together from sums over the whole field, and a lower alarm
+  threshold relies on the superseding of searches started by noise
+  (Specification, Detection and Search and decoding). In `make
+  threshold-study` all of 30,000 frames at -10 dB lock at their end with
+  their field, and 600 of 600 at each SNR from 0 to +20 dB ("Integration
+  notes", Programming). The `noise` run checks eight -10 dB frames that the
+  earlier arithmetic lost. The bench's report latency is now 2,316 cycles.
+
+Commit 7a238cf is release 2.0's block with three repairs, laid out once:
 
 * The scrambling codes come from a preferred pair of m-sequences
   (Specification, Synchronization field). With the codes of one sequence, a
   field at 0 dB or more armed 200 samples before it could lock 1,018
-  samples before its end, which ended the arm and lost the frame (284 of
-  600 frames at +20 dB in `make threshold-study`). Now every frame from
-  0 dB up locks at its own end with its field, at the thresholds that
-  "Integration notes", Programming, gives for a total input level of
-  30 LSB rms, and the bench's `high_snr` run checks ten such frames.
+  samples before its end, which ended the arm and lost the frame.
 * Each grade's hand-off functional constraints carry that grade's period,
   crossing bound and port delays as numbers, so they read in a plain
   OpenROAD or OpenSTA session.
@@ -47,9 +66,18 @@ Open:
   timed at the 90 MHz grade (`FLOW_GRADE`), and at 10.0 ns its setup
   misses by 0.485 ns on 29 endpoints (rehearsal V2), which tb/pending
   lists.
-* At -10 dB, 7 of 600 frames of the threshold study (1.2%) did not lock at
-  their end: 5 locked one sample off and 2 were missed. The reference
-  paper's 1e-4 is not met there ("Integration notes", Programming).
+* The RTL of the current commit needs its own layout and sign-off run. Its
+  synthesis gives 78,956 cells (D10: 76,250), and its early sign-off on
+  the stitched database passed at both grades (trial V3).
+* With the field an eighth of a symbol off the sample grid, 1.45% of
+  frames at -10 dB lock one sample late ("Integration notes",
+  Programming).
+* An internal core reset shorter than one ring_clk cycle can fall between
+  ring edges, so the ring never sees it and can serve reads of the counters
+  from before the reset for a few cycles after its release. This breaks the
+  Interface's statement that the ring sees each edge of the core's
+  internal reset within three ring_clk cycles. It was found by reasoning
+  and a scratch simulation, and no run covers it.
 * Mutant 98 (`taken_q` never reset) is visible at the ports and no run
   catches it, and mutant 112 (the decoder gate's enable) is not analysed
   (Verification, Surviving mutants).
