@@ -412,6 +412,42 @@ cycle in which a record leaves, so it misses this. A run that holds
 before the internal reset asserts would catch it, and no run does this yet.
 This case was worked out from the RTL and not simulated.
 
+The smoothed detector and the field sums moved the draw again. The mutant
+check of the current RTL (the sign-off command's function checks, run on its
+sources) caught 28 of 30 and 15 of 20 in control logic. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Case above
+   * - 19
+     - first stage of the ``ring_running`` synchronizer never reset
+     - 18
+   * - 23
+     - bit 4 of engine 3's Q sum stuck at 0
+     - new, equivalent: r8 adds 32 and shifts by 6, so its result depends
+       only on bit 5 and above
+   * - 99
+     - ``taken_q`` of the report queue never reset
+     - 98
+   * - 105
+     - ``state_q == STATE_FINISH`` held true for ``search_bin``
+     - 106
+   * - 111
+     - ``FAILS`` saturation constant, bit 13 inverted
+     - 111 of commit 2d27aae's draw
+   * - 112
+     - the first-term load of ``high_bin_i_q`` taken on every term of the
+       field-sum passes
+     - new, not analysed. The field sums read only the low bin's
+       accumulator, so it is likely to change nothing that an output uses
+   * - 113
+     - ``peak_step_q == 2'd1`` compared with 0 instead, in the decoder
+       gate's enable
+     - 111 of D8, not analysed
+
 The design check allows twelve bench runs, and all twelve are in use, so a
 later check must join an existing run.
 
