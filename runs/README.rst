@@ -431,6 +431,15 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations, DRC and LVS pass
      - 727,315 (cells, no fill)
      - d10_clean_run.rst
+   * - V3
+     - trial of 869b15d (ring snapshot, smoothed detector, field sums) to global route
+     - +0.05 (global route)
+     - 0
+     - +0.05
+     - 0
+     -
+     -
+     - v3_trial.rst
    * - D9
      - clean ``make signoff`` of ce3b69a, stopped in the functional ECO
      - +0.335 (detailed route)
