@@ -441,12 +441,16 @@ sources) caught 28 of 30 and 15 of 20 in control logic. Its survivors:
    * - 112
      - the first-term load of ``high_bin_i_q`` taken on every term of the
        field-sum passes
-     - new, not analysed. The field sums read only the low bin's
-       accumulator, so it is likely to change nothing that an output uses
+     - new, equivalent by reading the RTL. The transform issues its 64
+       pairs of 17 terms without a gap, so every pair's first term reloads
+       the accumulator before the pair is held, and the held copy is read
+       only in the transform state. The field-sum passes use only the low
+       bin
    * - 113
      - ``peak_step_q == 2'd1`` compared with 0 instead, in the decoder
        gate's enable
-     - 111 of D8, not analysed
+     - 111 of D8. The decoder's clock then opens one cycle earlier, while
+       none of its inputs is valid. Not shown equivalent
 
 The design check allows twelve bench runs, and all twelve are in use, so a
 later check must join an existing run.

@@ -81,9 +81,9 @@ Open:
   internal reset within three ring_clk cycles. It was found by reasoning
   and a scratch simulation, and no run covers it.
 * Mutant 99 of the current draw (`taken_q` never reset, 98 in D10's) is
-  visible at the ports and no run catches it, and mutants 112 (a load of
-  the transform's high bin in the field-sum passes) and 113 (the decoder
-  gate's enable) are not analysed (Verification, Surviving mutants).
+  visible at the ports and no run catches it, and mutant 113 (the decoder
+  gate's enable) is not shown equivalent (Verification, Surviving
+  mutants).
 * The skew among flops, 0.472 ns, misses its 0.3 ns target.
 * The test input of `views-sdc-bad` carries run B5's arrivals, so on a
   later database that check fails for another reason as well. It is not
