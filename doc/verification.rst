@@ -78,15 +78,25 @@ pilots alone give F of about 4,100 against 5,000, so it still fails with
 reason 2.
 
 The low-SNR frames are frames 302, 340, 546, 766, 771, 944, 1,081 and
-1,360 of the threshold study at -10 dB (seed 11), on which the arithmetic
-of commit 446dcad, with its thresholds 250 / 1,000,000 / 40, missed the
-field or locked at E + 1. ``make low-snr-frames`` writes them again and
+1,360 of the threshold study at -10 dB (seed 11), on which the threshold
+study of commit 446dcad, with its thresholds 250 / 1,000,000 / 40, missed
+the field or locked at E + 1. That study did not model superseding. ``make low-snr-frames`` writes them again and
 compares them with the committed files.
 Their part joins ``noise``, since all twelve runs are in use. On the RTL of
 commit 446dcad every run fails at its first alarm, because that RTL still
 computes the earlier scores, so the part itself is not reached there::
 
    ERROR [cycle 9542] record 173d0061 (alarm m=1853 score=97) transferred while the model holds none
+
+The part was also carried into a copy of that commit's bench, with its model
+and thresholds and its timing E = M + h, and run on its RTL. The old model
+matched the old RTL on all 12 records, and the part failed. Frames 0 and 4
+locked at E + 1, frames 1 and 2 failed with reason 2, frames 3, 5 and 7
+raised no alarm, and only frame 6 locked at E, after a superseded search::
+
+   ERROR [cycle 53767] frame 0 locked at timing 1909, the field ends at sample 1908
+   ERROR [cycle 153528] noise, low-SNR frames: 3 lock records for 8 fields
+   ERROR [cycle 153777] frame 3 (field end at stream position 18503, -10.0 dB, offset 0.0000) never locked
 
 Runs
 ----
