@@ -432,7 +432,7 @@ corner with ideal clocks until a clock tree exists.
      - 727,315 (cells, no fill)
      - d10_clean_run.rst
    * - V3
-     - trial of 869b15d (ring snapshot, smoothed detector, field sums) to global route
+     - trial of 869b15d (ring snapshot, smoothed detector, field sums) to detailed route, 0 router violations
      - +0.05 (global route)
      - 0
      - +0.05

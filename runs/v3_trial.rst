@@ -1,12 +1,12 @@
-V3: trial of the smoothed detector and the field sums, to global route
-======================================================================
+V3: trial of the smoothed detector and the field sums, to detailed route
+========================================================================
 
 Commit 869b15d carries the RTL of both repairs (the ring's first snapshot
 after a ring reset, the smoothed detector and the field sums), which later
 commits change only in the bench and the documents. V3 ran it from a clone
 into an empty build folder with ``make stitch``, ``make early`` and
-``make groute``, 8 threads, timed at 90 MHz. It is a trial, not a sign-off
-run, and stopped at global route.
+``make groute`` and ``make droute``, 8 threads, timed at 90 MHz. It is a
+trial, not a sign-off run, and stopped after detailed routing.
 
 .. image:: images/v3_groute.png
 
@@ -55,6 +55,12 @@ Global route left no overflow, and its repair closed setup::
      - 0
      - 0
 
-Not run: detailed route, the ECOs, the GDS and the sign-off. The margin of
+Detailed routing ended with no violation in 34 min::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 3483008 um.
+
+Not run: timing on the routed database, the ECOs, the GDS and the
+sign-off. The margin of
 +0.05 ns at global route is thinner than D10's, so the functional ECO may
 need more than its one round. Power was not estimated.

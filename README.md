@@ -69,8 +69,8 @@ Open:
 * The RTL of the current commit needs its own layout and sign-off run. Its
   synthesis gives 78,956 cells (D10: 76,250), its early sign-off on the
   stitched database passed at both grades, and global route left no
-  overflow with +0.05 ns of setup after its repair (trial V3 of the run
-  records).
+  overflow with +0.05 ns of setup after its repair, and detailed routing
+  ended with no violation (trial V3 of the run records).
 * With the field an eighth of a symbol off the sample grid, 1.45% of
   frames at -10 dB lock one sample late ("Integration notes",
   Programming).
