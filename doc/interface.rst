@@ -198,13 +198,17 @@ holds four records. Room is the number of free entries less those reserved.
   still in force, and frees its unused reservation. A lock from a search
   whose arm has already ended leaves the current arm alone.
 * A fail record leaves the engine armed with the pair reserved for the next
-  alarm. If no pair could be reserved by then, the arm ends and
-  ``REFUSED_ARMS`` counts it.
+  alarm. If no pair could be reserved by then, the engine stays armed and the
+  fail record is held back in the entry that was reserved for it. The held
+  record is queued as soon as a pair for the next alarm can be reserved as
+  well, and when the arm ends. An alarm raised while it is held takes that
+  entry for its own outcome: neither the held record nor the new alarm's
+  record is queued.
 * A search that is running when its arm ends completes and reports, into the
   entry that was reserved for it.
 
 An alarm is raised for sample m when all of these hold: the engine is armed,
-a pair of entries is reserved, at least 1,850 samples have been accepted
+a pair of entries is reserved or a fail record is held back, at least 1,850 samples have been accepted
 since the core reset (sample m included), no search is in progress, and the
 score of m is above ``ALARM_THRESHOLD``. The alarm record is queued at once.
 A search is in progress from its alarm until its outcome, the mark window and
@@ -216,9 +220,14 @@ is armed and busy with a search, it reserves a pair for the next alarm as
 soon as room allows, and an entry freed by a record that leaves in cycle c
 serves this reservation as it serves an arm request of cycle c ("Requests
 that meet"). A later sample whose score is above the threshold and above the
-score of the current mark, seen after the mark window has closed, then
-supersedes the search: the search stops, a fail record with reason 3 is
-queued for it, and the later sample is treated as a new alarm. Any other
+score of the current mark, seen after the mark window has closed while the
+engine is armed, then supersedes the search, and the search stops. With a
+pair reserved, a fail record with reason 3 is queued for the search and the
+later sample is treated as a new alarm. Without one, the later sample's
+search takes the stopped search's entry for its own outcome, and neither
+record is queued. A frame's search therefore never waits for room in the
+queue while its arm is in force, and the searches of an arm, their
+supersedes and the outcome do not depend on when records are taken. Any other
 score above the threshold during a search is ignored and counted in
 ``IGNORED_ALARMS``, from release 1.3 only while the engine is armed.
 
@@ -399,7 +408,7 @@ Registers
      - ``REFUSED_ARMS``
      - read
      - 0
-     - [15:0] arms refused or ended for lack of room
+     - [15:0] arm requests refused for lack of room
    * - 0x0A
      - ``IGNORED_ALARMS``
      - read
@@ -425,7 +434,8 @@ Registers
      - ``LAST_OUTCOME``
      - read
      - 0
-     - [31:0] the last lock or fail record
+     - [31:0] the outcome of the last search that ended, as a lock or fail
+       record, whether queued or not
 
 Unused bits read as 0. Other addresses read as 0 and ignore writes, and are
 served. Writes to the read-only registers are served and change nothing. The
@@ -491,8 +501,12 @@ Requests that meet
      - The search completes into its own reserved entry. The new arm reserves
        its own pair or is refused.
    * - alarm during a search
-     - Superseded when its score is higher than the mark's and a pair is
-       reserved, otherwise ignored and counted.
+     - Superseded when its score is higher than the mark's and the engine is
+       armed, otherwise ignored and counted. Without a reserved pair, the
+       supersede queues no record.
+   * - search fails with no room for the next pair
+     - The fail record is held back and the engine stays armed ("Arming and
+       reports").
    * - arm with a full report queue
      - Refused and counted.
    * - arm request in the cycle in which a record leaves
@@ -500,7 +514,7 @@ Requests that meet
        during a search.
    * - switch strobe during a search
      - The arm ends, and the search completes into its own reserved entry.
-       No later score can supersede it until a new arm reserves a pair. From
+       No later score can supersede it until a new arm is accepted. From
        release 1.3, ``IGNORED_ALARMS`` stops counting until a new arm is
        accepted, with the timing given in "Arming and reports". Up to release
        1.2 it counts every ignored score.
