@@ -392,6 +392,8 @@ package acq_model_pkg;
     bit owned;                      // the arm of the current alarm is still in force
     bit pair_reserved;
     bit outcome_reserved;
+    bit held;                       // a fail record waits in its own entry
+    logic [31:0] held_record;
     int queued;
     phase_t phase;
     longint alarm_sample;
@@ -423,6 +425,8 @@ package acq_model_pkg;
       owned = 1'b0;
       pair_reserved = 1'b0;
       outcome_reserved = 1'b0;
+      held = 1'b0;
+      held_record = '0;
       queued = 0;
       phase = PHASE_IDLE;
       result_ready = 1'b0;
@@ -436,7 +440,7 @@ package acq_model_pkg;
     endfunction
 
     function int room();
-      return QUEUE_DEPTH - queued - 2 * int'(pair_reserved) - int'(outcome_reserved);
+      return QUEUE_DEPTH - queued - 2 * int'(pair_reserved) - int'(outcome_reserved) - int'(held);
     endfunction
 
     function int saturate(int value);
@@ -453,11 +457,28 @@ package acq_model_pkg;
       if (queued > QUEUE_DEPTH) $error("MODEL queue overflow, reservation rules broken");
     endfunction
 
+    function void queue_fail(logic [31:0] data, longint source_cycle = 0);
+      queue_record(data, source_cycle, 1'b0);
+      fails = saturate(fails + 1);
+    endfunction
+
+    function void release_held();
+      if (!held) return;
+      held = 1'b0;
+      queue_fail(held_record);
+    endfunction
+
+    // The held record leaves its entry for the queue in the same step that
+    // reserves the pair, so room is unchanged by the release.
     function void try_reserve();
-      if (armed && !pair_reserved && phase != PHASE_IDLE && room() >= 2) pair_reserved = 1'b1;
+      if (armed && !pair_reserved && (phase != PHASE_IDLE || held) && room() >= 2) begin
+        pair_reserved = 1'b1;
+        release_held();
+      end
     endfunction
 
     function void end_arm();
+      release_held();
       armed = 1'b0;
       pair_reserved = 1'b0;
       owned = 1'b0;
@@ -487,9 +508,12 @@ package acq_model_pkg;
       slot_errors = saturate(slot_errors + 1);
     endfunction
 
+    // Without a pair, the alarm takes the held entry or the entry of the
+    // search it supersedes, and its record is never queued.
     function void raise_alarm(longint n, longint score, longint cycle, bit after_supersede);
-      queue_record(alarm_record(int'(n & (HISTORY - 1)), score), cycle, after_supersede);
+      if (pair_reserved) queue_record(alarm_record(int'(n & (HISTORY - 1)), score), cycle, after_supersede);
       pair_reserved = 1'b0;
+      held = 1'b0;
       outcome_reserved = 1'b1;
       phase = PHASE_WINDOW;
       owned = 1'b1;
@@ -517,7 +541,8 @@ package acq_model_pkg;
 
       case (phase)
         PHASE_IDLE: begin
-          if (above && armed && pair_reserved && n + 1 >= ALARM_MIN_SAMPLES) raise_alarm(n, score, cycle, 1'b0);
+          if (above && armed && (pair_reserved || held) && n + 1 >= ALARM_MIN_SAMPLES)
+            raise_alarm(n, score, cycle, 1'b0);
         end
         PHASE_WINDOW: begin
           if (score > mark_score) begin
@@ -528,10 +553,11 @@ package acq_model_pkg;
           if (n == alarm_sample + MARK_WINDOW) phase = PHASE_WAIT;
         end
         default: begin
-          if (above && pair_reserved && score > mark_score) begin
-            queue_record(SUPERSEDED_RECORD, cycle, 1'b0);
-            outcome_reserved = 1'b0;
-            fails = saturate(fails + 1);
+          if (above && armed && score > mark_score) begin
+            if (pair_reserved) begin
+              queue_fail(SUPERSEDED_RECORD, cycle);
+              outcome_reserved = 1'b0;
+            end
             last_outcome = SUPERSEDED_RECORD;
             raise_alarm(n, score, cycle, 1'b1);
           end else if (counted) begin
@@ -554,20 +580,18 @@ package acq_model_pkg;
         $error("MODEL search end outside a search");
         return;
       end
-      queue_record(data, 0, 1'b0);
       outcome_reserved = 1'b0;
       last_outcome = data;
       phase = PHASE_IDLE;
       if (result.locked) begin
+        queue_record(data, 0, 1'b0);
         locks = saturate(locks + 1);
         if (owned) end_arm();
       end else begin
-        fails = saturate(fails + 1);
-        if (armed && !pair_reserved && room() >= 2) pair_reserved = 1'b1;
-        if (armed && !pair_reserved) begin
-          end_arm();
-          refused_arms = saturate(refused_arms + 1);
-        end
+        held = 1'b1;
+        held_record = data;
+        if (!armed || pair_reserved) release_held();
+        else try_reserve();
       end
     endfunction
 

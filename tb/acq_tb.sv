@@ -323,7 +323,7 @@ module acq_tb;
     end
 
     if (busy) begin
-      open_outcome = (score > model.mark_score && (model.pair_reserved || (found & DOUBT_STROBE) != 0)) ||
+      open_outcome = (score > model.mark_score && (model.armed || (found & DOUBT_STROBE) != 0)) ||
                      ((found & DOUBT_SEARCH_END) != 0 && model.armed && !model.result.locked);
       if (!open_outcome) weigh_count(found, counted);
     end else begin
