@@ -653,6 +653,13 @@ module acq_tb;
         countdown--;
       end else if (!holding && commands.size() > 0) begin
         automatic command_t command = commands.pop_front();
+        // A ready change without a gap goes out with the next command, so
+        // that it can meet an arm driven with a sample.
+        if (command.kind == COMMAND_READY && command.gap == 0 && commands.size() > 0) begin
+          ctl_report_ready = logic'(command.position);
+          if (!ctl_report_ready) ready_low_since = cycle + 1;
+          command = commands.pop_front();
+        end
         countdown = command.gap - 1;
         case (command.kind)
           COMMAND_SAMPLE: drive_sample(command.position, 1'b0);
@@ -743,7 +750,8 @@ module acq_tb;
               push_command(COMMAND_IDLE, 0, 30);
               push_command(COMMAND_HOLD, 0, 1);
             end
-            COMMAND_READY: push_command(COMMAND_READY, entry.value, 1);
+            // a paused ready change takes no cycle of its own
+            COMMAND_READY: push_command(COMMAND_READY, entry.value, entry.paused ? 0 : 1);
             COMMAND_ARM_SAMPLE: with_arm = 1'b1;
             default: ;
           endcase
@@ -1877,9 +1885,63 @@ module acq_tb;
   localparam int LOW_SNR_END = 2100;
   localparam int LOW_SNR_LEAD = 2000;
 
+  logic [16:0] low_snr_samples [LOW_SNR_FRAMES * LOW_SNR_LENGTH];
+  logic [4:0] low_snr_fields [LOW_SNR_FRAMES];
+
+  task automatic read_low_snr_files(string where, output bit complete);
+    complete = 1'b0;
+
+    // Words left at their marker show a short or missing file.
+    foreach (low_snr_samples[n]) low_snr_samples[n] = 17'h1_0000;
+    foreach (low_snr_fields[f]) low_snr_fields[f] = 5'h10;
+    $readmemh("tests/cases/low_snr_frames.hex", low_snr_samples);
+    $readmemh("tests/cases/low_snr_fields.hex", low_snr_fields);
+    foreach (low_snr_samples[n]) begin
+      if (low_snr_samples[n][16] !== 1'b0) begin
+        fail($sformatf("%s: tests/cases/low_snr_frames.hex holds %0d samples, %0d needed", where, n,
+                       $size(low_snr_samples)));
+        return;
+      end
+    end
+    foreach (low_snr_fields[f]) begin
+      if (low_snr_fields[f][4:3] !== 2'b00) begin
+        fail($sformatf("%s: tests/cases/low_snr_fields.hex holds no field value for frame %0d", where, f));
+        return;
+      end
+    end
+    complete = 1'b1;
+  endtask
+
+  function automatic void add_zero_lead();
+    for (int n = 0; n < LOW_SNR_LEAD; n++) begin
+      signal.stream_i.push_back(0);
+      signal.stream_q.push_back(0);
+    end
+  endfunction
+
+  // Appends frame f of the file and returns the stream position of its E.
+  function automatic longint add_low_snr_frame(int f);
+    frame_truth_t truth;
+    int start = signal.size();
+    for (int n = 0; n < LOW_SNR_LENGTH; n++) begin
+      logic [15:0] word = low_snr_samples[f * LOW_SNR_LENGTH + n][15:0];
+      signal.stream_i.push_back(int'($signed(word[15:8])));
+      signal.stream_q.push_back(int'($signed(word[7:0])));
+    end
+    truth.last = start + LOW_SNR_END;
+    truth.field = int'(low_snr_fields[f]);
+    truth.frequency = 0.0;
+    truth.timing = 0.0;
+    truth.snr_db = -10.0;
+    truth.corrupt = 1'b0;
+    truth.recorded = 1'b1;
+    signal.frames.push_back(truth);
+    must_lock.push_back(1'b1);
+    frame_found.push_back(1'b0);
+    return truth.last;
+  endfunction
+
   task automatic test_low_snr_frames();
-    logic [16:0] samples [LOW_SNR_FRAMES * LOW_SNR_LENGTH];
-    logic [4:0] values [LOW_SNR_FRAMES];
     longint ends [$];
     int fields [$];
     string names [$];
@@ -1888,55 +1950,20 @@ module acq_tb;
     int first_lock = port_locks.size();
     int first_pulse = port_pulses.size();
     int first_arm = sample_arm_cycles.size();
+    bit complete;
 
-    // Words left at their marker show a short or missing file.
-    foreach (samples[n]) samples[n] = 17'h1_0000;
-    foreach (values[f]) values[f] = 5'h10;
-    $readmemh("tests/cases/low_snr_frames.hex", samples);
-    $readmemh("tests/cases/low_snr_fields.hex", values);
-    foreach (samples[n]) begin
-      if (samples[n][16] !== 1'b0) begin
-        fail($sformatf("%s: tests/cases/low_snr_frames.hex holds %0d samples, %0d needed", where, n, $size(samples)));
-        return;
-      end
-    end
-    foreach (values[f]) begin
-      if (values[f][4:3] !== 2'b00) begin
-        fail($sformatf("%s: tests/cases/low_snr_fields.hex holds no field value for frame %0d", where, f));
-        return;
-      end
-    end
+    read_low_snr_files(where, complete);
+    if (!complete) return;
 
     first = signal.size();
-    for (int n = 0; n < LOW_SNR_LEAD; n++) begin
-      signal.stream_i.push_back(0);
-      signal.stream_q.push_back(0);
-    end
+    add_zero_lead();
     plan(first, COMMAND_SWITCH, 1'b1);
     for (int f = 0; f < LOW_SNR_FRAMES; f++) begin
-      int start = signal.size();
-      for (int n = 0; n < LOW_SNR_LENGTH; n++) begin
-        logic [15:0] word = samples[f * LOW_SNR_LENGTH + n][15:0];
-        signal.stream_i.push_back(int'($signed(word[15:8])));
-        signal.stream_q.push_back(int'($signed(word[7:0])));
-      end
-      begin
-        frame_truth_t truth;
-        truth.last = start + LOW_SNR_END;
-        truth.field = int'(values[f]);
-        truth.frequency = 0.0;
-        truth.timing = 0.0;
-        truth.snr_db = -10.0;
-        truth.corrupt = 1'b0;
-        truth.recorded = 1'b1;
-        signal.frames.push_back(truth);
-        must_lock.push_back(1'b1);
-        frame_found.push_back(1'b0);
-      end
-      ends.push_back(start + LOW_SNR_END);
-      fields.push_back(int'(values[f]));
-      names.push_back($sformatf("frame %0d of the file, field %0d", f, values[f]));
-      plan(start + LOW_SNR_END - AHEAD_ARM_SAMPLES, COMMAND_ARM_SAMPLE);
+      longint last = add_low_snr_frame(f);
+      ends.push_back(last);
+      fields.push_back(int'(low_snr_fields[f]));
+      names.push_back($sformatf("frame %0d of the file, field %0d", f, low_snr_fields[f]));
+      plan(int'(last) - AHEAD_ARM_SAMPLES, COMMAND_ARM_SAMPLE);
     end
 
     program_thresholds(ALARM_LEVEL, DFT_LEVEL, WHT_LEVEL);
