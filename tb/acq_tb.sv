@@ -24,6 +24,7 @@ module acq_tb;
   localparam int MODEL_DELAY = 80;           // cycles the model runs behind the ports
   localparam int DECISION_FIRST = 2;         // a score is compared 2 to 20 cycles after its valid
   localparam int DECISION_LAST = 20;
+  localparam int ALARM_RULE_DELAY = 12;      // the core applies the alarm rule 12 cycles after a valid
   localparam int SWITCH_REACH = 10;          // a switch holds the count of samples valid up to 10 cycles before it
   localparam int RING_RELOAD_CYCLES = 16;
   localparam longint WATCHDOG_CYCLES = 400_000;
@@ -153,6 +154,10 @@ module acq_tb;
   int position_of_count [longint];
   bit core_ignoring = 1'b0;
   longint search_deadline = 0;
+  int blind_scores = 0;                      // scores that meet a held search end of unknown cycle
+  longint search_start = -1;                 // valid cycle of sample m + 11 of the current search
+  longint shortest_search = -1;              // cycles from a search start to its outcome record, where shown
+  longint longest_search = -1;
   longint last_ready_low = -1;
   longint alarm_appear = -1;
   bit alarm_clean = 1'b0;
@@ -334,8 +339,26 @@ module acq_tb;
                      (found & DOUBT_STROBE) ? "strobe" : (found & DOUBT_THRESHOLD) ? "threshold change" : "search end"));
   endtask
 
-  task automatic finish_search(longint at);
+  // A search that fails with the engine armed and no pair reserved holds its
+  // record, and the ports show neither the record nor the end. The model ends
+  // such a search as long after its start as the longest search whose end
+  // the ports have shown, and scores that meet the span of shown lengths
+  // leave the outcome open.
+  function automatic bit held_outcome();
+    return model.phase == PHASE_SEARCH && !model.result.locked && model.armed && !model.pair_reserved;
+  endfunction
+
+  function automatic bit held_search_ended(longint at);
+    return held_outcome() && longest_search >= 0 && at + ALARM_RULE_DELAY > search_start + longest_search - 2;
+  endfunction
+
+  task automatic finish_search(longint at, bit shown = 1'b0);
     search_result_t result = model.result;
+    if (shown && search_start >= 0) begin
+      longint length = at - search_start;
+      if (shortest_search < 0 || length < shortest_search) shortest_search = length;
+      if (length > longest_search) longest_search = length;
+    end
     model.finish_search();
     finished_results.push_back(result);
     finished_marks.push_back(model.mark);
@@ -351,6 +374,7 @@ module acq_tb;
         longint n;
         longint score;
         bit held;
+        bit searching;
         if (core_ignoring) return;
         n = model.detector.count;
         score = model.detector.push(item.sample_i, item.sample_q);
@@ -358,10 +382,20 @@ module acq_tb;
         position_of_count[n] = item.position;
         held = model.armed && switch_reaches(item.cycle);
         weigh_doubts(item.cycle, score, held);
+        if (held_outcome() && score > model.alarm_threshold && score <= model.mark_score) blind_scores++;
+        searching = (model.phase == PHASE_SEARCH);
         model.decide(n, score, item.cycle, held);
+        if (!searching && model.phase == PHASE_SEARCH) begin
+          search_start = item.cycle;
+          if (held_outcome() && longest_search >= 0)
+            add_window(search_start + shortest_search - 2, search_start + longest_search, -1, DOUBT_SEARCH_END);
+        end
         sample_cycle = item.cycle;
         sample_position = item.position;
-        if (model.phase == PHASE_WINDOW && model.alarm_sample == n) search_deadline = item.cycle + REPORT_LATENCY_LIMIT + 60;
+        if (model.phase == PHASE_WINDOW && model.alarm_sample == n) begin
+          search_deadline = item.cycle + REPORT_LATENCY_LIMIT + 60;
+          blind_scores = 0;
+        end
       end
       ITEM_DROP: if (!core_ignoring) model.slot_error();
       ITEM_ARM: model.arm();
@@ -397,12 +431,13 @@ module acq_tb;
         appearance.rise = item.rise;
         appearances.push_back(appearance);
         if (model.phase == PHASE_SEARCH && item.data[31:28] == RECORD_FAIL && item.data[3:2] != 2'd3 &&
-            !model.result.locked) finish_search(item.cycle);
+            !model.result.locked) finish_search(item.cycle, item.rise);
         else if (model.phase == PHASE_SEARCH && item.data[31:28] == RECORD_LOCK && model.result.locked)
           finish_search(item.cycle);
       end
       ITEM_PULSE: begin
-        if (pending_pulses.size() == 0 && model.phase == PHASE_SEARCH && model.result.locked) finish_search(item.cycle);
+        if (pending_pulses.size() == 0 && model.phase == PHASE_SEARCH && model.result.locked)
+          finish_search(item.cycle, 1'b1);
         if (pending_pulses.size() == 0) begin
           fail($sformatf("fe_corr_valid pulse (freq %0d, timing %0d) without a lock of the model (%s)",
                          $signed(item.data[27:12]), item.data[11:0],
@@ -444,6 +479,7 @@ module acq_tb;
   task automatic process_model(longint now);
     while (timeline.size() > 0 && timeline[0].cycle <= now) begin
       item_t item = timeline.pop_front();
+      if (held_search_ended(item.cycle)) finish_search(item.cycle);
       handle_item(item);
     end
     if (model.phase == PHASE_SEARCH && now > search_deadline) begin
@@ -451,6 +487,11 @@ module acq_tb;
         fail($sformatf("no lock within %0d cycles of the alarm, the model locks (%s)", REPORT_LATENCY_LIMIT,
                        describe(outcome_record(model.result))));
       finish_search(now);
+      // Without a shown search length, every score that the model ignores in
+      // a search into a held record may follow the end in the core.
+      if (model.held && blind_scores > 0)
+        fail($sformatf("stimulus is ambiguous: %0d scores above the threshold meet a held search end of unknown cycle",
+                       blind_scores));
     end
     while (windows.size() > 0 && windows[0].last < now - 200) void'(windows.pop_front());
   endtask
@@ -1606,6 +1647,7 @@ module acq_tb;
         fail($sformatf("the model refused %0d arms in a search, not one", model.refused_arms - refused));
       check_ignored_step("backpressure, arm refused in a search", start, 5);
     end
+    test_ready_low_arms();
   endtask
 
   task automatic test_false_alarm();
@@ -1973,6 +2015,64 @@ module acq_tb;
     check_armed_locks(where, ends, fields, names, first_lock, first_pulse, first_arm);
   endtask
 
+  // ARMED AHEAD WITH READY LOW
+  // Every field is armed with the sample 200 samples before its first one,
+  // after a switch strobe, and the controller takes no record from the arm
+  // until E + 640, after the field's search. A strong field can raise its
+  // alarm on a sidelobe and be superseded twice, and the second supersede
+  // then finds no pair reserved. The field must still lock at its end.
+  localparam int READY_LOW_AFTER_END = 640;  // samples from E to ready high
+
+  task automatic test_ready_low_arms();
+    localparam int SYNTHETIC = 5;
+    real snrs [SYNTHETIC] = '{16.3, 0.0, 20.0, 5.0, 10.0};
+    real offsets [SYNTHETIC] = '{0.0011, -0.0024, 0.0017, 0.0029, -0.0008};
+    int synthetic_fields [SYNTHETIC] = '{1, 4, 6, 2, 7};
+    int file_frames [2] = '{2, 5};
+    longint ends [$];
+    int fields [$];
+    string names [$];
+    string where = "backpressure, armed ahead with ready low";
+    int first = signal.size();
+    int first_lock = port_locks.size();
+    int first_pulse = port_pulses.size();
+    int first_arm = sample_arm_cycles.size();
+    int refused = model.refused_arms;
+    bit complete;
+
+    read_low_snr_files(where, complete);
+    if (!complete) return;
+
+    // file frames after a zero lead, as in the noise run
+    add_zero_lead();
+    foreach (file_frames[f]) begin
+      ends.push_back(add_low_snr_frame(file_frames[f]));
+      fields.push_back(int'(low_snr_fields[file_frames[f]]));
+      names.push_back($sformatf("frame %0d of the file, field %0d", file_frames[f], low_snr_fields[file_frames[f]]));
+    end
+
+    foreach (snrs[f]) begin
+      real amplitude = $sqrt(AHEAD_INPUT_POWER / (1.0 + 10.0 ** (-snrs[f] / 10.0)));
+      ends.push_back(add_frame(amplitude, snrs[f], offsets[f], 0.0, synthetic_fields[f], 150, 950));
+      fields.push_back(synthetic_fields[f]);
+      names.push_back($sformatf("field %0d at %.1f dB, offset %.4f", synthetic_fields[f], snrs[f], offsets[f]));
+    end
+
+    foreach (ends[f]) begin
+      int arm = int'(ends[f]) - AHEAD_ARM_SAMPLES;
+      plan(arm, COMMAND_SWITCH, 1'b1);
+      plan(arm, COMMAND_READY, 1'b1, 0);
+      plan(arm, COMMAND_ARM_SAMPLE);
+      plan(int'(ends[f]) + READY_LOW_AFTER_END + 1, COMMAND_READY, 1'b1, 1);
+    end
+    queue_stream(first, signal.size());
+    wait_stream_done();
+    check_registers(where);
+    check_armed_locks(where, ends, fields, names, first_lock, first_pulse, first_arm);
+    if (model.refused_arms != refused)
+      fail($sformatf("%s: the model refused %0d arms", where, model.refused_arms - refused));
+  endtask
+
   task automatic test_ring();
     logic [7:0] unmapped [6] = '{8'h04, 8'h07, 8'h0F, 8'h10, 8'h3F, 8'hFF};
     ring_result_t result;
@@ -2141,6 +2241,9 @@ module acq_tb;
     end
     if (worst_alarm_latency >= 0) $display("FIGURE alarm_latency_cycles %0d", worst_alarm_latency);
     if (worst_report_latency >= 0) $display("FIGURE report_latency_cycles %0d", worst_report_latency);
+    if (longest_search >= 0)
+      $display("searches shown at the ports end %0d to %0d cycles after the valid of sample m + 11", shortest_search,
+               longest_search);
     $display("run %s: %0d records checked, %0d ignored scores undetermined, %0d errors", test_name, records_seen,
              ignored_doubtful + ignored_possible, errors);
     if (errors == 0) $display("BENCH PASS");
