@@ -136,6 +136,7 @@ module acq_ctrl (
 
   logic        armed_q;
   logic        pair_q;                   // two entries held for the next alarm
+  logic        held_q;                   // fail record held back in its entry, in last_outcome
   logic        busy_q;                   // from the alarm until its outcome is queued
   logic        owned_q;                  // the arm of the current alarm is still in force
   logic        running_q;                // search started and not yet done or aborted
@@ -147,6 +148,7 @@ module acq_ctrl (
 
   logic        armed_d;
   logic        pair_d;
+  logic        held_d;
   logic        busy_d;
   logic        owned_d;
   logic        running_d;
@@ -173,10 +175,12 @@ module acq_ctrl (
   logic [3:0]  sample_offset;
   logic        in_window;
   logic        superseded;
+  logic [31:0] held_record;
 
   assign search_record = {search_locked ? TYPE_LOCK : TYPE_FAIL, search_field, search_bin, search_hypothesis,
                           search_timing, search_locked ? 2'd0 : search_reason, 2'd0};
   assign alarm_record = {TYPE_ALARM, score_index_q, score_q[15:0]};
+  assign held_record = held_q ? last_outcome : search_record;
   assign sample_offset = (offset_q == 4'hF) ? offset_q : offset_q + 4'd1;
   assign in_window = sample_offset <= MARK_WINDOW;
 
@@ -193,6 +197,7 @@ module acq_ctrl (
   always_comb begin
     armed_d = armed_q;
     pair_d = pair_q;
+    held_d = held_q;
     busy_d = busy_q;
     owned_d = owned_q;
     running_d = running_q;
@@ -217,10 +222,10 @@ module acq_ctrl (
     if (search_done && running_q) begin
       running_d = 1'b0;
       busy_d = 1'b0;
-      push_count = 2'd1;
-      push_first = search_record;
       outcome_load = 1'b1;
       if (search_locked) begin
+        push_count = 2'd1;
+        push_first = search_record;
         lock_event = 1'b1;
         lock_d = 1'b1;
         // A lock ends only the arm that raised its alarm, not one given during the search.
@@ -228,15 +233,16 @@ module acq_ctrl (
           armed_d = 1'b0;
           pair_d = 1'b0;
         end
+      end else if (armed_d && !pair_d && !pair_fits(filled_q, taken_q, push_count_q, 2'd1, 1'b0)) begin
+        // Keep the fail record back in its entry so that the next alarm of the arm can take it. Ending
+        // the arm here would lose the frame whenever the controller leaves records in the queue.
+        held_d = 1'b1;
       end else begin
+        push_count = 2'd1;
+        push_first = search_record;
         fail_event = 1'b1;
         if (armed_d && !pair_d) begin
-          if (pair_fits(filled_q, taken_q, push_count_q, push_count, busy_d)) begin
-            pair_d = 1'b1;
-          end else begin
-            armed_d = 1'b0;
-            refused_events = refused_events + 2'd1;
-          end
+          pair_d = 1'b1;
         end
       end
     end
@@ -246,6 +252,14 @@ module acq_ctrl (
       armed_d = 1'b0;
       pair_d = 1'b0;
       owned_d = 1'b0;
+    end
+
+    // held record leaves when the arm ends
+    if ((switch_q || arm_q) && held_d) begin
+      held_d = 1'b0;
+      push_count = 2'd1;
+      push_first = held_record;
+      fail_event = 1'b1;
     end
 
     if (arm_q) begin
@@ -260,6 +274,19 @@ module acq_ctrl (
       end
     end
 
+    // held record leaves once a pair fits behind it
+    if (held_d && armed_d && pair_fits(filled_q, taken_q, push_count_q, push_count, 1'b1)) begin
+      held_d = 1'b0;
+      pair_d = 1'b1;
+      push_count = push_count + 2'd1;
+      if (push_count == 2'd1) begin
+        push_first = held_record;
+      end else begin
+        push_second = held_record;
+      end
+      fail_event = 1'b1;
+    end
+
     // score of one sample
     if (score_valid_q) begin
       if (busy_d) begin
@@ -270,16 +297,19 @@ module acq_ctrl (
             mark_score_d = score_q;
           end
           ignored_event = above_threshold_q;
-        end else if (above_threshold_q && above_mark_q && pair_d) begin
+        end else if (above_threshold_q && above_mark_q && armed_d) begin
           superseded = 1'b1;
           abort_d = running_q;
           running_d = 1'b0;
-          fail_event = 1'b1;
           outcome_load = 1'b1;
           outcome_record = SUPERSEDED_RECORD;
-          push_count = 2'd2;
-          push_first = SUPERSEDED_RECORD;
-          push_second = alarm_record;
+          // Without a pair the new search takes the stopped search's entry, and no record is queued.
+          if (pair_d) begin
+            fail_event = 1'b1;
+            push_count = 2'd2;
+            push_first = SUPERSEDED_RECORD;
+            push_second = alarm_record;
+          end
           pair_d = 1'b0;
           owned_d = 1'b1;
           offset_d = 4'd0;
@@ -295,14 +325,18 @@ module acq_ctrl (
         if (!superseded) begin
           offset_d = sample_offset;
         end
-      end else if (above_threshold_q && armed_d && pair_d && eligible_q) begin
-        push_count = push_count + 2'd1;
-        if (push_count == 2'd1) begin
-          push_first = alarm_record;
-        end else begin
-          push_second = alarm_record;
+      end else if (above_threshold_q && armed_d && (pair_d || held_d) && eligible_q) begin
+        // A held fail record gives its entry to this alarm's outcome, and neither record is queued.
+        if (pair_d) begin
+          push_count = push_count + 2'd1;
+          if (push_count == 2'd1) begin
+            push_first = alarm_record;
+          end else begin
+            push_second = alarm_record;
+          end
         end
         pair_d = 1'b0;
+        held_d = 1'b0;
         busy_d = 1'b1;
         owned_d = 1'b1;
         offset_d = 4'd0;
@@ -312,7 +346,7 @@ module acq_ctrl (
     end
 
     // next pair while busy
-    if (armed_d && !pair_d && pair_fits(filled_q, taken_q, push_count_q, push_count, busy_d)) begin
+    if (armed_d && !pair_d && !held_d && pair_fits(filled_q, taken_q, push_count_q, push_count, busy_d)) begin
       pair_d = 1'b1;
     end
   end
@@ -335,6 +369,7 @@ module acq_ctrl (
     if (!rst_n) begin
       armed_q <= 1'b0;
       pair_q <= 1'b0;
+      held_q <= 1'b0;
       busy_q <= 1'b0;
       owned_q <= 1'b0;
       running_q <= 1'b0;
@@ -350,6 +385,7 @@ module acq_ctrl (
     end else begin
       armed_q <= armed_d;
       pair_q <= pair_d;
+      held_q <= held_d;
       busy_q <= busy_d;
       owned_q <= owned_d;
       running_q <= running_d;
@@ -464,6 +500,9 @@ module acq_ctrl (
   // Reservations keep filled plus reserved entries within the depth, so a push always finds a free entry.
   queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
     {1'b0, filled_q} + {2'b00, push_count_q} <= 4'(QUEUE_DEPTH) + {3'b000, taken_q});
+
+  // A held fail record belongs to an arm in force and waits for no search.
+  held_armed: assert property (@(posedge clk) disable iff (!rst_n) held_q |-> armed_q && !busy_q);
 
   // valid against the count
   report_valid_count: assert property (@(posedge clk) disable iff (!rst_n)
