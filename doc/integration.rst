@@ -1672,9 +1672,11 @@ at 84 (20 above 70). The weakest of the 30,000 fields at -10 dB in the
 study below scored 89 at E + 1. A noise-free field at the full level scores about 2,950 at
 E + 1 and at most 2.91% of that elsewhere (Specification, Synchronization
 field), about 86, so from 0 dB up the field's own sidelobes raise alarms
-before its end. Each such search is superseded, with a fail record of reason
-3, and the queue must be read as fast as they come: about 2 such pairs per
-frame at 0 dB and 5 at +20 dB in the study below.
+before its end. Each such search is superseded by a higher score, about 2 times a frame at
+0 dB and 5 at +20 dB in the study below. A supersede queues a fail record of
+reason 3 and an alarm record when the queue has room for them, and none
+otherwise, so the searches and the lock do not depend on when the controller
+takes records (Interface, Arming and reports).
 
 The field sum decides. A search on noise gave at most 3,963 in 60,000 marks
 placed away from fields at -10 dB, and a field at -10 dB at least 6,319 in
@@ -1691,7 +1693,8 @@ of a symbol against the sample grid, and 600 frames at each higher SNR
 field, as the beam-hop timer arms at the switch, and has a random field
 value, phase and offset within 0.003 cycles per symbol. Samples between
 symbols are interpolated linearly. A search keeps the engine busy for 500
-samples unless a higher score supersedes it.
+samples unless a higher score supersedes it. The study leaves out the
+report queue, because the searches of an arm do not depend on it.
 
 .. list-table::
    :header-rows: 1

@@ -361,9 +361,12 @@ undefined.
 The block is not ready while the core is in reset, and after a ring reset
 until its copy of the configuration has been reloaded from the core, which
 takes at most 16 ``ring_clk`` cycles once both domains are out of reset.
-The ring sees each edge of the core's internal reset within three
-``ring_clk`` cycles. An access whose byte 1 arrives later is answered by the
-new state, and one whose byte 1 arrives sooner by either.
+The ring sees each edge of an internal core reset that lasts at least one
+``ring_clk`` cycle within three ``ring_clk`` cycles. An access whose byte 1
+arrives later is answered by the new state, and one whose byte 1 arrives
+sooner by either. A shorter internal core reset may go unseen by the ring,
+which then serves accesses throughout, with reads that return a snapshot at
+most 16 ``ring_clk`` cycles old.
 
 Registers
 ---------

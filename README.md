@@ -74,12 +74,6 @@ Open:
 * With the field an eighth of a symbol off the sample grid, 1.45% of
   frames at -10 dB lock one sample late ("Integration notes",
   Programming).
-* An internal core reset shorter than one ring_clk cycle can fall between
-  ring edges, so the ring never sees it and can serve reads of the counters
-  from before the reset for a few cycles after its release. This breaks the
-  Interface's statement that the ring sees each edge of the core's
-  internal reset within three ring_clk cycles. It was found by reasoning
-  and a scratch simulation, and no run covers it.
 * Mutant 99 of the current draw (`taken_q` never reset, 98 in D10's) is
   visible at the ports and no run catches it, and mutant 113 (the decoder
   gate's enable) is not shown equivalent (Verification, Surviving
