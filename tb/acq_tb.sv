@@ -158,6 +158,8 @@ module acq_tb;
   longint search_start = -1;                 // valid cycle of sample m + 11 of the current search
   longint shortest_search = -1;              // cycles from a search start to its outcome record, where shown
   longint longest_search = -1;
+  int silent_supersedes = 0;                 // supersedes without a reserved pair
+  int held_alarms = 0;                       // alarms that take the entry of a held fail record
   longint last_ready_low = -1;
   longint alarm_appear = -1;
   bit alarm_clean = 1'b0;
@@ -384,7 +386,16 @@ module acq_tb;
         weigh_doubts(item.cycle, score, held);
         if (held_outcome() && score > model.alarm_threshold && score <= model.mark_score) blind_scores++;
         searching = (model.phase == PHASE_SEARCH);
-        model.decide(n, score, item.cycle, held);
+        begin
+          bit busy = (model.phase == PHASE_WAIT || model.phase == PHASE_SEARCH);
+          bit without_pair = !model.pair_reserved;
+          bit holding_record = model.held;
+          model.decide(n, score, item.cycle, held);
+          if (model.phase == PHASE_WINDOW && model.alarm_sample == n) begin
+            if (busy && without_pair) silent_supersedes++;
+            else if (!busy && holding_record) held_alarms++;
+          end
+        end
         if (!searching && model.phase == PHASE_SEARCH) begin
           search_start = item.cycle;
           if (held_outcome() && longest_search >= 0)
@@ -2038,6 +2049,8 @@ module acq_tb;
     int first_pulse = port_pulses.size();
     int first_arm = sample_arm_cycles.size();
     int refused = model.refused_arms;
+    int first_silent = silent_supersedes;
+    int first_held = held_alarms;
     bit complete;
 
     read_low_snr_files(where, complete);
@@ -2071,6 +2084,10 @@ module acq_tb;
     check_armed_locks(where, ends, fields, names, first_lock, first_pulse, first_arm);
     if (model.refused_arms != refused)
       fail($sformatf("%s: the model refused %0d arms", where, model.refused_arms - refused));
+    $display("%s: %0d supersedes without a pair, %0d alarms on a held fail record", where,
+             silent_supersedes - first_silent, held_alarms - first_held);
+    if (silent_supersedes == first_silent || held_alarms == first_held)
+      fail($sformatf("%s: both a supersede without a pair and an alarm on a held fail record are needed", where));
   endtask
 
   task automatic test_ring();
