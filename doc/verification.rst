@@ -132,6 +132,13 @@ Runs
    * - ``backpressure``
      - ``ctl_report_ready`` low for 10,000 cycles across two acquisitions
      - no record lost, refused arm counted (DR-4)
+   * - ``backpressure``, armed ahead
+     - frames 2 and 5 of ``tests/cases/low_snr_frames.hex`` and fields at
+       +16.3, 0, +20, +5 and +10 dB on the sample grid, each armed with its
+       sample 2,046 before E after a switch strobe, with
+       ``ctl_report_ready`` low from the arm until sample E + 640
+     - every field locks at E with its field, after supersedes without a
+       pair and fail records held back
    * - ``false_alarm``
      - forced alarms 4, 100, 226 and 1,000 samples before a field
      - the field supersedes the false alarm and locks (DR-5, case 3)
@@ -274,6 +281,48 @@ gating by ``armed_d`` or one cycle late fails ``arm_edges`` by one score.
 Arm strobes are still judged within a range, so the cycle of an accepted or
 refused arm is pinned only through the switch strobe's rule, which shares
 the gate.
+
+Held fail records
+-----------------
+
+With the report queue held, alarms that noise and sidelobes raise before a
+field can use up its entries. The controller change of commit 6276c3d holds
+a fail record back when no pair can be reserved, and lets a supersede take
+the stopped search's entry (Interface of the acquisition engine, Arming and
+reports). The armed-ahead part of ``backpressure`` checks this with the
+thresholds of the other runs. Every generated field there raises its first
+alarm well before its end, so its second search has no pair. Over the part,
+the model predicts 9 supersedes without a pair and 7 alarms that take the
+entry of a held record, and the part fails if either kind is missing.
+
+On the RTL before that commit the two file frames lock and the five
+generated fields do not. The +16.3 dB field (field 1) gives an alarm, a fail
+with reason 3, a second alarm and a fail with reason 2, after which the arm
+ends and ``REFUSED_ARMS`` counts the fail::
+
+   ERROR [cycle 118099] record 18: expected 22217b10 (lock f=1 k=8 h+1=1 timing=1969 reason=0), got 356d3f78 (fail f=2 k=91 h+1=1 timing=1015 reason=2)
+   ERROR [cycle 205786] register 09 (backpressure, armed ahead with ready low REFUSED_ARMS) reads 00000007, expected 00000002
+   ERROR [cycle 206046] backpressure, armed ahead with ready low: 0 lock records and 0 fe_corr_valid pulses between the arms of the field 1 at 16.3 dB, offset 0.0011, ending at sample 22449 (index 1969)
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``backpressure``
+     - other runs
+   * - before commit 6276c3d
+     - fails, 2 of 7 fields lock, 23 errors
+     - pass
+   * - commit 6276c3d
+     - passes, 34 records checked
+     - pass
+
+The ports show neither a held record nor the end of its search. The bench
+ends such a search as long after the valid of sample m + 11 as the longest
+search whose outcome it saw join the queue (2,270 to 2,275 cycles in
+``backpressure``), and reports a score above the threshold that meets the
+span of seen lengths as ambiguous stimulus. Before any search has been
+seen, every score that the model ignores in such a search is reported.
 
 Surviving mutants
 -----------------
@@ -474,6 +523,9 @@ Known gaps
 * The counter of ignored alarms can only be checked within a range near the
   end of a search, because the block's search length is not fixed by the
   specification.
+* A search into a held fail record is taken to last as long as the searches
+  whose end the ports show. A core whose failing searches take another
+  length is seen only through the records and counters that follow.
 * Behind other records, the ``fe_corr_valid`` pulse is checked only to come
   before its lock record, not at the cycle in which the record joins the
   queue, which the ports do not show.
