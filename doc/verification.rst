@@ -286,36 +286,18 @@ Held fail records
 -----------------
 
 With the report queue held, alarms that noise and sidelobes raise before a
-field can use up its entries. The controller change of commit 6276c3d holds
-a fail record back when no pair can be reserved, and lets a supersede take
-the stopped search's entry (Interface of the acquisition engine, Arming and
-reports). The armed-ahead part of ``backpressure`` checks this with the
-thresholds of the other runs. Every generated field there raises its first
-alarm well before its end, so its second search has no pair. Over the part,
-the model predicts 9 supersedes without a pair and 7 alarms that take the
-entry of a held record, and the part fails if either kind is missing.
-
-On the RTL before that commit the two file frames lock and the five
-generated fields do not. The +16.3 dB field (field 1) gives an alarm, a fail
-with reason 3, a second alarm and a fail with reason 2, after which the arm
-ends and ``REFUSED_ARMS`` counts the fail::
+field can use up its entries, and the field must still lock (Interface of
+the acquisition engine, Arming and reports). The armed-ahead part of
+``backpressure`` checks this with the thresholds of the other runs. Every
+generated field there raises its first alarm well before its end, so its
+second search has no pair. Over the part, the model predicts 9 supersedes
+without a pair and 7 alarms that take the entry of a held record, and the
+part fails if either kind is missing. On a controller that ends the arm at a
+fail with no room, and lets no supersede without a pair, five of the seven
+fields do not lock and the part fails, for example::
 
    ERROR [cycle 118099] record 18: expected 22217b10 (lock f=1 k=8 h+1=1 timing=1969 reason=0), got 356d3f78 (fail f=2 k=91 h+1=1 timing=1015 reason=2)
-   ERROR [cycle 205786] register 09 (backpressure, armed ahead with ready low REFUSED_ARMS) reads 00000007, expected 00000002
    ERROR [cycle 206046] backpressure, armed ahead with ready low: 0 lock records and 0 fe_corr_valid pulses between the arms of the field 1 at 16.3 dB, offset 0.0011, ending at sample 22449 (index 1969)
-
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - ``backpressure``
-     - other runs
-   * - before commit 6276c3d
-     - fails, 2 of 7 fields lock, 23 errors
-     - pass
-   * - commit 6276c3d
-     - passes, 34 records checked
-     - pass
 
 The ports show neither a held record nor the end of its search. The bench
 ends such a search as long after the valid of sample m + 11 as the longest
@@ -327,16 +309,13 @@ seen, every score that the model ignores in such a search is reported.
 Surviving mutants
 -----------------
 
-Five mutants survive every bench run in the mutant check of the sign-off
-of runs D1 and D2, whose draws are the same, and a sixth (111) survived the earlier draw of
-commit 2d27aae. The score chain's change of commit 8fe130e moved the draw,
-so 105 and 106 of that draw are 106 and 107 now, and 111 was not drawn. By
-the RTL and the specification, none of them shows a behaviour at the ports
-that a bench run can reach within its budget, so no run was added. Four are
-equivalent by the arguments below.
-Tries to prove 6 and 95 equivalent with ABC's pdr on the check's own
-comparison model did not finish in 280 s each, so those arguments rest on
-reading the RTL and on every run passing with the mutant applied.
+The mutant check of the sign-off command, run on the current sources, caught
+28 of 30 drawn mutants and 16 of 20 in control logic. Six survive every bench
+run. By the RTL and the specification, three of them (23, 107 and 114) are
+equivalent. Mutant 19 needs a stimulus whose cycle no port shows, and 113
+more time than a run has. Mutant 100 is visible at the ports and no run
+catches it. These arguments rest on reading the RTL and on every run
+passing with the mutant applied, not on a proof.
 
 .. list-table::
    :header-rows: 1
@@ -344,172 +323,50 @@ reading the RTL and on every run passing with the mutant applied.
    * - Mutant
      - Change
      - Why no run sees it
-   * - 6
-     - ``decode_score[15]`` cleared on an abort
-     - Equivalent. The score is read only by the Walsh confirmation in the
-       search's finish state, which always follows ``decode_done``, and every
-       field choice that ends in ``decode_done`` first loads the score from
-       field 0.
-   * - 18
+   * - 19
      - first stage of the ``ring_running`` synchronizer never reset
      - ``ring_running`` rises one clk_core cycle earlier after a core reset.
        Only a configuration toggle seen in the second cycle after the
        release is treated differently, and the core still holds the ring's
        full copy within the 16 ring_clk cycles that the interface allows.
        Only the moment of the ``STATUS`` [3] snapshot moves, which the
-       interface leaves open. A port test fits a run's time (one short core
-       reset after a ring write, a few microseconds), but the ports do not
-       show when to place it. The write's toggle must reach the core in the
-       second cycle after the internal release, and no port shows the
-       toggle. Even then only the second snapshot after the release (26
-       cycles later) differs, and only when the unmutated reload, which
-       crosses both clock domains twice, ends after that snapshot. By the
-       synchronizer depths it ends within about two cycles of it, on either
-       side depending on the clock phase, so a check would need a cycle
-       model of both crossings. This case was worked out from the RTL and
-       not simulated.
-   * - 95
-     - ``even_sample_q`` loaded in idle cycles as well
-     - Equivalent. The window and the sample index change on the same edge,
-       and the slot rule leaves at least four idle cycles before the odd
-       sample that writes the pair, so the same value is written.
-   * - 106 (105 before)
-     - the seven search outcome registers reloaded in every cycle
-     - Equivalent. The controller reads them only while ``search_done`` is
-       high (the frequency and timing one cycle later), and none of their
-       sources changes between the finish state and those reads.
-   * - 107 (106 before)
-     - ``high_bin_i_q`` updated between transforms
-     - Equivalent. ``term_valid_q[4]`` stays high through each transform of
-       64 x 17 terms, and the held copy and the peak bits are taken at the
-       ``pair_done`` edge, before any extra update.
-   * - 111 (commit 2d27aae's draw)
-     - ``FAILS`` saturates at 0xDFFF
+       interface leaves open, and no port shows when to place a test.
+   * - 23
+     - bit 4 of engine 3's Q sum stuck at 0
+     - Equivalent. r8 adds 32 and shifts by 6, so its result depends only on
+       bit 5 and above.
+   * - 100
+     - ``taken_q`` of the report queue never reset
+     - Not equivalent (below).
+   * - 107
+     - ``state_q == STATE_FINISH`` held true for ``search_bin``
+     - Equivalent. The controller reads the search's outcome registers only
+       while ``search_done`` is high (the frequency and timing one cycle
+       later), and none of their sources changes between the finish state
+       and those reads.
+   * - 113
+     - ``FAILS`` saturation constant, bit 13 inverted
      - Seen only by a fail record that arrives with ``FAILS`` at 0xFFFF.
        The register is read-only, and 65,535 fails take at least 2.95
        million cycles (superseded searches, 45 cycles each), over seven
        times the bench's time-out of 400,000 cycles.
-
-Revision 2.0 moved the draw again (run D8: 28 of 30 caught, 16 of 20 in
-control logic). Its survivors are the cases above under new numbers, and one
-new one:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant in D8
-     - Change
-     - Case above
-   * - 7
-     - ``decode_score[15]`` cleared on an abort
-     - 6
-   * - 19
-     - first stage of the ``ring_running`` synchronizer never reset
-     - 18
-   * - 103
-     - ``state_q == STATE_FINISH`` held true in the search's outcome logic
-     - 106
-   * - 104
-     - ``term_valid_q[4]`` held true for ``high_bin_i_q``
-     - 107
-   * - 109
-     - ``FAILS`` saturates at 0xDFFF
-     - 111 of commit 2d27aae's draw
-   * - 111
-     - ``peak_step_q == 2'd1`` compared with 0 instead, in the decoder
-       gate's enable
-     - new, not analysed
-
-Mutant 111 of D8 changes the step at which the decoder gate's enable
-rises, and no bench run sees it. It has not been shown equivalent, so it
-stands as an open gap: it needs a
-run that checks the decoder's first cycle after the transform's peak, or a
-proof that the decoder reads nothing at that step. Mutant 95 above
-(``even_sample_q`` in idle cycles) is no longer drawn, since that bank is
-now gated and has no hold mux.
-
-The report queue's output stage and the search's store enables and chip
-generator moved the draw again. The mutant check of commit 621bf3e caught 28
-of 30 and 15 of 20 in control logic. Its survivors:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Change
-     - Case above
-   * - 7
-     - ``decode_score[15]`` cleared on an abort
-     - 6
-   * - 19
-     - first stage of the ``ring_running`` synchronizer never reset
-     - 18
-   * - 98
-     - ``taken_q`` of the report queue never reset
-     - new, below
-   * - 105
-     - ``state_q == STATE_FINISH`` held true in the search's outcome logic
-     - 106
-   * - 106
-     - ``term_valid_q[4]`` held true for ``high_bin_i_q``
-     - 107
-   * - 111
-     - ``FAILS`` saturates at 0xDFFF
-     - 111 of commit 2d27aae's draw
-   * - 112
-     - ``peak_step_q == 2'd1`` compared with 0 instead, in the decoder
-       gate's enable
-     - 111 of D8, not analysed
-
-Mutant 98 is not equivalent. Without its reset, ``taken_q`` keeps the value
-that it loaded at the edge on which the internal core reset asserts. When a
-record leaves at that edge, ``taken_q`` is 1 after the release while the
-queue is empty, the queue count wraps to 7, and ``ctl_report_valid`` rises
-with no record behind it. The ``resets`` run never asserts a core reset in a
-cycle in which a record leaves, so it misses this. A run that holds
-``ctl_report_ready`` low over two queued records and raises it in the cycle
-before the internal reset asserts would catch it, and no run does this yet.
-This case was worked out from the RTL and not simulated.
-
-The smoothed detector and the field sums moved the draw again. The mutant
-check of the current RTL (the sign-off command's function checks, run on its
-sources) caught 28 of 30 and 15 of 20 in control logic. Its survivors:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Change
-     - Case above
-   * - 19
-     - first stage of the ``ring_running`` synchronizer never reset
-     - 18
-   * - 23
-     - bit 4 of engine 3's Q sum stuck at 0
-     - new, equivalent: r8 adds 32 and shifts by 6, so its result depends
-       only on bit 5 and above
-   * - 99
-     - ``taken_q`` of the report queue never reset
-     - 98
-   * - 105
-     - ``state_q == STATE_FINISH`` held true for ``search_bin``
-     - 106
-   * - 111
-     - ``FAILS`` saturation constant, bit 13 inverted
-     - 111 of commit 2d27aae's draw
-   * - 112
+   * - 114
      - the first-term load of ``high_bin_i_q`` taken on every term of the
        field-sum passes
-     - new, equivalent by reading the RTL. The transform issues its 64
-       pairs of 17 terms without a gap, so every pair's first term reloads
-       the accumulator before the pair is held, and the held copy is read
-       only in the transform state. The field-sum passes use only the low
-       bin
-   * - 113
-     - ``peak_step_q == 2'd1`` compared with 0 instead, in the decoder
-       gate's enable
-     - 111 of D8. The decoder's clock then opens one cycle earlier, while
-       none of its inputs is valid. Not shown equivalent
+     - Equivalent. The transform issues its 64 pairs of 17 terms without a
+       gap, so every pair's first term reloads the accumulator before the
+       pair is held, and the held copy is read only in the transform state.
+       The field-sum passes use only the low bin.
+
+Without its reset, ``taken_q`` keeps the value that it loaded at the edge on
+which the internal core reset asserts. When a record leaves at that edge,
+``taken_q`` is 1 after the release while the queue is empty, the queue count
+wraps to 7, and ``ctl_report_valid`` rises with no record behind it. The
+``resets`` run never asserts a core reset in a cycle in which a record
+leaves, so it misses this. A run that holds ``ctl_report_ready`` low over two
+queued records and raises it in the cycle before the internal reset asserts
+would catch it, and no run does this yet. This case was worked out from the
+RTL and not simulated.
 
 The design check allows twelve bench runs, and all twelve are in use, so a
 later check must join an existing run.
