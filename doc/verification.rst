@@ -8,16 +8,17 @@ every output against a bit-exact model of the specification
 builds synchronization fields with the specification's codes, surrounded by
 random QPSK symbols, with a carrier frequency offset, a fractional timing
 offset, complex Gaussian noise and 8-bit clamping. Es/N0 is the symbol power
-at the sampling instant over the complex noise variance of one sample.
+at the sampling instant over the complex noise variance of one sample. The
+SRAM model and the pending list are locked.
 
 Every record is compared word for word and in order with the model, and
-every lock also against the frame that was sent: the timing index must be
+every lock also against the frame that was sent. The timing index must be
 the sample nearest the true end of the field (within T/4), the field must be
 the one sent, and the bin must lie within one bin of the true offset (two at
 -10 dB). Frames read from a file carry no offset, so only their timing and
-field are checked against the file. Each correction pulse, the register values read over the ring, every
-ring byte's pass-through, and the latency bounds are checked too. A watchdog
-ends a run that hangs.
+field are checked against the file. Each correction pulse, the register
+values read over the ring, the pass-through of every ring byte and the
+latency bounds are checked too. A watchdog ends a run that hangs.
 
 The correction pulse is checked at the ports in every run, against the lock
 record it belongs to:
@@ -33,14 +34,14 @@ record it belongs to:
   pulses whose records it clears.
 
 With the expected lead set to one cycle instead of zero, the ``workload``
-run failed on each of its locks, for example::
+run fails on each of its locks, for example::
 
    ERROR [cycle 16281] lock record 2405acf0 (lock f=2 k=1 h+1=1 timing=2767
    reason=0) offered by an empty queue in cycle 16281, fe_corr_valid in cycle
    16281 (expected 16280)
 
-The ``backpressure`` run still passed then, because its lock records wait
-behind their alarm records and take the second rule.
+The ``backpressure`` run passes with that lead, because its lock records
+wait behind their alarm records and fall under the second rule.
 
 Thresholds
 ----------
@@ -70,36 +71,18 @@ model's results. Every score of 53,608 samples and every result of 687
 searches (timing, h*, f*, bin, transform peak, F, the three pilot energies,
 the energy choice and the outcome) agreed.
 
-Tests that placed a field relative to its alarm follow the peak at E + 1.
+Runs that place a field relative to its alarm follow the peak at E + 1.
 ``thresholds`` forces alarms at E - 8 and E + 2 (before E - 9 and E + 1), and
 ``high_snr`` counts an early alarm when it lies before E + 1. The frame
 without codewords in ``false_alarm`` is sent at an amplitude of 8, where its
 pilots alone give F of about 4,100 against 5,000, so it still fails with
 reason 2.
 
-The low-SNR frames are frames 302, 340, 546, 766, 771, 944, 1,081 and
-1,360 of the threshold study at -10 dB (seed 11), on which the threshold
-study of commit 446dcad, with its thresholds 250 / 1,000,000 / 40, missed
-the field or locked at E + 1. That study did not model superseding. ``make low-snr-frames`` writes them again and
-compares them with the committed files.
-Their part joins ``noise``, since all twelve runs are in use. On the RTL of
-commit 446dcad every run fails at its first alarm, because that RTL still
-computes the earlier scores, so the part itself is not reached there::
-
-   ERROR [cycle 9542] record 173d0061 (alarm m=1853 score=97) transferred while the model holds none
-
-The part was also carried into a copy of that commit's bench, with its model
-and thresholds and its timing E = M + h, and run on its RTL. The old model
-matched the old RTL on all 12 records, and the part failed. Frames 0 and 4
-locked at E + 1, frames 1 and 2 failed with reason 2, frames 3, 5 and 7
-raised no alarm, and only frame 6 locked at E, after a superseded search::
-
-   ERROR [cycle 53767] frame 0 locked at timing 1909, the field ends at sample 1908
-   ERROR [cycle 153528] noise, low-SNR frames: 3 lock records for 8 fields
-   ERROR [cycle 153777] frame 3 (field end at stream position 18503, -10.0 dB, offset 0.0000) never locked
-
 Runs
 ----
+
+The design check allows twelve bench runs, and all twelve are in use, so a
+new check joins an existing run as a further part.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +160,46 @@ Runs
      - one step of error in the transform peak, the hypothesis choice or the
        field sums changes a record
 
-The other runs arm a field at 0 dB or more at most 9 samples before its
-end, and arm earlier only at -5 and -10 dB, so a code that matches a strong
-field elsewhere is seen only in the second part of ``high_snr``. That part
-joins an existing run because all twelve runs are in use. With the
-single-sequence codes of commit fd88c1f in both the RTL and the model, the
-other eleven runs pass and this part fails on two of its ten fields, each
-locked 1,018 samples before its end, which ends the arm and loses the field::
+With the build, the bench check of the sign-off command takes 41 s at
+90 MHz and 42 s at 100 MHz, and the twelve runs take about 11.7 s of
+simulation. The check reads an alarm latency of 14 cycles and a report
+latency of 2,316 cycles. Coverage reaches 98.3% of lines and 98.4% of
+branches.
+
+The low-SNR frames of the second part of ``noise`` are frames 302, 340, 546,
+766, 771, 944, 1,081 and 1,360 of the threshold study at -10 dB (seed 11).
+They are the frames on which the threshold study of commit 446dcad, with its
+thresholds 250 / 1,000,000 / 40, missed the field or locked at E + 1. That
+study did not model superseding. ``make low-snr-frames`` writes them again and
+compares them with the committed files.
+
+On the RTL of commit 446dcad every run fails at its first alarm, because that
+RTL computes the earlier scores, so the low-SNR part is not reached::
+
+   ERROR [cycle 9542] record 173d0061 (alarm m=1853 score=97) transferred while the model holds none
+
+With that commit's RTL, model, thresholds and timing E = M + h together, the
+model matches the RTL on all 12 records and the part fails. Frames 0 and 4
+lock at E + 1, frames 1 and 2 fail with reason 2, frames 3, 5 and 7 raise no
+alarm, and only frame 6 locks at E, after a superseded search::
+
+   ERROR [cycle 53767] frame 0 locked at timing 1909, the field ends at sample 1908
+   ERROR [cycle 153528] noise, low-SNR frames: 3 lock records for 8 fields
+
+Apart from the armed-ahead parts of ``high_snr`` and ``backpressure``, the
+runs arm a field at 0 dB or more at most 9 samples before its end, and arm
+earlier only at -5 and -10 dB. The second part of ``high_snr`` arms strong
+fields long before their end, so it sees a code that matches a strong field
+elsewhere. With the single-sequence codes of commit fd88c1f in both the RTL
+and the model, the other eleven runs pass and this part fails on two of its
+ten fields. Each is locked 1,018 samples before its end, which ends the arm
+and loses the field::
 
    ERROR [cycle 96141] lock at timing 2175 lies on no frame (stream position 18559)
-   ERROR [cycle 266472] high_snr, armed ahead: lock record 29d187f0 (lock f=4 k=116 h+1=1 timing=2175 reason=0) in cycle 96061, with 566 samples of the field 0 at 20 dB, offset -0.00185, ending at sample 19577 (index 3193) still to come
    ERROR [cycle 266721] frame 5 (field end at stream position 19577, 20.0 dB, offset -0.0019) never locked
 
-The other field was field 6 at +10 dB and -0.0029 cycles per symbol. With
-the codes of the specification every run passes at both grades.
+The other field is field 6 at +10 dB and -0.0029 cycles per symbol. With the
+codes of the specification every run passes at both grades.
 
 The second part of ``resets`` checks that a ring reset which cuts a write
 short leaves the ring's copy and the core's configuration equal (Interface of
@@ -203,80 +212,55 @@ starts one ring cycle later than the last, modulo 80, so that it meets the
 core clock and the core's snapshots at a new phase each time.
 
 On the RTL of commit 446dcad the part fails four of its 121 trials. In each
-one the core took the write and the ring reloaded the earlier value::
+one the core takes the write and the ring reloads the earlier value, for
+example::
 
    ERROR [cycle 98513] resets, cut write 15: ALARM_THRESHOLD 0001f401 to 00002121, rst_ring_n low -0.425 ring cycles from byte 6 for 2.120: reads 0001f401 after the reset and 00002121 after a later ring reset
-   ERROR [cycle 108366] resets, cut write 32: ALARM_THRESHOLD 00002121 to 0001f401, rst_ring_n low -0.745 ring cycles from byte 6 for 2.360: reads 00002121 after the reset and 0001f401 after a later ring reset
-   ERROR [cycle 122276] resets, cut write 56: ALARM_THRESHOLD 00002121 to 0001f401, rst_ring_n low -0.785 ring cycles from byte 6 for 2.600: reads 00002121 after the reset and 0001f401 after a later ring reset
    ERROR [cycle 155894] resets, cut write 114: DFT_THRESHOLD 5a5a0f0f to 00c33ca5, rst_ring_n low -0.465 ring cycles from byte 6 for 2.160: reads 5a5a0f0f after the reset and 00c33ca5 after a later ring reset
 
-All four fell within the cycle before the edge that took byte 6 and rose less
-than two cycles after that edge, so the internal reset was asserted for two
-ring cycles from the edge after byte 6. Which trials fail depends on the phase
-at which the write meets the core, which the ports do not show. No
-``WHT_THRESHOLD`` trial failed. The other 117 trials kept the write on both
-sides, and no access was answered not ready later than 16 ring cycles after a
-release. The part takes the ``resets`` run from 1.0 to 1.8 ms of simulated
-time and adds about 0.25 s of processor time.
-
-At commit 621bf3e the twelve runs use 4.7 to 7.3 s of processor time
-together at either grade, ``high_snr`` 1.1 to 1.4 s of it, and the sign-off
-command's bench check takes 32 to 34 s with the build (30 to 31 s at
-100 MHz), over two sign-offs of each grade. Coverage reaches 98.3% of
-lines and 98.1% of branches. In the sign-off of runs D1 (commit
-b797fc8) and D2 (commit b71d3ba) the mutant check caught 28 of 30 drawn
-mutants and 17 of 20 in control logic, and coverage reached 98.3% of lines
-and 98.2% of branches.
+Which trials fail depends on the phase at which the write meets the core,
+which the ports do not show.
 
 Late change to IGNORED_ALARMS
 -----------------------------
 
-Release 1.3 counts an ignored score only while the engine is armed
-(Interface, Arming and reports). In release 1.3 the bench and model changes
-were a patch applied to a copy, beside the RTL patch, so that the frozen
-bench still built release 1.2. From revision 2.0 on, tb/ is that patched
-bench and model, and ``acq_ctrl`` carries the change in the RTL. The SRAM
-model and the pending list are locked. The testbench, the model and the
-signal generator were locked for revision 2.0 and have changed since only
-for the specification's codes, the second part of ``high_snr``, the second
-part of ``resets``, and the detection and search arithmetic.
+``IGNORED_ALARMS`` counts a score above the threshold during a search only
+while the engine is armed (Interface, Arming and reports). ``acq_ctrl`` gates
+the count by its armed register, and the model and the bench check it as
+follows.
 
 * The model counts an ignored score only while armed. A score whose
   comparison meets a switch strobe in the same or the next cycle is decided
-  exactly: a strobe up to 10 cycles after the sample's valid stops its count,
-  one 11 cycles after does not.
+  exactly. A strobe up to 10 cycles after the sample's valid stops its count,
+  and one 11 cycles after does not.
 * An arm strobe near a score leaves that score's count open, since the bench
   knows whether the arm is taken only later. A count that the model made
   may then be missing from the register, and one that it left out may be
   there. The range check reads ``model - undetermined <= IGNORED_ALARMS <=
   model + possible``, and search ends and threshold changes widen it only
   while the model is armed.
-* ``arm_edges`` gains a switch strobe during a search at +5 dB, placed 11
+* ``arm_edges`` contains a switch strobe during a search at +5 dB, placed 11
   cycles after one tail score (still counted) and, after a paused re-arm, 10
   cycles after another (not counted), followed by 50 scores above the
   threshold in the search without an arm. The register is read at two
   settled points around the segment and must move exactly as the model's
   count, with no open score between them.
-* ``backpressure`` gains an arm refused during a search with the report
+* ``backpressure`` contains an arm refused during a search with the report
   queue held full, which ends the arm, followed by 53 scores above the
-  threshold before the search ends, checked exactly in the same way, and
-  ``REFUSED_ARMS`` one higher.
+  threshold before the search ends. It is checked exactly in the same way,
+  and ``REFUSED_ARMS`` must read one higher.
 
-Both segments join existing runs, since the design description's twelve
-runs are all in use. With the patched bench on the frozen RTL, exactly these
-two runs fail::
+The bench of release 1.3 fails exactly these two runs on the RTL of release
+1.2 (commit 771c4ee), which counts every score above the threshold during a
+search::
 
    ERROR [cycle 78435] arm_edges, switch in a search: IGNORED_ALARMS reads 68, the model has 17 (0 of them undetermined, 0 more possible)
    ERROR [cycle 65443] backpressure, arm refused in a search: IGNORED_ALARMS reads 643, the model has 592 (5 of them undetermined, 0 more possible)
 
-On the patched RTL every run passes. Coverage stays at 98.3% of lines and
-98.2% of branches, and the mutant check caught 28 of 30 and 17 of 20 in
-control logic, with survivors 6, 18, 95, 106 and 107 as below (sign-off of
-trial L9, ``signoff run signoff/acq_eco.toml``). No drawn mutant falls on the
-changed line, so hand mutants of it were run against all twelve runs:
+Hand mutants of the gated line fail that bench too.
 ``ignored_event & !armed_q``, a constant 0 and an inverted event fail 11 or
-12 runs, the frozen line fails ``arm_edges`` and ``backpressure``, and
-gating by ``armed_d`` or one cycle late fails ``arm_edges`` by one score.
+12 of the twelve runs, and gating by ``armed_d`` or one cycle late fails
+``arm_edges`` by one score.
 
 Arm strobes are still judged within a range, so the cycle of an accepted or
 refused arm is pinned only through the switch strobe's rule, which shares
@@ -292,9 +276,11 @@ the acquisition engine, Arming and reports). The armed-ahead part of
 generated field there raises its first alarm well before its end, so its
 second search has no pair. Over the part, the model predicts 9 supersedes
 without a pair and 7 alarms that take the entry of a held record, and the
-part fails if either kind is missing. On a controller that ends the arm at a
-fail with no room, and lets no supersede without a pair, five of the seven
-fields do not lock and the part fails, for example::
+part fails if either kind is missing.
+
+With the controller of commit 0a64a08, which ends the arm at a fail with no
+room and lets no supersede go without a pair, five of the seven fields do
+not lock and the part fails, for example::
 
    ERROR [cycle 118099] record 18: expected 22217b10 (lock f=1 k=8 h+1=1 timing=1969 reason=0), got 356d3f78 (fail f=2 k=91 h+1=1 timing=1015 reason=2)
    ERROR [cycle 206046] backpressure, armed ahead with ready low: 0 lock records and 0 fe_corr_valid pulses between the arms of the field 1 at 16.3 dB, offset 0.0011, ending at sample 22449 (index 1969)
@@ -365,11 +351,8 @@ wraps to 7, and ``ctl_report_valid`` rises with no record behind it. The
 ``resets`` run never asserts a core reset in a cycle in which a record
 leaves, so it misses this. A run that holds ``ctl_report_ready`` low over two
 queued records and raises it in the cycle before the internal reset asserts
-would catch it, and no run does this yet. This case was worked out from the
-RTL and not simulated.
-
-The design check allows twelve bench runs, and all twelve are in use, so a
-later check must join an existing run.
+would catch it, and no run does this yet. Such a check must join an existing
+run (Runs). This case was worked out from the RTL and not simulated.
 
 Known gaps
 ----------
@@ -393,8 +376,8 @@ Known gaps
 Netlist runs
 ------------
 
-Icarus cannot read the RTL, so the project's own simulations run on
-netlists, with the kit's cell models and the SRAM model in tb/models.
+Icarus cannot read the RTL, so our own simulations run on netlists, with the
+kit's cell models and the SRAM model in tb/models.
 
 * ``make scan-sim`` shifts a pattern through all eight chains of a placed
   or routed netlist, at the chain lengths that stitching wrote, and
