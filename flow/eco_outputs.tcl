@@ -63,32 +63,14 @@ proc buffer_outputs {pins} {
 
 # CLOCK TRUNK
 
-# A route in an ECO round can stop on the clock trunk (DRT-0206, a pin that
-# its guides miss). Routed again from the same guides in run D3's second
-# functional round, the trunk was left open at its pin buffer, and the router
-# reported nothing. So the trunk is routed once more here, from new guides,
-# after the ECO rounds.
-proc refresh_ruled_nets {} {
-    set block [ord::get_db_block]
-    foreach name [ruled_nets] {
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        # Connecting a load again marks the net for the incremental global route.
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            $iterm disconnect
-            $iterm connect $net
-            break
-        }
-        puts "eco_outputs: $name is routed again from new guides"
-    }
-}
+# A route in an ECO round can stop on the clock trunk (DRT-0206). So the
+# nets with a non-default rule are routed once more here, from new guides
+# (renew_guides in flow/route_eco.tcl), after the ECO rounds.
 
 set report $db_dir/10_eco_outputs_drc.rpt
 eco_edit {
     buffer_outputs $crowded
-    refresh_ruled_nets
+    renew_guides [ruled_nets]
 } $report 0
 route_clean $report
 antenna_rounds $report

@@ -23,13 +23,57 @@ proc destroy_wires {names why} {
     }
 }
 
+# Nets that lose their wires and get new guides from an incremental global
+# route: connecting a load again marks a net for it. A trunk routed again
+# from its old guides can stay open or in violation: in run D3's second
+# functional round the trunk was left open at its pin buffer with nothing
+# reported, and in run D11 the three trunks, routed again from their old
+# guides after DRT-0206, left five violations on the search trunk that no
+# further route cleared.
+proc renew_guides {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "route: no net $name" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $net
+            break
+        }
+        puts "route: $name is routed again from new guides"
+    }
+}
+
+# Wires destroyed for a new route: nets with a non-default rule get new
+# guides (renew_guides), the others keep theirs.
+proc reroute_nets {names why} {
+    set ruled [ruled_nets]
+    set renew {}
+    set plain {}
+    foreach name [lsort -unique $names] {
+        if {$name in $ruled} { lappend renew $name } else { lappend plain $name }
+    }
+    destroy_wires $plain $why
+    if {[llength $renew] > 0} {
+        puts "route: [join $renew {, }] [expr {[llength $renew] > 1 ? {have} : {has}}] a non-default rule and $why"
+        global_route -start_incremental
+        renew_guides $renew
+        global_route -end_incremental
+    }
+}
+
 # The router can stop on a net that it did not touch: on a pin that lost its
 # access points beside a new or resized cell (DRT-1231), or on a net whose
 # wires it had left broken (DRT-0206). That net then loses its wires, and the
-# route starts again from the guides. Where DRT-0206 names no net in the
-# captured log (the net's name goes only to the terminal), the nets with a
-# non-default rule are the ones routed again: in run B1 the broken net was
-# the clock trunk.
+# route starts again. DRT-0206 names the net only on the terminal, which the
+# captured log does not hold, in a line "checkConnectivity break, net" or in
+# a dump of the open pins whose lines end in the net's name; where neither
+# is captured, the nets with a non-default rule are the ones routed again,
+# from new guides: in runs B1 and D11 the broken net was the clock trunk
+# (D11's dump named core_clock_trunk at the output of its pin buffer).
 proc route_changed {report} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -46,11 +90,14 @@ proc route_changed {report} {
         foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $log] {
             lappend nets $name
         }
+        foreach {line name} [regexp -all -inline {INSTTERM: \(INST/CELL/TERM/NET\) \S+ \S+ \S+ (\S+)} $log] {
+            lappend nets $name
+        }
         if {$nets eq "" && [string match *DRT-0206* "$message $log"]} {
             set nets [ruled_nets]
         }
         if {$nets eq ""} { error "route: detailed_route failed: $message" }
-        destroy_wires $nets "stopped the router"
+        reroute_nets $nets "stopped the router"
     }
     error "route: detailed_route still stops after [expr {$attempt - 1}] attempts"
 }
@@ -78,7 +125,7 @@ proc route_clean {report} {
         set nets [violating_nets $report]
         puts "route: [llength $nets] nets in violation after round [expr {$round - 1}]"
         if {[llength $nets] == 0} { return 0 }
-        destroy_wires $nets "is in a router violation"
+        reroute_nets $nets "is in a router violation"
         route_changed $report
     }
     set left [llength [violating_nets $report]]
