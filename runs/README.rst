@@ -440,6 +440,15 @@ corner with ideal clocks until a clock tree exists.
      -
      -
      - v3_trial.rst
+   * - D11
+     - clean ``make signoff`` of ab01d61, stopped in the functional ECO (the trunks' route did not converge)
+     - -0.322 (ECO arrival)
+     -
+     - +0.010
+     - 0
+     - 0 router violations at detailed route
+     -
+     - d11_stopped_run.rst
    * - D9
      - clean ``make signoff`` of ce3b69a, stopped in the functional ECO
      - +0.335 (detailed route)
