@@ -26,9 +26,29 @@ proc run_session {script settings} {
     exec openroad -no_init -exit -threads 8 $script >@ stdout 2>@ stderr
 }
 
+# A step whose router stops on DRT-0206 names the broken net only in its
+# output (flow/route_eco.tcl), so the step's output also goes to a file, and
+# the step runs again from the same database with the named nets' wires
+# destroyed first.
 proc step {name settings} {
-    global mode
-    run_session flow/eco_step.tcl [dict merge [list ECO_STEP $name ECO_MODE $mode] $settings]
+    global mode db_dir
+    set settings [dict merge [list ECO_STEP $name ECO_MODE $mode ECO_OPEN_NETS ""] $settings]
+    set output $db_dir/eco_step.out
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        dict for {key value} $settings { set ::env($key) $value }
+        if {![catch {exec openroad -no_init -exit -threads 8 flow/eco_step.tcl |& tee $output >@ stdout 2>@ stderr} message]} return
+        set channel [open $output]
+        set text [read $channel]
+        close $channel
+        set open [dict get $settings ECO_OPEN_NETS]
+        foreach {line net} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+            if {$net ni $open} { lappend open $net }
+        }
+        if {$open eq [dict get $settings ECO_OPEN_NETS]} { error "eco: step $name failed: $message" }
+        puts "eco: step $name stopped on the open nets $open, and runs again"
+        dict set settings ECO_OPEN_NETS $open
+    }
+    error "eco: step $name still stops after [expr {$attempt - 1}] attempts"
 }
 
 # Extraction for both corners, then the slack of this mode and the pins

@@ -14,6 +14,8 @@ source flow/route_eco.tcl
 #           violations and all
 #   clean   routes ECO_DB again until the router leaves no violation, runs
 #           the antenna rounds and saves ECO_OUT
+# The route and clean steps first destroy the wires of the nets in
+# ECO_OPEN_NETS, which an earlier attempt of the step found open.
 set step $::env(ECO_STEP)
 set mode $::env(ECO_MODE)
 
@@ -94,6 +96,7 @@ switch $step {
     route {
         open_stage $::env(ECO_DB)
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        reroute_nets $::env(ECO_OPEN_NETS) "was left open by an earlier attempt"
         set unrouted [unrouted_nets]
         puts "eco: $unrouted nets to route"
         if {$unrouted > 0} {
@@ -105,6 +108,7 @@ switch $step {
     clean {
         open_stage $::env(ECO_DB)
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        reroute_nets $::env(ECO_OPEN_NETS) "was left open by an earlier attempt"
         route_clean $::env(ECO_REPORT)
         antenna_rounds $::env(ECO_REPORT)
         write_db $::env(ECO_OUT)

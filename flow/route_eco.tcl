@@ -68,12 +68,15 @@ proc reroute_nets {names why} {
 # The router can stop on a net that it did not touch: on a pin that lost its
 # access points beside a new or resized cell (DRT-1231), or on a net whose
 # wires it had left broken (DRT-0206). That net then loses its wires, and the
-# route starts again. DRT-0206 names the net only on the terminal, which the
-# captured log does not hold, in a line "checkConnectivity break, net" or in
-# a dump of the open pins whose lines end in the net's name; where neither
-# is captured, the nets with a non-default rule are the ones routed again,
-# from new guides: in runs B1 and D11 the broken net was the clock trunk
-# (D11's dump named core_clock_trunk at the output of its pin buffer).
+# route starts again. DRT-0206 names the net only on the terminal, in a line
+# "checkConnectivity break, net", which the session's own capture does not
+# hold. In an ECO step (flow/eco.tcl) the session then stops, and the driver
+# reads the net from the session's output and runs the step again with that
+# net's wires destroyed (ECO_OPEN_NETS). Elsewhere the nets with a
+# non-default rule are routed again: in runs B1, D11 and D12 the broken net
+# was the clock trunk. Routing all three trunks again is no cure in an ECO:
+# in runs D11 and D12 the search trunk, which had not been broken, then kept
+# five Recheck violations through every round, from old and from new guides.
 proc route_changed {report} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -90,10 +93,8 @@ proc route_changed {report} {
         foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $log] {
             lappend nets $name
         }
-        foreach {line name} [regexp -all -inline {INSTTERM: \(INST/CELL/TERM/NET\) \S+ \S+ \S+ (\S+)} $log] {
-            lappend nets $name
-        }
         if {$nets eq "" && [string match *DRT-0206* "$message $log"]} {
+            if {[info exists ::env(ECO_STEP)]} { error "route: DRT-0206 on a net that only the terminal names" }
             set nets [ruled_nets]
         }
         if {$nets eq ""} { error "route: detailed_route failed: $message" }
