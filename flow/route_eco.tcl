@@ -218,27 +218,65 @@ proc eco_edit {edits report {route 1}} {
 # guides of the incremental route: for this route they are marked special,
 # which the global router passes over. Changed nets are those of two or
 # more pins without wires.
+#
+# Where many such nets share a few gcells, met3 and met4 alone overflow
+# there, and the router's overflow passes send nets the long way round: in
+# run D12's first functional round 78 of 428 nets came out over twice their
+# pins' span, net _035831_ with 1,716 um of met3 and met4 for a span of
+# 321 um, and the worst path lost 1.4 ns on it. A net whose route on met3
+# and met4 is more than 1.5 times its incremental route plus 50 um is
+# routed once more on met1 to met4.
+proc guide_length {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy])}]
+    }
+    set gcell [expr {round(6.9 * [[ord::get_db_block] getDefUnits])}]
+    return [expr {max(0, $length - [llength [$net getGuides]] * $gcell)}]
+}
+
 proc lift_long_nets {min_length} {
-    global clock_layers
+    global clock_layers signal_layers
     set block [ord::get_db_block]
     set limit [expr {round($min_length * [$block getDefUnits])}]
     set short {}
-    set long 0
+    set long {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         if {[$net getWire] ne "NULL"} continue
         set box [$net getTermBBox]
-        if {[$box dx] + [$box dy] < $limit} { lappend short $net } else { incr long }
+        if {[$box dx] + [$box dy] < $limit} { lappend short $net } else { lappend long $net }
     }
-    puts "eco: $long changed nets span $min_length um or more and go to met3 and met4,\
+    puts "eco: [llength $long] changed nets span $min_length um or more and go to met3 and met4,\
         [llength $short] shorter ones keep their guides"
-    if {$long == 0} return
+    if {[llength $long] == 0} return
+    set before {}
+    foreach net $long { dict set before [$net getName] [guide_length $net] }
     foreach net $short { $net setSpecial }
     set_routing_layers -signal met3-met4 -clock $clock_layers
     # The detailed router resolves an overflow of a few edges; the route
     # step's rounds then see any violation that it leaves.
     global_route -congestion_iterations 50 -allow_congestion -verbose
+
+    set detoured {}
+    set lifted {}
+    foreach net $long {
+        set length [guide_length $net]
+        if {$length > 1.5 * [dict get $before [$net getName]] + 50 * [$block getDefUnits]} {
+            lappend detoured $net
+        } else {
+            lappend lifted $net
+        }
+    }
+    puts "eco: [llength $detoured] of them go the long way round on met3 and met4 and are routed on met1 to met4"
+    if {[llength $detoured] > 0} {
+        foreach net $lifted { $net setSpecial }
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        global_route -congestion_iterations 50 -allow_congestion -verbose
+        foreach net $lifted { $net clearSpecial }
+    }
     foreach net $short { $net clearSpecial }
 }
 
