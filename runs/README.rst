@@ -449,6 +449,15 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations at detailed route
      -
      - d11_stopped_run.rst
+   * - D12
+     - clean ``make signoff`` of a8889d1, continued at 9d8946b, stopped in the functional ECO (long nets sent round on met3 and met4)
+     - -1.056 (ECO, first round)
+     - -28.59
+     - -0.064
+     - 0
+     - 0 router violations after the round, one antenna pin
+     -
+     - d12_stopped_run.rst
    * - D9
      - clean ``make signoff`` of ce3b69a, stopped in the functional ECO
      - +0.335 (detailed route)
