@@ -12,48 +12,33 @@ eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 The picture shows the SRAM columns (blue), the standard cells (red) and the
 134 spare-cell groups (green) of the final database of run D10.
 
-**Status: the current commit is not signed off.** Its RTL adds two repairs
-to the block of commit 7a238cf, and that RTL has not been laid out yet. The
-last signed-off layout is that of commit 7a238cf (run D10): one `make
-signoff SIGNOFF_ARGS=--record` from a clean checkout into an empty build
-folder gave SIGNOFF PASS for `acq` at 90 MHz, both modes (`func`, `shift`),
-all three corners, and ended the acq_100 sign-off as SIGNOFF OPEN with only
+**Status: the current commit is not signed off.** The last signed-off
+layout is that of commit 7a238cf (run D10): one `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout into an empty build folder
+gave SIGNOFF PASS for `acq` at 90 MHz, both modes (`func`, `shift`), all
+three corners, and ended the acq_100 sign-off as SIGNOFF OPEN with only
 its setup slack open, which tb/pending lists. Every own check of the 90 MHz
 grade passed on a copy of D10's build from the same commit. The targets
 below are D10's.
 
-The repairs since 7a238cf:
+The RTL of the current commit differs from that of 7a238cf in three places,
+none of them signed off yet:
 
-* A ring reset just after a configuration write could leave the ring's
-  copy with the old value while the core used the new one. The core now
-  takes its first status snapshot after a ring reset only once it sees the
-  ring running, so the ring reloads a copy that holds every write the core
-  took (Interface, Requests that meet). The `resets` run sweeps such resets
-  over 121 writes.
-* At -10 dB, 7 of 600 frames of the threshold study did not lock at their
-  end. The detector now correlates smoothed samples, the timing and field
-  are chosen together from sums over the whole field, and a lower alarm
-  threshold relies on the superseding of searches started by noise
-  (Specification, Detection and Search and decoding). In `make
-  threshold-study` all of 30,000 frames at -10 dB lock at their end with
-  their field, and 600 of 600 at each SNR from 0 to +20 dB ("Integration
-  notes", Programming). The `noise` run checks eight -10 dB frames that the
-  earlier arithmetic lost. The bench's report latency is now 2,316 cycles.
+* the core takes its first status snapshot after a ring reset only once it
+  sees the ring running (Interface, Requests that meet);
+* the detector correlates smoothed samples, and the timing and field are
+  chosen together from sums over the whole field (Specification, Detection
+  and Search and decoding), with the thresholds of "Integration notes",
+  Programming;
+* a fail record with no room for the next pair is held back, and a search
+  supersedes whenever the arm stands (Interface, Arming and reports), so a
+  frame locks whether or not the controller takes records during the
+  acquisition.
 
-Commit 7a238cf is release 2.0's block with three repairs, laid out once:
-
-* The scrambling codes come from a preferred pair of m-sequences
-  (Specification, Synchronization field). With the codes of one sequence, a
-  field at 0 dB or more armed 200 samples before it could lock 1,018
-  samples before its end, which ended the arm and lost the frame.
-* Each grade's hand-off functional constraints carry that grade's period,
-  crossing bound and port delays as numbers, so they read in a plain
-  OpenROAD or OpenSTA session.
-* The SRAM address and mask pins are held to 0.5 ns by the flow and by
-  `make check-sram-slew` on the sign-off parasitics (worst 0.370 ns at ss,
-  against 1.004 ns in run D8). Address setup and hold at such slews are the
-  view's flat values, characterised up to 0.04 ns, so they are
-  extrapolated.
+The function checks of the current RTL, in a `make ci` of commit 1dda866,
+give a report latency of 2,316 cycles (2,271 to 2,317 over the runs), an
+alarm latency of 14 cycles, 18.0 Msps, 98.3% of lines and 98.4% of
+branches covered, and 28 of 30 mutants caught, 16 of 20 in control logic.
 
 Release 2.0 (commit e6fcb0e, run D8) is the last numbered release, and
 release 1.3 (commit eef3a62, run D6) stays buildable from its commit
@@ -66,18 +51,19 @@ Open:
   timed at the 90 MHz grade (`FLOW_GRADE`), and at 10.0 ns its setup
   misses by 0.485 ns on 29 endpoints (rehearsal V2), which tb/pending
   lists.
-* The RTL of the current commit needs its own layout and sign-off run. Its
-  synthesis gives 78,956 cells (D10: 76,250), its early sign-off on the
-  stitched database passed at both grades, and global route left no
-  overflow with +0.05 ns of setup after its repair, and detailed routing
-  ended with no violation (trial V3 of the run records).
+* The current commit needs its own clean layout and sign-off run. Runs D11
+  and D12 of its RTL stopped in the functional ECO, whose route left the
+  clock trunk open and whose long-net route went the long way round; the
+  flow has been changed for both (run records, D11 and D12).
 * With the field an eighth of a symbol off the sample grid, 1.45% of
   frames at -10 dB lock one sample late ("Integration notes",
   Programming).
-* Mutant 99 of the current draw (`taken_q` never reset, 98 in D10's) is
-  visible at the ports and no run catches it, and mutant 113 (the decoder
-  gate's enable) is not shown equivalent (Verification, Surviving
+* Mutant 100 of the current draw (`taken_q` never reset) is visible at the
+  ports and no run catches it, and mutant 113 (the `FAILS` saturation
+  constant) needs more time than a run has (Verification, Surviving
   mutants).
+* The bench takes a search into a held fail record to last as long as the
+  searches whose end the ports show (Verification, Known gaps).
 * The skew among flops, 0.472 ns, misses its 0.3 ns target.
 * The test input of `views-sdc-bad` carries run B5's arrivals, so on a
   later database that check fails for another reason as well. It is not
