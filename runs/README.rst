@@ -458,6 +458,15 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations after the round, one antenna pin
      -
      - d12_stopped_run.rst
+   * - D13
+     - ``make signoff`` of 9d8946b into an empty build folder, continued at 1dda866 from the ECO; first functional round
+     - +0.105 (ECO, first round)
+     - 0
+     - -0.067
+     - 0
+     - 0 router violations, 0 antenna pins after the round
+     -
+     - d13_eco_run.rst
    * - D9
      - clean ``make signoff`` of ce3b69a, stopped in the functional ECO
      - +0.335 (detailed route)
