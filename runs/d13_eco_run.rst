@@ -52,3 +52,18 @@ at ff::
                -0.067   slack (VIOLATED)
 
 so the ECO went on to its second round, which repairs hold again.
+
+Functional ECO, second round
+----------------------------
+
+The second round repaired 608 nets. Its lift sent 5 of 52 long nets back
+to met1 to met4, the clean step again routed the trunk anew after its first
+route stopped on it, and the antenna rounds cleared 7 pins in two rounds::
+
+    eco: build/acq/10_eco_clean.odb: worst setup slack 0.171003660516438 ns, worst hold slack 0.0340268933771753 ns, 2 pins over the slew limit, 1 over the capacitance limit
+    eco: func mode still missed after 2 rounds
+
+Timing in functional mode is met at both corners. The pins over their
+limits are the output of ``_111319_`` (0.07 pF against 0.04 pF) and its
+net, at 2.29 ns of slew against 1.5 ns. The shift-mode ECO that follows
+repairs slew and capacitance too.
