@@ -459,12 +459,12 @@ corner with ideal clocks until a clock tree exists.
      -
      - d12_stopped_run.rst
    * - D13
-     - ``make signoff`` of 9d8946b into an empty build folder, continued at 1dda866 from the ECO; first functional round
-     - +0.105 (ECO, first round)
+     - ``make signoff`` of 9d8946b into an empty build folder, continued at 1dda866 from the ECO; two functional rounds
+     - +0.171 (ECO, second round)
      - 0
-     - -0.067
+     - +0.034
      - 0
-     - 0 router violations, 0 antenna pins after the round
+     - 0 router violations, 0 antenna pins, one net over its slew and capacitance limits
      -
      - d13_eco_run.rst
    * - D9
