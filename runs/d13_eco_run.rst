@@ -1,5 +1,5 @@
-D13: run of 9d8946b and 1dda866 through the functional ECO
-==========================================================
+D13: run of 9d8946b and 1dda866 to sign-off, slack open
+=======================================================
 
 D13 ran ``make signoff SIGNOFF_ARGS=--record`` on commit 9d8946b from a
 clone into an empty build folder, 8 threads, from 22:12. Its stages up to
@@ -8,7 +8,14 @@ setup -0.05 ns, TNS -0.09 ns, hold +0.06 ns, no overflow; detailed route
 0 violations, 3,397,802 um). It was stopped at the start of the functional
 ECO at 23:30, and ``make signoff SIGNOFF_ARGS=--record`` was run again in
 the same clone and build folder at commit 1dda866, whose changes reach
-only the ECO stages. Make reran the stages from the ECO on.
+only the ECO stages. Make reran the stages from the ECO on, and the
+sign-off of acq ran on its final database from 01:48.
+
+.. image:: images/d13_final.png
+
+The picture shows the final database: the SRAM columns (blue), the
+standard cells (red) and the 134 spare groups (green), in the floorplan of
+run D10.
 
 Functional ECO, first round
 ---------------------------
@@ -67,3 +74,36 @@ Timing in functional mode is met at both corners. The pins over their
 limits are the output of ``_111319_`` (0.07 pF against 0.04 pF) and its
 net, at 2.29 ns of slew against 1.5 ns. The shift-mode ECO that follows
 repairs slew and capacitance too.
+
+Shift-mode ECO and sign-off
+---------------------------
+
+The shift-mode ECO met in one round (hold +0.036 ns, no pin over a slew or
+capacitance limit), and the outputs stage buffered no SRAM output. The
+sign-off of acq failed on slack alone among the checks that had reported
+when this record was written::
+
+    FAIL  slack        39 of 42 items passed, 333 s
+        fail setup/func/ss_100C_1v60: -0.031386 ns (at least 0), u_sig_decode.item_q[0]$_DFFE_PN0P_/Q to u_sig_decode.row_q_q[7][22]$_DFFE_PP_/D; 2 of 25213 endpoints miss, by 0.05554 ns in all
+        fail hold/shift/ss_100C_1v60: -0.21637 ns (at least 0), scan_in[3] to u_diff_detect.g_lane[0].real_low_q[6]$_DFF_P_/SCD; 5 of 25197 endpoints miss, by 0.8494 ns in all
+        fail hold/shift/tt_025C_1v80: -0.009689 ns (at least 0), scan_in[3] to u_diff_detect.g_lane[0].real_low_q[6]$_DFF_P_/SCD; 2 of 25197 endpoints miss, by 0.01363 ns in all
+
+Design, size, structure, bench, equiv, crossings, antenna, coverage,
+placement, grid, electrical, parasitics, corners, macros, gatesim, clocks,
+constrained, sdc and exceptions passed.
+
+The setup miss is on the decoder path that bound both ECO rounds, which
+the flow's own timing after the second round put at +0.171 ns. The shift
+hold miss is on a scan input whose data path already holds four
+clkdlybuf4s50_1 hold cells (3.58 ns at ss), against a clock that reaches
+the flop 4.14 ns after ``scan_clk``. On that clock path the scan clock's
+port buffer drives a net that carries 40 antenna diodes besides the clock
+mux (406 fF, 1.056 ns of slew at ss), and the diodes were already there
+after global routing. The flow's shift ECO had put that hold at no worse
+than +0.036 ns. Both differences arise after the ECO's last timing, in
+the outputs stage, which routes all three trunks again from new guides, or
+between the flow's extraction and the sign-off's; which of the two was not
+measured.
+
+Not run when this record was written: the rest of the sign-off, the
+acq_100 sign-off and the own checks of ``make signoff``.
