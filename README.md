@@ -54,7 +54,10 @@ Open:
 * The current commit needs its own clean layout and sign-off run. Runs D11
   and D12 of its RTL stopped in the functional ECO, whose route left the
   clock trunk open and whose long-net route went the long way round; the
-  flow has been changed for both (run records, D11 and D12).
+  flow has been changed for both. Run D13, with both changes, reached
+  sign-off, which failed on slack alone: functional setup -0.031 ns at ss
+  on a decoder path, and shift-mode hold -0.216 ns at ss from `scan_in[3]`
+  (run records, D11 to D13).
 * With the field an eighth of a symbol off the sample grid, 1.45% of
   frames at -10 dB lock one sample late ("Integration notes",
   Programming).
