@@ -333,10 +333,12 @@ and its control run N1 measured what the spares cost (RL-5).
        second functional round this left the trunk open with no error from
        the router (routing, LVS, parasitics and DRC failed on that net).
      - high
-     - The stage after the ECO routes the trunk again from new guides.
-       The ECO's own retry is unchanged.
-     - runs D3c and D5 (routing, LVS and DRC pass); the sign-off routing
-       and LVS checks
+     - An ECO step whose router stops on an open net runs again with only
+       that net routed anew, from new guides. The stage after the ECO no
+       longer routes the trunk, because that moved the clocks after the
+       last timing (run D13: shift-mode hold from +0.036 to -0.215 ns).
+     - run D13 (routing passes; the trunk routed anew in every clean
+       step); the sign-off routing and LVS checks
    * - RL-5
      - The spare cells move no logic cell, but the routes go round their
        pins and tie nets. Against run D2, run D5 lost 0.09 ns of setup

@@ -61,18 +61,14 @@ proc buffer_outputs {pins} {
     }
 }
 
-# CLOCK TRUNK
-
-# A route in an ECO round can stop on the clock trunk (DRT-0206). So the
-# nets with a non-default rule are routed once more here, from new guides
-# (renew_guides in flow/route_eco.tcl), after the ECO rounds.
-
+# The clock trunks keep the routes that the ECO's timing saw. Routed again
+# here from new guides, they moved the clocks after the last timing: in run
+# D13 shift-mode hold went from +0.036 ns after the shift ECO to -0.215 ns
+# on this stage's database (flow extraction, both corners).
 set report $db_dir/10_eco_outputs_drc.rpt
-eco_edit {
-    buffer_outputs $crowded
-    renew_guides [ruled_nets]
-} $report 0
-route_clean $report
+if {[eco_edit {buffer_outputs $crowded} $report 0] > 0} {
+    route_clean $report
+}
 antenna_rounds $report
 puts "eco_outputs: [llength $crowded] SRAM outputs buffered"
 write_db $db_dir/10_eco_outputs.odb

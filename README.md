@@ -155,7 +155,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make spares` | 6_spares.odb: the spare groups, legalized into the gaps and fixed |
 | `make cts`, `hold` | 7_cts.odb (clock trees, repair), 7_hold.odb (hold repair in shift mode) |
 | `make groute`, `droute` | 8_groute.odb (with repair and antennas), 9_droute.odb |
-| `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode; each puts the changed nets of 100 um or more on met3 and met4 unless that route is over 1.5 times their incremental one plus 50 um, routes until the router leaves no violation (a step whose router leaves a net open runs again with that net routed anew), repairs antennas and extracts again. 10_eco_outputs.odb: a buffer at each SRAM output above 75% of its capacitance limit, and the clock trunk routed again from new guides |
+| `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode; each puts the changed nets of 100 um or more on met3 and met4 unless that route is over 1.5 times their incremental one plus 50 um, routes until the router leaves no violation (a step whose router leaves a net open runs again with that net routed anew), repairs antennas and extracts again. 10_eco_outputs.odb: a buffer at each SRAM output above 75% of its capacitance limit, and the antenna rounds |
 | `make final`, `gds` | 11_final.odb and .def (fill), 11_final.gds (KLayout) |
 | `make views` | the hand-off set in build/acq/views (below), after `make signoff` |
 | `make reports` | timing reports of both modes at each corner, clk_core insertion at each corner, outline and pin table, in build/acq/reports |
