@@ -99,11 +99,35 @@ clkdlybuf4s50_1 hold cells (3.58 ns at ss), against a clock that reaches
 the flop 4.14 ns after ``scan_clk``. On that clock path the scan clock's
 port buffer drives a net that carries 40 antenna diodes besides the clock
 mux (406 fF, 1.056 ns of slew at ss), and the diodes were already there
-after global routing. The flow's shift ECO had put that hold at no worse
-than +0.036 ns. Both differences arise after the ECO's last timing, in
-the outputs stage, which routes all three trunks again from new guides, or
-between the flow's extraction and the sign-off's; which of the two was not
-measured.
+after global routing. The flow's shift ECO had put that hold at no worse than +0.036 ns.
+
+The flow's own extraction and timing, run afterwards on the stage
+databases, place both misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - functional setup (ns)
+     - shift hold (ns)
+   * - 10_eco.odb, after the second functional round
+     - +0.171
+     - not timed
+   * - 10_eco_shift.odb, after the shift ECO
+     - -0.029
+     - +0.036
+   * - 10_eco_outputs.odb, after the outputs stage
+     - -0.029
+     - -0.215
+
+Each of the two later stages routed a trunk again after the other mode's
+last timing: the shift ECO's clean step routed ``core_clock_trunk`` anew
+after its first route stopped on it, and the outputs stage routed all
+three trunks from new guides. Commit 925cd81 drops the outputs stage's
+trunk route, which the ECO driver's retry has made redundant. The
+functional setup lost in the shift ECO is not yet mended: a stage that
+routes a trunk after the functional ECO must time and repair functional
+mode again.
 
 Not run when this record was written: the rest of the sign-off, the
 acq_100 sign-off and the own checks of ``make signoff``.
