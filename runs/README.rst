@@ -459,13 +459,13 @@ corner with ideal clocks until a clock tree exists.
      -
      - d12_stopped_run.rst
    * - D13
-     - ``make signoff`` of 9d8946b into an empty build folder, continued at 1dda866 from the ECO; two functional rounds
-     - +0.171 (ECO, second round)
-     - 0
-     - +0.034
-     - 0
-     - 0 router violations, 0 antenna pins, one net over its slew and capacitance limits
+     - ``make signoff`` of 9d8946b into an empty build folder, continued at 1dda866 from the ECO; SIGNOFF FAIL for acq on slack and the power goal (139.17 mW)
+     - -0.031 (sign-off)
      -
+     - -0.216 (shift, ss)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 751,488 (cells, no fill)
      - d13_eco_run.rst
    * - D9
      - clean ``make signoff`` of ce3b69a, stopped in the functional ECO

@@ -129,5 +129,19 @@ functional setup lost in the shift ECO is not yet mended: a stage that
 routes a trunk after the functional ECO must time and repair functional
 mode again.
 
-Not run when this record was written: the rest of the sign-off, the
-acq_100 sign-off and the own checks of ``make signoff``.
+The sign-off then ended::
+
+    PASS  lvs          10 of 10 items passed, 1045 s
+    PASS  drc          3 of 3 items passed, 1757 s
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail power_mw: 139.17 (at most 132)
+    SIGNOFF FAIL acq (not signed off): 26 passed; failed: slack, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Power on the workload is 139.17 mW against the goal of at most 132 mW
+(D10: 128.79 mW), with 751,488 um2 of cells (D10: 727,315) and
+3,413,470 um of wire (D10: 3,207,267). The 10.4 mW rise has not been
+broken down by unit or class, since ``make power-table`` had not run.
+runs/signoff.csv stays D10's record, because D13 was not signed off.
+
+Not run when this record was written: the acq_100 sign-off and the own
+checks of ``make signoff``.

@@ -55,9 +55,10 @@ Open:
   and D12 of its RTL stopped in the functional ECO, whose route left the
   clock trunk open and whose long-net route went the long way round; the
   flow has been changed for both. Run D13, with both changes, reached
-  sign-off, which failed on slack alone: functional setup -0.031 ns at ss
-  on a decoder path, and shift-mode hold -0.216 ns at ss from `scan_in[3]`
-  (run records, D11 to D13).
+  sign-off, which failed on slack (functional setup -0.031 ns at ss on a
+  decoder path, shift-mode hold -0.216 ns at ss from `scan_in[3]`) and on
+  the power goal (139.17 mW against at most 132 mW, D10 128.79 mW), with
+  LVS and DRC passing (run records, D11 to D13).
 * With the field an eighth of a symbol off the sample grid, 1.45% of
   frames at -10 dB lock one sample late ("Integration notes",
   Programming).
