@@ -227,13 +227,13 @@ clock mux on:
    * - region
      - buf_16 to clkbuf_2, or a clock delay buffer (clkdlybuf4s25_2, s50_2)
      - in a column below each centre cell, each driving its own wire to
-       about 11 leaf buffers (22 below the search gate), or to the SRAM
+       about 8 leaf buffers, or to the SRAM
        clock leaves of one die quarter and macro edge (one or two pins)
    * - leaf
-     - clkbuf_16; at an SRAM, that port's clock gate (sdlclkp_4 or
-       sdlclkp_2)
-     - over at most 24 flops of one branch found by bisection, cut again
-       until the group's width plus height is at most 300 um, or beside one
+     - clkbuf_8, or clkbuf_4 or clkbuf_16 after the balance steps; at an
+       SRAM, that port's clock gate (sdlclkp_4 or sdlclkp_2)
+     - over at most 20 flops of one branch found by bisection, cut again
+       until the group's width plus height is at most 220 um, or beside one
        SRAM clock pin
 
 The stage finds every clock gate by query. A gate whose output drives an

@@ -458,6 +458,12 @@ reason and the expected saving of each gate are in the power note.
    * - ``u_decode_gate``
      - signalling decoder
      - decode running (search)
+   * - ``u_freq_search.u_pilot_store_gate``
+     - pilot stores of the three timing hypotheses
+     - search running and pilot store shift
+   * - ``u_freq_search.u_codeword_store_gate``
+     - codeword stores of the three timing hypotheses
+     - search running and codeword store shift
    * - ``u_window.u_window_gate``
      - sample window, sample index and row
      - sample accepted, or core in reset

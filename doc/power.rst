@@ -267,7 +267,8 @@ Exempt banks
 * The frequency search's and the decoder's banks (4,267 and 641 flops)
   already sit behind the search and decoder gates, which are open on 0.145
   and 0.003 of the cycles. A second gate behind those would add a stage to
-  the tree.
+  the tree. The search's block stores later got gates of their own beside
+  the search gate (below).
 * Port registers are never gated: the report queue (every entry reads
   ``ctl_report_ready``, entry 0 drives ``ctl_report_data``), ``fe_corr_*``,
   the west input register, the arm and switch registers, and the ring
@@ -307,3 +308,52 @@ zero-delay workload run of the clock-tree database's own netlist.
    * - revision 2.0 (trial Q3, and run D8 with the same tree)
      - 124.07
      - see run D8
+
+The -10 dB arithmetic
+---------------------
+
+The -10 dB repair widened the detector (smoothed samples of 10 bits, pair
+sums of 11 bits and full sums of 16) and lowered the alarm threshold to 70,
+so that searches start two to five times a frame from 0 dB up. Run D13, the
+first layout of that RTL, drew 139.17 mW on the workload, 10.4 mW more than
+run D10. ``make power-table`` on its sign-off run puts the rise in two
+units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock tree
+     - Flops
+     - Logic
+     - Total (mW)
+   * - ``u_corr_bank``
+     - 4.721
+     - 12.552
+     - 16.547
+     - 33.820
+   * - ``u_freq_search``
+     - 2.682
+     - 5.708
+     - 1.032
+     - 9.423
+
+The correlator bank works in every cycle, so its wider registers and adders
+cost what they cost. The search gate was open on 0.285 of the workload's
+cycles against 0.145 before. Behind it, the pilot and codeword stores of the
+three timing hypotheses (2,574 flops, 3.5 mW in D13 with their enable muxes)
+shift on 0.137 and 0.007 of the time. Each store therefore has a gate of its
+own at the trunk level beside the search gate, enabled by the search gate's
+own enable and the store's shift register, so no stage is added. Three
+changes to the tree stage came with it:
+
+* Leaf buffers start as clkbuf_8 and step up to clkbuf_16 only when late or
+  slow. The clkbuf_16 leaves of D13 drew 3.76 mW of internal power.
+* A settling phase after the balance rounds, because the two new gates'
+  branches left two free regions 0.37 ns late at clkbuf_2 (trials W1, W2).
+* ``repair_timing -recover_power`` after the repairs, with 0.3 ns of setup
+  margin kept.
+
+The trials were judged by the estimate at the tree (below) and the clock
+check. Their records are in runs/ (W1 to W7).
+

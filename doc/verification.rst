@@ -296,11 +296,11 @@ Surviving mutants
 -----------------
 
 The mutant check of the sign-off command, run on the current sources, caught
-28 of 30 drawn mutants and 16 of 20 in control logic. Six survive every bench
-run. By the RTL and the specification, three of them (23, 107 and 114) are
-equivalent. Mutant 19 needs a stimulus whose cycle no port shows, and 113
-more time than a run has. Mutant 100 is visible at the ports and no run
-catches it. These arguments rest on reading the RTL and on every run
+28 of 30 drawn mutants and 15 of 20 in control logic. Seven survive every
+bench run. By the RTL and the specification, four of them (22, 107, 113 and
+114) are equivalent. Mutant 19 needs a stimulus whose cycle no port shows,
+and 112 more time than a run has. Mutant 100 is visible at the ports and no
+run catches it. These arguments rest on reading the RTL and on every run
 passing with the mutant applied, not on a proof.
 
 .. list-table::
@@ -317,7 +317,7 @@ passing with the mutant applied, not on a proof.
        full copy within the 16 ring_clk cycles that the interface allows.
        Only the moment of the ``STATUS`` [3] snapshot moves, which the
        interface leaves open, and no port shows when to place a test.
-   * - 23
+   * - 22
      - bit 4 of engine 3's Q sum stuck at 0
      - Equivalent. r8 adds 32 and shifts by 6, so its result depends only on
        bit 5 and above.
@@ -330,19 +330,27 @@ passing with the mutant applied, not on a proof.
        while ``search_done`` is high (the frequency and timing one cycle
        later), and none of their sources changes between the finish state
        and those reads.
-   * - 113
+   * - 112
      - ``FAILS`` saturation constant, bit 13 inverted
      - Seen only by a fail record that arrives with ``FAILS`` at 0xFFFF.
        The register is read-only, and 65,535 fails take at least 2.95
        million cycles (superseded searches, 45 cycles each), over seven
        times the bench's time-out of 400,000 cycles.
-   * - 114
+   * - 113
      - the first-term load of ``high_bin_i_q`` taken on every term of the
        field-sum passes
      - Equivalent. The transform issues its 64 pairs of 17 terms without a
        gap, so every pair's first term reloads the accumulator before the
        pair is held, and the held copy is read only in the transform state.
        The field-sum passes use only the low bin.
+   * - 114
+     - the decoder's clock enabled at the first peak step instead of the
+       second
+     - Equivalent. The decoder's clock gate passes one more edge before the
+       start. Every decoder register then loads only on the start or an
+       abort, on a codeword term of a field pass, which the search issues
+       only in the decode state, or from the read sequence that the start
+       begins, and ``decode_done`` is written low while it is low.
 
 Without its reset, ``taken_q`` keeps the value that it loaded at the edge on
 which the internal core reset asserts. When a record leaves at that edge,

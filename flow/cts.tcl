@@ -267,7 +267,7 @@ proc make_leaves {sinks stem size reach} {
             }
         }
         set index [llength $leaves]
-        set buffer [new_cell ${stem}_leaf_buffer_$index sky130_fd_sc_hd__clkbuf_16 $spot_x $spot_y]
+        set buffer [new_cell ${stem}_leaf_buffer_$index sky130_fd_sc_hd__clkbuf_8 $spot_x $spot_y]
         set leaf [odb::dbNet_create $block ${stem}_leaf_$index]
         $leaf setSigType CLOCK
         [$buffer findITerm X] connect $leaf
@@ -663,19 +663,70 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$changed == 0} break
 }
 
+# When the rounds run out, a region that skipped its step behind a moving
+# driver stays where it was (two free regions 0.37 ns late at clkbuf_2 after
+# the store gates came in), and a driver whose latest region is just inside
+# its 0.2 ns window keeps its other regions early (free regions 0.55 ns
+# ahead of the target at clkbuf_4, trial W3). Drivers and regions therefore
+# settle against the target of the last round, a driver until its latest
+# region is within 0.1 ns of the target.
+set settle_window 0.1
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set span {}
+    set driver_latest {}
+    foreach buffer $region_buffers {
+        if {$buffer in $sram_regions} continue
+        set name [$buffer getName]
+        dict set span $name [region_span $buffer]
+        set latest [lindex [dict get $span $name] 1]
+        set driver [[dict get $region_driver $name] getName]
+        if {![dict exists $driver_latest $driver] || [dict get $driver_latest $driver] < $latest} {
+            dict set driver_latest $driver $latest
+        }
+    }
+    set changed 0
+    set moved {}
+    foreach driver $drivers {
+        set latest [dict get $driver_latest [$driver getName]]
+        set steps [expr {[string match *sdlclkp* [[$driver getMaster] getName]] ? $gate_steps : $driver_steps}]
+        if {[step_cell $driver $steps [expr {$latest < $target - $settle_window}] [expr {$latest > $target + $overshoot}]]} {
+            lappend moved $driver
+            incr changed
+        }
+    }
+    foreach buffer $region_buffers {
+        if {$buffer in $sram_regions} continue
+        set name [$buffer getName]
+        if {[dict get $region_driver $name] in $moved} continue
+        lassign [dict get $span $name] earliest latest slew
+        set early [expr {$earliest < $target - $window}]
+        set late [expr {$latest > $target + $overshoot ||
+                        $slew > max($slew_limit, [dict get $base_slew $name] + 0.005)}]
+        incr changed [step_cell $buffer [dict get $region_steps $name] $early $late]
+    }
+    puts "cts: settling round $round, $changed resized"
+    if {$changed == 0} break
+}
+
 # LEAVES
 
 # Inside a region the leaves nearest its buffer arrive first, by up to
-# 0.2 ns on a long region wire (trial R1). A flop leaf more than 0.12 ns ahead
-# of the target steps down to clkbuf_8 and then clkbuf_4 under the rules of
-# the regions.
+# 0.2 ns on a long region wire (trial R1). Leaves start as clkbuf_8, since
+# clkbuf_16 leaves took 3.8 mW of internal power on the workload (run D13).
+# A flop leaf more than 0.12 ns ahead of the target steps down to clkbuf_4,
+# and one that is late or whose edge is too slow steps up to clkbuf_16,
+# under the rules of the regions.
 set leaf_window 0.12
 set leaf_steps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set flop_leaves {}
 foreach buffer $region_buffers {
     if {$buffer in $sram_regions} continue
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend flop_leaves [$iterm getInst] }
+        if {[$iterm isInputSignal]} {
+            lappend flop_leaves [$iterm getInst]
+            dict set size_index [[$iterm getInst] getName] 1
+        }
     }
 }
 set rounds 4
@@ -771,6 +822,11 @@ report_worst_slack -min
 
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# Cells that the repairs left larger than their paths need are sized down
+# again, keeping 0.3 ns of setup slack as the global route's repair does.
+# This took 0.7 mW off the workload's estimate at the tree (trial W3).
+repair_timing -recover_power 100 -setup_margin 0.3
 detailed_placement
 check_placement
 

@@ -25,12 +25,13 @@ set selects {acq_score_chain*/w:*select_q %ci1 t:$dff %i}
 setattr -set keep 1 {*}$selects
 select -assert-count 28 {*}$selects
 
-# The frequency search loads each bank of its pilot and codeword stores from
-# an enable register of its own, and steers the bin magnitude's input by two
-# copies of its pair register. One merged register drove 2,574 store flops
-# through a chain of nine buf_16 at 10 ns. The copies are one-bit arrays,
-# since wreduce collapsed them as packed vectors even with keep set, and
-# pair_done_q is named because synthesis merged it with one select copy.
+# The frequency search selects each hypothesis's store input by a register
+# of its own, and steers the bin magnitude's input by two copies of its pair
+# register. One merged register drove 2,574 store flops through a chain of
+# nine buf_16 at 10 ns. The stores' two shift registers feed only their clock
+# gates. The copies are one-bit arrays, since wreduce collapsed them as packed
+# vectors even with keep set, and pair_done_q is named because synthesis
+# merged it with one select copy.
 set copies {acq_freq_search*/w:store_*_q acq_freq_search*/w:shift_*_q %u acq_freq_search*/w:select_low_q %u acq_freq_search*/w:pair_done_q %u %ci1 t:$adff t:$aldff %u %i}
 setattr -set keep 1 {*}$copies
-select -assert-count 108 {*}$copies
+select -assert-count 11 {*}$copies

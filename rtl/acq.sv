@@ -211,6 +211,9 @@ module acq #(
 
   acq_freq_search u_freq_search (
     .clk                  (search_clock),
+    .core_clock           (core_clock),
+    .search_clock_enable  (search_clock_enable),
+    .test_enable          (scan_en),
     .rst_n                (rst_core_sync_n),
     .search_start         (search_start),
     .search_mark          (search_mark),

@@ -1,6 +1,9 @@
 // Frequency search: block correlations at three timing hypotheses, energy choice, 128-bin transform and field sums.
 module acq_freq_search (
   input  logic               clk,
+  input  logic               core_clock,          // clk_core ahead of the search gate
+  input  logic               search_clock_enable, // enable of the search gate
+  input  logic               test_enable,
   input  logic               rst_n,
   input  logic               search_start,
   input  logic [11:0]        search_mark,
@@ -303,56 +306,75 @@ module acq_freq_search (
   logic signed [12:0] codeword_q_q [3][16];
   logic               store_pilot_q [3];        // one per hypothesis
   logic               store_codeword_q [3];
-  logic               shift_pilot_q [3][17];    // one per hypothesis and position
-  logic               shift_codeword_q [3][16];
+  logic               shift_pilot_q;
+  logic               shift_codeword_q;
   logic               transform_issue_q;
   logic               transform_issue_next;
   logic               field_pilot_next;
   logic               field_codeword_next;
   logic [1:0]         choice_q;
 
-  // Every enable and select is registered in one copy for each bank of 26
-  // flops, and synthesis must keep the copies apart, because a single enable
-  // cannot reach the whole store within a cycle.
+  // The select of each hypothesis is registered in a copy of its own, and
+  // synthesis must keep the copies apart, because a single select cannot
+  // reach the whole store within a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int hypothesis = 0; hypothesis < 3; hypothesis++) begin
         store_pilot_q[hypothesis] <= 1'b0;
         store_codeword_q[hypothesis] <= 1'b0;
-        shift_pilot_q[hypothesis] <= '{default: 1'b0};
-        shift_codeword_q[hypothesis] <= '{default: 1'b0};
       end
+      shift_pilot_q <= 1'b0;
+      shift_codeword_q <= 1'b0;
     end else begin
       for (int hypothesis = 0; hypothesis < 3; hypothesis++) begin
         store_pilot_q[hypothesis] <= pilot_end;
         store_codeword_q[hypothesis] <= codeword_end;
-        shift_pilot_q[hypothesis] <= '{default: pilot_end || transform_issue_next || field_pilot_next};
-        shift_codeword_q[hypothesis] <= '{default: codeword_end || field_codeword_next};
+      end
+      shift_pilot_q <= pilot_end || transform_issue_next || field_pilot_next;
+      shift_codeword_q <= codeword_end || field_codeword_next;
+    end
+  end
+
+  // STORE CLOCK GATES
+  // Each store shifts only in the search clock's cycles in which its shift
+  // register is set, so its gate on clk_core takes both enables. The gates
+  // stand beside the search gate, so the stores' flops are no deeper in the
+  // tree than the other search flops.
+  logic pilot_store_clock;
+  logic codeword_store_clock;
+
+  acq_clock_gate u_pilot_store_gate (
+    .clk         (core_clock),
+    .enable      (search_clock_enable && shift_pilot_q),
+    .test_enable (test_enable),
+    .gated_clock (pilot_store_clock)
+  );
+
+  acq_clock_gate u_codeword_store_gate (
+    .clk         (core_clock),
+    .enable      (search_clock_enable && shift_codeword_q),
+    .test_enable (test_enable),
+    .gated_clock (codeword_store_clock)
+  );
+
+  always_ff @(posedge pilot_store_clock) begin
+    for (int hypothesis = 0; hypothesis < 3; hypothesis++) begin
+      pilot_i_q[hypothesis][0] <= store_pilot_q[hypothesis] ? correlation_i_q[hypothesis] : pilot_i_q[hypothesis][16];
+      pilot_q_q[hypothesis][0] <= store_pilot_q[hypothesis] ? correlation_q_q[hypothesis] : pilot_q_q[hypothesis][16];
+      for (int position = 1; position < 17; position++) begin
+        pilot_i_q[hypothesis][position] <= pilot_i_q[hypothesis][position-1];
+        pilot_q_q[hypothesis][position] <= pilot_q_q[hypothesis][position-1];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge codeword_store_clock) begin
     for (int hypothesis = 0; hypothesis < 3; hypothesis++) begin
-      if (shift_pilot_q[hypothesis][0]) begin
-        pilot_i_q[hypothesis][0] <= store_pilot_q[hypothesis] ? correlation_i_q[hypothesis] : pilot_i_q[hypothesis][16];
-        pilot_q_q[hypothesis][0] <= store_pilot_q[hypothesis] ? correlation_q_q[hypothesis] : pilot_q_q[hypothesis][16];
-      end
-      for (int position = 1; position < 17; position++) begin
-        if (shift_pilot_q[hypothesis][position]) begin
-          pilot_i_q[hypothesis][position] <= pilot_i_q[hypothesis][position-1];
-          pilot_q_q[hypothesis][position] <= pilot_q_q[hypothesis][position-1];
-        end
-      end
-      if (shift_codeword_q[hypothesis][0]) begin
-        codeword_i_q[hypothesis][0] <= store_codeword_q[hypothesis] ? correlation_i_q[hypothesis] : codeword_i_q[hypothesis][15];
-        codeword_q_q[hypothesis][0] <= store_codeword_q[hypothesis] ? correlation_q_q[hypothesis] : codeword_q_q[hypothesis][15];
-      end
+      codeword_i_q[hypothesis][0] <= store_codeword_q[hypothesis] ? correlation_i_q[hypothesis] : codeword_i_q[hypothesis][15];
+      codeword_q_q[hypothesis][0] <= store_codeword_q[hypothesis] ? correlation_q_q[hypothesis] : codeword_q_q[hypothesis][15];
       for (int position = 1; position < 16; position++) begin
-        if (shift_codeword_q[hypothesis][position]) begin
-          codeword_i_q[hypothesis][position] <= codeword_i_q[hypothesis][position-1];
-          codeword_q_q[hypothesis][position] <= codeword_q_q[hypothesis][position-1];
-        end
+        codeword_i_q[hypothesis][position] <= codeword_i_q[hypothesis][position-1];
+        codeword_q_q[hypothesis][position] <= codeword_q_q[hypothesis][position-1];
       end
     end
   end

@@ -458,6 +458,15 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations after the round, one antenna pin
      -
      - d12_stopped_run.rst
+   * - W1 to W7
+     - clock tree with the search stores' gates, clkbuf_8 leaves, settling and power recovery; skew 0.585 ns, workload estimate at the tree down from 136.49 mW (D13)
+     - -0.09 (after repair, estimate)
+     -
+     - +0.05
+     - not routed
+     - not routed
+     - 671,688 (cells, no fill)
+     - w_power_trials.rst
    * - D13
      - ``make signoff`` of 9d8946b into an empty build folder, continued at 1dda866 from the ECO; SIGNOFF FAIL for acq on slack and the power goal (139.17 mW)
      - -0.031 (sign-off)

@@ -1,0 +1,110 @@
+W1 to W7: power after the -10 dB arithmetic
+===========================================
+
+Run D13, the first layout of the -10 dB arithmetic, drew 139.17 mW on the
+workload against the goal of 132 mW. The trials took the changed RTL and
+tree stage through ``make cts`` into the working build folder and were
+judged by ``make power-cts`` (the workload's estimate at the tree) and the
+clock check on the tree's database (ss, wires estimated from placement).
+Run D13's own tree database gives the baseline of the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Estimate at the tree (mW)
+     - Skew among flops (ns)
+   * - D13
+     - the tree of run D13
+     - 136.49
+     - 0.382
+   * - W1
+     - pilot and codeword store gates beside the search gate
+     - 132.63
+     - 0.925 (fail)
+   * - W2
+     - W1, and leaf buffers start as clkbuf_8
+     - 130.89
+     - 0.924 (fail)
+   * - W3
+     - W2, and the flop regions settle after the balance rounds
+     - 130.75
+     - 0.585
+   * - W4
+     - W3 with the store gates on the search trunk
+     - not measured
+     - balance rounds ran away (regions to 5.88 ns)
+   * - W5
+     - W3, and drivers settle within 0.1 ns of the target
+     - not measured
+     - 0.585
+   * - W6
+     - W5 with the drivers' size ceilings cleared for settling
+     - not measured
+     - 0.741 (fail)
+   * - W7
+     - W5, and power recovery after the tree's repair
+     - 130.51
+     - 0.585
+   * - W8
+     - W7 with the drivers' ceilings cleared and two closing rounds that
+       only step late cells up
+     - not measured
+     - 0.596
+
+Store gates
+-----------
+
+The search gate was open on 0.285 of the workload's cycles in D13, and the
+block stores behind it (2,574 flops, 3.5 mW with their enable muxes) shift
+on 0.137 (pilot) and 0.007 (codeword) of the time. With a gate of its own
+for each store, the estimate fell by 3.86 mW. The tree, though, missed the
+skew limit:
+
+::
+
+    clk_core flops: 10033, latency 2.519 to 3.443 ns
+    latest flop: 3.443 ns u_corr_bank.g_engine[3].u_engine.g_pair[7].pair_i_q[6]$_DFF_P_/CLK
+    earliest flop: 2.519 ns u_corr_bank.g_engine[3].u_engine.correlation[4]$_SDFF_PN1_/CLK
+    FAIL: skew among flops 0.925 ns, over 0.6
+
+Both gates and their four twins hang on the gates' trunk, which made every
+gated region later and raised the balance target from 2.91 to 3.05 ns. The
+balance rounds ran out with two free regions stepped down to clkbuf_2 and
+0.37 ns late, because their driver had moved in each round and a region
+skips its step behind a moving driver. The settling phase (W3) steps the
+regions alone against the last target and brought the skew to 0.585 ns. The
+earliest flops are then those of a free region at clkbuf_4 that can step no
+further without missing the edge limit, under a centre buffer whose latest
+region keeps it at clkbuf_16.
+
+W4 moved the store gates to the search trunk, which carried them before.
+The balance target then rose in every round to 5.88 ns, with regions
+stepped down to clock delay buffers, and the trial was dropped. W5 lets the
+drivers settle too, which changed nothing here, because the centre buffer's
+size ceiling holds it at clkbuf_16. W6 cleared the ceilings and came out
+worse (0.741 ns), and W8, which ends the settling with two rounds that only
+step late cells up, gave 0.596 ns. W7 keeps W5's rules.
+
+Leaves and recovery
+-------------------
+
+Leaf buffers starting at clkbuf_8 saved 1.74 mW at the tree. In W7, 520 of
+the 623 flop leaves stay at clkbuf_8, 74 step down to clkbuf_4 and 29 up to
+clkbuf_16. ``repair_timing -recover_power 100 -setup_margin 0.3`` on W3's
+database sized 2,505 cells down (-0.3% of area) with the worst slack
+unchanged and took the estimate from 130.75 to 130.06 mW. Inside the tree
+stage (W7) it stopped after 1,002 cells, since the worst slack there
+(-0.09 ns on ``u_sig_decode.row_q_q``) ended its search, and the estimate
+fell only to 130.51 mW.
+
+What the tree does not show
+---------------------------
+
+From D13's tree to its sign-off the workload's power rose by 2.68 mW: 1.40
+at the global route's repair and antennas (estimate of 9_droute.odb,
+137.89 mW), 0.49 at the ECO (11_final.odb, 138.38 mW) and 0.79 from the
+extracted wires. The global route's repair now ends with the same power
+recovery. None of these trials was routed, so the sign-off figure of these
+changes is not known yet.

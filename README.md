@@ -58,17 +58,28 @@ Open:
   sign-off, which failed on slack (functional setup -0.031 ns at ss on a
   decoder path, shift-mode hold -0.216 ns at ss from `scan_in[3]`) and on
   the power goal (139.17 mW against at most 132 mW, D10 128.79 mW), with
-  LVS and DRC passing (run records, D11 to D13).
+  LVS and DRC passing (run records, D11 to D13). Since then the search's
+  block stores have clock gates of their own, the tree's leaves start at
+  clkbuf_8 and the repairs end with power recovery. The workload's
+  estimate at the tree fell from D13's 136.49 mW to 130.51 mW (trial W7),
+  and D13 rose 2.68 mW from its tree to its sign-off, so the goal is not
+  yet shown to be met. The shift-mode ECO's loss of functional setup comes
+  from the router itself: read back, the functional trunk's own met3 jogs
+  at double width show as spacing violations, the router routes the trunk
+  again to clear them, and the database it writes lacks the trunk's main
+  met4 run, which the next step finds open (DRT-0206).
 * With the field an eighth of a symbol off the sample grid, 1.45% of
   frames at -10 dB lock one sample late ("Integration notes",
   Programming).
 * Mutant 100 of the current draw (`taken_q` never reset) is visible at the
-  ports and no run catches it, and mutant 113 (the `FAILS` saturation
+  ports and no run catches it, and mutant 112 (the `FAILS` saturation
   constant) needs more time than a run has (Verification, Surviving
   mutants).
 * The bench takes a search into a held fail record to last as long as the
   searches whose end the ports show (Verification, Known gaps).
-* The skew among flops, 0.472 ns, misses its 0.3 ns target.
+* The skew among flops, 0.472 ns in D10, misses its 0.3 ns target. With
+  the store gates the tree reads 0.585 ns at the tree stage (trial W7),
+  inside the 0.6 ns limit by 15 ps.
 * The test input of `views-sdc-bad` carries run B5's arrivals, so on a
   later database that check fails for another reason as well. It is not
   part of `make signoff`.
