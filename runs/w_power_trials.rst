@@ -52,6 +52,10 @@ Run D13's own tree database gives the baseline of the estimate.
        only step late cells up
      - not measured
      - 0.596
+   * - W9
+     - W7 with the store gates on a fourth trunk of their own
+     - not measured
+     - balance rounds ran away (target 5.96 ns)
 
 Store gates
 -----------
@@ -79,9 +83,12 @@ earliest flops are then those of a free region at clkbuf_4 that can step no
 further without missing the edge limit, under a centre buffer whose latest
 region keeps it at clkbuf_16.
 
-W4 moved the store gates to the search trunk, which carried them before.
-The balance target then rose in every round to 5.88 ns, with regions
-stepped down to clock delay buffers, and the trial was dropped. W5 lets the
+W4 moved the store gates to the search trunk, which carried them before,
+and W9 gave them a fourth trunk from a buf_16 of its own at the pin. In
+both the balance target rose in every round, to 5.88 and 5.96 ns, with
+regions stepped down to clock delay buffers. The target is the latest
+region whose buffer and driver are both at full size, and which region
+drove it up was not traced. Both trials were dropped. W5 lets the
 drivers settle too, which changed nothing here, because the centre buffer's
 size ceiling holds it at clkbuf_16. W6 cleared the ceilings and came out
 worse (0.741 ns), and W8, which ends the settling with two rounds that only

@@ -35,10 +35,10 @@ none of them signed off yet:
   frame locks whether or not the controller takes records during the
   acquisition.
 
-The function checks of the current RTL, in a `make ci` of commit 1dda866,
+The function checks of the current RTL, in a `make ci` of commit 315705c,
 give a report latency of 2,316 cycles (2,271 to 2,317 over the runs), an
 alarm latency of 14 cycles, 18.0 Msps, 98.3% of lines and 98.4% of
-branches covered, and 28 of 30 mutants caught, 16 of 20 in control logic.
+branches covered, and 28 of 30 mutants caught, 15 of 20 in control logic.
 
 Release 2.0 (commit e6fcb0e, run D8) is the last numbered release, and
 release 1.3 (commit eef3a62, run D6) stays buildable from its commit
