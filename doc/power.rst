@@ -351,8 +351,9 @@ changes to the tree stage came with it:
   slow. The clkbuf_16 leaves of D13 drew 3.76 mW of internal power.
 * A settling phase after the balance rounds, because the two new gates'
   branches left two free regions 0.37 ns late at clkbuf_2 (trials W1, W2).
-* ``repair_timing -recover_power`` after the repairs, with 0.3 ns of setup
-  margin kept.
+* ``repair_timing -recover_power`` after the tree's repairs, asked to keep
+  0.3 ns of setup margin. After the global route's repair it left setup at
+  -0.76 ns (run D14), so it is not used there.
 
 The trials were judged by the estimate at the tree (below) and the clock
 check. Their records are in runs/ (W1 to W7).

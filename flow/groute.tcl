@@ -45,9 +45,6 @@ global_route -end_incremental
 
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-
-# Power recovery, as after the tree
-repair_timing -recover_power 100 -setup_margin 0.3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

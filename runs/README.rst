@@ -458,6 +458,15 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations after the round, one antenna pin
      -
      - d12_stopped_run.rst
+   * - D14
+     - ``make signoff`` of 315705c into an empty build folder, stopped in the detailed route after the global route's power recovery left setup at -0.76 ns
+     - -0.76 (global route)
+     - -11.42
+     - +0.05
+     - 
+     - not routed
+     - 
+     - d14_stopped_run.rst
    * - W1 to W7
      - clock tree with the search stores' gates, clkbuf_8 leaves, settling and power recovery; skew 0.585 ns, workload estimate at the tree down from 136.49 mW (D13)
      - -0.09 (after repair, estimate)

@@ -112,6 +112,7 @@ What the tree does not show
 From D13's tree to its sign-off the workload's power rose by 2.68 mW: 1.40
 at the global route's repair and antennas (estimate of 9_droute.odb,
 137.89 mW), 0.49 at the ECO (11_final.odb, 138.38 mW) and 0.79 from the
-extracted wires. The global route's repair now ends with the same power
-recovery. None of these trials was routed, so the sign-off figure of these
-changes is not known yet.
+extracted wires. Power recovery after the global route's repair was tried
+in run D14 and left setup at -0.76 ns, so only the tree stage has it. None
+of these trials was routed, so the sign-off figure of these changes is not
+known yet.
