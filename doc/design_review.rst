@@ -337,8 +337,13 @@ and its control run N1 measured what the spares cost (RL-5).
        that net routed anew, from new guides. The stage after the ECO no
        longer routes the trunk, because that moved the clocks after the
        last timing (run D13: shift-mode hold from +0.036 to -0.215 ns).
+       The trunk broke because the router reads its own double-width jogs
+       back as met3 spacing violations, routes it again, and writes a
+       database without its met4 run. An ECO route now takes the trunks'
+       rule off first, and the router then reads them clean.
      - run D13 (routing passes; the trunk routed anew in every clean
-       step); the sign-off routing and LVS checks
+       step); D13's shift ECO run again with the rule taken off (no
+       violation, no step run again); the sign-off routing and LVS checks
    * - RL-5
      - The spare cells move no logic cell, but the routes go round their
        pins and tie nets. Against run D2, run D5 lost 0.09 ns of setup

@@ -256,7 +256,9 @@ SRAM port gate on its own between sdlclkp_4 and sdlclkp_2, judged at its
 pin; the band allows for the spread
 between the tree's wire estimate and the sign-off extraction, so that the
 pins land inside the flops' window (runs, M1 to M4). The trunk wire carries a double-width,
-double-spacing rule on met3 and met4. The ring tree is the tree builder's,
+double-spacing rule on met3 and met4 up to the ECO, whose first route takes
+the rule off and writes the trunks at the default width, because the router
+reads their double-width jogs back as spacing violations. The ring tree is the tree builder's,
 below the ring mux at the north pin and its clkbuf_4 port buffer, and ``scan_clk`` has a clkbuf_8 at its
 pin for the 2.2 mm to the north mux.
 

@@ -51,14 +51,16 @@ proc step {name settings} {
     error "eco: step $name still stops after [expr {$attempt - 1}] attempts"
 }
 
-# Extraction for both corners, then the slack of this mode and the pins
-# over the slew and capacitance limits, which the check step writes.
-proc timed {db stem} {
+# Extraction for both corners, then the slack of a mode (this ECO's unless
+# named) and the pins over the slew and capacitance limits, which the check
+# step writes.
+proc timed {db stem {check_mode ""} {extract 1}} {
     global db_dir result mode
-    run_session flow/extract.tcl [list EXTRACT_DB $db EXTRACT_STEM $stem]
+    if {$check_mode eq ""} { set check_mode $mode }
+    if {$extract} { run_session flow/extract.tcl [list EXTRACT_DB $db EXTRACT_STEM $stem] }
     set status $db_dir/${result}_slack.txt
     file delete $status
-    step check [list ECO_DB $db ECO_STEM $stem ECO_STATUS $status]
+    step check [list ECO_DB $db ECO_STEM $stem ECO_STATUS $status ECO_MODE $check_mode]
     set channel [open $status]
     set figures [read $channel]
     close $channel
@@ -67,9 +69,9 @@ proc timed {db stem} {
     foreach value $figures {
         if {![string is double -strict $value]} { error "eco: no slack in $status" }
     }
-    puts "eco: $db: worst setup slack $setup ns, worst hold slack $hold ns,\
+    puts "eco: $db in $check_mode mode: worst setup slack $setup ns, worst hold slack $hold ns,\
         $slews pins over the slew limit, $capacitances over the capacitance limit"
-    return [expr {$hold >= 0 && ($mode eq "shift" || $setup >= 0) && $slews == 0 && $capacitances == 0}]
+    return [expr {$hold >= 0 && ($check_mode eq "shift" || $setup >= 0) && $slews == 0 && $capacitances == 0}]
 }
 
 set db $db_dir/$start.odb
@@ -92,6 +94,25 @@ if {$round == 0} {
     step clean [list ECO_DB $db ECO_OUT $cleaned ECO_REPORT $report]
     set met [timed $cleaned $db_dir/$result]
 }
+# The shift ECO's repairs also resize and route again nets that functional
+# paths use. On run D13's databases a decoder net, lifted to met3 and met4
+# after one of its loads was resized, gained 0.04 pF on a nand2_2 and took
+# functional setup from +0.171 to -0.029 ns. Functional mode is therefore timed on the
+# shift ECO's result, and a functional round repairs it if it misses.
+if {$mode eq "shift"} {
+    set func_met [timed $cleaned $db_dir/$result func 0]
+    if {!$func_met} {
+        puts "eco: functional round after the shift ECO"
+        step repair [list ECO_MODE func ECO_DB $cleaned ECO_STEM $db_dir/$result ECO_OUT $repaired]
+        step lift [list ECO_DB $repaired ECO_OUT $lifted]
+        step route [list ECO_DB $lifted ECO_OUT $routed ECO_REPORT $report]
+        step clean [list ECO_DB $routed ECO_OUT $cleaned ECO_REPORT $report]
+        set met [timed $cleaned $db_dir/$result]
+        set func_met [timed $cleaned $db_dir/$result func 0]
+    }
+    set met [expr {$met && $func_met}]
+}
+
 # The result takes its name only now, so that a failed step leaves the
 # databases before it in place rather than to make's clean-up.
 file rename -force $cleaned $db_dir/$result.odb

@@ -458,6 +458,15 @@ corner with ideal clocks until a clock tree exists.
      - 0 router violations after the round, one antenna pin
      -
      - d12_stopped_run.rst
+   * - X1
+     - shift ECO on D13's 10_eco.odb with the trunks' rule taken off for every ECO route and a functional round after the shift ECO; no step ran again
+     - +0.068 (functional, flow extraction)
+     -
+     - +0.048 (shift)
+     - 
+     - 0 router violations
+     - 
+     - x1_shift_eco_trial.rst
    * - D14
      - ``make signoff`` of 315705c into an empty build folder, stopped in the detailed route after the global route's power recovery left setup at -0.76 ns
      - -0.76 (global route)

@@ -60,14 +60,17 @@ Open:
   the power goal (139.17 mW against at most 132 mW, D10 128.79 mW), with
   LVS and DRC passing (run records, D11 to D13). Since then the search's
   block stores have clock gates of their own, the tree's leaves start at
-  clkbuf_8 and the repairs end with power recovery. The workload's
+  clkbuf_8 and the tree's repairs end with power recovery. The workload's
   estimate at the tree fell from D13's 136.49 mW to 130.51 mW (trial W7),
   and D13 rose 2.68 mW from its tree to its sign-off, so the goal is not
-  yet shown to be met. The shift-mode ECO's loss of functional setup comes
-  from the router itself: read back, the functional trunk's own met3 jogs
-  at double width show as spacing violations, the router routes the trunk
-  again to clear them, and the database it writes lacks the trunk's main
-  met4 run, which the next step finds open (DRT-0206).
+  yet shown to be met. D13's shift ECO lifted a decoder net to met3 and
+  met4 after resizing one of its loads, which cost functional setup
+  0.2 ns, so the shift ECO now times and repairs functional mode as well.
+  Its trunk breaks (DRT-0206) came from the router reading the trunks' own
+  double-width jogs back as spacing violations, so an ECO route now takes
+  that rule off first. Run D14 of the power changes was stopped after its
+  global route, whose power recovery had left setup at -0.76 ns; that
+  recovery is gone.
 * With the field an eighth of a symbol off the sample grid, 1.45% of
   frames at -10 dB lock one sample late ("Integration notes",
   Programming).
@@ -167,7 +170,7 @@ macro halos are judged only on a legalized database, so CI leaves them to
 | `make spares` | 6_spares.odb: the spare groups, legalized into the gaps and fixed |
 | `make cts`, `hold` | 7_cts.odb (clock trees, repair), 7_hold.odb (hold repair in shift mode) |
 | `make groute`, `droute` | 8_groute.odb (with repair and antennas), 9_droute.odb |
-| `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode; each puts the changed nets of 100 um or more on met3 and met4 unless that route is over 1.5 times their incremental one plus 50 um, routes until the router leaves no violation (a step whose router leaves a net open runs again with that net routed anew), repairs antennas and extracts again. 10_eco_outputs.odb: a buffer at each SRAM output above 75% of its capacitance limit, and the antenna rounds |
+| `make eco` | 10_eco.odb, 10_eco_shift.odb: repair on extracted wires, functional then shift mode; each puts the changed nets of 100 um or more on met3 and met4 unless that route is over 1.5 times their incremental one plus 50 um, routes until the router leaves no violation (a step whose router leaves a net open runs again with that net routed anew), repairs antennas and extracts again. Its first route takes the trunks' double-width rule off, since the router reads their own jogs back as violations, and writes them at the default width. The shift ECO's result is timed in functional mode too, and gets a functional round if that misses. 10_eco_outputs.odb: a buffer at each SRAM output above 75% of its capacitance limit, and the antenna rounds |
 | `make final`, `gds` | 11_final.odb and .def (fill), 11_final.gds (KLayout) |
 | `make views` | the hand-off set in build/acq/views (below), after `make signoff` |
 | `make reports` | timing reports of both modes at each corner, clk_core insertion at each corner, outline and pin table, in build/acq/reports |
