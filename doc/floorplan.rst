@@ -218,7 +218,9 @@ clock mux on:
      - at the south pin, driven by the port
    * - trunk
      - buf_16
-     - at the pin, driving 1.1 mm (0.2 pF) to the centre of the core flops
+     - at the pin, four side by side (free branch, search gate, search
+       stores' gates, other gates), each driving its own trunk of about
+       1.1 mm to the centre of the core flops
    * - centre
      - clkbuf_16, or a clock gate (sdlclkp_4)
      - at the end of the trunk; the search, decoder and register-bank gates

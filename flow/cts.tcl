@@ -176,7 +176,10 @@ set um [$block getDefUnits]
 # from three buf_16 side by side at the pin. With one trunk the pin buffer
 # drove 0.4 pF and gave a 0.60 ns edge at ss to every gate and centre buffer
 # (trial R1), and the search gate's twins on the gates' trunk made it
-# slower still (trial R2).
+# slower still (trial R2). The search stores' gates and their twins have a
+# fourth trunk of their own: on the gates' trunk they made every gated
+# region later and the skew among flops 0.585 ns (trial W7, 0.531 ns with
+# their own trunk in W10).
 lassign [centre $core_mux] mux_x mux_y
 set pin_buffer [new_cell core_clock_pin_buffer sky130_fd_sc_hd__buf_16 $mux_x [expr {$mux_y + 6 * $um}]]
 [$pin_buffer findITerm A] connect $core_clock_net
@@ -189,9 +192,22 @@ set search_pin_buffer [new_cell core_clock_search_pin_buffer sky130_fd_sc_hd__bu
 set search_trunk [odb::dbNet_create $block core_clock_search_trunk]
 $search_trunk setSigType CLOCK
 [$search_pin_buffer findITerm X] connect $search_trunk
+set store_pin_buffer [new_cell core_clock_store_pin_buffer sky130_fd_sc_hd__buf_16 \
+    [expr {$mux_x - 28 * $um}] [expr {$mux_y + 6 * $um}]]
+[$store_pin_buffer findITerm A] connect $core_clock_net
+set store_trunk [odb::dbNet_create $block core_clock_store_trunk]
+$store_trunk setSigType CLOCK
+[$store_pin_buffer findITerm X] connect $store_trunk
 foreach iterm $gate_pins {
     $iterm disconnect
-    $iterm connect [expr {[string match u_search_gate* [[$iterm getInst] getName]] ? $search_trunk : $trunk}]
+    set name [[$iterm getInst] getName]
+    if {[string match u_search_gate* $name]} {
+        $iterm connect $search_trunk
+    } elseif {[string match u_freq_search.*_store_gate* $name]} {
+        $iterm connect $store_trunk
+    } else {
+        $iterm connect $trunk
+    }
 }
 set free_pin_buffer [new_cell core_clock_free_pin_buffer sky130_fd_sc_hd__buf_16 \
     [expr {$mux_x + 14 * $um}] [expr {$mux_y + 6 * $um}]]
@@ -402,7 +418,7 @@ global_connect
 
 # The trunk is legalised and then locked, because the tree builder moves the
 # driver of each net that it is given to the middle of that net's sinks.
-set trunk_cells [list $core_mux $ring_mux $pin_buffer $search_pin_buffer $free_pin_buffer $centre_buffer {*}$centre_twins {*}$gates]
+set trunk_cells [list $core_mux $ring_mux $pin_buffer $search_pin_buffer $store_pin_buffer $free_pin_buffer $centre_buffer {*}$centre_twins {*}$gates]
 foreach inst [$block getInsts] {
     if {[string match *_region_buffer_* [$inst getName]] || [string match *_port_buffer [$inst getName]]} {
         lappend trunk_cells $inst
@@ -632,7 +648,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
             dict set driver_latest [$driver getName] $latest
         }
     }
+    # The target holds at its second round's value at most. With the store
+    # gates on a trunk of their own it otherwise rose in every round, to
+    # 5.96 ns, with regions stepped down to delay buffers (trial W9).
     set target [tcl::mathfunc::max {*}[expr {[llength $full_size] ? $full_size : $flop_latest}]]
+    if {$round > 2} { set target [expr {min($target, $second_target)}] }
+    if {$round == 2} { set second_target $target }
     puts [format "cts: balance round %d, flop regions %.3f to %.3f ns, target %.3f ns" $round \
         [tcl::mathfunc::min {*}$flop_latest] [tcl::mathfunc::max {*}$flop_latest] $target]
     set changed 0
@@ -793,6 +814,7 @@ create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 
 assign_ndr -ndr clock_trunk -net core_clock_trunk
 assign_ndr -ndr clock_trunk -net core_clock_free_trunk
 assign_ndr -ndr clock_trunk -net core_clock_search_trunk
+assign_ndr -ndr clock_trunk -net core_clock_store_trunk
 
 detailed_placement
 check_placement

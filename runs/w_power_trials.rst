@@ -56,6 +56,10 @@ Run D13's own tree database gives the baseline of the estimate.
      - W7 with the store gates on a fourth trunk of their own
      - not measured
      - balance rounds ran away (target 5.96 ns)
+   * - W10
+     - W9 with the balance target held at its second round's value at most
+     - not measured
+     - 0.531
 
 Store gates
 -----------
@@ -116,3 +120,27 @@ extracted wires. Power recovery after the global route's repair was tried
 in run D14 and left setup at -0.76 ns, so only the tree stage has it. None
 of these trials was routed, so the sign-off figure of these changes is not
 known yet.
+
+W10
+---
+
+Held at its second round's value (3.085 ns), the target no longer ran
+away with the store gates on a trunk of their own. The tree's repair left
+setup at 0.00 ns and hold at +0.05 ns (W7: -0.09 and +0.05):
+
+::
+
+    clk_core flops: 10033, latency 2.577 to 3.108 ns
+    latest flop: 3.108 ns u_freq_search.capture_read_word[5]$_DFFE_PN0P_/CLK
+    earliest flop: 2.577 ns u_corr_bank.g_engine[3].u_engine.correlation[4]$_SDFF_PN1_/CLK
+    ok: skew among flops 0.531 ns
+
+W7 and W10 were taken on through the global route in folders of their own
+(W7's detailed route was stopped there). After the global route's repair
+and antennas, setup read -0.58 ns (TNS -1.39 ns) on W7 and -0.21 ns (TNS
+-0.51 ns) on W10, against -0.05 ns (TNS -0.09 ns) in run D13. The earliest
+flops are still those of the free region at clkbuf_4 next to the centre,
+and D13's skew grew by 0.10 ns from the tree (0.382 ns) to its sign-off
+extraction (0.483 ns), so W10's tree leaves little room under the 0.6 ns
+limit.
+
