@@ -21,7 +21,7 @@ its setup slack open, which tb/pending lists. Every own check of the 90 MHz
 grade passed on a copy of D10's build from the same commit. The targets
 below are D10's.
 
-The RTL of the current commit differs from that of 7a238cf in three places,
+The RTL of the current commit differs from that of 7a238cf in four places,
 none of them signed off yet:
 
 * the core takes its first status snapshot after a ring reset only once it
@@ -33,7 +33,9 @@ none of them signed off yet:
 * a fail record with no room for the next pair is held back, and a search
   supersedes whenever the arm stands (Interface, Arming and reports), so a
   frame locks whether or not the controller takes records during the
-  acquisition.
+  acquisition;
+* the search's pilot and codeword stores have clock gates of their own
+  beside the search gate (Specification, Clock gates).
 
 The function checks of the current RTL, in a `make ci` of commit 315705c,
 give a report latency of 2,316 cycles (2,271 to 2,317 over the runs), an
@@ -51,26 +53,19 @@ Open:
   timed at the 90 MHz grade (`FLOW_GRADE`), and at 10.0 ns its setup
   misses by 0.485 ns on 29 endpoints (rehearsal V2), which tb/pending
   lists.
-* The current commit needs its own clean layout and sign-off run. Runs D11
-  and D12 of its RTL stopped in the functional ECO, whose route left the
-  clock trunk open and whose long-net route went the long way round; the
-  flow has been changed for both. Run D13, with both changes, reached
-  sign-off, which failed on slack (functional setup -0.031 ns at ss on a
-  decoder path, shift-mode hold -0.216 ns at ss from `scan_in[3]`) and on
-  the power goal (139.17 mW against at most 132 mW, D10 128.79 mW), with
-  LVS and DRC passing (run records, D11 to D13). Since then the search's
-  block stores have clock gates of their own, the tree's leaves start at
-  clkbuf_8 and the tree's repairs end with power recovery. The workload's
-  estimate at the tree fell from D13's 136.49 mW to 130.51 mW (trial W7),
-  and D13 rose 2.68 mW from its tree to its sign-off, so the goal is not
-  yet shown to be met. D13's shift ECO lifted a decoder net to met3 and
-  met4 after resizing one of its loads, which cost functional setup
-  0.2 ns, so the shift ECO now times and repairs functional mode as well.
-  Its trunk breaks (DRT-0206) came from the router reading the trunks' own
-  double-width jogs back as spacing violations, so an ECO route now takes
-  that rule off first. Run D14 of the power changes was stopped after its
-  global route, whose power recovery had left setup at -0.76 ns; that
-  recovery is gone.
+* The current commit needs its own clean layout and sign-off run. Run D13
+  of the new RTL reached sign-off, which failed on slack (functional setup
+  -0.031 ns at ss, shift-mode hold -0.216 ns) and on the power goal
+  (139.17 mW against at most 132 mW, D10 128.79 mW), with LVS and DRC
+  passing. The flow has changed for both since: clock gates for the
+  search's stores on a trunk of their own, clkbuf_8 leaves, power recovery
+  after the tree's repair, and an ECO that reads the trunks under the
+  default rules and repairs functional mode after the shift ECO (trial
+  X1). The workload's estimate at the tree fell from D13's 136.49 mW to
+  130.51 mW (trial W7), and D13 rose 2.68 mW from its tree to its
+  sign-off, so the power goal is not yet shown to be met. Run D14 was
+  stopped after its global route, whose power recovery had left setup at
+  -0.76 ns; that recovery is gone (run records D11 to D14, W, X1).
 * With the field an eighth of a symbol off the sample grid, 1.45% of
   frames at -10 dB lock one sample late ("Integration notes",
   Programming).
@@ -81,8 +76,9 @@ Open:
 * The bench takes a search into a held fail record to last as long as the
   searches whose end the ports show (Verification, Known gaps).
 * The skew among flops, 0.472 ns in D10, misses its 0.3 ns target. With
-  the store gates the tree reads 0.585 ns at the tree stage (trial W7),
-  inside the 0.6 ns limit by 15 ps.
+  the store gates the tree reads 0.531 ns at the tree stage (trial W10),
+  and D13's skew grew by 0.10 ns from its tree to its sign-off, so the
+  0.6 ns limit may be missed.
 * The test input of `views-sdc-bad` carries run B5's arrivals, so on a
   later database that check fails for another reason as well. It is not
   part of `make signoff`.
