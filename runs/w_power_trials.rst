@@ -60,6 +60,11 @@ Run D13's own tree database gives the baseline of the estimate.
      - W9 with the balance target held at its second round's value at most
      - not measured
      - 0.531
+   * - W11
+     - W10 with the size ceilings cleared for drivers whose regions are all
+       early by more than 0.15 ns
+     - not measured
+     - 0.555
 
 Store gates
 -----------
@@ -140,6 +145,9 @@ W7 and W10 were taken on through the global route in folders of their own
 and antennas, setup read -0.58 ns (TNS -1.39 ns) on W7 and -0.21 ns (TNS
 -0.51 ns) on W10, against -0.05 ns (TNS -0.09 ns) in run D13. The earliest
 flops are still those of the free region at clkbuf_4 next to the centre,
+whose edge (0.203 ns at ss) already stands over the tree's slew bound of
+0.20 ns, so it cannot step down further; clearing its driver's ceiling
+(W11) moved the latest flops instead,
 and D13's skew grew by 0.10 ns from the tree (0.382 ns) to its sign-off
 extraction (0.483 ns), so W10's tree leaves little room under the 0.6 ns
 limit.
