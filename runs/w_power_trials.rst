@@ -58,7 +58,7 @@ Run D13's own tree database gives the baseline of the estimate.
      - balance rounds ran away (target 5.96 ns)
    * - W10
      - W9 with the balance target held at its second round's value at most
-     - not measured
+     - 130.20
      - 0.531
    * - W11
      - W10 with the size ceilings cleared for drivers whose regions are all
