@@ -62,7 +62,7 @@ Open:
   after the tree's repair, and an ECO that reads the trunks under the
   default rules and repairs functional mode after the shift ECO (trial
   X1). The workload's estimate at the tree fell from D13's 136.49 mW to
-  130.51 mW (trial W7), and D13 rose 2.68 mW from its tree to its
+  130.20 mW (trial W10), and D13 rose 2.68 mW from its tree to its
   sign-off, so the power goal is not yet shown to be met. Run D14 was
   stopped after its global route, whose power recovery had left setup at
   -0.76 ns; that recovery is gone (run records D11 to D14, W, X1).
