@@ -65,6 +65,11 @@ Run D13's own tree database gives the baseline of the estimate.
        early by more than 0.15 ns
      - not measured
      - 0.555
+   * - W12
+     - W10's tree, then the global route's repair with slew and
+       capacitance margins of 10% in place of 25%
+     - 132.10 after the global route (W10: 132.47)
+     - 0.531 (W10's tree)
 
 Store gates
 -----------
@@ -151,4 +156,39 @@ whose edge (0.203 ns at ss) already stands over the tree's slew bound of
 and D13's skew grew by 0.10 ns from the tree (0.382 ns) to its sign-off
 extraction (0.483 ns), so W10's tree leaves little room under the 0.6 ns
 limit.
+
+W12
+---
+
+On W10's tree database (taken on through hold repair), the global route
+was run again with the repair's slew and capacitance margins at 10% in
+place of 25%. The estimate of the workload was taken on the global route's
+database of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Slew and capacitance pins found
+     - Buffers inserted
+     - Cells resized
+     - Setup after repair and antennas (ns)
+     - Workload estimate (mW)
+   * - W10, margins 25%
+     - 1,874 and 76
+     - 781
+     - 1,775
+     - -0.21 (TNS -0.51)
+     - 132.47
+   * - W12, margins 10%
+     - 1,070 and 60
+     - 576
+     - 1,002
+     - -0.05 (TNS -0.05)
+     - 132.10
+
+W10's estimate rose 2.27 mW from its tree to its global route (D13: 1.40),
+and not at all from there to its detailed route (132.47 mW on
+9_droute.odb). W12 was not routed further, so what the smaller margin
+leaves to the ECO's repair is not measured.
 
