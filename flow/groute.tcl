@@ -33,17 +33,12 @@ report_tns
 # REPAIR ON ROUTED WIRES
 
 # Each repair is followed by legalisation and a route of the nets that it
-# touched. On run F1's database, nets whose estimated wire load was above
-# 10 fF came out of the sign-off extraction at 0.78 to 1.29 times the
-# estimate (10th to 90th percentile, median 1.02, 107 nets sampled), and its
-# worst path, twelve such nets in a row, arrived 1.37 ns later than the
-# estimate said (runs, DR2). Slew and capacitance margins of 25% for that
-# spread made the repair insert 781 buffers and resize 1,775 cells on trial
-# W10's database, and left setup at -0.21 ns. With 10% it took 576 and
-# 1,002, setup read -0.05 ns and the workload 0.37 mW less (trial W12), and
-# the ECO's repair on extracted wires takes the nets that the smaller margin
-# leaves.
-repair_design -slew_margin 10 -cap_margin 10
+# touched. The margins allow for the routed wires: on run F1's database,
+# nets whose estimated wire load was above 10 fF came out of the sign-off
+# extraction at 0.78 to 1.29 times the estimate (10th to 90th percentile,
+# median 1.02, 107 nets sampled), and its worst path, twelve such nets in a
+# row, arrived 1.37 ns later than the estimate said (runs, DR2).
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

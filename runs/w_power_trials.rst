@@ -189,6 +189,43 @@ database of each:
 
 W10's estimate rose 2.27 mW from its tree to its global route (D13: 1.40),
 and not at all from there to its detailed route (132.47 mW on
-9_droute.odb). W12 was not routed further, so what the smaller margin
-leaves to the ECO's repair is not measured.
+9_droute.odb). W12 was taken on through the detailed route. Extracted,
+it read setup -0.593 ns and hold +0.025 ns with 343 pins over the slew
+limit and 40 over the capacitance limit, against W10's -0.613 ns and
++0.046 ns with 62 and 4. The gain at the global route was gone after
+extraction, and five times as many pins were left to the ECO, so the
+margins went back to 25%.
+
+W10 routed
+----------
+
+W10's databases were taken on through the detailed route and the
+functional ECO with the ECO scripts of trial X1, outside make, with 8
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - W10
+     - D13
+   * - detailed route
+     - 0 violations, 3,332,651 um
+     - 0 violations, 3,397,802 um
+   * - extracted, before the ECO: setup, hold (ns)
+     - -0.613, +0.046 (62 slew and 4 capacitance pins)
+     - -0.322, +0.010 (105 and 4)
+   * - ECO round 1: changed nets, lifted
+     - 1,004 and 518
+     - 932 and 428
+   * - after round 1: setup, hold (ns)
+     - -0.158, +0.020 (1 capacitance pin)
+     - +0.105, -0.067
+   * - after round 2: setup, hold (ns)
+     - not reached: stopped during the clean step at the end of the session
+     - +0.171, +0.034
+
+The first route of round 1 left 1,690 nets in violation, where D13's left
+none, and the clean step's route then cleared all of them. Why the first
+route differed was not looked into.
 

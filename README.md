@@ -59,11 +59,10 @@ Open:
   (139.17 mW against at most 132 mW, D10 128.79 mW), with LVS and DRC
   passing. The flow has changed for both since: clock gates for the
   search's stores on a trunk of their own, clkbuf_8 leaves, power recovery
-  after the tree's repair, margins of 10% in the global route's repair,
-  and an ECO that reads the trunks under the default rules and repairs
+  after the tree's repair, and an ECO that reads the trunks under the default rules and repairs
   functional mode after the shift ECO (trial X1). The workload's estimate at the tree fell from D13's 136.49 mW to
   130.20 mW (trial W10), but W10 rose another 2.27 mW at its global
-  route (132.47 mW, 132.10 with the smaller margins of trial W12), and
+  route (132.47 mW), and
   D13 rose 1.28 mW more from there to its sign-off, so the power goal is
   not yet shown to be met and likely needs about 2 mW more. Run D14 was
   stopped after its global route, whose power recovery had left setup at
