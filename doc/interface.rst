@@ -427,7 +427,7 @@ Registers
      - ``FAILS``
      - read
      - 0
-     - [15:0] fail records
+     - [15:0] fail records queued
    * - 0x0D
      - ``SLOT_ERRORS``
      - read
