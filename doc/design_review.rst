@@ -494,8 +494,11 @@ of run D6.
        a gate whose clock leads its flops. ``fe_corr_*`` qualifies by size
        but has +0.664 ns of output slack.
      - high
-     - Port registers are never gated (the report queue and ``fe_corr_*``
-       among them), nor any bank that a port input loads in the same cycle.
+     - Port registers are never gated (the report queue's port register
+       and ``fe_corr_*`` among them), nor any bank that a port input loads
+       in the same cycle. The queue's entries behind the port register now
+       load only on a registered push or take, and have a gate of their own
+       (power note, "Quiet banks of the core clock").
      - the locked bench's ``backpressure`` run on the RTL and both
        netlists; the sign-off clocks check; the gate plan in the power
        note, with the exempt banks

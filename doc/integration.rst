@@ -5,6 +5,12 @@ These notes are for the owner of the chip level that instantiates ``acq``,
 a flat hard block. Its ports, records and registers are in "Interface of
 the acquisition engine", and its floorplan in "Floorplan of acq".
 
+Run D10's layout, of commit 7a238cf, is the last one that is signed off,
+and these notes describe it. The current commit's RTL differs from it in
+the mends named in the README and in clock gates on quiet register banks
+("Bluegill-ACQ specification", section "Clock gates"); none of its layouts
+is signed off yet, and the README says what is open.
+
 Every figure below comes from run D10 unless it names another run. Its
 final database (build/acq/11_final.odb) was built by ``make signoff`` from
 commit 7a238cf in a clean checkout with an empty build folder, and its

@@ -408,7 +408,7 @@ Clocks
    * - ``clk_core``
      - south pin, chip PLL
      - 11.111 ns
-     - all core flops, the 14 used SRAM clock pins, through 26 clock gates
+     - all core flops, the 14 used SRAM clock pins, through 32 clock gates
    * - ``ring_clk``
      - north pin, ring master
      - 40 ns
@@ -488,6 +488,19 @@ reason and the expected saving of each gate are in the power note.
    * - ``u_ctrl.u_score_stage_gate``
      - score, index, threshold and mark compares, eligibility
      - score valid, or core in reset
+   * - ``u_ctrl.u_decision_gate``
+     - mark, sample offset, the search's thresholds, last outcome
+     - score registered, or search done, or core in reset
+   * - ``u_ctrl.u_counter_gate``
+     - the five event counters
+     - an event registered at the last edge, or core in reset
+   * - ``u_ctrl.u_queue_gate``
+     - the report queue's entries behind the port register, and their count
+     - a push on its way or a record taken at the last edge, or core in
+       reset
+   * - ``u_capture.u_read_data_gate``
+     - read data registers of both capture macros
+     - a capture port read at the last edge
    * - ``u_ring_slave.u_core.u_config_gate``
      - configuration copy ``config_cdc_q``
      - new configuration toggle seen while the ring runs, or core in reset

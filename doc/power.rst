@@ -269,8 +269,8 @@ Exempt banks
   and 0.003 of the cycles. A second gate behind those would add a stage to
   the tree. The search's block stores later got gates of their own beside
   the search gate (below).
-* Port registers are never gated: the report queue (every entry reads
-  ``ctl_report_ready``, entry 0 drives ``ctl_report_data``), ``fe_corr_*``,
+* Port registers are never gated: the report queue's port register (it
+  drives ``ctl_report_data`` and loads on ``ctl_report_ready``), ``fe_corr_*``,
   the west input register, the arm and switch registers, and the ring
   node's port registers. Their enables would need a port input inside the
   cycle, and the sign-off holds port registers near the mean clock arrival.
@@ -280,12 +280,12 @@ Exempt banks
   part of the ring slave's 2.9 mW.
 * The pilot delay's write data (2 x 32 flops) loads on 0.787 of the
   cycles, so it is not rare.
-* ``dft_threshold``, ``wht_threshold`` (56 flops) and ``last_outcome`` (32
-  flops) load rarely, but their enables are long cones of the search's
-  decision. Registering them a cycle earlier would change what the ports
-  see.
-* The lane sums, read registers and magnitude stages load in every cycle
-  today and have no enable to gate.
+* The controller's push registers (2 x 32 flops) load in any cycle that
+  queues a record, and some of those cycles (a held record that leaves when
+  a record is taken) carry no score or search end, so no register names
+  them a cycle ahead.
+* The lane sums and magnitude stages load in every cycle and have no enable
+  to gate.
 
 Estimate at the tree
 --------------------
@@ -358,3 +358,32 @@ changes to the tree stage came with it:
 The trials were judged by the estimate at the tree (below) and the clock
 check. Their records are in runs/ (W1 to W7).
 
+
+Quiet banks of the core clock
+-----------------------------
+
+On the workload's run of the synthesized netlist, the core clock's free
+flops that hold their value for all but a few hundred of the 62,199 cycles
+are the controller's report queue, event counters, thresholds, last outcome
+and push registers, and the capture read registers (under 0.03 toggles a
+cycle each). Four banks among them load only at edges that registers of
+the controller or the capture name one cycle ahead, so each got a gate of
+its own with no change at the ports:
+
+* the five event counters (80 flops), which step only on an event
+  registered at the edge before;
+* the report queue's entries behind the port register and their count (96
+  flops), which hold unless a push is on its way or a record was taken at
+  the edge before;
+* the capture read registers (64 flops), which the search takes only at the
+  edge after a read;
+* the mark, the sample offset, the search's thresholds and the last outcome
+  (121 flops), which change only in a cycle with a registered score or the
+  search's done pulse. An assertion in the controller checks on every bench
+  run that each of their changes comes in a cycle in which the gate is open,
+  and fails on every run when the gate leaves out the done pulse.
+
+The push registers stay free (Exempt banks). With the first three gates the
+workload's estimate at the tree fell from 130.20 to 128.74 mW, and the skew
+among flops at the tree from 0.531 to 0.462 ns (trial W13,
+runs/w_power_trials.rst).

@@ -297,11 +297,11 @@ Surviving mutants
 
 The mutant check of the sign-off command, run on the current sources, caught
 28 of 30 drawn mutants and 15 of 20 in control logic. Seven survive every
-bench run. By the RTL and the specification, four of them (22, 107, 113 and
-114) are equivalent. Mutant 19 needs a stimulus whose cycle no port shows,
-and 112 more time than a run has. Mutant 100 is visible at the ports and no
-run catches it. These arguments rest on reading the RTL and on every run
-passing with the mutant applied, not on a proof.
+bench run. By the RTL and the specification, three of them (22, 108 and 115)
+are equivalent. Mutant 19 needs a stimulus whose cycle no port shows, and
+114 more time than a run has. Mutants 101 and 109 are visible at the ports
+and no run catches them. These arguments rest on reading the RTL and on
+every run passing with the mutant applied, not on a proof.
 
 .. list-table::
    :header-rows: 1
@@ -321,36 +321,31 @@ passing with the mutant applied, not on a proof.
      - bit 4 of engine 3's Q sum stuck at 0
      - Equivalent. r8 adds 32 and shifts by 6, so its result depends only on
        bit 5 and above.
-   * - 100
+   * - 101
      - ``taken_q`` of the report queue never reset
      - Not equivalent (below).
-   * - 107
+   * - 108
      - ``state_q == STATE_FINISH`` held true for ``search_bin``
      - Equivalent. The controller reads the search's outcome registers only
        while ``search_done`` is high (the frequency and timing one cycle
        later), and none of their sources changes between the finish state
        and those reads.
-   * - 112
+   * - 109
+     - ``fail_event_q`` of the counters never reset
+     - Not equivalent (below).
+   * - 114
      - ``FAILS`` saturation constant, bit 13 inverted
      - Seen only by a fail record that arrives with ``FAILS`` at 0xFFFF.
        The register is read-only, and 65,535 fails take at least 2.95
        million cycles (superseded searches, 45 cycles each), over seven
        times the bench's time-out of 400,000 cycles.
-   * - 113
+   * - 115
      - the first-term load of ``high_bin_i_q`` taken on every term of the
        field-sum passes
      - Equivalent. The transform issues its 64 pairs of 17 terms without a
        gap, so every pair's first term reloads the accumulator before the
        pair is held, and the held copy is read only in the transform state.
        The field-sum passes use only the low bin.
-   * - 114
-     - the decoder's clock enabled at the first peak step instead of the
-       second
-     - Equivalent. The decoder's clock gate passes one more edge before the
-       start. Every decoder register then loads only on the start or an
-       abort, on a codeword term of a field pass, which the search issues
-       only in the decode state, or from the read sequence that the start
-       begins, and ``decode_done`` is written low while it is low.
 
 Without its reset, ``taken_q`` keeps the value that it loaded at the edge on
 which the internal core reset asserts. When a record leaves at that edge,
@@ -360,7 +355,14 @@ wraps to 7, and ``ctl_report_valid`` rises with no record behind it. The
 leaves, so it misses this. A run that holds ``ctl_report_ready`` low over two
 queued records and raises it in the cycle before the internal reset asserts
 would catch it, and no run does this yet. Such a check must join an existing
-run (Runs). This case was worked out from the RTL and not simulated.
+run (Runs).
+
+``fail_event_q`` fails in the same way. When a fail record is queued at the
+edge on which the internal core reset asserts, ``fail_event_q`` is still 1
+after the release, the counters' gate opens at the first edge and ``FAILS``
+reads 1 with no fail record since the reset. No run asserts a core reset in
+the cycle after a fail record is queued. Both cases were worked out from the
+RTL and not simulated.
 
 Known gaps
 ----------

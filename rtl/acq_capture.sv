@@ -26,6 +26,8 @@ module acq_capture (
   logic        odd_accept;
   logic        pair_clock;
   logic        write_data_clock;
+  logic        read_pending_q;
+  logic        read_data_clock;
 
   assign even_accept = sample_accept && !sample_index[0];
   assign odd_accept = sample_accept && sample_index[0];
@@ -58,9 +60,11 @@ module acq_capture (
     if (!rst_n) begin
       port_enable_q <= 2'b00;
       port_write_q <= 2'b00;
+      read_pending_q <= 1'b0;
     end else begin
       port_enable_q <= write_request | read_grant;
       port_write_q <= write_request;
+      read_pending_q <= |(port_enable_q & ~port_write_q);
     end
   end
 
@@ -109,7 +113,16 @@ module acq_capture (
   );
 
   // READ DATA AT THE PINS
-  always_ff @(posedge clk) begin
+  // The search takes a read word at the edge after it is registered and at no other, so the registers load
+  // only at the edge after a read.
+  acq_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_pending_q),
+    .test_enable (test_enable),
+    .gated_clock (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     read_data_q[0] <= port_read_data[0];
     read_data_q[1] <= port_read_data[1];
   end

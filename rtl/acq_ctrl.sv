@@ -373,15 +373,10 @@ module acq_ctrl (
       busy_q <= 1'b0;
       owned_q <= 1'b0;
       running_q <= 1'b0;
-      offset_q <= '0;
-      mark_index_q <= '0;
-      mark_score_q <= '0;
       gate_tail_q <= '0;
       search_clock_enable <= 1'b0;
       search_start <= 1'b0;
       search_abort <= 1'b0;
-      dft_threshold <= '0;
-      wht_threshold <= '0;
     end else begin
       armed_q <= armed_d;
       pair_q <= pair_d;
@@ -389,19 +384,52 @@ module acq_ctrl (
       busy_q <= busy_d;
       owned_q <= owned_d;
       running_q <= running_d;
-      offset_q <= offset_d;
-      mark_index_q <= mark_index_d;
-      mark_score_q <= mark_score_d;
       gate_tail_q <= gate_tail_d;
       search_clock_enable <= busy_d || (gate_tail_d != 2'd0);
       search_start <= start_d;
       search_abort <= abort_d;
+    end
+  end
+
+  // DECISION GATE
+  // The mark, the sample offset and the search's thresholds change only in a cycle with a score, and the
+  // last outcome only in one with a score or a search's end. Both are registers, so the clock of those
+  // registers runs only in such cycles. The gate also opens in reset, so that the asynchronous reset acts
+  // in a simulation that starts in reset.
+  logic decision_load;
+  logic decision_clock;
+
+  assign decision_load = score_valid_q || search_done || !rst_n;
+
+  acq_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_load),
+    .test_enable (test_enable),
+    .gated_clock (decision_clock)
+  );
+
+  always_ff @(posedge decision_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_q <= '0;
+      mark_index_q <= '0;
+      mark_score_q <= '0;
+      dft_threshold <= '0;
+      wht_threshold <= '0;
+    end else begin
+      offset_q <= offset_d;
+      mark_index_q <= mark_index_d;
+      mark_score_q <= mark_score_d;
       if (start_d) begin
         dft_threshold <= config_dft_threshold;
         wht_threshold <= config_wht_threshold;
       end
     end
   end
+
+  // Every change that the gate carries comes in a cycle in which it is open.
+  decision_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+    (outcome_load || start_d || offset_d != offset_q || mark_index_d != mark_index_q ||
+     mark_score_d != mark_score_q) |-> decision_load);
 
   assign search_mark = mark_index_q;
 
@@ -483,7 +511,22 @@ module acq_ctrl (
   end
 
   // entries behind the port register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With no push on its way and nothing taken at the last edge, every entry and the count hold, so their
+  // clock runs only at the edges where one of the two registers is set. The gate also opens in reset, as
+  // the counters' gate does.
+  logic queue_load;
+  logic queue_clock;
+
+  assign queue_load = (push_count_q != 2'd0) || taken_q || !rst_n;
+
+  acq_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (test_enable),
+    .gated_clock (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
         behind_q[index] <= '0;
@@ -543,26 +586,52 @@ module acq_ctrl (
       ignored_event_q <= 1'b0;
       lock_event_q <= 1'b0;
       fail_event_q <= 1'b0;
-      refused_arms <= '0;
-      ignored_alarms <= '0;
-      locks <= '0;
-      fails <= '0;
-      slot_errors <= '0;
-      last_outcome <= '0;
     end else begin
       refused_events_q <= refused_events;
       // Gated by the armed register, not by armed_d, whose driver could not take the metal-only change's wire.
       ignored_event_q <= ignored_event & armed_q;
       lock_event_q <= lock_event;
       fail_event_q <= fail_event;
+    end
+  end
+
+  always_ff @(posedge decision_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      last_outcome <= '0;
+    end else if (outcome_load) begin
+      last_outcome <= outcome_record;
+    end
+  end
+
+  // A counter steps only on an event registered at the edge before, so the counters' clock runs only at
+  // those edges. The gate also opens in reset, so that the asynchronous reset acts in a simulation that
+  // starts in reset.
+  logic counter_load;
+  logic counter_clock;
+
+  assign counter_load = (refused_events_q != 2'd0) || ignored_event_q || lock_event_q || fail_event_q ||
+                        slot_error_q || !rst_n;
+
+  acq_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_load),
+    .test_enable (test_enable),
+    .gated_clock (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_arms <= '0;
+      ignored_alarms <= '0;
+      locks <= '0;
+      fails <= '0;
+      slot_errors <= '0;
+    end else begin
       refused_arms <= saturating_add(refused_arms, refused_events_q);
       ignored_alarms <= saturating_add(ignored_alarms, {1'b0, ignored_event_q});
       locks <= saturating_add(locks, {1'b0, lock_event_q});
       fails <= saturating_add(fails, {1'b0, fail_event_q});
       slot_errors <= saturating_add(slot_errors, {1'b0, slot_error_q});
-      if (outcome_load) begin
-        last_outcome <= outcome_record;
-      end
     end
   end
 

@@ -485,6 +485,15 @@ corner with ideal clocks until a clock tree exists.
      - not routed
      - 671,688 (cells, no fill)
      - w_power_trials.rst
+   * - W13 to W16
+     - clock gates on the controller's quiet banks and the capture read registers, and clkbuf_4 leaves (dropped); W16 has all four gates: skew 0.454 ns and workload estimate 128.30 mW at the tree, 130.55 mW at the global route
+     - +0.03 (W16, global route)
+     - 0.00
+     - +0.04
+     - 0
+     - not routed
+     - 
+     - w_power_trials.rst
    * - D13
      - ``make signoff`` of 9d8946b into an empty build folder, continued at 1dda866 from the ECO; SIGNOFF FAIL for acq on slack and the power goal (139.17 mW)
      - -0.031 (sign-off)

@@ -70,6 +70,26 @@ Run D13's own tree database gives the baseline of the estimate.
        capacitance margins of 10% in place of 25%
      - 132.10 after the global route (W10: 132.47)
      - 0.531 (W10's tree)
+   * - W13
+     - W10 with gates on the controller's counters and report queue and on
+       the capture read registers
+     - 128.74
+     - 0.462
+   * - W14
+     - W13 with leaf buffers starting as clkbuf_4
+     - 127.58
+     - 0.463, with 456 clock pins over 150 ps at tt (dropped)
+   * - W15
+     - W14 with a leaf stepped up whenever its edge is over the tree's
+       0.20 ns bound at ss
+     - not measured: 530 of 623 leaves stepped up to clkbuf_8 in the first
+       round (dropped)
+     - not measured
+   * - W16
+     - W13 with a gate on the controller's mark, sample offset, thresholds
+       and last outcome
+     - 128.30
+     - 0.454
 
 Store gates
 -----------
@@ -229,3 +249,74 @@ The first route of round 1 left 1,690 nets in violation, where D13's left
 none, and the clean step's route then cleared all of them. Why the first
 route differed was not looked into.
 
+
+W13 to W16
+----------
+
+Run D15 (commit 5f07de9) repeated W10 to the figure: at
+the tree 130.20 mW, and at the global route 132.47 mW with setup -0.21 ns
+(TNS -0.51 ns). Every cell's power on D15's two databases, each annotated
+from a workload run of its own netlist, put the rise between them in the
+logic (+2.42 mW; flops -0.19, tree +0.04). The 681 buffers that the global
+route's ``repair_design`` put on long wires (1,874 nets over the slew limit
+less its 25% margin) drew 2.37 mW between them, 0.74 mW of it internal.
+
+At the tree, 8,216 sdfxtp_1 flops drew 20.49 mW, 16.34 mW of it internal,
+and the 555 clkbuf_8 leaves 7.28 mW. A free flop's clock pin alone costs
+about 3.6 uW at 90 MHz (the tt Liberty's 0.040 pJ a cycle). On the
+workload's run of the synthesized netlist, the core clock's free flops that
+toggle under 0.03 times a cycle were the controller's report queue, event
+counters, thresholds, last outcome, push registers and mark, and the capture
+read registers. W13 gated the counters, the queue and the capture read
+registers, whose loads registers name one cycle ahead; W16 added a gate for
+the mark, sample offset, thresholds and last outcome, whose changes come
+only in a cycle with a registered score or the search's done pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - W10 (D15)
+     - W13
+     - W16
+   * - estimate at the tree (mW)
+     - 130.20
+     - 128.74
+     - 128.30
+   * - setup after the tree's repair (ns)
+     - 0.00
+     - 0.00
+     - -0.09 (TNS -3.66)
+   * - skew among flops, insertion delay at the tree (ns)
+     - 0.531, 3.108
+     - 0.462, 3.067
+     - 0.454, 3.143
+   * - setup after the global route (ns)
+     - -0.21 (TNS -0.51)
+     - -0.06 (TNS -0.11)
+     - +0.03 (TNS 0.00)
+   * - estimate at the global route (mW)
+     - 132.47
+     - 130.96
+     - 130.55
+
+W16's global route left no overflow, and its repair put 769 buffers on 913
+nets (D15: 781 on 900) with hold at +0.04 ns. W16's misses at the tree are
+spread over the reset recovery of the search,
+the decoder's rows, the report port register (-0.123 ns from
+``ctl_report_ready``, whose free region arrived 0.10 ns earlier than in
+W13) and one threshold bit. The bench, coverage and mutants pass on W16's
+RTL (``make ci`` in the trial's clone: 28 of 30 mutants, 15 of 20 in
+control, 98.4% of lines and branches).
+
+W14 started the leaves at clkbuf_4 and cut the estimate by 1.16 mW more,
+but the clock check at tt on its tree read 0.311 ns at a flop (W13: 0.186
+ns), and a count of the clock pins over 150 ps at tt on the same wires
+found 456 (W13: none). W15 stepped a leaf up whenever its edge was over the
+tree's 0.20 ns bound at ss, and 530 of the 623 leaves stepped up in the
+first round, so the saving was mostly gone; its estimate was not taken.
+Both were dropped.
+
+W13 was taken into the detailed route and stopped there, to leave the
+cores to run D15. None of these trials was routed to the end, so their
+sign-off figures are not known.
