@@ -485,13 +485,22 @@ corner with ideal clocks until a clock tree exists.
      - not routed
      - 671,688 (cells, no fill)
      - w_power_trials.rst
+   * - D15
+     - ``make signoff`` of 5f07de9 into an empty build folder, stopped in the functional ECO's second round to land; no verdict
+     - -0.158 (first ECO round, extracted)
+     -
+     - +0.020
+     - 0
+     - 0 router violations
+     - 
+     - d15_stopped_run.rst
    * - W13 to W16
-     - clock gates on the controller's quiet banks and the capture read registers, and clkbuf_4 leaves (dropped); W16 has all four gates: skew 0.454 ns and workload estimate 128.30 mW at the tree, 130.55 mW at the global route
+     - clock gates on the controller's quiet banks and the capture read registers, and clkbuf_4 leaves (dropped); W16 has all four gates: skew 0.454 ns and workload estimate 128.30 mW at the tree, 130.55 mW at the global route; W16 routed, setup -0.820 ns extracted before any ECO (the decoder)
      - +0.03 (W16, global route)
      - 0.00
      - +0.04
      - 0
-     - not routed
+     - 0 router violations (W16)
      - 
      - w_power_trials.rst
    * - D13

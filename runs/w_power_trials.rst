@@ -257,11 +257,12 @@ Run D15 (commit 5f07de9) repeated W10 to the figure: at
 the tree 130.20 mW, and at the global route 132.47 mW with setup -0.21 ns
 (TNS -0.51 ns). Every cell's power on D15's two databases, each annotated
 from a workload run of its own netlist, put the rise between them in the
-logic (+2.42 mW; flops -0.19, tree +0.04). The 681 buffers that the global
-route's ``repair_design`` put on long wires (1,874 nets over the slew limit
-less its 25% margin) drew 2.37 mW between them, 0.74 mW of it internal.
+logic (+2.42 mW; flops -0.19, tree +0.04). The 681 wire buffers that the
+global route's ``repair_design`` inserted (for 1,874 slew violations
+against the limit less its 25% margin) drew 2.37 mW between them, 0.74 mW
+of it internal.
 
-At the tree, 8,216 sdfxtp_1 flops drew 20.49 mW, 16.34 mW of it internal,
+At D15's tree, 8,216 sdfxtp_1 flops drew 20.49 mW, 16.34 mW of it internal,
 and the 555 clkbuf_8 leaves 7.28 mW. A free flop's clock pin alone costs
 about 3.6 uW at 90 MHz (the tt Liberty's 0.040 pJ a cycle). On the
 workload's run of the synthesized netlist, the core clock's free flops that
@@ -302,8 +303,7 @@ only in a cycle with a registered score or the search's done pulse.
 
 W16's global route left no overflow, and its repair put 769 buffers on 913
 nets (D15: 781 on 900) with hold at +0.04 ns. W16's misses at the tree are
-spread over the reset recovery of the search,
-the decoder's rows, the report port register (-0.123 ns from
+spread over the reset recovery of the search, the decoder's rows, the report port register (-0.123 ns from
 ``ctl_report_ready``, whose free region arrived 0.10 ns earlier than in
 W13) and one threshold bit. The bench, coverage and mutants pass on W16's
 RTL (``make ci`` in the trial's clone: 28 of 30 mutants, 15 of 20 in
@@ -318,5 +318,21 @@ first round, so the saving was mostly gone; its estimate was not taken.
 Both were dropped.
 
 W13 was taken into the detailed route and stopped there, to leave the
-cores to run D15. None of these trials was routed to the end, so their
-sign-off figures are not known.
+cores to run D15. W16 was routed (0 violations, 3,362,639 um) and
+extracted by the flow's own extraction, and timed as the ECO's check step
+times it (W10 and D15: -0.613 and +0.046 ns, 62 and 4 pins)::
+
+    -0.8204930300751654 0.057221673463637254 31 7
+
+All 25 endpoints that miss (TNS -4.08 ns) lie in the decoder: from
+``read_field_q`` into the magnitude's ``absolute_i_q`` and ``absolute_q_q``,
+and from ``item_q`` into the row registers. The worst path is launched at
+3.291 ns on the clock tree and captured at 2.764 ns, and passes a
+clkdlybuf4s15_2 and a clkbuf_1 with a 1.35 ns edge::
+
+    0.096    0.813    1.177    6.952 ^ _112270_/X (sky130_fd_sc_hd__clkdlybuf4s15_2)
+    0.074    1.353    1.353    8.304 ^ _112271_/X (sky130_fd_sc_hd__clkbuf_1)
+                                  -0.820   slack (VIOLATED)
+
+The ECO was not run on W16, and none of these trials reached sign-off, so
+their sign-off figures are not known.

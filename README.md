@@ -21,8 +21,13 @@ its setup slack open, which tb/pending lists. Every own check of the 90 MHz
 grade passed on a copy of D10's build from the same commit. The targets
 below are D10's.
 
-The RTL of the current commit differs from that of 7a238cf in four places,
-none of them signed off yet:
+Three faults are mended in the RTL since 7a238cf and open in D10's layout:
+a frame was lost when the controller did not take records during the
+acquisition, about 1% of frames at -10 dB were missed or locked one sample
+off, and a ring reset just after a configuration write could leave the
+register reading a value that the core does not use. The RTL of the
+current commit differs from that of 7a238cf in five places, none of them
+signed off yet:
 
 * the core takes its first status snapshot after a ring reset only once it
   sees the ring running (Interface, Requests that meet);
@@ -35,11 +40,15 @@ none of them signed off yet:
   frame locks whether or not the controller takes records during the
   acquisition;
 * the search's pilot and codeword stores have clock gates of their own
-  beside the search gate (Specification, Clock gates).
+  beside the search gate (Specification, Clock gates);
+* the controller's event counters, report queue entries, mark, thresholds
+  and last outcome, and the capture read registers, have clock gates of
+  their own (Specification, Clock gates; power note, Quiet banks of the
+  core clock).
 
-The function checks of the current RTL, in a `make ci` of commit 315705c,
-give a report latency of 2,316 cycles (2,271 to 2,317 over the runs), an
-alarm latency of 14 cycles, 18.0 Msps, 98.3% of lines and 98.4% of
+The function checks of the current RTL, in a `make ci` in trial W16's
+clone, give a report latency of 2,316 cycles (2,271 to 2,317 over the
+runs), an alarm latency of 14 cycles, 18.0 Msps, 98.4% of lines and of
 branches covered, and 28 of 30 mutants caught, 15 of 20 in control logic.
 
 Release 2.0 (commit e6fcb0e, run D8) is the last numbered release, and
@@ -53,33 +62,35 @@ Open:
   timed at the 90 MHz grade (`FLOW_GRADE`), and at 10.0 ns its setup
   misses by 0.485 ns on 29 endpoints (rehearsal V2), which tb/pending
   lists.
-* The current commit needs its own clean layout and sign-off run. Run D13
-  of the new RTL reached sign-off, which failed on slack (functional setup
-  -0.031 ns at ss, shift-mode hold -0.216 ns) and on the power goal
-  (139.17 mW against at most 132 mW, D10 128.79 mW), with LVS and DRC
-  passing. The flow has changed for both since: clock gates for the
-  search's stores on a trunk of their own, clkbuf_8 leaves, power recovery
-  after the tree's repair, and an ECO that reads the trunks under the default rules and repairs
-  functional mode after the shift ECO (trial X1). The workload's estimate at the tree fell from D13's 136.49 mW to
-  130.20 mW (trial W10), but W10 rose another 2.27 mW at its global
-  route (132.47 mW), and
-  D13 rose 1.28 mW more from there to its sign-off, so the power goal is
-  not yet shown to be met and likely needs about 2 mW more. Run D14 was
-  stopped after its global route, whose power recovery had left setup at
-  -0.76 ns; that recovery is gone (run records D11 to D14, W, X1).
+* No layout of the three mends is signed off. Run D13 (commit 9d8946b,
+  then 1dda866) reached sign-off and failed on slack and on the power goal
+  (139.17 mW against at most 132 mW; D10 128.79 mW). Run D15, `make signoff
+  SIGNOFF_ARGS=--record` of commit 5f07de9 from a clean checkout into an
+  empty build folder, matched trial W10 through the global route (workload
+  estimate 132.47 mW) and the detailed route (setup -0.613 ns extracted);
+  the first functional ECO round took setup to -0.158 ns, and the run was
+  stopped in the second round to land this work, with no sign-off verdict
+  (run record D15). The commit after it gates the quiet banks (trials W13
+  to W16); no full run of the current commit has been made.
+* Power: the workload's estimate of trial W16 (the current RTL) is
+  128.30 mW at the tree and 130.55 mW at the global route. Run D13 rose
+  1.28 mW from its global route to its sign-off, which would put W16 at
+  about 131.8 mW against the goal of at most 132 mW, so the goal is not
+  shown to be met until a run of the current commit reaches sign-off.
+  W16's routed database reads setup -0.820 ns before the ECO (D15:
+  -0.613 ns), all of it in the decoder, and the ECO's repairs add power.
 * With the field an eighth of a symbol off the sample grid, 1.45% of
   frames at -10 dB lock one sample late ("Integration notes",
   Programming).
-* Mutant 100 of the current draw (`taken_q` never reset) is visible at the
-  ports and no run catches it, and mutant 112 (the `FAILS` saturation
-  constant) needs more time than a run has (Verification, Surviving
-  mutants).
+* Mutants 101 (`taken_q` never reset) and 109 (`fail_event_q` never reset)
+  of the current draw are visible at the ports and no run catches them,
+  and mutant 114 (the `FAILS` saturation constant) needs more time than a
+  run has (Verification, Surviving mutants).
 * The bench takes a search into a held fail record to last as long as the
   searches whose end the ports show (Verification, Known gaps).
-* The skew among flops, 0.472 ns in D10, misses its 0.3 ns target. With
-  the store gates the tree reads 0.531 ns at the tree stage (trial W10),
-  and D13's skew grew by 0.10 ns from its tree to its sign-off, so the
-  0.6 ns limit may be missed.
+* The skew among flops, 0.472 ns in D10, misses its 0.3 ns target. W16's
+  tree reads 0.454 ns, and D13's skew grew by 0.10 ns from its tree to its
+  sign-off.
 * The test input of `views-sdc-bad` carries run B5's arrivals, so on a
   later database that check fails for another reason as well. It is not
   part of `make signoff`.
