@@ -7,7 +7,7 @@ and the ECO that takes the trunks' rule off and times functional mode after
 the shift ECO) from a clean checkout into an empty build folder, with 8
 threads for every OpenROAD stage, from 00:10. Power trials W13 to W16 and
 their workload runs shared the machine's 15 cores with it from 00:15 on, so
-its stage times are longer than an unshared run's. It was stopped at 05:40,
+its stage times are longer than an unshared run's. It was stopped at 05:39,
 in the second round of the functional ECO, to land the session's work, so
 it has no sign-off verdict. Its global route's estimate, 132.47 mW, was
 already over the power goal of at most 132 mW, and D13's power rose 1.28 mW
